@@ -1,0 +1,96 @@
+// Single-port SRAM with input registers and read capture at the pin edge
+module fmd_sram_1p #(
+  parameter int WORDS = 64,
+  parameter int BITS = 64,
+  parameter int ID = 0,
+  localparam int ADDR_BITS = $clog2(WORDS)
+) (
+  input  logic                               clk,
+  input  logic                               mem_hold,
+  input  logic                               req,
+  input  logic                               we,
+  input  logic [ADDR_BITS-1:0]               addr,
+  input  logic [BITS-1:0]                    wdata,
+  output logic [BITS-1:0]                    rdata,
+  input  logic [fmd_pkg::BIST_BUS_BITS-1:0]  bist_bus,
+  output logic [63:0]                        bist_q
+);
+
+  import fmd_pkg::*;
+
+  // The interface registers carry no reset. A core reset is asserted
+  // asynchronously, and a cleared address or enable flop would change the
+  // macro inputs inside its hold window and could disturb stored words.
+  logic                 men_q;
+  logic                 wen_q;
+  logic                 ren_q;
+  logic [ADDR_BITS-1:0] addr_q;
+  logic [BITS-1:0]      din_q;
+  logic                 bist_en_q;
+  logic                 bist_men_q;
+  logic                 bist_wen_q;
+  logic                 bist_ren_q;
+  logic [ADDR_BITS-1:0] bist_addr_q;
+  logic [BITS-1:0]      bist_din_q;
+  logic                 bist_read_d1;
+  logic                 bist_read_d2;
+  logic [BITS-1:0]      dout;
+  logic [BITS-1:0]      rdata_q;
+
+  // memory test request for this macro
+  logic bist_hit;
+  assign bist_hit = (bist_bus[BIST_SEL_LSB +: 4] == 4'(ID));
+
+  always_ff @(posedge clk) begin
+    men_q <= req & ~mem_hold;
+    wen_q <= we;
+    ren_q <= ~we;
+    addr_q <= addr;
+    din_q <= wdata;
+    bist_en_q <= bist_bus[BIST_EN_BIT];
+    bist_men_q <= bist_hit & (bist_bus[BIST_WE_BIT] | bist_bus[BIST_RE_BIT]);
+    bist_wen_q <= bist_bus[BIST_WE_BIT];
+    bist_ren_q <= bist_bus[BIST_RE_BIT];
+    bist_addr_q <= bist_bus[BIST_ADDR_LSB +: ADDR_BITS];
+    bist_din_q <= bist_bus[BIST_WDATA_LSB +: BITS];
+    bist_read_d1 <= bist_hit & bist_bus[BIST_RE_BIT];
+    bist_read_d2 <= bist_read_d1;
+    rdata_q <= dout;
+  end
+
+  assign rdata = rdata_q;
+  assign bist_q = bist_read_d2 ? 64'(rdata_q) : 64'd0;
+
+  // macro
+  generate
+    if (WORDS == 256 && BITS == 16) begin : g_256x16
+      RM_IHPSG13_1P_256x16_c2_bm_bist u_macro (
+        .A_CLK(clk), .A_MEN(men_q), .A_WEN(wen_q), .A_REN(ren_q),
+        .A_ADDR(addr_q), .A_DIN(din_q), .A_DLY(1'b1), .A_DOUT(dout), .A_BM({BITS{1'b1}}),
+        .A_BIST_CLK(clk), .A_BIST_EN(bist_en_q), .A_BIST_MEN(bist_men_q),
+        .A_BIST_WEN(bist_wen_q), .A_BIST_REN(bist_ren_q), .A_BIST_ADDR(bist_addr_q),
+        .A_BIST_DIN(bist_din_q), .A_BIST_BM({BITS{1'b1}})
+      );
+    end else if (WORDS == 64 && BITS == 64) begin : g_64x64
+      RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
+        .A_CLK(clk), .A_MEN(men_q), .A_WEN(wen_q), .A_REN(ren_q),
+        .A_ADDR(addr_q), .A_DIN(din_q), .A_DLY(1'b1), .A_DOUT(dout), .A_BM({BITS{1'b1}}),
+        .A_BIST_CLK(clk), .A_BIST_EN(bist_en_q), .A_BIST_MEN(bist_men_q),
+        .A_BIST_WEN(bist_wen_q), .A_BIST_REN(bist_ren_q), .A_BIST_ADDR(bist_addr_q),
+        .A_BIST_DIN(bist_din_q), .A_BIST_BM({BITS{1'b1}})
+      );
+    end else if (WORDS == 256 && BITS == 64) begin : g_256x64
+      RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+        .A_CLK(clk), .A_MEN(men_q), .A_WEN(wen_q), .A_REN(ren_q),
+        .A_ADDR(addr_q), .A_DIN(din_q), .A_DLY(1'b1), .A_DOUT(dout), .A_BM({BITS{1'b1}}),
+        .A_BIST_CLK(clk), .A_BIST_EN(bist_en_q), .A_BIST_MEN(bist_men_q),
+        .A_BIST_WEN(bist_wen_q), .A_BIST_REN(bist_ren_q), .A_BIST_ADDR(bist_addr_q),
+        .A_BIST_DIN(bist_din_q), .A_BIST_BM({BITS{1'b1}})
+      );
+    end
+  endgenerate
+
+  // no access next to a BIST_EN edge
+  assert property (@(posedge clk) $changed(bist_en_q) |-> !(men_q | bist_men_q) && !$past(men_q | bist_men_q));
+
+endmodule

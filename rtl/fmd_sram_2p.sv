@@ -1,0 +1,115 @@
+// Two-port SRAM with input registers and read capture at the pin edge
+module fmd_sram_2p #(
+  parameter int WORDS = 256,
+  parameter int BITS = 32,
+  parameter int ID = 0,
+  localparam int ADDR_BITS = $clog2(WORDS)
+) (
+  input  logic                               clk,
+  input  logic                               mem_hold,
+  input  logic                               a_req,
+  input  logic                               a_we,
+  input  logic [ADDR_BITS-1:0]               a_addr,
+  input  logic [BITS-1:0]                    a_wdata,
+  output logic [BITS-1:0]                    a_rdata,
+  input  logic                               b_req,
+  input  logic                               b_we,
+  input  logic [ADDR_BITS-1:0]               b_addr,
+  input  logic [BITS-1:0]                    b_wdata,
+  output logic [BITS-1:0]                    b_rdata,
+  input  logic [fmd_pkg::BIST_BUS_BITS-1:0]  bist_bus,
+  output logic [63:0]                        bist_q
+);
+
+  import fmd_pkg::*;
+
+  // No reset on the interface registers, as in fmd_sram_1p.
+  logic                 a_men_q;
+  logic                 a_wen_q;
+  logic                 a_ren_q;
+  logic [ADDR_BITS-1:0] a_addr_q;
+  logic [BITS-1:0]      a_din_q;
+  logic                 b_men_q;
+  logic                 b_wen_q;
+  logic                 b_ren_q;
+  logic [ADDR_BITS-1:0] b_addr_q;
+  logic [BITS-1:0]      b_din_q;
+  logic                 bist_en_q;
+  logic                 bist_a_men_q;
+  logic                 bist_b_men_q;
+  logic                 bist_wen_q;
+  logic                 bist_ren_q;
+  logic [ADDR_BITS-1:0] bist_addr_q;
+  logic [BITS-1:0]      bist_din_q;
+  logic                 bist_read_a_d1;
+  logic                 bist_read_a_d2;
+  logic                 bist_read_b_d1;
+  logic                 bist_read_b_d2;
+  logic [BITS-1:0]      a_dout;
+  logic [BITS-1:0]      b_dout;
+  logic [BITS-1:0]      a_rdata_q;
+  logic [BITS-1:0]      b_rdata_q;
+
+  // memory test request, on the port that bist_port selects
+  logic bist_hit;
+  logic bist_access;
+  logic bist_on_b;
+  assign bist_hit = (bist_bus[BIST_SEL_LSB +: 4] == 4'(ID));
+  assign bist_access = bist_hit & (bist_bus[BIST_WE_BIT] | bist_bus[BIST_RE_BIT]);
+  assign bist_on_b = bist_bus[BIST_PORT_BIT];
+
+  always_ff @(posedge clk) begin
+    a_men_q <= a_req & ~mem_hold;
+    a_wen_q <= a_we;
+    a_ren_q <= ~a_we;
+    a_addr_q <= a_addr;
+    a_din_q <= a_wdata;
+    b_men_q <= b_req & ~mem_hold;
+    b_wen_q <= b_we;
+    b_ren_q <= ~b_we;
+    b_addr_q <= b_addr;
+    b_din_q <= b_wdata;
+    bist_en_q <= bist_bus[BIST_EN_BIT];
+    bist_a_men_q <= bist_access & ~bist_on_b;
+    bist_b_men_q <= bist_access & bist_on_b;
+    bist_wen_q <= bist_bus[BIST_WE_BIT];
+    bist_ren_q <= bist_bus[BIST_RE_BIT];
+    bist_addr_q <= bist_bus[BIST_ADDR_LSB +: ADDR_BITS];
+    bist_din_q <= bist_bus[BIST_WDATA_LSB +: BITS];
+    bist_read_a_d1 <= bist_hit & bist_bus[BIST_RE_BIT] & ~bist_on_b;
+    bist_read_a_d2 <= bist_read_a_d1;
+    bist_read_b_d1 <= bist_hit & bist_bus[BIST_RE_BIT] & bist_on_b;
+    bist_read_b_d2 <= bist_read_b_d1;
+    a_rdata_q <= a_dout;
+    b_rdata_q <= b_dout;
+  end
+
+  assign a_rdata = a_rdata_q;
+  assign b_rdata = b_rdata_q;
+  assign bist_q = bist_read_a_d2 ? 64'(a_rdata_q) : bist_read_b_d2 ? 64'(b_rdata_q) : 64'd0;
+
+  // macro
+  generate
+    if (WORDS == 256 && BITS == 32) begin : g_256x32
+      RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
+        .A_CLK(clk), .A_MEN(a_men_q), .A_WEN(a_wen_q), .A_REN(a_ren_q),
+        .A_ADDR(a_addr_q), .A_DIN(a_din_q), .A_DLY(1'b1), .A_DOUT(a_dout), .A_BM({BITS{1'b1}}),
+        .A_BIST_CLK(clk), .A_BIST_EN(bist_en_q), .A_BIST_MEN(bist_a_men_q),
+        .A_BIST_WEN(bist_wen_q), .A_BIST_REN(bist_ren_q), .A_BIST_ADDR(bist_addr_q),
+        .A_BIST_DIN(bist_din_q), .A_BIST_BM({BITS{1'b1}}),
+        .B_CLK(clk), .B_MEN(b_men_q), .B_WEN(b_wen_q), .B_REN(b_ren_q),
+        .B_ADDR(b_addr_q), .B_DIN(b_din_q), .B_DLY(1'b1), .B_DOUT(b_dout), .B_BM({BITS{1'b1}}),
+        .B_BIST_CLK(clk), .B_BIST_EN(bist_en_q), .B_BIST_MEN(bist_b_men_q),
+        .B_BIST_WEN(bist_wen_q), .B_BIST_REN(bist_ren_q), .B_BIST_ADDR(bist_addr_q),
+        .B_BIST_DIN(bist_din_q), .B_BIST_BM({BITS{1'b1}})
+      );
+    end
+  endgenerate
+
+  // no access next to a BIST_EN edge
+  assert property (@(posedge clk) $changed(bist_en_q) |-> !(a_men_q | b_men_q | bist_a_men_q | bist_b_men_q) && !$past(a_men_q | b_men_q | bist_a_men_q | bist_b_men_q));
+
+  // the macro has no collision logic: one address is never written and accessed on the other port together
+  assert property (@(posedge clk) (a_men_q && b_men_q && (a_wen_q || b_wen_q)) |-> (a_addr_q != b_addr_q));
+
+endmodule

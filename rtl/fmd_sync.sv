@@ -1,0 +1,29 @@
+// Multi-stage synchronizer for a level signal
+module fmd_sync #(
+  parameter int STAGES = 2,
+  parameter int BITS = 1
+) (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic [BITS-1:0] d,
+  output logic [BITS-1:0] q
+);
+
+  logic [BITS-1:0] stage [STAGES];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < STAGES; i++) begin
+        stage[i] <= '0;
+      end
+    end else begin
+      stage[0] <= d;
+      for (int i = 1; i < STAGES; i++) begin
+        stage[i] <= stage[i-1];
+      end
+    end
+  end
+
+  assign q = stage[STAGES-1];
+
+endmodule

@@ -31,5 +31,7 @@ package fmd_pkg;
   // output word kinds
   localparam logic [1:0] KIND_AUDIO = 2'd0;
   localparam logic [1:0] KIND_RDS = 2'd1;
+  localparam logic [3:0] DISC_KP_RESET = 4'd0;
+  localparam logic [3:0] DISC_KI_RESET = 4'd8;
 
 endpackage

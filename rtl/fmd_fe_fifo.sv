@@ -1,4 +1,10 @@
-// Stub: ports only, replaced by the unit's RTL
+// Sample FIFO from clk_fe to clk_core
+//
+// A 16-entry asynchronous FIFO with Gray pointers. Both halves take both
+// resets, so the pointers are always cleared together. The write half is
+// reset asynchronously by either reset, and the read half sees the front-end
+// reset only as a synchronous clear. The head word is shown on rd_data, and
+// with discard set the read half drains the FIFO itself.
 module fmd_fe_fifo (
   input  logic        clk_fe,
   input  logic        rst_fe_n,
@@ -15,7 +21,48 @@ module fmd_fe_fifo (
   input  logic        rd_pop
 );
 
-  assign rd_valid = '0;
-  assign rd_data = '0;
+  logic       push;
+  logic [3:0] push_addr;
+  logic [4:0] write_gray;
+  logic [3:0] pop_addr;
+  logic [4:0] read_gray;
+  logic       read_live;
+
+  fmd_fifo_write u_write (
+    .clk(clk_fe),
+    .rst_fe_n(rst_fe_n),
+    .rst_core_n(rst_core_n),
+    .test_mode(test_mode),
+    .fe_valid(fe_valid),
+    .read_gray(read_gray),
+    .read_live(read_live),
+    .push(push),
+    .push_addr(push_addr),
+    .write_gray(write_gray)
+  );
+
+  fmd_fifo_read u_read (
+    .clk(clk_core),
+    .rst_n(rst_core_sync_n),
+    .rst_fe_n(rst_fe_n),
+    .write_gray(write_gray),
+    .discard(discard),
+    .rd_pop(rd_pop),
+    .rd_valid(rd_valid),
+    .pop_addr(pop_addr),
+    .read_gray(read_gray),
+    .read_live(read_live)
+  );
+
+  // storage, written on clk_fe and read through the synchronized pointer
+  logic [27:0] entry [16];
+
+  always_ff @(posedge clk_fe) begin
+    if (push) begin
+      entry[push_addr] <= {fe_i, fe_q};
+    end
+  end
+
+  assign rd_data = entry[pop_addr];
 
 endmodule

@@ -1,4 +1,9 @@
-// Stub: ports only, replaced by the unit's RTL
+// Output stream
+//
+// Audio and RDS words of enabled stations enter a 16-word FIFO, and the
+// output stage takes them from its head. The demodulator never waits, so a
+// word that finds the FIFO full is dropped and reported on drop. Flush
+// empties the FIFO and the output stage.
 module fmd_out (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,8 +23,96 @@ module fmd_out (
   output logic        drop
 );
 
-  assign out_valid = '0;
-  assign out_data = '0;
-  assign drop = '0;
+  import fmd_pkg::*;
+
+  // word assembly and station filter
+  logic        audio_keep;
+  logic        rds_keep;
+  logic        word_valid;
+  logic        word_clash;
+  logic [39:0] word;
+
+  assign audio_keep = audio_valid & station_enable[audio_station];
+  assign rds_keep = rds_valid & station_enable[rds_station];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      word_clash <= 1'b0;
+    end else begin
+      word_valid <= (audio_keep | rds_keep) & ~flush;
+      word_clash <= audio_keep & rds_keep & ~flush;
+    end
+  end
+
+  // An RDS word in the same cycle as an audio word does not occur in the
+  // burst schedule. Should it happen, it is dropped and counted.
+  always_ff @(posedge clk) begin
+    if (audio_valid) begin
+      word <= {KIND_AUDIO, audio_station, audio_left, audio_right};
+    end else begin
+      word <= {KIND_RDS, rds_station, 13'd0, rds_offset, rds_block};
+    end
+  end
+
+  // FIFO
+  logic [39:0] entry [16];
+  logic [4:0]  write_pointer;
+  logic [4:0]  read_pointer;
+  logic [4:0]  used;
+  logic        full;
+  logic        empty;
+  logic        push;
+  logic        pop;
+  logic        port_ready;
+
+  assign used = write_pointer - read_pointer;
+  assign full = (used == 5'd16);
+  assign empty = (used == 5'd0);
+  assign push = word_valid & ~full & ~flush;
+  assign pop = port_ready & ~empty & ~flush;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      drop <= 1'b0;
+    end else begin
+      drop <= ((word_valid & full) | word_clash) & ~flush;
+      if (flush) begin
+        write_pointer <= '0;
+        read_pointer <= '0;
+      end else begin
+        if (push) begin
+          write_pointer <= write_pointer + 5'd1;
+        end
+        if (pop) begin
+          read_pointer <= read_pointer + 5'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_pointer[3:0]] <= word;
+    end
+  end
+
+  // output stage
+  fmd_out_port u_port (
+    .clk(clk),
+    .rst_n(rst_n),
+    .flush(flush),
+    .in_valid(~empty),
+    .in_data(entry[read_pointer[3:0]]),
+    .in_ready(port_ready),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_data(out_data)
+  );
+
+  assert property (@(posedge clk) disable iff (!rst_n) used <= 5'd16);
+  assert property (@(posedge clk) disable iff (!rst_n) push |-> !full);
 
 endmodule

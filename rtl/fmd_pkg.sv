@@ -34,4 +34,8 @@ package fmd_pkg;
   localparam logic [3:0] DISC_KP_RESET = 4'd0;
   localparam logic [3:0] DISC_KI_RESET = 4'd8;
 
+  // RDS_GAINS reset values: Costas loop shift, timing loop shift
+  localparam logic [3:0] COSTAS_RESET = 4'd5;
+  localparam logic [3:0] TIMING_RESET = 4'd8;
+
 endpackage

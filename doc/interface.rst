@@ -1,0 +1,723 @@
+fmd interface
+=============
+
+fmd takes complex samples from the front end on ``clk_fe``, demodulates 48 stations on
+``clk_core`` and sends audio and RDS words out on a valid/ready stream. A host reads and writes
+registers through a four-phase port on ``clk_reg``, and the chip's memory test controller reaches
+all 15 SRAMs through one shared port on ``clk_core``. This page specifies everything seen at these
+ports and in the registers, including what each reset does and what happens when two requests
+meet on one resource. Cycle numbers count rising edges of the named clock.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 6 10 58
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - Core clock, 137 MHz (7.30 ns)
+   * - ``clk_fe``
+     - in
+     - 1
+     -
+     - Front-end clock, 51.2 MHz
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     - Register port clock, 25 MHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``rst_fe_n``
+     - in
+     - 1
+     - async
+     - Front-end reset, active low
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - async
+     - Register port reset, active low
+   * - ``fe_valid``
+     - in
+     - 1
+     - ``clk_fe``
+     - A sample is presented in this cycle
+   * - ``fe_i``
+     - in
+     - 14
+     - ``clk_fe``
+     - In-phase sample, two's complement
+   * - ``fe_q``
+     - in
+     - 14
+     - ``clk_fe``
+     - Quadrature sample, two's complement
+   * - ``reg_req``
+     - in
+     - 1
+     - ``clk_reg``
+     - Access request, held until ``reg_ack`` rises
+   * - ``reg_we``
+     - in
+     - 1
+     - ``clk_reg``
+     - 1 for a write, 0 for a read, held with ``reg_req``
+   * - ``reg_addr``
+     - in
+     - 12
+     - ``clk_reg``
+     - Word address, held with ``reg_req``
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``clk_reg``
+     - Write data, held with ``reg_req``
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``clk_reg``
+     - Access done, high until the core sees ``reg_req`` fall
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``clk_reg``
+     - Read data, valid while ``reg_ack`` is high after a read
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - An output word is offered
+   * - ``out_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - The receiver takes the word
+   * - ``out_data``
+     - out
+     - 40
+     - ``clk_core``
+     - Output word (see Output stream)
+   * - ``bist_en``
+     - in
+     - 1
+     - ``clk_core``
+     - Memory test mode request
+   * - ``bist_sel``
+     - in
+     - 4
+     - ``clk_core``
+     - SRAM selected for the access (IDs below)
+   * - ``bist_port``
+     - in
+     - 1
+     - ``clk_core``
+     - Port of a two-port SRAM, 0 for A and 1 for B
+   * - ``bist_addr``
+     - in
+     - 8
+     - ``clk_core``
+     - Word address
+   * - ``bist_we``
+     - in
+     - 1
+     - ``clk_core``
+     - Write request
+   * - ``bist_re``
+     - in
+     - 1
+     - ``clk_core``
+     - Read request
+   * - ``bist_wdata``
+     - in
+     - 64
+     - ``clk_core``
+     - Write data, low bits used for narrower SRAMs
+   * - ``bist_rdata``
+     - out
+     - 64
+     - ``clk_core``
+     - Read data, zero-extended from narrower SRAMs
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - Scan mode, low in function
+   * - ``scan_in``
+     - in
+     - 8
+     - chain clock
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - chain clock
+     - Scan chain outputs
+
+Every synchronous input is sampled at the rising edge of its clock and every output changes after
+it. The input and output budgets are 40% of the period, except ``fe_valid``, ``fe_i`` and ``fe_q``
+at 45%. Revision B changes the output budget to 52%, the ``out_ready`` budget to 50% and the front
+end to 52%. Every output is driven from a register, except ``scan_out`` while it is tied low.
+
+Clocks and resets
+-----------------
+
+The three clocks are asynchronous to each other. Each reset is asserted asynchronously and
+released through a two-stage synchronizer on its own clock, so the domain leaves reset at the
+second rising edge after the port rises, or the third if the first stage samples the release
+inside its setup window. A reset must be held low for at least 200 ns with all three clocks
+running, so that its synchronized copies reach the other domains.
+
+Each of the two crossings is reset as a unit. The sample FIFO's write half is cleared
+asynchronously by either ``rst_fe_n`` or ``rst_core_n``. On ``clk_core`` a foreign reset never
+clears a register asynchronously, because registers that feed running logic would clear at
+different edges. ``rst_fe_n`` and ``rst_reg_n`` are instead synchronized onto ``clk_core``
+(assertion included, two stages) and act as synchronous clears of the FIFO's read half and of the
+register port's request path. The pointer and request synchronizers have three stages, one more
+than those clears, so that a clear is in force no later than the first pointer or request value
+changed by the same reset. In the same way ``rst_core_n`` is synchronized onto ``clk_reg`` and
+clears the acknowledge path synchronously.
+
+The SRAMs are never reset. After every core reset, a clear sequence writes zero to every state
+word (path history, bin buffer, loop state and filter histories), one address per cycle for 256
+cycles (see Clear sequence). The coefficient SRAMs are not cleared. Their interface registers have
+no reset, so an asynchronous reset never changes a macro input between clock edges and the stored
+coefficients survive a core reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+Asserting ``rst_core_n`` resets every core register at once. ``out_valid`` goes low at once and
+the words in the output stream are lost. Memory test, if active, ends (see Memory test port). The
+sample FIFO's write half is cleared at once, so every sample in the FIFO and every sample
+presented while the reset is low is lost. ``reg_ack`` is low after at most the fourth rising edge
+of ``clk_reg`` that follows the falling edge of ``rst_core_n`` (160 ns). An acknowledge can still
+rise within those edges for an access that the core completed before the reset. No new access is
+acknowledged until the core is out of reset.
+
+After release, every register holds its reset value. That includes the station table (all
+stations disabled), the gains and ``CONTROL.RUN``. The coefficients are kept. The clear sequence
+starts at the third rising edge of ``clk_core`` after ``rst_core_n`` rises (the fourth if the
+synchronizer's first stage resolves late) and lasts 256 cycles. Every station then restarts from
+zero state once the host sets ``RUN``.
+
+The first access after a core reset behaves as follows.
+
+* A register access that is pending when the core leaves reset, or that is issued later, is
+  served normally, also during the clear sequence. An access that the core had already completed
+  before the reset, but whose acknowledge was lost, is carried out again, so a write takes effect
+  after the reset.
+* The sample FIFO ignores ``fe_valid`` at the first four rising edges of ``clk_fe`` after
+  ``rst_core_n`` rises and takes it at the sixth at the latest (the fifth in simulation at the
+  nominal frequencies). Samples are then discarded by the core until ``RUN`` is set and the clear
+  sequence has ended.
+* ``out_valid`` stays low until the first output word, which needs ``RUN``.
+* A memory test entry waits until the clear sequence has ended.
+
+Front-end reset alone
+~~~~~~~~~~~~~~~~~~~~~
+
+Asserting ``rst_fe_n`` clears the FIFO's write half at once. The read half may still deliver
+words that are already in the FIFO for two or three ``clk_core`` cycles, until the synchronized
+clear reaches it. It then shows empty and discards the words still held (at most 16). Samples
+presented while the reset is low are lost. Nothing else in the core is reset. The register port,
+the output stream and the memory test port are unaffected.
+
+The FIFO ignores ``fe_valid`` at the first four rising edges of ``clk_fe`` after ``rst_fe_n``
+rises and takes it at the sixth at the latest (the fifth in simulation). The channelizer does not
+realign its frames, so the frames that span the gap mix samples from before and after it, and the
+stations see a disturbance lasting about TAPS frames. A core reset after a front-end reset gives
+an exact restart from frame 0.
+
+Register port reset alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Asserting ``rst_reg_n`` clears ``reg_ack``, ``reg_rdata`` and the captured request at once. The
+core sees the request drop and its request path is cleared within three ``clk_core`` cycles. An
+access that the core had already started when the reset was asserted is completed inside the core
+(a write takes effect) but is not acknowledged. Any other access in flight is not carried out.
+The registers, the datapath and the other ports are unaffected.
+
+After release, the port samples ``reg_req`` from the third rising edge of ``clk_reg`` after
+``rst_reg_n`` rises (the fourth if the synchronizer resolves late). A request raised earlier is
+held by the host as usual and is served from then on, so the first access after the reset is not
+lost.
+
+Register port
+-------------
+
+An access is a four-phase handshake on ``clk_reg``.
+
+1. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds all four
+   until it samples ``reg_ack`` high.
+2. The block captures the request at the first rising edge at which ``reg_req`` is high and
+   ``reg_ack`` is low, and serves it in the core.
+3. ``reg_ack`` rises, with ``reg_rdata`` valid in the same cycle for a read. ``reg_rdata`` stays
+   valid while ``reg_ack`` is high. After a write it holds the data of the previous read.
+4. The host drops ``reg_req`` within two cycles of sampling ``reg_ack`` high, and may then change
+   the other three inputs.
+5. ``reg_ack`` falls after the core has seen ``reg_req`` fall. The host raises ``reg_req`` for the
+   next access only after it samples ``reg_ack`` low.
+
+The request crosses to the core through a three-stage synchronizer and the acknowledge returns
+through a two-stage synchronizer and the ``reg_ack`` register. A register access is acknowledged
+at the fourth or fifth rising edge of ``clk_reg`` after the capture edge, and ``reg_ack`` falls at
+the third or fourth edge after ``reg_req`` is sampled low. One access therefore takes about nine
+cycles of ``clk_reg``. A coefficient access also waits for a cycle in which the filter leaves the
+coefficient bank free, which adds at most one frame (2.5 us).
+
+Accesses are served in the clear sequence as at any other time. Coefficient accesses are held while
+memory test is active and are acknowledged after it ends, because the coefficient SRAMs are then
+in test.
+
+Register map
+------------
+
+Addresses are 32-bit word addresses. Reserved bits read 0 and are ignored on writes. An address
+that is not listed reads 0, ignores writes and is always acknowledged. Every register is reset by
+the core reset only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 12 54
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x464D4401
+     - Block identifier
+   * - 0x001
+     - CONTROL
+     - RW
+     - 0
+     - [0] RUN. The datapath runs while RUN is 1 and no clear sequence or memory test is active.
+       Cleared at every exit from memory test.
+   * - 0x002
+     - STATUS
+     - RO
+     - TAPS << 8
+     - [0] running, [1] clear sequence active, [2] memory test active, [15:8] taps per path
+       (TAPS, 6 in this build)
+   * - 0x003
+     - DISC_GAINS
+     - RW
+     - 0x80
+     - [3:0] discriminator proportional gain kp, [7:4] integral gain ki
+   * - 0x004
+     - PILOT_GAINS
+     - RW
+     - see note
+     - [3:0] pilot loop proportional gain kp, [7:4] integral gain ki
+   * - 0x005
+     - PILOT_THRESHOLD
+     - RW
+     - see note
+     - [15:0] pilot level above which the pilot counts as present
+   * - 0x006
+     - RDS_GAINS
+     - RW
+     - see note
+     - [3:0] Costas loop gain, [7:4] bit timing loop gain
+   * - 0x008
+     - FRAME_COUNT
+     - RO
+     - 0
+     - [31:0] frames completed (block_done) since the last clear sequence ended, wrapping
+   * - 0x009
+     - DROP_COUNT
+     - RO, W clears
+     - 0
+     - [31:0] output words dropped at a full FIFO, saturating. Any write clears it.
+   * - 0x00A
+     - BURST_COUNT
+     - RO, W clears
+     - 0
+     - [31:0] discriminator bursts completed. A read also copies BURST_CYCLES for the next read
+       of 0x00B. Any write clears both counters.
+   * - 0x00B
+     - BURST_CYCLES
+     - RO
+     - 0
+     - [31:0] core cycles spent in bursts, as copied by the last read of BURST_COUNT
+   * - 0x00C
+     - TABLE_FRAME
+     - RO
+     - 0
+     - [31:0] frame from which the last station-table change applies
+   * - 0x010
+     - PILOT_PRESENT0
+     - RO
+     - 0
+     - [s] pilot present, stations 0 to 31
+   * - 0x011
+     - PILOT_PRESENT1
+     - RO
+     - 0
+     - [s-32] pilot present, stations 32 to 47
+   * - 0x012
+     - RDS_SYNC0
+     - RO
+     - 0
+     - [s] RDS block sync held, stations 0 to 31
+   * - 0x013
+     - RDS_SYNC1
+     - RO
+     - 0
+     - [s-32] RDS block sync held, stations 32 to 47
+   * - 0x040 + s
+     - STATION s (s = 0 to 47)
+     - RW
+     - 0
+     - [5:0] bin, [8] enable, [9] de-emphasis (0 for 50 us, 1 for 75 us)
+   * - 0x100 + n
+     - COEF n (n < 32 x TAPS)
+     - RW
+     - kept
+     - [15:0] prototype coefficient h[n], two's complement. Reads return it zero-extended.
+
+Note on reset values: the reset values of PILOT_GAINS, PILOT_THRESHOLD and RDS_GAINS are the
+defaults of the stereo and RDS decoders and are added here when they are fixed.
+
+PILOT_PRESENT and RDS_SYNC are updated once per burst of the station and are cleared with
+FRAME_COUNT at the start of every clear sequence. The gain registers act at once, so a change
+while ``RUN`` is 1 can take effect in the middle of a burst. For a bit-exact comparison with the
+model, change them only while the datapath is stopped.
+
+The performance figure used by the testbench is 8 x BURST_COUNT x 137 / BURST_CYCLES, in millions
+of station samples per second at 137 MHz. Read BURST_COUNT first and BURST_CYCLES second, so that
+both come from the same cycle. Both counters stop when BURST_CYCLES reaches 0xFFFFFFFF (after
+about 31 s), so that the ratio stays right.
+
+Station table
+~~~~~~~~~~~~~
+
+Writes to STATION s go to a pending copy, and reads return the pending copy. The active copy,
+which drives the datapath and the output filter, takes station s's pending entry at the
+block_done that starts the station's group, that is at the block_done of every frame m with
+m mod 8 = floor(s/6). Outputs are the same as if the whole table were taken at every block_done,
+because a station's parameters are used only in its own group's bursts. Taking each group at its
+own block_done keeps a station's entry fixed until its last audio and RDS words of the previous
+burst have left, so a change in the middle of a frame never mixes two tables in one burst.
+
+When a station's bin changes, the station is marked fresh. Its next burst starts from zero state
+in the discriminator, the stereo decoder and the RDS decoder, so no state of the old channel is
+carried into the new one. A change of enable or de-emphasis alone keeps the state.
+
+TABLE_FRAME records the frame index m (the value FRAME_COUNT had just before that block_done) of
+the first block_done after a STATION write. The model applies the new table from frame m on. A
+write in the same cycle as a block_done counts as after it. For example, a host writes station 7
+(group 1) while FRAME_COUNT reads 12. The next block_done ends frame 12, and TABLE_FRAME then
+reads 12. The active entry of station 7 changes at the block_done of frame 17, just before its
+next burst, which is also its first burst at or after frame 12.
+
+Output stream
+-------------
+
+A word is transferred at every rising edge of ``clk_core`` at which ``out_valid`` and
+``out_ready`` are both high. ``out_valid`` never falls, and ``out_data`` never changes, while a
+word waits to be taken, except on a core reset or a memory test entry. ``out_ready`` may be high
+or low in any cycle. At full ready the port moves one word per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Bits
+     - Audio word
+     - RDS word
+   * - [39:38]
+     - 0
+     - 1
+   * - [37:32]
+     - station s
+     - station s
+   * - [31:16]
+     - left, signed 16-bit
+     - [31:19] 0, [18:16] offset (0 A, 1 B, 2 C, 3 C', 4 D)
+   * - [15:0]
+     - right, signed 16-bit
+     - block information word
+
+Each burst of a station gives one audio word, followed by an RDS word when a block completed in
+that burst. Words come in the order of the model: frame by frame, the stations of the frame's
+group in ascending order. Words of a station whose active enable bit is 0 are discarded and are
+not counted as drops.
+
+The stream holds 16 words in its FIFO and two more in the output stage (the offered word and a
+second one behind it). A word that arrives while the FIFO holds 16 words is dropped and counted in
+DROP_COUNT. With ``out_ready`` held low, the first 18 words are kept and the following ones are
+dropped until the receiver takes words again. The block never waits for the receiver.
+
+Front-end interface
+-------------------
+
+A sample (``fe_i``, ``fe_q``) is presented with ``fe_valid`` high for one ``clk_fe`` cycle. The
+block is built for 12.8 MS/s, one sample every fourth cycle on average. The FIFO holds 16 samples
+and rides out the filter's busy phase. A sample that arrives at a full FIFO is lost without
+indication, and an assertion in the FIFO reports it in simulation.
+
+The core discards samples while it is not running. Frame 0 begins with the first sample taken
+from the FIFO while running. For a bit-exact comparison with the model, present the first sample
+only after STATUS reads running = 1. That sample is then sample 0 of frame 0.
+
+Memory test port
+----------------
+
+The memory test port reaches the 15 SRAMs through their BIST pins. ``bist_en`` moves the block in
+and out of memory test through a sequencer, because a macro allows no access in the cycle before
+or after its BIST_EN pin changes. ``bist_sel`` selects the SRAM of an access and ``bist_port``
+its port (two-port SRAMs only). Reads and writes are one access per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 12 10 10 46
+
+   * - ID
+     - Instance
+     - Words
+     - Bits
+     - Ports
+     - Use
+   * - 0
+     - ``u_hist0``
+     - 256
+     - 32
+     - 2
+     - path history, bank 0
+   * - 1
+     - ``u_hist1``
+     - 256
+     - 32
+     - 2
+     - path history, bank 1
+   * - 2
+     - ``u_hist2``
+     - 256
+     - 32
+     - 2
+     - path history, bank 2
+   * - 3
+     - ``u_coef0``
+     - 256
+     - 16
+     - 1
+     - coefficients, bank 0
+   * - 4
+     - ``u_coef1``
+     - 256
+     - 16
+     - 1
+     - coefficients, bank 1
+   * - 5
+     - ``u_coef2``
+     - 256
+     - 16
+     - 1
+     - coefficients, bank 2
+   * - 6
+     - ``u_xform0``
+     - 64
+     - 64
+     - 1
+     - transform buffer 0
+   * - 7
+     - ``u_xform1``
+     - 64
+     - 64
+     - 1
+     - transform buffer 1
+   * - 8
+     - ``u_bin0``
+     - 256
+     - 32
+     - 2
+     - bin buffer 0
+   * - 9
+     - ``u_bin1``
+     - 256
+     - 32
+     - 2
+     - bin buffer 1
+   * - 10
+     - ``u_loop0``
+     - 64
+     - 64
+     - 1
+     - discriminator loop state
+   * - 11
+     - ``u_loop1``
+     - 64
+     - 64
+     - 1
+     - pilot loop state
+   * - 12
+     - ``u_dec0``
+     - 256
+     - 64
+     - 1
+     - L+R filter history
+   * - 13
+     - ``u_dec1``
+     - 256
+     - 64
+     - 1
+     - L-R filter history
+   * - 14
+     - ``u_dec2``
+     - 256
+     - 64
+     - 1
+     - RDS filter history
+
+For 64-word SRAMs, ``bist_addr[7:6]`` is ignored. For 16-bit and 32-bit SRAMs the low bits of
+``bist_wdata`` are written and ``bist_rdata`` returns the word zero-extended. ``bist_sel`` = 15
+selects no SRAM, and a read of it returns 0.
+
+Accesses
+~~~~~~~~
+
+An access is honoured at a rising edge n of ``clk_core`` at which ``bist_en`` is high, at which
+``bist_en`` was also high at edge n-1, and which lies at least four edges after the entry began
+(edge E0+4 below). ``bist_we`` high writes ``bist_wdata`` to word ``bist_addr``. ``bist_re`` high
+reads it. If both are high, the access is a write. Accesses outside that window are ignored.
+
+A read sampled at edge n updates ``bist_rdata`` at edge n+4, and the tester samples it at edge n+5
+or later. ``bist_rdata`` holds that value until the next read updates it. Reads may be issued in
+every cycle, and then ``bist_rdata`` changes in every cycle, four edges behind the requests. A
+write sampled at edge n reaches the macro at edge n+2, so a read of the same word sampled at edge
+n+1 or later returns the new data, on either port of a two-port SRAM.
+
+Entry and exit
+~~~~~~~~~~~~~~
+
+Edge E0 is the first rising edge at which ``bist_en`` is sampled high while the block is neither in
+memory test nor in a clear sequence. If ``bist_en`` rises during a clear sequence, E0 is the edge
+at which the clear sequence ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Entry
+   * - E0
+     - ``bist_en`` sampled high
+   * - E1
+     - The datapath stops (memory test active in STATUS), the output stream is flushed, samples are
+       discarded, and functional SRAM requests are blocked from the next edge on
+   * - E2
+     - ``out_valid`` is low from here on. A word offered with ``out_ready`` high at E2 is still
+       transferred. The last functional access a macro may see is at E2.
+   * - E3
+     - BIST_EN rises at all 15 macros. The cycle before it has every enable low.
+   * - E4
+     - First edge at which an access is honoured. It reaches the macro at E6.
+
+Exit begins at edge X0, the first edge at which ``bist_en`` is sampled low in memory test. The
+last access that can be honoured is sampled at X0-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Exit
+   * - X0
+     - ``bist_en`` sampled low, accesses no longer honoured
+   * - X3
+     - BIST_EN falls at all 15 macros, with no access in the cycle before or after it
+   * - X4
+     - Functional enables are released (one more cycle low after BIST_EN fell). The clear sequence
+       starts with address 0, and ``CONTROL.RUN`` is cleared. Memory test active falls and clear
+       sequence active rises in STATUS.
+   * - X4+256
+     - The clear sequence ends. The datapath starts from zero state if ``RUN`` has been set again.
+
+A pulse on ``bist_en`` shorter than the entry still completes the entry and then exits. A core
+reset during memory test ends it at once: every access is dropped, BIST_EN falls at the macros at
+the second edge after the reset is asserted, with no access next to that change, and the clear
+sequence runs after release.
+
+Memory test may overwrite the coefficients. The host reloads them before setting ``RUN`` again.
+The registers and the station table are kept. FRAME_COUNT, PILOT_PRESENT and RDS_SYNC restart
+from 0.
+
+Clear sequence
+~~~~~~~~~~~~~~
+
+The clear sequence writes zero to every word of the path history, bin buffer, loop state and
+filter histories in 256 cycles, all SRAMs together. It runs after every core reset and at every
+exit from memory test. While it runs, STATUS reads clear sequence active, the datapath is stopped,
+``out_valid`` stays low and samples are discarded. Register and coefficient accesses are served.
+A write of ``RUN`` during the clear sequence holds, and the datapath starts when the clear
+sequence ends.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Coefficient write while the filter reads the same bank
+     - The write waits for a cycle that the filter leaves free. Its order against the filter's reads
+       in that frame is free, so the new value is used in that frame or, at the latest, from the
+       next frame on.
+   * - Register access during a core reset
+     - No acknowledge while the core is in reset. The access is served after release, also during
+       the clear sequence, and is then acknowledged.
+   * - Coefficient access during memory test
+     - Held until memory test ends, then served and acknowledged.
+   * - Memory test entered in mid-traffic
+     - The datapath stops at E1 and its state is lost. Words in the output stream are flushed and
+       lost, except one transferred at E2. Samples are discarded. After exit the clear sequence
+       runs and ``RUN`` must be set again.
+   * - A full output FIFO
+     - The arriving word is dropped and DROP_COUNT counts it. Words already held are not disturbed.
+   * - A write and a read of one two-port address in one cycle
+     - Not possible through the memory test port, which makes one access per cycle. A write at edge
+       n followed by a read at n+1 on either port returns the new data. In function, the unit
+       schedules never access one address on both ports in a cycle with a write, and an assertion
+       in the SRAM wrapper checks it.
+   * - A station-table change in the middle of a frame
+     - The station takes the new entry at the block_done that starts its group, so no burst mixes
+       two entries and a new bin starts from zero state.
+   * - A station write in the cycle of a block_done
+     - Counted as after that block_done.
+   * - A write of RUN in the cycle that memory test exit clears it
+     - The clear wins and RUN reads 0.
+   * - A write to DROP_COUNT or BURST_COUNT in a cycle with a new drop or burst event
+     - The counter restarts from that event, so it reads 1.
+
+Scan
+----
+
+Eight scan chains are planned: chains 0 to 5 on ``clk_core``, chain 6 on ``clk_fe`` and chain 7 on
+``clk_reg``. They are stitched after placement, and until then ``scan_out`` is tied low. In
+``test_mode`` the clock gates are forced open and the reset synchronizers pass the reset ports
+through, so every register is controlled from the ports. ``scan_en`` and ``test_mode`` are low in
+function. Scan shift runs at 20 MHz with all three clock ports carrying the tester's clock.

@@ -1,0 +1,95 @@
+// NCO derotation: two multipliers, used for the real part and then the imaginary part
+module fmd_disc_derotate (
+  input  logic               clk,
+  input  logic               capture,
+  input  logic               second,
+  input  logic [31:0]        sample_data,
+  input  logic [1:0]         quadrant,
+  input  logic [10:0]        cosine,
+  input  logic [10:0]        sine,
+  output logic signed [18:0] x_start,
+  output logic signed [18:0] y_start,
+  output logic               half_turn
+);
+
+  // input sample with both signs, 17 bits so that -32768 can be negated
+  logic signed [16:0] re_q;
+  logic signed [16:0] im_q;
+  logic signed [16:0] re_neg_q;
+  logic signed [16:0] im_neg_q;
+  logic signed [16:0] re_in;
+  logic signed [16:0] im_in;
+
+  assign re_in = 17'(signed'(sample_data[31:16]));
+  assign im_in = 17'(signed'(sample_data[15:0]));
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      re_q <= re_in;
+      im_q <= im_in;
+      re_neg_q <= -re_in;
+      im_neg_q <= -im_in;
+    end
+  end
+
+  // The quadrant turn is applied to the sample, so the table stays positive.
+  // The second pass turns a further quarter (or three quarters when the real
+  // part came out negative), which gives the imaginary part already rotated
+  // by the half turn that keeps the CORDIC input in the right half-plane.
+  logic signed [17:0] sum_q;
+  logic [1:0]         turn;
+  logic signed [16:0] mult_re;
+  logic signed [16:0] mult_im;
+
+  assign turn = second ? (quadrant + {sum_q[17], 1'b1}) : quadrant;
+
+  always_comb begin
+    case (turn)
+      2'd0: begin
+        mult_re = re_q;
+        mult_im = im_q;
+      end
+      2'd1: begin
+        mult_re = im_q;
+        mult_im = re_neg_q;
+      end
+      2'd2: begin
+        mult_re = re_neg_q;
+        mult_im = im_neg_q;
+      end
+      default: begin
+        mult_re = im_neg_q;
+        mult_im = re_q;
+      end
+    endcase
+  end
+
+  // sum of two products
+  logic signed [11:0] cosine_signed;
+  logic signed [11:0] sine_signed;
+  logic signed [28:0] product_sum;
+  logic signed [17:0] sum_next;
+
+  assign cosine_signed = signed'({1'b0, cosine});
+  assign sine_signed = signed'({1'b0, sine});
+  assign product_sum = 29'(mult_re * cosine_signed) + 29'(mult_im * sine_signed);
+  assign sum_next = 18'(product_sum >>> 10);
+
+  always_ff @(posedge clk) begin
+    sum_q <= sum_next;
+  end
+
+  // The real part is in sum_q after the first pass, the imaginary part after the second.
+  logic signed [18:0] x_q;
+  logic               negative_q;
+
+  always_ff @(posedge clk) begin
+    negative_q <= sum_q[17];
+    x_q <= sum_q[17] ? -19'(sum_q) : 19'(sum_q);
+  end
+
+  assign x_start = x_q;
+  assign y_start = 19'(sum_q);
+  assign half_turn = negative_q;
+
+endmodule

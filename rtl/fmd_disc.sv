@@ -103,8 +103,11 @@ module fmd_disc (
   assign sample_age = prefetch ? 3'd0 : sample_q[2:0] + 3'd1;
 
   // fresh station, taken in the cycle before the burst
-  logic fresh_sample;
-  logic burst_fresh_q;
+  logic        fresh_sample;
+  logic        burst_fresh_q;
+  logic [63:0] fresh_flags;
+
+  assign fresh_flags = {16'd0, station_fresh};
 
   assign fresh_sample = (lead_q == 2'd1) | (next_burst & step_last);
 
@@ -118,10 +121,10 @@ module fmd_disc (
       fresh_station <= 6'd0;
       burst_fresh_q <= 1'b0;
     end else begin
-      fresh_clear <= fresh_sample & station_fresh[next_station];
+      fresh_clear <= fresh_sample & fresh_flags[next_station];
       if (fresh_sample) begin
         fresh_station <= next_station;
-        burst_fresh_q <= station_fresh[next_station];
+        burst_fresh_q <= fresh_flags[next_station];
       end
     end
   end

@@ -5,23 +5,24 @@ module fmd_disc_derotate (
   input  logic               second,
   input  logic [31:0]        sample_data,
   input  logic [1:0]         quadrant,
-  input  logic [10:0]        cosine,
-  input  logic [10:0]        sine,
+  input  logic [9:0]         cosine,
+  input  logic [9:0]         sine,
   output logic signed [18:0] x_start,
   output logic signed [18:0] y_start,
   output logic               half_turn
 );
 
-  // input sample with both signs, 17 bits so that -32768 can be negated
-  logic signed [16:0] re_q;
-  logic signed [16:0] im_q;
-  logic signed [16:0] re_neg_q;
-  logic signed [16:0] im_neg_q;
-  logic signed [16:0] re_in;
-  logic signed [16:0] im_in;
+  // Input sample with both signs. A part at -32768 is taken as -32767, so
+  // that its negative still fits 16 bits and the multipliers stay 16 by 11.
+  logic signed [15:0] re_in;
+  logic signed [15:0] im_in;
+  logic signed [15:0] re_q;
+  logic signed [15:0] im_q;
+  logic signed [15:0] re_neg_q;
+  logic signed [15:0] im_neg_q;
 
-  assign re_in = 17'(signed'(sample_data[31:16]));
-  assign im_in = 17'(signed'(sample_data[15:0]));
+  assign re_in = (sample_data[31:16] == 16'h8000) ? 16'sh8001 : signed'(sample_data[31:16]);
+  assign im_in = (sample_data[15:0] == 16'h8000) ? 16'sh8001 : signed'(sample_data[15:0]);
 
   always_ff @(posedge clk) begin
     if (capture) begin
@@ -38,8 +39,8 @@ module fmd_disc_derotate (
   // by the half turn that keeps the CORDIC input in the right half-plane.
   logic signed [17:0] sum_q;
   logic [1:0]         turn;
-  logic signed [16:0] mult_re;
-  logic signed [16:0] mult_im;
+  logic signed [15:0] mult_re;
+  logic signed [15:0] mult_im;
 
   assign turn = second ? (quadrant + {sum_q[17], 1'b1}) : quadrant;
 
@@ -64,16 +65,16 @@ module fmd_disc_derotate (
     endcase
   end
 
-  // sum of two products
-  logic signed [11:0] cosine_signed;
-  logic signed [11:0] sine_signed;
-  logic signed [28:0] product_sum;
+  // sum of two products, below 2^26 in magnitude
+  logic signed [10:0] cosine_signed;
+  logic signed [10:0] sine_signed;
+  logic signed [26:0] product_sum;
   logic signed [17:0] sum_next;
 
   assign cosine_signed = signed'({1'b0, cosine});
   assign sine_signed = signed'({1'b0, sine});
-  assign product_sum = 29'(mult_re * cosine_signed) + 29'(mult_im * sine_signed);
-  assign sum_next = 18'(product_sum >>> 10);
+  assign product_sum = 27'(mult_re * cosine_signed) + 27'(mult_im * sine_signed);
+  assign sum_next = 18'(product_sum >>> 9);
 
   always_ff @(posedge clk) begin
     sum_q <= sum_next;

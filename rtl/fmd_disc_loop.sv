@@ -17,8 +17,8 @@ module fmd_disc_loop (
 
   logic [7:0]         table_step;
   logic [1:0]         quadrant;
-  logic [10:0]        cosine;
-  logic [10:0]        sine;
+  logic [9:0]         cosine;
+  logic [9:0]         sine;
   logic [15:0]        angle_start;
   logic signed [18:0] x_start;
   logic signed [18:0] y_start;

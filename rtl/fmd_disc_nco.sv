@@ -4,15 +4,15 @@ module fmd_disc_nco (
   input  logic [7:0]  table_step,
   input  logic [7:0]  residual,
   output logic [1:0]  quadrant,
-  output logic [10:0] cosine,
-  output logic [10:0] sine,
+  output logic [9:0]  cosine,
+  output logic [9:0]  sine,
   output logic [15:0] angle_start
 );
 
   // The table holds sin at the midpoint of each of the 64 steps in a quadrant,
   // so the cosine is the same table read with the index inverted.
-  logic [10:0] sine_value;
-  logic [10:0] cosine_value;
+  logic [9:0] sine_value;
+  logic [9:0] cosine_value;
 
   fmd_disc_sine u_sine (
     .index(table_step[5:0]),

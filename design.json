@@ -1,0 +1,46 @@
+{
+  "top": "fmd",
+  "files": [
+    "rtl/fmd_pkg.sv",
+    "rtl/fmd_sync.sv",
+    "rtl/fmd_reset_sync.sv",
+    "rtl/fmd_clock_gate.sv",
+    "rtl/fmd_sram_1p.sv",
+    "rtl/fmd_sram_2p.sv",
+    "rtl/fmd_fe_fifo.sv",
+    "rtl/fmd_polyphase.sv",
+    "rtl/fmd_xform.sv",
+    "rtl/fmd_binbuf.sv",
+    "rtl/fmd_disc.sv",
+    "rtl/fmd_stereo.sv",
+    "rtl/fmd_rds.sv",
+    "rtl/fmd_out.sv",
+    "rtl/fmd_regs.sv",
+    "rtl/fmd_bist.sv",
+    "rtl/fmd.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 7.3, "target_ns": 7.3},
+    {"port": "clk_fe", "period_ns": 19.53125, "target_ns": 19.53125},
+    {"port": "clk_reg", "period_ns": 40.0, "target_ns": 40.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_fe_n", "active": "low", "sync": false},
+    {"port": "rst_reg_n", "active": "low", "sync": false}
+  ],
+  "bench": null,
+  "spec": "doc/plan.rst",
+  "model": "model/fmd_model/top.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/fmd_func.sdc"]},
+  "goal": {"figure": "bench_station_msps", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Digital Signal Processing in Radio Receivers and Transmitters"]}
+}

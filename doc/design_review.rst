@@ -1,0 +1,178 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the requirements, with each
+finding worked through as a concrete failing case. A second set of cases came from a later
+reading of the plan. Every finding below changed the plan or the specification except R11, which
+gives its reason. The last column names the test, assertion or run that covers it, and says so
+where that is not yet in place.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Each half of a crossing was reset by its own domain alone. A core reset in mid-traffic
+       cleared the FIFO read pointer (Gray 11010 to 00000, three bits at once), so the write side
+       saw 21 entries in a 16-entry FIFO and overwrote unread slots. A front-end reset made the
+       core read 22 stale samples, and ``reg_ack`` could still rise 80 ns after the core entered
+       reset.
+     - high
+     - Each crossing is reset as a unit: every half takes both resets, and the write side ignores
+       ``fe_valid`` while either side is in reset. The read side shows empty until both are out,
+       and the core reset clears the acknowledge path. The lost samples are stated in the
+       interface specification.
+     - testbench runs ``reset_core``, ``reset_fe``, ``reset_reg`` (each reset alone in
+       mid-traffic, access in the first cycle after); FIFO occupancy assertion in
+       ``fmd_fe_fifo``
+   * - R2
+     - Revision B leaves the output 7.30 x 0.48 - 0.219 = 3.285 ns. After clock-to-output, a
+       buffer and 785 um of wire (about 0.99 ns), the output registers need at most about
+       2.2 ns of insertion, and a tree balanced to the tower's far end gives up to 3.0 ns. The
+       ECO can't change the frozen tree.
+     - high
+     - The output interface registers sit on an early branch (at most 2.0 ns) at the north-east
+       corner, within reach of both pin sites. Revision B's port budgets are timed on every
+       revision A database.
+     - constraints/fmd_revb.sdc timed on each placed database (runs/); the early branch is built
+       with the clock tree (not yet run)
+   * - R3
+     - SRAM words start unknown and only registers were reset. After reset the RDS decoder loaded
+       an unknown sync state, the output FIFO went unknown, and a core reset alone joined seven
+       old bin blocks to one new one.
+     - high
+     - A clear sequence writes zero to every word of the history, bin, loop and decoder SRAMs
+       after every core reset (256 cycles), with ``out_valid`` low and input discarded. A run
+       bit, reset to 0, gates the channelizer. A core reset restarts every station from zero
+       state.
+     - testbench run ``reset_core`` (output bit-exact with the model from zero state); the
+       four-state simulation after reset (not yet run)
+   * - R4
+     - The macro forbids an access in the cycle before and after BIST_EN changes. Raised from
+       ``bist_en`` at a random cycle, some macro had its enable high next to the edge more than
+       half the time. In test the datapath sent words with valid tags, and after exit it resumed
+       on test data.
+     - medium
+     - ``bist_en`` goes through a sequencer that stops the datapath, holds ``out_valid`` low,
+       keeps every functional enable low for one cycle and then raises BIST_EN on all macros.
+       Exit drops BIST_EN, keeps enables low one more cycle, runs the clear and clears the run
+       bit. The clock gates stay open in test.
+     - testbench run ``bist`` (entry in mid-traffic, every macro and port, exit, restart);
+       assertion in both SRAM wrappers that no access stands next to a BIST_EN edge
+   * - R5
+     - At TAPS = 8 four lanes each owning a coefficient bank needed four single-port banks, but
+       there are three (512 reads in 171 cycles, not 128). Odd TAPS gave fractional lanes.
+     - medium
+     - TAPS is even and the filter has TAPS/2 lanes. Paths p and 63-p share a coefficient and are
+       computed together, so there are at most two coefficient reads a cycle.
+     - channelizer model at TAPS 4, 6, 8 against the unit bench; assertion of at most two
+       coefficient reads a cycle in ``fmd_polyphase``
+   * - R6
+     - Each lane was to own one history bank, but a stored sample serves every lane over its life,
+       so two thirds of the products would have read the wrong bank.
+     - medium
+     - History slots are spread over the banks (bank = (slot div 64) mod 3) and reach the lanes
+       through a three-way rotator, reading on both ports.
+     - testbench run ``workload`` (bins reach the output bit-exact over 128 frames, more than a
+       full turnover of the history)
+   * - R7
+     - With no spare slots and paths in ascending order, new samples of the next frame overwrote
+       slots before the filter read them.
+     - low
+     - The commutator writes only in cycles that the filter leaves free, from the sample FIFO.
+     - assertion in ``fmd_polyphase`` that no slot is written before its last read in the frame
+   * - R8
+     - RDS took its carrier only from the tripled pilot. A mono station with RDS has no pilot, and
+       a stereo station may carry RDS in quadrature to the tripled pilot, where a single-phase
+       mixer has zero gain.
+     - high
+     - RDS mixes to I and Q with its own 57 kHz NCO, seeded from the tripled pilot when present
+       and at nominal frequency otherwise, and tracks the carrier with a per-station Costas loop.
+       A pilot-present flag is reported.
+     - model cases with a mono station carrying RDS 5 Hz off 57 kHz and a stereo station with RDS
+       in quadrature (quality figures in the model section); the testbench workload carries both
+       stations bit-exact
+   * - R9
+     - The stereo and RDS decoder was to sit in two tower channels at 84% density before halos,
+       with 1,380 macro pins facing them.
+     - medium
+     - The tower channels hold only SRAM interface registers and hold cells. Stereo and RDS get
+       a region west of the tower, with the pilot loop in its own placement region.
+     - placement density by region in the first placed run (runs/)
+   * - R10
+     - The second filter row was 1,642 um wide with only 1,415 um west of the tower.
+     - medium
+     - ``u_hist1`` (MX) and ``u_hist2`` (R0) stack back to back with ``u_coef2`` beside them,
+       about 940 um.
+     - floorplan check in CI (legal macros, orientations, halos)
+   * - R11
+     - The block takes all of the 3% IR-drop limit, while the chip's own drop adds to it.
+     - medium
+     - No change. The project has one level, so there is nothing to share between levels. The 3%
+       is the block's own, measured from the chip's TopMetal2 crossings, and the integration
+       notes state it with the crossing pitch assumed.
+     - ``signoff run`` ir check with the crossings as sources (not yet run)
+   * - R12
+     - The outline was given as 2,200 by 1,470 um for 1.65 mm2, which is 51%, not 53%.
+     - low
+     - The outline is derived at 53% (about 2,160 by 1,440 um) and the floorplan script
+       computes it from the synthesized netlist.
+     - utilization check in CI on the placed design
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ``rst_fe_n`` falling alone near a core clock edge cleared the FIFO's read half
+       asynchronously while the commutator kept running, so one counter could count a sample and
+       the next not, leaving every later frame one sample off. ``rst_reg_n`` could cut a write
+       strobe the same way.
+     - high
+     - On ``clk_core`` the foreign resets are synchronized, assertion included, and used as
+       synchronous clears, and the pointer and request synchronizers are one stage longer, so the
+       clear arrives first. ``rst_core_n`` reaches ``reg_ack`` the same way on ``clk_reg``.
+     - testbench runs ``reset_fe`` and ``reset_reg``; the crossings check of sign-off (not yet
+       run on a layout)
+   * - S2
+     - The memory test wrote two-port SRAMs through port A and read them through port B. The
+       filter reads the history banks on both ports, so a stuck port A sense amplifier would pass
+       the test.
+     - medium
+     - A ``bist_port`` input selects port A or B of a two-port SRAM for each read and write, so
+       every port that the function uses can be tested.
+     - testbench run ``bist`` (both ports of every two-port SRAM)
+   * - S3
+     - The plan said coefficients survive a core reset, but an asynchronously reset address or
+       enable register could change a macro input inside its hold window and disturb a stored
+       word.
+     - medium
+     - The SRAM interface registers carry no reset, so reset assertion never changes a macro
+       input between clock edges and the coefficients do survive.
+     - testbench run ``reset_core`` (no reload after reset, output bit-exact); the timing of the
+       interface registers is static and needs no reset check
+   * - S4
+     - A station-table change in mid-frame mixed two stations in one burst and carried the old
+       station's loop, audio and RDS state into the new one.
+     - medium
+     - Table writes go to a pending copy that is applied when a block is complete, before the
+       oldest samples are copied, and a changed station restarts from zero state at its next
+       burst.
+     - testbench run ``collisions`` with the ``retune`` case (unchanged stations bit-exact,
+       moved stations from zero state)

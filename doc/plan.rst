@@ -1,0 +1,375 @@
+fmd specification
+=================
+
+fmd is the FM demodulator bank of a broadcast monitoring receiver. One instance takes a 12.8 MHz
+segment of the FM band as complex samples (14-bit I and Q at 12.8 MS/s), splits it into 64
+channels of 200 kHz with a 2x oversampled polyphase channelizer, and demodulates 48 of them as
+stereo FM with RDS. The results leave as 40-bit words on a valid/ready stream. The receiver chip
+carries two instances, one for each half of the band. The block is laid out flat as one level in
+IHP SG13G2, with a core clock of 137 MHz (7.30 ns).
+
+This page is the plan of record: rates and budgets, memories, clocks, floorplan, clock tree and
+power grid. What is seen at the ports and registers is in :doc:`interface`. Each unit's exact
+arithmetic, schedule and memory map is in its own section below, and the reference model that
+defines every output bit is described in the model section.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - SRAMs
+   * - Sample FIFO
+     - ``fmd_fe_fifo``
+     - ``clk_fe`` to ``clk_core``
+     -
+   * - Commutator and polyphase filter
+     - ``fmd_polyphase``
+     - ``clk_core`` (gated)
+     - ``u_hist0..2``, ``u_coef0..2``
+   * - Transform
+     - ``fmd_xform``
+     - ``clk_core`` (gated)
+     - ``u_xform0..1``
+   * - Bin buffer and station schedule
+     - ``fmd_binbuf``
+     - ``clk_core`` (gated)
+     - ``u_bin0..1``
+   * - Discriminator
+     - ``fmd_disc``
+     - ``clk_core`` (gated)
+     - ``u_loop0``
+   * - Stereo decoder
+     - ``fmd_stereo``
+     - ``clk_core`` (gated)
+     - ``u_loop1``, ``u_dec0``, ``u_dec1``
+   * - RDS decoder
+     - ``fmd_rds``
+     - ``clk_core`` (gated)
+     - ``u_dec2``
+   * - Output stream
+     - ``fmd_out``
+     - ``clk_core``
+     -
+   * - Register port
+     - ``fmd_regs``
+     - ``clk_reg`` to ``clk_core``
+     -
+   * - Memory test access and clear sequence
+     - ``fmd_bist``
+     - ``clk_core``
+     -
+
+The channelizer follows the M-path structure of *Digital Signal Processing in Radio Receivers and
+Transmitters* (section 7, Intentional aliasing with DSP): 64 paths with a decimation of 32, so each
+frame of 32 input samples gives 64 bins at 400 kS/s. The 2x oversampling needs the path outputs
+circularly shifted by 32 on alternate frames, which the transform does with its write address.
+
+Rates and budgets
+-----------------
+
+Everything in the core works to the frame. A frame is 32 input samples, which take 2.5 us at
+12.8 MS/s, or 342.5 cycles of the 137 MHz clock. Each unit is budgeted in core cycles against
+342 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Work per frame
+     - Core cycles
+   * - Polyphase filter
+     - 64 paths of TAPS products each, TAPS/2 lanes of one complex-by-real product a cycle
+     - 64 x TAPS / (TAPS/2) = 128
+   * - Transform
+     - 64 reads and 64 writes in the first pass, 64 reads in the second, on one single-port half
+     - 192 accesses plus pipeline latency
+   * - Discriminator
+     - 6 bursts of 8 samples, 6 cycles a sample plus a context switch of at most 6 cycles
+     - 6 x 54 = 324
+   * - Stereo and RDS decoder
+     - in step with the discriminator's bursts
+     - 324
+   * - Output stream
+     - 6 audio words and now and then an RDS word
+     - 6 to 7 transfers
+
+The discriminator is the binding budget. A burst of 54 cycles serves 8 samples, so one
+discriminator handles 8 x 137 / 54 = 20.30 M station samples/s, against 48 x 400 kS/s =
+19.2 M needed, a margin of 5.7%. The testbench measures it from two performance counters (bursts
+completed and core cycles spent in bursts) and prints it as ``station_msps``. The specification's
+goal is at least 20.2, which holds a burst to 54 cycles on average.
+
+The bin buffer holds eight blocks of 64 bins. After block j is written, the six stations s with
+floor(s/6) = j mod 8 are demodulated. Burst n of a station in group g takes the bins of frames
+g-7+8n to g+8n in time order, so every station sees its own 400 kS/s stream in bursts of eight.
+The oldest of those eight samples lies in the block that the next transform overwrites in the
+same frame, so the bin buffer copies the six oldest samples into a holding register before the
+group starts.
+
+The output stream carries 48 x 50 kS/s = 2.4 M audio words/s and about 2,200 RDS words/s,
+against a port that can move one word in every core cycle. The FIFO of 16 words rides out short
+stalls of the receiving side. The demodulator never stalls, so a word that meets a full FIFO is
+dropped and counted.
+
+Sizing parameter
+----------------
+
+``TAPS`` is the number of taps per path: planned 6, accepted 4, 6 or 8. It is even because the
+filter computes paths p and 63-p together from one coefficient read (the prototype is linear
+phase). The filter has TAPS/2 lanes, so the 128-cycle frame holds at every setting. TAPS moves the
+filter's size by about 1,100 cells for each step of two, and is set to bring the placed design
+nearest the planned 31,000 cells (see runs/).
+
+Memories
+--------
+
+Every SRAM sits behind one of two wrappers (``fmd_sram_1p``, ``fmd_sram_2p``). The wrapper holds
+the input registers and the read-data capture registers beside the macro, ties ``A_DLY`` and
+``B_DLY`` to 1 as the datasheet requires, and ties the bit masks high because every write is a
+full word. The memory test reaches every macro through its own BIST pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+     - Words used
+   * - ``u_hist0..2``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - path history, 64 x TAPS slots, bank = (slot div 64) mod 3
+     - 128 of 256 at TAPS = 6
+   * - ``u_coef0..2``
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - prototype coefficients, 32 x TAPS distinct values
+     - 64 of 256 at TAPS = 6
+   * - ``u_xform0..1``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - transform ping-pong, one complex word of 32 + 32 bits
+     - 64
+   * - ``u_bin0..1``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - bin buffer, eight blocks of 64 bins of 16 + 16 bits
+     - 256
+   * - ``u_loop0``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - discriminator loop state, one word a station
+     - 48
+   * - ``u_loop1``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - pilot loop state, one word a station
+     - 48
+   * - ``u_dec0..2``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - L+R, L-R and RDS filter histories and state, five words a station
+     - 240
+
+Read timing
+~~~~~~~~~~~
+
+At the slow corner a macro's clock-to-output is 5.2 to 5.6 ns of the 7.30 ns period. We therefore
+capture every read-data bit in a register placed at the macro's pin edge, with no logic between.
+A request presented in cycle c is registered at the end of c, sampled by the macro at the end of
+c+1, and its data is in the capture register during c+3. Every unit's schedule is built on this
+three-cycle latency.
+
+The read path then has 7.30 - 0.219 (uncertainty) - 5.6 - about 0.1 (setup) = 1.4 ns for the wire
+from the macro pin to the capture register. The macros need 0.85 to 1.03 ns of input hold at the
+slow corner and 0.34 to 0.40 ns at the fast corner, while a register's clock-to-output is about
+0.35 ns at the slow corner. We clock each SRAM a few hundred picoseconds ahead of its interface
+registers. With an offset of 0.3 ns the hold deficit at the slow corner shrinks from about 0.7 ns
+to about 0.4 ns, which delay cells at the launching registers cover, and the read path gains the
+same 0.3 ns.
+
+The two-port macros have no collision logic. Every schedule avoids writing an address on one port
+while the other port accesses it in the same cycle, and an assertion in the wrapper checks it.
+
+Clear sequence and zero state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SRAM words are not reset. After every core reset, and after every exit from memory test, a clear
+sequence writes zero to every word of the path history, bin buffer, loop state and filter
+histories (256 cycles, all macros together), with ``out_valid`` low and input samples discarded.
+Every per-station state word is laid out so that all zeros is a valid start (frequencies are
+stored as offsets from their nominal value). A core reset therefore restarts every station from
+zero state. The coefficients are kept: the wrapper's input registers carry no reset, so an
+asynchronous reset never changes a macro input between clock edges, and no stored word can be
+disturbed.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Frequency
+     - Period
+     - Domain holds
+   * - core
+     - ``clk_core``
+     - 137 MHz
+     - 7.30 ns
+     - everything but the two crossings' foreign halves
+   * - front end
+     - ``clk_fe``
+     - 51.2 MHz
+     - 19.53125 ns
+     - write half of the sample FIFO
+   * - register port
+     - ``clk_reg``
+     - 25 MHz
+     - 40.0 ns
+     - request and acknowledge half of the register port
+
+The three clocks are asynchronous to each other. Each domain has its own active-low reset
+(``rst_core_n``, ``rst_fe_n``, ``rst_reg_n``), asserted asynchronously and released through a
+reset synchronizer in that domain. Each crossing is reset as a unit. On ``clk_fe`` and ``clk_reg``
+the whole domain belongs to its crossing, so both resets clear it asynchronously and each is
+released through a synchronizer. On ``clk_core`` a foreign reset must never asynchronously clear
+registers that feed running core logic, because the falling edge can reach one counter before a
+clock edge and another after it. The foreign resets are therefore synchronized onto ``clk_core``,
+assertion included, and act as synchronous clears, and the pointer and request synchronizers are
+one stage longer than the reset synchronizers, so that the clear arrives first. The details, and
+what a reset of each domain alone does to the ports, are in :doc:`interface`.
+
+Two unit clock gates (``fmd_clock_gate`` on sg13g2_slgcp_1) serve the channelizer and the
+demodulator. They are open while the run bit is set, during the clear sequence and during memory
+test, and forced open in ``test_mode``.
+
+There are two modes. ``func`` is normal operation. ``shift`` is scan shift, with all three clock
+ports carrying the tester's 20 MHz clock (50 ns), ``scan_en`` high and ``test_mode`` high. In
+``test_mode`` the clock gates are forced on and the reset synchronizers are bypassed, so every
+register is controllable from the ports. There are eight chains: six on ``clk_core``, one on
+``clk_fe`` and one on ``clk_reg``.
+
+Unit sections
+-------------
+
+.. include:: plan/channelizer.rst
+
+.. include:: plan/discriminator.rst
+
+.. include:: plan/stereo.rst
+
+.. include:: plan/rds.rst
+
+.. include:: plan/model.rst
+
+Floorplan
+---------
+
+The core is sized from the synthesized netlist at 53% utilization, counted as standard cells and
+macros over the core, with a 3:2 outline. The fifteen macros cover 1.047 mm2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (mm2)
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - 5
+     - 0.481
+   * - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - 236.80 x 118.78
+     - 3
+     - 0.084
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.48 x 64.36
+     - 4
+     - 0.202
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - 3
+     - 0.280
+
+With about 0.6 mm2 of standard cells, 1.65 mm2 at 53% gives a core of 3.11 mm2, and a 3:2 outline
+of about 2,160 by 1,440 um, of which the macros cover about a third. Their pin edges add up to
+9.7 mm against a core perimeter of 7.2 mm, so they can't all stand in one ring. We stack them as
+back-to-back pairs with logic channels between the pairs. The floorplan script computes the
+outline from the netlist of each run and prints it.
+
+Every macro keeps R0 or MX, so its Metal4 supply pins run north-south and Metal5 straps can cross
+them. Each macro's pin edge faces the logic of its unit, and channels are at least 80 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Logic
+     - Macros
+   * - North edge, west of the tower
+     - polyphase lanes below the history banks, placed to reach all three
+     - ``u_hist0``, ``u_coef0``, ``u_coef1`` facing south, then a filter channel, then ``u_hist1``
+       (MX) back to back on ``u_hist2`` (R0), with ``u_coef2`` beside them
+   * - East edge, a tower from north to south
+     - only the SRAM interface registers and their hold cells in the channels
+     - ``u_dec0`` facing south at the top, then the pairs ``u_dec1``/``u_dec2``,
+       ``u_loop0``/``u_loop1``, ``u_bin0``/``u_bin1``, ``u_xform0``/``u_xform1``, with channels of
+       about 100 um
+   * - West of the tower, north to south
+     - stereo and RDS decoder, discriminator, transform, each beside its memories
+     -
+   * - Inside those
+     - the discriminator loop and the pilot loop, each in a compact placement region of its own
+     -
+   * - West edge
+     - sample FIFO and commutator
+     -
+   * - South edge
+     - register port, memory test fan-out, scan ports
+     -
+   * - North-east, at the west mouth of the top tower channel
+     - output FIFO and interface registers, with the revision A pins on the north edge just west
+       of the tower
+     -
+
+The six-cycle loops must each be placed compactly: a loop of sine lookup, two multipliers, phase
+detector and loop filter spread over the die can't close in six stages.
+
+Clock tree
+----------
+
+The core clock enters at the south-west corner, while most SRAMs lie along the north and east
+edges. The far end of the tower is about 3.6 mm of Manhattan wire from the clock pin, and the
+limits are 3.0 ns of insertion delay and 0.6 ns of skew at the slow corner. We build our own
+trunk: a buffered route on Metal4 and Metal5 at double width from the clock pin to a tap near the
+centroid of the sinks, and then a balanced tree with leaves of at most eight sinks (the library's
+fanout limit). The output interface registers hang on an early branch (at most 2.0 ns), and the
+rest of the tree stays within 2.6 ns, so skew stays within 0.6 ns. Each SRAM is clocked ahead of
+its interface registers by the offset derived under Read timing. ``clk_fe`` and ``clk_reg`` get
+small local trees near their edges.
+
+The early branch exists for revision B. Its output budget is 7.30 x 0.48 - 0.219 = 3.285 ns. With
+clock-to-output, a buffer and up to 785 um of wire past the tower (about 0.99 ns with derate),
+the output registers can have at most about 2.2 ns of insertion delay, and a tree balanced to the
+tower's far end would give up to 3.0 ns. The clock tree is frozen for the revision B ECO, so the
+branch must be right in revision A.
+
+Power grid
+----------
+
+The grid has Metal1 rails, Metal5 straps east-west and TopMetal1 straps north-south, with the
+block's supply pins on TopMetal1. TopMetal2 belongs to the chip, which feeds our TopMetal1 straps
+where its own straps cross them. The macros' Metal4 supply pins are crossed by Metal5 straps in a
+macro grid. Signals stay on Metal1 to Metal5. The static IR drop is analyzed with the TopMetal2
+crossings as sources and allowed 3% per rail. The block is one level, so the 3% is its own, and
+:doc:`integration` states the crossing pitch assumed, so that the chip can budget its own drop on
+top.
+
+Sign-off
+--------
+
+There is one level, ``fmd``, configured in signoff/fmd.toml with the specification's limits in
+signoff/fmd.limits.toml. Revision B gets its own configuration with its own port budgets, the
+same limits and a frozen table against revision A. What is not yet met is listed in
+signoff/pending with its figure.

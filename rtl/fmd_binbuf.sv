@@ -1,4 +1,10 @@
-// Stub: ports only, replaced by the unit's RTL
+// Eight-block bin buffer and station group schedule
+//
+// Bins of frame m are written into block j = m mod 8 through port A. After block_done the six
+// stations of group j have their oldest sample (block j+1) copied into a holding register,
+// because the next frame overwrites that block while the group is still being read, and then
+// group_start is raised. The discriminator reads ages 1 to 7 through port B and age 0 from the
+// holding register, all with a latency of three cycles.
 module fmd_binbuf (
   input  logic        clk,
   input  logic        rst_n,
@@ -22,26 +28,162 @@ module fmd_binbuf (
   output logic [63:0] bist_q
 );
 
-  assign group_start = '0;
-  assign group = '0;
-  assign sample_data = '0;
+  localparam int SLOTS = 6;
 
-  logic [63:0] bist_q_bin0;
+  // copy sequence, counted in cycles after block_done
+  localparam logic [3:0] COPY_READ_FIRST = 4'd2;
+  localparam logic [3:0] COPY_READ_LAST = 4'd7;
+  localparam logic [3:0] COPY_CAPTURE_FIRST = 4'd5;
+  localparam logic [3:0] COPY_CAPTURE_LAST = 4'd10;
+  localparam logic [3:0] COPY_LAST = 4'd10;
+
+  // block sequencing
+  logic [2:0] write_block;
+  logic [3:0] copy_count;
+  logic       copying;
+  logic       group_active;
+
+  assign copying = (copy_count != 4'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_block <= '0;
+      group <= '0;
+      copy_count <= '0;
+      group_start <= 1'b0;
+      group_active <= 1'b0;
+    end else if (dp_clear) begin
+      write_block <= '0;
+      group <= '0;
+      copy_count <= '0;
+      group_start <= 1'b0;
+      group_active <= 1'b0;
+    end else begin
+      group_start <= (copy_count == COPY_LAST);
+      if (block_done) begin
+        write_block <= write_block + 3'd1;
+        group <= write_block;
+        copy_count <= 4'd1;
+        group_active <= 1'b0;
+      end else if (copying) begin
+        copy_count <= (copy_count == COPY_LAST) ? 4'd0 : copy_count + 4'd1;
+      end
+      if (group_start) begin
+        group_active <= 1'b1;
+      end
+    end
+  end
+
+  // copy reads of the oldest block through port A, one station a cycle
+  logic       copy_read;
+  logic [2:0] copy_read_slot;
+  logic [5:0] copy_station;
+  logic [5:0] copy_bin;
+  logic [2:0] oldest_block;
+  logic [5:0] group_bin [SLOTS];
+
+  assign copy_read = (copy_count >= COPY_READ_FIRST) && (copy_count <= COPY_READ_LAST);
+  assign copy_read_slot = 3'(copy_count - COPY_READ_FIRST);
+  assign copy_station = 6'(group) * 6'd6 + 6'(copy_read_slot);
+  assign copy_bin = station_bin[6 * copy_station +: 6];
+  assign oldest_block = group + 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (copy_read) begin
+      group_bin[copy_read_slot] <= copy_bin;
+    end
+  end
+
+  // port A: the clear, bins of the frame, or the copy
+  logic        bin_a_req [2];
+  logic        bin_a_we;
+  logic [7:0]  bin_a_addr;
+  logic [31:0] bin_a_wdata;
+
+  always_comb begin
+    bin_a_we = 1'b1;
+    bin_a_addr = {write_block[1:0], bin_index};
+    bin_a_wdata = {bin_re, bin_im};
+    bin_a_req[0] = bin_valid && !write_block[2];
+    bin_a_req[1] = bin_valid && write_block[2];
+    if (clear_active) begin
+      bin_a_addr = clear_addr;
+      bin_a_wdata = '0;
+      bin_a_req[0] = 1'b1;
+      bin_a_req[1] = 1'b1;
+    end else if (copy_read) begin
+      bin_a_we = 1'b0;
+      bin_a_addr = {oldest_block[1:0], copy_bin};
+      bin_a_req[0] = !oldest_block[2];
+      bin_a_req[1] = oldest_block[2];
+    end
+  end
+
+  // port B: discriminator reads, age a from block group + 1 + a
+  logic [2:0] sample_block;
+  logic       bin_b_req [2];
+  logic [7:0] bin_b_addr;
+
+  assign sample_block = group + 3'd1 + sample_age;
+  assign bin_b_req[0] = sample_req && (sample_age != 3'd0) && !sample_block[2];
+  assign bin_b_req[1] = sample_req && (sample_age != 3'd0) && sample_block[2];
+  assign bin_b_addr = {sample_block[1:0], group_bin[sample_slot]};
+
+  logic [31:0] bin_a_rdata [2];
+  logic [31:0] bin_b_rdata [2];
+  logic [63:0] bist_q_bin [2];
+
   fmd_sram_2p #(.WORDS(256), .BITS(32), .ID(fmd_pkg::ID_BIN0)) u_bin0 (
     .clk(clk), .mem_hold(mem_hold),
-    .a_req(1'b0), .a_we(1'b0), .a_addr('0), .a_wdata('0), .a_rdata(),
-    .b_req(1'b0), .b_we(1'b0), .b_addr('0), .b_wdata('0), .b_rdata(),
-    .bist_bus(bist_bus), .bist_q(bist_q_bin0)
+    .a_req(bin_a_req[0]), .a_we(bin_a_we), .a_addr(bin_a_addr), .a_wdata(bin_a_wdata), .a_rdata(bin_a_rdata[0]),
+    .b_req(bin_b_req[0]), .b_we(1'b0), .b_addr(bin_b_addr), .b_wdata('0), .b_rdata(bin_b_rdata[0]),
+    .bist_bus(bist_bus), .bist_q(bist_q_bin[0])
   );
 
-  logic [63:0] bist_q_bin1;
   fmd_sram_2p #(.WORDS(256), .BITS(32), .ID(fmd_pkg::ID_BIN1)) u_bin1 (
     .clk(clk), .mem_hold(mem_hold),
-    .a_req(1'b0), .a_we(1'b0), .a_addr('0), .a_wdata('0), .a_rdata(),
-    .b_req(1'b0), .b_we(1'b0), .b_addr('0), .b_wdata('0), .b_rdata(),
-    .bist_bus(bist_bus), .bist_q(bist_q_bin1)
+    .a_req(bin_a_req[1]), .a_we(bin_a_we), .a_addr(bin_a_addr), .a_wdata(bin_a_wdata), .a_rdata(bin_a_rdata[1]),
+    .b_req(bin_b_req[1]), .b_we(1'b0), .b_addr(bin_b_addr), .b_wdata('0), .b_rdata(bin_b_rdata[1]),
+    .bist_bus(bist_bus), .bist_q(bist_q_bin[1])
   );
 
-  assign bist_q = bist_q_bin0 | bist_q_bin1;
+  assign bist_q = bist_q_bin[0] | bist_q_bin[1];
+
+  // holding copy of age 0, captured three cycles after each copy read
+  logic [31:0] holding [SLOTS];
+  logic [2:0]  capture_slot;
+
+  assign capture_slot = 3'(copy_count - COPY_CAPTURE_FIRST);
+
+  always_ff @(posedge clk) begin
+    if ((copy_count >= COPY_CAPTURE_FIRST) && (copy_count <= COPY_CAPTURE_LAST)) begin
+      holding[capture_slot] <= oldest_block[2] ? bin_a_rdata[1] : bin_a_rdata[0];
+    end
+  end
+
+  // sample data three cycles after the request
+  logic       high_macro_pipe [3];
+  logic       holding_pipe [3];
+  logic [2:0] slot_pipe [3];
+
+  always_ff @(posedge clk) begin
+    high_macro_pipe[0] <= sample_block[2];
+    holding_pipe[0] <= (sample_age == 3'd0);
+    slot_pipe[0] <= sample_slot;
+    for (int i = 1; i < 3; i++) begin
+      high_macro_pipe[i] <= high_macro_pipe[i - 1];
+      holding_pipe[i] <= holding_pipe[i - 1];
+      slot_pipe[i] <= slot_pipe[i - 1];
+    end
+  end
+
+  assign sample_data = holding_pipe[2] ? holding[slot_pipe[2]] : (high_macro_pipe[2] ? bin_b_rdata[1] : bin_b_rdata[0]);
+
+  // samples are read only while a group runs
+  assert property (@(posedge clk) disable iff (!rst_n) sample_req |-> group_active);
+
+  // While group j runs, bins go only to block j+1, whose age 0 samples are already held, so
+  // no slot of ages 1 to 7 is overwritten.
+  assert property (@(posedge clk) disable iff (!rst_n) (bin_valid && group_active) |-> (write_block == group + 3'd1));
 
 endmodule

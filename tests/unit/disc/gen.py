@@ -45,6 +45,9 @@ def main():
     parser.add_argument("--kp", type=int, default=disc.DEFAULT_KP)
     parser.add_argument("--ki", type=int, default=disc.DEFAULT_KI)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--group0", type=int, default=0, help="group of the first frame")
+    parser.add_argument("--clear-frame", type=int, default=-1,
+                        help="frame in whose group the bench runs a clear sequence")
     parser.add_argument("--corrupt", action="store_true", help="flip one expected bit")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -62,7 +65,17 @@ def main():
     fresh[1::7, args.bursts // 2] = True
     fresh[2::3, args.bursts - 1] = True
 
-    mpx = disc.demodulate(z_re, z_im, args.kp, args.ki, fresh)
+    # After a clear every station's next burst starts from zero state, read from the
+    # cleared u_loop0 and not through station_fresh, so only the model is told.
+    restart = fresh.copy()
+    if args.clear_frame >= 0:
+        for station in range(STATIONS):
+            first_frame = (station // 6 - args.group0) % 8
+            runs = max(0, (args.clear_frame - first_frame) // 8 + 1)
+            if runs < args.bursts:
+                restart[station, runs] = True
+
+    mpx = disc.demodulate(z_re, z_im, args.kp, args.ki, restart)
     if args.corrupt:
         mpx[17, 3 * 8 + 5] ^= 1
 

@@ -13,6 +13,7 @@ mkdir -p "$build"
 
 python3 "$here/gen.py" --out "$build/default" --bursts 10
 python3 "$here/gen.py" --out "$build/gains" --bursts 8 --kp 2 --ki 4 --seed 2
+python3 "$here/gen.py" --out "$build/clear" --bursts 6 --group0 5 --clear-frame 21
 python3 "$here/gen.py" --out "$build/corrupt" --bursts 4 --corrupt
 
 verilator --binary --timing -sv -j 2 --top-module tb_disc -Mdir "$build/obj" -o tb_disc \
@@ -23,6 +24,7 @@ verilator --binary --timing -sv -j 2 --top-module tb_disc -Mdir "$build/obj" -o 
 
 "$build/obj/tb_disc" +dir="$build/default" +bursts=10 +kp=0 +ki=8 +group0=3
 "$build/obj/tb_disc" +dir="$build/gains" +bursts=8 +kp=2 +ki=4 +group0=6
+"$build/obj/tb_disc" +dir="$build/clear" +bursts=6 +kp=0 +ki=8 +group0=5 +clear_frame=21
 
 # the compare must catch a single flipped bit
 if "$build/obj/tb_disc" +dir="$build/corrupt" +bursts=4 +kp=0 +ki=8 > "$build/corrupt.log" 2>&1; then

@@ -69,6 +69,7 @@ module tb_disc;
   logic        fresh_flags [STATIONS * MAX_BURSTS];
   int          bursts;
   int          first_group;
+  int          clear_frame;
   string       dir;
 
   initial begin
@@ -77,6 +78,7 @@ module tb_disc;
     if (!$value$plusargs("kp=%d", kp)) $fatal(1, "missing +kp");
     if (!$value$plusargs("ki=%d", ki)) $fatal(1, "missing +ki");
     if (!$value$plusargs("group0=%d", first_group)) first_group = 0;
+    if (!$value$plusargs("clear_frame=%d", clear_frame)) clear_frame = -1;
     if (bursts > MAX_BURSTS) $fatal(1, "too many bursts");
     $readmemh({dir, "/bins.hex"}, bin_words, 0, STATIONS * bursts * 8 - 1);
     $readmemh({dir, "/mpx.hex"}, expected, 0, STATIONS * bursts * 8 - 1);
@@ -130,14 +132,29 @@ module tb_disc;
       group_runs[g]++;
       @(negedge clk);
       group_start <= 1'b0;
-      repeat (gaps[frame % 4] - 4) @(negedge clk);
+      if (frame == clear_frame) begin
+        // clear sequence in the middle of the group's second burst
+        repeat (100) @(negedge clk);
+        dp_clear <= 1'b1;
+        for (int a = 0; a < 256; a++) begin
+          @(negedge clk);
+          clear_active <= 1'b1;
+          clear_addr <= 8'(a);
+        end
+        @(negedge clk);
+        clear_active <= 1'b0;
+        dp_clear <= 1'b0;
+        repeat (20) @(negedge clk);
+      end else begin
+        repeat (gaps[frame % 4] - 5) @(negedge clk);
+      end
     end
     repeat (400) @(negedge clk);
     finish_run();
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || dp_clear) begin
       station_fresh <= '0;
     end else begin
       for (int s = 0; s < STATIONS; s++) begin
@@ -199,6 +216,51 @@ module tb_disc;
     if (errors <= 10) $display("MISMATCH cycle %0d: %s", cycle, what);
   endtask
 
+  // what a clear cuts off: the rest of the group that was running
+  int group_outputs;
+  int group_done;
+  int group_active;
+  int group_requests;
+  int lost_outputs;
+  int lost_bursts;
+  int lost_active;
+  int lost_requests;
+  logic dp_clear_d;
+
+  initial begin
+    lost_outputs = 0;
+    lost_bursts = 0;
+    lost_active = 0;
+    lost_requests = 0;
+    group_outputs = 0;
+    group_done = 0;
+    group_active = 0;
+    group_requests = 0;
+    dp_clear_d = 1'b1;
+  end
+
+  always @(posedge clk) begin
+    dp_clear_d <= dp_clear;
+    if (group_start) begin
+      group_outputs = 0;
+      group_done = 0;
+      group_active = 0;
+      group_requests = 0;
+    end
+    if (mpx_valid) group_outputs++;
+    if (burst_done) group_done++;
+    if (burst_active) group_active++;
+    if (sample_req) group_requests++;
+    if (dp_clear && !dp_clear_d && rst_n) begin
+      lost_outputs += 48 - group_outputs;
+      lost_bursts += 6 - group_done;
+      lost_active += 324 - group_active;
+      lost_requests += 48 - group_requests;
+      slot = 0;
+      in_burst_index = 0;
+    end
+  end
+
   always @(posedge clk) begin
     cycle++;
     if (mpx_valid) begin
@@ -240,7 +302,7 @@ module tb_disc;
       active_run++;
       active_cycles++;
     end else if (active_run != 0) begin
-      if (active_run != 324) report($sformatf("burst_active ran %0d cycles", active_run));
+      if (active_run != 324 && !dp_clear) report($sformatf("burst_active ran %0d cycles", active_run));
       groups_seen++;
       active_run = 0;
     end
@@ -253,10 +315,11 @@ module tb_disc;
   task automatic finish_run();
     int samples;
     samples = STATIONS * bursts * 8;
-    if (checked != samples) report($sformatf("%0d MPX samples, expected %0d", checked, samples));
-    if (bursts_done != STATIONS * bursts) report($sformatf("%0d bursts done", bursts_done));
-    if (active_cycles != 54 * STATIONS * bursts) report("burst_active cycle count");
-    if (sample_requests != samples) report($sformatf("%0d sample requests", sample_requests));
+    if (checked != samples - lost_outputs) report($sformatf("%0d MPX samples, expected %0d", checked, samples - lost_outputs));
+    if (bursts_done != STATIONS * bursts - lost_bursts) report($sformatf("%0d bursts done", bursts_done));
+    if (active_cycles != 54 * STATIONS * bursts - lost_active) report("burst_active cycle count");
+    if (sample_requests != samples - lost_requests) report($sformatf("%0d sample requests", sample_requests));
+    if (clear_frame >= 0 && lost_outputs == 0) report("the clear cut off nothing");
     $display("disc bench: kp %0d ki %0d, %0d MPX samples checked, %0d bursts, %0d burst_active cycles, %0d errors",
              kp, ki, checked, bursts_done, active_cycles, errors);
     if (errors != 0) $fatal(1, "disc bench FAILED");

@@ -90,7 +90,7 @@ module fmd_sram_1p #(
     end
   endgenerate
 
-  // no access next to a BIST_EN edge
-  assert property (@(posedge clk) $changed(bist_en_q) |-> !(men_q | bist_men_q) && !$past(men_q | bist_men_q));
+  // no access next to a BIST_EN edge; the registers start unknown in four-state simulation
+  assert property (@(posedge clk) !$isunknown({bist_en_q, $past(bist_en_q)}) && $changed(bist_en_q) |-> !(men_q | bist_men_q) && !$past(men_q | bist_men_q));
 
 endmodule

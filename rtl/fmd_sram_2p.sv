@@ -106,8 +106,8 @@ module fmd_sram_2p #(
     end
   endgenerate
 
-  // no access next to a BIST_EN edge
-  assert property (@(posedge clk) $changed(bist_en_q) |-> !(a_men_q | b_men_q | bist_a_men_q | bist_b_men_q) && !$past(a_men_q | b_men_q | bist_a_men_q | bist_b_men_q));
+  // no access next to a BIST_EN edge; the registers start unknown in four-state simulation
+  assert property (@(posedge clk) !$isunknown({bist_en_q, $past(bist_en_q)}) && $changed(bist_en_q) |-> !(a_men_q | b_men_q | bist_a_men_q | bist_b_men_q) && !$past(a_men_q | b_men_q | bist_a_men_q | bist_b_men_q));
 
   // the macro has no collision logic: one address is never written and accessed on the other port together
   assert property (@(posedge clk) (a_men_q && b_men_q && (a_wen_q || b_wen_q)) |-> (a_addr_q != b_addr_q));

@@ -1,0 +1,17 @@
+# Tool bindings of the fmd flow: synthesis, layout, simulation and equivalence
+
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= /usr/local/bin/laypnr
+SIM_EXE ?= poppy
+EQUIV_EXE ?= eqcheck
+
+# synthesis
+$(SYNTH_DIR)/fmd.v: $(RTL) constraints/fmd_flow.sdc tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	FMD_RTL="$(RTL)" FMD_SDC=constraints/fmd_flow.sdc NUM_CORES=$(NUM_CORES) \
+	  $(SYNTH_EXE) tools/synth.tcl $(SYNTH_DIR) $(TAPS) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	tail -5 $(SYNTH_DIR)/synth.log
+
+# layout steps run the flow's scripts in the place and route tool
+PNR_RUN = $(PNR_EXE) -exit -no_init

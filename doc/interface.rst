@@ -225,9 +225,9 @@ The first access after a core reset behaves as follows.
   before the reset, but whose acknowledge was lost, is carried out again, so a write takes effect
   after the reset.
 * The sample FIFO ignores ``fe_valid`` at the first four rising edges of ``clk_fe`` after
-  ``rst_core_n`` rises and takes it at the sixth at the latest (the fifth in simulation at the
-  nominal frequencies). Samples are then discarded by the core until ``RUN`` is set and the clear
-  sequence has ended.
+  ``rst_core_n`` rises. It takes it from the fifth edge, or from the sixth or seventh when
+  synchronizers resolve late. Samples are then discarded by the core until ``RUN`` is set and
+  the clear sequence has ended.
 * ``out_valid`` stays low until the first output word, which needs ``RUN``.
 * A memory test entry waits until the clear sequence has ended.
 
@@ -241,10 +241,10 @@ presented while the reset is low are lost. Nothing else in the core is reset. Th
 the output stream and the memory test port are unaffected.
 
 The FIFO ignores ``fe_valid`` at the first four rising edges of ``clk_fe`` after ``rst_fe_n``
-rises and takes it at the sixth at the latest (the fifth in simulation). The channelizer does not
-realign its frames, so the frames that span the gap mix samples from before and after it, and the
-stations see a disturbance lasting about TAPS frames. A core reset after a front-end reset gives
-an exact restart from frame 0.
+rises. It takes it from the fifth edge, or from the sixth when a synchronizer resolves late. The
+channelizer does not realign its frames, so the frames that span the gap mix samples from before
+and after it, and the stations see a disturbance lasting about TAPS frames. A core reset after a
+front-end reset gives an exact restart from frame 0.
 
 Register port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -252,8 +252,9 @@ Register port reset alone
 Asserting ``rst_reg_n`` clears ``reg_ack``, ``reg_rdata`` and the captured request at once. The
 core sees the request drop and its request path is cleared within three ``clk_core`` cycles. An
 access that the core had already started when the reset was asserted is completed inside the core
-(a write takes effect) but is not acknowledged. Any other access in flight is not carried out.
-The registers, the datapath and the other ports are unaffected.
+(a write takes effect) but is not acknowledged. Any other access in flight is not carried out, so
+the host repeats an access that was not acknowledged. The registers, the datapath and the other
+ports are unaffected.
 
 After release, the port samples ``reg_req`` from the third rising edge of ``clk_reg`` after
 ``rst_reg_n`` rises (the fourth if the synchronizer resolves late). A request raised earlier is
@@ -277,11 +278,12 @@ An access is a four-phase handshake on ``clk_reg``.
    next access only after it samples ``reg_ack`` low.
 
 The request crosses to the core through a three-stage synchronizer and the acknowledge returns
-through a two-stage synchronizer and the ``reg_ack`` register. A register access is acknowledged
-at the fourth or fifth rising edge of ``clk_reg`` after the capture edge, and ``reg_ack`` falls at
-the third or fourth edge after ``reg_req`` is sampled low. One access therefore takes about nine
-cycles of ``clk_reg``. A coefficient access also waits for a cycle in which the filter leaves the
-coefficient bank free, which adds at most one frame (2.5 us).
+through a two-stage synchronizer and the ``reg_ack`` register. For a register access, ``reg_ack``
+rises at the third rising edge of ``clk_reg`` after the capture edge, and falls at the third edge
+after the edge that samples ``reg_req`` low. Each can be one edge later when a synchronizer
+resolves late. A host that samples ``reg_ack`` and answers at the next edge completes one access
+in about ten cycles of ``clk_reg`` (400 ns). A coefficient access also waits for a cycle in which
+the filter leaves the coefficient bank free, which adds at most one frame (2.5 us).
 
 Accesses are served in the clear sequence as at any other time. Coefficient accesses are held while
 memory test is active and are acknowledged after it ends, because the coefficient SRAMs are then
@@ -317,7 +319,7 @@ the core reset only.
    * - 0x002
      - STATUS
      - RO
-     - TAPS << 8
+     - 0x600
      - [0] running, [1] clear sequence active, [2] memory test active, [15:8] taps per path
        (TAPS, 6 in this build)
    * - 0x003
@@ -328,17 +330,17 @@ the core reset only.
    * - 0x004
      - PILOT_GAINS
      - RW
-     - see note
+     - 0x83
      - [3:0] pilot loop proportional gain kp, [7:4] integral gain ki
    * - 0x005
      - PILOT_THRESHOLD
      - RW
-     - see note
+     - 0x200
      - [15:0] pilot level above which the pilot counts as present
    * - 0x006
      - RDS_GAINS
      - RW
-     - see note
+     - 0x85
      - [3:0] Costas loop gain, [7:4] bit timing loop gain
    * - 0x008
      - FRAME_COUNT
@@ -397,8 +399,8 @@ the core reset only.
      - kept
      - [15:0] prototype coefficient h[n], two's complement. Reads return it zero-extended.
 
-Note on reset values: the reset values of PILOT_GAINS, PILOT_THRESHOLD and RDS_GAINS are the
-defaults of the stereo and RDS decoders and are added here when they are fixed.
+The gain reset values are the model's defaults: discriminator kp 0 and ki 8, pilot loop kp 3 and
+ki 8, pilot threshold 512, Costas gain 5 and timing gain 8.
 
 PILOT_PRESENT and RDS_SYNC are updated once per burst of the station and are cleared with
 FRAME_COUNT at the start of every clear sequence. The gain registers act at once, so a change
@@ -476,7 +478,7 @@ Front-end interface
 A sample (``fe_i``, ``fe_q``) is presented with ``fe_valid`` high for one ``clk_fe`` cycle. The
 block is built for 12.8 MS/s, one sample every fourth cycle on average. The FIFO holds 16 samples
 and rides out the filter's busy phase. A sample that arrives at a full FIFO is lost without
-indication, and an assertion in the FIFO reports it in simulation.
+indication.
 
 The core discards samples while it is not running. Frame 0 begins with the first sample taken
 from the FIFO while running. For a bit-exact comparison with the model, present the first sample

@@ -195,7 +195,7 @@ module tb_fifo;
       #(600);
     end
     $display("core reset: first sample taken at clk_fe edge %0d to %0d after release", min_core_edges, max_core_edges);
-    check(min_core_edges >= 4 && max_core_edges <= 6, "first sample after a core reset within edges 4 to 6");
+    check(min_core_edges >= 5 && max_core_edges <= 7, "first sample after a core reset within edges 5 to 7");
 
     // front-end reset alone
     for (int trial = 0; trial < 40; trial++) begin

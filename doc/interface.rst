@@ -440,7 +440,8 @@ Output stream
 A word is transferred at every rising edge of ``clk_core`` at which ``out_valid`` and
 ``out_ready`` are both high. ``out_valid`` never falls, and ``out_data`` never changes, while a
 word waits to be taken, except on a core reset or a memory test entry. ``out_ready`` may be high
-or low in any cycle. At full ready the port moves one word per cycle.
+or low in any cycle. At full ready the port moves one word per cycle. While ``out_valid`` is low,
+``out_data`` holds the last word offered (0 after a core reset).
 
 .. list-table::
    :header-rows: 1

@@ -19,10 +19,12 @@ module fmd_out_port (
   logic        skid_valid;
   logic [39:0] skid_data;
   logic [39:0] next_data;
+  logic        next_valid;
   logic        load;
 
   assign in_ready = ~skid_valid;
   assign next_data = skid_valid ? skid_data : in_data;
+  assign next_valid = skid_valid | in_valid;
   assign load = out_ready | ~out_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -33,15 +35,16 @@ module fmd_out_port (
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      out_valid <= ~load | skid_valid | in_valid;
-      skid_valid <= ~load & (skid_valid | in_valid);
+      out_valid <= ~load | next_valid;
+      skid_valid <= ~load & next_valid;
     end
   end
 
+  // out_data keeps its last word while nothing is offered
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_data <= '0;
-    end else if (load) begin
+    end else if (load && next_valid) begin
       out_data <= next_data;
     end
   end

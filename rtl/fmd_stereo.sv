@@ -48,6 +48,9 @@ module fmd_stereo (
   logic        in_fresh;
   logic [2:0]  in_index;
 
+  logic [2:0] mpx_index;
+  assign mpx_index = mpx_first ? 3'd0 : in_index + 3'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
@@ -73,15 +76,10 @@ module fmd_stereo (
         in_last <= mpx_last;
         in_station <= mpx_station;
         in_fresh <= mpx_fresh;
-        in_index <= mpx_first ? 3'd0 : in_index + 3'd1;
+        in_index <= mpx_index;
       end
     end
   end
-
-  // A fresh burst clears the loop state as its first sample is registered, ahead of the
-  // first multiply.
-  logic fresh_start;
-  assign fresh_start = mpx_valid && mpx_first && mpx_fresh;
 
   // sample slots and burst events
   logic        first_in;
@@ -115,17 +113,21 @@ module fmd_stereo (
   logic [5:0] current_station;
   logic [5:0] next_station;
   logic [5:0] expected_station;
+  logic [5:0] expected_station_next;
+  assign expected_station_next = (in_station == 6'd47) ? 6'd0 : in_station + 6'd1;
   logic [5:0] done_station;
   logic       done_pilot;
   logic       done_deemph;
   logic       burst_fresh;
-  assign next_station = (current_station == 6'd47) ? 6'd0 : current_station + 6'd1;
+  logic [63:0] deemph_flags;
+  assign deemph_flags = {16'd0, station_deemph};
 
   logic pilot_locked;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_station <= '0;
+      next_station <= '0;
       expected_station <= '0;
       done_station <= '0;
       done_pilot <= 1'b0;
@@ -133,6 +135,7 @@ module fmd_stereo (
       burst_fresh <= 1'b0;
     end else if (dp_clear) begin
       current_station <= '0;
+      next_station <= '0;
       expected_station <= '0;
       done_station <= '0;
       done_pilot <= 1'b0;
@@ -141,13 +144,14 @@ module fmd_stereo (
     end else begin
       if (first_in) begin
         current_station <= in_station;
-        expected_station <= (in_station == 6'd47) ? 6'd0 : in_station + 6'd1;
+        next_station <= expected_station_next;
+        expected_station <= expected_station_next;
         burst_fresh <= in_fresh;
       end
       if (last_in) begin
         done_station <= in_station;
         done_pilot <= pilot_locked;
-        done_deemph <= station_deemph[in_station];
+        done_deemph <= deemph_flags[in_station];
       end
     end
   end
@@ -165,43 +169,54 @@ module fmd_stereo (
 
   // pilot loop
   logic [63:0] loop_store;
-  logic [15:0] seed_base;
+  logic [15:0] seed;
+  logic        present_now;
+  logic [15:0] demod_next;
   logic [15:0] demod;
 
   fmd_stereo_pilot u_pilot (
     .clk(clk),
     .rst_n(rst_n),
     .dp_clear(dp_clear),
-    .fresh_start(fresh_start),
+    .mpx_valid(mpx_valid),
+    .mpx_first(mpx_first),
+    .mpx_fresh(mpx_fresh),
     .sample(in_mpx),
     .slot(slot),
+    .start(first_in),
+    .start_fresh(first_in && in_fresh),
     .first_slot3(first_pipe[3]),
-    .last_slot3(last_pipe[3]),
-    .last_slot5(last_pipe[5]),
+    .last_slot(last_pipe[6:4]),
     .kp(kp),
     .ki(ki),
     .threshold(pilot_threshold),
     .load_word(loop_rdata),
     .store_word(loop_store),
-    .seed_base(seed_base),
+    .seed(seed),
+    .present_now(present_now),
     .present(pilot_locked),
+    .demod_next(demod_next),
     .demod(demod)
   );
 
   // decimators
   logic [63:0] plus_store;
   logic [63:0] minus_store;
-  logic signed [31:0] sum_plus;
-  logic signed [31:0] sum_minus;
+  logic signed [28:0] sum_plus;
+  logic signed [28:0] sum_minus;
 
   fmd_stereo_decimator u_decimator (
     .clk(clk),
     .rst_n(rst_n),
     .dp_clear(dp_clear),
+    .mpx_valid(mpx_valid),
+    .mpx(mpx),
+    .mpx_index(mpx_index),
     .sample(in_mpx),
+    .demod_next(demod_next),
     .demod(demod),
     .index(in_index),
-    .slot(slot[6:1]),
+    .slot(slot),
     .restart(first_in && in_fresh),
     .swap(last_pipe[6]),
     .load_plus(plus_rdata),
@@ -265,8 +280,8 @@ module fmd_stereo (
       rds_valid <= in_valid;
       if (in_valid) begin
         rds_mpx <= in_mpx;
-        rds_seed_phase <= seed_base + {seed_base[14:0], 1'b0};
-        rds_pilot_present <= pilot_locked;
+        rds_seed_phase <= seed;
+        rds_pilot_present <= present_now;
         rds_first <= in_first;
         rds_last <= in_last;
         rds_station <= in_station;
@@ -283,9 +298,14 @@ module fmd_stereo (
   logic [7:0] current_base;
   logic [7:0] next_base;
   logic [7:0] done_base;
-  assign current_base = {current_station, 2'b00} + {2'b00, current_station};
-  assign next_base = {next_station, 2'b00} + {2'b00, next_station};
-  assign done_base = {done_station, 2'b00} + {2'b00, done_station};
+  logic [7:0] done_base4;
+
+  always_ff @(posedge clk) begin
+    current_base <= {current_station, 2'b00} + {2'b00, current_station} + 8'd4;
+    next_base <= {next_station, 2'b00} + {2'b00, next_station};
+    done_base <= {done_station, 2'b00} + {2'b00, done_station};
+    done_base4 <= {done_station, 2'b00} + {2'b00, done_station} + 8'd4;
+  end
 
   logic        loop_req;
   logic        loop_we;
@@ -327,12 +347,12 @@ module fmd_stereo (
     end else if (last_pipe[11]) begin
       dec_req = 1'b1;
       dec_we = 1'b1;
-      dec_addr = done_base + 8'd4;
+      dec_addr = done_base4;
       plus_wdata = {41'd0, deemph_left};
       minus_wdata = {41'd0, deemph_right};
     end else if (first_pipe[8]) begin
       dec_req = 1'b1;
-      dec_addr = current_base + 8'd4;
+      dec_addr = current_base;
     end else if (first_pipe[9]) begin
       loop_req = 1'b1;
       dec_req = 1'b1;

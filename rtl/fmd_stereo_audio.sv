@@ -4,8 +4,8 @@ module fmd_stereo_audio (
   input  logic        rst_n,
   input  logic        dp_clear,
   input  logic        finish,
-  input  logic signed [31:0] sum_plus,
-  input  logic signed [31:0] sum_minus,
+  input  logic signed [28:0] sum_plus,
+  input  logic signed [28:0] sum_minus,
   input  logic        stereo,
   input  logic        deemph75,
   input  logic        state_load,
@@ -21,22 +21,14 @@ module fmd_stereo_audio (
 
   logic [4:0] stage;
 
-  // round the decimator sums
-  logic signed [31:0] plus_q;
-  logic signed [31:0] minus_q;
-  logic               stereo_q;
+  // round the decimator sums as they finish
   logic signed [17:0] plus_r;
   logic signed [17:0] minus_r;
 
   always_ff @(posedge clk) begin
     if (finish) begin
-      plus_q <= sum_plus;
-      minus_q <= sum_minus;
-      stereo_q <= stereo;
-    end
-    if (stage[0]) begin
-      plus_r <= 18'((plus_q + 32'sd8192) >>> 14);
-      minus_r <= stereo_q ? 18'((minus_q + 32'sd8192) >>> 14) : 18'sd0;
+      plus_r <= 18'(sum_plus >>> 12) + 18'(sum_plus[11]);
+      minus_r <= stereo ? 18'(sum_minus >>> 12) + 18'(sum_minus[11]) : 18'sd0;
     end
   end
 
@@ -59,32 +51,30 @@ module fmd_stereo_audio (
   endfunction
 
   always_ff @(posedge clk) begin
-    if (stage[1]) begin
+    if (stage[0]) begin
       left_u <= saturate16(left_wide);
       right_u <= saturate16(right_wide);
     end
   end
 
-  // de-emphasis, y += K (u - y_hi) with K = 21 (50 us) or 15 (75 us) over 64
+  // de-emphasis y += K (u - y_hi), K/64 = 21/64 (50 us) or 15/64 (75 us), as 16 + 5 or 16 - 1
   logic signed [17:0] left_diff;
   logic signed [17:0] right_diff;
+  logic signed [20:0] left_tail;
+  logic signed [20:0] right_tail;
   logic               long_q;
 
   always_ff @(posedge clk) begin
-    if (stage[2]) begin
+    if (stage[1]) begin
       left_diff <= 18'(left_u) - 18'($signed(state_left) >>> 6);
       right_diff <= 18'(right_u) - 18'($signed(state_right) >>> 6);
       long_q <= deemph75;
     end
+    if (stage[2]) begin
+      left_tail <= long_q ? -21'(left_diff) : (21'(left_diff) <<< 2) + 21'(left_diff);
+      right_tail <= long_q ? -21'(right_diff) : (21'(right_diff) <<< 2) + 21'(right_diff);
+    end
   end
-
-  function automatic logic signed [22:0] deemph_step(input logic signed [22:0] state,
-                                                     input logic signed [17:0] diff,
-                                                     input logic long_tau);
-    logic signed [22:0] tail;
-    tail = long_tau ? -23'(diff) : (23'(diff) <<< 2) + 23'(diff);
-    return state + (23'(diff) <<< 4) + tail;
-  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -97,16 +87,16 @@ module fmd_stereo_audio (
       state_left <= load_left;
       state_right <= load_right;
     end else if (stage[3]) begin
-      state_left <= deemph_step($signed(state_left), left_diff, long_q);
-      state_right <= deemph_step($signed(state_right), right_diff, long_q);
+      state_left <= $signed(state_left) + (23'(left_diff) <<< 4) + 23'(left_tail);
+      state_right <= $signed(state_right) + (23'(right_diff) <<< 4) + 23'(right_tail);
     end
   end
 
-  // output rounding
+  // output rounding; the state stays within 64 x 2^15, so only the top can saturate
   logic signed [17:0] left_out;
   logic signed [17:0] right_out;
-  assign left_out = 18'((24'($signed(state_left)) + 24'sd32) >>> 6);
-  assign right_out = 18'((24'($signed(state_right)) + 24'sd32) >>> 6);
+  assign left_out = 18'($signed(state_left) >>> 6) + 18'(state_left[5]);
+  assign right_out = 18'($signed(state_right) >>> 6) + 18'(state_right[5]);
 
   always_ff @(posedge clk) begin
     if (stage[4]) begin

@@ -86,7 +86,7 @@ module fmd_stereo (
   logic        last_in;
   logic [6:0]  slot;
   logic [11:0] first_pipe;
-  logic [11:0] last_pipe;
+  logic [12:0] last_pipe;
   assign first_in = in_valid && in_first;
   assign last_in = in_valid && in_last;
   assign slot[0] = in_valid;
@@ -97,15 +97,15 @@ module fmd_stereo (
     if (!rst_n) begin
       slot[6:1] <= '0;
       first_pipe[11:1] <= '0;
-      last_pipe[11:1] <= '0;
+      last_pipe[12:1] <= '0;
     end else if (dp_clear) begin
       slot[6:1] <= '0;
       first_pipe[11:1] <= '0;
-      last_pipe[11:1] <= '0;
+      last_pipe[12:1] <= '0;
     end else begin
       slot[6:1] <= slot[5:0];
       first_pipe[11:1] <= first_pipe[10:0];
-      last_pipe[11:1] <= last_pipe[10:0];
+      last_pipe[12:1] <= last_pipe[11:0];
     end
   end
 
@@ -169,8 +169,6 @@ module fmd_stereo (
 
   // pilot loop
   logic [63:0] loop_store;
-  logic [15:0] seed;
-  logic        present_now;
   logic [15:0] demod_next;
   logic [15:0] demod;
 
@@ -183,7 +181,6 @@ module fmd_stereo (
     .mpx_fresh(mpx_fresh),
     .sample(in_mpx),
     .slot(slot),
-    .start(first_in),
     .start_fresh(first_in && in_fresh),
     .first_slot3(first_pipe[3]),
     .last_slot(last_pipe[6:4]),
@@ -192,8 +189,8 @@ module fmd_stereo (
     .threshold(pilot_threshold),
     .load_word(loop_rdata),
     .store_word(loop_store),
-    .seed(seed),
-    .present_now(present_now),
+    .seed(rds_seed_phase),
+    .seed_present(rds_pilot_present),
     .present(pilot_locked),
     .demod_next(demod_next),
     .demod(demod)
@@ -256,45 +253,19 @@ module fmd_stereo (
   assign pilot_station = done_station;
   assign pilot_present = done_pilot;
 
-  // RDS feed, one cycle after the sample is registered
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rds_valid <= 1'b0;
-      rds_mpx <= '0;
-      rds_seed_phase <= '0;
-      rds_pilot_present <= 1'b0;
-      rds_first <= 1'b0;
-      rds_last <= 1'b0;
-      rds_station <= '0;
-      rds_fresh <= 1'b0;
-    end else if (dp_clear) begin
-      rds_valid <= 1'b0;
-      rds_mpx <= '0;
-      rds_seed_phase <= '0;
-      rds_pilot_present <= 1'b0;
-      rds_first <= 1'b0;
-      rds_last <= 1'b0;
-      rds_station <= '0;
-      rds_fresh <= 1'b0;
-    end else begin
-      rds_valid <= in_valid;
-      if (in_valid) begin
-        rds_mpx <= in_mpx;
-        rds_seed_phase <= seed;
-        rds_pilot_present <= present_now;
-        rds_first <= in_first;
-        rds_last <= in_last;
-        rds_station <= in_station;
-        rds_fresh <= in_fresh;
-      end
-    end
-  end
+  // RDS feed straight from the input register, with the seed registered beside it
+  assign rds_valid = in_valid;
+  assign rds_mpx = in_mpx;
+  assign rds_first = in_first;
+  assign rds_last = in_last;
+  assign rds_station = in_station;
+  assign rds_fresh = in_fresh;
 
   // SRAM schedule, relative to the burst's first sample (f) and last sample (l):
   //   f+8  read word 4 of this station (de-emphasis state)
   //   f+9  read word 0 of the next station and its loop word; held until l+6
   //   l+6  write the finished station's loop word and word 0
-  //   l+11 write the finished station's word 4
+  //   l+12 write the finished station's word 4
   logic [7:0] current_base;
   logic [7:0] next_base;
   logic [7:0] done_base;
@@ -344,7 +315,7 @@ module fmd_stereo (
       dec_req = 1'b1;
       dec_we = 1'b1;
       dec_addr = done_base;
-    end else if (last_pipe[11]) begin
+    end else if (last_pipe[12]) begin
       dec_req = 1'b1;
       dec_we = 1'b1;
       dec_addr = done_base4;

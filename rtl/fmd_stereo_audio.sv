@@ -19,7 +19,7 @@ module fmd_stereo_audio (
   output logic [15:0] audio_right
 );
 
-  logic [4:0] stage;
+  logic [6:0] stage;
 
   // round the decimator sums as they finish
   logic signed [17:0] plus_r;
@@ -32,47 +32,45 @@ module fmd_stereo_audio (
     end
   end
 
-  // matrix
-  logic signed [18:0] left_wide;
-  logic signed [18:0] right_wide;
-  logic signed [15:0] left_u;
-  logic signed [15:0] right_u;
-  assign left_wide = 19'(plus_r) + 19'(minus_r);
-  assign right_wide = 19'(plus_r) - 19'(minus_r);
-
-  function automatic logic signed [15:0] saturate16(input logic signed [18:0] value);
-    if (value > 19'sd32767) begin
-      return 16'sh7fff;
-    end else if (value < -19'sd32768) begin
-      return 16'sh8000;
-    end else begin
-      return value[15:0];
-    end
-  endfunction
+  // Left runs one stage ahead of right through the matrix and the de-emphasis.
+  //   stage 0  u = S + D
+  //   stage 1  u = S - D, diff = u - y_hi (left)
+  //   stage 2  diff (right), step = K diff (left)
+  //   stage 3  step (right), y update (left)
+  //   stage 4  y update (right), left out
+  //   stage 5  right out
+  logic signed [18:0] matrix_wide;
+  logic signed [15:0] audio_u;
+  assign matrix_wide = stage[0] ? 19'(plus_r) + 19'(minus_r) : 19'(plus_r) - 19'(minus_r);
 
   always_ff @(posedge clk) begin
-    if (stage[0]) begin
-      left_u <= saturate16(left_wide);
-      right_u <= saturate16(right_wide);
+    if (stage[0] || stage[1]) begin
+      if (matrix_wide > 19'sd32767) begin
+        audio_u <= 16'sh7fff;
+      end else if (matrix_wide < -19'sd32768) begin
+        audio_u <= 16'sh8000;
+      end else begin
+        audio_u <= matrix_wide[15:0];
+      end
     end
   end
 
-  // de-emphasis y += K (u - y_hi), K/64 = 21/64 (50 us) or 15/64 (75 us), as 16 + 5 or 16 - 1
-  logic signed [17:0] left_diff;
-  logic signed [17:0] right_diff;
-  logic signed [20:0] left_tail;
-  logic signed [20:0] right_tail;
+  // de-emphasis y += K (u - y_hi), K/64 = 21/64 (50 us) or 15/64 (75 us)
+  logic signed [17:0] diff;
+  logic signed [22:0] step;
+  logic [22:0]        state_hi;
   logic               long_q;
+  assign state_hi = stage[1] ? state_left : state_right;
 
   always_ff @(posedge clk) begin
+    if (stage[1] || stage[2]) begin
+      diff <= 18'(audio_u) - 18'($signed(state_hi) >>> 6);
+    end
     if (stage[1]) begin
-      left_diff <= 18'(left_u) - 18'($signed(state_left) >>> 6);
-      right_diff <= 18'(right_u) - 18'($signed(state_right) >>> 6);
       long_q <= deemph75;
     end
-    if (stage[2]) begin
-      left_tail <= long_q ? -21'(left_diff) : (21'(left_diff) <<< 2) + 21'(left_diff);
-      right_tail <= long_q ? -21'(right_diff) : (21'(right_diff) <<< 2) + 21'(right_diff);
+    if (stage[2] || stage[3]) begin
+      step <= long_q ? (23'(diff) <<< 4) - 23'(diff) : (23'(diff) <<< 4) + (23'(diff) <<< 2) + 23'(diff);
     end
   end
 
@@ -86,22 +84,28 @@ module fmd_stereo_audio (
     end else if (state_load) begin
       state_left <= load_left;
       state_right <= load_right;
-    end else if (stage[3]) begin
-      state_left <= $signed(state_left) + (23'(left_diff) <<< 4) + 23'(left_tail);
-      state_right <= $signed(state_right) + (23'(right_diff) <<< 4) + 23'(right_tail);
+    end else begin
+      if (stage[3]) begin
+        state_left <= state_left + step;
+      end
+      if (stage[4]) begin
+        state_right <= state_right + step;
+      end
     end
   end
 
   // output rounding; the state stays within 64 x 2^15, so only the top can saturate
-  logic signed [17:0] left_out;
-  logic signed [17:0] right_out;
-  assign left_out = 18'($signed(state_left) >>> 6) + 18'(state_left[5]);
-  assign right_out = 18'($signed(state_right) >>> 6) + 18'(state_right[5]);
+  logic [22:0]        state_out;
+  logic signed [17:0] audio_out;
+  assign state_out = stage[4] ? state_left : state_right;
+  assign audio_out = 18'($signed(state_out) >>> 6) + 18'(state_out[5]);
 
   always_ff @(posedge clk) begin
     if (stage[4]) begin
-      audio_left <= (left_out > 18'sd32767) ? 16'h7fff : left_out[15:0];
-      audio_right <= (right_out > 18'sd32767) ? 16'h7fff : right_out[15:0];
+      audio_left <= (audio_out > 18'sd32767) ? 16'h7fff : audio_out[15:0];
+    end
+    if (stage[5]) begin
+      audio_right <= (audio_out > 18'sd32767) ? 16'h7fff : audio_out[15:0];
     end
   end
 
@@ -109,14 +113,13 @@ module fmd_stereo_audio (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage <= '0;
-      audio_valid <= 1'b0;
     end else if (dp_clear) begin
       stage <= '0;
-      audio_valid <= 1'b0;
     end else begin
-      stage <= {stage[3:0], finish};
-      audio_valid <= stage[4];
+      stage <= {stage[5:0], finish};
     end
   end
+
+  assign audio_valid = stage[6];
 
 endmodule

@@ -13,7 +13,6 @@ module fmd_stereo_pilot (
   input  logic        mpx_fresh,
   input  logic [15:0] sample,
   input  logic [6:0]  slot,
-  input  logic        start,
   input  logic        start_fresh,
   input  logic        first_slot3,
   input  logic [6:4]  last_slot,
@@ -23,7 +22,7 @@ module fmd_stereo_pilot (
   input  logic [63:0] load_word,
   output logic [63:0] store_word,
   output logic [15:0] seed,
-  output logic        present_now,
+  output logic        seed_present,
   output logic        present,
   output logic [15:0] demod_next,
   output logic [15:0] demod
@@ -131,10 +130,10 @@ module fmd_stereo_pilot (
 
   // pilot amplitude, once per burst
   logic signed [20:0] burst_sum;
-  logic signed [17:0] target_q;
   logic signed [22:0] amplitude_wide;
   logic signed [20:0] amplitude_next;
-  assign amplitude_wide = 23'(amplitude) + 23'(target_q) - 23'(amplitude >>> 8) - 23'(amplitude[7]);
+  assign amplitude_wide = 23'(amplitude) + 23'(burst_sum >>> 3) + 23'(burst_sum[2])
+                          - 23'(amplitude >>> 8) - 23'(amplitude[7]);
   always_comb begin
     if (amplitude_wide > 23'sd1048575) begin
       amplitude_next = 21'h0fffff;
@@ -148,9 +147,6 @@ module fmd_stereo_pilot (
   always_ff @(posedge clk) begin
     if (slot[3]) begin
       burst_sum <= (first_slot3 ? 21'sd0 : burst_sum) + 21'(product >>> 8);
-    end
-    if (slot[4]) begin
-      target_q <= 18'(burst_sum >>> 3) + 18'(burst_sum[2]);
     end
   end
 
@@ -241,21 +237,43 @@ module fmd_stereo_pilot (
 
   assign store_word = {present_next, amplitude, freq, phase};
 
-  // RDS feed for the sample in slot 0. A first sample that comes six cycles after the last
-  // one meets the exchange in the same cycle, so it takes the next station's state directly.
+  // RDS seed, taken as the sample is registered. A burst's first sample reads the next
+  // station's state from the load word, because the exchange may still be ahead. The load
+  // word is only there once a burst has read it.
+  logic        loaded;
   logic [15:0] seed_base;
+  logic        seed_flag;
   always_comb begin
-    if (start_fresh) begin
+    if (mpx_first && mpx_fresh) begin
       seed_base = '0;
-      present_now = 1'b0;
-    end else if (start && last_slot[6]) begin
+      seed_flag = 1'b0;
+    end else if (mpx_first && loaded) begin
       seed_base = load_word[19:4];
-      present_now = load_word[63];
+      seed_flag = load_word[63];
     end else begin
       seed_base = phase[19:4];
-      present_now = present;
+      seed_flag = present;
     end
   end
-  assign seed = seed_base + {seed_base[14:0], 1'b0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loaded <= 1'b0;
+      seed <= '0;
+      seed_present <= 1'b0;
+    end else if (dp_clear) begin
+      loaded <= 1'b0;
+      seed <= '0;
+      seed_present <= 1'b0;
+    end else begin
+      if (first_slot3) begin
+        loaded <= 1'b1;
+      end
+      if (mpx_valid) begin
+        seed <= seed_base + {seed_base[14:0], 1'b0};
+        seed_present <= seed_flag;
+      end
+    end
+  end
 
 endmodule

@@ -230,9 +230,11 @@ Clocks, resets and modes
 
 The three clocks are asynchronous to each other. Each domain has its own active-low reset
 (``rst_core_n``, ``rst_fe_n``, ``rst_reg_n``), asserted asynchronously and released through a
-reset synchronizer in that domain. Each crossing is reset as a unit. On ``clk_fe`` and ``clk_reg``
-the whole domain belongs to its crossing, so both resets clear it asynchronously and each is
-released through a synchronizer. On ``clk_core`` a foreign reset must never asynchronously clear
+reset synchronizer in that domain. Each crossing is reset as a unit. On ``clk_fe`` the whole
+domain belongs to the sample FIFO's write half, so both resets clear it asynchronously and each is
+released through a synchronizer. On ``clk_reg`` only ``rst_reg_n`` clears the request half, and
+``rst_core_n`` arrives through a synchronizer as a synchronous clear of the acknowledge path. On
+``clk_core`` a foreign reset must never asynchronously clear
 registers that feed running core logic, because the falling edge can reach one counter before a
 clock edge and another after it. The foreign resets are therefore synchronized onto ``clk_core``,
 assertion included, and act as synchronous clears, and the pointer and request synchronizers are
@@ -240,8 +242,8 @@ one stage longer than the reset synchronizers, so that the clear arrives first. 
 what a reset of each domain alone does to the ports, are in :doc:`interface`.
 
 Two unit clock gates (``fmd_clock_gate`` on sg13g2_slgcp_1) serve the channelizer and the
-demodulator. They are open while the run bit is set, during the clear sequence and during memory
-test, and forced open in ``test_mode``.
+demodulator. They are open while the run bit is set, during the clear sequence, during memory
+test and while a coefficient access waits, and forced open in ``test_mode``.
 
 There are two modes. ``func`` is normal operation. ``shift`` is scan shift, with all three clock
 ports carrying the tester's 20 MHz clock (50 ns), ``scan_en`` high and ``test_mode`` high. In

@@ -167,7 +167,7 @@ module fmd #(
     .sync_state(sync_state)
   );
 
-  // unit clocks, open while running, clearing or under memory test
+  // unit clocks, open while running, clearing, under memory test or serving a coefficient access
   logic dp_clear;
   logic running;
   logic unit_clock_enable;
@@ -176,7 +176,7 @@ module fmd #(
 
   assign dp_clear = clear_active | bist_active;
   assign running = run & ~dp_clear;
-  assign unit_clock_enable = run | dp_clear;
+  assign unit_clock_enable = run | dp_clear | coef_req;
 
   fmd_clock_gate u_gate_chan (
     .clk(clk_core),

@@ -34,6 +34,7 @@ module fmd_sram_1p #(
   logic [BITS-1:0]      bist_din_q;
   logic                 bist_read_d1;
   logic                 bist_read_d2;
+  logic                 bist_read_d3;
   logic [BITS-1:0]      dout;
   logic [BITS-1:0]      rdata_q;
 
@@ -55,11 +56,12 @@ module fmd_sram_1p #(
     bist_din_q <= bist_bus[BIST_WDATA_LSB +: BITS];
     bist_read_d1 <= bist_hit & bist_bus[BIST_RE_BIT];
     bist_read_d2 <= bist_read_d1;
+    bist_read_d3 <= bist_read_d2;
     rdata_q <= dout;
   end
 
   assign rdata = rdata_q;
-  assign bist_q = bist_read_d2 ? 64'(rdata_q) : 64'd0;
+  assign bist_q = bist_read_d3 ? 64'(rdata_q) : 64'd0;
 
   // macro
   generate

@@ -43,8 +43,10 @@ module fmd_sram_2p #(
   logic [BITS-1:0]      bist_din_q;
   logic                 bist_read_a_d1;
   logic                 bist_read_a_d2;
+  logic                 bist_read_a_d3;
   logic                 bist_read_b_d1;
   logic                 bist_read_b_d2;
+  logic                 bist_read_b_d3;
   logic [BITS-1:0]      a_dout;
   logic [BITS-1:0]      b_dout;
   logic [BITS-1:0]      a_rdata_q;
@@ -78,15 +80,17 @@ module fmd_sram_2p #(
     bist_din_q <= bist_bus[BIST_WDATA_LSB +: BITS];
     bist_read_a_d1 <= bist_hit & bist_bus[BIST_RE_BIT] & ~bist_on_b;
     bist_read_a_d2 <= bist_read_a_d1;
+    bist_read_a_d3 <= bist_read_a_d2;
     bist_read_b_d1 <= bist_hit & bist_bus[BIST_RE_BIT] & bist_on_b;
     bist_read_b_d2 <= bist_read_b_d1;
+    bist_read_b_d3 <= bist_read_b_d2;
     a_rdata_q <= a_dout;
     b_rdata_q <= b_dout;
   end
 
   assign a_rdata = a_rdata_q;
   assign b_rdata = b_rdata_q;
-  assign bist_q = bist_read_a_d2 ? 64'(a_rdata_q) : bist_read_b_d2 ? 64'(b_rdata_q) : 64'd0;
+  assign bist_q = bist_read_a_d3 ? 64'(a_rdata_q) : bist_read_b_d3 ? 64'(b_rdata_q) : 64'd0;
 
   // macro
   generate

@@ -77,15 +77,25 @@ module fmd_binbuf (
   // copy reads of the oldest block through port A, one station a cycle
   logic       copy_read;
   logic [2:0] copy_read_slot;
-  logic [5:0] copy_station;
+  logic [35:0] copy_group_bins;
   logic [5:0] copy_bin;
   logic [2:0] oldest_block;
   logic [5:0] group_bin [SLOTS];
 
   assign copy_read = (copy_count >= COPY_READ_FIRST) && (copy_count <= COPY_READ_LAST);
   assign copy_read_slot = 3'(copy_count - COPY_READ_FIRST);
-  assign copy_station = 6'(group) * 6'd6 + 6'(copy_read_slot);
-  assign copy_bin = station_bin[6 * copy_station +: 6];
+  assign copy_group_bins = station_bin[36 * group +: 36];
+
+  always_comb begin
+    case (copy_read_slot)
+      3'd1: copy_bin = copy_group_bins[11:6];
+      3'd2: copy_bin = copy_group_bins[17:12];
+      3'd3: copy_bin = copy_group_bins[23:18];
+      3'd4: copy_bin = copy_group_bins[29:24];
+      3'd5: copy_bin = copy_group_bins[35:30];
+      default: copy_bin = copy_group_bins[5:0];
+    endcase
+  end
   assign oldest_block = group + 3'd1;
 
   always_ff @(posedge clk) begin
@@ -127,7 +137,21 @@ module fmd_binbuf (
   assign sample_block = group + 3'd1 + sample_age;
   assign bin_b_req[0] = sample_req && (sample_age != 3'd0) && !sample_block[2];
   assign bin_b_req[1] = sample_req && (sample_age != 3'd0) && sample_block[2];
-  assign bin_b_addr = {sample_block[1:0], group_bin[sample_slot]};
+  logic [5:0] sample_bin;
+
+  // slots 6 and 7 do not exist and read slot 0
+  always_comb begin
+    case (sample_slot)
+      3'd1: sample_bin = group_bin[1];
+      3'd2: sample_bin = group_bin[2];
+      3'd3: sample_bin = group_bin[3];
+      3'd4: sample_bin = group_bin[4];
+      3'd5: sample_bin = group_bin[5];
+      default: sample_bin = group_bin[0];
+    endcase
+  end
+
+  assign bin_b_addr = {sample_block[1:0], sample_bin};
 
   logic [31:0] bin_a_rdata [2];
   logic [31:0] bin_b_rdata [2];
@@ -177,7 +201,20 @@ module fmd_binbuf (
     end
   end
 
-  assign sample_data = holding_pipe[2] ? holding[slot_pipe[2]] : (high_macro_pipe[2] ? bin_b_rdata[1] : bin_b_rdata[0]);
+  logic [31:0] held_sample;
+
+  always_comb begin
+    case (slot_pipe[2])
+      3'd1: held_sample = holding[1];
+      3'd2: held_sample = holding[2];
+      3'd3: held_sample = holding[3];
+      3'd4: held_sample = holding[4];
+      3'd5: held_sample = holding[5];
+      default: held_sample = holding[0];
+    endcase
+  end
+
+  assign sample_data = holding_pipe[2] ? held_sample : (high_macro_pipe[2] ? bin_b_rdata[1] : bin_b_rdata[0]);
 
   // samples are read only while a group runs
   assert property (@(posedge clk) disable iff (!rst_n) sample_req |-> group_active);

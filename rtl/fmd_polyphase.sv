@@ -214,7 +214,7 @@ module fmd_polyphase #(parameter int TAPS = 6) (
   end
 
   assign coef_ack = host_pipe[2];
-  assign coef_rdata = coef_bank_rdata[host_bank_pipe[2]];
+  assign coef_rdata = (host_bank_pipe[2] == 2'd1) ? coef_bank_rdata[1] : ((host_bank_pipe[2] == 2'd2) ? coef_bank_rdata[2] : coef_bank_rdata[0]);
 
   fmd_sram_1p #(.WORDS(256), .BITS(16), .ID(fmd_pkg::ID_COEF0)) u_coef0 (
     .clk(clk), .mem_hold(mem_hold),
@@ -386,8 +386,12 @@ module fmd_polyphase #(parameter int TAPS = 6) (
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic [1:0]  bank;
+    logic [31:0] port [3];
     logic [27:0] word;
-    assign word = (4 * l < TAPS) ? hist_a_rdata[lane_bank_pipe[2][l]][27:0] : hist_b_rdata[lane_bank_pipe[2][l]][27:0];
+    assign bank = lane_bank_pipe[2][l];
+    assign port = (4 * l < TAPS) ? hist_a_rdata : hist_b_rdata;
+    assign word = (bank == 2'd1) ? port[1][27:0] : ((bank == 2'd2) ? port[2][27:0] : port[0][27:0]);
 
     always_ff @(posedge clk) begin
       sample_i[l] <= word[27:14];

@@ -27,17 +27,17 @@ module fmd_xform (
   // schedule in steps from the cycle after frame_done
   localparam logic [7:0] PASS1_READ_END = 8'd127;
   localparam logic [7:0] PASS1_TICK_FIRST = 8'd3;
-  localparam logic [7:0] PASS1_TICK_LAST = 8'd149;
-  localparam logic [7:0] TWIDDLE_FIRST = 8'd23;
-  localparam logic [7:0] PASS1_WRITE_FIRST = 8'd27;
-  localparam logic [7:0] PASS1_WRITE_LAST = 8'd153;
-  localparam logic [7:0] PASS2_READ_FIRST = 8'd154;
-  localparam logic [7:0] PASS2_READ_END = 8'd218;
-  localparam logic [7:0] PASS2_TICK_FIRST = 8'd157;
-  localparam logic [7:0] PASS2_TICK_LAST = 8'd230;
-  localparam logic [7:0] BIN_FIRST = 8'd168;
-  localparam logic [7:0] BIN_LAST = 8'd231;
-  localparam logic [7:0] BUSY_LAST = 8'd232;
+  localparam logic [7:0] PASS1_TICK_LAST = 8'd147;
+  localparam logic [7:0] TWIDDLE_FIRST = 8'd21;
+  localparam logic [7:0] PASS1_WRITE_FIRST = 8'd25;
+  localparam logic [7:0] PASS1_WRITE_LAST = 8'd151;
+  localparam logic [7:0] PASS2_READ_FIRST = 8'd152;
+  localparam logic [7:0] PASS2_READ_END = 8'd216;
+  localparam logic [7:0] PASS2_TICK_FIRST = 8'd155;
+  localparam logic [7:0] PASS2_TICK_LAST = 8'd227;
+  localparam logic [7:0] BIN_FIRST = 8'd165;
+  localparam logic [7:0] BIN_LAST = 8'd228;
+  localparam logic [7:0] BUSY_LAST = 8'd229;
 
   // T[r] = round(16384 exp(j 2 pi r / 64)) as {re, im}, for the products q0*k0 up to 49
   function automatic logic [31:0] twiddle(input logic [5:0] r);
@@ -197,49 +197,63 @@ module fmd_xform (
   assign bist_q = bist_q_half[0] | bist_q_half[1];
 
   // kernel ticks every other step in pass 1 and every step in pass 2
-  logic       pass1_tick;
-  logic       pass2_tick;
+  // Tick, phase and swap are registered a step ahead, because the kernel's adders sit right
+  // behind them.
   logic       kernel_tick;
   logic [2:0] kernel_phase;
+  logic       kernel_swap;
   logic signed [23:0] kernel_re;
   logic signed [23:0] kernel_im;
 
-  assign pass1_tick = busy && step[0] && (step >= PASS1_TICK_FIRST) && (step <= PASS1_TICK_LAST);
-  assign pass2_tick = busy && (step >= PASS2_TICK_FIRST) && (step <= PASS2_TICK_LAST);
-  assign kernel_tick = pass1_tick || pass2_tick;
-  assign kernel_phase = pass2_tick ? 3'(step - PASS2_TICK_FIRST) : step[3:1] - 3'd1;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kernel_tick <= 1'b0;
+      kernel_phase <= '0;
+      kernel_swap <= 1'b0;
+    end else if (dp_clear) begin
+      kernel_tick <= 1'b0;
+      kernel_phase <= '0;
+      kernel_swap <= 1'b0;
+    end else begin
+      kernel_tick <= busy && ((!step[0] && (step >= PASS1_TICK_FIRST - 8'd1) && (step < PASS1_TICK_LAST)) || ((step >= PASS2_TICK_FIRST - 8'd1) && (step < PASS2_TICK_LAST)));
+      kernel_phase <= (step >= PASS2_TICK_FIRST - 8'd1) ? 3'(step - (PASS2_TICK_FIRST - 8'd1)) : step[3:1] - 3'd1;
+      kernel_swap <= busy && step[0] && (step >= PASS1_TICK_FIRST) && (step <= PASS1_TICK_LAST);
+    end
+  end
 
   fmd_xform_kernel u_kernel (
     .clk(clk),
     .tick(kernel_tick),
     .phase(kernel_phase),
+    .swap(kernel_swap),
     .in_re(work_rdata[55:32]),
     .in_im(work_rdata[23:0]),
     .out_re(kernel_re),
     .out_im(kernel_im)
   );
 
-  // twiddle T[q0*k0], looked up at the tick that delivers the kernel output
+  // twiddle T[q0*k0], looked up at the tick that delivers the kernel output, and swapped with
+  // the kernel output in the step after so that both multipliers read registers
   logic [5:0] output_count;
   logic [2:0] output_q0;
   logic [2:0] output_k0;
-  logic signed [15:0] twiddle_re;
-  logic signed [15:0] twiddle_im;
+  logic signed [15:0] twiddle_first;
+  logic signed [15:0] twiddle_second;
 
   assign output_count = 6'((step - TWIDDLE_FIRST) >> 1);
   assign output_q0 = output_count[5:3];
   assign output_k0 = reverse3(output_count[2:0]);
 
   always_ff @(posedge clk) begin
-    if (pass1_tick) begin
-      {twiddle_re, twiddle_im} <= twiddle(6'(output_q0 * output_k0));
+    if (kernel_tick && step[0] && (step <= PASS1_TICK_LAST)) begin
+      {twiddle_first, twiddle_second} <= twiddle(6'(output_q0 * output_k0));
+    end else if (kernel_swap) begin
+      twiddle_first <= twiddle_second;
+      twiddle_second <= twiddle_first;
     end
   end
 
   // complex multiply over two steps: Z re times T in the even step, Z im in the odd step
-  logic signed [23:0] multiplicand;
-  logic signed [15:0] factor_first;
-  logic signed [15:0] factor_second;
   logic signed [39:0] product_first;
   logic signed [39:0] product_second;
   logic signed [39:0] even_first;
@@ -249,11 +263,8 @@ module fmd_xform (
   logic signed [23:0] sum_re;
   logic signed [23:0] sum_im;
 
-  assign multiplicand = step[0] ? kernel_im : kernel_re;
-  assign factor_first = step[0] ? twiddle_im : twiddle_re;
-  assign factor_second = step[0] ? twiddle_re : twiddle_im;
-  assign product_first = multiplicand * factor_first;
-  assign product_second = multiplicand * factor_second;
+  assign product_first = kernel_re * twiddle_first;
+  assign product_second = kernel_re * twiddle_second;
 
   always_ff @(posedge clk) begin
     if (step[0]) begin

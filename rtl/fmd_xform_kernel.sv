@@ -1,38 +1,38 @@
 // Eight-point kernel with C8 weights, streaming, one sample per tick
 //
-// This is a radix-2 decimation-in-frequency pipeline with delay feedback (4, 2, 1). The weights
-// C8[r] = 16384 j^(r/2) for even r and 11585 (1+j) j^((r-1)/2) for odd r are applied exactly,
-// as a shift or one constant multiply by 11585, and the j factors are folded into the adders.
-// Outputs leave in bit-reversed order, ten ticks after the group's first input.
+// The kernel is a radix-2 decimation-in-frequency pipeline with delay feedback of 4 and 2,
+// then a last stage that combines each pair of elements in two ticks. Weights C8[r] are
+// 16384 j^(r/2) for even r and 11585 (1+j) j^((r-1)/2) for odd r. We apply (1+j) to d1 and d3
+// as they leave stage 1, fold every j into the adders, and apply 16384 or 11585 only in the last
+// stage, so the first two stages stay 26 bits wide. Outputs leave in bit-reversed order, nine
+// ticks after the group's first input, as the final sums shifted right by 17.
 module fmd_xform_kernel (
   input  logic               clk,
   input  logic               tick,
   input  logic [2:0]         phase,
+  input  logic               swap,
   input  logic signed [23:0] in_re,
   input  logic signed [23:0] in_im,
   output logic signed [23:0] out_re,
   output logic signed [23:0] out_im
 );
 
-  // element 0 carries weight 16384 into every output, so adding 4 to it adds the 2^16
-  // that rounds the final shift by 17
-  logic signed [23:0] x_re;
-  logic signed [23:0] x_im;
-  logic [2:0] tw_index;
-  logic [2:1] stage2_index;
-  logic [1:0] stage3_index;
+  // Element 0 carries weight 16384 into every output, so adding 4 to it adds the 2^16 that
+  // rounds the final shift by 17. It is added when element 0 leaves the delay line.
+  logic signed [24:0] bias;
 
-  assign x_re = (phase == 3'd0) ? in_re + 24'sd4 : in_re;
-  assign x_im = (phase == 3'd0) ? in_im + 24'sd4 : in_im;
-  assign tw_index = phase + 3'd3;
-  assign stage2_index = 2'((phase + 3'd2) >> 1);
-  assign stage3_index = 2'(phase + 3'd7);
+  assign bias = (phase == 3'd4) ? 25'sd4 : 25'sd0;
 
-  // stage 1, delay 4
+  // stage 1, delay 4: b0..b3 leave at once, d0..d3 four ticks later, d1 and d3 times (1+j)
   logic signed [23:0] delay1_re [4];
   logic signed [23:0] delay1_im [4];
-  logic signed [23:0] stage1_re;
-  logic signed [23:0] stage1_im;
+  logic signed [24:0] stage1_re;
+  logic signed [24:0] stage1_im;
+  logic signed [23:0] head1_re;
+  logic signed [23:0] head1_im;
+
+  assign head1_re = delay1_re[3];
+  assign head1_im = delay1_im[3];
 
   always_ff @(posedge clk) begin
     if (tick) begin
@@ -41,62 +41,48 @@ module fmd_xform_kernel (
         delay1_im[i] <= delay1_im[i - 1];
       end
       if (phase[2]) begin
-        stage1_re <= delay1_re[3] + x_re;
-        stage1_im <= delay1_im[3] + x_im;
-        delay1_re[0] <= delay1_re[3] - x_re;
-        delay1_im[0] <= delay1_im[3] - x_im;
+        stage1_re <= 25'(head1_re) + 25'(in_re) + bias;
+        stage1_im <= 25'(head1_im) + 25'(in_im) + bias;
+        delay1_re[0] <= 24'(25'(head1_re) - 25'(in_re) + bias);
+        delay1_im[0] <= 24'(25'(head1_im) - 25'(in_im) + bias);
       end else begin
-        stage1_re <= delay1_re[3];
-        stage1_im <= delay1_im[3];
-        delay1_re[0] <= x_re;
-        delay1_im[0] <= x_im;
-      end
-    end
-  end
-
-  // weights: 11585 (1+j) on elements 5 and 7, 16384 on the rest
-  logic signed [24:0] rotated_re;
-  logic signed [24:0] rotated_im;
-  logic signed [38:0] weighted_re;
-  logic signed [38:0] weighted_im;
-
-  assign rotated_re = 25'(stage1_re) - 25'(stage1_im);
-  assign rotated_im = 25'(stage1_re) + 25'(stage1_im);
-
-  always_ff @(posedge clk) begin
-    if (tick) begin
-      if (tw_index == 3'd5 || tw_index == 3'd7) begin
-        weighted_re <= 39'(rotated_re) * 39'sd11585;
-        weighted_im <= 39'(rotated_im) * 39'sd11585;
-      end else begin
-        weighted_re <= 39'(stage1_re) <<< 14;
-        weighted_im <= 39'(stage1_im) <<< 14;
+        if (phase[0]) begin
+          stage1_re <= 25'(head1_re) - 25'(head1_im);
+          stage1_im <= 25'(head1_re) + 25'(head1_im);
+        end else begin
+          stage1_re <= 25'(head1_re);
+          stage1_im <= 25'(head1_im);
+        end
+        delay1_re[0] <= in_re;
+        delay1_im[0] <= in_im;
       end
     end
   end
 
   // stage 2, delay 2, elements 6 and 7 enter multiplied by j
-  logic signed [39:0] delay2_re [2];
-  logic signed [39:0] delay2_im [2];
-  logic signed [39:0] stage2_re;
-  logic signed [39:0] stage2_im;
+  logic [2:0]         index2;
   logic               rotate2;
-  logic signed [39:0] head2_re;
-  logic signed [39:0] head2_im;
-  logic signed [39:0] operand2_re;
-  logic signed [39:0] operand2_im;
+  logic signed [25:0] delay2_re [2];
+  logic signed [25:0] delay2_im [2];
+  logic signed [25:0] stage2_re;
+  logic signed [25:0] stage2_im;
+  logic signed [25:0] head2_re;
+  logic signed [25:0] head2_im;
+  logic signed [25:0] operand2_re;
+  logic signed [25:0] operand2_im;
 
-  assign rotate2 = stage2_index[2] & stage2_index[1];
+  assign index2 = phase + 3'd3;
+  assign rotate2 = index2[2] & index2[1];
   assign head2_re = delay2_re[1];
   assign head2_im = delay2_im[1];
-  assign operand2_re = rotate2 ? 40'(weighted_im) : 40'(weighted_re);
-  assign operand2_im = rotate2 ? 40'(weighted_re) : 40'(weighted_im);
+  assign operand2_re = rotate2 ? 26'(stage1_im) : 26'(stage1_re);
+  assign operand2_im = rotate2 ? 26'(stage1_re) : 26'(stage1_im);
 
   always_ff @(posedge clk) begin
     if (tick) begin
       delay2_re[1] <= delay2_re[0];
       delay2_im[1] <= delay2_im[0];
-      if (stage2_index[1]) begin
+      if (index2[1]) begin
         stage2_re <= rotate2 ? head2_re - operand2_re : head2_re + operand2_re;
         stage2_im <= head2_im + operand2_im;
         delay2_re[0] <= rotate2 ? head2_re + operand2_re : head2_re - operand2_re;
@@ -104,42 +90,77 @@ module fmd_xform_kernel (
       end else begin
         stage2_re <= head2_re;
         stage2_im <= head2_im;
-        delay2_re[0] <= 40'(weighted_re);
-        delay2_im[0] <= 40'(weighted_im);
+        delay2_re[0] <= 26'(stage1_re);
+        delay2_im[0] <= 26'(stage1_im);
       end
     end
   end
 
-  // stage 3, delay 1, element 3 of each half enters multiplied by j
-  logic signed [40:0] delay3_re;
-  logic signed [40:0] delay3_im;
-  logic signed [23:0] stage3_re;
-  logic signed [23:0] stage3_im;
+  // stage 3: the first element h of each pair is held, then 16384 h + C w and 16384 h - C w
+  // leave in two ticks, with C = 11585 in the upper half and 16384 in the lower
+  logic               second;
+  logic [1:0]         pair_index;
+  logic               upper;
   logic               rotate3;
-  logic signed [40:0] operand3_re;
-  logic signed [40:0] operand3_im;
+  logic               negate_re;
+  logic               negate_im;
+  logic signed [25:0] held_re;
+  logic signed [25:0] held_im;
+  logic signed [25:0] partner_re;
+  logic signed [25:0] partner_im;
+  logic signed [25:0] pick_re;
+  logic signed [25:0] pick_im;
+  logic signed [25:0] factor_re;
+  logic signed [25:0] factor_im;
+  logic signed [25:0] complement_re;
+  logic signed [25:0] complement_im;
+  logic signed [25:0] upper_re;
+  logic signed [25:0] upper_im;
+  logic signed [25:0] lower_re;
+  logic signed [25:0] lower_im;
+  logic signed [40:0] carry_re;
+  logic signed [40:0] carry_im;
+  logic signed [40:0] sum_re;
+  logic signed [40:0] sum_im;
 
-  assign rotate3 = stage3_index[1] & stage3_index[0];
-  assign operand3_re = rotate3 ? 41'(stage2_im) : 41'(stage2_re);
-  assign operand3_im = rotate3 ? 41'(stage2_re) : 41'(stage2_im);
+  assign second = phase[0];
+  assign pair_index = second ? phase[2:1] : phase[2:1] - 2'd1;
+  assign upper = pair_index[1];
+  assign rotate3 = pair_index[0];
+  assign pick_re = second ? stage2_re : partner_re;
+  assign pick_im = second ? stage2_im : partner_im;
+  assign factor_re = rotate3 ? pick_im : pick_re;
+  assign factor_im = rotate3 ? pick_re : pick_im;
+  assign negate_re = second == rotate3;
+  assign negate_im = !second;
+
+  // C (-f) is taken as C (~f) + C, so that the whole stage is one sum of rows
+  assign complement_re = negate_re ? ~factor_re : factor_re;
+  assign complement_im = negate_im ? ~factor_im : factor_im;
+  assign upper_re = upper ? complement_re : 26'sd0;
+  assign upper_im = upper ? complement_im : 26'sd0;
+  assign lower_re = upper ? 26'sd0 : complement_re;
+  assign lower_im = upper ? 26'sd0 : complement_im;
+  assign carry_re = !negate_re ? 41'sd0 : (upper ? 41'sd11585 : 41'sd16384);
+  assign carry_im = !negate_im ? 41'sd0 : (upper ? 41'sd11585 : 41'sd16384);
+  assign sum_re = (41'(held_re) <<< 14) + 41'(upper_re) * 41'sd11585 + (41'(lower_re) <<< 14) + carry_re;
+  assign sum_im = (41'(held_im) <<< 14) + 41'(upper_im) * 41'sd11585 + (41'(lower_im) <<< 14) + carry_im;
 
   always_ff @(posedge clk) begin
     if (tick) begin
-      if (stage3_index[0]) begin
-        stage3_re <= 24'((rotate3 ? delay3_re - operand3_re : delay3_re + operand3_re) >>> 17);
-        stage3_im <= 24'((delay3_im + operand3_im) >>> 17);
-        delay3_re <= rotate3 ? delay3_re + operand3_re : delay3_re - operand3_re;
-        delay3_im <= delay3_im - operand3_im;
+      if (second) begin
+        partner_re <= stage2_re;
+        partner_im <= stage2_im;
       end else begin
-        stage3_re <= 24'(delay3_re >>> 17);
-        stage3_im <= 24'(delay3_im >>> 17);
-        delay3_re <= 41'(stage2_re);
-        delay3_im <= 41'(stage2_im);
+        held_re <= stage2_re;
+        held_im <= stage2_im;
       end
+      out_re <= 24'(sum_re >>> 17);
+      out_im <= 24'(sum_im >>> 17);
+    end else if (swap) begin
+      out_re <= out_im;
+      out_im <= out_re;
     end
   end
-
-  assign out_re = stage3_re;
-  assign out_im = stage3_im;
 
 endmodule

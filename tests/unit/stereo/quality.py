@@ -77,7 +77,7 @@ def main():
         ("right only, 50 us", dict(left=0.0, right=1.0), False),
         ("left only, 75 us, pilot +4 Hz", dict(left=1.0, right=0.0, pilot_offset_hz=4.0), True),
         ("left only, RDS in quadrature", dict(left=1.0, right=0.0, rds_quadrature=True), False),
-        ("mono, no pilot, 75 kHz peak", dict(left=1.0, right=1.0, pilot=False), False),
+        ("mono, no pilot, 50 us", dict(left=1.0, right=1.0, pilot=False), False),
         ("mono, no pilot, 75 us", dict(left=1.0, right=1.0, pilot=False), True),
     ]
     sent = [dict(kwargs, pilot=not kwargs.get("pilot", True)) if args.corrupt else kwargs for _, kwargs, _ in cases]

@@ -1,0 +1,43 @@
+# fmd layout settings for OpenROAD-flow-scripts, by stage
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME = fmd
+export DESIGN_NICKNAME = fmd
+export PLATFORM = ihp-sg13g2
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/flow/synth/fmd.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/fmd_flow.sdc
+
+# SRAMs, at the corners of the standard cells
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist \
+  RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# floorplan
+export FLOOR_UTILIZATION = 53
+export FLOOR_ASPECT = 1.5
+export CORE_MARGIN = 10.0
+export MACRO_PLACE_HALO = 10 10
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/first_placement.tcl
+
+# routing: signals on Metal2 to Metal5, Metal1 for the cells' own pins
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

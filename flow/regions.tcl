@@ -1,0 +1,103 @@
+# Compact placement regions for the two six-cycle loops: the discriminator
+# loop (u_disc.u_loop) and the pilot loop (u_stereo.u_pilot). A region holds
+# the loop's registers and the logic that serves them alone, is centred where
+# the first global placement put them, and is sized for a density of 55%.
+
+# Instances whose every output load lies inside the set, found backwards from
+# the registers' inputs, so logic shared with the rest of the design stays out.
+proc private_logic {members} {
+  set inside [dict create]
+  foreach inst $members {
+    dict set inside [$inst getName] 1
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst $members {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach driver [[$iterm getNet] getITerms] {
+          if {![$driver isOutputSignal]} continue
+          set source [$driver getInst]
+          set name [$source getName]
+          if {[dict exists $inside $name]} continue
+          set master [$source getMaster]
+          if {[$master isBlock] || [string match sg13g2_sdf* [$master getName]]} continue
+          set private 1
+          foreach output [$source getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            if {[llength [[$output getNet] getBTerms]]} {
+              set private 0
+            }
+            foreach load [[$output getNet] getITerms] {
+              if {[$load isInputSignal] && ![dict exists $inside [[$load getInst] getName]]} {
+                set private 0
+              }
+            }
+          }
+          if {$private} {
+            dict set inside $name 1
+            lappend members $source
+            set changed 1
+          }
+        }
+      }
+    }
+  }
+  return $members
+}
+
+proc loop_region {name pattern} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set density 0.55
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend registers $inst
+    }
+  }
+  if {[llength $registers] == 0} {
+    error "regions: no instance matches $pattern"
+  }
+  set members [private_logic $registers]
+
+  set area 0.0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set side [expr {sqrt($area / $density)}]
+  set center_x [expr {$sum_x / [llength $members]}]
+  set center_y [expr {$sum_y / [llength $members]}]
+
+  # Keep the box inside the core and on whole rows.
+  set core [$block getCoreArea]
+  set row [[lindex [$block getRows] 0] getSite]
+  set row_height [$row getHeight]
+  set height [expr {int(ceil($side / $row_height)) * $row_height}]
+  set width [expr {int(ceil($side))}]
+  set x0 [expr {max([$core xMin], min([$core xMax] - $width, int($center_x - $width / 2)))}]
+  set y0 [expr {[$core yMin] + int(($center_y - $height / 2 - [$core yMin]) / $row_height) * $row_height}]
+  set y0 [expr {max([$core yMin], min([$core yMax] - $height, $y0))}]
+
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "regions: %s %d registers, %d cells in all, %.0f um2, box %.1f %.1f to %.1f %.1f um" \
+    $name [llength $registers] [llength $members] [expr {$area / $dbu / $dbu}] \
+    [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
+    [expr {double($x0 + $width) / $dbu}] [expr {double($y0 + $height) / $dbu}]]
+}
+
+loop_region discriminator_loop {u_disc.u_loop.*}
+loop_region pilot_loop {u_stereo.u_pilot.*}

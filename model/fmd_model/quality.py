@@ -113,7 +113,8 @@ def measure(seconds, seed, taps, settle, log=print):
 
     start = time.time()
     band = stimulus.band(stations, samples, seed=seed)
-    log(f"band: {samples} samples, {band.clipped} saturated values, {time.time() - start:.1f} s")
+    peak = int(max(np.max(np.abs(band.fe_re)), np.max(np.abs(band.fe_im))))
+    log(f"band: {samples} samples, peak {peak} LSB, {band.clipped} saturated values, {time.time() - start:.1f} s")
 
     start = time.time()
     coef_half = channelizer.prototype(taps)
@@ -134,7 +135,7 @@ def measure(seconds, seed, taps, settle, log=print):
         blocks = [b for b in chain["blocks"][s] if b[0] < done]
         row.update(rds_figures(s, band.rds[s], blocks, chain["sync_bursts"][s, :done], duration))
         rows.append(row)
-    return {"rows": rows, "clipped": band.clipped, "duration": duration, "frames": frames}
+    return {"rows": rows, "clipped": band.clipped, "peak": peak, "duration": duration, "frames": frames}
 
 
 def kind_of(station):
@@ -172,14 +173,14 @@ def source_state():
         dirty = subprocess.run(["git", "status", "--porcelain", "--", ".."], cwd=here, check=True,
                                capture_output=True, text=True).stdout.strip()
     except (OSError, subprocess.CalledProcessError):
-        return "unknown"
+        return "unknown, not in a git work tree"
     return commit + (" with local changes in the model" if dirty else "")
 
 
 def report(result, command):
     lines = [f"command: {command}", f"commit: {source_state()}",
              f"band: {result['duration'] * 1e3:.1f} ms, {result['frames']} frames, "
-             f"{result['clipped']} saturated I/Q values", ""]
+             f"peak {result['peak']} LSB, {result['clipped']} saturated I/Q values", ""]
     header = f"{'class':<11}{'n':>3}{'SNR min/med':>15}{'sep L min/med':>15}{'sep R min/med':>15}" \
              f"{'pilot ok':>10}{'settle ms':>10}{'RDS right/sent':>16}{'wrong':>6}{'silent':>7}{'sync':>5}{'first ms':>9}"
     lines.append(header)

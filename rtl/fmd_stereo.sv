@@ -302,12 +302,9 @@ module fmd_stereo (
       loop_req = (clear_addr[7:6] == 2'b00);
       loop_we = 1'b1;
       loop_addr = clear_addr[5:0];
-      loop_wdata = '0;
       dec_req = 1'b1;
       dec_we = 1'b1;
       dec_addr = clear_addr;
-      plus_wdata = '0;
-      minus_wdata = '0;
     end else if (last_pipe[6]) begin
       loop_req = 1'b1;
       loop_we = 1'b1;
@@ -329,6 +326,9 @@ module fmd_stereo (
       dec_req = 1'b1;
     end
   end
+
+  // The clear writes the store words as they are, which dp_clear holds at zero.
+  assert property (@(posedge clk) clear_active |-> dp_clear);
 
   // state memories
   logic [63:0] bist_q_loop1;

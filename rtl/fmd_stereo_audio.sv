@@ -59,8 +59,10 @@ module fmd_stereo_audio (
   logic signed [17:0] diff;
   logic signed [22:0] step;
   logic [22:0]        state_hi;
+  logic [22:0]        state_sum;
   logic               long_q;
   assign state_hi = stage[1] ? state_left : state_right;
+  assign state_sum = (stage[3] ? state_left : state_right) + step;
 
   always_ff @(posedge clk) begin
     if (stage[1] || stage[2]) begin
@@ -86,10 +88,10 @@ module fmd_stereo_audio (
       state_right <= load_right;
     end else begin
       if (stage[3]) begin
-        state_left <= state_left + step;
+        state_left <= state_sum;
       end
       if (stage[4]) begin
-        state_right <= state_right + step;
+        state_right <= state_sum;
       end
     end
   end

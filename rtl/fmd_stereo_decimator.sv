@@ -68,9 +68,14 @@ module fmd_stereo_decimator (
     tap_q <= tap;
   end
 
+  // The product is cleared with the ring, so that the store words are zero while clearing.
   logic signed [25:0] product;
   always_ff @(posedge clk) begin
-    product <= $signed(operand_q) * $signed({1'b0, tap_q});
+    if (dp_clear) begin
+      product <= '0;
+    end else begin
+      product <= $signed(operand_q) * $signed({1'b0, tap_q});
+    end
   end
 
   // rotate and accumulate; the ring holds, between samples: sum0 plus, sum1 plus,

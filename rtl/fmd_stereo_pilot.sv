@@ -41,20 +41,22 @@ module fmd_stereo_pilot (
   logic [9:0]         sin_q;
   logic               fresh_q;
 
-  // Trig registers hold sign and magnitude, negated on the way into the factor register.
-  function automatic logic signed [9:0] trig(input logic [9:0] value);
-    return value[9] ? -$signed({1'b0, value[8:0]}) : $signed({1'b0, value[8:0]});
-  endfunction
-
-  // multiplier factor, loaded one slot ahead
+  // multiplier factor, loaded one slot ahead; the trig registers hold sign and magnitude
+  logic [9:0]        factor_next;
   logic signed [9:0] factor;
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (mpx_valid) begin
-      factor <= (mpx_first && mpx_fresh) ? SINE_AT_ZERO : trig(sin2_q);
+      factor_next = (mpx_first && mpx_fresh) ? {1'b0, 9'(SINE_AT_ZERO)} : sin2_q;
     end else if (slot[0]) begin
-      factor <= start_fresh ? COSINE_AT_ZERO : trig(cos_q);
-    end else if (slot[1]) begin
-      factor <= fresh_q ? SINE_AT_ZERO : trig(sin_q);
+      factor_next = start_fresh ? {1'b0, 9'(COSINE_AT_ZERO)} : cos_q;
+    end else begin
+      factor_next = fresh_q ? {1'b0, 9'(SINE_AT_ZERO)} : sin_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mpx_valid || slot[0] || slot[1]) begin
+      factor <= factor_next[9] ? -$signed({1'b0, factor_next[8:0]}) : $signed({1'b0, factor_next[8:0]});
     end
   end
 

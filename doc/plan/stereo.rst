@@ -239,7 +239,8 @@ L+13. The first burst after a clear starts from the registers' reset state, whic
 state that the clear has written for station 0.
 
 While ``clear_active`` is high, word ``clear_addr`` of ``u_dec0`` and ``u_dec1``, and of
-``u_loop1`` for addresses below 64, is written with zero. ``dp_clear`` holds the input register,
+``u_loop1`` for addresses below 64, is written with zero. The write data are the store words,
+which are zero because ``dp_clear`` is high throughout the clear (an assertion checks it). ``dp_clear`` holds the input register,
 the event pipelines, the station registers and the loop, partial-sum and de-emphasis registers
 at reset, which is the zero state. A burst that ``dp_clear`` cuts off is not written back.
 
@@ -447,8 +448,8 @@ seed and flag, and every pilot report bit for bit, and checks the output timing.
      - one expected bit flipped, fails as it must
 
 A unit synthesis at the slow corner (1.08 V, 125 C), with layout estimates and registers kept,
-meets 7.30 ns and gives 7,593 cells with the three SRAMs, of which 888 are the SRAM wrappers.
-Separately, the pilot loop takes 2,877 cells, the decimators 1,658 and the matrix and
-de-emphasis 1,372. The unit is above the plan's share of about 3,500 cells for the stereo
+meets 7.30 ns and gives 7,346 cells with the three SRAMs, of which 888 are the SRAM wrappers.
+Separately, the pilot loop takes 2,814 cells, the decimators 1,678 and the matrix and
+de-emphasis 1,259. The unit is above the plan's share of about 3,500 cells for the stereo
 decoder. The two 16 x 10 multipliers, the ring of partial sums and about 750 registers of our
 own make up most of it.

@@ -293,7 +293,7 @@ Gain
 For a carrier of amplitude A (input LSB) at the centre of bin k, the bin magnitude is A G /
 2^16, where G is the prototype's DC gain (the sum of all 64 TAPS taps): 2^10 comes from the
 path rounding and 64 from the transform. With the default prototype at TAPS = 6 this is 24.44, so
-a carrier of amplitude 300 gives |Y| = 7,331 (the model gives 7,330 to 7,332 over bins 0, 1, 5,
+a carrier of amplitude 300 gives a bin magnitude of 7,331 (the model gives 7,330 to 7,332 over bins 0, 1, 5,
 31, 32, 47 and 63). A single carrier saturates the bin above an amplitude of about 1,340. The bin
 also carries a fixed phase of 2 pi 31 k / 64, because the newest sample of a frame is x[32m+31].
 
@@ -378,6 +378,54 @@ frame or transform in progress is dropped. While ``clear_active`` is high, word 
 both in 256 cycles. The coefficients and the ping-pong buffer are not cleared: the next frame
 overwrites every word of the buffer that the transform reads. The holding register and the
 latched bins are data and take no reset. They are loaded before the first ``group_start``.
+
+While ``running`` is low the commutator pops nothing, and whatever the filter, the transform and
+the bin buffer hold is finished as long as the clock runs. Samples that the FIFO drops meanwhile
+are lost, so after a pause the frames line up with the model again only after the clear sequence.
+
+Size
+~~~~
+
+Synthesis at the slow corner (1.08 V, 125 C) with a 7.30 ns clock gave the figures below. They
+include the SRAM wrappers' interface and memory-test registers, about 1,000 cells in the filter
+and 600 in each of the other two. The products dominate: one 16 x 14 lane multiplier is about 830
+cells and one 24 x 16 twiddle multiplier about 1,430, so a step of two in TAPS (one lane of two
+multipliers, their registers and adders) costs about 2,500 cells. The slack is the synthesis
+estimate of the layout, before placement.
+
+.. list-table:: Synthesized size
+   :header-rows: 1
+
+   * - Unit
+     - TAPS
+     - Cells
+     - Registers
+     - Slack at 7.30 ns
+   * - ``fmd_polyphase``
+     - 4
+     - 7,081
+     - 996
+     - 0.10 ns
+   * - ``fmd_polyphase``
+     - 6
+     - 9,609
+     - 1,143
+     - 0.04 ns
+   * - ``fmd_polyphase``
+     - 8
+     - 12,118
+     - 1,287
+     - 0.13 ns
+   * - ``fmd_xform``
+     -
+     - 10,716
+     - 1,188
+     - 0.07 ns
+   * - ``fmd_binbuf``
+     -
+     - 1,924
+     - 490
+     - 1.76 ns
 
 Assertions
 ~~~~~~~~~~

@@ -68,10 +68,13 @@ module fmd_stereo_decimator (
     tap_q <= tap;
   end
 
-  // The product is cleared with the ring, so that the store words are zero while clearing.
+  // The product is reset and cleared with the ring, so that the store words are zero from
+  // the first cycle of a clear.
   logic signed [25:0] product;
-  always_ff @(posedge clk) begin
-    if (dp_clear) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product <= '0;
+    end else if (dp_clear) begin
       product <= '0;
     end else begin
       product <= $signed(operand_q) * $signed({1'b0, tap_q});

@@ -416,7 +416,9 @@ mono case raises the flag or leaves the 8000 to 30000 range, or if any SNR is be
 kinds (stereo tones, a pilot 4 Hz off, mono, full-scale noise, the corners of the 16-bit range,
 silence, an overdeviated stereo signal clipped at the MPX range, and RDS in quadrature), with
 fresh bursts at several points. It compares every audio word, every RDS feed sample with its
-seed and flag, and every pilot report bit for bit, and checks the output timing.
+seed and flag, and every pilot report bit for bit (an unknown bit counts as a mismatch), and
+checks the output timing. As in the top level, ``dp_clear`` rises with the clear sequence, one
+cycle after reset. The same runs also pass in a four-state simulation.
 
 .. list-table:: Unit bench runs
    :header-rows: 1

@@ -125,17 +125,17 @@ module tb_stereo;
         automatic int word = station * bursts * 8 + index;
         automatic int burst = index / 8;
         if (cycle - sent > 6) mismatch($sformatf("rds_valid %0d cycles after the sample", cycle - sent));
-        if (rds_station != 6'(station)) mismatch($sformatf("rds_station %0d, expected %0d", rds_station, station));
-        if (rds_mpx != mpx_words[word]) mismatch($sformatf("rds_mpx station %0d sample %0d", station, index));
-        if (rds_seed_phase != seed_words[word]) begin
+        if (rds_station !== 6'(station)) mismatch($sformatf("rds_station %0d, expected %0d", rds_station, station));
+        if (rds_mpx !== mpx_words[word]) mismatch($sformatf("rds_mpx station %0d sample %0d", station, index));
+        if (rds_seed_phase !== seed_words[word]) begin
           mismatch($sformatf("rds_seed_phase station %0d sample %0d: %04x, expected %04x",
                              station, index, rds_seed_phase, seed_words[word]));
         end
-        if (rds_pilot_present != pilot_flags[station * bursts + burst][0]) begin
+        if (rds_pilot_present !== pilot_flags[station * bursts + burst][0]) begin
           mismatch($sformatf("rds_pilot_present station %0d sample %0d", station, index));
         end
-        if (rds_first != (index % 8 == 0) || rds_last != (index % 8 == 7)) mismatch("rds_first or rds_last");
-        if (rds_fresh != fresh_flags[station * bursts + burst][0]) mismatch("rds_fresh");
+        if (rds_first !== (index % 8 == 0) || rds_last !== (index % 8 == 7)) mismatch("rds_first or rds_last");
+        if (rds_fresh !== fresh_flags[station * bursts + burst][0]) mismatch("rds_fresh");
         rds_seen++;
       end
     end
@@ -154,7 +154,7 @@ module tb_stereo;
         automatic longint last = last_cycle.pop_front();
         if (cycle - last < 1 || cycle - last > 20) mismatch($sformatf("audio_valid %0d cycles after mpx_last", cycle - last));
       end
-      if ({audio_left, audio_right} != expected) begin
+      if ({audio_left, audio_right} !== expected) begin
         mismatch($sformatf("audio station %0d burst %0d: %04x %04x, expected %04x %04x", station, burst,
                            audio_left, audio_right, expected[31:16], expected[15:0]));
       end
@@ -164,7 +164,7 @@ module tb_stereo;
     if (pilot_valid) begin
       automatic int station = int'(pilot_station);
       automatic int burst = pilot_count[station];
-      if (pilot_present != pilot_flags[station * bursts + burst][0]) begin
+      if (pilot_present !== pilot_flags[station * bursts + burst][0]) begin
         mismatch($sformatf("pilot_present station %0d burst %0d: %0d", station, burst, pilot_present));
       end
       pilot_count[station]++;
@@ -216,9 +216,9 @@ module tb_stereo;
       pilot_count[s] = 0;
     end
 
-    // reset, then the clear sequence
+    // reset, then the clear sequence, with dp_clear high only while clearing as in the top level
     rst_n = 1'b0;
-    dp_clear = 1'b1;
+    dp_clear = 1'b0;
     clear_active = 1'b0;
     clear_addr = '0;
     mpx_valid = 1'b0;
@@ -232,11 +232,11 @@ module tb_stereo;
     idle(2);
     for (int a = 0; a < 256; a++) begin
       clear_active <= 1'b1;
+      dp_clear <= 1'b1;
       clear_addr <= 8'(a);
       @(posedge clk);
     end
     clear_active <= 1'b0;
-    idle(2);
     dp_clear <= 1'b0;
     idle(3);
     if (audio_seen + rds_seen + pilot_seen != 0) mismatch("output during reset or clear");

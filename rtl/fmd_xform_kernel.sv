@@ -60,7 +60,7 @@ module fmd_xform_kernel (
   end
 
   // stage 2, delay 2, elements 6 and 7 enter multiplied by j
-  logic [2:0]         index2;
+  logic [2:1]         index2;
   logic               rotate2;
   logic signed [25:0] delay2_re [2];
   logic signed [25:0] delay2_im [2];
@@ -71,7 +71,7 @@ module fmd_xform_kernel (
   logic signed [25:0] operand2_re;
   logic signed [25:0] operand2_im;
 
-  assign index2 = phase + 3'd3;
+  assign index2 = 2'((phase + 3'd3) >> 1);
   assign rotate2 = index2[2] & index2[1];
   assign head2_re = delay2_re[1];
   assign head2_im = delay2_im[1];

@@ -341,7 +341,7 @@ module fmd_polyphase #(parameter int TAPS = 6) (
   assign bist_q = bist_q_hist[0] | bist_q_hist[1] | bist_q_hist[2] | bist_q_coef[0] | bist_q_coef[1] | bist_q_coef[2];
 
   // coefficient capture and multiplier operand
-  // A and B of lane l arrive three cycles after their slot; the multiplier takes A before
+  // A and B of lane l arrive three cycles after their slot. The multiplier takes A before
   // phases 0 and 1 of the pair and B before phases 2 and 3.
   logic       capture_active;
   logic [1:0] capture_slot;

@@ -112,9 +112,6 @@ module fmd_stereo (
   // stations: current burst, the one predicted next, and the one being written back
   logic [5:0] current_station;
   logic [5:0] next_station;
-  logic [5:0] expected_station;
-  logic [5:0] expected_station_next;
-  assign expected_station_next = (in_station == 6'd47) ? 6'd0 : in_station + 6'd1;
   logic [5:0] done_station;
   logic       done_pilot;
   logic       done_deemph;
@@ -128,7 +125,6 @@ module fmd_stereo (
     if (!rst_n) begin
       current_station <= '0;
       next_station <= '0;
-      expected_station <= '0;
       done_station <= '0;
       done_pilot <= 1'b0;
       done_deemph <= 1'b0;
@@ -136,7 +132,6 @@ module fmd_stereo (
     end else if (dp_clear) begin
       current_station <= '0;
       next_station <= '0;
-      expected_station <= '0;
       done_station <= '0;
       done_pilot <= 1'b0;
       done_deemph <= 1'b0;
@@ -144,8 +139,7 @@ module fmd_stereo (
     end else begin
       if (first_in) begin
         current_station <= in_station;
-        next_station <= expected_station_next;
-        expected_station <= expected_station_next;
+        next_station <= (in_station == 6'd47) ? 6'd0 : in_station + 6'd1;
         burst_fresh <= in_fresh;
       end
       if (last_in) begin
@@ -157,7 +151,7 @@ module fmd_stereo (
   end
 
   // The next station's state is read during this burst, so bursts must come in station order.
-  assert property (@(posedge clk) disable iff (dp_clear) mpx_valid && mpx_first |-> mpx_station == expected_station);
+  assert property (@(posedge clk) disable iff (dp_clear) mpx_valid && mpx_first |-> mpx_station == next_station);
   assert property (@(posedge clk) disable iff (dp_clear)
                    mpx_valid |-> !$past(mpx_valid, 1) && !$past(mpx_valid, 2) && !$past(mpx_valid, 3)
                                  && !$past(mpx_valid, 4) && !$past(mpx_valid, 5));

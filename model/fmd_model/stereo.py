@@ -60,7 +60,6 @@ DECIMATOR_TAPS = np.array(
 DEEMPH_FRACTION = 6
 DEEMPH_K50 = 21
 DEEMPH_K75 = 15
-DEEMPH_BITS = 23
 
 
 def decimator_design():

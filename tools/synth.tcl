@@ -36,6 +36,11 @@ if {$taps ne ""} {
   read_rtl -top fmd {*}$::env(FMD_RTL)
 }
 
+# Counting runs keep the units apart, so that cells can be counted by unit.
+if {[info exists ::env(FMD_KEEP_UNITS)] && $::env(FMD_KEEP_UNITS) ne ""} {
+  set_keep_hierarchy {*}$::env(FMD_KEEP_UNITS)
+}
+
 # Registers keep their names and stay even where equal or constant, so the
 # sign-off RTL check and the scan chains see every register of the source.
 set_register_policy keep
@@ -48,6 +53,7 @@ synthesize -stages $out_dir/stages
 report_results
 report_results > $out_dir/results.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
+report_cell_usage > $out_dir/cells_by_module.rpt
 report_checks -path_count 20 > $out_dir/timing.rpt
 write_netlist $out_dir/fmd.v
 write_register_record $out_dir/registers.tsv

@@ -13,5 +13,12 @@ $(SYNTH_DIR)/fmd.v: $(RTL) constraints/fmd_flow.sdc tools/synth.tcl
 	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	tail -5 $(SYNTH_DIR)/synth.log
 
+# the same synthesis with the units kept apart, for cell counts by unit only
+$(UNIT_COUNT_DIR)/cells_by_module.rpt: $(RTL) constraints/fmd_flow.sdc tools/synth.tcl
+	mkdir -p $(UNIT_COUNT_DIR)
+	FMD_RTL="$(RTL)" FMD_SDC=constraints/fmd_flow.sdc NUM_CORES=$(NUM_CORES) FMD_KEEP_UNITS="$(UNIT_MODULES)" \
+	  $(SYNTH_EXE) tools/synth.tcl $(UNIT_COUNT_DIR) $(TAPS) > $(UNIT_COUNT_DIR)/synth.log 2>&1 \
+	  || { tail -40 $(UNIT_COUNT_DIR)/synth.log; exit 1; }
+
 # layout steps run the flow's scripts in the place and route tool
 PNR_RUN = $(PNR_EXE) -exit -no_init

@@ -11,8 +11,10 @@ SYNTH_DIR = $(FLOW_WORK)/synth
 RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/fmd/base
 REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/fmd/base
 TIMING = $(FLOW_WORK)/timing
+UNIT_COUNT_DIR = $(FLOW_WORK)/synth-units
+UNIT_MODULES = fmd_fe_fifo fmd_polyphase fmd_xform fmd_binbuf fmd_disc fmd_stereo fmd_rds fmd_out fmd_regs fmd_bist
 
-.PHONY: all synth floorplan place timing def picture check-floorplan check-floorplan-test early ci
+.PHONY: all synth unit-counts floorplan place timing def picture check-floorplan check-floorplan-test early ci
 all: place timing def check-floorplan check-floorplan-test
 
 include tools/tools.mk
@@ -25,6 +27,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # synthesis
 synth: $(SYNTH_DIR)/fmd.v
 
+# cells by unit, from a synthesis that keeps the units apart
+unit-counts: $(UNIT_COUNT_DIR)/cells_by_module.rpt
+	grep -E "^===|cells$$" $<
+
 $(RESULTS)/1_synth.odb: $(SYNTH_DIR)/fmd.v constraints/fmd_flow.sdc flow/config.mk
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_DIR)/fmd.v $(RESULTS)/1_2_yosys.v
@@ -33,7 +39,7 @@ $(RESULTS)/1_synth.odb: $(SYNTH_DIR)/fmd.v constraints/fmd_flow.sdc flow/config.
 
 # floorplan: outline, scan flops, macros, pins, rows and power grid
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/tracks.tcl flow/scan_swap.tcl flow/macros.tcl \
-  flow/pins.tcl flow/rows.tcl flow/pdn.tcl
+  flow/after_macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl
 floorplan: $(RESULTS)/2_floorplan.odb
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS)

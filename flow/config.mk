@@ -30,7 +30,7 @@ export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
-export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/after_macros.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 

@@ -1,7 +1,9 @@
-# Compact placement regions for the two six-cycle loops: the discriminator
-# loop (u_disc.u_loop) and the pilot loop (u_stereo.u_pilot). A region holds
-# the loop's registers and the logic that serves them alone, is centred where
-# the first global placement put them, and is sized for a density of 55%.
+# Placement regions. The two six-cycle loops, the discriminator loop
+# (u_disc.u_loop) and the pilot loop (u_stereo.u_pilot), each get a compact
+# region that holds the loop's registers and the logic that serves them
+# alone, centred where the first global placement put them and sized for a
+# density of 55%. Every SRAM's interface flops get a band along its pin edge,
+# so that read data is captured next to the macro.
 
 # Instances whose every output load lies inside the set, found backwards from
 # the registers' inputs, so logic shared with the rest of the design stays out.
@@ -99,5 +101,50 @@ proc loop_region {name pattern} {
     [expr {double($x0 + $width) / $dbu}] [expr {double($y0 + $height) / $dbu}]]
 }
 
+# Band of at most 40 um below an R0 macro or above an MX one, past its
+# 10 um keep-out, sized for the flops at a density of 50%.
+proc interface_region {macro} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set prefix [regsub {\.g_\w+\.u_macro$} [$macro getName] ""]
+  set flops {}
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[string first "$prefix." [$inst getName]] == 0 && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+      set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+    }
+  }
+  if {[llength $flops] == 0} {
+    error "regions: no interface flops for $prefix"
+  }
+  set box [$macro getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set halo [expr {10 * $dbu}]
+  set depth [expr {min(40 * $dbu, max(15 * $dbu, round($area / 0.5 / $width)))}]
+  if {[$macro getOrient] eq "R0"} {
+    set y1 [expr {[$box yMin] - $halo}]
+    set y0 [expr {$y1 - $depth}]
+  } else {
+    set y0 [expr {[$box yMax] + $halo}]
+    set y1 [expr {$y0 + $depth}]
+  }
+  set name "[string map {. _} $prefix]_interface"
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$box xMin] $y0 [$box xMax] $y1
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $flops {
+    $group addInst $inst
+  }
+  puts [format "regions: %s %d flops, band %.1f um deep on the %s side" $name [llength $flops] \
+    [expr {double($depth) / $dbu}] [expr {[$macro getOrient] eq "R0" ? "south" : "north"}]]
+}
+
 loop_region discriminator_loop {u_disc.u_loop.*}
 loop_region pilot_loop {u_stereo.u_pilot.*}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    interface_region $inst
+  }
+}

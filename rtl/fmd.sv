@@ -1,6 +1,6 @@
 // fmd: 48-station FM demodulator bank
 module fmd #(
-  parameter int TAPS = 6
+  parameter int TAPS = 4
 ) (
   // clocks and resets
   input  logic        clk_core,

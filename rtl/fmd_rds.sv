@@ -1,9 +1,10 @@
 // RDS decoder, time-shared over the 48 stations.
-// The mixer sums each burst's eight MPX samples to one I/Q value while the
-// station's five state words are read from u_dec2 into the tracking unit.
-// After the burst the sums are rotated by the station's carrier phase, one
-// 50 kS/s step of carrier, timing and block sync runs, and the words are
-// written back. Results leave exactly OUTPUT_DELAY cycles after in_last.
+// When a burst starts, the station's carrier phase is read from u_dec2 for
+// the mixer, which sums the burst's eight MPX samples to one I/Q value,
+// while the station's whole record is read into the tracking unit. After the
+// burst one 50 kS/s step of carrier, timing and block sync runs, and the
+// record is written back. Results leave exactly OUTPUT_DELAY cycles after
+// in_last.
 module fmd_rds (
   input  logic        clk,
   input  logic        rst_n,
@@ -34,35 +35,7 @@ module fmd_rds (
 
   localparam logic [4:0] OUTPUT_DELAY = 5'd30;
 
-  // mixer
-  logic               sums_valid;
-  logic               sums_pilot;
-  logic               rotate_start;
-  logic [7:0]         carrier_angle;
-  logic               rotated_valid;
-  logic signed [17:0] rotated_i;
-  logic signed [17:0] rotated_q;
-
-  fmd_rds_mixer u_mixer (
-    .clk(clk),
-    .rst_n(rst_n),
-    .dp_clear(dp_clear),
-    .in_valid(in_valid),
-    .in_mpx(in_mpx),
-    .in_seed_phase(in_seed_phase),
-    .in_pilot_present(in_pilot_present),
-    .in_first(in_first),
-    .in_last(in_last),
-    .sums_valid(sums_valid),
-    .sums_pilot(sums_pilot),
-    .rotate_start(rotate_start),
-    .rotate_angle(carrier_angle),
-    .rotated_valid(rotated_valid),
-    .rotated_i(rotated_i),
-    .rotated_q(rotated_q)
-  );
-
-  // station waiting for its state read
+  // station of the burst that has started
   logic       pending_valid;
   logic [5:0] pending_station;
   logic       pending_fresh;
@@ -86,6 +59,54 @@ module fmd_rds (
     end
   end
 
+  // carrier phase read when a burst starts, ahead of the record
+  logic        phase_request;
+  logic [2:0]  phase_pipe;
+  logic [15:0] carrier_phase;
+  logic [63:0] memory_rdata;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_request <= 1'b0;
+      phase_pipe <= '0;
+    end else if (dp_clear) begin
+      phase_request <= 1'b0;
+      phase_pipe <= '0;
+    end else begin
+      phase_request <= in_valid & in_first;
+      phase_pipe <= {phase_pipe[1:0], phase_request};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase_pipe[2]) begin
+      carrier_phase <= pending_fresh ? 16'd0 : memory_rdata[23:8];
+    end
+  end
+
+  // mixer
+  logic               sums_valid;
+  logic               sums_pilot;
+  logic signed [16:0] sum_i;
+  logic signed [16:0] sum_q;
+
+  fmd_rds_mixer u_mixer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .dp_clear(dp_clear),
+    .in_valid(in_valid),
+    .in_mpx(in_mpx),
+    .in_seed_phase(in_seed_phase),
+    .in_pilot_present(in_pilot_present),
+    .in_first(in_first),
+    .in_last(in_last),
+    .carrier_phase(carrier_phase),
+    .sums_valid(sums_valid),
+    .sums_pilot(sums_pilot),
+    .sum_i(sum_i),
+    .sum_q(sum_q)
+  );
+
   // state word sequencer
   typedef enum logic [2:0] {
     FREE,
@@ -100,13 +121,16 @@ module fmd_rds (
   logic [2:0] word;
   logic [5:0] station;
   logic       fresh;
-  logic       sums_ready;
   logic       load_valid;
   logic       load_last;
+  logic       track_start;
   logic       track_done;
+  logic       port_free;
 
+  // the carrier phase read takes the port first, and the record transfer waits a cycle
+  assign port_free = ~phase_request;
   assign read_begin = (stage == FREE) & pending_valid;
-  assign rotate_start = (stage == LOADED) & sums_ready;
+  assign track_start = (stage == LOADED) & sums_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -130,9 +154,11 @@ module fmd_rds (
           end
         end
         READING: begin
-          word <= word + 3'd1;
-          if (word == 3'd4) begin
-            stage <= LOADING;
+          if (port_free) begin
+            word <= word + 3'd1;
+            if (word == 3'd4) begin
+              stage <= LOADING;
+            end
           end
         end
         LOADING: begin
@@ -141,7 +167,7 @@ module fmd_rds (
           end
         end
         LOADED: begin
-          if (sums_ready) begin
+          if (sums_valid) begin
             stage <= RUNNING;
           end
         end
@@ -152,24 +178,14 @@ module fmd_rds (
           end
         end
         default: begin
-          word <= word + 3'd1;
-          if (word == 3'd4) begin
-            stage <= FREE;
+          if (port_free) begin
+            word <= word + 3'd1;
+            if (word == 3'd4) begin
+              stage <= FREE;
+            end
           end
         end
       endcase
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sums_ready <= 1'b0;
-    end else if (dp_clear) begin
-      sums_ready <= 1'b0;
-    end else if (sums_valid) begin
-      sums_ready <= 1'b1;
-    end else if (rotate_start) begin
-      sums_ready <= 1'b0;
     end
   end
 
@@ -178,22 +194,26 @@ module fmd_rds (
   logic        memory_write;
   logic [7:0]  memory_address;
   logic [63:0] memory_wdata;
-  logic [63:0] memory_rdata;
   logic [7:0]  station_base;
-  logic [63:0] store_data;
+  logic [7:0]  phase_address;
+  logic [51:0] record_out;
 
   assign station_base = {station, 2'b00} + {2'b00, station};
+  assign phase_address = {pending_station, 2'b00} + {2'b00, pending_station};
 
   always_comb begin
     memory_request = 1'b0;
     memory_write = 1'b0;
     memory_address = station_base + {5'd0, word};
-    memory_wdata = store_data;
+    memory_wdata = {12'd0, record_out};
     if (clear_active) begin
       memory_request = 1'b1;
       memory_write = 1'b1;
       memory_address = clear_addr;
       memory_wdata = '0;
+    end else if (phase_request) begin
+      memory_request = 1'b1;
+      memory_address = phase_address;
     end else if (stage == READING) begin
       memory_request = 1'b1;
     end else if (stage == WRITING) begin
@@ -220,26 +240,23 @@ module fmd_rds (
 
   // read data arrives three cycles after the request
   logic [2:0] read_valid_pipe;
-  logic [2:0] read_word_pipe [3];
+  logic [2:0] read_last_pipe;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid_pipe <= '0;
+      read_last_pipe <= '0;
     end else if (dp_clear) begin
       read_valid_pipe <= '0;
+      read_last_pipe <= '0;
     end else begin
-      read_valid_pipe <= {read_valid_pipe[1:0], (stage == READING) & ~clear_active};
+      read_valid_pipe <= {read_valid_pipe[1:0], (stage == READING) & port_free & ~clear_active};
+      read_last_pipe <= {read_last_pipe[1:0], (word == 3'd4)};
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_word_pipe[0] <= word;
-    read_word_pipe[1] <= read_word_pipe[0];
-    read_word_pipe[2] <= read_word_pipe[1];
-  end
-
   assign load_valid = read_valid_pipe[2];
-  assign load_last = (read_word_pipe[2] == 3'd4);
+  assign load_last = read_last_pipe[2];
 
   // tracking
   logic        block_valid;
@@ -251,18 +268,15 @@ module fmd_rds (
     .clk(clk),
     .rst_n(rst_n),
     .dp_clear(dp_clear),
-    .load_valid(load_valid),
-    .load_word(read_word_pipe[2]),
-    .load_data(fresh ? 64'd0 : memory_rdata),
-    .store_word(word),
-    .store_data(store_data),
-    .start(rotated_valid),
-    .rotated_i(rotated_i),
-    .rotated_q(rotated_q),
+    .record_shift(load_valid | ((stage == WRITING) & port_free)),
+    .record_in(fresh ? 52'd0 : memory_rdata[51:0]),
+    .record_out(record_out),
+    .start(track_start),
+    .sum_i(sum_i),
+    .sum_q(sum_q),
     .pilot(sums_pilot),
     .costas_gain(costas_gain),
     .timing_gain(timing_gain),
-    .carrier_angle(carrier_angle),
     .done(track_done),
     .block_valid(block_valid),
     .block_offset(block_offset),
@@ -270,15 +284,11 @@ module fmd_rds (
     .synced_out(synced)
   );
 
-  // result held until the output time
-  logic        result_ready;
-  logic        result_block;
-  logic [5:0]  result_station;
-  logic [2:0]  result_offset;
-  logic [15:0] result_word;
-  logic        result_synced;
-  logic [4:0]  timer;
-  logic        fire;
+  // result, shown from the end of the step and marked valid at the output time
+  logic       result_ready;
+  logic       result_block;
+  logic [4:0] timer;
+  logic       fire;
 
   assign fire = (timer == OUTPUT_DELAY - 5'd1);
 
@@ -300,67 +310,51 @@ module fmd_rds (
     if (!rst_n) begin
       result_ready <= 1'b0;
       result_block <= 1'b0;
-      result_station <= '0;
-      result_offset <= '0;
-      result_word <= '0;
-      result_synced <= 1'b0;
+      rds_station <= '0;
+      rds_block <= '0;
+      rds_offset <= '0;
+      sync_state <= 1'b0;
     end else if (dp_clear) begin
       result_ready <= 1'b0;
       result_block <= 1'b0;
-      result_station <= '0;
-      result_offset <= '0;
-      result_word <= '0;
-      result_synced <= 1'b0;
+      rds_station <= '0;
+      rds_block <= '0;
+      rds_offset <= '0;
+      sync_state <= 1'b0;
     end else if (track_done) begin
       result_ready <= 1'b1;
       result_block <= block_valid;
-      result_station <= station;
-      result_offset <= block_offset;
-      result_word <= block_word;
-      result_synced <= synced;
+      rds_station <= station;
+      rds_block <= block_word;
+      rds_offset <= block_offset;
+      sync_state <= synced;
     end else if (fire) begin
       result_ready <= 1'b0;
     end
   end
 
-  // outputs
+  assign sync_station = rds_station;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rds_valid <= 1'b0;
-      rds_station <= '0;
-      rds_block <= '0;
-      rds_offset <= '0;
       sync_valid <= 1'b0;
-      sync_station <= '0;
-      sync_state <= 1'b0;
     end else if (dp_clear) begin
       rds_valid <= 1'b0;
-      rds_station <= '0;
-      rds_block <= '0;
-      rds_offset <= '0;
       sync_valid <= 1'b0;
-      sync_station <= '0;
-      sync_state <= 1'b0;
     end else begin
       rds_valid <= fire & result_ready & result_block;
       sync_valid <= fire & result_ready;
-      if (fire && result_ready) begin
-        rds_station <= result_station;
-        rds_block <= result_word;
-        rds_offset <= result_offset;
-        sync_station <= result_station;
-        sync_state <= result_synced;
-      end
     end
   end
 
   // every burst's step has finished by its output time
   assert property (@(posedge clk) disable iff (!rst_n || dp_clear) fire |-> result_ready);
 
-  // a burst's sums are taken before the next burst's arrive
-  assert property (@(posedge clk) disable iff (!rst_n || dp_clear) sums_valid |-> !sums_ready);
+  // the record is in place before the burst's sums are
+  assert property (@(posedge clk) disable iff (!rst_n || dp_clear) sums_valid |-> stage == LOADED);
 
-  // a burst starts only once the last station's words are out of the way
+  // a burst starts only once the last station's record is on its way in
   assert property (@(posedge clk) disable iff (!rst_n || dp_clear) (in_valid && in_first) |-> !pending_valid);
 
 endmodule

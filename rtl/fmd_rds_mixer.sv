@@ -1,10 +1,8 @@
-// RDS mixer: reference-phase mix, burst sums and carrier rotation.
-// Each MPX sample is mixed to I and Q with its reference phase alone (the
-// tripled pilot phase, or a nominal 57 kHz ramp when no pilot is present),
-// and the eight products of a burst are summed. Once the station's state is
-// loaded, the sums are rotated by the tracked carrier phase, which we can do
-// after the sum because the phase offset is constant over a burst. One 18x8
-// multiplier serves both jobs, and the mixer takes precedence over rotation.
+// RDS mixer: each MPX sample is mixed to I and Q at its reference phase
+// (the tripled pilot phase, or a nominal 57 kHz ramp without a pilot) plus
+// the station's carrier offset, and the eight products of a burst are
+// summed. A sample is mixed five and six cycles after it arrives, which
+// leaves time to read the carrier offset when a burst starts.
 module fmd_rds_mixer (
   input  logic               clk,
   input  logic               rst_n,
@@ -15,32 +13,23 @@ module fmd_rds_mixer (
   input  logic               in_pilot_present,
   input  logic               in_first,
   input  logic               in_last,
+  input  logic [15:0]        carrier_phase,
   output logic               sums_valid,
   output logic               sums_pilot,
-  input  logic               rotate_start,
-  input  logic [7:0]         rotate_angle,
-  output logic               rotated_valid,
-  output logic signed [17:0] rotated_i,
-  output logic signed [17:0] rotated_q
+  output logic signed [16:0] sum_i,
+  output logic signed [16:0] sum_q
 );
 
   localparam logic [15:0] FREE_STEP = 16'd9339;
-
-  localparam logic [1:0] KIND_MIX_I = 2'd0;
-  localparam logic [1:0] KIND_MIX_Q = 2'd1;
-  localparam logic [1:0] KIND_ROT_I = 2'd2;
-  localparam logic [1:0] KIND_ROT_Q = 2'd3;
 
   // reference phase
   logic        pilot;
   logic [15:0] free_phase;
   logic [15:0] free_reference;
-  logic [7:0]  reference_angle;
   logic        burst_pilot;
 
   assign pilot = in_first ? in_pilot_present : burst_pilot;
   assign free_reference = in_first ? 16'd0 : free_phase;
-  assign reference_angle = pilot ? in_seed_phase[15:8] : free_reference[15:8];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -55,112 +44,42 @@ module fmd_rds_mixer (
     end
   end
 
-  // sample register
-  logic               sample_valid;
-  logic               sample_second;
+  // sample register, held until the next sample
+  logic [5:0]         sample_age;
   logic               sample_first;
   logic               sample_last;
   logic signed [15:0] sample_mpx;
-  logic [7:0]         sample_angle;
+  logic [15:0]        sample_reference;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sample_valid <= 1'b0;
-      sample_second <= 1'b0;
+      sample_age <= '0;
     end else if (dp_clear) begin
-      sample_valid <= 1'b0;
-      sample_second <= 1'b0;
+      sample_age <= '0;
     end else begin
-      sample_valid <= in_valid;
-      sample_second <= sample_valid;
+      sample_age <= {sample_age[4:0], in_valid};
     end
   end
 
   always_ff @(posedge clk) begin
+    if (in_valid && in_last) begin
+      sums_pilot <= pilot;
+    end
     if (in_valid) begin
       sample_first <= in_first;
       sample_last <= in_last;
       sample_mpx <= in_mpx;
-      sample_angle <= reference_angle;
+      sample_reference <= pilot ? in_seed_phase : free_reference;
     end
   end
 
-  // rotation requests
-  logic               rotate_pending;
-  logic [1:0]         rotate_step;
-  logic [7:0]         carrier_angle;
-  logic signed [17:0] sum_i;
-  logic signed [17:0] sum_q;
-  logic               rotate_issue;
+  // cosine five cycles after the sample, minus sine six cycles after
+  logic [15:0]       phase;
+  logic [7:0]        table_angle;
+  logic signed [7:0] table_value;
 
-  assign rotate_issue = rotate_pending & ~sample_valid & ~sample_second;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rotate_pending <= 1'b0;
-      rotate_step <= '0;
-    end else if (dp_clear) begin
-      rotate_pending <= 1'b0;
-      rotate_step <= '0;
-    end else if (rotate_start) begin
-      rotate_pending <= 1'b1;
-      rotate_step <= '0;
-    end else if (rotate_issue) begin
-      rotate_pending <= (rotate_step != 2'd3);
-      rotate_step <= rotate_step + 2'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rotate_start) begin
-      carrier_angle <= rotate_angle;
-    end
-  end
-
-  // operand select, one sine table
-  logic [7:0]           table_angle;
-  logic signed [7:0]    table_value;
-  logic signed [17:0]   operand_a;
-  logic [1:0]           operand_kind;
-  logic                 operand_first;
-  logic                 operand_last;
-
-  always_comb begin
-    table_angle = sample_angle + 8'd64;
-    operand_a = 18'(sample_mpx);
-    operand_kind = KIND_MIX_I;
-    operand_first = sample_first;
-    operand_last = sample_last;
-    if (sample_second) begin
-      table_angle = sample_angle + 8'd128;
-      operand_kind = KIND_MIX_Q;
-    end else if (!sample_valid) begin
-      operand_first = ~rotate_step[0];
-      operand_last = rotate_step[0];
-      case (rotate_step)
-        2'd0: begin
-          table_angle = carrier_angle + 8'd64;
-          operand_a = sum_i;
-          operand_kind = KIND_ROT_I;
-        end
-        2'd1: begin
-          table_angle = carrier_angle;
-          operand_a = sum_q;
-          operand_kind = KIND_ROT_I;
-        end
-        2'd2: begin
-          table_angle = carrier_angle + 8'd64;
-          operand_a = sum_q;
-          operand_kind = KIND_ROT_Q;
-        end
-        default: begin
-          table_angle = carrier_angle + 8'd128;
-          operand_a = sum_i;
-          operand_kind = KIND_ROT_Q;
-        end
-      endcase
-    end
-  end
+  assign phase = sample_reference + carrier_phase;
+  assign table_angle = 8'(phase >> 8) + (sample_age[5] ? 8'd128 : 8'd64);
 
   fmd_rds_sine u_sine (
     .angle(table_angle),
@@ -169,9 +88,9 @@ module fmd_rds_mixer (
 
   // multiplier stage
   logic                 multiply_valid;
-  logic signed [17:0]   multiply_a;
+  logic                 multiply_q;
+  logic signed [15:0]   multiply_a;
   logic signed [7:0]    multiply_b;
-  logic [1:0]           multiply_kind;
   logic                 multiply_first;
   logic                 multiply_last;
 
@@ -181,22 +100,22 @@ module fmd_rds_mixer (
     end else if (dp_clear) begin
       multiply_valid <= 1'b0;
     end else begin
-      multiply_valid <= sample_valid | sample_second | rotate_issue;
+      multiply_valid <= sample_age[4] | sample_age[5];
     end
   end
 
   always_ff @(posedge clk) begin
-    multiply_a <= operand_a;
+    multiply_q <= sample_age[5];
+    multiply_a <= sample_mpx;
     multiply_b <= table_value;
-    multiply_kind <= operand_kind;
-    multiply_first <= operand_first;
-    multiply_last <= operand_last;
+    multiply_first <= sample_first;
+    multiply_last <= sample_last;
   end
 
   // product stage
   logic                 product_valid;
-  logic signed [25:0]   product;
-  logic [1:0]           product_kind;
+  logic                 product_q;
+  logic signed [23:0]   product;
   logic                 product_first;
   logic                 product_last;
 
@@ -212,67 +131,45 @@ module fmd_rds_mixer (
 
   always_ff @(posedge clk) begin
     product <= multiply_a * multiply_b;
-    product_kind <= multiply_kind;
+    product_q <= multiply_q;
     product_first <= multiply_first;
     product_last <= multiply_last;
   end
 
   // accumulators, preloaded with half an output LSB for rounding
-  localparam logic signed [25:0] ROUNDING = 26'sd128;
+  localparam logic signed [25:0] ROUNDING = 26'sd256;
 
   logic signed [25:0] accumulator_i;
   logic signed [25:0] accumulator_q;
-  logic signed [25:0] accumulator_rotate;
   logic signed [25:0] base;
   logic signed [25:0] total;
 
-  always_comb begin
-    case (product_kind)
-      KIND_MIX_I: base = accumulator_i;
-      KIND_MIX_Q: base = accumulator_q;
-      default: base = accumulator_rotate;
-    endcase
-    if (product_first) begin
-      base = ROUNDING;
-    end
-    total = base + product;
-  end
+  assign base = product_first ? ROUNDING : (product_q ? accumulator_q : accumulator_i);
+  assign total = base + 26'(product);
 
   always_ff @(posedge clk) begin
-    if (product_valid) begin
-      case (product_kind)
-        KIND_MIX_I: accumulator_i <= total;
-        KIND_MIX_Q: accumulator_q <= total;
-        default: accumulator_rotate <= total;
-      endcase
+    if (product_valid && !product_q) begin
+      accumulator_i <= total;
     end
-    if (product_valid && product_last && product_kind == KIND_MIX_Q) begin
-      sum_i <= accumulator_i[25:8];
-      sum_q <= total[25:8];
-      sums_pilot <= burst_pilot;
-    end
-    if (product_valid && product_last && product_kind == KIND_ROT_I) begin
-      rotated_i <= total[25:8];
-    end
-    if (product_valid && product_last && product_kind == KIND_ROT_Q) begin
-      rotated_q <= total[25:8];
+    if (product_valid && product_q) begin
+      accumulator_q <= total;
     end
   end
+
+  assign sum_i = accumulator_i[25:9];
+  assign sum_q = accumulator_q[25:9];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sums_valid <= 1'b0;
-      rotated_valid <= 1'b0;
     end else if (dp_clear) begin
       sums_valid <= 1'b0;
-      rotated_valid <= 1'b0;
     end else begin
-      sums_valid <= product_valid & product_last & (product_kind == KIND_MIX_Q);
-      rotated_valid <= product_valid & product_last & (product_kind == KIND_ROT_Q);
+      sums_valid <= product_valid & product_q & product_last;
     end
   end
 
   // the stereo feed keeps samples at least six cycles apart
-  assert property (@(posedge clk) disable iff (!rst_n) sample_valid |-> !in_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) (|sample_age[4:0]) |-> !in_valid);
 
 endmodule

@@ -1,9 +1,9 @@
 """RDS decoder reference (fmd_rds), bit exact against the RTL.
 
-The MPX samples of each burst are mixed to I and Q with the reference
-phase alone (tripled pilot phase, or the nominal 57 kHz ramp), summed over
-the burst, and only then rotated by the station's tracked carrier phase.
-Everything after the burst sum runs once per burst at 50 kS/s.
+Each MPX sample is mixed to I and Q at its reference phase (the tripled
+pilot phase, or the nominal 57 kHz ramp) plus the station's tracked carrier
+offset, and the eight products of a burst are summed. Everything after the
+burst sum runs once per burst at 50 kS/s.
 """
 
 import numpy as np
@@ -17,8 +17,8 @@ CARRIER_STEP = 2348810
 BIT_STEP = 1556
 DELTA_MIN = -512
 DELTA_MAX = 511
-FREQ_MIN = -32768
-FREQ_MAX = 32767
+FREQ_MIN = -65536
+FREQ_MAX = 65535
 AMBIGUITY_LIMIT = 15
 MISS_LIMIT = 4
 
@@ -55,19 +55,20 @@ def remainder(word, bits=26):
     return result
 
 
-def burst_sums(mpx, seed_phase, pilot):
-    """Burst sums I0 and Q0 (stations, bursts) of the mix with the reference phase."""
-    mpx = np.asarray(mpx, dtype=np.int64)
+def reference_phase(seed_phase, pilot):
+    """Reference phase of every sample (stations, samples), 2^16 a cycle."""
     seed_phase = np.asarray(seed_phase, dtype=np.int64) & 0xFFFF
-    stations, samples = mpx.shape
+    samples = seed_phase.shape[1]
     index = np.arange(samples) % BURST
     free = (index * FREE_STEP) & 0xFFFF
-    reference = np.where(np.repeat(pilot, BURST, axis=1), seed_phase, free[None, :])
-    phase = reference >> 8
-    product_i = mpx * sine8(phase + 64)
-    product_q = mpx * sine8(phase + 128)
-    sum_i = (product_i.reshape(stations, -1, BURST).sum(axis=2) + 128) >> 8
-    sum_q = (product_q.reshape(stations, -1, BURST).sum(axis=2) + 128) >> 8
+    return np.where(np.repeat(pilot, BURST, axis=1), seed_phase, free[None, :])
+
+
+def burst_sums(mpx, reference, theta):
+    """Burst sums I and Q of one burst: mpx and reference (stations, 8), theta (stations,)."""
+    phase = ((reference + (theta >> 8)[:, None]) & 0xFFFF) >> 8
+    sum_i = (256 + (mpx * sine8(phase + 64)).sum(axis=1)) >> 9
+    sum_q = (256 + (mpx * sine8(phase + 128)).sum(axis=1)) >> 9
     return sum_i, sum_q
 
 
@@ -75,7 +76,7 @@ class State:
     """Per-station state, all zero at start (the five u_dec2 words)."""
 
     names = ("theta", "freq", "z1i", "z2i", "z1q", "z2q", "tau", "delta", "ambiguity",
-             "coded", "first_half", "second_half", "last_half", "middle", "shift",
+             "coded", "first_half", "second_half", "middle", "shift",
              "synced", "candidate", "expected", "count", "misses")
 
     def __init__(self, stations):
@@ -91,20 +92,12 @@ def step(state, sum_i, sum_q, pilot, costas, timing):
     """One burst of every station. Returns (valid, offset, block) arrays."""
     st = state
 
-    # carrier rotation
-    angle = st.theta >> 16
-    cosine = sine8(angle + 64)
-    sine = sine8(angle)
-    minus_sine = sine8(angle + 128)
-    rot_i = (sum_i * cosine + sum_q * sine + 128) >> 8
-    rot_q = (sum_q * cosine + sum_i * minus_sine + 128) >> 8
-
     # two first-order low-pass sections
-    st.z1i = st.z1i + rot_i - (st.z1i >> 2)
+    st.z1i = st.z1i + sum_i - (st.z1i >> 2)
     x1i = st.z1i >> 2
     st.z2i = st.z2i + x1i - (st.z2i >> 2)
     x2i = st.z2i >> 2
-    st.z1q = st.z1q + rot_q - (st.z1q >> 2)
+    st.z1q = st.z1q + sum_q - (st.z1q >> 2)
     x1q = st.z1q >> 2
     st.z2q = st.z2q + x1q - (st.z2q >> 2)
     x2q = st.z2q >> 2
@@ -113,9 +106,9 @@ def step(state, sum_i, sum_q, pilot, costas, timing):
     error = np.where(x2i < 0, -x2q, x2q)
     proportional = (error << 10) >> costas
     integral = (error << 10) >> (2 * costas + 4)
-    st.freq = np.clip(st.freq + integral, FREQ_MIN, FREQ_MAX)
     advance = np.where(pilot, 0, CARRIER_STEP)
     st.theta = (st.theta + advance + st.freq + proportional) & 0xFFFFFF
+    st.freq = np.clip(st.freq + integral, FREQ_MIN, FREQ_MAX)
 
     # biphase integrate and dump
     quarter = st.tau >> 14
@@ -134,14 +127,13 @@ def step(state, sum_i, sum_q, pilot, costas, timing):
         return valid, offset, block
 
     # bit decision, timing error and half-bit ambiguity
-    bit_sum = st.first_half - st.second_half
-    shifted_sum = st.last_half - st.first_half
-    coded = (bit_sum < 0).astype(np.int64)
+    negative = st.first_half < st.second_half
+    coded = negative.astype(np.int64)
     data = coded ^ st.coded
-    timing_error = np.where(bit_sum < 0, st.middle, -st.middle)
+    timing_error = np.where(negative, st.middle, -st.middle)
     delta = np.clip(timing_error >> timing, DELTA_MIN, DELTA_MAX)
-    vote = np.abs(shifted_sum) > np.abs(bit_sum)
-    ambiguity = np.where(vote, np.minimum(st.ambiguity + 1, AMBIGUITY_LIMIT),
+    same = (st.first_half < 0) == (st.second_half < 0)
+    ambiguity = np.where(same, np.minimum(st.ambiguity + 2, AMBIGUITY_LIMIT),
                          np.maximum(st.ambiguity - 1, 0))
     flip = ambiguity == AMBIGUITY_LIMIT
     ambiguity = np.where(flip, 0, ambiguity)
@@ -151,7 +143,6 @@ def step(state, sum_i, sum_q, pilot, costas, timing):
     st.delta = np.where(wrap, delta, st.delta)
     st.ambiguity = np.where(wrap, ambiguity, st.ambiguity)
     st.tau = np.where(wrap, tau, st.tau)
-    st.last_half = np.where(wrap, st.second_half, st.last_half)
     st.first_half = np.where(wrap, 0, st.first_half)
     st.second_half = np.where(wrap, 0, st.second_half)
     st.middle = np.where(wrap, 0, st.middle)
@@ -229,15 +220,16 @@ def decode(mpx, seed_phase, pilot_present_per_sample, costas=DEFAULT_COSTAS,
     seed_phase = seed_phase[:, :bursts * BURST]
     pilot = present[:, :bursts * BURST:BURST]
 
-    sum_i, sum_q = burst_sums(mpx, seed_phase, pilot)
+    reference = reference_phase(seed_phase, pilot)
     state = State(stations)
     blocks = [[] for _ in range(stations)]
     sync = np.zeros((stations, bursts), dtype=np.int64)
     for burst in range(bursts):
         if fresh is not None:
             state.clear(np.asarray(fresh)[:, burst].astype(bool))
-        valid, offset, block = step(state, sum_i[:, burst], sum_q[:, burst],
-                                    pilot[:, burst], costas, timing)
+        samples_now = slice(burst * BURST, (burst + 1) * BURST)
+        sum_i, sum_q = burst_sums(mpx[:, samples_now], reference[:, samples_now], state.theta)
+        valid, offset, block = step(state, sum_i, sum_q, pilot[:, burst], costas, timing)
         for station in np.flatnonzero(valid):
             blocks[station].append((burst, int(offset[station]), int(block[station])))
         sync[:, burst] = state.synced

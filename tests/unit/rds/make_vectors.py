@@ -12,7 +12,6 @@ from fmd_model import rds  # noqa: E402
 
 STATIONS = (0, 47, 21, 5)
 BURSTS = 6000
-REPEAT = 2
 BURST_CYCLES = 54
 SAMPLE_CYCLES = 6
 JITTER = 6
@@ -21,8 +20,8 @@ FRESH_BURST = 2000
 PILOT_GAP = (2500, 3500)
 
 
-def station_signals(rng):
-    samples = BURSTS * rds.BURST
+def station_signals(rng, bursts):
+    samples = bursts * rds.BURST
     seconds = samples / rds.MPX_HZ + 0.001
     cases = [("mono", 2000.0, 5.0), ("stereo", 2000.0, 0.0), ("stereo", 1500.0, 0.0), ("mono", 3000.0, -6.0)]
     mpx = np.zeros((len(cases), samples), dtype=np.int64)
@@ -40,22 +39,23 @@ def station_signals(rng):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
+    parser.add_argument("--bursts", type=int, default=BURSTS, help="bursts per station")
     parser.add_argument("--corrupt", action="store_true", help="flip one expected block word")
     args = parser.parse_args()
+    bursts = args.bursts
 
     rng = np.random.default_rng(2024)
-    mpx, seed, present = station_signals(rng)
-    fresh = np.zeros((len(STATIONS), BURSTS), dtype=bool)
+    mpx, seed, present = station_signals(rng, bursts)
+    fresh = np.zeros((len(STATIONS), bursts), dtype=bool)
     fresh[FRESH_STATION, FRESH_BURST] = True
     blocks, sync = rds.decode(mpx, seed, present, rds.DEFAULT_COSTAS, rds.DEFAULT_TIMING, fresh)
     block_at = [{burst: (offset, word) for burst, offset, word in station} for station in blocks]
 
-    # bursts in time: each station twice in a row, stations in turn
+    # bursts in time: stations in turn, as the group schedule does
     order = []
-    for round_start in range(0, BURSTS, REPEAT):
+    for burst in range(bursts):
         for row in range(len(STATIONS)):
-            for burst in range(round_start, min(round_start + REPEAT, BURSTS)):
-                order.append((row, burst))
+            order.append((row, burst))
 
     os.makedirs(args.out, exist_ok=True)
     corrupted = False

@@ -3,7 +3,7 @@
 
 module tb_fmd_rds;
 
-  localparam int MAX_BURSTS = 40000;
+  localparam int MAX_BURSTS = 200000;
   localparam int OUTPUT_DELAY = 30;
 
   logic clk = 1'b0;

@@ -53,8 +53,8 @@ place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
 	$(ORFS) do-place
 
-# placed timing at the slow corner, functional and revision B budgets
-timing: $(TIMING)/func.rpt $(TIMING)/revb.rpt
+# placed timing at the slow corner: functional, revision B budgets and scan shift
+timing: $(TIMING)/func.rpt $(TIMING)/revb.rpt $(TIMING)/shift.rpt
 
 $(TIMING)/%.rpt: $(RESULTS)/3_place.odb constraints/fmd_%.sdc constraints/fmd_flow.sdc flow/report_timing.tcl
 	mkdir -p $(TIMING)

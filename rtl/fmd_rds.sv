@@ -357,4 +357,7 @@ module fmd_rds (
   // a burst starts only once the last station's record is on its way in
   assert property (@(posedge clk) disable iff (!rst_n || dp_clear) (in_valid && in_first) |-> !pending_valid);
 
+  // a station never follows itself, as its carrier phase would be read before its record is written
+  assert property (@(posedge clk) disable iff (!rst_n || dp_clear) (in_valid && in_first && stage != FREE) |-> in_station != station);
+
 endmodule

@@ -39,7 +39,7 @@ $(RESULTS)/1_synth.odb: $(SYNTH_DIR)/fmd.v constraints/fmd_flow.sdc flow/config.
 
 # floorplan: outline, scan flops, macros, pins, rows and power grid
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/tracks.tcl flow/scan_swap.tcl flow/macros.tcl \
-  flow/after_macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl
+  flow/after_macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl flow/check_grid.tcl
 floorplan: $(RESULTS)/2_floorplan.odb
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS)
@@ -47,7 +47,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS)
 
 # placement: scan stitching after the first global placement, then the
 # timing-driven placement, repair and legalization
-PLACE_SCRIPTS = flow/first_placement.tcl flow/scan_stitch.tcl flow/regions.tcl
+PLACE_SCRIPTS = flow/first_placement.tcl flow/scan_stitch.tcl flow/regions.tcl flow/repair_placed.tcl
 place: $(RESULTS)/3_place.odb
 
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)

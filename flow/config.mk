@@ -33,10 +33,12 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/after_macros.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/check_grid.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/first_placement.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/repair_placed.tcl
 
 # routing: signals on Metal2 to Metal5, Metal1 for the cells' own pins
 export MIN_ROUTING_LAYER = Metal2

@@ -2,8 +2,9 @@
 # (u_disc.u_loop) and the pilot loop (u_stereo.u_pilot), each get a compact
 # region that holds the loop's registers and the logic that serves them
 # alone, centred where the first global placement put them and sized for a
-# density of 55%. Every SRAM's interface flops get a band along its pin edge,
-# so that read data is captured next to the macro.
+# density of 55%. Every SRAM's read data flops get a band along its pin edge,
+# so that read data is captured next to the macro. The request flops stay
+# free, since a full cycle covers their wire to the macro.
 
 # Instances whose every output load lies inside the set, found backwards from
 # the registers' inputs, so logic shared with the rest of the design stays out.
@@ -102,7 +103,7 @@ proc loop_region {name pattern} {
 }
 
 # Band of at most 40 um below an R0 macro or above an MX one, past its
-# 10 um keep-out, sized for the flops at a density of 50%.
+# 10 um keep-out, sized for the read data flops at a density of 50%.
 proc interface_region {macro} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -110,13 +111,14 @@ proc interface_region {macro} {
   set flops {}
   set area 0.0
   foreach inst [$block getInsts] {
-    if {[string first "$prefix." [$inst getName]] == 0 && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    set name [$inst getName]
+    if {[string first "$prefix." $name] == 0 && [string match *rdata_q* $name] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
       lappend flops $inst
       set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
     }
   }
   if {[llength $flops] == 0} {
-    error "regions: no interface flops for $prefix"
+    error "regions: no read data flops for $prefix"
   }
   set box [$macro getBBox]
   set width [expr {[$box xMax] - [$box xMin]}]
@@ -129,7 +131,7 @@ proc interface_region {macro} {
     set y0 [expr {[$box yMax] + $halo}]
     set y1 [expr {$y0 + $depth}]
   }
-  set name "[string map {. _} $prefix]_interface"
+  set name "[string map {. _} $prefix]_read"
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [$box xMin] $y0 [$box xMax] $y1

@@ -21,6 +21,11 @@ foreach unit [lsort [dict keys $units]] {
   group_path -name $unit -to [get_cells $unit.*]
 }
 
+# the interfaces whose budgets revision B moves
+group_path -name output_stream -to [get_ports {out_valid out_data[*]}]
+group_path -name output_ready -from [get_ports out_ready]
+group_path -name front_end -from [get_ports {fe_valid fe_i[*] fe_q[*]}]
+
 set report $::env(TIMING_REPORT)
 set out [open $report w]
 puts $out "constraints $::env(TIMING_SDC)"

@@ -82,3 +82,33 @@ was built.
      - not routed
      - 1.070
      - 64,525
+   * - `004 <004-read-bands-and-repair.rst>`_, all interface flops in bands
+     - 01c24c9
+     - placement
+     - -2.893
+     - -4.810
+     - -0.725
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+   * - `004 <004-read-bands-and-repair.rst>`_, read data bands
+     - 01c24c9
+     - placement
+     - -1.017
+     - -7.948
+     - -0.693
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+   * - `004 <004-read-bands-and-repair.rst>`_, setup repair
+     - 01c24c9
+     - placement
+     - +0.627
+     - 0
+     - -0.697
+     - not routed
+     - not routed
+     - 1.034
+     - 61,286

@@ -232,9 +232,9 @@ settled. The figures are:
   after, the burst that reported it. Anything else counts as a wrong block.
 
 The figures below come from ``python3 -m fmd_model.quality --seconds 1.0``, run in model/ at
-commit 8761994, with every unit model as committed there. The band lasts 1,000 ms (400,000
-frames), and the run takes about 4.5 minutes on one thread (band 29 s, channelizer 54 s,
-demodulators 188 s). Where two values are given they are the worst and the median station.
+commit cbc8cff, with every unit model as committed there. The band lasts 1,000 ms (400,000
+frames), and the run takes about 4.5 minutes on one thread (band 30 s, channelizer 52 s,
+demodulators 186 s). Where two values are given they are the worst and the median station.
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +264,7 @@ demodulators 188 s). Where two values are given they are the worst and the media
      - never
      - 5.4 ms
    * - RDS blocks right / sent
-     - 1,887 / 2,070
+     - 1,882 / 2,070
      - 43 / 45
      - 43 / 45
    * - RDS blocks wrong
@@ -272,7 +272,7 @@ demodulators 188 s). Where two values are given they are the worst and the media
      - 0
      - 0
    * - First RDS block, latest station
-     - 171 ms
+     - 237 ms
      - 61 ms
      - 62 ms
    * - RDS_SYNC set at the end
@@ -285,10 +285,15 @@ on the mono one, so a tone at the full 75 kHz would peak near 18,200 LSB, inside
 30,000 that the audio scale allows.
 
 Two figures are poor. Slot 18 (bin 41, RDS at 2%) decodes no RDS block in the whole second and
-never gains block sync, while the other 45 stations of its kind lose only the two or three blocks
-of their acquisition. The blocks are in its signal: a plain coherent decoder, run once on the
-same discriminator output, recovered 12 of the 13 blocks sent in the first 0.3 s. The miss is
-therefore in the pilot or RDS decoder and is open. The stereo SNR is modest at 42 to 50 dB. In a
+never gains block sync, while the other 45 stations of its kind miss only two to seven of the 45
+blocks, mostly during acquisition. The blocks are in its signal: a plain coherent decoder, run
+once on the same discriminator output, recovered 12 of the 13 blocks sent in the first 0.3 s.
+With ``--seconds 0.5 --seed 2`` and ``--seed 3`` at the same commit, which draw other start
+phases, every station decodes RDS (896 of 1,046 and 920 of 1,043 blocks on the locked stations,
+one wrong block in all), and slot 18 gets 20 and 18 of 22. The decoder therefore fails to acquire
+only from some start phases, and the fault is open in the pilot or RDS decoder.
+
+The stereo SNR is modest, 42 to 50 dB with seed 1, and slot 47 falls to 33.1 dB with seed 2. In a
 run of 0.3 s with only slots 0, 9 and 10 in the band, slot 10 reached 51.8 dB (42.0 dB in the full
 band), slot 0 53.3 dB and the mono slot 83.1 dB. The neighbouring stations therefore cost up to
 10 dB, and the rest of the noise arises in the chain itself, because the input quantization lies

@@ -77,7 +77,7 @@ def write_case(directory, name, header, fe_re, fe_im, coef_half, table, taps, re
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--taps", type=int, default=6)
+    parser.add_argument("--taps", type=int, default=4)
     parser.add_argument("--frames", type=int, default=128, help="length of workload and retune")
     parser.add_argument("--variants", default="64,256", help="extra workload lengths in frames")
     parser.add_argument("--seed", type=int, default=1)
@@ -105,7 +105,7 @@ def generate(args, out):
     variants = [int(v) for v in args.variants.split(",") if v]
     longest = max([args.frames] + variants)
     command = "python3 model/make_cases.py"
-    if args.taps != 6:
+    if args.taps != 4:
         command += f" --taps {args.taps}"
     if args.frames != 128:
         command += f" --frames {args.frames}"

@@ -133,7 +133,7 @@ The top-level testbench reads its cases from tests/cases/, written by
 
 .. code-block:: sh
 
-   python3 model/make_cases.py            # TAPS = 6, workload and retune of 128 frames
+   python3 model/make_cases.py            # TAPS = 4, workload and retune of 128 frames
    python3 model/make_cases.py --check    # fails if a committed case differs from the model
 
 Options are ``--taps`` (the cases hold for one value of TAPS, and must be regenerated when the

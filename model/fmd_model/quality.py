@@ -213,7 +213,7 @@ def main():
     parser.add_argument("--seconds", type=float, default=0.6)
     parser.add_argument("--settle", type=float, default=0.1, help="seconds left out of the audio and pilot figures")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--taps", type=int, default=6)
+    parser.add_argument("--taps", type=int, default=4)
     parser.add_argument("--out", help="also write the report to this file")
     args = parser.parse_args()
 

@@ -63,6 +63,12 @@ set_output_delay {*}$reg_clock -max [expr {0.40 * 40.0}] [get_ports {scan_out[7]
 set_output_delay {*}$reg_clock -min 0.0 [get_ports {scan_out[7]}]
 
 # resets
+# Each reset gets a zero delay on its own domain's clock, so that the paths
+# into the level synchronizers of the other domains start with an arrival.
+set_input_delay {*}$core_clock 0.0 [get_ports rst_core_n]
+set_input_delay {*}$fe_clock 0.0 [get_ports rst_fe_n]
+set_input_delay {*}$reg_clock 0.0 [get_ports rst_reg_n]
+
 # The resets are asserted asynchronously and released through a
 # synchronizer in each domain, so their paths are bounded to one core
 # period instead of being timed against a clock, and hold is not checked.

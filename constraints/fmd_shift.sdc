@@ -52,6 +52,12 @@ set_output_delay {*}$core_clock -max 20.0 $core_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_outputs
 
 # resets
+# Each reset gets a zero delay on its own domain's clock, so that the paths
+# into the level synchronizers of the other domains start with an arrival.
+set_input_delay {*}$core_clock 0.0 [get_ports rst_core_n]
+set_input_delay {*}$fe_clock 0.0 [get_ports rst_fe_n]
+set_input_delay {*}$reg_clock 0.0 [get_ports rst_reg_n]
+
 # The tester holds the resets inactive while it shifts. They stay bounded to
 # one core period as in functional mode, and hold is not checked.
 set_max_delay 7.30 -ignore_clock_latency -from [get_ports {rst_core_n rst_fe_n rst_reg_n}]

@@ -38,7 +38,7 @@ $(RESULTS)/1_synth.odb: $(SYNTH_DIR)/fmd.v constraints/fmd_flow.sdc flow/config.
 	$(ORFS) do-1_synth
 
 # floorplan: outline, scan flops, macros, pins, rows and power grid
-FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/tracks.tcl flow/scan_swap.tcl flow/macros.tcl \
+FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/tracks.tcl flow/after_floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
   flow/after_macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl flow/check_grid.tcl
 floorplan: $(RESULTS)/2_floorplan.odb
 

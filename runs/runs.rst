@@ -112,3 +112,13 @@ was built.
      - not routed
      - 1.034
      - 61,286
+   * - `005 <005-reset-inputs.rst>`_
+     - 01c24c9
+     - placement
+     - +0.742
+     - 0
+     - -0.689
+     - not routed
+     - not routed
+     - 1.035
+     - 61,092

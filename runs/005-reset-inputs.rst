@@ -51,5 +51,5 @@ Worst path into each unit, in ns: ``u_xform`` 0.742, ``u_rds`` 0.752,
 Revision B leaves 2.452 ns on the output stream, 1.404 ns from ``out_ready``
 and 5.163 ns from the front end, scan shift 3.188 ns, all with ideal clocks.
 The early sign-off run passed lock, exceptions, constrained and sdc on this
-DEF. A fresh clone ran ``make ci`` in 2 minutes 21 seconds, with the same
-checks passing.
+DEF. A fresh clone of the repository with this change ran ``make ci`` in
+1 minute 52 seconds, with the same checks passing.

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the placed fmd design and the flow's settings to the floorplan and scan targets.
-
-Reads the placed DEF, the outline report that the floorplan step writes, the flow's
-config.mk and the cells' LEF. Prints one line per check and exits 1 if any check fails
-or any input is missing or cannot be read.
-"""
+"""Holds the placed fmd design and the flow's settings to the floorplan and scan targets."""
 
 import argparse
 import math

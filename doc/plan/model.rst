@@ -231,10 +231,11 @@ settled. The figures are:
   decoded block is matched to a block sent whose end lies up to two blocks before, or one bit
   after, the burst that reported it. Anything else counts as a wrong block.
 
-The figures below come from ``python3 -m fmd_model.quality --seconds 1.0``, run in model/ at
-commit cbc8cff, with every unit model as committed there. The band lasts 1,000 ms (400,000
-frames), and the run takes about 4.5 minutes on one thread (band 30 s, channelizer 52 s,
-demodulators 186 s). Where two values are given they are the worst and the median station.
+The figures below come from ``python3 -m fmd_model.quality --seconds 1.0`` (TAPS = 4, the RTL's
+default), run in model/ at commit 565f26c, with every unit model as committed there. The band
+lasts 1,000 ms (400,000 frames), and the run takes about 4 minutes on one thread (band 29 s,
+channelizer 46 s, demodulators 165 s). Where two values are given they are the worst and the
+median station.
 
 .. list-table::
    :header-rows: 1
@@ -244,41 +245,48 @@ demodulators 186 s). Where two values are given they are the worst and the media
      - Mono, RDS at 57,005 Hz (slot 9)
      - Stereo, RDS in quadrature (slot 22)
    * - Audio SNR at 1 kHz
-     - 42.0 / 48.3 dB
-     - 79.7 dB
-     - 44.7 dB
+     - 40.7 / 46.3 dB
+     - 75.0 dB
+     - 43.3 dB
    * - Separation, left into right
-     - 36.1 / 37.3 dB
+     - 32.3 / 33.0 dB
      -
-     - 37.8 dB
+     - 33.4 dB
    * - Separation, right into left
-     - 36.4 / 38.3 dB
+     - 32.3 / 33.4 dB
      -
-     - 38.7 dB
+     - 33.7 dB
    * - Pilot flag right after 100 ms
      - 100%
      - 100%
      - 100%
    * - Pilot flag last wrong at
-     - 40.4 ms
+     - 38.6 ms
      - never
-     - 5.4 ms
+     - 11.0 ms
    * - RDS blocks right / sent
-     - 1,882 / 2,070
+     - 1,939 / 2,070
      - 43 / 45
-     - 43 / 45
+     - 42 / 45
    * - RDS blocks wrong
      - 0
      - 0
      - 0
    * - First RDS block, latest station
-     - 237 ms
+     - 149 ms
      - 61 ms
-     - 62 ms
+     - 84 ms
    * - RDS_SYNC set at the end
-     - 45 of 46
+     - 46 of 46
      - yes
      - yes
+
+At TAPS = 6 the same run (commit cbc8cff) gave a stereo SNR of 42.0 / 48.3 dB and a separation of
+36.1 / 37.3 dB, so the shorter prototype costs about 2 dB of SNR and 4 dB of separation, through
+its weaker rejection of the neighbouring channel (38.6 dB at 200 kHz against 67.4 dB, see the
+channelizer section). In that run slot 18 decoded no RDS block at all. At TAPS = 4 every station
+decodes, which shows that the acquisition of that RDS loop depends on its start conditions: this
+stays open as a weakness of the RDS decoder until it is understood.
 
 The left tone of 0.65 of full deviation comes out at 11,845 LSB on the stereo stations and 12,007
 on the mono one, so a tone at the full 75 kHz would peak near 18,200 LSB, inside the 8,000 to

@@ -292,17 +292,15 @@ The left tone of 0.65 of full deviation comes out at 11,845 LSB on the stereo st
 on the mono one, so a tone at the full 75 kHz would peak near 18,200 LSB, inside the 8,000 to
 30,000 that the audio scale allows.
 
-Two figures are poor. Slot 18 (bin 41, RDS at 2%) decodes no RDS block in the whole second and
-never gains block sync, while the other 45 stations of its kind miss only two to seven of the 45
-blocks, mostly during acquisition. The blocks are in its signal: a plain coherent decoder, run
+Two findings are open. At TAPS = 6 (commit cbc8cff) slot 18 (bin 41, RDS at 2%) decoded no RDS
+block in the whole second, although the blocks are in its signal: a plain coherent decoder, run
 once on the same discriminator output, recovered 12 of the 13 blocks sent in the first 0.3 s.
-With ``--seconds 0.5 --seed 2`` and ``--seed 3`` at the same commit, which draw other start
-phases, every station decodes RDS (896 of 1,046 and 920 of 1,043 blocks on the locked stations,
-one wrong block in all), and slot 18 gets 20 and 18 of 22. The decoder therefore fails to acquire
-only from some start phases, and the fault is open in the pilot or RDS decoder.
+With ``--seconds 0.5 --seed 2`` and ``--seed 3``, which draw other start phases, every station
+decoded RDS. The decoder therefore fails to acquire from some start phases, and the fault is open
+in the pilot or RDS decoder, although the TAPS = 4 run above does not show it.
 
-The stereo SNR is modest, 42 to 50 dB with seed 1, and slot 47 falls to 33.1 dB with seed 2. In a
-run of 0.3 s with only slots 0, 9 and 10 in the band, slot 10 reached 51.8 dB (42.0 dB in the full
+The stereo SNR is modest. At TAPS = 6 it was 42 to 50 dB with seed 1, and slot 47 fell to 33.1 dB
+with seed 2. In a run of 0.3 s with only slots 0, 9 and 10 in the band, slot 10 reached 51.8 dB (42.0 dB in the full
 band), slot 0 53.3 dB and the mono slot 83.1 dB. The neighbouring stations therefore cost up to
 10 dB, and the rest of the noise arises in the chain itself, because the input quantization lies
 some 75 dB below each carrier in its channel.

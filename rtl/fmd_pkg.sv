@@ -35,8 +35,8 @@ package fmd_pkg;
   localparam logic [3:0] DISC_KI_RESET = 4'd8;
 
   // RDS_GAINS reset values: Costas loop shift, timing loop shift
-  localparam logic [3:0] COSTAS_RESET = 4'd5;
-  localparam logic [3:0] TIMING_RESET = 4'd8;
+  localparam logic [3:0] COSTAS_RESET = 4'd3;
+  localparam logic [3:0] TIMING_RESET = 4'd6;
 
   // PILOT_GAINS and PILOT_THRESHOLD reset values: loop shifts kp + 12 and ki + 8, amplitude in MPX LSB
   localparam logic [3:0] PILOT_KP_RESET = 4'd3;

@@ -196,7 +196,7 @@ module fmd_rds (
   logic [63:0] memory_wdata;
   logic [7:0]  station_base;
   logic [7:0]  phase_address;
-  logic [51:0] record_out;
+  logic [60:0] record_out;
 
   assign station_base = {station, 2'b00} + {2'b00, station};
   assign phase_address = {pending_station, 2'b00} + {2'b00, pending_station};
@@ -205,7 +205,7 @@ module fmd_rds (
     memory_request = 1'b0;
     memory_write = 1'b0;
     memory_address = station_base + {5'd0, word};
-    memory_wdata = {12'd0, record_out};
+    memory_wdata = {3'd0, record_out};
     if (clear_active) begin
       memory_request = 1'b1;
       memory_write = 1'b1;
@@ -269,7 +269,7 @@ module fmd_rds (
     .rst_n(rst_n),
     .dp_clear(dp_clear),
     .record_shift(load_valid | ((stage == WRITING) & port_free)),
-    .record_in(fresh ? 52'd0 : memory_rdata[51:0]),
+    .record_in(fresh ? 61'd0 : memory_rdata[60:0]),
     .record_out(record_out),
     .start(track_start),
     .sum_i(sum_i),

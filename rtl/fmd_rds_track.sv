@@ -1,18 +1,17 @@
 // RDS carrier and bit tracking for one station at a time.
 // Holds the record of the station being served, which moves in and out of
-// u_dec2 as five 52-bit words by shifting. After the burst sums arrive, a
-// nine-step sequence runs the two low-pass sections
-// (one shared datapath, I then Q), the Costas loop, the biphase
-// integrate-and-dump with its timing loop and half-bit ambiguity vote, and,
-// when a bit ends, differential decoding and block sync. The three loop
-// gains share one shifter, in steps 6, 7 and 8.
+// u_dec2 as five 61-bit words by shifting. After the burst sums arrive, an
+// eleven-step sequence runs the two low-pass sections (one shared datapath,
+// I then Q) and the biphase integrate-and-dump of I and Q, advances the
+// carrier phase, and, when a bit ends, updates the Costas and timing loops,
+// decodes the bit and runs block sync. The loop gains share one shifter.
 module fmd_rds_track (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               dp_clear,
   input  logic               record_shift,
-  input  logic [51:0]        record_in,
-  output logic [51:0]        record_out,
+  input  logic [60:0]        record_in,
+  output logic [60:0]        record_out,
   input  logic               start,
   input  logic signed [16:0] sum_i,
   input  logic signed [16:0] sum_q,
@@ -27,23 +26,25 @@ module fmd_rds_track (
 );
 
   localparam logic [23:0] CARRIER_STEP = 24'd2348810;
-  localparam logic [15:0] BIT_STEP = 16'd1556;
+  localparam logic [17:0] BIT_STEP = 18'd6226;
   localparam logic [3:0] AMBIGUITY_LIMIT = 4'd15;
 
-  // station state
+  // station record
   logic [23:0]        theta;
   logic signed [16:0] freq;
-  logic [15:0]        tau;
+  logic [17:0]        tau;
   logic signed [9:0]  delta;
   logic [3:0]         ambiguity;
   logic               coded;
   logic signed [19:0] z1i;
-  logic signed [19:0] z2i;
+  logic signed [20:0] z2i;
   logic signed [19:0] z1q;
-  logic signed [19:0] z2q;
-  logic signed [22:0] first_half;
-  logic signed [22:0] second_half;
-  logic signed [22:0] middle;
+  logic signed [20:0] z2q;
+  logic signed [21:0] first_half;
+  logic signed [21:0] second_half;
+  logic signed [21:0] middle;
+  logic signed [21:0] first_q;
+  logic signed [21:0] second_q;
   logic [25:0]        block_bits;
   logic               synced;
   logic               candidate;
@@ -51,12 +52,12 @@ module fmd_rds_track (
   logic [4:0]         count;
   logic [2:0]         misses;
 
-  // Word w of the record is bits 52w + 51 .. 52w, word 0 is read and written first
-  logic [259:0] record;
+  // Word w of the record is bits 61w + 60 .. 61w, word 0 is read and written first
+  logic [304:0] record;
 
-  assign record = {misses, count, expected, candidate, synced, block_bits, middle, second_half, first_half,
-                   z2q, z1q, z2i, z1i, coded, ambiguity, delta, tau, freq, theta};
-  assign record_out = record[51:0];
+  assign record = {misses, count, expected, candidate, synced, block_bits, second_q, first_q, middle,
+                   second_half, first_half, z2q, z1q, z2i, z1i, coded, ambiguity, delta, tau, freq, theta};
+  assign record_out = record[60:0];
 
   // sequence
   logic [3:0] phase;
@@ -68,22 +69,24 @@ module fmd_rds_track (
       phase <= '0;
     end else if (start) begin
       phase <= 4'd1;
-    end else if (phase == 4'd9) begin
+    end else if (phase == 4'd11) begin
       phase <= '0;
     end else if (phase != 4'd0) begin
       phase <= phase + 4'd1;
     end
   end
 
-  // shared low-pass section, z += x - z / 4 in steps 1 to 4
-  logic signed [19:0] filter_state;
+  // shared low-pass section in steps 1 to 4: z += x - z / 4, then z += x - z / 8
+  logic signed [20:0] filter_state;
   logic signed [17:0] filter_input;
-  logic signed [19:0] filter_result;
+  logic               filter_second;
+  logic signed [20:0] filter_result;
 
   always_comb begin
+    filter_second = phase[0] == 1'b0;
     case (phase)
       4'd1: begin
-        filter_state = z1i;
+        filter_state = 21'(z1i);
         filter_input = 18'(sum_i);
       end
       4'd2: begin
@@ -91,7 +94,7 @@ module fmd_rds_track (
         filter_input = z1i[19:2];
       end
       4'd3: begin
-        filter_state = z1q;
+        filter_state = 21'(z1q);
         filter_input = 18'(sum_q);
       end
       default: begin
@@ -99,89 +102,99 @@ module fmd_rds_track (
         filter_input = z1q[19:2];
       end
     endcase
-    filter_result = filter_state + 20'(filter_input) - (filter_state >>> 2);
+    filter_result = filter_state + 21'(filter_input) - (filter_state >>> (filter_second ? 3 : 2));
   end
 
-  // Costas error in step 5
+  // biphase integrate and dump in step 5, one adder for both halves of I and one for Q
   logic signed [17:0] out_i;
   logic signed [17:0] out_q;
-  logic signed [18:0] error;
-  logic signed [18:0] error_q;
-
-  assign out_i = z2i[19:2];
-  assign out_q = z2q[19:2];
-  assign error = out_i[17] ? -19'(out_q) : 19'(out_q);
-
-  // biphase integrate and dump in step 5, one adder for both halves
   logic [1:0]         quarter;
   logic               early;
-  logic signed [22:0] half_sum;
-  logic [16:0]        tau_total;
+  logic signed [21:0] half_i;
+  logic signed [21:0] half_q;
+  logic [18:0]        tau_total;
   logic               wrap;
 
-  assign quarter = tau[15:14];
+  assign out_i = z2i[20:3];
+  assign out_q = z2q[20:3];
+  assign quarter = tau[17:16];
   assign early = ~quarter[1];
-  assign half_sum = (early ? first_half : second_half) + 23'(out_i);
-  assign tau_total = {1'b0, tau} + {1'b0, BIT_STEP} + 17'(delta);
+  assign half_i = (early ? first_half : second_half) + 22'(out_i);
+  assign half_q = (early ? first_q : second_q) + 22'(out_q);
+  assign tau_total = {1'b0, tau} + {1'b0, BIT_STEP} + 19'(delta);
 
-  // bit decision and ambiguity vote in step 6
-  logic negative;
-  logic same_sign;
+  // bit decision in step 6, Costas error in step 7
+  logic               negative;
+  logic               same_sign;
+  logic signed [22:0] error;
 
-  // shared gain shifter: proportional in step 6, integral in step 7, timing in step 8
-  logic signed [23:0] timing_error;
-  logic signed [29:0] shift_input;
-  logic [5:0]         shift_amount;
-  logic signed [29:0] shifted;
+  // shared gain shifter: proportional in step 8, integral in step 9, timing in step 10
+  logic signed [22:0] timing_error;
+  logic signed [24:0] shift_input;
+  logic [4:0]         shift_amount;
+  logic signed [24:0] shifted;
 
-  assign timing_error = negative ? 24'(middle) : -24'(middle);
+  assign timing_error = negative ? 23'(middle) : -23'(middle);
 
   always_comb begin
     case (phase)
-      4'd6: begin
-        shift_input = {error_q[18], error_q, 10'd0};
-        shift_amount = {2'd0, costas_gain};
+      4'd8: begin
+        shift_input = {error, 2'd0};
+        shift_amount = {1'b0, costas_gain};
       end
-      4'd7: begin
-        shift_input = {error_q[18], error_q, 10'd0};
-        shift_amount = {1'b0, costas_gain, 1'b0} + 6'd4;
+      4'd9: begin
+        shift_input = {error, 2'd0};
+        shift_amount = {costas_gain, 1'b0};
       end
       default: begin
-        shift_input = 30'(timing_error);
-        shift_amount = {2'd0, timing_gain};
+        shift_input = 25'(timing_error);
+        shift_amount = {1'b0, timing_gain};
       end
     endcase
     shifted = shift_input >>> shift_amount;
   end
 
-  // carrier phase in step 6, frequency in step 7
+  // carrier phase in step 8, frequency offset in step 9
   logic [23:0]        theta_next;
-  logic signed [30:0] freq_sum;
+  logic signed [17:0] integral;
+  logic signed [18:0] freq_sum;
   logic signed [16:0] freq_next;
 
-  assign theta_next = theta + (pilot ? 24'd0 : CARRIER_STEP) + 24'(freq) + shifted[23:0];
-  assign freq_sum = 31'(freq) + 31'(shifted);
+  assign theta_next = theta + (pilot ? 24'd0 : CARRIER_STEP) + 24'(freq) + (wrap ? {shifted[17:0], 6'd0} : 24'd0);
+
+  // An integral term beyond 18 bits saturates the offset whatever its value, so it is clamped first.
+  always_comb begin
+    if (shifted > 25'sd131071) begin
+      integral = 18'sd131071;
+    end else if (shifted < -25'sd131072) begin
+      integral = -18'sd131072;
+    end else begin
+      integral = shifted[17:0];
+    end
+  end
+
+  assign freq_sum = 19'(freq) + 19'(integral);
 
   always_comb begin
-    if (freq_sum > 31'sd65535) begin
+    if (freq_sum > 19'sd65535) begin
       freq_next = 17'sd65535;
-    end else if (freq_sum < -31'sd65536) begin
+    end else if (freq_sum < -19'sd65536) begin
       freq_next = -17'sd65536;
     end else begin
       freq_next = freq_sum[16:0];
     end
   end
 
-  // timing step, ambiguity and decision in step 8
+  // timing step, ambiguity and decision in step 10
   logic signed [9:0] delta_next;
   logic [3:0]        ambiguity_vote;
   logic              flip;
   logic              data;
 
   always_comb begin
-    if (shifted > 30'sd511) begin
+    if (shifted > 25'sd511) begin
       delta_next = 10'sd511;
-    end else if (shifted < -30'sd512) begin
+    end else if (shifted < -25'sd512) begin
       delta_next = -10'sd512;
     end else begin
       delta_next = shifted[9:0];
@@ -196,7 +209,7 @@ module fmd_rds_track (
   assign flip = (ambiguity_vote == AMBIGUITY_LIMIT);
   assign data = negative ^ coded;
 
-  // block sync in step 9
+  // block sync in step 11
   logic       synced_next;
   logic       candidate_next;
   logic [2:0] expected_next;
@@ -221,49 +234,59 @@ module fmd_rds_track (
     .code(code)
   );
 
-  // state registers
+  // record registers
   always_ff @(posedge clk) begin
     if (record_shift) begin
-      {misses, count, expected, candidate, synced, block_bits, middle, second_half, first_half,
-       z2q, z1q, z2i, z1i, coded, ambiguity, delta, tau, freq, theta} <= {record_in, record[259:52]};
+      {misses, count, expected, candidate, synced, block_bits, second_q, first_q, middle,
+       second_half, first_half, z2q, z1q, z2i, z1i, coded, ambiguity, delta, tau, freq, theta} <= {record_in, record[304:61]};
     end else begin
       case (phase)
-        4'd1: z1i <= filter_result;
+        4'd1: z1i <= filter_result[19:0];
         4'd2: z2i <= filter_result;
-        4'd3: z1q <= filter_result;
+        4'd3: z1q <= filter_result[19:0];
         4'd4: z2q <= filter_result;
         4'd5: begin
-          error_q <= error;
           if (early) begin
-            first_half <= half_sum;
+            first_half <= half_i;
+            first_q <= half_q;
           end else begin
-            second_half <= half_sum;
+            second_half <= half_i;
+            second_q <= half_q;
           end
-          middle <= middle + ((quarter == 2'd1 || quarter == 2'd2) ? 23'(out_i) : 23'sd0);
-          tau <= tau_total[15:0];
-          wrap <= tau_total[16];
+          middle <= middle + ((quarter == 2'd1 || quarter == 2'd2) ? 22'(out_i) : 22'sd0);
+          tau <= tau_total[17:0];
+          wrap <= tau_total[18];
         end
         4'd6: begin
-          theta <= theta_next;
           negative <= (first_half < second_half);
-          same_sign <= (first_half[22] == second_half[22]);
+          same_sign <= (first_half[21] == second_half[21]);
         end
         4'd7: begin
-          freq <= freq_next;
+          error <= negative ? 23'(second_q) - 23'(first_q) : 23'(first_q) - 23'(second_q);
         end
         4'd8: begin
+          theta <= theta_next;
+        end
+        4'd9: begin
+          if (wrap) begin
+            freq <= freq_next;
+          end
+        end
+        4'd10: begin
           if (wrap) begin
             coded <= negative;
             delta <= delta_next;
             ambiguity <= flip ? 4'd0 : ambiguity_vote;
-            tau <= {tau[15] ^ flip, tau[14:0]};
+            tau <= {tau[17] ^ flip, tau[16:0]};
             first_half <= '0;
             second_half <= '0;
             middle <= '0;
+            first_q <= '0;
+            second_q <= '0;
             block_bits <= {block_bits[24:0], data};
           end
         end
-        4'd9: begin
+        4'd11: begin
           if (wrap) begin
             synced <= synced_next;
             candidate <= candidate_next;
@@ -278,8 +301,8 @@ module fmd_rds_track (
     end
   end
 
-  // result, taken by the sequencer in step 9
-  assign done = (phase == 4'd9);
+  // result, taken by the sequencer in step 11
+  assign done = (phase == 4'd11);
   assign block_valid = wrap & emit;
   assign block_offset = code;
   assign block_word = block_bits[25:10];

@@ -16,11 +16,12 @@ arithmetic is in integers, and the model ``fmd_model.rds`` defines every output 
 
 .. code-block:: text
 
-   in_mpx ──► mix with e^-j(r + θ) ──► sum of 8 ──► two low-pass ──┬──► Costas loop ──► θ, F
-   (400 kS/s)   r = 3 x pilot phase     (50 kS/s)    sections      │
-                or the 57 kHz ramp                                  └──► biphase integrate and
-                                                                         dump, timing loop ──► bit
-   bit ──► differential decoding ──► 26-bit shift register ──► syndrome ──► block sync ──► rds_*
+   in_mpx ──► mix with e^-j(r + θ) ──► sum of 8 ──► two low-pass ──► biphase integrate and dump
+   (400 kS/s)   r = 3 x pilot phase     (50 kS/s)    sections          of I and Q, once per bit:
+                or the 57 kHz ramp                                       Costas loop ──► θ, F
+                                                                         timing loop ──► τ, δ
+                                                                         bit ──► differential decoding
+   26-bit shift register ──► syndrome ──► block sync ──► rds_*
 
 Operation
 ~~~~~~~~~
@@ -42,19 +43,25 @@ frequency offset F are both offsets from these references, so the all-zero recor
 start.
 
 The eight products of a burst are summed to one I/Q sample at 50 kS/s. The sum is a boxcar
-filter with nulls at multiples of 50 kHz. Two first-order sections (z := z + x - z/4 each) then
-cut what the boxcar leaves, mostly the L-R sideband that lands 4 kHz and more from the carrier
-after the mix. The filtered I/Q drives the Costas loop, whose error is Q with the sign of I, so
-the loop locks with RDS in I at 0 or 180 degrees. The differential code of RDS removes the
-180-degree ambiguity.
+filter with nulls at multiples of 50 kHz. Two first-order sections (z := z + x - z/4, then
+z := z + x - z/8) cut what the boxcar leaves, mostly the L-R sideband that lands 4 kHz and more
+from the carrier after the mix.
 
-The biphase symbols come from I. A timing NCO τ (2^16 = one bit, 1556 per sample, 1187.5 bit/s)
-splits each bit into quarters. The first and second halves are summed separately (A and B), and
-the middle half (second and third quarters) as M. At the end of a bit (τ wraps), A - B is the
-matched-filter output of the biphase symbol, and its sign is the coded bit. Every biphase symbol
-changes sign in its middle, so M is zero when the timing is right and grows with the timing
-error. M with the sign of A - B sets the rate correction δ for the next bit. Each sample moves τ
-by 1556 + δ, with δ limited to plus or minus 512, so a bit never ends twice in a burst.
+The biphase symbols come from the filtered I and Q. A timing NCO τ (2^18 = one bit, 6226 per
+sample, 1187.5 bit/s) splits each bit into quarters. The first and second halves of I are summed
+separately (A and B), likewise for Q (A_Q and B_Q), and the middle half of I (second and third
+quarters) as M. At the end of a bit (τ wraps), A - B is the matched-filter output of the
+biphase symbol, and its sign is the coded bit. The same matched filter on Q gives the Costas
+error, A_Q - B_Q with the sign of A - B, which is zero when RDS lies in I, at 0 or 180 degrees.
+The differential code of RDS removes the 180-degree ambiguity. Taking the carrier error from the
+matched filter rather than from every 50 kS/s sample keeps the loop on the RDS spectrum, so a
+strong L-R sideband 4 kHz away does not pull it. The Costas loop therefore updates once per bit,
+while θ advances by the frequency offset F at every burst.
+
+Every biphase symbol changes sign in its middle, so M is zero when the timing is right and grows
+with the timing error. M with the sign of A - B sets the rate correction δ for the next bit.
+Each sample moves τ by 6226 + δ, with δ limited to plus or minus 512, so a bit never ends twice
+in a burst.
 
 The timing loop can also settle half a bit off, with the symbol boundaries in the middle of the
 windows. Then A and B have the same sign for about half the bits, while in the right place they
@@ -83,7 +90,7 @@ and its offset code.
 The stereo decoder forwards each sample one cycle after the discriminator's ``mpx_valid``, so
 the results come 31 cycles after the burst's last ``mpx_valid``, after the burst's audio word
 (14 cycles) and before the next burst's. ``rds_station``, ``rds_block``, ``rds_offset`` and
-``sync_state`` change 11 cycles before the valid pulse and hold until the next burst's step
+``sync_state`` change 9 cycles before the valid pulse and hold until the next burst's step
 ends. ``sync_station`` is the same register as ``rds_station``.
 
 Block sync
@@ -167,18 +174,18 @@ which ``in_valid`` and ``in_first`` are high (F) or ``in_valid`` and ``in_last``
      - a sample that arrived in cycle n is mixed (cosine, then minus sine)
    * - L + 9
      - burst sums complete, step of the tracking unit starts
-   * - L + 10 to L + 18
-     - steps 1 to 9: low-pass I (two sections), low-pass Q, Costas error and integrate-and-dump,
-       carrier phase, frequency offset, bit decision, block sync
-   * - L + 19 to L + 23
+   * - L + 10 to L + 20
+     - steps 1 to 11: low-pass I (two sections), low-pass Q, integrate-and-dump, bit decision,
+       Costas error, carrier phase, frequency offset, timing and bit, block sync
+   * - L + 21 to L + 25
      - record written back, words 0 to 4
-   * - L + 25 to L + 29
-     - record of the next station read, in place by L + 33
+   * - L + 27 to L + 31
+     - record of the next station read, in place by L + 35
    * - L + 30
      - ``rds_valid``, ``sync_valid``
 
 Bursts come every 54 cycles, so the next burst's sums are complete at L + 57 at the earliest,
-24 cycles after its record is in place (one cycle less for each carrier phase read met on the
+22 cycles after its record is in place (one cycle less for each carrier phase read met on the
 way). The port carries 11 accesses per burst. Assertions check that the record is in place when
 the sums are, and that every burst's result is ready at its output time.
 
@@ -197,8 +204,8 @@ Special cases:
 Per-station state
 ~~~~~~~~~~~~~~~~~
 
-The record of station s is 260 bits in words 5s to 5s + 4 of ``u_dec2``. Word w holds record
-bits 52w + 51 to 52w in bits 51 to 0, and its bits 63 to 52 are written as zero. Words 240 to
+The record of station s is 305 bits in words 5s to 5s + 4 of ``u_dec2``. Word w holds record
+bits 61w + 60 to 61w in bits 60 to 0, and its bits 63 to 61 are written as zero. Words 240 to
 255 are not used. The tracking unit loads the record by shifting it in, word 0 first, and writes
 it back the same way.
 
@@ -214,43 +221,46 @@ it back the same way.
    * - 40:24
      - ``freq``
      - carrier frequency offset F, signed, 2^-24 cycles per burst (0.003 Hz), plus or minus 195 Hz
-   * - 56:41
+   * - 58:41
      - ``tau``
-     - timing phase τ, 2^16 = one bit
-   * - 66:57
+     - timing phase τ, 2^18 = one bit
+   * - 68:59
      - ``delta``
-     - timing rate correction δ, signed, per sample
-   * - 70:67
+     - timing rate correction δ, signed, 2^-18 bit per sample
+   * - 72:69
      - ``ambiguity``
      - half-bit vote counter, 0 to 15
-   * - 71
+   * - 73
      - ``coded``
      - last coded bit
-   * - 91:72, 111:92
+   * - 93:74, 114:94
      - ``z1i``, ``z2i``
-     - low-pass sections of I, signed, four times the section output
-   * - 131:112, 151:132
+     - low-pass sections of I, signed, four and eight times the section output
+   * - 134:115, 155:135
      - ``z1q``, ``z2q``
      - low-pass sections of Q
-   * - 174:152, 197:175
+   * - 177:156, 199:178
      - ``first_half``, ``second_half``
-     - sums A and B of the current bit, signed
-   * - 220:198
+     - sums A and B of the current bit, I, signed
+   * - 221:200
      - ``middle``
-     - sum M of the current bit's middle half, signed
-   * - 246:221
+     - sum M of the current bit's middle half, I, signed
+   * - 243:222, 265:244
+     - ``first_q``, ``second_q``
+     - sums A_Q and B_Q of the current bit, Q, signed
+   * - 291:266
      - ``block_bits``
-     - last 26 data bits, newest in bit 221
-   * - 247, 248
+     - last 26 data bits, newest in bit 266
+   * - 292, 293
      - ``synced``, ``candidate``
      - sync state: search (0, 0), confirm (0, 1), sync (1, 0)
-   * - 251:249
+   * - 296:294
      - ``expected``
      - offset code expected at the next boundary
-   * - 256:252
+   * - 301:297
      - ``count``
      - bits since the last boundary, 0 to 25
-   * - 259:257
+   * - 304:302
      - ``misses``
      - errored blocks in a row while in sync, 0 to 3
 
@@ -277,50 +287,55 @@ first sample. G is ``costas_gain`` and T is ``timing_gain``.
    * - burst sums I, Q (17 bits)
      - I = (256 + Σ x sine(a + 64)) >> 9, Q = (256 + Σ x sine(a + 128)) >> 9
    * - low-pass, I and Q alike
-     - z1 := z1 + I - (z1 >> 2), z2 := z2 + (z1 >> 2) - (z2 >> 2) with the new z1, u = z2 >> 2
-   * - Costas error e (19 bits)
-     - u_Q, negated when u_I < 0
-   * - loop terms
-     - P = (e 2^10) >> G, J = (e 2^10) >> (2G + 4)
-   * - carrier phase
-     - θ := (θ + (p ? 0 : 2348810) + F + P) mod 2^24, with the old F
-   * - frequency offset
-     - F := saturate17(F + J)
-   * - integrate, q = τ[15:14]
-     - A := A + u_I if q < 2, else B := B + u_I; M := M + u_I if q is 1 or 2
+     - z1 := z1 + I - (z1 >> 2), z2 := z2 + (z1 >> 2) - (z2 >> 3) with the new z1, u = z2 >> 3
+   * - integrate, q = τ[17:16]
+     - if q < 2: A := A + u_I, A_Q := A_Q + u_Q, else B := B + u_I, B_Q := B_Q + u_Q;
+       M := M + u_I if q is 1 or 2
    * - timing phase
-     - t = τ + 1556 + δ, τ := t mod 2^16, the bit ends when t ≥ 2^16
-   * - coded bit, at the end of a bit
-     - n = 1 if A < B; data = n XOR ``coded``, then ``coded`` := n
-   * - rate correction
+     - t = τ + 6226 + δ, τ := t mod 2^18, the bit ends (w = 1) when t ≥ 2^18
+   * - coded bit n
+     - 1 if A < B
+   * - Costas error e (23 bits)
+     - B_Q - A_Q if n, else A_Q - B_Q
+   * - loop terms
+     - P = ((4e) >> G) x 2^6, J = (4e) >> 2G
+   * - carrier phase, every burst
+     - θ := (θ + (p ? 0 : 2348810) + F + (w ? P : 0)) mod 2^24, with the old F
+   * - frequency offset, if w
+     - F := saturate17(F + J)
+   * - if w: data bit
+     - data = n XOR ``coded``, then ``coded`` := n
+   * - if w: rate correction
      - δ := clamp((n ? M : -M) >> T, -512, 511)
-   * - vote
+   * - if w: vote
      - v := min(v + 2, 15) if A and B have the same sign, else max(v - 1, 0); at 15, τ := τ XOR
-       2^15 and v := 0
-   * - after the bit
-     - A, B, M := 0; ``block_bits`` := (``block_bits`` << 1 | data) mod 2^26, then block sync
+       2^17 and v := 0
+   * - if w: after the bit
+     - A, B, M, A_Q, B_Q := 0; ``block_bits`` := (``block_bits`` << 1 | data) mod 2^26, then
+       block sync
    * - syndrome
      - ``block_bits`` as a polynomial (bit i the coefficient of x^i) modulo 0x5B9
    * - offset words
      - A 0x0FC, B 0x198, C 0x168, C' 0x350, D 0x1B4
 
 The constants 2348810 (eight samples of 57 kHz, 2^24 a cycle, modulo 2^24), 9339 (one sample,
-2^16 a cycle) and 1556 (1187.5 Hz at 50 kS/s, 2^16 a bit) are rounded. The ramp and θ disagree by
-less than one 2^-16 cycle over a burst, and the timing loop takes up the 0.03% rate error of
-1556 with a δ of 0 or 1.
+2^16 a cycle) and 6226 (1187.5 Hz at 50 kS/s, 2^18 a bit) are rounded. The ramp and θ disagree
+by less than one 2^-16 cycle over a burst, and the rate error of 6226 is 13 ppm.
 
 No value overflows its width. The sums I and Q are at most 8 x 2^15 x 127.3 / 2^9 = 65,200 in
-magnitude, so the sections stay below 2^18 and u below 2^16. A half-bit sum covers at most 32
-samples (for δ = -512), which keeps A, B and M below 2^21.
+magnitude, so u stays below 2^16. A half bit covers at most 23 samples (for δ = -512), which
+keeps A, B, M, A_Q and B_Q below 2^21 and e below 2^22. The frequency offset saturates whatever
+J is beyond 18 bits, so the RTL clamps J to 18 bits before the addition.
 
-The loop gains follow from the RDS level. An injection of 2 kHz (328 MPX LSB) gives an I of
-about 325 at lock. At the reset value G = 5 the proportional gain is then 0.0039 rad per rad
-per burst and the integral gain 7.6e-6, a natural frequency of about 22 Hz with a damping of 0.7.
-Each step of G halves the proportional gain and quarters the integral gain, which keeps the
-damping. The timing loop at T = 8 corrects about 7% of the timing error per bit. A loop's
-gain scales with the injection level, which ranges from 1.0 to 7.5 kHz on air.
+The loop gains follow from the RDS level. An injection of 2 kHz (328 MPX LSB) gives u_I of about
+300 at its peak and a matched-filter output A - B of about 8,000 in magnitude. At the reset
+value G = 3 the Costas loop then corrects 0.096 rad per rad of phase error at every bit, and its
+integral gain is 0.0079 per bit, which makes a natural frequency of about 17 Hz with a damping
+of 0.54. Each step of G halves the proportional gain and quarters the integral gain, which keeps
+the damping. The timing loop at T = 6 corrects about 6% of the timing error per bit. Both loops'
+gains scale with the injection, which ranges from 1.0 to 7.5 kHz on air.
 
-The reset values of ``RDS_GAINS`` are ``COSTAS_RESET`` = 5 and ``TIMING_RESET`` = 8 in
+The reset values of ``RDS_GAINS`` are ``COSTAS_RESET`` = 3 and ``TIMING_RESET`` = 6 in
 ``fmd_pkg``, the model's ``DEFAULT_COSTAS`` and ``DEFAULT_TIMING``.
 
 Figures
@@ -330,10 +345,13 @@ Figures
 ``fmd_model.rds.test_signal``: random groups, differential code, biphase symbols (one sine
 period per bit) on a 57 kHz carrier at 2 kHz injection, with white noise of 600 Hz rms over the
 MPX band. The mono case also has a 1 kHz tone at 30 kHz deviation and no pilot. The stereo cases
-have a 6.75 kHz pilot, L+R and L-R tones of 20 and 15 kHz deviation, and RDS in quadrature to the
-tripled pilot. The third case takes its seed phase and pilot flags from the stereo decoder's
-model. The script fails unless every case decodes at least 80% of the blocks sent and no block
-that was not sent. Run with ``--rds-hz 0`` it fails all three cases.
+have a 6.75 kHz pilot, an L+R tone at 20 kHz deviation, an L-R tone and RDS in quadrature to the
+tripled pilot. The L-R tone is 3 kHz at 15 kHz deviation, except in the last case, where it is
+15 kHz at 30 kHz deviation, so that its upper sideband (53 kHz) lies 4 kHz from the RDS carrier
+and is 17 dB above it. The third case takes its seed phase and pilot flags from the stereo
+decoder's model. The script fails unless every case decodes at least 80% of the blocks sent and
+no block that was not sent. Run with ``--rds-hz 0`` it fails all four cases. It takes about a
+minute, most of it in the stereo model.
 
 .. list-table:: Model on its test signals (1.2 s, reset gains)
    :header-rows: 1
@@ -345,22 +363,28 @@ that was not sent. Run with ``--rds-hz 0`` it fails all three cases.
      - First block
    * - mono, RDS 57 kHz + 5 Hz, no pilot
      - 54
-     - 51
+     - 52
      - 0
-     - 87.0 ms
+     - 43.8 ms
    * - stereo, RDS in quadrature, ideal seed
      - 54
      - 52
      - 0
-     - 65.2 ms
+     - 65.3 ms
    * - stereo, RDS in quadrature, stereo model's seed
      - 54
      - 52
      - 0
-     - 65.2 ms
+     - 65.3 ms
+   * - stereo, L-R 15 kHz at 30 kHz, ideal seed
+     - 54
+     - 51
+     - 0
+     - 87.4 ms
 
-A block needs 21.9 ms, and sync comes with the second block after the loops settle, so the
-first block leaves after three to four block times.
+A block takes 21.9 ms, and sync comes with the second block after the loops settle, so the
+first block leaves after two to four block times. The blocks counted as sent include those that
+went by while the loops settled.
 
 ``tests/unit/rds/run.sh`` runs the RTL in Verilator against the model. Four stations (0, 47,
 21 and 5) take turns for 6,000 bursts each, bursts 54 cycles apart with a random start delay of
@@ -369,8 +393,8 @@ with RDS 5 Hz high, 47 is stereo with RDS in quadrature, 21 is stereo with its p
 bursts 2,500 to 3,499, and 5 is mono with RDS 6 Hz low and a fresh burst at 2,000. The bench
 clears the memory as the top level does, then checks every burst's ``sync_valid``,
 ``sync_station`` and ``sync_state`` and every block, bit for bit, and that each result comes
-exactly 30 cycles after ``in_last``. With ``--corrupt`` one expected block word is changed and
-the bench fails.
+30 cycles after ``in_last``. With ``--corrupt`` one expected block word is changed and the
+bench fails.
 
 .. list-table:: Unit bench
    :header-rows: 1
@@ -382,16 +406,16 @@ the bench fails.
      - Mismatches
    * - default (about 10 s)
      - 24,000
-     - 8
-     - 8,195
+     - 9
+     - 8,721
      - 0
    * - ``--bursts 30000``
      - 120,000
-     - 93
-     - 99,256
+     - 95
+     - 101,435
      - 0
 
-Synthesis of ``fmd_rds`` alone for 7.30 ns at the slow corner gives 5,424 cells, 753 of them
+Synthesis of ``fmd_rds`` alone for 7.30 ns at the slow corner gives 5,818 cells, 802 of them
 registers, with the clock met by the synthesis estimate. The ``u_dec2`` wrapper accounts for
-218 registers and the 260-bit record for 260. The bench covers neither memory test nor a reset
-in mid-burst, which the top-level testbench exercises.
+218 registers and the station record for 305. The unit bench covers neither memory test nor a
+reset in mid-burst, which are left to the top-level testbench.

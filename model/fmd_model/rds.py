@@ -8,13 +8,14 @@ burst sum runs once per burst at 50 kS/s.
 
 import numpy as np
 
-DEFAULT_COSTAS = 5
-DEFAULT_TIMING = 8
+DEFAULT_COSTAS = 3
+DEFAULT_TIMING = 6
 
 BURST = 8
 FREE_STEP = 9339
 CARRIER_STEP = 2348810
-BIT_STEP = 1556
+BIT_STEP = 6226
+BIT_PHASE = 1 << 18
 DELTA_MIN = -512
 DELTA_MAX = 511
 FREQ_MIN = -65536
@@ -76,7 +77,7 @@ class State:
     """Per-station state, all zero at start (the five u_dec2 words)."""
 
     names = ("theta", "freq", "z1i", "z2i", "z1q", "z2q", "tau", "delta", "ambiguity",
-             "coded", "first_half", "second_half", "middle", "shift",
+             "coded", "first_half", "second_half", "middle", "first_q", "second_q", "shift",
              "synced", "candidate", "expected", "count", "misses")
 
     def __init__(self, stations):
@@ -95,29 +96,35 @@ def step(state, sum_i, sum_q, pilot, costas, timing):
     # two first-order low-pass sections
     st.z1i = st.z1i + sum_i - (st.z1i >> 2)
     x1i = st.z1i >> 2
-    st.z2i = st.z2i + x1i - (st.z2i >> 2)
-    x2i = st.z2i >> 2
+    st.z2i = st.z2i + x1i - (st.z2i >> 3)
+    x2i = st.z2i >> 3
     st.z1q = st.z1q + sum_q - (st.z1q >> 2)
     x1q = st.z1q >> 2
-    st.z2q = st.z2q + x1q - (st.z2q >> 2)
-    x2q = st.z2q >> 2
+    st.z2q = st.z2q + x1q - (st.z2q >> 3)
+    x2q = st.z2q >> 3
 
-    # Costas loop
-    error = np.where(x2i < 0, -x2q, x2q)
-    proportional = (error << 10) >> costas
-    integral = (error << 10) >> (2 * costas + 4)
+    # biphase integrate and dump, I and Q
+    quarter = st.tau >> 16
+    early = quarter < 2
+    st.first_half = st.first_half + np.where(early, x2i, 0)
+    st.second_half = st.second_half + np.where(early, 0, x2i)
+    st.middle = st.middle + np.where((quarter == 1) | (quarter == 2), x2i, 0)
+    st.first_q = st.first_q + np.where(early, x2q, 0)
+    st.second_q = st.second_q + np.where(early, 0, x2q)
+    total = st.tau + BIT_STEP + st.delta
+    wrap = total >= BIT_PHASE
+    st.tau = total & (BIT_PHASE - 1)
+
+    # bit decision and Costas error, used where the bit ends
+    negative = st.first_half < st.second_half
+    error = np.where(negative, st.second_q - st.first_q, st.first_q - st.second_q)
+    proportional = np.where(wrap, ((error << 2) >> costas) << 6, 0)
+    integral = (error << 2) >> (2 * costas)
+
+    # carrier phase every burst, frequency offset at the end of a bit
     advance = np.where(pilot, 0, CARRIER_STEP)
     st.theta = (st.theta + advance + st.freq + proportional) & 0xFFFFFF
-    st.freq = np.clip(st.freq + integral, FREQ_MIN, FREQ_MAX)
-
-    # biphase integrate and dump
-    quarter = st.tau >> 14
-    st.first_half = st.first_half + np.where(quarter < 2, x2i, 0)
-    st.second_half = st.second_half + np.where(quarter >= 2, x2i, 0)
-    st.middle = st.middle + np.where((quarter == 1) | (quarter == 2), x2i, 0)
-    total = st.tau + BIT_STEP + st.delta
-    wrap = total >= 65536
-    st.tau = total & 0xFFFF
+    st.freq = np.where(wrap, np.clip(st.freq + integral, FREQ_MIN, FREQ_MAX), st.freq)
 
     stations = sum_i.shape[0]
     valid = np.zeros(stations, dtype=bool)
@@ -126,8 +133,7 @@ def step(state, sum_i, sum_q, pilot, costas, timing):
     if not wrap.any():
         return valid, offset, block
 
-    # bit decision, timing error and half-bit ambiguity
-    negative = st.first_half < st.second_half
+    # timing and half-bit ambiguity
     coded = negative.astype(np.int64)
     data = coded ^ st.coded
     timing_error = np.where(negative, st.middle, -st.middle)
@@ -137,15 +143,14 @@ def step(state, sum_i, sum_q, pilot, costas, timing):
                          np.maximum(st.ambiguity - 1, 0))
     flip = ambiguity == AMBIGUITY_LIMIT
     ambiguity = np.where(flip, 0, ambiguity)
-    tau = np.where(flip, (st.tau + 32768) & 0xFFFF, st.tau)
+    tau = np.where(flip, st.tau ^ (BIT_PHASE >> 1), st.tau)
 
     st.coded = np.where(wrap, coded, st.coded)
     st.delta = np.where(wrap, delta, st.delta)
     st.ambiguity = np.where(wrap, ambiguity, st.ambiguity)
     st.tau = np.where(wrap, tau, st.tau)
-    st.first_half = np.where(wrap, 0, st.first_half)
-    st.second_half = np.where(wrap, 0, st.second_half)
-    st.middle = np.where(wrap, 0, st.middle)
+    for name in ("first_half", "second_half", "middle", "first_q", "second_q"):
+        setattr(st, name, np.where(wrap, 0, getattr(st, name)))
 
     # block sync
     shift = ((st.shift << 1) | data) & 0x3FFFFFF
@@ -280,11 +285,13 @@ def rds_waveform(bits, samples, amplitude_hz, carrier_phase, bit_phase=0.0):
     return amplitude_hz / LSB_HZ * baseband * np.cos(carrier_phase)
 
 
-def test_signal(kind, seconds, rng, rds_hz=2000.0, offset_hz=5.0, noise_hz=600.0):
+def test_signal(kind, seconds, rng, rds_hz=2000.0, offset_hz=5.0, noise_hz=600.0,
+                difference_tone_hz=3000.0, difference_hz=15000.0):
     """One station's MPX, seed phase and pilot flags, with the sent blocks.
 
     kind "mono": L+R tone and RDS offset_hz off 57 kHz, no pilot.
-    kind "stereo": pilot, L+R and L-R tones, RDS in quadrature to the tripled pilot.
+    kind "stereo": pilot, L+R tone, L-R tone (difference_tone_hz at difference_hz
+    of deviation), RDS in quadrature to the tripled pilot.
     """
     samples = int(seconds * MPX_HZ) // BURST * BURST
     groups = int(seconds * BIT_RATE / 104) + 2
@@ -303,7 +310,7 @@ def test_signal(kind, seconds, rng, rds_hz=2000.0, offset_hz=5.0, noise_hz=600.0
         pilot_phase = 2 * np.pi * 19000.0 * time + start
         pilot = 6750.0 / LSB_HZ * np.cos(pilot_phase)
         left_plus_right = 20000.0 / LSB_HZ * np.sin(2 * np.pi * 1000.0 * time)
-        left_minus_right = 15000.0 / LSB_HZ * np.sin(2 * np.pi * 3000.0 * time) * np.cos(2 * pilot_phase)
+        left_minus_right = difference_hz / LSB_HZ * np.sin(2 * np.pi * difference_tone_hz * time) * np.cos(2 * pilot_phase)
         carrier = 3 * pilot_phase + np.pi / 2
         mpx = pilot + left_plus_right + left_minus_right + rds_waveform(bits, samples, rds_hz, carrier, bit_phase) + noise
         seed = np.round(3 * pilot_phase / (2 * np.pi) * 65536.0)

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """RDS model on its own test signals: blocks decoded against blocks sent.
 
-Cases: a mono station with RDS 5 Hz off 57 kHz and no pilot, and a stereo
+Cases: a mono station with RDS 5 Hz off 57 kHz and no pilot, a stereo
 station with RDS in quadrature to the tripled pilot, fed once with an ideal
-seed phase and once with the stereo model's seed phase and pilot flags.
+seed phase and once with the stereo model's seed phase and pilot flags, and
+a stereo station whose L-R tone at 15 kHz puts a sideband 4 kHz from the
+RDS carrier.
 Fails unless every case decodes at least MIN_SHARE of the blocks sent and
 no block that was not sent.
 """
@@ -30,14 +32,16 @@ def main():
     start = time.time()
     mono = rds.test_signal("mono", args.seconds, np.random.default_rng(11), rds_hz=args.rds_hz, offset_hz=5.0)
     rich = rds.test_signal("stereo", args.seconds, np.random.default_rng(12), rds_hz=args.rds_hz)
+    sideband = rds.test_signal("stereo", args.seconds, np.random.default_rng(13), rds_hz=args.rds_hz,
+                               difference_tone_hz=15000.0, difference_hz=30000.0)
     feed = stereo.decode(rich[0][None], [False])
 
     names = ["mono, RDS 57 kHz + 5 Hz, no pilot", "stereo, RDS in quadrature, ideal seed",
-             "stereo, RDS in quadrature, stereo model feed"]
-    mpx = np.stack([mono[0], rich[0], rich[0]])
-    seed = np.stack([mono[1], rich[1], feed["seed_phase"][0]])
-    present = np.stack([mono[2], rich[2], feed["pilot_present_per_sample"][0].astype(bool)])
-    sent = [mono[3], rich[3], rich[3]]
+             "stereo, RDS in quadrature, stereo model feed", "stereo, L-R 15 kHz at 30 kHz, ideal seed"]
+    mpx = np.stack([mono[0], rich[0], rich[0], sideband[0]])
+    seed = np.stack([mono[1], rich[1], feed["seed_phase"][0], sideband[1]])
+    present = np.stack([mono[2], rich[2], feed["pilot_present_per_sample"][0].astype(bool), sideband[2]])
+    sent = [mono[3], rich[3], rich[3], sideband[3]]
     blocks, sync = rds.decode(mpx, seed, present)
 
     failed = False

@@ -90,3 +90,8 @@ early: $(FLOW_WORK)/fmd_placed.def
 	signoff run signoff/fmd.toml --early $<
 
 ci: place check-floorplan check-floorplan-test early
+
+# everything that CI runs, with a count of passed and failed checks
+.PHONY: check
+check:
+	scripts/ci.sh

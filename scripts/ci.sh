@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# Every check that CI runs, each counted as passed or failed
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: passed ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAILED ($((SECONDS - start)) s)"
+  fi
+}
+
+signoff_function() {
+  signoff run signoff/fmd.toml --only lock,design,bench${SIGNOFF_EXTRA:+,$SIGNOFF_EXTRA} --out build/signoff-ci
+}
+
+step "model cases match the model" python3 model/make_cases.py --check
+step "sign-off function checks" signoff_function
+step "flow through placement, floorplan check, early sign-off" make ci
+if grep -q '^eqcheck:' tools/eqcheck.mk 2>/dev/null; then
+  step "equivalence of the placed netlist" make eqcheck
+else
+  step "equivalence of the placed netlist" false
+fi
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

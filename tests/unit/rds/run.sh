@@ -1,5 +1,5 @@
 #!/bin/bash
-# Builds and runs the fmd_rds unit bench against the model; BUILD defaults to build/rds
+# fmd_rds unit bench against the model, built in BUILD (build/rds by default)
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)

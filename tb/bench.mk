@@ -1,0 +1,54 @@
+# Top-level testbench, built and run in Verilator as sign-off runs it
+
+BENCH_DIR := build/bench
+BENCH_BIN := $(BENCH_DIR)/obj/fmd_tb
+BENCH_PERIOD_NS := 7.3
+BENCH_RUNS := workload reset_core reset_fe reset_reg backpressure coef_run bist collisions
+
+BENCH_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_RTL := rtl/fmd_pkg.sv $(filter-out rtl/fmd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_MODELS := sim/sg13g2_slgcp_1.sv \
+  $(BENCH_SRAM)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
+  $(BENCH_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+  $(BENCH_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(BENCH_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(BENCH_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(BENCH_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+BENCH_TB := tb/fmd_tb_pkg.sv tb/fmd_tb_host.sv tb/fmd_tb_sink.sv tb/fmd_tb.sv
+
+.PHONY: bench bench-build
+
+bench-build: $(BENCH_BIN)
+
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) $(BENCH_MODELS)
+	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing --assert --timescale 1ns/1ps +define+FUNCTIONAL \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	  --x-initial unique --x-assign unique --output-groups 3 --output-split-cfuncs 1000 \
+	  -j 3 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  --top-module fmd_tb --Mdir $(BENCH_DIR)/obj -o fmd_tb \
+	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { grep -E '^%Error' $(BENCH_DIR)/build.log | head -n 20; exit 1; }
+
+# One run, named by the shell variable run. It passes when its last line before the simulator's
+# own report is BENCH PASS and the log holds no failure, error or failed assertion.
+BENCH_RUN = log=$(BENCH_DIR)/$$run.log; start=$$(date +%s.%N); \
+  $(BENCH_BIN) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
+  seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
+  if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] \
+    && ! grep -qE 'BENCH FAIL|%Error|Assertion failed|\$$error' $$log; then \
+    echo "bench $$run: PASS ($$seconds s)"; grep '^FIGURE' $$log; true; \
+  else \
+    grep -E 'BENCH FAIL|%Error|Assertion' $$log | head -n 5; \
+    echo "bench $$run: FAIL ($$seconds s, log in $$log)"; false; \
+  fi
+
+bench-%: $(BENCH_BIN)
+	@run=$*; $(BENCH_RUN)
+
+bench: $(BENCH_BIN)
+	@failed=""; \
+	for run in $(BENCH_RUNS); do ( $(BENCH_RUN) ) || failed="$$failed $$run"; done; \
+	if [ -n "$$failed" ]; then echo "bench: FAIL ($$failed )"; exit 1; fi; \
+	echo "bench: PASS"

@@ -1,0 +1,114 @@
+Scan chains
+===========
+
+fmd is full scan. The layout flow replaces every flop with its scan twin (``sg13g2_sdfrbpq_1`` or
+``_2``) after the floorplan, with every scan enable on ``scan_en``, and stitches eight chains by
+location after the first global placement. Each chain holds the flops of one clock only, so no
+lockup latch is needed, and it runs from ``scan_in[i]`` to ``scan_out[i]``. The core flops are cut
+into six strips of equal count from west to east. Within a strip the chain climbs the west half
+in 30 um bands and comes back down the east half, so both ends lie near the scan pins on the south
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops (placed design)
+   * - 0 to 5
+     - ``clk_core``
+     - 1,393 or 1,394 each, 8,361 in all
+   * - 6
+     - ``clk_fe``
+     - 472
+   * - 7
+     - ``clk_reg``
+     - 69
+
+That is all 8,902 flops of the placed design. The stitching writes the order of every chain to
+``scan_chains.txt`` beside the placed database and a summary to ``scan_chains.rpt`` among its
+reports.
+
+Shift mode
+----------
+
+In shift mode all three clock ports carry the tester's 20 MHz clock (50 ns), and ``scan_en`` and
+``test_mode`` are high. ``test_mode`` holds every clock gate open through the gate's test input and
+makes each reset synchronizer pass its reset port straight through, so the resets stay inactive as
+long as the ports are high. A chain of length L then shows the bit shifted in at edge n on
+``scan_out[i]`` after edge n + L - 1, and the tester samples it before edge n + L. Shift timing is
+checked against ``constraints/fmd_shift.sdc``.
+
+Shift test
+----------
+
+``make scan-shift`` simulates the shift on the netlist of the placed design, and later on the
+routed one. It runs ``scripts/scan_shift/run.sh`` in these steps:
+
+#. The layout tool reads the DEF and writes a flat Verilog netlist. A net that carries the name of
+   an instance is renamed first, because Verilog keeps both in one name space.
+#. ``cells.py`` writes a functional model of every cell type that the netlist uses, from the
+   functions, flip-flop groups and state tables of the typical Liberty file. The SRAM macros become
+   black boxes with their outputs at zero, which is safe because no chain flop sits inside a macro.
+#. ``chains.py`` traces each chain from ``scan_in[i]`` through buffers and inverters to a scan data
+   pin, then from that flop's output to the next, until it reaches ``scan_out[i]``. It stops with an
+   error on an open end, a fork, a loop, the wrong output port, a chain on two clocks, or any flop
+   that is on no chain. The lengths and the parity of inverters along each chain go to the
+   testbench as plusargs.
+#. Verilator builds ``scan_shift_tb.sv`` with the models and the netlist and runs it.
+
+The testbench drives the tester clock on all three clock ports, holds the resets inactive and every
+functional input low, and starts every flop from a random value. Each chain gets its own
+pseudo-random pattern of 2L + 16 bits. After L edges the pattern starts to come out, and the
+testbench compares the next L + 16 bits with what went in, so every flop passes every one of
+those bits. For chain 7 that is 85 bits compared in 154 cycles. All chains shift together for
+2 x 1,394 + 16 = 2,804 cycles (140 us).
+
+.. list-table:: Placed design
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Bits compared
+     - Mismatches
+   * - 0, 2, 4
+     - 1,393
+     - 1,409
+     - 0
+   * - 1, 3, 5
+     - 1,394
+     - 1,410
+     - 0
+   * - 6
+     - 472
+     - 488
+     - 0
+   * - 7
+     - 69
+     - 85
+     - 0
+
+The run takes about 55 s with two threads, almost all of it the build. The trace matched the
+stitching's own listing flop for flop. The same test also passed on a netlist taken after clock
+tree synthesis, where the flops sit behind buffered clock trees, so the zero-delay cell models
+show no race between a flop and the next one on a later clock branch.
+
+``make scan-shift-test`` shows that the check fails on a broken chain. ``broken_chain.sh`` takes a
+copy of the netlist from the last passing run and breaks chain 7 at its middle flop in two ways.
+In the first, that flop takes its scan input from the net before its neighbour, so one flop drops
+out and the trace must report a fork. In the second, the flop's scan enable is tied low. The trace
+still passes, and the simulation must fail on chain 7 alone (45 of 85 bits mismatched in the last
+run) while the other seven pass.
+
+What is not checked
+-------------------
+
+* Capture. ``scan_en`` never falls, so the paths into the functional inputs of the flops are not
+  exercised.
+* ATPG and fault coverage. No patterns are generated.
+* Timing. The models have no delays, and shift timing and hold on the chain links belong to the
+  static timing run in shift mode.
+* Unknown values. Verilator is a two-state simulator, so flops start from random values instead of
+  X, and a floating net shows as 0 or 1.
+* Resets through the ports, which stay inactive for the whole test.
+* The SRAMs and their test port, which are black boxes here.

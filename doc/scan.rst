@@ -88,7 +88,7 @@ those bits. For chain 7 that is 85 bits compared in 154 cycles. All chains shift
      - 85
      - 0
 
-The run takes about 55 s with two threads, almost all of it the build. The trace matched the
+The run takes about a minute with two threads, almost all of it the build. The trace matched the
 stitching's own listing flop for flop. The same test also passed on a netlist taken after clock
 tree synthesis, where the flops sit behind buffered clock trees, so the zero-delay cell models
 show no race between a flop and the next one on a later clock branch.

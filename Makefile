@@ -95,3 +95,16 @@ ci: place check-floorplan check-floorplan-test early
 .PHONY: check
 check:
 	scripts/ci.sh
+
+# scan shift through every chain of the placed netlist
+.PHONY: scan-shift scan-shift-test
+SCAN_WORK = build/scan
+SCAN_SCRIPTS = $(wildcard scripts/scan_shift/*)
+
+scan-shift: $(SCAN_WORK)/scan_shift.pass
+
+$(SCAN_WORK)/scan_shift.pass: $(FLOW_WORK)/fmd_placed.def $(SCAN_SCRIPTS)
+	LAYOUT_TOOL="$(PNR_RUN) -threads 2" scripts/scan_shift/run.sh $< $(SCAN_WORK)
+
+scan-shift-test: $(SCAN_WORK)/scan_shift.pass
+	scripts/scan_shift/broken_chain.sh $(SCAN_WORK)

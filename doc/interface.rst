@@ -174,7 +174,7 @@ Ports
 Every synchronous input is sampled at the rising edge of its clock and every output changes after
 it. The input and output budgets are 40% of the period, except ``fe_valid``, ``fe_i`` and ``fe_q``
 at 45%. Revision B changes the output budget to 52%, the ``out_ready`` budget to 50% and the front
-end to 52%. Every output is driven from a register, except ``scan_out`` while it is tied low.
+end to 52%. Every output is driven from a register (``scan_out`` from the last flop of its chain).
 
 Clocks and resets
 -----------------
@@ -719,8 +719,10 @@ Requests that meet
 Scan
 ----
 
-Eight scan chains are planned: chains 0 to 5 on ``clk_core``, chain 6 on ``clk_fe`` and chain 7 on
-``clk_reg``. They are stitched after placement, and until then ``scan_out`` is tied low. In
+There are eight scan chains: chains 0 to 5 on ``clk_core``, chain 6 on ``clk_fe`` and chain 7 on
+``clk_reg``, each from ``scan_in[i]`` to ``scan_out[i]``. They are stitched by location after the
+first placement, so the RTL ties ``scan_out`` low and the netlist drives it from the last flop of
+each chain (lengths in :doc:`scan`). In
 ``test_mode`` the clock gates are forced open and the reset synchronizers pass the reset ports
 through, so every register is controlled from the ports. ``scan_en`` and ``test_mode`` are low in
 function. Scan shift runs at 20 MHz with all three clock ports carrying the tester's clock.

@@ -167,7 +167,7 @@ with NAME.count.hex. A missing file, a bad line or a wrong count fails the run.
 Results
 -------
 
-Run with ``make bench`` on the committed RTL at TAPS = 4, in Verilator 5.046.
+Run with ``make bench`` on the RTL at TAPS = 4 as committed in d58e12e, in Verilator 5.046.
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +221,9 @@ Run with ``make bench`` on the committed RTL at TAPS = 4, in Verilator 5.046.
      - 421
 
 All eight runs take about 3 s together, well inside the 40 s that sign-off allows. Building the
-bench takes about three minutes.
+bench takes about three minutes. The design and bench checks of ``signoff run --only
+design,bench`` gave the same verdicts (14 of 14 design items, every bench item but the bist run,
+2.3 s of simulation in all, ``bench_station_msps`` 20.308).
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~

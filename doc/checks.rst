@@ -1,0 +1,157 @@
+Equivalence and reset checks
+============================
+
+Two checks of our own run beside sign-off. The first proves that the netlist of the last layout
+stage equals the RTL. The second simulates the block in four states and shows that no control
+output is unknown once a reset has acted. Both are make targets (``make eqcheck`` and
+``make xcheck``), and the commands and job settings of the tools behind them are kept in
+``tools/`` (``tools/eqcheck.mk`` with its scripts in ``tools/eqcheck/`` and ``tools/xcheck/``).
+Each target passes only on a clean result. A missing input, a tool that does not start, a time-out
+or an undecided proof fails it.
+
+Equivalence of the placed netlist
+---------------------------------
+
+The netlist is written from the placed database, after the scan flops have been swapped in and the
+chains stitched, and after placement has buffered and resized. It is compared with a flat
+word-level reference built from the same RTL that synthesis read. The synthesis stages guide the
+proof. The registers are matched freely, so the claim is that every power-up of the netlist
+behaves as some power-up of the RTL once all three resets have been asserted together. From then
+on, every output and every pin of the 15 SRAMs is equal in every cycle of every clock.
+
+The settings that narrow the claim are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Setting
+     - Reason
+   * - ``scan_en`` and ``test_mode`` held at 0
+     - The proof covers the functional mode. Scan shift has its own simulation through every chain.
+   * - ``scan_out`` removed from the reference and from a copy of the netlist
+     - The RTL ties it low until the chains are stitched, so the two designs differ there by
+       construction.
+   * - All three clocks named, glitch and crossing rule off
+     - With three asynchronous clocks the rule cannot hold. Crossings are judged by the sign-off
+       crossing check instead.
+   * - Reset of all three domains together, held 4 ticks
+     - Four ticks cover the two-stage reset synchronizers and the synchronized foreign resets.
+   * - Unknown values of the RTL taken as free
+     - The reference holds x where the RTL reads past the end of an array (for example
+       ``station_enable`` indexed by a station number above 47 in ``fmd_out``), and synthesis may
+       give any value there. Without this setting the proof stays undecided.
+
+The SRAMs are compared at their pins, so their contents and timing are outside the claim, and so
+is timing in general.
+
+To run it, the placed database must exist (``make place``). The target rebuilds it first if the
+RTL or the scripts changed. The run writes its inputs and results to ``build/eq/placed/``, where
+``eqcheck.out`` holds the verdict. ``make eqcheck-fault`` repeats the proof with ``out_valid`` and
+``reg_ack`` swapped at their output buffers in the netlist copy, and passes only if the difference
+is found.
+
+.. list-table:: Runs on the placed design of the RTL at commit 6be4252 (TAPS = 4), 3 threads
+   :header-rows: 1
+
+   * - Target
+     - Netlist
+     - Result
+     - Time
+   * - ``eqcheck``
+     - 61,107 instances, 8,902 scan flops in 8 chains
+     - equivalent (exit 0), 48,422 compare points
+     - 62 s
+   * - ``eqcheck-fault``
+     - the same with ``out_valid`` and ``reg_ack`` swapped
+     - not equivalent (exit 1), difference found at ``out_valid``
+     - 109 s
+
+Reset check in four states
+--------------------------
+
+The testbench ``tests/xcheck/fmd_xcheck_tb.sv`` is small and separate from the sign-off
+testbench. It keeps all three clocks running at their own rates with unaligned edges, memory test
+and scan idle, and a broadband sample stream from a linear feedback shift register on the front
+end. The output sink holds ``out_ready`` low around every reset and otherwise takes about three
+words in four. We hold it low on purpose, because a ready sink would flush an output stage that had
+lost its reset and hide the fault.
+
+Every reset is held 250 ns, above the 200 ns that the interface specification asks for. The
+sequence is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Step
+     - What is driven
+   * - Power-up
+     - All three resets asserted together, then released one by one
+   * - Start
+     - All coefficients loaded, 48 stations enabled, ``RUN`` set, 24 words taken
+   * - Core reset alone
+     - Asserted in mid-traffic, then the stations and ``RUN`` are written again
+   * - Front-end reset alone
+     - Asserted in mid-traffic
+   * - Register port reset alone
+     - Asserted in the middle of a register read, then the ID register is read
+   * - All resets together
+     - Asserted in mid-traffic and released together
+
+The check is armed 250 ns after the first reset is asserted and stays armed to the end. At every
+cycle of its clock it flags these outputs if any bit is x or z.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Output
+     - Clock
+     - Why it counts as control
+   * - ``reg_ack``
+     - ``clk_reg``
+     - The host's handshake. An unknown value can end or repeat an access.
+   * - ``out_valid``
+     - ``clk_core``
+     - The stream's handshake, taken by the receiver without qualification.
+   * - ``out_data[39:32]`` while ``out_valid`` is high
+     - ``clk_core``
+     - The kind and station tag decide where the receiver sends the word.
+
+The remaining outputs are data and are not judged. ``reg_rdata`` is qualified by ``reg_ack``, the
+payload of ``out_data`` by ``out_valid``, ``bist_rdata`` is read only under memory test, and
+``scan_out`` carries the last flop of a chain, which need not be reset. Thirteen checkpoints, one
+after each reset has acted and one after traffic has resumed, pass only if no unknown output was
+seen since the previous one. A step that does not get its 24 output words fails too.
+
+``make xcheck`` runs three simulations.
+
+.. list-table:: Runs with the RTL at commit 428b5c6 and the netlist synthesized from commit 6be4252
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - Result
+     - Time
+   * - ``xcheck-rtl``
+     - RTL with the SRAM models
+     - 13 passed, 0 failed, 121 words out
+     - under 1 s
+   * - ``xcheck-fault``
+     - RTL with the reset of ``fmd_out_port`` held inactive (define ``FMD_XCHECK_FAULT``)
+     - ``out_valid`` unknown from 255.5 ns on, so the run fails as it should
+     - under 1 s
+   * - ``xcheck-netlist``
+     - synthesized netlist with the PDK's cell models, without timing
+     - 13 passed, 0 failed, 121 words out
+     - 2 s
+
+The netlist from the placed database, with the scan chains stitched, also passed once with 13
+checkpoints. On the synthesized netlist the same fault was seen once by forcing the reset pin of
+the ``out_valid`` flop inactive, which gave ``out_valid`` unknown from 255.5 ns. That form of the
+fault depends on a cell name, so it is not kept.
+
+The reset check never enters memory test or scan, and it runs one seed. The random input decodes
+no RDS block, so only audio words reach the output and the RDS kind code is not seen. Before the
+first reset every output is unknown by design and is not judged.

@@ -18,6 +18,7 @@ UNIT_MODULES = fmd_fe_fifo fmd_polyphase fmd_xform fmd_binbuf fmd_disc fmd_stere
 all: place timing def check-floorplan check-floorplan-test
 
 include tools/tools.mk
+include tools/eqcheck.mk
 -include tb/bench.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -76,7 +76,34 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "fmd_tb",
+    "files": [
+      "tb/fmd_tb_pkg.sv",
+      "tb/fmd_tb_host.sv",
+      "tb/fmd_tb_sink.sv",
+      "tb/fmd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 4,
+    "timescale": "1ns/1ps",
+    "defines": [
+      "FUNCTIONAL"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_fe",
+      "+test=reset_reg",
+      "+test=backpressure",
+      "+test=coef_run",
+      "+test=bist",
+      "+test=collisions"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/fmd_model/top.py",
   "macros": [

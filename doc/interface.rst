@@ -319,9 +319,9 @@ the core reset only.
    * - 0x002
      - STATUS
      - RO
-     - 0x600
+     - 0x400
      - [0] running, [1] clear sequence active, [2] memory test active, [15:8] taps per path
-       (TAPS, 6 in this build)
+       (TAPS, 4 in this build)
    * - 0x003
      - DISC_GAINS
      - RW
@@ -340,7 +340,7 @@ the core reset only.
    * - 0x006
      - RDS_GAINS
      - RW
-     - 0x85
+     - 0x63
      - [3:0] Costas loop gain, [7:4] bit timing loop gain
    * - 0x008
      - FRAME_COUNT

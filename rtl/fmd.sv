@@ -167,7 +167,9 @@ module fmd #(
     .sync_state(sync_state)
   );
 
-  // unit clocks, open while running, clearing, under memory test or serving a coefficient access
+  // unit clocks, open while running, clearing, under memory test or serving a coefficient access.
+  // They also run through a core reset, so that every wrapper sees BIST_EN fall well before the
+  // clear sequence when the reset ends a memory test.
   logic dp_clear;
   logic running;
   logic unit_clock_enable;
@@ -176,7 +178,7 @@ module fmd #(
 
   assign dp_clear = clear_active | bist_active;
   assign running = run & ~dp_clear;
-  assign unit_clock_enable = run | dp_clear | coef_req;
+  assign unit_clock_enable = run | dp_clear | coef_req | ~rst_core_sync_n;
 
   fmd_clock_gate u_gate_chan (
     .clk(clk_core),

@@ -29,11 +29,8 @@ signoff_function() {
 step "model cases match the model" python3 model/make_cases.py --check
 step "sign-off function checks" signoff_function
 step "flow through placement, floorplan check, early sign-off" make ci
-if grep -q '^eqcheck:' tools/eqcheck.mk 2>/dev/null; then
-  step "equivalence of the placed netlist" make eqcheck
-else
-  step "equivalence of the placed netlist" false
-fi
+step "equivalence of the placed netlist with the RTL" make eqcheck
+step "four-state reset check" make xcheck
 
 echo
 for name in "${failures[@]}"; do

@@ -31,9 +31,12 @@ module fmd_out (
   logic        word_valid;
   logic        word_clash;
   logic [39:0] word;
+  logic [63:0] enable_flags;
 
-  assign audio_keep = audio_valid & station_enable[audio_station];
-  assign rds_keep = rds_valid & station_enable[rds_station];
+  // tags 48 to 63 never occur; the table is widened so that every index is defined
+  assign enable_flags = {16'd0, station_enable};
+  assign audio_keep = audio_valid & enable_flags[audio_station];
+  assign rds_keep = rds_valid & enable_flags[rds_station];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

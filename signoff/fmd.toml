@@ -1,9 +1,9 @@
-include = "signoff/fmd.limits.toml"
+include = ["signoff/fmd.limits.toml", "signoff/fmd_coverage.toml"]
 design = "design.json"
 patience = 3
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/fmd/base/1_synth.v"
+synth = "build/flow/synth/fmd.v"
 def = "build/flow/results/ihp-sg13g2/fmd/base/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/fmd/base/6_final.gds"
 

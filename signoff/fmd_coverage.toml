@@ -1,0 +1,1 @@
+# Coverage exclusions and mutant settings, each with its reason

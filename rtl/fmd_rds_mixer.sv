@@ -73,13 +73,15 @@ module fmd_rds_mixer (
     end
   end
 
-  // cosine five cycles after the sample, minus sine six cycles after
+  // cosine five cycles after the sample, minus sine six cycles after, both 45 degrees back
+  // so that RDS in phase or in quadrature with the tripled pilot starts off the Costas
+  // loop's unstable point
   logic [15:0]       phase;
   logic [7:0]        table_angle;
   logic signed [7:0] table_value;
 
   assign phase = sample_reference + carrier_phase;
-  assign table_angle = 8'(phase >> 8) + (sample_age[5] ? 8'd128 : 8'd64);
+  assign table_angle = 8'(phase >> 8) + (sample_age[5] ? 8'd96 : 8'd32);
 
   fmd_rds_sine u_sine (
     .angle(table_angle),

@@ -1,6 +1,10 @@
-// RDS block sync: syndrome of the last 26 bits and the sync state update
+// RDS block sync: offset word of the last 26 bits, and the sync state update from a registered match
 module fmd_rds_sync (
   input  logic [25:0] shift,
+  output logic        match_found,
+  output logic [2:0]  match_code,
+  input  logic        found,
+  input  logic [2:0]  code,
   input  logic        synced,
   input  logic        candidate,
   input  logic [2:0]  expected,
@@ -11,8 +15,7 @@ module fmd_rds_sync (
   output logic [2:0]  expected_next,
   output logic [4:0]  count_next,
   output logic [2:0]  misses_next,
-  output logic        emit,
-  output logic [2:0]  code
+  output logic        emit
 );
 
   localparam logic [9:0] POLY = 10'h1B9;
@@ -34,19 +37,17 @@ module fmd_rds_sync (
   end
 
   // offset word
-  logic found;
-
   always_comb begin
-    found = 1'b1;
+    match_found = 1'b1;
     case (syndrome)
-      OFFSET_A: code = 3'd0;
-      OFFSET_B: code = 3'd1;
-      OFFSET_C: code = 3'd2;
-      OFFSET_CP: code = 3'd3;
-      OFFSET_D: code = 3'd4;
+      OFFSET_A: match_code = 3'd0;
+      OFFSET_B: match_code = 3'd1;
+      OFFSET_C: match_code = 3'd2;
+      OFFSET_CP: match_code = 3'd3;
+      OFFSET_D: match_code = 3'd4;
       default: begin
-        found = 1'b0;
-        code = 3'd0;
+        match_found = 1'b0;
+        match_code = 3'd0;
       end
     endcase
   end

@@ -1,7 +1,7 @@
 // RDS carrier and bit tracking for one station at a time.
 // Holds the record of the station being served, which moves in and out of
-// u_dec2 as five 61-bit words by shifting. After the burst sums arrive, an
-// eleven-step sequence runs the two low-pass sections (one shared datapath,
+// u_dec2 as five 61-bit words by shifting. After the burst sums arrive, a
+// twelve-step sequence runs the two low-pass sections (one shared datapath,
 // I then Q) and the biphase integrate-and-dump of I and Q, advances the
 // carrier phase, and, when a bit ends, updates the Costas and timing loops,
 // decodes the bit and runs block sync. The loop gains share one shifter.
@@ -69,7 +69,7 @@ module fmd_rds_track (
       phase <= '0;
     end else if (start) begin
       phase <= 4'd1;
-    end else if (phase == 4'd11) begin
+    end else if (phase == 4'd12) begin
       phase <= '0;
     end else if (phase != 4'd0) begin
       phase <= phase + 4'd1;
@@ -209,17 +209,24 @@ module fmd_rds_track (
   assign flip = (ambiguity_vote == AMBIGUITY_LIMIT);
   assign data = negative ^ coded;
 
-  // block sync in step 11
+  // offset word in step 11, block sync in step 12
+  logic       match_found;
+  logic [2:0] match_code;
+  logic       found;
+  logic [2:0] code;
   logic       synced_next;
   logic       candidate_next;
   logic [2:0] expected_next;
   logic [4:0] count_next;
   logic [2:0] misses_next;
   logic       emit;
-  logic [2:0] code;
 
   fmd_rds_sync u_sync (
     .shift(block_bits),
+    .match_found(match_found),
+    .match_code(match_code),
+    .found(found),
+    .code(code),
     .synced(synced),
     .candidate(candidate),
     .expected(expected),
@@ -230,8 +237,7 @@ module fmd_rds_track (
     .expected_next(expected_next),
     .count_next(count_next),
     .misses_next(misses_next),
-    .emit(emit),
-    .code(code)
+    .emit(emit)
   );
 
   // record registers
@@ -287,6 +293,10 @@ module fmd_rds_track (
           end
         end
         4'd11: begin
+          found <= match_found;
+          code <= match_code;
+        end
+        4'd12: begin
           if (wrap) begin
             synced <= synced_next;
             candidate <= candidate_next;
@@ -301,8 +311,8 @@ module fmd_rds_track (
     end
   end
 
-  // result, taken by the sequencer in step 11
-  assign done = (phase == 4'd11);
+  // result, taken by the sequencer in step 12
+  assign done = (phase == 4'd12);
   assign block_valid = wrap & emit;
   assign block_offset = code;
   assign block_word = block_bits[25:10];

@@ -16,11 +16,11 @@ arithmetic is in integers, and the model ``fmd_model.rds`` defines every output 
 
 .. code-block:: text
 
-   in_mpx ──► mix with e^-j(r + θ) ──► sum of 8 ──► two low-pass ──► biphase integrate and dump
-   (400 kS/s)   r = 3 x pilot phase     (50 kS/s)    sections          of I and Q, once per bit:
-                or the 57 kHz ramp                                       Costas loop ──► θ, F
-                                                                         timing loop ──► τ, δ
-                                                                         bit ──► differential decoding
+   in_mpx ──► mix, e^-j(r + θ - 45°) ──► sum of 8 ──► two low-pass ──► biphase integrate and dump
+   (400 kS/s)   r = 3 x pilot phase      (50 kS/s)    sections         of I and Q, once per bit:
+                or the 57 kHz ramp                                     Costas loop ──► θ, F
+                                                                       timing loop ──► τ, δ
+                                                                       bit ──► differential decoding
    26-bit shift register ──► syndrome ──► block sync ──► rds_*
 
 Operation
@@ -37,7 +37,11 @@ six cycles apart. Each sample is mixed with a phase made of two parts:
   NCO is continuous from burst to burst.
 
 So a stereo station is demodulated in step with its pilot, and the loop only has to find the
-phase of the RDS carrier against the tripled pilot (0 or 90 degrees in practice). A mono station
+phase of the RDS carrier against the tripled pilot (0 or 90 degrees in practice). The mixer works
+45 degrees behind r + θ. From the all-zero record, RDS in phase with the tripled pilot's sine and
+RDS in quadrature to it then both start 45 degrees from a lock point of the Costas loop. Without
+the offset one of them would start on the loop's unstable point, from which it can take long to
+leave. A mono station
 has no pilot, and the loop tracks the subcarrier's frequency error too (a few hertz). θ and its
 frequency offset F are both offsets from these references, so the all-zero record is a valid
 start.
@@ -90,7 +94,7 @@ and its offset code.
 The stereo decoder forwards each sample one cycle after the discriminator's ``mpx_valid``, so
 the results come 31 cycles after the burst's last ``mpx_valid``, after the burst's audio word
 (14 cycles) and before the next burst's. ``rds_station``, ``rds_block``, ``rds_offset`` and
-``sync_state`` change 9 cycles before the valid pulse and hold until the next burst's step
+``sync_state`` change 8 cycles before the valid pulse and hold until the next burst's step
 ends. ``sync_station`` is the same register as ``rds_station``.
 
 Block sync
@@ -174,18 +178,18 @@ which ``in_valid`` and ``in_first`` are high (F) or ``in_valid`` and ``in_last``
      - a sample that arrived in cycle n is mixed (cosine, then minus sine)
    * - L + 9
      - burst sums complete, step of the tracking unit starts
-   * - L + 10 to L + 20
-     - steps 1 to 11: low-pass I (two sections), low-pass Q, integrate-and-dump, bit decision,
-       Costas error, carrier phase, frequency offset, timing and bit, block sync
-   * - L + 21 to L + 25
+   * - L + 10 to L + 21
+     - steps 1 to 12: low-pass I (two sections), low-pass Q, integrate-and-dump, bit decision,
+       Costas error, carrier phase, frequency offset, timing and bit, offset word, block sync
+   * - L + 22 to L + 26
      - record written back, words 0 to 4
-   * - L + 27 to L + 31
-     - record of the next station read, in place by L + 35
+   * - L + 28 to L + 32
+     - record of the next station read, in place by L + 36
    * - L + 30
      - ``rds_valid``, ``sync_valid``
 
 Bursts come every 54 cycles, so the next burst's sums are complete at L + 57 at the earliest,
-22 cycles after its record is in place (one cycle less for each carrier phase read met on the
+21 cycles after its record is in place (one cycle less for each carrier phase read met on the
 way). The port carries 11 accesses per burst. Assertions check that the record is in place when
 the sums are, and that every burst's result is ready at its output time.
 
@@ -285,7 +289,8 @@ first sample. G is ``costas_gain`` and T is ``timing_gain``.
    * - mixing angle a
      - ((r + θ[23:8]) mod 2^16) >> 8
    * - burst sums I, Q (17 bits)
-     - I = (256 + Σ x sine(a + 64)) >> 9, Q = (256 + Σ x sine(a + 128)) >> 9
+     - I = (256 + Σ x sine(a + 32)) >> 9, Q = (256 + Σ x sine(a + 96)) >> 9, which is
+       x cos and -x sin of the mixing angle less 45 degrees
    * - low-pass, I and Q alike
      - z1 := z1 + I - (z1 >> 2), z2 := z2 + (z1 >> 2) - (z2 >> 3) with the new z1, u = z2 >> 3
    * - integrate, q = τ[17:16]
@@ -378,13 +383,19 @@ minute, most of it in the stereo model.
      - 65.3 ms
    * - stereo, L-R 15 kHz at 30 kHz, ideal seed
      - 54
-     - 51
+     - 52
      - 0
-     - 87.4 ms
+     - 65.5 ms
 
 A block takes 21.9 ms, and sync comes with the second block after the loops settle, so the
 first block leaves after two to four block times. The blocks counted as sent include those that
 went by while the loops settled.
+
+On the whole chain, with the model section's 48-station test band of 1 s, the decoder found RDS
+on every station: 2,027 of 2,160 blocks right and none wrong, both at TAPS = 6 with seed 1 and
+at TAPS = 4 with seed 2. The latest station's first block came at 149 ms and 128 ms. These runs
+used the quality script's block matching on the RDS decoder's output alone and are not part of
+any script in the repository.
 
 ``tests/unit/rds/run.sh`` runs the RTL in Verilator against the model. Four stations (0, 47,
 21 and 5) take turns for 6,000 bursts each, bursts 54 cycles apart with a random start delay of
@@ -406,8 +417,8 @@ bench fails.
      - Mismatches
    * - default (about 10 s)
      - 24,000
-     - 9
-     - 8,721
+     - 8
+     - 7,081
      - 0
    * - ``--bursts 30000``
      - 120,000
@@ -415,7 +426,7 @@ bench fails.
      - 101,435
      - 0
 
-Synthesis of ``fmd_rds`` alone for 7.30 ns at the slow corner gives 5,818 cells, 802 of them
+Synthesis of ``fmd_rds`` alone for 7.30 ns at the slow corner gives 5,797 cells, 806 of them
 registers, with the clock met by the synthesis estimate. The ``u_dec2`` wrapper accounts for
 218 registers and the station record for 305. The unit bench covers neither memory test nor a
 reset in mid-burst, which are left to the top-level testbench.

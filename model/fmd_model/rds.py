@@ -2,8 +2,8 @@
 
 Each MPX sample is mixed to I and Q at its reference phase (the tripled
 pilot phase, or the nominal 57 kHz ramp) plus the station's tracked carrier
-offset, and the eight products of a burst are summed. Everything after the
-burst sum runs once per burst at 50 kS/s.
+offset, less 45 degrees, and the eight products of a burst are summed.
+Everything after the burst sum runs once per burst at 50 kS/s.
 """
 
 import numpy as np
@@ -68,8 +68,8 @@ def reference_phase(seed_phase, pilot):
 def burst_sums(mpx, reference, theta):
     """Burst sums I and Q of one burst: mpx and reference (stations, 8), theta (stations,)."""
     phase = ((reference + (theta >> 8)[:, None]) & 0xFFFF) >> 8
-    sum_i = (256 + (mpx * sine8(phase + 64)).sum(axis=1)) >> 9
-    sum_q = (256 + (mpx * sine8(phase + 128)).sum(axis=1)) >> 9
+    sum_i = (256 + (mpx * sine8(phase + 32)).sum(axis=1)) >> 9
+    sum_q = (256 + (mpx * sine8(phase + 96)).sum(axis=1)) >> 9
     return sum_i, sum_q
 
 

@@ -37,14 +37,15 @@ six cycles apart. Each sample is mixed with a phase made of two parts:
   NCO is continuous from burst to burst.
 
 So a stereo station is demodulated in step with its pilot, and the loop only has to find the
-phase of the RDS carrier against the tripled pilot (0 or 90 degrees in practice). The mixer works
-45 degrees behind r + θ. From the all-zero record, RDS in phase with the tripled pilot's sine and
-RDS in quadrature to it then both start 45 degrees from a lock point of the Costas loop. Without
-the offset one of them would start on the loop's unstable point, from which it can take long to
-leave. A mono station
+phase of the RDS carrier against the tripled pilot (0 or 90 degrees in practice). A mono station
 has no pilot, and the loop tracks the subcarrier's frequency error too (a few hertz). θ and its
 frequency offset F are both offsets from these references, so the all-zero record is a valid
 start.
+
+The mixer works 45 degrees behind r + θ. From the all-zero record, RDS in phase with the tripled
+pilot's sine and RDS in quadrature to it then both start 45 degrees from a lock point of the
+Costas loop. Without the offset one of them would start on the loop's unstable point, which it
+can take long to leave.
 
 The eight products of a burst are summed to one I/Q sample at 50 kS/s. The sum is a boxcar
 filter with nulls at multiples of 50 kHz. Two first-order sections (z := z + x - z/4, then

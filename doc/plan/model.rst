@@ -232,9 +232,9 @@ settled. The figures are:
   after, the burst that reported it. Anything else counts as a wrong block.
 
 The figures below come from ``python3 -m fmd_model.quality --seconds 1.0`` (TAPS = 4, the RTL's
-default), run in model/ at commit 565f26c, with every unit model as committed there. The band
-lasts 1,000 ms (400,000 frames), and the run takes about 4 minutes on one thread (band 29 s,
-channelizer 46 s, demodulators 165 s). Where two values are given they are the worst and the
+default), run in model/ at commit c704918, with every unit model as committed there. The band
+lasts 1,000 ms (400,000 frames), and the run takes about 4 minutes on one thread (band 30 s,
+channelizer 40 s, demodulators 145 s). Where two values are given they are the worst and the
 median station.
 
 .. list-table::
@@ -265,9 +265,9 @@ median station.
      - never
      - 11.0 ms
    * - RDS blocks right / sent
-     - 1,939 / 2,070
+     - 1,938 / 2,070
      - 43 / 45
-     - 42 / 45
+     - 43 / 45
    * - RDS blocks wrong
      - 0
      - 0
@@ -275,7 +275,7 @@ median station.
    * - First RDS block, latest station
      - 149 ms
      - 61 ms
-     - 84 ms
+     - 62 ms
    * - RDS_SYNC set at the end
      - 46 of 46
      - yes
@@ -284,20 +284,19 @@ median station.
 At TAPS = 6 the same run (commit cbc8cff) gave a stereo SNR of 42.0 / 48.3 dB and a separation of
 36.1 / 37.3 dB, so the shorter prototype costs about 2 dB of SNR and 4 dB of separation, through
 its weaker rejection of the neighbouring channel (38.6 dB at 200 kHz against 67.4 dB, see the
-channelizer section). In that run slot 18 decoded no RDS block at all. At TAPS = 4 every station
-decodes, which shows that the acquisition of that RDS loop depends on its start conditions: this
-stays open as a weakness of the RDS decoder until it is understood.
+channelizer section).
 
 The left tone of 0.65 of full deviation comes out at 11,845 LSB on the stereo stations and 12,007
 on the mono one, so a tone at the full 75 kHz would peak near 18,200 LSB, inside the 8,000 to
 30,000 that the audio scale allows.
 
-Two findings are open. At TAPS = 6 (commit cbc8cff) slot 18 (bin 41, RDS at 2%) decoded no RDS
+One finding is closed. At TAPS = 6 (commit cbc8cff) slot 18 (bin 41, RDS at 2%) decoded no RDS
 block in the whole second, although the blocks are in its signal: a plain coherent decoder, run
 once on the same discriminator output, recovered 12 of the 13 blocks sent in the first 0.3 s.
 With ``--seconds 0.5 --seed 2`` and ``--seed 3``, which draw other start phases, every station
-decoded RDS. The decoder therefore fails to acquire from some start phases, and the fault is open
-in the pilot or RDS decoder, although the TAPS = 4 run above does not show it.
+decoded RDS. The cause was the RDS mixer's phase: both standard RDS phases started the Costas loop
+near its unstable point. The mixer now runs 45 degrees behind the carrier phase (see the RDS
+section), and in the run above every station decodes.
 
 The stereo SNR is modest. At TAPS = 6 it was 42 to 50 dB with seed 1, and slot 47 fell to 33.1 dB
 with seed 2. In a run of 0.3 s with only slots 0, 9 and 10 in the band, slot 10 reached 51.8 dB (42.0 dB in the full

@@ -106,7 +106,7 @@ First review
      - medium
      - The tower channels hold only SRAM interface registers and hold cells. Stereo and RDS get
        a region west of the tower, with the pilot loop in its own placement region.
-     - placement density by region in the first placed run (runs/)
+     - density by region in run 005 (runs/density-by-region.rst): tower channels 31 to 35%
    * - R10
      - The second filter row was 1,642 um wide with only 1,415 um west of the tower.
      - medium

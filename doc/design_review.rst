@@ -119,7 +119,7 @@ First review
      - No change. The project has one level, so there is nothing to share between levels. The 3%
        is the block's own, measured from the chip's TopMetal2 crossings, and the integration
        notes state it with the crossing pitch assumed.
-     - ``signoff run`` ir check with the crossings as sources (not yet run)
+     - ``signoff run`` ir check with the crossings as sources (signoff/fmd_power.toml, pitch in the integration notes; not yet run on a routed layout)
    * - R12
      - The outline was given as 2,200 by 1,470 um for 1.65 mm2, which is 51%, not 53%.
      - low

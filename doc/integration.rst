@@ -62,11 +62,16 @@ asynchronous inputs and need no timing from the chip.
 Power
 -----
 
-The block's supplies are VDD and VSS on TopMetal1 straps running north-south. TopMetal2 belongs to
-the chip, whose own straps run east-west and feed the block where they cross its TopMetal1 straps
-of the same net. The block's static IR drop is analyzed with those crossings as the only sources
-and held to 3% of the supply on each rail. The block is one level, so this 3% is its own. The
-chip's drop down to the crossings adds to it and must be budgeted at the chip level.
+The block's supplies are VDD and VSS on TopMetal1 straps running north-south, 4.0 um wide, with
+one strap of each net every 75.6 um. TopMetal2 belongs to the chip, whose own straps run
+east-west and feed the block where they cross its TopMetal1 straps of the same net. The block's
+static IR drop is analyzed with those crossings as the only sources and held to 3% of the supply
+on each rail. The analysis assumes one VDD and one VSS strap of TopMetal2 every 150 um, VDD at
+37.5 um and VSS at 112.5 um above the block's lower edge, which gives 330 VDD and 310 VSS feed
+points (``scripts/power_sources.py`` writes them into the sign-off configuration). A coarser chip
+grid raises the block's drop, so a chip that needs a wider pitch must tell the block team. The
+block is one level, so this 3% is its own. The chip's drop down to the crossings adds to it and
+must be budgeted at the chip level.
 
 Test
 ----

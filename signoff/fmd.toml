@@ -1,4 +1,4 @@
-include = ["signoff/fmd.limits.toml", "signoff/fmd_coverage.toml"]
+include = ["signoff/fmd.limits.toml", "signoff/fmd_coverage.toml", "signoff/fmd_power.toml"]
 design = "design.json"
 patience = 3
 

@@ -22,3 +22,6 @@ $(UNIT_COUNT_DIR)/cells_by_module.rpt: $(RTL) constraints/fmd_flow.sdc tools/syn
 
 # layout steps run the flow's scripts in the place and route tool
 PNR_RUN = $(PNR_EXE) -exit -no_init
+
+# lines of the layout tool's global route log that report overflow
+ROUTE_OVERFLOW = grep -E "GRT-90(10|14|16)|Tightest area"

@@ -1,7 +1,7 @@
 # fmd: synthesis, layout and checks; `make` rebuilds every result from the
 # committed sources. Layout stages restart from the first input that changed.
 
-NUM_CORES ?= 6
+NUM_CORES ?= 8
 TAPS ?=
 RTL_DIR ?= rtl
 FLOW_WORK ?= build/flow
@@ -15,7 +15,10 @@ UNIT_COUNT_DIR = $(FLOW_WORK)/synth-units
 UNIT_MODULES = fmd_fe_fifo fmd_polyphase fmd_xform fmd_binbuf fmd_disc fmd_stereo fmd_rds fmd_out fmd_regs fmd_bist
 
 .PHONY: all synth unit-counts floorplan place timing def picture check-floorplan check-floorplan-test early ci
-all: place timing def check-floorplan check-floorplan-test
+.PHONY: cts grt route final clocks clocks-test routed-timing revb-timing final-picture signoff
+all: place timing def check-floorplan check-floorplan-test final clocks routed-timing
+
+.DELETE_ON_ERROR:
 
 include tools/tools.mk
 include tools/eqcheck.mk
@@ -91,6 +94,105 @@ early: $(FLOW_WORK)/fmd_placed.def
 	signoff run signoff/fmd.toml --early $<
 
 ci: place check-floorplan check-floorplan-test early
+
+# Stages behind placement restart by content: a stage's stamp holds the
+# hashes of its inputs and is rewritten only when one of them changes.
+STAMPS = $(FLOW_WORK)/stamps
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# clock tree: trunk and roots, trees on the root nets, delays at the roots,
+# then setup and hold repair against the built tree
+CTS_SCRIPTS = flow/clock_trunk.tcl flow/clock_balance.tcl flow/after_cts.tcl constraints/fmd_flow.sdc
+cts: $(RESULTS)/4_cts.odb
+
+$(STAMPS)/cts.sha: $(RESULTS)/3_place.odb $(CTS_SCRIPTS) flow/config.mk
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
+	$(ORFS) do-cts
+
+# global route, where each layout change is judged first
+grt: $(RESULTS)/5_1_grt.odb
+
+$(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb flow/global_route.tcl flow/config.mk
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
+	$(ORFS) do-5_1_grt
+	$(ROUTE_OVERFLOW) $(FLOW_WORK)/logs/ihp-sg13g2/fmd/base/5_1_grt.log || echo "global route: no overflow"
+
+# detailed route with antenna repair
+route: $(RESULTS)/5_2_route.odb
+
+$(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb flow/config.mk
+
+$(RESULTS)/5_2_route.odb: $(STAMPS)/route.sha
+	$(ORFS) do-5_2_route
+
+# fill cells, final database, DEF and netlist, GDS merge with every pin on
+# drawn metal
+final: $(RESULTS)/6_final.gds
+
+$(STAMPS)/final.sha: $(RESULTS)/5_2_route.odb flow/config.mk scripts/gds_pins.py
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final.sha
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	$(ORFS) do-gds
+	python3 scripts/gds_pins.py $@
+
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v: $(RESULTS)/6_final.gds
+
+# layout picture of the final design
+final-picture: $(FLOW_WORK)/fmd_final.png
+
+$(FLOW_WORK)/fmd_final.png: $(RESULTS)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CURDIR)/$< PICTURE_OUT=$(CURDIR)/$@ \
+	  openroad -exit flow/picture.tcl > $(FLOW_WORK)/picture_final.log 2>&1
+	test -s $@ || { tail -20 $(FLOW_WORK)/picture_final.log; exit 1; }
+
+# clock insertion delay and skew on the routed database
+CLOCK_CHECK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_clocks.tcl CLOCK_SDC=constraints/fmd_func.sdc
+clocks: $(FLOW_WORK)/clocks.rpt
+
+$(FLOW_WORK)/clocks.rpt: $(RESULTS)/6_final.odb flow/report_clocks.tcl constraints/fmd_func.sdc constraints/fmd_flow.sdc
+	$(CLOCK_CHECK) RUN_LOG_NAME_STEM=clocks CLOCK_DB=$(CURDIR)/$< CLOCK_REPORT=$(CURDIR)/$@ > /dev/null \
+	  || { grep FAIL $@; exit 1; }
+	tail -8 $@
+
+# the clock check must fail on the placed database, which has no tree
+clocks-test: $(RESULTS)/3_place.odb
+	! $(CLOCK_CHECK) RUN_LOG_NAME_STEM=clocks_test CLOCK_DB=$(CURDIR)/$< \
+	  CLOCK_REPORT=$(CURDIR)/$(FLOW_WORK)/clocks_test.rpt > /dev/null
+	grep "^FAIL" $(FLOW_WORK)/clocks_test.rpt
+	@echo "clock check fails on the placed database, as it must"
+
+# routed timing of each mode at both corners; any negative slack fails
+ROUTED_TIMING = $(foreach mode,func shift revb,$(foreach corner,slow fast,$(TIMING)/routed_$(mode)_$(corner).rpt))
+routed-timing: $(ROUTED_TIMING)
+revb-timing: $(TIMING)/routed_revb_slow.rpt $(TIMING)/routed_revb_fast.rpt
+
+$(TIMING)/routed_%.rpt: $(RESULTS)/6_final.odb $(wildcard constraints/*.sdc) flow/report_timing.tcl
+	mkdir -p $(TIMING)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_routed_$* \
+	  TIMING_DB=$(CURDIR)/$< TIMING_SDC=constraints/fmd_$(word 1,$(subst _, ,$*)).sdc \
+	  TIMING_CORNER=$(word 2,$(subst _, ,$*)) TIMING_LIMITS=1 TIMING_REPORT=$(CURDIR)/$@ > /dev/null \
+	  || { head -5 $@; exit 1; }
+	head -5 $@
+
+# Full sign-off of everything built, then the project's own checks; every
+# check runs, and any failure fails the target.
+signoff: final $(FLOW_WORK)/fmd_placed.def
+	@status=0; \
+	for check in check-floorplan check-floorplan-test clocks clocks-test revb-timing; do \
+	  $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
+	done; \
+	signoff run signoff/fmd.toml || { status=1; echo "FAILED: signoff run signoff/fmd.toml"; }; \
+	exit $$status
 
 # everything that CI runs, with a count of passed and failed checks
 .PHONY: check

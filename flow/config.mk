@@ -43,3 +43,18 @@ export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/repair_placed.tcl
 # routing: signals on Metal2 to Metal5, Metal1 for the cells' own pins
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# clock tree: own trunk and roots, then the tree builder on the root nets.
+# CTS_ARGS takes the place of CTS_CLUSTER_SIZE and the rest, so the leaf
+# size of 8 (the library's fanout limit) is given here.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_trunk.tcl
+export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 400
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/after_cts.tcl
+export FLOW_SDC = $(PROJECT_DIR)/constraints/fmd_flow.sdc
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -99,11 +99,13 @@ place_pair u_hist1 u_hist2 $second_top $second_east
 set coef_y [grid_y [expr {$second_top - $coef_height}] down]
 place_memory u_coef2 $second_east $coef_y MX
 
-# tower, north to south: u_dec0 alone, then pairs back to back
+# tower, north to south: u_dec0 alone, then pairs back to back. In each
+# pair the upper macro faces north and the lower one south. u_loop0 is the
+# lower one, so that its pins face the discriminator to the south-west.
 set tower {
   {u_dec0}
   {u_dec1 u_dec2}
-  {u_loop0 u_loop1}
+  {u_loop1 u_loop0}
   {u_bin0 u_bin1}
   {u_xform0 u_xform1}
 }
@@ -117,13 +119,22 @@ foreach group $tower {
   }
 }
 
-# Channels of about 100 um, and at least that much below the tower.
+# Each channel carries the wires of two macros' pins (430 to 460 nets) out
+# of its west mouth on Metal3 and Metal5, about 4.5 tracks a micron, so
+# channels of 125 um leave some room for the interface registers' own wiring.
+# At least 150 um stay below the tower for u_xform1 and the transform.
 set channels [expr {[llength $tower] - 1}]
-set channel [expr {min(100.0, ($core_y1 - $core_y0 - $stack - 100.0) / $channels)}]
+set channel [expr {min(125.0, ($core_y1 - $core_y0 - $stack - 150.0) / $channels)}]
 if {$channel < $channel_min} {
   error [format "macros: tower channels of %.1f um, under %.0f um; the core is too low" $channel $channel_min]
 }
-set tower_west [expr {$core_x1 - $tower_width}]
+# A corridor of at least 15 um east of the tower carries the few wires that
+# pass from one channel to the next around a pair. The tower's west edge is
+# put on the global router's 7.2 um tiles, so that no tile along it is mostly
+# macro with three tracks a layer, where the wires that turn at the channel
+# mouths overflowed.
+set tower_west [expr {floor(($core_x1 - 15.0 - $tower_width) / 7.2) * 7.2}]
+set tower_east [expr {$tower_west + $tower_width}]
 set gap [expr {$tower_west - $north_row_east}]
 if {$gap < $channel_min} {
   error [format "macros: %.1f um between the north row and the tower, under %.0f um; the core is too narrow" $gap $channel_min]
@@ -135,9 +146,9 @@ foreach group $tower {
     set name [lindex $group 0]
     lassign [memory_size $name] width height
     set y [grid_y [expr {$y - $height}] down]
-    place_memory $name [grid_x [expr {$core_x1 - $width}] down] $y R0
+    place_memory $name [grid_x [expr {$tower_east - $width}] down] $y R0
   } else {
-    set y [place_pair {*}$group $y $core_x1]
+    set y [place_pair {*}$group $y $tower_east]
   }
   set y [expr {$y - $channel}]
 }

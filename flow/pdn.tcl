@@ -18,7 +18,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 18.0 -starts_with GROUND
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Stacks of four cuts carry a rail's current many times over, and leave
+# vertical tracks free under the 4 um straps on Metal2 and Metal4.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 
 # SRAM grids
 # VDD! and VDDARRAY! each cover only part of the macro's height on Metal4,

@@ -21,7 +21,8 @@ SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 SUPPLY_PIN_LAYER = "TopMetal1"
 CHAIN_CLOCKS = ["clk_core"] * 6 + ["clk_fe", "clk_reg"]
 FANOUT_LIMIT = 8
-TOWER = ["u_dec0", "u_dec1", "u_dec2", "u_loop0", "u_loop1", "u_bin0", "u_bin1", "u_xform0", "u_xform1"]
+TOWER = ["u_dec0", "u_dec1", "u_dec2", "u_loop1", "u_loop0", "u_bin0", "u_bin1", "u_xform0", "u_xform1"]
+TOWER_CORRIDOR_UM = 22.2      # routing corridor east of the tower, 15 um and up to one router tile more
 NORTH_ROW = ["u_hist0", "u_coef0", "u_coef1"]
 PIN_EDGES = [
     (r"clk_core$", "south"),
@@ -233,7 +234,7 @@ def check_macros(design, sizes, core):
     tops = []
     for label in TOWER:
         box = by_label.get(label)
-        if box and core[2] - box[2] > ABUTTED_UM:
+        if box and core[2] - box[2] > TOWER_CORRIDOR_UM + ABUTTED_UM:
             failures.append(f"{label} is not on the east edge")
         if box:
             tops.append((label, box[3]))

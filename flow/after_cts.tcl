@@ -1,0 +1,32 @@
+# After the clock tree: root delays, repair against the built tree, legalization.
+source [file join [file dirname [info script]] clock_balance.tcl]
+
+# The tree is kept as balanced: the repairs size no clock cell and buffer
+# no net of the trunk or the SRAM chains.
+set tree_cells {}
+foreach port {clk_core clk_fe clk_reg} {
+  set tree_cells [concat $tree_cells [tree_cells [[[ord::get_db_block] findBTerm $port] getNet]]]
+}
+set_dont_touch [get_cells $tree_cells]
+set chain_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[regexp {^clk_\w+_(trunk|sram)_} [$net getName]]} {
+    lappend chain_nets [$net getName]
+  }
+}
+set_dont_touch [get_nets $chain_nets]
+puts "clock: [llength $tree_cells] clock tree cells and [llength $chain_nets] trunk and SRAM chain nets kept as built"
+
+# Port budgets count from the mean clock arrival, which exists only now, so
+# the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

@@ -67,8 +67,8 @@ proc add_delay {buffer master} {
   set block [ord::get_db_block]
   set input [$buffer findITerm A]
   set in_net [$input getNet]
-  set name "[$buffer getName]_delay_[incr ::delay_count]"
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set name "[regsub {_buf$} [$buffer getName] {}]_delay[incr ::delay_count]"
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buf]
   lassign [$buffer getLocation] x y
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
@@ -128,7 +128,7 @@ foreach name $trees {
   set target [expr {max($target, $mean($name))}]
 }
 foreach name $trees {
-  lassign [shift_to [$block findInst $name] $sinks($name) $target] now added
+  lassign [shift_to [$block findInst ${name}_buf] $sinks($name) $target] now added
   puts [format "clock: %-14s %5d sinks, mean %.3f to %.3f ns (aim %.3f), %s" $name [llength $sinks($name)] \
     $mean($name) $now $target [expr {[llength $added] ? $added : "no delay"}]]
 }
@@ -137,7 +137,7 @@ foreach name $trees {
 set output_lead 0.35
 set sinks(out) [tree_sinks [$block findNet clk_core_out]]
 set before [mean_latency $sinks(out)]
-lassign [shift_to [$block findInst clk_core_out] $sinks(out) [expr {$target - $output_lead}]] now added
+lassign [shift_to [$block findInst clk_core_out_buf] $sinks(out) [expr {$target - $output_lead}]] now added
 puts [format "clock: %-14s %5d sinks, mean %.3f to %.3f ns (aim %.3f), %s" clk_core_out [llength $sinks(out)] \
   $before $now [expr {$target - $output_lead}] [expr {[llength $added] ? $added : "no delay"}]]
 
@@ -146,7 +146,7 @@ puts [format "clock: %-14s %5d sinks, mean %.3f to %.3f ns (aim %.3f), %s" clk_c
 set sram_lead 0.3
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {^clk_\w+_sram_chain_\d+_\d+$} $name]} continue
+  if {![regexp {^clk_\w+_sram_chain_\d+_\d+_buf$} $name]} continue
   set net [[$inst findITerm X] getNet]
   set pins {}
   set registers {}

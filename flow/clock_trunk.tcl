@@ -43,11 +43,11 @@ proc move_loads {iterms net} {
   }
 }
 
-# New buffer at x y (um) on in_net, driving a new clock net of the same name.
+# New buffer NAME_buf at x y (um) on in_net, driving a new clock net NAME.
 proc clock_buffer {master name in_net x y} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buf]
   $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $buffer setPlacementStatus PLACED
   set out_net [odb::dbNet_create $block $name]

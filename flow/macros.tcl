@@ -70,21 +70,26 @@ proc place_memory {name x y orientation} {
 proc place_pair {upper lower y east} {
   lassign [memory_size $upper] upper_width upper_height
   lassign [memory_size $lower] lower_width lower_height
-  set lower_y [grid_y [expr {$y - $upper_height - $lower_height}] down]
-  set upper_y [grid_y [expr {$lower_y + $lower_height}] up]
+  set lower_y [grid_y [expr {$y - $upper_height - $lower_height - $::macro_gap}] down]
+  set upper_y [grid_y [expr {$lower_y + $lower_height + $::macro_gap}] up]
   place_memory $upper [grid_x [expr {$east - $upper_width}] down] $upper_y MX
   place_memory $lower [grid_x [expr {$east - $lower_width}] down] $lower_y R0
   return $lower_y
 }
+
+# SRAMs side by side or back to back stay 3.2 um apart, the widest of the
+# kit's well rules between them (NBL.c). Abutted, their wells broke NW.b1,
+# NBL.c and NBL.d.
+set ::macro_gap 3.2
 
 # filter banks, north row facing south
 lassign [memory_size u_hist0] hist_width hist_height
 lassign [memory_size u_coef0] coef_width coef_height
 set x $core_x0
 place_memory u_hist0 $x [grid_y [expr {$core_y1 - $hist_height}] down] R0
-set x [grid_x [expr {$x + $hist_width}] up]
+set x [grid_x [expr {$x + $hist_width + $::macro_gap}] up]
 place_memory u_coef0 $x [grid_y [expr {$core_y1 - $coef_height}] down] R0
-set x [grid_x [expr {$x + $coef_width}] up]
+set x [grid_x [expr {$x + $coef_width + $::macro_gap}] up]
 place_memory u_coef1 $x [grid_y [expr {$core_y1 - $coef_height}] down] R0
 set north_row_east [expr {$x + $coef_width}]
 
@@ -97,7 +102,7 @@ set second_top [expr {$core_y1 - $hist_height - $filter_channel}]
 set second_east [grid_x [expr {$core_x0 + $route_channel + $hist_width}] up]
 place_pair u_hist1 u_hist2 $second_top $second_east
 set coef_y [grid_y [expr {$second_top - $coef_height}] down]
-place_memory u_coef2 $second_east $coef_y MX
+place_memory u_coef2 [grid_x [expr {$second_east + $::macro_gap}] up] $coef_y MX
 
 # tower, north to south: u_dec0 alone, then pairs back to back. In each
 # pair the upper macro faces north and the lower one south. u_loop0 is the
@@ -112,6 +117,7 @@ set tower {
 set stack 0.0
 set tower_width 0.0
 foreach group $tower {
+  set stack [expr {$stack + ([llength $group] - 1) * ($::macro_gap + 3.78)}]
   foreach name $group {
     lassign [memory_size $name] width height
     set stack [expr {$stack + $height}]
@@ -122,9 +128,9 @@ foreach group $tower {
 # Each channel carries the wires of two macros' pins (430 to 460 nets) out
 # of its west mouth on Metal3 and Metal5, about 4.5 tracks a micron, so
 # channels of 125 um leave some room for the interface registers' own wiring.
-# At least 150 um stay below the tower for u_xform1 and the transform.
+# At least 130 um stay below the tower for u_xform1 and the transform.
 set channels [expr {[llength $tower] - 1}]
-set channel [expr {min(125.0, ($core_y1 - $core_y0 - $stack - 150.0) / $channels)}]
+set channel [expr {min(125.0, ($core_y1 - $core_y0 - $stack - 130.0) / $channels)}]
 if {$channel < $channel_min} {
   error [format "macros: tower channels of %.1f um, under %.0f um; the core is too low" $channel $channel_min]
 }

@@ -89,6 +89,27 @@ proc loop_region {name pattern} {
   set y0 [expr {[$core yMin] + int(($center_y - $height / 2 - [$core yMin]) / $row_height) * $row_height}]
   set y0 [expr {max([$core yMin], min([$core yMax] - $height, $y0))}]
 
+  # The box keeps 50 um from every macro, clear of the macro's keep-out and
+  # of the read data band beside it. It moves away from the macro on the
+  # side where the overlap is smallest.
+  set clearance [expr {50 * $dbu}]
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    set left [expr {$x0 + $width - ([$box xMin] - $clearance)}]
+    set right [expr {[$box xMax] + $clearance - $x0}]
+    set down [expr {$y0 + $height - ([$box yMin] - $clearance)}]
+    set up [expr {[$box yMax] + $clearance - $y0}]
+    if {min($left, $right, $down, $up) <= 0} continue
+    set shift [lindex [lsort -integer -index 1 [list [list left $left] [list right $right] [list down $down] [list up $up]]] 0]
+    switch [lindex $shift 0] {
+      left { set x0 [expr {$x0 - $left}] }
+      right { set x0 [expr {$x0 + $right}] }
+      down { set y0 [expr {$y0 - int(ceil(double($down) / $row_height)) * $row_height}] }
+      up { set y0 [expr {$y0 + int(ceil(double($up) / $row_height)) * $row_height}] }
+    }
+  }
+
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]

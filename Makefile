@@ -161,7 +161,7 @@ clocks: $(FLOW_WORK)/clocks.rpt
 
 $(FLOW_WORK)/clocks.rpt: $(RESULTS)/6_final.odb flow/report_clocks.tcl constraints/fmd_func.sdc constraints/fmd_flow.sdc
 	$(CLOCK_CHECK) RUN_LOG_NAME_STEM=clocks CLOCK_DB=$(CURDIR)/$< CLOCK_REPORT=$(CURDIR)/$@ > /dev/null \
-	  || { grep FAIL $@; exit 1; }
+	  || { cp $@ $@.failed; grep FAIL $@; exit 1; }
 	tail -8 $@
 
 # the clock check must fail on the placed database, which has no tree
@@ -181,7 +181,7 @@ $(TIMING)/routed_%.rpt: $(RESULTS)/6_final.odb $(wildcard constraints/*.sdc) flo
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_routed_$* \
 	  TIMING_DB=$(CURDIR)/$< TIMING_SDC=constraints/fmd_$(word 1,$(subst _, ,$*)).sdc \
 	  TIMING_CORNER=$(word 2,$(subst _, ,$*)) TIMING_LIMITS=1 TIMING_REPORT=$(CURDIR)/$@ > /dev/null \
-	  || { head -5 $@; exit 1; }
+	  || { cp $@ $@.failed; head -5 $@; exit 1; }
 	head -5 $@
 
 # Full sign-off of everything built, then the project's own checks; every

@@ -133,8 +133,10 @@ foreach name $trees {
     $mean($name) $now $target [expr {[llength $added] ? $added : "no delay"}]]
 }
 
-# output interface registers ahead of the register trees
-set output_lead 0.35
+# Output interface registers ahead of the register trees. Routed, the lead
+# comes out 0.25 to 0.3 ns, well inside the 0.5 ns that the port registers
+# may stand from the mean arrival.
+set output_lead 0.25
 set sinks(out) [tree_sinks [$block findNet clk_core_out]]
 set before [mean_latency $sinks(out)]
 lassign [shift_to [$block findInst clk_core_out_buf] $sinks(out) [expr {$target - $output_lead}]] now added
@@ -142,8 +144,10 @@ puts [format "clock: %-14s %5d sinks, mean %.3f to %.3f ns (aim %.3f), %s" clk_c
   $before $now [expr {$target - $output_lead}] [expr {[llength $added] ? $added : "no delay"}]]
 
 # Every SRAM chain ends in a buffer that leads the interface registers of its
-# macros by the read-timing offset.
-set sram_lead 0.3
+# macros. The aim is 0.25 ns where the read timing asks for about 0.3 ns,
+# because the chains' wide Metal4 and Metal5 wires come out faster once
+# routed: the routed leads were 0.28 to 0.48 ns when 0.3 ns was aimed at.
+set sram_lead 0.25
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp {^clk_\w+_sram_chain_\d+_\d+_buf$} $name]} continue

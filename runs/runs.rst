@@ -2,12 +2,14 @@ Runs
 ====
 
 Every run that decided something, with its record. Timing is at the slow
-corner (1.08 V, 125 C) with 5% derates and ideal clocks, from the placed
-database with estimated wires, so hold before the clock tree is shown but not
-yet repaired. Overflow and DRC belong to routing, which these runs did not
-reach. Area is standard-cell area as placed, cells are standard cells
-as placed (macros, fill and taps left out). The commit is the one whose RTL
-was built.
+corner (1.08 V, 125 C) with 5% derates. Up to run 005 it comes from the
+placed database with ideal clocks and estimated wires, so hold is shown but
+not yet repaired. From run 006 on the clocks are propagated, with wires
+estimated at the clock tree stage and extracted once routed. Overflow counts
+the global router's tiles over capacity at the end of the global route
+step. DRC counts the router's violations, and the sign-off decks' markers
+where they ran. Area and cells are standard cells (macros, fill and taps left
+out). The commit is the one whose RTL was built.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +124,53 @@ was built.
      - not routed
      - 1.035
      - 61,092
+   * - `006 <006-clock-tree.rst>`_
+     - 55f15b0
+     - clock tree
+     - +0.465
+     - 0
+     - +0.100
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+   * - `007 <007-tower-channels.rst>`_, 100 um channels
+     - 55f15b0
+     - detailed route
+     - not timed
+     - not timed
+     - not timed
+     - 53
+     - 0 (router)
+     - not counted
+     - not counted
+   * - `007 <007-tower-channels.rst>`_, 125 um channels and the rest
+     - 55f15b0
+     - GDS
+     - +0.606
+     - 0
+     - +0.023
+     - 0
+     - 0 (router)
+     - not counted
+     - not counted
+   * - `008 <008-first-routed-layout.rst>`_, first routed layout
+     - 0d6e8ca
+     - GDS, full sign-off
+     - +0.512
+     - 0
+     - +0.038
+     - 1
+     - 0 (router), 27 (decks: NBL.c, NBL.d, NW.b1)
+     - 1.107
+     - 66,772
+   * - `008 <008-first-routed-layout.rst>`_, final layout
+     - 0d6e8ca
+     - GDS
+     - +0.539
+     - 0
+     - +0.050
+     - 0
+     - 0 (router)
+     - 1.111
+     - 66,984

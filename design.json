@@ -101,7 +101,8 @@
       "+test=backpressure",
       "+test=coef_run",
       "+test=bist",
-      "+test=collisions"
+      "+test=collisions",
+      "+test=pause"
     ]
   },
   "spec": "doc/plan.rst",

@@ -400,7 +400,7 @@ the core reset only.
      - [15:0] prototype coefficient h[n], two's complement. Reads return it zero-extended.
 
 The gain reset values are the model's defaults: discriminator kp 0 and ki 8, pilot loop kp 3 and
-ki 8, pilot threshold 512, Costas gain 5 and timing gain 8.
+ki 8, pilot threshold 512, Costas gain 3 and timing gain 6.
 
 PILOT_PRESENT and RDS_SYNC are updated once per burst of the station and are cleared with
 FRAME_COUNT at the start of every clear sequence. The gain registers act at once, so a change
@@ -482,7 +482,13 @@ and rides out the filter's busy phase. A sample that arrives at a full FIFO is l
 indication.
 
 The core discards samples while it is not running. Frame 0 begins with the first sample taken
-from the FIFO while running. For a bit-exact comparison with the model, present the first sample
+from the FIFO while running.
+
+Clearing RUN pauses the datapath. The channelizer and demodulator clocks stop at the next edge,
+so every unit keeps its state in the middle of whatever it was doing, words already in the output
+FIFO still leave, FRAME_COUNT, BURST_COUNT and BURST_CYCLES hold, and samples that arrive
+meanwhile are discarded. Setting RUN again resumes exactly where the datapath stopped. A pause
+during which the front end presents no sample therefore changes no output word. For a bit-exact comparison with the model, present the first sample
 only after STATUS reads running = 1. That sample is then sample 0 of frame 0.
 
 Memory test port

@@ -166,8 +166,9 @@ stations) unless said otherwise.
      - RUN is cleared once in every frame from frame 3 to frame 118, at a point that moves by
        41.3 ns from one frame to the next, and set again about 4 us later. In every pause,
        FRAME_COUNT and BURST_COUNT must hold and no word may leave once the output FIFO has
-       drained, and the whole case must stay bit-exact. Not in the sign-off list, because it
-       fails today (see Open misses).
+       drained, and the whole case must stay bit-exact. It found that a closed clock gate
+       froze the units' one-cycle pulses into the ungated logic, fixed at the top level (see
+       Open misses for the history).
      - run bit in any cycle
 
 The assertions in the RTL cover R5 (at most two coefficient reads a cycle), R7 (no history slot
@@ -178,8 +179,8 @@ Running
 -------
 
 ``make bench`` builds the bench in build/bench/ and runs all nine runs, printing a verdict and
-the time for each, and fails if any run fails. Sign-off runs the eight listed in design.json,
-which leaves out ``pause`` while it fails. ``make bench-NAME`` runs one. Each run's log is
+the time for each, and fails if any run fails. Sign-off runs the same nine, listed in
+design.json. ``make bench-NAME`` runs one. Each run's log is
 build/bench/NAME.log. The build follows sign-off: Verilator with ``--binary --timing``, the RTL
 files of rtl/ with the package first, the library clock gate model in sim/ and the SRAM models of
 the PDK with ``FUNCTIONAL`` defined. A run passes when its last line before the simulator's report
@@ -421,16 +422,12 @@ Not checked
 Open misses
 -----------
 
-These fail today and stay in the bench as they are. Each line gives the item and the cause. The
-two mutant bars also stand in tb/pending with their figures.
+These fail today. Each line gives the item and the cause. The two mutant bars also stand in
+tb/pending with their figures. The ``pause`` run failed until the RTL took the units' pulses only
+in cycles that follow an edge of the unit clocks (rtl/fmd.sv); it has passed since, and is in the
+sign-off list.
 
 .. code-block:: text
 
-   bench run pause           RUN cleared at some points of a frame: the unit clock gates close one edge
-                             after RUN falls, and a one-cycle pulse from a gated unit that is high at that
-                             edge stays high into the ungated logic for the whole pause. block_done then
-                             advances FRAME_COUNT every cycle (after frame 61), and audio_valid sends the
-                             same output word every cycle (after frame 85). burst_done and rds_valid can
-                             do the same. The run is left out of design.json until the RTL is fixed.
    fmd:mutants:all           21 of 30 caught, 26 needed; see Coverage and mutants
    fmd:mutants:control       11 of 20 caught, 14 needed; see Coverage and mutants

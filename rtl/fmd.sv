@@ -57,6 +57,9 @@ module fmd #(
     .rst_sync_n(rst_core_sync_n)
   );
 
+  // set in cycles that follow an edge of the unit clocks
+  logic gated_tick;
+
   // memory control
   logic [BIST_BUS_BITS-1:0] bist_bus;
   logic [63:0] bist_q_chan;
@@ -140,7 +143,7 @@ module fmd #(
     .station_enable(station_enable),
     .station_deemph(station_deemph),
     .station_fresh(station_fresh),
-    .fresh_clear(fresh_clear),
+    .fresh_clear(fresh_clear & gated_tick),
     .fresh_station(fresh_station),
     .disc_kp(disc_kp),
     .disc_ki(disc_ki),
@@ -153,16 +156,16 @@ module fmd #(
     .coef_we(coef_we),
     .coef_index(coef_index),
     .coef_wdata(coef_wdata),
-    .coef_ack(coef_ack),
+    .coef_ack(coef_ack & gated_tick),
     .coef_rdata(coef_rdata),
-    .block_done(block_done),
-    .burst_done(burst_done),
-    .burst_active(burst_active),
+    .block_done(block_done & gated_tick),
+    .burst_done(burst_done & gated_tick),
+    .burst_active(burst_active & gated_tick),
     .drop(drop),
-    .pilot_valid(pilot_valid),
+    .pilot_valid(pilot_valid & gated_tick),
     .pilot_station(pilot_station),
     .pilot_present(pilot_present),
-    .sync_valid(sync_valid),
+    .sync_valid(sync_valid & gated_tick),
     .sync_station(sync_station),
     .sync_state(sync_state)
   );
@@ -179,6 +182,17 @@ module fmd #(
   assign dp_clear = clear_active | bist_active;
   assign running = run & ~dp_clear;
   assign unit_clock_enable = run | dp_clear | coef_req | ~rst_core_sync_n;
+
+  // A closed gate freezes the units' one-cycle pulses, which the ungated register file and
+  // output stream would otherwise take again in every cycle of a pause. Those pulses are
+  // therefore taken only in cycles that follow an edge of the unit clocks.
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      gated_tick <= 1'b0;
+    end else begin
+      gated_tick <= unit_clock_enable | test_mode;
+    end
+  end
 
   fmd_clock_gate u_gate_chan (
     .clk(clk_core),
@@ -440,11 +454,11 @@ module fmd #(
     .rst_n(rst_core_sync_n),
     .flush(bist_active),
     .station_enable(station_enable),
-    .audio_valid(audio_valid),
+    .audio_valid(audio_valid & gated_tick),
     .audio_station(audio_station),
     .audio_left(audio_left),
     .audio_right(audio_right),
-    .rds_valid(rds_valid),
+    .rds_valid(rds_valid & gated_tick),
     .rds_station(rds_station),
     .rds_block(rds_block),
     .rds_offset(rds_offset),

@@ -24,9 +24,9 @@ module fmd_regs_table (
   output logic [47:0]  station_fresh
 );
 
-  logic [5:0] pending_bin [48];
-  logic       pending_enable [48];
-  logic       pending_deemph [48];
+  logic [5:0]  pending_bin [48];
+  logic [47:0] pending_enable;
+  logic [47:0] pending_deemph;
 
   // pending copy
   always_ff @(posedge clk or negedge rst_n) begin

@@ -185,11 +185,12 @@ $(TIMING)/routed_%.rpt: $(RESULTS)/6_final.odb $(wildcard constraints/*.sdc) flo
 	head -5 $@
 
 # Full sign-off of everything built, then the project's own checks; every
-# check runs, and any failure fails the target.
+# check runs, and any failure fails the target. The checks are called through
+# MAKE_COMMAND, not MAKE, so that make -n only prints this recipe.
 signoff: final $(FLOW_WORK)/fmd_placed.def
 	@status=0; \
 	for check in check-floorplan check-floorplan-test clocks clocks-test revb-timing; do \
-	  $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
+	  $(MAKE_COMMAND) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
 	done; \
 	signoff run signoff/fmd.toml || { status=1; echo "FAILED: signoff run signoff/fmd.toml"; }; \
 	exit $$status

@@ -175,5 +175,7 @@ A sign-off run of the groups that the fixes touch, on the final layout
        (``u_regs.core_rdata``, ``u_regs.u_table.pending_deemph`` and more),
        while equiv proves the outputs equal
 
-Not run on the final layout: the decks (drc and lvs; one run was still going
-when this record was written), and the full sign-off.
+The decks on the final layout (``--only drc,lvs``, 43 minutes) pass: no DRC
+marker in any table, main or extra rules, and LVS clean with the SRAMs as
+black boxes. Density was not checked. Not run on the final layout: the full
+sign-off in one run.

@@ -166,11 +166,11 @@ out). The commit is the one whose RTL was built.
      - 66,772
    * - `008 <008-first-routed-layout.rst>`_, final layout
      - 0d6e8ca
-     - GDS
+     - GDS, sign-off groups and decks
      - +0.539
      - 0
      - +0.050
      - 0
-     - 0 (router)
+     - 0 (router), 0 (decks)
      - 1.111
      - 66,984

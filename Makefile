@@ -189,7 +189,7 @@ $(TIMING)/routed_%.rpt: $(RESULTS)/6_final.odb $(wildcard constraints/*.sdc) flo
 # MAKE_COMMAND, not MAKE, so that make -n only prints this recipe.
 signoff: final $(FLOW_WORK)/fmd_placed.def
 	@status=0; \
-	for check in check-floorplan check-floorplan-test clocks clocks-test revb-timing; do \
+	for check in check-floorplan check-floorplan-test clocks clocks-test revb-timing scan-shift scan-shift-test eqcheck xcheck; do \
 	  $(MAKE_COMMAND) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
 	done; \
 	signoff run signoff/fmd.toml || { status=1; echo "FAILED: signoff run signoff/fmd.toml"; }; \
@@ -200,14 +200,14 @@ signoff: final $(FLOW_WORK)/fmd_placed.def
 check:
 	scripts/ci.sh
 
-# scan shift through every chain of the placed netlist
+# scan shift through every chain of the final netlist
 .PHONY: scan-shift scan-shift-test
 SCAN_WORK = build/scan
 SCAN_SCRIPTS = $(wildcard scripts/scan_shift/*)
 
 scan-shift: $(SCAN_WORK)/scan_shift.pass
 
-$(SCAN_WORK)/scan_shift.pass: $(FLOW_WORK)/fmd_placed.def $(SCAN_SCRIPTS)
+$(SCAN_WORK)/scan_shift.pass: $(RESULTS)/6_final.def $(SCAN_SCRIPTS)
 	LAYOUT_TOOL="$(PNR_RUN) -threads 2" scripts/scan_shift/run.sh $< $(SCAN_WORK)
 
 scan-shift-test: $(SCAN_WORK)/scan_shift.pass

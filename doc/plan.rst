@@ -294,14 +294,18 @@ macros over the core, with a 3:2 outline. The fifteen macros cover 1.047 mm2:
      - 3
      - 0.280
 
-With about 0.6 mm2 of standard cells, 1.65 mm2 at 53% gives a core of 3.11 mm2, and a 3:2 outline
-of about 2,160 by 1,440 um, of which the macros cover about a third. Their pin edges add up to
+The plan assumed about 0.6 mm2 of standard cells, so that 1.65 mm2 at 53% gave a core of
+3.11 mm2 and a 3:2 outline of about 2,160 by 1,440 um. The synthesized design has about 0.93 mm2
+of cells at TAPS = 4 (see runs/), so the same rule gives a core of about 2,328 by 1,554 um, of
+which the macros cover under a third. Their pin edges add up to
 9.7 mm against a core perimeter of 7.2 mm, so they can't all stand in one ring. We stack them as
 back-to-back pairs with logic channels between the pairs. The floorplan script computes the
 outline from the netlist of each run and prints it.
 
 Every macro keeps R0 or MX, so its Metal4 supply pins run north-south and Metal5 straps can cross
-them. Each macro's pin edge faces the logic of its unit, and channels are at least 80 um.
+them. Each macro's pin edge faces the logic of its unit, and channels are at least 80 um. Macros
+that stand side by side or back to back keep 3.2 um apart, because the kit's well rules need that
+much p-well between their buried n-layers.
 
 .. list-table::
    :header-rows: 1
@@ -316,8 +320,9 @@ them. Each macro's pin edge faces the logic of its unit, and channels are at lea
    * - East edge, a tower from north to south
      - only the SRAM interface registers and their hold cells in the channels
      - ``u_dec0`` facing south at the top, then the pairs ``u_dec1``/``u_dec2``,
-       ``u_loop0``/``u_loop1``, ``u_bin0``/``u_bin1``, ``u_xform0``/``u_xform1``, with channels of
-       about 100 um
+       ``u_loop1`` (MX) over ``u_loop0`` (R0) so that ``u_loop0`` faces the discriminator,
+       ``u_bin0``/``u_bin1``, ``u_xform0``/``u_xform1``, with channels of 125 um and a 15 um routing
+       corridor along the east edge
    * - West of the tower, north to south
      - stereo and RDS decoder, discriminator, transform, each beside its memories
      -
@@ -338,6 +343,10 @@ them. Each macro's pin edge faces the logic of its unit, and channels are at lea
 The six-cycle loops must each be placed compactly: a loop of sine lookup, two multipliers, phase
 detector and loop filter spread over the die can't close in six stages.
 
+The tower channels were first planned at about 100 um. Global routing then overflowed at their
+west mouths, where each channel carries about 450 pin nets against about 440 tracks, so they grew
+to 125 um (runs/007). The tower's west edge sits on the router's 7.2 um tiles.
+
 Clock tree
 ----------
 
@@ -348,7 +357,8 @@ trunk: a buffered route on Metal4 and Metal5 at double width from the clock pin 
 centroid of the sinks, and then a balanced tree with leaves of at most eight sinks (the library's
 fanout limit). The output interface registers hang on an early branch (at most 2.0 ns), and the
 rest of the tree stays within 2.6 ns, so skew stays within 0.6 ns. Each SRAM is clocked ahead of
-its interface registers by the offset derived under Read timing. ``clk_fe`` and ``clk_reg`` get
+its interface registers by the offset derived under Read timing. The flow aims at 0.25 ns on
+estimated wires, which comes to 0.18 to 0.41 ns once routed (runs/008). ``clk_fe`` and ``clk_reg`` get
 small local trees near their edges.
 
 The early branch exists for revision B. Its output budget is 7.30 x 0.48 - 0.219 = 3.285 ns. With

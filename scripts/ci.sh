@@ -23,11 +23,11 @@ step() {
 }
 
 signoff_function() {
-  signoff run signoff/fmd.toml --only lock,design,bench${SIGNOFF_EXTRA:+,$SIGNOFF_EXTRA} --out build/signoff-ci
+  signoff run signoff/fmd.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 }
 
 step "model cases match the model" python3 model/make_cases.py --check
-step "sign-off function checks" signoff_function
+step "sign-off function checks (testbench, coverage, mutants)" signoff_function
 step "flow through placement, floorplan check, early sign-off" make ci
 step "equivalence of the placed netlist with the RTL" make eqcheck
 step "four-state reset check" make xcheck

@@ -129,7 +129,7 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
 # detailed route with antenna repair
 route: $(RESULTS)/5_2_route.odb
 
-$(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb flow/config.mk
+$(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb flow/config.mk flow/eco_hold.tcl
 
 $(RESULTS)/5_2_route.odb: $(STAMPS)/route.sha
 	$(ORFS) do-5_2_route

@@ -57,4 +57,5 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/eco_hold.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -42,8 +42,9 @@ First review
      - The output interface registers sit on an early branch (at most 2.0 ns) at the north-east
        corner, within reach of both pin sites. Revision B's port budgets are timed on every
        revision A database.
-     - constraints/fmd_revb.sdc timed on each placed database (runs/); the early branch is built
-       with the clock tree (not yet run)
+     - constraints/fmd_revb.sdc timed on every database (make revb-timing): setup +0.482 ns at
+       the slow corner on the routed layout of run 009; output registers at 1.733 ns of insertion
+       (make clocks)
    * - R3
      - SRAM words start unknown and only registers were reset. After reset the RDS decoder loaded
        an unknown sync state, the output FIFO went unknown, and a core reset alone joined seven
@@ -54,7 +55,7 @@ First review
        bit, reset to 0, gates the channelizer. A core reset restarts every station from zero
        state.
      - testbench run ``reset_core`` (output bit-exact with the model from zero state); the
-       four-state simulation after reset (not yet run)
+       four-state check after every reset (make xcheck) on the RTL and the synthesized netlist
    * - R4
      - The macro forbids an access in the cycle before and after BIST_EN changes. Raised from
        ``bist_en`` at a random cycle, some macro had its enable high next to the edge more than
@@ -112,20 +113,23 @@ First review
      - medium
      - ``u_hist1`` (MX) and ``u_hist2`` (R0) stack back to back with ``u_coef2`` beside them,
        about 940 um.
-     - floorplan check in CI (legal macros, orientations, halos)
+     - floorplan check in CI and in make signoff (scripts/check_floorplan.py: legal macros,
+       orientations, halos), with its bad-input DEFs
    * - R11
      - The block takes all of the 3% IR-drop limit, while the chip's own drop adds to it.
      - medium
      - No change. The project has one level, so there is nothing to share between levels. The 3%
        is the block's own, measured from the chip's TopMetal2 crossings, and the integration
        notes state it with the crossing pitch assumed.
-     - ``signoff run`` ir check with the crossings as sources (signoff/fmd_power.toml, pitch in the integration notes; not yet run on a routed layout)
+     - ``signoff run`` ir check with the crossings as sources (signoff/fmd_power.toml, pitch in
+       the integration notes), passed on the routed layout of run 009
    * - R12
      - The outline was given as 2,200 by 1,470 um for 1.65 mm2, which is 51%, not 53%.
      - low
      - The outline is derived at 53% (about 2,160 by 1,440 um) and the floorplan script
        computes it from the synthesized netlist.
-     - utilization check in CI on the placed design
+     - utilization and outline check in CI (scripts/check_floorplan.py): 52.96% and aspect 1.499
+       at the floorplan of run 009
 
 Second review
 -------------
@@ -148,8 +152,8 @@ Second review
      - On ``clk_core`` the foreign resets are synchronized, assertion included, and used as
        synchronous clears, and the pointer and request synchronizers are one stage longer, so the
        clear arrives first. ``rst_core_n`` reaches ``reg_ack`` the same way on ``clk_reg``.
-     - testbench runs ``reset_fe`` and ``reset_reg``; the crossings check of sign-off (not yet
-       run on a layout)
+     - testbench runs ``reset_fe`` and ``reset_reg``; the crossings check of sign-off, passed on
+       the routed layout of run 009
    * - S2
      - The memory test wrote two-port SRAMs through port A and read them through port B. The
        filter reads the history banks on both ports, so a stuck port A sense amplifier would pass

@@ -174,3 +174,13 @@ out). The commit is the one whose RTL was built.
      - 0 (router), 0 (decks)
      - 1.111
      - 66,984
+   * - `009 <009-hold-eco.rst>`_, frozen RTL with the hold ECO
+     - d1fd9f2
+     - GDS, full sign-off
+     - +0.028
+     - 0
+     - +0.074
+     - 21 gcell edges, 11 tracks
+     - 0 (router), 0 (decks)
+     - 1.122
+     - 68,052

@@ -12,23 +12,23 @@ SRAMs and is laid out flat as one level.
 
 ## Status
 
-The design is **not signed off**: the full sign-off run ends SIGNOFF_VERDICT, with only the mutant
+The design is **not signed off**: the full sign-off run ends SIGNOFF OPEN, with only the mutant
 bars open (signoff/pending and tb/pending). Figures come from run 009, the layout of commit
-FIGURES_COMMIT (RTL frozen at d1fd9f2), and its full sign-off run, unless a row says otherwise.
+5ddc6b3 (RTL frozen at d1fd9f2), and its full sign-off run, unless a row says otherwise.
 
 | Target (specification) | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup, every mode and corner, 5% OCV | 7.30 ns, slack >= 0 | +SETUP_SLACK ns (slow corner) | sign-off slack |
-| Hold, slow and fast corners | slack >= 0 | +HOLD_SLACK ns | sign-off slack |
+| Core clock, setup, every mode and corner, 5% OCV | 7.30 ns, slack >= 0 | +0.028 ns (slow corner) | sign-off slack |
+| Hold, slow and fast corners | slack >= 0 | +0.074 ns (fast corner) | sign-off slack |
 | Revision B budgets on this layout | slack >= 0 | setup +0.482 ns, hold +0.106 ns | make revb-timing |
 | Clock insertion delay, slow corner | <= 3.0 ns | 2.116 ns | make clocks |
 | Clock skew, slow corner (registers and SRAM pins) | <= 0.6 ns | 0.466 ns | make clocks |
 | Output interface registers' insertion (revision B) | <= 2.0 ns | 1.733 ns | make clocks |
 | Static IR drop per rail | <= 3% | VDD 0.11%, VSS 0.41% | sign-off ir |
-| DRC, LVS | clean | DRC_RESULT, LVS clean | sign-off drc, lvs |
+| DRC, LVS | clean | DRC clean (0 markers), LVS clean | sign-off drc, lvs |
 | Discriminator capacity | >= 20.2 M station samples/s | 20.308 | bench run workload |
 | Utilization at the floorplan, outline 3:2 | 53% | 52.96%, aspect 1.499 | check_floorplan |
-| Cells as placed | about 31,000 planned | PLACED_CELLS at TAPS = 4 | sign-off placement |
+| Cells as placed | about 31,000 planned | 68,052 at TAPS = 4 | sign-off placement |
 | Line and branch coverage | >= 90% | 97.7% and 97.9% | sign-off coverage (899ecbb) |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 20 of 30, 12 of 20 (open) | sign-off mutants |
 | Final netlist equal to the RTL | proved | proved | sign-off equiv and rtl; make eqcheck |
@@ -53,14 +53,15 @@ Open:
   simulate in the time budget (doc/verification.rst).
 - Size: the plan's 31,000 cells as placed are not reachable at any TAPS. Synthesis gives 54,715
   cells at TAPS = 4, 57,177 at 6 and 59,660 at 8 (runs/002), so TAPS = 4 is set, and the layout
-  holds PLACED_CELLS cells with the clock tree and repair. The multipliers of the filter lanes,
+  holds 68,052 cells with the clock tree and repair. The multipliers of the filter lanes,
   transform and loops, and the SRAM interface registers, account for most of the difference.
 - The rails beside u_bin0 and u_hist1 have no via stack up to TopMetal1 (a warning of the grid
   step). Sign-off's IR analysis, fed at the TopMetal2 crossings, reads 0.41% at most, but the
   flow's own vectorless analysis reads 5.9% on VDD and 9.3% on VSS there, so the grid script is
   to be mended.
-- Global route ends without overflow, but the margin at the tower's corners is one or two tracks
-  (runs/007), so a placement change can bring overflow back.
+- Global routing of the signed layout left 21 gcell edges 11 tracks over at the west mouth of a
+  tower channel. Detailed routing and the decks are clean, but the channel mouths have no margin
+  (runs/007, runs/009).
 - Revision B (the ECO that moves the output interface) is not built yet.
 
 The block is one level, so the flat timing check across a hierarchy has nothing to join.

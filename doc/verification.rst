@@ -307,6 +307,11 @@ RDS decoder changed between the two commits, and the draw of mutants stayed the 
      - 738 s
      -
 
+The full sign-off run on the frozen RTL (d1fd9f2, run 009) drew the same mutants and caught 20 of
+30 and 12 of 20, with coverage at 97.7% of lines and 97.9% of branches. The counts moved by one
+each because the RTL changes after 899ecbb (the units' pulses and the station table's vectors)
+changed what some mutants reach.
+
 Coverage passes. The mutants check fails on both bars. Its time is mostly the proofs tried on
 the survivors, about half a minute each, so it shrinks as survivors are caught. The machine was
 shared during both runs, so the times are rough.

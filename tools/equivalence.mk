@@ -11,13 +11,13 @@ EQ_ENV = EQ_DIR=$(EQ_DIR) EQ_DB=$(RESULTS)/3_place.odb EQ_STAGES=$(SYNTH_DIR)/st
   SYNTH_EXE=$(SYNTH_EXE) PNR_EXE=$(PNR_EXE) EQUIV_EXE=$(EQUIV_EXE)
 XCHECK_ENV = XCHECK_DIR=$(XCHECK_DIR) XCHECK_RTL="$(RTL)" XCHECK_THREADS=$(XCHECK_THREADS) SIM_EXE=$(SIM_EXE)
 
-.PHONY: eqcheck eqcheck-fault xcheck xcheck-rtl xcheck-fault xcheck-netlist
+.PHONY: equiv equiv-fault xcheck xcheck-rtl xcheck-fault xcheck-netlist
 
 # equivalence: placed netlist with scan stitched against the RTL
-eqcheck: $(RESULTS)/3_place.odb $(SYNTH_DIR)/fmd.v
+equiv: $(RESULTS)/3_place.odb $(SYNTH_DIR)/fmd.v
 	@$(EQ_ENV) bash tools/eqcheck/prove.sh
 
-eqcheck-fault: $(RESULTS)/3_place.odb $(SYNTH_DIR)/fmd.v
+equiv-fault: $(RESULTS)/3_place.odb $(SYNTH_DIR)/fmd.v
 	@$(EQ_ENV) EQ_DIR=$(EQ_DIR)-fault bash tools/eqcheck/prove.sh --fault
 
 # four-state reset check on the RTL, on a known-bad RTL and on the synthesized netlist

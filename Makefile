@@ -21,7 +21,7 @@ all: place timing def check-floorplan check-floorplan-test final clocks routed-t
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 -include tb/bench.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -189,7 +189,7 @@ $(TIMING)/routed_%.rpt: $(RESULTS)/6_final.odb $(wildcard constraints/*.sdc) flo
 # MAKE_COMMAND, not MAKE, so that make -n only prints this recipe.
 signoff: final $(FLOW_WORK)/fmd_placed.def
 	@status=0; \
-	for check in check-floorplan check-floorplan-test clocks clocks-test revb-timing scan-shift scan-shift-test eqcheck xcheck; do \
+	for check in check-floorplan check-floorplan-test clocks clocks-test revb-timing scan-shift scan-shift-test equiv xcheck; do \
 	  $(MAKE_COMMAND) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
 	done; \
 	signoff run signoff/fmd.toml || { status=1; echo "FAILED: signoff run signoff/fmd.toml"; }; \

@@ -3,9 +3,9 @@ Equivalence and reset checks
 
 Two checks of our own run beside sign-off. The first proves that the netlist of the last layout
 stage equals the RTL. The second simulates the block in four states and shows that no control
-output is unknown once a reset has acted. Both are make targets (``make eqcheck`` and
+output is unknown once a reset has acted. Both are make targets (``make equiv`` and
 ``make xcheck``), and the commands and job settings of the tools behind them are kept in
-``tools/`` (``tools/eqcheck.mk`` with its scripts in ``tools/eqcheck/`` and ``tools/xcheck/``).
+``tools/`` (the equivalence make include with its scripts, and the four-state run script).
 Each target passes only on a clean result. A missing input, a tool that does not start, a time-out
 or an undecided proof fails it.
 
@@ -47,7 +47,7 @@ is timing in general.
 
 To run it, the placed database must exist (``make place``). The target rebuilds it first if the
 RTL or the scripts changed. The run writes its inputs and results to ``build/eq/placed/``, where
-``eqcheck.out`` holds the verdict. ``make eqcheck-fault`` repeats the proof with ``out_valid`` and
+a verdict file holds the result. ``make equiv-fault`` repeats the proof with ``out_valid`` and
 ``reg_ack`` swapped at their output buffers in the netlist copy, and passes only if the difference
 is found.
 
@@ -58,11 +58,11 @@ is found.
      - Netlist
      - Result
      - Time
-   * - ``eqcheck``
+   * - ``equiv``
      - 61,107 instances, 8,902 scan flops in 8 chains
      - equivalent (exit 0), 48,422 compare points
      - 62 s
-   * - ``eqcheck-fault``
+   * - ``equiv-fault``
      - the same with ``out_valid`` and ``reg_ack`` swapped
      - not equivalent (exit 1), difference found at ``out_valid``
      - 109 s

@@ -29,7 +29,7 @@ signoff_function() {
 step "model cases match the model" python3 model/make_cases.py --check
 step "sign-off function checks (testbench, coverage, mutants)" signoff_function
 step "flow through placement, floorplan check, early sign-off" make ci
-step "equivalence of the placed netlist with the RTL" make eqcheck
+step "equivalence of the placed netlist with the RTL" make equiv
 step "four-state reset check" make xcheck
 
 echo

@@ -31,7 +31,7 @@ bars open (signoff/pending and tb/pending). Figures come from run 009, the layou
 | Cells as placed | about 31,000 planned | 68,052 at TAPS = 4 | sign-off placement |
 | Line and branch coverage | >= 90% | 97.7% and 97.9% | sign-off coverage (899ecbb) |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 20 of 30, 12 of 20 (open) | sign-off mutants |
-| Final netlist equal to the RTL | proved | proved | sign-off equiv and rtl; make eqcheck |
+| Final netlist equal to the RTL | proved | proved | sign-off equiv and rtl; make equiv |
 | Scan: 8 chains shift | all chains | 8 of 8 chains, 8,956 flops | make scan-shift |
 
 RTL freeze is declared at commit d1fd9f2. At that commit 53% utilization gives a core of
@@ -80,7 +80,7 @@ passed and failed checks.
 | `make bench`, `make bench-NAME` | the top-level testbench, all runs or one |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow by stage; each stage saves its database and restarts when the hash of its inputs changes |
 | `make signoff` | builds everything, runs the project's own checks and the full sign-off |
-| `make clocks`, `revb-timing`, `scan-shift`, `eqcheck`, `xcheck`, `check-floorplan` | the project's own checks |
+| `make clocks`, `revb-timing`, `scan-shift`, `equiv`, `xcheck`, `check-floorplan` | the project's own checks |
 | `python3 model/make_cases.py` | regenerates tests/cases from the model |
 
 The project needs the `signoff` command, which is the sign-off, OpenROAD-flow-scripts in

@@ -12,8 +12,9 @@ SRAMs and is laid out flat as one level.
 
 ## Status
 
-The design is **not signed off**: the full sign-off run ends SIGNOFF OPEN, with only the mutant
-bars open (signoff/pending and tb/pending). Figures come from run 009, the layout of commit
+The design is **not signed off**: `make signoff` on a clean checkout rebuilds the layout, passes
+the project's own checks and ends SIGNOFF OPEN with 29 checks passed and only the mutant bars open
+(tb/pending). Figures come from run 009, the layout of commit
 5ddc6b3 (RTL frozen at d1fd9f2), and its full sign-off run, unless a row says otherwise.
 
 | Target (specification) | Limit | Measured | Where |

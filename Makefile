@@ -23,6 +23,8 @@ all: place timing def check-floorplan check-floorplan-test final clocks routed-t
 include tools/tools.mk
 include tools/equivalence.mk
 -include tb/bench.mk
+include eco/eco.mk
+include flow/views.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \

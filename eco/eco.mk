@@ -1,0 +1,1 @@
+# revision B: ECO on revision A's final database

@@ -612,9 +612,9 @@ An access is honoured at a rising edge n of ``clk_core`` at which ``bist_en`` is
 (edge E0+4 below). ``bist_we`` high writes ``bist_wdata`` to word ``bist_addr``. ``bist_re`` high
 reads it. If both are high, the access is a write. Accesses outside that window are ignored.
 
-A read sampled at edge n updates ``bist_rdata`` at edge n+4, and the tester samples it at edge n+5
+A read sampled at edge n updates ``bist_rdata`` at edge n+5, and the tester samples it at edge n+6
 or later. ``bist_rdata`` holds that value until the next read updates it. Reads may be issued in
-every cycle, and then ``bist_rdata`` changes in every cycle, four edges behind the requests. A
+every cycle, and then ``bist_rdata`` changes in every cycle, five edges behind the requests. A
 write sampled at edge n reaches the macro at edge n+2, so a read of the same word sampled at edge
 n+1 or later returns the new data, on either port of a two-port SRAM.
 

@@ -140,7 +140,7 @@ stations) unless said otherwise.
      - Memory test is entered in mid-traffic. STATUS shows memory test, ``out_valid`` is low from
        E2, and a coefficient write issued in test is held until the exit. Every word of all 15
        SRAMs is written and read back with a pattern and then with its complement, back to back
-       at one access a cycle, with the read data checked exactly four edges after the request
+       at one access a cycle, with the read data checked exactly five edges after the request
        and held afterwards. A two-port SRAM is written on one port and read on the other, and the
        ports swap for the complement. ``bist_sel`` 15 reads 0, and a 64-word SRAM ignores
        ``bist_addr[7:6]``. After the exit, RUN reads 0, FRAME_COUNT and the flags read 0, the

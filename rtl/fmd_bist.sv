@@ -164,17 +164,24 @@ module fmd_bist (
     bist_bus[BIST_WDATA_LSB +: 64] = bus_wdata;
   end
 
-  // read data, four cycles after the request register
-  logic [2:0] read_delay;
+  // read data, five cycles after the request register
+  // The wrappers' read data are registered once more before bist_rdata, so that
+  // the OR of all 15 wrappers and the way to the port each get a cycle.
+  logic [63:0] read_data;
+  logic [3:0]  read_delay;
+
+  always_ff @(posedge clk) begin
+    read_data <= bist_q;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_delay <= '0;
       bist_rdata <= '0;
     end else begin
-      read_delay <= {read_delay[1:0], bus_re};
-      if (read_delay[2]) begin
-        bist_rdata <= bist_q;
+      read_delay <= {read_delay[2:0], bus_re};
+      if (read_delay[3]) begin
+        bist_rdata <= read_data;
       end
     end
   end

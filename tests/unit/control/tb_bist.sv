@@ -99,9 +99,9 @@ module tb_bist;
 
   assign bist_q = read_d2 ? rdata_q : 64'd0;
 
-  // datapath requests while running, clear writes while clearing
+  // datapath requests while running, clear writes while clearing; none in core reset, where the units are held
   always @(negedge clk) begin
-    functional_req = ($urandom_range(0, 1) == 1 && !dp_clear_q && !(bist_active | clear_active)) || clear_active;
+    functional_req = ($urandom_range(0, 1) == 1 && rst_core_n && !dp_clear_q && !(bist_active | clear_active)) || clear_active;
   end
 
   // no access at a macro edge next to a BIST_EN change
@@ -155,8 +155,8 @@ module tb_bist;
     request(1'b0, 1'b1, id, port, addr, 64'd0);
     n = edge_count;
     previous = bist_rdata;
-    while (edge_count < n + 3) @(negedge clk);
-    check(bist_rdata === previous, $sformatf("%s: bist_rdata held until edge n+4", what));
+    while (edge_count < n + 4) @(negedge clk);
+    check(bist_rdata === previous, $sformatf("%s: bist_rdata held until edge n+5", what));
     @(negedge clk);
     check(bist_rdata === expected, $sformatf("%s: read %h, expected %h", what, bist_rdata, expected));
   endtask
@@ -247,7 +247,7 @@ module tb_bist;
     end
     read_check(15, 1'b0, 3, 64'd0, "no macro at ID 15");
 
-    // back-to-back reads, one result per cycle four edges behind
+    // back-to-back reads, one result per cycle five edges behind
     for (int a = 0; a < 8; a++) begin
       request(1'b1, 1'b0, ID_BIN0, 1'b0, a, 64'(32'h1000 + a));
     end
@@ -257,9 +257,9 @@ module tb_bist;
         request(1'b0, 1'b1, ID_BIN0, 1'b1, a, 64'd0);
       end
       begin
-        while (edge_count < n0 + 4) @(negedge clk);
+        while (edge_count < n0 + 5) @(negedge clk);
         for (int a = 0; a < 8; a++) begin
-          check(bist_rdata == 64'(32'h1000 + a), $sformatf("streamed read %0d at edge n+4", a));
+          check(bist_rdata == 64'(32'h1000 + a), $sformatf("streamed read %0d at edge n+5", a));
           @(negedge clk);
         end
       end

@@ -95,13 +95,13 @@ module tb_macros;
     bist_re = 1'b0;
   endtask
 
-  // read sampled at edge n, bist_rdata checked after edge n+4
+  // read sampled at edge n, bist_rdata checked after edge n+5
   task automatic read_check(input int id, input bit port, input int addr, input logic [63:0] expected, input string what);
     logic [63:0] previous;
     request(1'b0, 1'b1, id, port, addr, 64'd0);
     previous = bist_rdata;
-    repeat (3) @(negedge clk);
-    check(bist_rdata === previous, $sformatf("%s: bist_rdata held until edge n+4", what));
+    repeat (4) @(negedge clk);
+    check(bist_rdata === previous, $sformatf("%s: bist_rdata held until edge n+5", what));
     @(negedge clk);
     check(bist_rdata === expected, $sformatf("%s: read %h, expected %h", what, bist_rdata, expected));
   endtask

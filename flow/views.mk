@@ -1,1 +1,90 @@
 # hand-off views of each revision
+
+VIEWS_DIR ?= build/views
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEWS_THREADS ?= 4
+VIEWS_REVISIONS ?= a b
+VIEWS_A_DB ?= $(RESULTS)
+VIEWS_B_DB ?= $(FLOW_WORK)/revb
+VIEWS_CORNERS = slow typ fast
+VIEWS_FILES = fmd.gds fmd.lef fmd.v $(foreach corner,$(VIEWS_CORNERS),fmd_$(corner).lib fmd_$(corner).spef) \
+  fmd_func.sdc fmd_shift.sdc
+VIEWS_SDC = $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+
+# The kit's calibrated extraction rules hold one corner, the nominal one.
+# Slow and fast SPEF are that extraction with its capacitance scaled, the
+# spread that sign-off applies to the same rules at those corners.
+VIEWS_CAP_SCALE_slow = 1.12
+VIEWS_CAP_SCALE_fast = 0.88
+
+VIEWS_RUN = $(ORFS) WORK_HOME=$(CURDIR)/$(VIEWS_WORK) NUM_CORES=$(VIEWS_THREADS) run
+
+.PHONY: views views-check views-check-test $(foreach revision,a b,views-$(revision))
+views: $(foreach revision,$(VIEWS_REVISIONS),views-$(revision))
+
+# views of one revision: name, database folder, functional SDC, shift SDC
+define views_revision
+views-$(1): $(addprefix $(VIEWS_DIR)/$(1)/,$(VIEWS_FILES))
+	@echo "views of revision $(1) in $(VIEWS_DIR)/$(1)"
+	@cd $(VIEWS_DIR)/$(1) && ls -l $(VIEWS_FILES) | awk '{ printf "  %-14s %12d bytes\n", $$$$9, $$$$5 }'
+
+$(VIEWS_DIR)/$(1)/fmd.gds: $(2)/6_final.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS_DIR)/$(1)/fmd.v: $(2)/6_final.v
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+# LEF abstract and the nominal extraction
+$(VIEWS_DIR)/$(1)/fmd.lef $(VIEWS_DIR)/$(1)/fmd_typ.spef &: $(2)/6_final.odb flow/views_layout.tcl
+	mkdir -p $(VIEWS_DIR)/$(1) $(VIEWS_WORK)/$(1)
+	$$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_layout.tcl RUN_LOG_NAME_STEM=$(1)_layout \
+	  VIEWS_DB=$(abspath $(2))/6_final.odb VIEWS_OUT=$(CURDIR)/$(VIEWS_DIR)/$(1) \
+	  > $(VIEWS_WORK)/$(1)/layout.log 2>&1 || { tail -20 $(VIEWS_WORK)/$(1)/layout.log; exit 1; }
+	test -s $(VIEWS_DIR)/$(1)/fmd.lef && test -s $(VIEWS_DIR)/$(1)/fmd_typ.spef
+
+$(VIEWS_DIR)/$(1)/fmd_slow.spef $(VIEWS_DIR)/$(1)/fmd_fast.spef: $(VIEWS_DIR)/$(1)/fmd_%.spef: $(VIEWS_DIR)/$(1)/fmd_typ.spef
+	sed '1,30s/^\*C_UNIT 1 PF$$$$/*C_UNIT $$(VIEWS_CAP_SCALE_$$*) PF/' $$< > $$@
+	head -30 $$@ | grep -qx '\*C_UNIT $$(VIEWS_CAP_SCALE_$$*) PF' || { echo "$$@: no C_UNIT line to scale"; exit 1; }
+	@echo "note: $$(@F) is the nominal extraction with capacitance times $$(VIEWS_CAP_SCALE_$$*);" \
+	  "the kit's calibrated extraction rules have no $$* corner"
+
+# Liberty models from the functional constraints without the driving cells,
+# which write_timing_model would count into every arc through the clock port
+$(VIEWS_WORK)/$(1)/func_no_driver.sdc: $(3) $(VIEWS_SDC) scripts/resolve_sdc.py
+	mkdir -p $$(@D)
+	python3 scripts/resolve_sdc.py $(3) -o $$@ --drop set_driving_cell --expect-drop
+
+$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(1)/fmd_$(corner).lib): $(VIEWS_DIR)/$(1)/fmd_%.lib: \
+  $(VIEWS_DIR)/$(1)/fmd_%.spef $(VIEWS_WORK)/$(1)/func_no_driver.sdc $(2)/6_final.odb flow/views_timing.tcl
+	$$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_timing.tcl RUN_LOG_NAME_STEM=$(1)_lib_$$* \
+	  VIEWS_DB=$(abspath $(2))/6_final.odb VIEWS_CORNER=$$* VIEWS_SPEF=$(CURDIR)/$$(word 1,$$^) \
+	  VIEWS_SDC=$(CURDIR)/$(VIEWS_WORK)/$(1)/func_no_driver.sdc VIEWS_LIB=$(CURDIR)/$$@ \
+	  > $(VIEWS_WORK)/$(1)/lib_$$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/$(1)/lib_$$*.log; exit 1; }
+	test -s $$@
+	@grep -h "WARNING" $(VIEWS_WORK)/$(1)/lib_$$*.log | sed 's/^/$$(@F): /' || true
+
+# constraints of each mode as the session reads them, written flat
+$(VIEWS_DIR)/$(1)/fmd_func.sdc: $(3)
+$(VIEWS_DIR)/$(1)/fmd_shift.sdc: $(4)
+$(VIEWS_DIR)/$(1)/fmd_func.sdc $(VIEWS_DIR)/$(1)/fmd_shift.sdc: $(VIEWS_DIR)/$(1)/fmd_%.sdc: \
+  $(VIEWS_DIR)/$(1)/fmd_slow.spef $(2)/6_final.odb $(VIEWS_SDC) flow/views_sdc.tcl
+	$$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=$(1)_sdc_$$* \
+	  VIEWS_DB=$(abspath $(2))/6_final.odb VIEWS_SPEF=$(CURDIR)/$(VIEWS_DIR)/$(1)/fmd_slow.spef \
+	  VIEWS_SDC=$$(if $$(filter func,$$*),$(3),$(4)) VIEWS_OUT_SDC=$(CURDIR)/$$@ \
+	  > $(VIEWS_WORK)/$(1)/sdc_$$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/$(1)/sdc_$$*.log; exit 1; }
+	test -s $$@
+endef
+
+$(eval $(call views_revision,a,$(VIEWS_A_DB),constraints/fmd_func.sdc,constraints/fmd_shift.sdc))
+$(eval $(call views_revision,b,$(VIEWS_B_DB),constraints/fmd_revb.sdc,constraints/fmd_shift.sdc))
+
+# Every view present, not empty and read; the check builds nothing, so run
+# it after make views.
+views-check:
+	python3 scripts/check_views.py $(addprefix $(VIEWS_DIR)/,$(VIEWS_REVISIONS))
+
+# the check must fail on broken copies of a passing folder
+views-check-test:
+	python3 scripts/check_views.py $(VIEWS_DIR)/$(firstword $(VIEWS_REVISIONS)) --self-test $(VIEWS_WORK)/check-test

@@ -88,3 +88,13 @@ views-check:
 # the check must fail on broken copies of a passing folder
 views-check-test:
 	python3 scripts/check_views.py $(VIEWS_DIR)/$(firstword $(VIEWS_REVISIONS)) --self-test $(VIEWS_WORK)/check-test
+
+# pin sides and orders from the final DEFs, for the integration notes
+PIN_TABLE_REVISIONS ?= a b
+PIN_TABLE_DEF_a = $(VIEWS_A_DB)/6_final.def
+PIN_TABLE_DEF_b = $(VIEWS_B_DB)/6_final.def
+
+.PHONY: pin-table
+pin-table: $(foreach revision,$(PIN_TABLE_REVISIONS),$(PIN_TABLE_DEF_$(revision)))
+	python3 scripts/pin_table.py $(foreach revision,$(PIN_TABLE_REVISIONS),--def $(revision)=$(PIN_TABLE_DEF_$(revision))) \
+	  -o doc/pins.rst

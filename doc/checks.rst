@@ -155,3 +155,32 @@ fault depends on a cell name, so it is not kept.
 The reset check never enters memory test or scan, and it runs one seed. The random input decodes
 no RDS block, so only audio words reach the output and the RDS kind code is not seen. Before the
 first reset every output is unknown by design and is not judged.
+
+Hand-off views
+--------------
+
+``make views-check`` reads back the views that ``make views`` wrote for each revision (see
+:doc:`integration`, Views). It builds nothing, so a view that is missing stays missing and fails
+the check. ``scripts/check_views.py`` fails a revision's folder on any of these.
+
+* One of the eleven views is missing or empty.
+* The GDS file does not start with a GDSII header record.
+* A port bit of the netlist's module ``fmd`` has no pin, or a pin without a shape, in the LEF, the
+  LEF has a signal pin that is no port, or VDD or VSS is missing as a power or ground pin.
+* A Liberty file has no cell ``fmd``, its library name or nominal voltage is not that of its
+  corner (1.08, 1.20 and 1.32 V), a clock pin is missing or not marked as a clock, or the
+  ``out_data`` bus lacks a bit or a bit has no timing arc. The voltage catches a model written
+  in a session that had another corner loaded.
+* A SPEF file has no ``*DESIGN "fmd"`` header or no net.
+* A mode's SDC has no ``create_clock`` for one of the three clocks.
+
+``make views-check-test`` takes the first revision's folder, which must pass, and breaks a copy
+of it in six ways, one at a time: a Liberty file removed, a SPEF file emptied, ``out_data``
+renamed in the slow model, ``clk_fe`` renamed in the typical model, the pin ``out_data[7]``
+taken out of the LEF, and the fast model's voltage set to the slow corner's. The copies link to
+the unchanged views, so the test takes a few seconds. It passes only if every broken copy fails
+for the reason expected.
+
+On revision A (run 009) the check passes with 318 ports in the netlist and the LEF, and all six
+broken copies fail as they must. Revision B is not built yet, so ``make views-check`` with both
+revisions fails on its missing folder.

@@ -31,3 +31,10 @@ xcheck-fault:
 
 xcheck-netlist: $(SYNTH_DIR)/fmd.v
 	@$(XCHECK_ENV) bash tools/xcheck/run.sh netlist $(SYNTH_DIR)/fmd.v
+
+# equivalence: revision B's final netlist against the RTL
+EQ_REVB_DIR ?= build/eq/revb
+
+.PHONY: equiv-revb
+equiv-revb: $(FLOW_WORK)/revb/6_final.odb $(SYNTH_DIR)/fmd.v
+	@$(EQ_ENV) EQ_DB=$(FLOW_WORK)/revb/6_final.odb EQ_DIR=$(EQ_REVB_DIR) bash tools/eqcheck/prove.sh

@@ -27,6 +27,7 @@ define views_revision
 views-$(1): $(addprefix $(VIEWS_DIR)/$(1)/,$(VIEWS_FILES))
 	@echo "views of revision $(1) in $(VIEWS_DIR)/$(1)"
 	@cd $(VIEWS_DIR)/$(1) && ls -l $(VIEWS_FILES) | awk '{ printf "  %-14s %12d bytes\n", $$$$9, $$$$5 }'
+	@echo "  slow and fast SPEF: nominal extraction with capacitance scaled, the kit's calibrated rules have one corner"
 
 $(VIEWS_DIR)/$(1)/fmd.gds: $(2)/6_final.gds
 	mkdir -p $$(@D)
@@ -47,7 +48,7 @@ $(VIEWS_DIR)/$(1)/fmd.lef $(VIEWS_DIR)/$(1)/fmd_typ.spef &: $(2)/6_final.odb flo
 $(VIEWS_DIR)/$(1)/fmd_slow.spef $(VIEWS_DIR)/$(1)/fmd_fast.spef: $(VIEWS_DIR)/$(1)/fmd_%.spef: $(VIEWS_DIR)/$(1)/fmd_typ.spef
 	sed '1,30s/^\*C_UNIT 1 PF$$$$/*C_UNIT $$(VIEWS_CAP_SCALE_$$*) PF/' $$< > $$@
 	head -30 $$@ | grep -qx '\*C_UNIT $$(VIEWS_CAP_SCALE_$$*) PF' || { echo "$$@: no C_UNIT line to scale"; exit 1; }
-	@echo "note: $$(@F) is the nominal extraction with capacitance times $$(VIEWS_CAP_SCALE_$$*);" \
+	@echo "note: $$@ is the nominal extraction with capacitance times $$(VIEWS_CAP_SCALE_$$*);" \
 	  "the kit's calibrated extraction rules have no $$* corner"
 
 # Liberty models from the functional constraints without the driving cells,
@@ -63,7 +64,7 @@ $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(1)/fmd_$(corner).lib): $(VIEWS_
 	  VIEWS_SDC=$(CURDIR)/$(VIEWS_WORK)/$(1)/func_no_driver.sdc VIEWS_LIB=$(CURDIR)/$$@ \
 	  > $(VIEWS_WORK)/$(1)/lib_$$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/$(1)/lib_$$*.log; exit 1; }
 	test -s $$@
-	@grep -h "WARNING" $(VIEWS_WORK)/$(1)/lib_$$*.log | sed 's/^/$$(@F): /' || true
+	@grep -h "WARNING" $(VIEWS_WORK)/$(1)/lib_$$*.log | sed 's|^|$$@: |' || true
 
 # constraints of each mode as the session reads them, written flat
 $(VIEWS_DIR)/$(1)/fmd_func.sdc: $(3)

@@ -121,9 +121,167 @@ Sizing parameter
 
 ``TAPS`` is the number of taps per path: planned 6, accepted 4, 6 or 8. It is even because the
 filter computes paths p and 63-p together from one coefficient read (the prototype is linear
-phase). The filter has TAPS/2 lanes, so the 128-cycle frame holds at every setting. TAPS moves the
-filter's size by about 1,100 cells for each step of two, and is set to bring the placed design
-nearest the planned 31,000 cells (see runs/).
+phase). The filter has TAPS/2 lanes, so the 128-cycle frame holds at every setting. A step of two in
+TAPS moves the synthesized design by about 2,500 cells (runs/002), one lane of two multipliers
+with its registers and adders. TAPS is set to 4, the lowest accepted value, because the design
+is far above the first size estimate at every setting (see Planned size).
+
+Planned size
+------------
+
+The first estimate put the block at about 29,600 cells before repair and clock buffers, or about
+31,000 as placed, at TAPS = 6. Synthesis gives 54,715, 57,177 and 59,660 cells at TAPS = 4, 6 and 8
+(runs/002, SRAMs included), so no setting comes near it, and the plan is corrected here by unit at
+TAPS = 4. The synthesized cells come from the synthesis that keeps the units apart
+(``make unit-counts``) on the RTL of commit ee8a839. The cells that the layout adds come from the
+routed database of run 009, whose RTL (d1fd9f2) differs from ee8a839 only in one more register stage
+on the memory test read data. All counts are standard cells. The 15 SRAMs, fill and decap cells are
+left out, and the kit has no tap or end cells, so none are placed. Figures inside a unit (wrappers,
+kernel, loops, station table) come from a second counting run that also keeps those modules apart,
+which adds about 600 cells at their ports.
+
+.. list-table:: Size by unit at TAPS = 4
+   :header-rows: 1
+
+   * - Unit
+     - First estimate
+     - Synthesized, units kept (ee8a839)
+     - Added by the layout (run 009)
+     - Corrected, as placed
+     - Cause of the growth
+   * - ``fmd_fe_fifo``
+     - 1,400 with the commutator
+     - 2,147
+     - 350
+     - 2,497
+     - The 16 entries of 28 bits are 448 flops with a 16-way read multiplexer, and the
+       commutator is counted in the filter.
+   * - ``fmd_polyphase``
+     - 3,500 at TAPS = 6 (2,400 at TAPS = 4)
+     - 7,682
+     - 2,920
+     - 10,602
+     - Two lanes of two 16 x 14 multipliers take about 3,300 cells, and the six SRAM wrappers
+       hold 825 registers (1,257 cells) and draw 923 hold buffers and 647 tie cells.
+   * - ``fmd_xform``
+     - 6,000
+     - 11,883
+     - 2,153
+     - 14,036
+     - Two 24 x 16 twiddle multipliers (about 2,900 cells) with 40-bit product registers, and an
+       eight-point kernel of 5,745 cells with 550 registers and two 41-bit constant products.
+   * - ``fmd_binbuf``
+     - 600
+     - 2,164
+     - 1,628
+     - 3,792
+     - The holding register of six 32-bit samples is 192 flops, and the two two-port wrappers
+       hold 402 registers and draw 724 hold buffers and 347 tie cells.
+   * - ``fmd_disc``
+     - 5,000
+     - 7,120
+     - 1,210
+     - 8,330
+     - The loop's derotation multipliers (1,977 cells), eight CORDIC steps (2,583) and loop
+       filter (1,686) make up most of it, and the loop state wrapper adds 214 registers.
+   * - ``fmd_stereo``
+     - 6,500 with RDS
+     - 7,628
+     - 3,040
+     - 10,668
+     - The pilot loop with its multiplier and sine table takes about 3,000 cells and the
+       decimators 1,760, and the three wrappers hold 650 registers and draw 1,214 hold buffers.
+   * - ``fmd_rds``
+     - with the stereo decoder
+     - 5,781
+     - 1,122
+     - 6,903
+     - Carrier and bit tracking with the station record takes 3,470 cells and the mixer 1,177,
+       so RDS alone nearly fills the share planned for both decoders.
+   * - ``fmd_out``
+     - 1,200
+     - 3,504
+     - 607
+     - 4,111
+     - The 16-word FIFO of 40 bits is 640 flops with its read multiplexer.
+   * - ``fmd_regs``
+     - 3,000
+     - 6,065
+     - 895
+     - 6,960
+     - The station table keeps pending and active copies for 48 stations (816 flops, 3,647
+       cells), and the counters and flags of the monitor add 1,295 cells.
+   * - ``fmd_bist``
+     - 2,200
+     - 454
+     - 615
+     - 1,069
+     - It is smaller than planned because each macro's memory test registers sit in its wrapper
+       and count under the unit.
+   * - Top level: clock gates, synchronizers, antenna diodes
+     - 200
+     - 316
+     - 59
+     - 375
+     - Buffers on nets shared by several units and at the scan ports, and part of the OR of the
+       wrappers' memory test read data.
+   * - Units joined in the flat synthesis
+     -
+     - -1,278
+     -
+     - -1,278
+     - The layout is built from the flat synthesis (53,466 cells), which merges buffers and
+       logic across the unit ports.
+   * - Total
+     - 29,600
+     - 53,466
+     - 14,599
+     - 68,065
+     -
+
+The corrected plan is **68,065 cells as placed at TAPS = 4**. Run 009 placed 68,052 cells, and
+the difference is the 13 cells by which the flat synthesis of ee8a839 exceeds that of d1fd9f2.
+Each step of two in TAPS adds about 2,500 cells of synthesis and its share of the layout's
+additions.
+
+The layout adds 14,599 cells to the flat synthesis, where the first estimate allowed about
+1,400. Scan replacement swaps every flop for a scan flop and adds area but no cells.
+
+.. list-table:: Cells added by the layout in run 009
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Note
+   * - Clock tree
+     - 1,748
+     - trunk, SRAM clock chains and the buffers of all six clock nets
+   * - Repair buffers
+     - 5,484
+     - 8,766 inserted, less 3,282 buffers of the synthesis removed
+   * - Port buffers
+     - 298
+     -
+   * - Hold buffers
+     - 4,249
+     - 4,055 of them in front of SRAM wrapper registers and macro pins, 1,082 from the hold ECO
+   * - Tie cells
+     - 2,771
+     - of the 2,773 placed (2 came from synthesis), 1,652 serve the macros' bit mask and delay
+       pins one a pin, 1,053 the reset pins of 6,812 reset-less flops and 68 constant data inputs
+   * - Antenna diodes
+     - 49
+     -
+   * - Total
+     - 14,599
+     -
+
+The additions are given to units by connectivity. A buffer or gate counts for the units of the
+registers and SRAMs that it drives, through logic where needed, in equal shares. A tie cell
+counts for the flop or macro that it serves. The SRAM wrappers stand out. The fifteen of them
+hold 2,737 registers (functional and memory test address, data and control, and the read
+capture), 4,104 synthesized cells, and draw about 8,900 of the layout's additions, so about
+13,000 cells as placed sit at the SRAMs. The first estimate had no line of its own for them.
 
 Memories
 --------

@@ -427,6 +427,10 @@ estimate of the layout, before placement.
      - 490
      - 1.76 ns
 
+These are runs of each unit alone. In the full synthesis of ee8a839 at TAPS = 4, counted by unit,
+the filter, the transform and the bin buffer have 7,682, 11,883 and 2,164 cells, and the
+corrected size plan (Planned size) counts 10,602, 14,036 and 3,792 cells for them as placed.
+
 Assertions
 ~~~~~~~~~~
 

@@ -285,10 +285,12 @@ gain changes within a run. These are left to the top-level testbench. The bench 
 Size and timing
 ~~~~~~~~~~~~~~~
 
-Synthesis of ``fmd_disc`` at the slow corner (1.08 V, 125 C) for 7.30 ns gave 6,264 cells, 671
-of them registers (the ``u_loop0`` wrapper included), with the clock met by the synthesis
-estimate of the layout. This is above the plan's 5,000. The loop (``fmd_disc_loop``) is 5,552 of
+Synthesis of ``fmd_disc`` at the slow corner (1.08 V, 125 C) for 7.30 ns gave 6,264 cells, 671 of
+them registers (the ``u_loop0`` wrapper included), with the clock met by the synthesis estimate of
+the layout. This is above the first estimate of 5,000. The loop (``fmd_disc_loop``) is 5,552 of
 them: derotation 1,953, CORDIC about 1,750, loop filter about 1,450, NCO table 255. The loop alone
 still meets 5.50 ns, with 11% more cells, so at 7.30 ns each of its stages has about 1.8 ns for
 wires inside its region. The slowest stages are the three CORDIC steps of cycles 3 and 4, and the
-phase update with the table lookup of cycle 0. These are synthesis estimates, not placed timing.
+phase update with the table lookup of cycle 0. These are synthesis estimates, not placed timing. In
+the full synthesis of ee8a839 the unit has 7,120 cells, and the corrected size plan (Planned size)
+counts 8,330 for it as placed.

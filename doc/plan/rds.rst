@@ -428,6 +428,7 @@ bench fails.
      - 0
 
 Synthesis of ``fmd_rds`` alone for 7.30 ns at the slow corner gives 5,797 cells, 806 of them
-registers, with the clock met by the synthesis estimate. The ``u_dec2`` wrapper accounts for
-218 registers and the station record for 305. The unit bench covers neither memory test nor a
-reset in mid-burst, which are left to the top-level testbench.
+registers, with the clock met by the synthesis estimate. The ``u_dec2`` wrapper accounts for 218
+registers and the station record for 305. In the full synthesis of ee8a839 the unit has 5,781 cells,
+and the corrected size plan (Planned size) counts 6,903 for it as placed. The unit bench covers
+neither memory test nor a reset in mid-burst, which are left to the top-level testbench.

@@ -449,9 +449,10 @@ cycle after reset. The same runs also pass in a four-state simulation.
      - 6 to 9 cycles
      - one expected bit flipped, fails as it must
 
-A unit synthesis at the slow corner (1.08 V, 125 C), with layout estimates and registers kept,
-meets 7.30 ns and gives 7,346 cells with the three SRAMs, of which 888 are the SRAM wrappers.
-Separately, the pilot loop takes 2,814 cells, the decimators 1,678 and the matrix and
-de-emphasis 1,259. The unit is above the plan's share of about 3,500 cells for the stereo
-decoder. The two 16 x 10 multipliers, the ring of partial sums and about 750 registers of our
-own make up most of it.
+A unit synthesis at the slow corner (1.08 V, 125 C), with layout estimates and registers kept, meets
+7.30 ns and gives 7,346 cells with the three SRAMs, of which 888 are the SRAM wrappers. Separately,
+the pilot loop takes 2,814 cells, the decimators 1,678 and the matrix and de-emphasis 1,259. The two
+16 x 10 multipliers, the ring of partial sums and about 750 registers of our own make up most of it.
+The first estimate gave 6,500 cells to the stereo and RDS decoders together. In the full synthesis
+of ee8a839 this unit alone has 7,628 cells, and the corrected size plan (Planned size) counts 10,668
+for it as placed.

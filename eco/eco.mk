@@ -26,7 +26,7 @@ $(REVB_DIR)/6_final.gds: $(FLOW_WORK)/stamps/revb.sha
 	mkdir -p $(REVB_DIR)/logs $(REVB_DIR)/reports $(REVB_DIR)/objects
 	$(REVB_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revb.tcl RUN_LOG_NAME_STEM=revb \
 	  REVB_START=$(CURDIR)/$(RESULTS)/6_final.odb REVB_SDC=$(CURDIR)/$(REVB_SDC) REVB_DIR=$(CURDIR)/$(REVB_DIR) \
-	  REVB_THREADS=$(REVB_THREADS) REVB_SETUP_MARGIN=0.05 REVB_HOLD_MARGIN=0.08 > $(REVB_DIR)/revb.log 2>&1 \
+	  REVB_THREADS=$(REVB_THREADS) > $(REVB_DIR)/revb.log 2>&1 \
 	  || { tail -30 $(REVB_DIR)/revb.log; exit 1; }
 	grep "^revb:" $(REVB_DIR)/revb.log
 	$(ROUTE_OVERFLOW) $(REVB_DIR)/revb.log && { echo "revb: global route overflow"; exit 1; } || echo "revb: global route, no overflow"

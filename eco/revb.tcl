@@ -41,22 +41,37 @@ global_route -start_incremental
 # output interface pins
 set port_nets [move_output_pins]
 
-# port buffers next to their new pins
+# A new buffer stands beside each moved pin, and revision A's port buffers
+# stay where they are, so that no cell of revision A moves.
 set port_cells {}
 foreach net $port_nets {
-  set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [llength [[[lindex $iterms 0] getInst] getITerms]] <= 4} {
-    set inst [[lindex $iterms 0] getInst]
-    move_beside_pin $inst $net
-    lappend port_cells $inst
+  set old [port_buffer $net]
+  if {$old ne "NULL"} {
+    lappend port_cells $old
+  }
+  lappend port_cells [buffer_at_pin $net]
+}
+
+# Revision A's output ports were padded with delay cells for hold at the
+# north edge. With a millimetre more wire and a buffer at the pin, they only
+# slow the output, so they become buffers, and the hold repair below puts
+# back what the new wire does not give.
+set swapped 0
+foreach inst $port_cells {
+  if {[string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+    set location [$inst getLocation]
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_2]
+    $inst setLocation {*}$location
+    incr swapped
   }
 }
-puts "revb: [llength $port_cells] port buffers moved to the east edge"
+puts "revb: $swapped delay cells at the output ports made buffers"
+puts "revb: [llength $port_cells] port buffers, of which [llength $port_nets] new beside the pins"
 
 # Only the interface's own cells and nets may change: the rest of the
 # design keeps revision A's routed timing, which the global routes would
 # only estimate, so a repair there would chase estimates.
-set interface_nets $port_nets
+set interface_nets {}
 foreach inst $port_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -70,9 +85,10 @@ set kept [keep_all_but $port_cells $interface_nets]
 estimate_parasitics -global_routing
 puts "revb: interface pins moved, wires estimated from the global routes"
 report_interface_slack
+# hold margin as in revision A's hold ECO, for the gap to sign-off's minimum RC
 repair_design
-repair_timing -setup -setup_margin $::env(REVB_SETUP_MARGIN) -few_cells -skip_last_gasp -verbose
-repair_timing -hold -hold_margin $::env(REVB_HOLD_MARGIN) -verbose
+repair_timing -setup -setup_margin 0.05 -few_cells -skip_last_gasp -verbose
+repair_timing -hold -hold_margin 0.08 -verbose
 estimate_parasitics -global_routing
 puts "revb: after the repair"
 report_interface_slack

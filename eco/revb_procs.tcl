@@ -130,18 +130,44 @@ proc move_output_pins {} {
   return $nets
 }
 
-# Moves a port's buffer in from its pin, into the channel; the legalizer
-# finds its site.
-proc move_beside_pin {inst net} {
+# Revision A's buffer on a port net, or NULL where the port meets logic.
+proc port_buffer {net} {
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    return "NULL"
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+    return "NULL"
+  }
+  return $inst
+}
+
+# Puts a buffer between a port and its net, inside the core beside the pin.
+# The input drives the long wire west, so it gets the larger cell.
+proc buffer_at_pin {net} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set bterm [lindex [$net getBTerms] 0]
   set box [[lindex [$bterm getBPins] 0] getBBox]
-  set core [$block getCoreArea]
-  set x [expr {[$core xMax] - 20 * $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
+  set x [expr {double([[$block getCoreArea] xMax]) / $dbu - 10.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set cell [expr {[$bterm getIoType] eq "INPUT" ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
+  set port [regsub -all {\W+} [$bterm getName] _]
+  insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -location [list $x $y] \
+    -buffer_name revb_${port}_buf -net_name revb_${port}
+  set inst [$block findInst revb_${port}_buf]
+  if {$inst eq "NULL"} {
+    foreach candidate [$block getInsts] {
+      if {[string match revb_${port}_buf* [$candidate getName]]} {
+        set inst $candidate
+      }
+    }
+  }
+  if {$inst eq "NULL"} {
+    error "revb: no buffer was put on [$bterm getName]"
+  }
+  return $inst
 }
 
 # Every cell's master, place, orientation and status, by name.
@@ -176,11 +202,12 @@ proc unchanged {states inst} {
   expr {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $orient eq [$inst getOrient]}
 }
 
-# Locks the cells that are as they were; returns them with their status.
+# Locks the cells that are as they were, and those resized in place to a
+# cell no wider; returns them with their status.
 proc hold_unchanged {states} {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![unchanged $states $inst]} continue
+    if {![unchanged $states $inst] && ![resized_in_place $states $inst]} continue
     set status [$inst getPlacementStatus]
     if {$status in {PLACED FIRM}} {
       lappend held [list $inst $status]
@@ -188,6 +215,17 @@ proc hold_unchanged {states} {
     }
   }
   return $held
+}
+
+proc resized_in_place {states inst} {
+  set name [$inst getName]
+  if {![dict exists $states $name]} {
+    return 0
+  }
+  lassign [dict get $states $name] master location orient
+  set old [[ord::get_db] findMaster $master]
+  expr {$location eq [$inst getLocation] && $orient eq [$inst getOrient]
+        && [[$inst getMaster] getWidth] <= [$old getWidth]}
 }
 
 proc release_held {held} {

@@ -106,17 +106,18 @@ def compare(start_path, final_path, limit):
     final_logic = {name for name, cell in final_cells.items() if not PHYSICAL.search(cell[0])}
     added = sorted(final_logic - logic)
     removed = sorted(logic - final_logic)
-    resized, moved = [], []
+    resized, moved, shifted = [], [], 0
     for name in sorted(logic & final_logic):
         before, after = start_cells[name], final_cells[name]
         if before[0] != after[0]:
             resized.append(name)
+            shifted += before[2:] != after[2:]
         elif before[2:] != after[2:]:
             moved.append(name)
     total = len(added) + len(resized) + len(moved) + len(removed)
     print(f"eco_compare: {len(logic)} cells in the start, fill cells left out (this kit has no tap cells)")
     print(f"eco_compare: disturbed {total}: added {len(added)}, resized {len(resized)}, "
-          f"moved {len(moved)}, removed {len(removed)} (limit {limit})")
+          f"moved {len(moved)}, removed {len(removed)} (limit {limit}); {shifted} of the resized also moved")
     if total > limit:
         failures.append(f"{total} disturbed cells, over the limit of {limit}")
 

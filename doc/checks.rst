@@ -184,3 +184,28 @@ for the reason expected.
 On revision A (run 009) the check passes with 318 ports in the netlist and the LEF, and all six
 broken copies fail as they must. Revision B is not built yet, so ``make views-check`` with both
 revisions fails on its missing folder.
+
+Revision B against revision A
+-----------------------------
+
+Revision B is an ECO on revision A's final database (``make revb``), and the clock tree is shared
+between the two revisions. ``make revb-check`` runs ``scripts/eco_compare.py`` on the two final
+DEFs and fails on any of these.
+
+* More than 1,500 cells are added, resized, moved or removed. Fill cells are left out of the
+  count, and the kit has no tap cells. A resized cell counts once, and the script says how many
+  of the resized cells also moved.
+* A clock cell is missing, added, resized, moved or turned. Clock cells are the buffers,
+  inverters, delay cells and clock gates reached from ``clk_core``, ``clk_fe`` and ``clk_reg``
+  through the DEF's nets.
+* A clock sink (a flop's or SRAM's clock pin, or any other pin on a clock net) is on a leaf
+  driven by another clock cell, has left the tree, or is new.
+
+The script prints the count by class, so the run record can quote it. ``make revb-check-test``
+writes two broken copies of revision B's DEF, one with the first clock cell moved by one site
+and one with a flop's clock pin moved to another leaf, and runs the comparison on each and on
+the real DEF with a limit of 0. It passes only if all three fail.
+
+The sign-off's frozen check judges the same database against revision A as well, in
+signoff/fmd_revb.toml. The script is kept beside it because it runs in seconds and names each
+clock cell that changed, where the frozen check gives counts.

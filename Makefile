@@ -133,8 +133,15 @@ route: $(RESULTS)/5_2_route.odb
 
 $(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb flow/config.mk flow/eco_hold.tcl
 
+# The hold ECO after the route runs once for each corner, in a session of its
+# own, as the sign-off times hold one corner at a time (flow/eco_hold.tcl).
 $(RESULTS)/5_2_route.odb: $(STAMPS)/route.sha
 	$(ORFS) do-5_2_route
+	for corner in fast slow; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_2_eco_hold_$$corner \
+	    ECO_CORNER=$$corner ECO_DB=$(CURDIR)/$@ > /dev/null || exit 1; \
+	  grep "^eco:\|worst slack" $(FLOW_WORK)/logs/ihp-sg13g2/fmd/base/5_2_eco_hold_$$corner.log; \
+	done
 
 # fill cells, final database, DEF and netlist, GDS merge with every pin on
 # drawn metal
@@ -186,15 +193,21 @@ $(TIMING)/routed_%.rpt: $(RESULTS)/6_final.odb $(wildcard constraints/*.sdc) flo
 	  || { cp $@ $@.failed; head -5 $@; exit 1; }
 	head -5 $@
 
-# Full sign-off of everything built, then the project's own checks; every
-# check runs, and any failure fails the target. The checks are called through
-# MAKE_COMMAND, not MAKE, so that make -n only prints this recipe.
-signoff: final $(FLOW_WORK)/fmd_placed.def
+# Full sign-off of everything built: revision A, revision B by its ECO and the
+# views of both, then the project's own checks and the sign-off of each
+# revision. Every check runs, and any failure fails the target. The checks are
+# called through MAKE_COMMAND, not MAKE, so that make -n only prints this
+# recipe.
+OWN_CHECKS = check-floorplan check-floorplan-test clocks clocks-test routed-timing revb-timing ir \
+  scan-shift scan-shift-test equiv xcheck revb-check revb-check-test equiv-revb views-check views-check-test
+signoff: final $(FLOW_WORK)/fmd_placed.def revb views
 	@status=0; \
-	for check in check-floorplan check-floorplan-test clocks clocks-test revb-timing scan-shift scan-shift-test equiv xcheck; do \
+	for check in $(OWN_CHECKS); do \
 	  $(MAKE_COMMAND) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
 	done; \
-	signoff run signoff/fmd.toml || { status=1; echo "FAILED: signoff run signoff/fmd.toml"; }; \
+	for config in signoff/fmd.toml signoff/fmd_revb.toml; do \
+	  signoff run $$config || { status=1; echo "FAILED: signoff run $$config"; }; \
+	done; \
 	exit $$status
 
 # everything that CI runs, with a count of passed and failed checks
@@ -214,3 +227,15 @@ $(SCAN_WORK)/scan_shift.pass: $(RESULTS)/6_final.def $(SCAN_SCRIPTS)
 
 scan-shift-test: $(SCAN_WORK)/scan_shift.pass
 	scripts/scan_shift/broken_chain.sh $(SCAN_WORK)
+
+# Static IR drop of the final layout, fed at the chip's TopMetal2 crossings
+.PHONY: ir
+ir: $(FLOW_WORK)/ir/ir.rpt
+
+$(FLOW_WORK)/ir/ir.rpt: $(RESULTS)/6_final.odb $(RESULTS)/6_final.def scripts/power_sources.py flow/ir_drop.tcl
+	mkdir -p $(@D)
+	python3 scripts/power_sources.py --def $(RESULTS)/6_final.def --vsrc $(@D)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ir_drop.tcl RUN_LOG_NAME_STEM=ir IR_DB=$(CURDIR)/$< \
+	  IR_SDC=constraints/fmd_func.sdc IR_VSRC_DIR=$(CURDIR)/$(@D) IR_LIMIT_PCT=3 IR_REPORT=$(CURDIR)/$@ > $(@D)/ir.log 2>&1 \
+	  || { tail -20 $(@D)/ir.log; exit 1; }
+	cat $@

@@ -22,6 +22,11 @@ puts "clock: [llength $tree_cells] clock tree cells and [llength $chain_nets] tr
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+
+# The library allows 2.5 ns of slew. Repair holds nets to 0.75 ns instead, so
+# that no small gate is left driving a long wire: such nets came out 0.5 to
+# 1.3 ns slower once routed than estimated, on paths that had met (run 011).
+set_max_transition 0.75 [current_design]
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

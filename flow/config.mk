@@ -52,10 +52,9 @@ export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 400
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/after_cts.tcl
 export FLOW_SDC = $(PROJECT_DIR)/constraints/fmd_flow.sdc
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 0.45
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/eco_hold.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

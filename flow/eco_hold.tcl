@@ -1,55 +1,110 @@
-# Hold ECO on the routed database
+# Hold ECO on the routed database, at one corner (ECO_CORNER) a session
 #
-# Hold into the SRAMs' inputs comes out a few tens of ps worse on extracted wires
-# than on the global routes that the earlier repair saw, and a handful of
-# endpoints can miss at the fast corner. We extract the routed wires, repair
-# hold with a margin that covers the gap to sign-off's minimum RC, and route
-# again only the nets that the repair touched.
+# Hold into the SRAMs' inputs and from the input ports comes out worse on
+# extracted wires than on the global routes that the earlier repair saw. We
+# extract the routed wires and time them as the sign-off does, one corner at a
+# time, with the wire capacitance 12% up at the slow corner and 12% down at
+# the fast one. With both corners in one session the port budgets count from a
+# register picked for both, and port hold at the fast corner read up to
+# 0.09 ns kinder than the sign-off's. Hold is repaired with a small margin,
+# only at the ends that miss it, and only the nets that the repair touched are
+# routed again.
 
-set block [ord::get_db_block]
-set margin 0.08
+set corner $::env(ECO_CORNER)
+set margin 0.03
+
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(ECO_DB)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Extracts the routed wires and reads them with the capacitance unit of the
+# SPEF scaled by the corner's factor.
+proc read_corner_parasitics {stem corner} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $stem.spef
+  set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+  set in [open $stem.spef r]
+  set out [open ${stem}_$corner.spef w]
+  while {[gets $in line] >= 0} {
+    if {[string match {\*C_UNIT *} $line]} {
+      puts $out "*C_UNIT $scale PF"
+      break
+    }
+    puts $out $line
+  }
+  fcopy $in $out
+  close $in
+  close $out
+  read_spef ${stem}_$corner.spef
+  file delete $stem.spef ${stem}_$corner.spef
+}
 
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
-puts "eco: before the repair"
+read_corner_parasitics $::env(RESULTS_DIR)/eco_hold_$corner $corner
+puts "eco: $corner corner, before the repair"
+report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # cell places before the repair
+set block [ord::get_db_block]
 set places [dict create]
 foreach inst [$block getInsts] {
-  dict set places [$inst getName] [$inst getLocation]
+  dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Only the ends under the margin are mended, and no further than the margin,
+# with no cell moved but the new ones.
 global_route -start_incremental
-repair_timing -hold -hold_margin $margin -verbose
+repair_timing -hold -hold_margin $margin -hold_beyond 0 -hold_missed_only -skip_cell_moves -verbose
 detailed_placement
 check_placement
 
-# nets of new or moved cells lose their wires and are routed again
+# nets of new, resized or moved cells lose their wires and are routed again
 set touched [dict create]
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $places $name] && [dict get $places $name] == [$inst getLocation] } {
+  if {[dict exists $places $name] && [dict get $places $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
   }
+  incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
+    if {$net == "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
     dict set touched [$net getName] $net
   }
 }
-puts "eco: [dict size $touched] nets to route again"
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-detailed_route {*}$::all_args
+puts "eco: $corner corner, $changed cells added, resized or moved, [dict size $touched] nets to route again"
 
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
-puts "eco: after the repair"
+if {$changed > 0} {
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_hold_${corner}_drc.rpt -verbose 1]
+  detailed_route {*}$route_args
+  if {[check_antennas]} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+  read_corner_parasitics $::env(RESULTS_DIR)/eco_hold_$corner $corner
+} else {
+  global_route -end_incremental
+}
+puts "eco: $corner corner, after the repair"
+report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+write_db $::env(ECO_DB)

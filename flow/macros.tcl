@@ -128,18 +128,21 @@ foreach group $tower {
 # Each channel carries the wires of two macros' pins (430 to 460 nets) out
 # of its west mouth on Metal3 and Metal5, about 4.5 tracks a micron, so
 # channels of 125 um leave some room for the interface registers' own wiring.
-# At least 130 um stay below the tower for u_xform1 and the transform.
+# At 125 um the mouth of the loop pair's channel still ran a track over,
+# so the channels take all the height but the 130 um that stay below the
+# tower for u_xform1 and the transform.
 set channels [expr {[llength $tower] - 1}]
-set channel [expr {min(125.0, ($core_y1 - $core_y0 - $stack - 130.0) / $channels)}]
+set channel [expr {min(130.0, ($core_y1 - $core_y0 - $stack - 130.0) / $channels)}]
 if {$channel < $channel_min} {
   error [format "macros: tower channels of %.1f um, under %.0f um; the core is too low" $channel $channel_min]
 }
-# A corridor of at least 15 um east of the tower carries the few wires that
-# pass from one channel to the next around a pair. The tower's west edge is
+# A corridor of at least 22 um east of the tower carries the wires that pass
+# from one channel to the next around a pair (at 15 um the corridor beside
+# the transform pair ran one track over on Metal4). The tower's west edge is
 # put on the global router's 7.2 um tiles, so that no tile along it is mostly
 # macro with three tracks a layer, where the wires that turn at the channel
 # mouths overflowed.
-set tower_west [expr {floor(($core_x1 - 15.0 - $tower_width) / 7.2) * 7.2}]
+set tower_west [expr {floor(($core_x1 - 22.0 - $tower_width) / 7.2) * 7.2}]
 set tower_east [expr {$tower_west + $tower_width}]
 set gap [expr {$tower_west - $north_row_east}]
 if {$gap < $channel_min} {

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Feed points for the static IR analysis: where the chip's TopMetal2 straps cross the block's
-TopMetal1 straps of the same net. Writes a sign-off include with power.sources."""
+TopMetal1 straps of the same net. Writes a sign-off include with power.sources, or with --vsrc
+a source file for each net for the layout tool's own IR analysis."""
 
 import argparse
 import re
@@ -49,8 +50,12 @@ def straps(def_path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out")
+    parser.add_argument("--vsrc", metavar="DIR", help="write DIR/VDD.vsrc and DIR/VSS.vsrc instead")
+    parser.add_argument("--volts", type=float, default=1.2, help="supply of the VDD sources")
     arguments = parser.parse_args()
+    if not arguments.out and not arguments.vsrc:
+        parser.error("give --out or --vsrc")
 
     found = straps(arguments.def_path)
     offsets = {"VDD": VDD_OFFSET_UM, "VSS": VSS_OFFSET_UM}
@@ -60,16 +65,29 @@ def main():
         f"# at {VDD_OFFSET_UM:g} and {VSS_OFFSET_UM:g} um) cross the block's TopMetal1 straps of the same net.",
         "[power]",
     ]
+    crossings = {}
     for name in ("VDD", "VSS"):
-        points = []
+        crossings[name] = []
         for x, low, high in sorted(found[name]):
             y = offsets[name]
             while y <= high:
                 if y >= low:
-                    points.append(f'["TopMetal1", {x:.3f}, {y:.3f}]')
+                    crossings[name].append((x, y))
                 y += PITCH_UM
-        if not points:
+        if not crossings[name]:
             sys.exit(f"power_sources: no crossing on {name}")
+
+    # source files: x, y, size (the strap width) and volts
+    if arguments.vsrc:
+        for name, volts in (("VDD", arguments.volts), ("VSS", 0.0)):
+            with open(f"{arguments.vsrc}/{name}.vsrc", "w") as out:
+                for x, y in crossings[name]:
+                    out.write(f"{x:.3f}, {y:.3f}, 4, {volts:g}\n")
+            print(f"{name}: {len(found[name])} TopMetal1 straps, {len(crossings[name])} feed points")
+        return
+
+    for name in ("VDD", "VSS"):
+        points = [f'["TopMetal1", {x:.3f}, {y:.3f}]' for x, y in crossings[name]]
         lines.append(f"sources.{name} = [")
         lines.extend(f"  {point}," for point in points)
         lines.append("]")

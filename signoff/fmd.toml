@@ -2,10 +2,13 @@ include = ["signoff/fmd.limits.toml", "signoff/fmd_coverage.toml", "signoff/fmd_
 design = "design.json"
 patience = 3
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/fmd.v"
-def = "build/flow/results/ihp-sg13g2/fmd/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/fmd/base/6_final.gds"
+synth = "$flow/synth/fmd.v"
+def = "$flow/results/ihp-sg13g2/fmd/base/6_final.def"
+gds = "$flow/results/ihp-sg13g2/fmd/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -92,12 +92,13 @@ def loop_step(phase, integ, z_re, z_im, kp, ki):
     return mpx, phase_next, integ_next
 
 
-def demodulate(z_re, z_im, kp=DEFAULT_KP, ki=DEFAULT_KI, fresh=None):
+def demodulate(z_re, z_im, kp=DEFAULT_KP, ki=DEFAULT_KI, fresh=None, final=False):
     """MPX (stations, samples) from bins (stations, samples), samples in burst order.
 
     fresh, if given, is a boolean array (stations, bursts): a true entry starts that
     burst from zero state, as station_fresh does in the RTL. Every station starts from
-    zero state at sample 0.
+    zero state at sample 0. With final, the loop state after the last sample comes back
+    too, as (mpx, phase, integ).
     """
     z_re = np.asarray(z_re, dtype=np.int64)
     z_im = np.asarray(z_im, dtype=np.int64)
@@ -123,6 +124,8 @@ def demodulate(z_re, z_im, kp=DEFAULT_KP, ki=DEFAULT_KI, fresh=None):
             phase = np.where(restart, 0, phase)
             integ = np.where(restart, 0, integ)
         mpx[:, n], phase, integ = loop_step(phase, integ, z_re[:, n], z_im[:, n], kp, ki)
+    if final:
+        return mpx, phase, integ
     return mpx
 
 

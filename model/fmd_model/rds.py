@@ -89,6 +89,27 @@ class State:
             getattr(self, name)[mask] = 0
 
 
+# station record as fmd_rds_track packs it, from bit 0 up: field and width
+RECORD_FIELDS = (("theta", 24), ("freq", 17), ("tau", 18), ("delta", 10), ("ambiguity", 4),
+                 ("coded", 1), ("z1i", 20), ("z2i", 21), ("z1q", 20), ("z2q", 21),
+                 ("first_half", 22), ("second_half", 22), ("middle", 22), ("first_q", 22),
+                 ("second_q", 22), ("shift", 26), ("synced", 1), ("candidate", 1),
+                 ("expected", 3), ("count", 5), ("misses", 3))
+RECORD_WORDS = 5
+RECORD_WORD_BITS = 61
+
+
+def record_words(state, station):
+    """The five u_dec2 words of a station's record, word 0 first."""
+    record = 0
+    position = 0
+    for name, width in RECORD_FIELDS:
+        record |= (int(getattr(state, name)[station]) & ((1 << width) - 1)) << position
+        position += width
+    mask = (1 << RECORD_WORD_BITS) - 1
+    return [(record >> (RECORD_WORD_BITS * word)) & mask for word in range(RECORD_WORDS)]
+
+
 def step(state, sum_i, sum_q, pilot, costas, timing):
     """One burst of every station. Returns (valid, offset, block) arrays."""
     st = state
@@ -207,7 +228,7 @@ def step(state, sum_i, sum_q, pilot, costas, timing):
 
 
 def decode(mpx, seed_phase, pilot_present_per_sample, costas=DEFAULT_COSTAS,
-           timing=DEFAULT_TIMING, fresh=None):
+           timing=DEFAULT_TIMING, fresh=None, final=False):
     """Decode RDS for every station.
 
     mpx, seed_phase, pilot_present_per_sample: (stations, samples), samples
@@ -215,6 +236,7 @@ def decode(mpx, seed_phase, pilot_present_per_sample, costas=DEFAULT_COSTAS,
     true where a station restarts from zero state at that burst.
     Returns (blocks, sync): blocks[s] is a list of (burst, offset, block),
     sync is (stations, bursts) with 1 where block sync is held after the burst.
+    With final, the State after the last burst comes back as a third item.
     """
     mpx = np.atleast_2d(np.asarray(mpx, dtype=np.int64))
     seed_phase = np.atleast_2d(np.asarray(seed_phase, dtype=np.int64))
@@ -238,6 +260,8 @@ def decode(mpx, seed_phase, pilot_present_per_sample, costas=DEFAULT_COSTAS,
         for station in np.flatnonzero(valid):
             blocks[station].append((burst, int(offset[station]), int(block[station])))
         sync[:, burst] = state.synced
+    if final:
+        return blocks, sync, state
     return blocks, sync
 
 

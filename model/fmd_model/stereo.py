@@ -112,9 +112,10 @@ def decode(mpx, deemph75, kp=DEFAULT_PILOT_KP, ki=DEFAULT_PILOT_KI,
            threshold=DEFAULT_PILOT_THRESHOLD, fresh=None, trace=False):
     """Audio, pilot flags and the RDS feed from MPX (stations, samples) in burst order.
 
-    deemph75 is a flag per station (true for 75 us). fresh, if given, is a boolean array
-    (stations, bursts): a true entry starts that burst from zero state. Every station starts
-    from zero state at sample 0. The result is a dict of int64 arrays.
+    deemph75 is a flag per station (true for 75 us), or per station and burst when a station
+    changes it. fresh, if given, is a boolean array (stations, bursts): a true entry starts that
+    burst from zero state. Every station starts from zero state at sample 0. The result is a
+    dict of int64 arrays, and its "final" entry holds each station's state after the last burst.
     """
     mpx = np.atleast_2d(np.asarray(mpx, dtype=np.int64))
     stations, samples = mpx.shape
@@ -123,7 +124,10 @@ def decode(mpx, deemph75, kp=DEFAULT_PILOT_KP, ki=DEFAULT_PILOT_KI,
     bursts = samples // SAMPLES_PER_BURST
     if not (0 <= kp <= 15 and 0 <= ki <= 15 and 0 <= threshold <= 0xFFFF):
         raise ValueError("kp and ki are 4-bit fields, threshold a 16-bit field")
-    deemph75 = np.broadcast_to(np.asarray(deemph75, dtype=bool), (stations,))
+    deemph75 = np.asarray(deemph75, dtype=bool)
+    if deemph75.ndim == 1:
+        deemph75 = deemph75[:, None]
+    deemph75 = np.broadcast_to(deemph75, (stations, bursts))
     if fresh is None:
         fresh = np.zeros((stations, bursts), dtype=bool)
     fresh = np.asarray(fresh, dtype=bool).copy()
@@ -213,8 +217,8 @@ def decode(mpx, deemph75, kp=DEFAULT_PILOT_KP, ki=DEFAULT_PILOT_KI,
         minus = np.where(present[:, burst], _round_shift(sum_minus[:, burst], DECIMATOR_SHIFT), 0)
         audio_left = _saturate(plus + minus, 16)
         audio_right = _saturate(plus - minus, 16)
-        state_left = state_left + gain * (audio_left - (state_left >> DEEMPH_FRACTION))
-        state_right = state_right + gain * (audio_right - (state_right >> DEEMPH_FRACTION))
+        state_left = state_left + gain[:, burst] * (audio_left - (state_left >> DEEMPH_FRACTION))
+        state_right = state_right + gain[:, burst] * (audio_right - (state_right >> DEEMPH_FRACTION))
         left[:, burst] = _saturate(_round_shift(state_left, DEEMPH_FRACTION), 16)
         right[:, burst] = _saturate(_round_shift(state_right, DEEMPH_FRACTION), 16)
 
@@ -225,6 +229,14 @@ def decode(mpx, deemph75, kp=DEFAULT_PILOT_KP, ki=DEFAULT_PILOT_KI,
         "seed_phase": seed,
         "pilot_present_per_sample": np.repeat(present, SAMPLES_PER_BURST, axis=1).astype(np.int64),
         "pilot_amplitude": level,
+        "final": {
+            "phase": phase,
+            "freq": freq,
+            "amplitude": amplitude,
+            "present": flag,
+            "deemph_left": state_left,
+            "deemph_right": state_right,
+        },
     }
     if trace:
         result["phase"] = trace_phase

@@ -132,16 +132,12 @@ def demodulate(bins_re, bins_im, table, gains=None, retune=None):
     z_re, z_im = gather(bins_re, bins_im, plan)
     fresh = plan["fresh"] if plan["fresh"].any() else None
 
-    # De-emphasis is per station in the stereo model, so a retune may not change it.
-    deemph = plan["deemph75"]
-    if np.any(deemph != deemph[:, :1]):
-        raise ValueError("a retune must keep every station's de-emphasis")
-
-    mpx = disc.demodulate(z_re, z_im, gains["disc_kp"], gains["disc_ki"], fresh=fresh)
-    audio = stereo.decode(mpx, deemph[:, 0], gains["pilot_kp"], gains["pilot_ki"],
+    mpx, disc_phase, disc_integ = disc.demodulate(z_re, z_im, gains["disc_kp"], gains["disc_ki"],
+                                                  fresh=fresh, final=True)
+    audio = stereo.decode(mpx, plan["deemph75"], gains["pilot_kp"], gains["pilot_ki"],
                           gains["pilot_threshold"], fresh=fresh)
-    blocks, sync = rds.decode(mpx, audio["seed_phase"], audio["pilot_present_per_sample"],
-                              gains["rds_costas"], gains["rds_timing"], fresh=fresh)
+    blocks, sync, rds_state = rds.decode(mpx, audio["seed_phase"], audio["pilot_present_per_sample"],
+                                         gains["rds_costas"], gains["rds_timing"], fresh=fresh, final=True)
     return {
         "plan": plan,
         "frames": frames,
@@ -151,6 +147,8 @@ def demodulate(bins_re, bins_im, table, gains=None, retune=None):
         "pilot_bursts": np.asarray(audio["pilot_present"]).astype(bool),
         "blocks": blocks,
         "sync_bursts": np.asarray(sync).astype(bool),
+        "final": {"disc_phase": disc_phase, "disc_integ": disc_integ, "stereo": audio["final"],
+                  "rds": rds_state},
     }
 
 
@@ -176,6 +174,47 @@ def output_words(chain):
             if burst in rds_at[s]:
                 words.append(rds_word(s, *rds_at[s][burst]))
     return words
+
+
+# state SRAMs by memory test ID, and the word of u_dec0 and u_dec1 that holds the de-emphasis
+ID_LOOP0 = 10
+ID_LOOP1 = 11
+ID_DEC0 = 12
+ID_DEC1 = 13
+ID_DEC2 = 14
+DEEMPH_WORD = 4
+
+
+def _field(value, bits):
+    return int(value) & ((1 << bits) - 1)
+
+
+def memory_image(chain):
+    """State words of every station after the last burst, in the testbench's read order.
+
+    Returns (id, address, word) for every word of u_loop0, u_loop1 and u_dec2, then the
+    de-emphasis word of every station in u_dec0 and in u_dec1. Unused words read 0 after
+    the clear sequence. Needs a whole number of rounds of the eight groups.
+    """
+    if chain["frames"] % GROUPS:
+        raise ValueError("the memory image needs a multiple of 8 frames")
+    final = chain["final"]
+    pilot = final["stereo"]
+    loop0 = [0] * 64
+    loop1 = [0] * 64
+    dec2 = [0] * 256
+    for s in range(STATIONS):
+        loop0[s] = disc.state_word(final["disc_phase"][s], final["disc_integ"][s])
+        loop1[s] = (_field(pilot["present"][s], 1) << 63 | _field(pilot["amplitude"][s], 21) << 42
+                    | _field(pilot["freq"][s], 22) << 20 | _field(pilot["phase"][s], 20))
+        for word, value in enumerate(rds.record_words(final["rds"], s)):
+            dec2[rds.RECORD_WORDS * s + word] = value
+    image = [(ID_LOOP0, address, word) for address, word in enumerate(loop0)]
+    image += [(ID_LOOP1, address, word) for address, word in enumerate(loop1)]
+    image += [(ID_DEC2, address, word) for address, word in enumerate(dec2)]
+    for memory, name in ((ID_DEC0, "deemph_left"), (ID_DEC1, "deemph_right")):
+        image += [(memory, 5 * s + DEEMPH_WORD, _field(pilot[name][s], 23)) for s in range(STATIONS)]
+    return image
 
 
 def final_flags(chain, name):

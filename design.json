@@ -102,7 +102,8 @@
       "+test=coef_run",
       "+test=bist",
       "+test=collisions",
-      "+test=pause"
+      "+test=pause",
+      "+test=state"
     ]
   },
   "spec": "doc/plan.rst",

@@ -3,7 +3,7 @@
 BENCH_DIR := build/bench
 BENCH_BIN := $(BENCH_DIR)/obj/fmd_tb
 BENCH_PERIOD_NS := 7.3
-BENCH_RUNS := workload reset_core reset_fe reset_reg backpressure coef_run bist collisions pause
+BENCH_RUNS := workload reset_core reset_fe reset_reg backpressure coef_run bist collisions pause state
 
 BENCH_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_RTL := rtl/fmd_pkg.sv $(filter-out rtl/fmd_pkg.sv,$(sort $(wildcard rtl/*.sv)))

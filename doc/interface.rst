@@ -277,6 +277,11 @@ An access is a four-phase handshake on ``clk_reg``.
 5. ``reg_ack`` falls after the core has seen ``reg_req`` fall. The host raises ``reg_req`` for the
    next access only after it samples ``reg_ack`` low.
 
+``reg_rdata`` changes only at the rising edge at which ``reg_ack`` rises. It then keeps that value
+while ``reg_ack`` is high, after ``reg_ack`` falls and through the next request, until ``reg_ack``
+rises again. A register port reset clears it to 0. A write acknowledged after a core reset with no
+read since sets it to 0, because the core's copy of the last read data is reset.
+
 The request crosses to the core through a three-stage synchronizer and the acknowledge returns
 through a two-stage synchronizer and the ``reg_ack`` register. For a register access, ``reg_ack``
 rises at the third rising edge of ``clk_reg`` after the capture edge, and falls at the third edge
@@ -613,7 +618,8 @@ An access is honoured at a rising edge n of ``clk_core`` at which ``bist_en`` is
 reads it. If both are high, the access is a write. Accesses outside that window are ignored.
 
 A read sampled at edge n updates ``bist_rdata`` at edge n+5, and the tester samples it at edge n+6
-or later. ``bist_rdata`` holds that value until the next read updates it. Reads may be issued in
+or later. ``bist_rdata`` holds that value until the next read updates it, in every cycle, also
+outside memory test, and a write never changes it. A core reset clears it to 0. Reads may be issued in
 every cycle, and then ``bist_rdata`` changes in every cycle, five edges behind the requests. A
 write sampled at edge n reaches the macro at edge n+2, so a read of the same word sampled at edge
 n+1 or later returns the new data, on either port of a two-port SRAM.

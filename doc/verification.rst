@@ -58,6 +58,9 @@ Checks in every run
   most the fourth ``clk_reg`` edge of a core reset. It must rise within 5,000 ``clk_reg`` cycles of
   a request and fall within as many after the request drops. After a write, ``reg_rdata`` still
   holds the previous read's data.
+* In every ``clk_reg`` cycle, ``reg_rdata`` keeps its value unless ``reg_ack`` rose at that edge,
+  and it reads 0 while ``rst_reg_n`` is low. In every ``clk_core`` cycle, ``bist_rdata`` keeps its
+  value unless a read's data are due at that edge, and it reads 0 while ``rst_core_n`` is low.
 * At the end: FRAME_COUNT equals the frames fed, STATUS reads running only, TABLE_FRAME is the
   frame of the last station-table change, DROP_COUNT is 0 unless words were dropped on purpose,
   and, where the whole case ran at the reset threshold, PILOT_PRESENT and RDS_SYNC equal the
@@ -159,9 +162,12 @@ stations) unless said otherwise.
        disabled at frame 80 and enabled again at frame 100. Its words must vanish from the
        stream from its first burst at or after frame 80 to its first burst at or after frame
        100, without counting as drops, and continue from the state it kept. All other words are
-       bit-exact, the moved stations from zero state.
+       bit-exact, the moved stations from zero state. Station 29 is then disabled by a write
+       issued in frame 108 as soon as station 24's word is out, and enabled again in the same way
+       in frame 116. The burst in flight keeps its entry, so exactly station 29's word of frame
+       116 drops.
      - S4, coefficient write while the filter reads, station-table change in mid-frame,
-       fresh restart, enable change alone
+       fresh restart, enable change alone, entry change while the group's bursts run
    * - pause
      - RUN is cleared once in every frame from frame 3 to frame 118, at a point that moves by
        41.3 ns from one frame to the next, and set again about 4 us later. In every pause,
@@ -170,6 +176,20 @@ stations) unless said otherwise.
        froze the units' one-cycle pulses into the ungated logic, fixed at the top level (see
        Open misses for the history).
      - run bit in any cycle
+   * - state
+     - The ``state`` case: 1,032 frames (129 bursts a station, three to four RDS bits), with
+       PILOT_THRESHOLD at 0x80 and a Costas gain of 0 written by the case. At that threshold 23
+       stations set their pilot flag, some within the first bursts, so stereo audio is compared
+       bit for bit, and the Costas gain of 0 drives the RDS frequency offsets to both limits.
+       Station 26's de-emphasis is written in frame 508, as soon as station 24's word of that
+       frame is out and while station 26's burst is still ahead, and must change only from its
+       burst in frame 516. After the last frame, memory test is entered and 480 state words are
+       read: all of ``u_loop0`` and ``u_loop1``, all of ``u_dec2`` and the de-emphasis word of
+       every station in ``u_dec0`` and ``u_dec1``. Each must equal the model's state after the
+       last burst, which shows the discriminator and pilot loops and the whole RDS record (carrier,
+       timing, filters, integrators, ambiguity, bit history and sync state) bit for bit.
+     - R8 decoder state, pilot flags at a low threshold, stereo audio, de-emphasis change in
+       mid-frame, memory test reads of functional state
 
 The assertions in the RTL cover R5 (at most two coefficient reads a cycle), R7 (no history slot
 written before its last read) and R4 (no SRAM access next to a BIST_EN edge), and run in every
@@ -178,8 +198,8 @@ run above.
 Running
 -------
 
-``make bench`` builds the bench in build/bench/ and runs all nine runs, printing a verdict and
-the time for each, and fails if any run fails. Sign-off runs the same nine, listed in
+``make bench`` builds the bench in build/bench/ and runs all ten runs, printing a verdict and
+the time for each, and fails if any run fails. Sign-off runs the same ten, listed in
 design.json. ``make bench-NAME`` runs one. Each run's log is
 build/bench/NAME.log. The build follows sign-off: Verilator with ``--binary --timing``, the RTL
 files of rtl/ with the package first, the library clock gate model in sim/ and the SRAM models of
@@ -192,12 +212,13 @@ A failed check prints ``BENCH FAIL`` with the simulated time and what differed, 
 
 The bench reads the case files strictly. Every line must hold exactly the stated number of hex
 digits, lines that start with ``//`` are the generator's comments, and the line counts must agree
-with NAME.count.hex. A missing file, a bad line or a wrong count fails the run.
+with NAME.count.hex, and state.memory.hex must hold 480 words. A missing file, a bad line or a
+wrong count fails the run.
 
 Results
 -------
 
-Run with ``make bench`` on commit 899ecbb (RTL at TAPS = 4), in Verilator 5.046.
+Run with ``make bench`` on commit 13cb7e7 (RTL at TAPS = 4, as frozen), in Verilator 5.046.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +236,7 @@ Run with ``make bench`` on commit 899ecbb (RTL at TAPS = 4), in Verilator 5.046.
      - 409
    * - reset_core
      - pass
-     - 0.3
+     - 0.4
      - 768 words bit-exact after two core resets
      - 557
    * - reset_fe
@@ -226,7 +247,7 @@ Run with ``make bench`` on commit 899ecbb (RTL at TAPS = 4), in Verilator 5.046.
      - 620
    * - reset_reg
      - pass
-     - 0.3
+     - 0.2
      - 768 words bit-exact with the rotated table
      - 408
    * - backpressure
@@ -247,74 +268,79 @@ Run with ``make bench`` on commit 899ecbb (RTL at TAPS = 4), in Verilator 5.046.
      - 596
    * - collisions
      - pass
-     - 0.2
-     - 749 words bit-exact (768 less station 20's three disabled bursts and the moved stations'
-       16 words), 8 equal pairs from stations 27 and 28
+     - 0.3
+     - 748 words bit-exact (768 less station 20's three disabled bursts, station 29's burst of
+       frame 116 and the moved stations' 16 words), 8 equal pairs from stations 27 and 28
      - 422
    * - pause
-     - fail
-     - 0.5
-     - FRAME_COUNT runs on in the pause after frame 61, and the same word leaves every cycle in
-       the pause after frame 85 (see Open misses)
+     - pass
+     - 0.7
+     - 768 words bit-exact across 116 pauses
      - 1,000
+   * - state
+     - pass
+     - 1.8
+     - 6,192 words bit-exact, 23 stations with their pilot flag, 480 state words equal to the
+       model's
+     - 2,690
 
-The eight sign-off runs take about 2.5 s together, well inside the 40 s that sign-off allows.
-Building the bench takes about three and a half minutes.
+The ten runs take 5.1 s together in this build. In sign-off's own build (``signoff run
+signoff/fmd.toml -j 4 --only design,bench``, which passed) they took 7.1 s together, 2.4 s of it
+the state run, against the 40 s allowed. Building the bench takes about four minutes.
 
 Coverage and mutants
 --------------------
 
-Both checks were run on a clean copy of a commit, four threads, one at a time, with
+Both checks were run on commit 13cb7e7, four threads, at most two at a time, with
 
 .. code-block:: sh
 
-   signoff run signoff/fmd.toml -j 4 --only coverage --out build/cov/so-coverage
-   signoff run signoff/fmd.toml -j 4 --only mutants --out build/cov/so-mutants
+   signoff run signoff/fmd.toml -j 4 --only coverage --out build/mut-cov
+   signoff run signoff/fmd.toml -j 4 --only mutants --out build/mut-run1
 
-The first column is the bench as of c46ed7f, the second that of 899ecbb. The
-RDS decoder changed between the two commits, and the draw of mutants stayed the same.
+The first column is the full sign-off run on the frozen RTL (run 009), the second the bench
+before the state run on the current RTL (commit ee8a839, with the memory test read data
+registered once more), the third this bench.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 22 22 22 14
 
    * - Figure
-     - c46ed7f
-     - 899ecbb
+     - Run 009
+     - ee8a839
+     - 13cb7e7
      - Bar
    * - Lines covered
-     - 96.40% (2,091 of 2,169)
-     - 97.67% (2,096 of 2,146)
+     - 97.7%
+     - not run
+     - 98.8%
      - 90%
    * - Branches covered
-     - 95.63% (1,204 of 1,259)
-     - 97.89% (1,204 of 1,230)
+     - 97.9%
+     - not run
+     - 98.6%
      - 90%
    * - Mutants caught, all modules
-     - 16 of 30
-     - 21 of 30
+     - 20 of 30
+     - 20 of 30
+     - 26 of 30
      - 26 of 30
    * - Mutants caught, control logic
-     - 8 of 20
+     - 12 of 20
      - 11 of 20
+     - 15 of 20
      - 14 of 20
-   * - Coverage check, wall time
-     - 195 s
-     - 236 s
-     -
    * - Mutants check, wall time
-     - 766 s
-     - 738 s
+     -
+     - 448 s
+     - 651 s
      -
 
-The full sign-off run on the frozen RTL (d1fd9f2, run 009) drew the same mutants and caught 20 of
-30 and 12 of 20, with coverage at 97.7% of lines and 97.9% of branches. The counts moved by one
-each because the RTL changes after 899ecbb (the units' pulses and the station table's vectors)
-changed what some mutants reach.
-
-Coverage passes. The mutants check fails on both bars. Its time is mostly the proofs tried on
-the survivors, about half a minute each, so it shrinks as survivors are caught. The machine was
-shared during both runs, so the times are rough.
+The same mutants were drawn in all three, but for one. Run 009 set mutant 114 aside and drew
+mutant 115 in its place, which the workload run caught. At ee8a839 the analysis did not set 114
+aside, so it counts as a survivor, which took the control figure from 12 to 11. The machine was
+shared during the runs, so the times are rough.
 
 Three exclusions in signoff/fmd_coverage.toml take out 30 points that no input reaches: the
 transform's twiddle cases for indices that are not a product of two numbers below 8, the
@@ -322,38 +348,120 @@ decimator's tap default (the index never exceeds 23), and the saturation of the 
 output (the state never ends more than 20 above 64 times its saturated input, so the rounded
 output never exceeds 32767). Each carries its reason there.
 
-Newly caught at 899ecbb are mutants 12 and 13 (pilot flags, backpressure), 21 (full sample FIFO,
-reset_fe), 32 and 106 (clock gate enables, the pause in coef_run), 92 (de-emphasis of station 29,
-the rotated table in reset_reg) and 97 (fresh flag of station 27, the twins in collisions).
-Mutant 15 (the RDS result register) is caught by every run on the new RDS decoder. The 18
-survivors fall into three groups.
+The RDS decoder acts at the ports only through RDS words and RDS_SYNC, and both need block
+sync, which no run reaches (see Not checked). The state run instead stops a long case after its
+last frame, enters memory test and reads every state SRAM that the demodulators keep between
+bursts. The SRAMs keep their contents through the entry, so ``bist_rdata`` shows the decoder's
+whole record, and the discriminator and pilot loops, and the model gives the same words. A
+mutant that changes the state shows in that read long before it could change an RDS word.
+The case's low pilot threshold and de-emphasis change reach the pilot estimate and the
+station table as well. These mutants are now caught.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 8 40 16 36
 
-   * - Mutants
-     - Why no run catches them
-   * - 0, 4, 7, 19, 31 (all); 91, 98, 100, 105, 111 (control)
-     - They act only in the RDS decoder's bit and block logic, which shows at the ports only
-       through RDS words and RDS_SYNC. Block sync needs two blocks, 52 bits at 1187.5 bit/s
-       (43.8 ms), while the bench simulates about 1.5 ms of signal a second, so one run that
-       reaches sync would take 30 s or more. Mutants 4 and 100 need several blocks in sync on top,
-       and 7 an RDS carrier more than 195 Hz off. No run gets a station to its first RDS bit
-       decision (43 bursts, 344 frames).
-   * - 24 (all)
-     - It biases the pilot amplitude estimate slightly. The flags at thresholds 0 and 0xFFFF do
-       not show it. A model case at a low pilot threshold, compared bit for bit, would.
-   * - 2, 9, 20 (all); 94, 104, 113, 114 (control)
-     - No output changes. 2 lets the discriminator's lead counter run down during a clear
-       sequence or memory test, where every request it makes is overridden or held. 9 is the
-       unreachable audio saturation above. 20 flips bit 0 of the NCO phase at every load, and no
-       phase increment has bit 0 set (the gains are shifts by at least one), so only the state
-       word in u_loop0 differs. 94 writes an output FIFO entry in a flush cycle, which the flush
-       has already emptied. 104 reloads the stereo decoder's next station in every cycle with
-       the same value, except before the first burst after a clear, whose state is zero at any
-       address. 113 adds kernel ticks after the last bin of a frame is taken. 114 widens a
-       window whose counter never exceeds its bound.
+   * - Mutant
+     - Place
+     - Run
+     - First failure
+   * - 7
+     - rtl/fmd_rds_track.sv:181, lower limit of the RDS frequency offset
+     - state
+     - ``u_dec2`` word 60 (station 12's frequency offset wraps instead of saturating)
+   * - 19
+     - rtl/fmd_rds_mixer.sv:64, bit 7 of the mixer's reference phase
+     - state
+     - ``u_dec2`` word 0 (station 0's carrier phase and filters)
+   * - 20
+     - rtl/fmd_disc_filter.sv:48, bit 0 of the discriminator phase at a load
+     - state
+     - ``u_loop0`` word 0: bit 0 of the stored phase, which flips at every burst, is set after
+       the 129th
+   * - 23
+     - rtl/fmd_stereo_pilot.sv:53, bit 2 of the factor for the pilot amplitude
+     - state
+     - output word 778 (frame 129): a pilot flag moves, and with it the stereo audio
+   * - 24
+     - rtl/fmd_regs_table.sv:79, station 26 takes its de-emphasis at every edge but its
+       group's block_done
+     - state
+     - output word 3,050 (frame 508): station 26's burst in flight takes the new de-emphasis
+   * - 31
+     - rtl/fmd_rds_sine.sv:82, sign of the RDS mixer's sine
+     - state
+     - ``u_dec2`` word 0
+   * - 91
+     - rtl/fmd_rds_track.sv:266, same-sign flag of the biphase halves
+     - state
+     - ``u_dec2`` word 1 (ambiguity count)
+   * - 98
+     - rtl/fmd_rds_track.sv:205, bit 1 of the ambiguity count as it is decremented
+     - state
+     - ``u_dec2`` word 1 (ambiguity count)
+   * - 105
+     - rtl/fmd_rds_mixer.sv:109, last-sample flag of the mixer's multiplier stage
+     - state
+     - ``u_dec2`` word 0
+   * - 111
+     - rtl/fmd_rds_track.sv:246, shift of the record into and out of the tracking unit
+     - state
+     - ``u_dec2`` word 0
+
+Every other caught mutant is caught as before; mutants.csv of the run names the first run that
+fails for each. These survive, by cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Place
+     - Why no run catches it
+   * - 0
+     - rtl/fmd_regs_monitor.sv:94, bit 1 of the station compare for the RDS_SYNC flags
+     - Needs a station in block sync, see below.
+   * - 4
+     - rtl/fmd_rds_sync.sv:76, a block counted as missed at every boundary while in sync
+     - Needs four blocks in sync.
+   * - 100
+     - rtl/fmd_rds_sync.sv:91, miss count after a missed block while in sync
+     - Needs a missed block while in sync.
+   * - 2
+     - rtl/fmd_disc.sv:61, discriminator lead counter not cleared by a clear sequence or
+       memory test
+     - The counter runs down for at most three cycles after memory test entry. The only
+       requests it can make in those cycles are SRAM reads, which ``mem_hold`` blocks from E1 on,
+       so no output changes. The proof was undecided.
+   * - 9
+     - rtl/fmd_stereo_audio.sv:107, saturation value of the left audio output
+     - Unreachable, as the coverage exclusion above states.
+   * - 94
+     - rtl/fmd_out.sv:75, FIFO write in a flush cycle
+     - The flush resets both pointers in the same cycle, so the entry written is overwritten by
+       a later push before any read can reach it.
+   * - 104
+     - rtl/fmd_stereo.sv:140, next station loaded in every cycle
+     - It loads the same value as the registered one in every cycle that uses it. The only
+       difference, before the first burst after a clear, reads state that is zero at every
+       address.
+   * - 113
+     - rtl/fmd_xform.sv:218, kernel ticks after the frame's last bin
+     - The extra ticks only move the kernel's delay lines after the last bin has been taken,
+       and every frame's bins are exact in every run. The proof was undecided.
+   * - 114
+     - rtl/fmd_binbuf.sv:183, upper bound of the capture window
+     - The copy counter never exceeds COPY_LAST, which equals the bound, so the compare is
+       always true. The proof was undecided (run 009 set it aside).
+
+Block sync needs two whole blocks, 52 bits at 1187.5 bit/s (43.8 ms of signal), while the bench
+simulates about 1.5 ms of signal a second, so one run that reaches sync would take 30 s or more
+of the 40 s that sign-off allows for all runs together, and far longer on the netlists. Nor can a
+run start from a state in sync. Memory test can write every word of ``u_dec2``, but its exit
+runs the clear sequence, which writes 0 to all 256 words of ``u_dec2`` and to every other state
+word, and a core reset does the same, so the decoder always restarts from zero state. The state
+run shows the sync fields of every record bit for bit while they still search, which is as far
+as the ports reach within the budget.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -395,22 +503,31 @@ is one of sign-off's, run with the mutated netlist of the mutants check.
      - coef_run fails: register 0x006 reads 0x63 after all ones and after the pattern
    * - PILOT_THRESHOLD left out of the core reset in ``fmd_regs``
      - reset_core fails: PILOT_THRESHOLD reads 0xA55A after the core reset
+   * - One bit flipped in word 200 of state.memory.hex
+     - state fails: memory test read macro 14 port 0 word 72 differs in bit 0
+   * - ``bist_rdata`` loaded in every cycle and ``reg_rdata`` at every edge in a scratch copy of
+       ``fmd_bist`` and ``fmd_regs_host``
+     - bist fails: ``bist_rdata`` moves to 0 with no read due, and ``reg_rdata`` moves while
+       ``reg_ack`` did not rise
+   * - Mutants 7, 19, 20, 23, 24, 31, 91, 98, 105 and 111
+     - state fails as listed in Coverage and mutants
 
 Not checked
 -----------
 
-* RDS words and RDS_SYNC, for the run time given above. The cases hold no RDS word and expect
-  RDS_SYNC clear, which the bench does check. The R8 cases (a mono station with RDS 5 Hz off
-  57 kHz, a stereo station with RDS in quadrature) are run on the model alone, and the bench only
-  shows those stations' audio bit-exact over 128 frames. The RDS unit bench compares the decoder
+* RDS words, RDS_SYNC set, and the block sync logic once sync is held, for the run time given in
+  Coverage and mutants. The cases hold no RDS word and expect RDS_SYNC clear, which the bench
+  does check. The state run compares the decoder's whole state with the model over its first
+  three to four bits. The R8 cases (a mono station with RDS 5 Hz off 57 kHz, a stereo station
+  with RDS in quadrature) are run on the model alone. The RDS unit bench compares the decoder
   with the model bit for bit, outside sign-off.
-* Stereo audio. At the reset threshold no pilot flag is set within a case (the model sets the
-  first after 10 to 20 ms), so L-R is never added to a compared word. The flags are checked only
-  at thresholds 0 and 0xFFFF, with words no longer compared.
+* Stereo audio over a long time. Only the state case sets pilot flags at a compared threshold
+  (0x80, 23 stations), so L-R is added to compared words only there, and the pilot estimate is
+  still settling at its end.
 * Other values of TAPS and of the discriminator gains. The bench may not override parameters,
   and the cases keep the gains at their reset values.
-* A de-emphasis change at a retune, which the model rejects. The twins of collisions take one
-  with their bin change, but are only compared with each other.
+* A de-emphasis change together with a bin change. The twins of collisions take one, but are
+  only compared with each other. A change of de-emphasis alone is compared in the state run.
 * Outcomes that depend on where a reset falls within a crossing: a register write cut by
   ``rst_reg_n`` after the core started it, an access repeated after a core reset because its
   acknowledge was lost, and the two or three cycles in which the FIFO's read half still delivers
@@ -427,12 +544,8 @@ Not checked
 Open misses
 -----------
 
-These fail today. Each line gives the item and the cause. The two mutant bars also stand in
-tb/pending with their figures. The ``pause`` run failed until the RTL took the units' pulses only
-in cycles that follow an edge of the unit clocks (rtl/fmd.sv); it has passed since, and is in the
-sign-off list.
-
-.. code-block:: text
-
-   fmd:mutants:all           21 of 30 caught, 26 needed; see Coverage and mutants
-   fmd:mutants:control       11 of 20 caught, 14 needed; see Coverage and mutants
+None of the bench's checks fails today, and tb/pending is empty. The two mutant bars stood there
+until the state run took them to 26 of 30 and 15 of 20. The ``pause`` run failed until the RTL
+took the units' pulses only in cycles that follow an edge of the unit clocks (rtl/fmd.sv); it has
+passed since, and is in the sign-off list. Nine mutants still survive, listed with their causes
+in Coverage and mutants. Three of them (0, 4, 100) are real gaps that need block sync.

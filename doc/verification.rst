@@ -337,6 +337,11 @@ registered once more), the third this bench.
      - 651 s
      -
 
+Once the two mutant rows had left tb/pending, a second mutants run on the same commit
+(build/mut-run2, 687 s) passed with the same verdicts. Sign-off's gate-level simulation
+(``--only gatesim``, build/mut-gates) also passed with the state run, which takes about 20 s on
+each netlist and start against about 2.4 s on the RTL.
+
 The same mutants were drawn in all three, but for one. Run 009 set mutant 114 aside and drew
 mutant 115 in its place, which the workload run caught. At ee8a839 the analysis did not set 114
 aside, so it counts as a survivor, which took the control figure from 12 to 11. The machine was
@@ -350,9 +355,10 @@ output never exceeds 32767). Each carries its reason there.
 
 The RDS decoder acts at the ports only through RDS words and RDS_SYNC, and both need block
 sync, which no run reaches (see Not checked). The state run instead stops a long case after its
-last frame, enters memory test and reads every state SRAM that the demodulators keep between
-bursts. The SRAMs keep their contents through the entry, so ``bist_rdata`` shows the decoder's
-whole record, and the discriminator and pilot loops, and the model gives the same words. A
+last frame, enters memory test and reads the state SRAMs of the discriminator, the pilot loop
+and the RDS decoder, and every station's de-emphasis word. The SRAMs keep their contents through
+the entry, so ``bist_rdata`` shows the decoder's whole record and both loops, and the model gives
+the same words. A
 mutant that changes the state shows in that read long before it could change an RDS word.
 The case's low pilot threshold and de-emphasis change reach the pilot estimate and the
 station table as well. These mutants are now caught.

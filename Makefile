@@ -131,15 +131,26 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
 # detailed route with antenna repair
 route: $(RESULTS)/5_2_route.odb
 
-$(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb flow/config.mk flow/eco_hold.tcl
+$(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb flow/config.mk flow/eco_hold.tcl flow/kit_resistance.tcl \
+  flow/extract.tcl flow/read_parasitics.tcl flow/write_def.tcl
 
 # The hold ECO after the route runs once for each corner, in a session of its
 # own, as the sign-off times hold one corner at a time (flow/eco_hold.tcl).
+# Each session times the parasitics that flow/extract.tcl writes from the DEF.
+EXTRACT_EXE ?= openroad
+EXTRACT = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl OPENROAD_EXE=$(EXTRACT_EXE)
+WRITE_DEF = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl
+ECO_WORK = $(FLOW_WORK)/eco_hold
+
 $(RESULTS)/5_2_route.odb: $(STAMPS)/route.sha
 	$(ORFS) do-5_2_route
+	mkdir -p $(ECO_WORK)
 	for corner in fast slow; do \
+	  $(WRITE_DEF) RUN_LOG_NAME_STEM=5_2_eco_def_$$corner DEF_DB=$(CURDIR)/$@ DEF_OUT=$(CURDIR)/$(ECO_WORK)/route.def > /dev/null || exit 1; \
+	  $(EXTRACT) RUN_LOG_NAME_STEM=5_2_eco_extract_$$corner EXTRACT_DEF=$(CURDIR)/$(ECO_WORK)/route.def \
+	    EXTRACT_SPEF=$(CURDIR)/$(ECO_WORK)/route.spef > /dev/null || exit 1; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_2_eco_hold_$$corner \
-	    ECO_CORNER=$$corner ECO_DB=$(CURDIR)/$@ > /dev/null || exit 1; \
+	    ECO_CORNER=$$corner ECO_DB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(ECO_WORK)/route.spef > /dev/null || exit 1; \
 	  grep "^eco:\|worst slack" $(FLOW_WORK)/logs/ihp-sg13g2/fmd/base/5_2_eco_hold_$$corner.log; \
 	done
 
@@ -168,8 +179,15 @@ $(FLOW_WORK)/fmd_final.png: $(RESULTS)/6_final.def flow/picture.tcl
 CLOCK_CHECK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_clocks.tcl CLOCK_SDC=constraints/fmd_func.sdc
 clocks: $(FLOW_WORK)/clocks.rpt
 
-$(FLOW_WORK)/clocks.rpt: $(RESULTS)/6_final.odb flow/report_clocks.tcl constraints/fmd_func.sdc constraints/fmd_flow.sdc
-	$(CLOCK_CHECK) RUN_LOG_NAME_STEM=clocks CLOCK_DB=$(CURDIR)/$< CLOCK_REPORT=$(CURDIR)/$@ > /dev/null \
+# parasitics of the final layout, extracted from its DEF as the sign-off does
+FINAL_SPEF = $(FLOW_WORK)/parasitics/6_final.spef
+
+$(FINAL_SPEF): $(RESULTS)/6_final.def flow/extract.tcl flow/kit_resistance.tcl
+	mkdir -p $(@D)
+	$(EXTRACT) RUN_LOG_NAME_STEM=extract_final EXTRACT_DEF=$(CURDIR)/$< EXTRACT_SPEF=$(CURDIR)/$@ > /dev/null
+
+$(FLOW_WORK)/clocks.rpt: $(RESULTS)/6_final.odb $(FINAL_SPEF) flow/report_clocks.tcl flow/read_parasitics.tcl constraints/fmd_func.sdc constraints/fmd_flow.sdc
+	$(CLOCK_CHECK) RUN_LOG_NAME_STEM=clocks CLOCK_DB=$(CURDIR)/$< CLOCK_SPEF=$(CURDIR)/$(FINAL_SPEF) CLOCK_REPORT=$(CURDIR)/$@ > /dev/null \
 	  || { cp $@ $@.failed; grep FAIL $@; exit 1; }
 	tail -8 $@
 
@@ -185,10 +203,10 @@ ROUTED_TIMING = $(foreach mode,func shift revb,$(foreach corner,slow fast,$(TIMI
 routed-timing: $(ROUTED_TIMING)
 revb-timing: $(TIMING)/routed_revb_slow.rpt $(TIMING)/routed_revb_fast.rpt
 
-$(TIMING)/routed_%.rpt: $(RESULTS)/6_final.odb $(wildcard constraints/*.sdc) flow/report_timing.tcl
+$(TIMING)/routed_%.rpt: $(RESULTS)/6_final.odb $(FINAL_SPEF) $(wildcard constraints/*.sdc) flow/report_timing.tcl flow/read_parasitics.tcl
 	mkdir -p $(TIMING)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_routed_$* \
-	  TIMING_DB=$(CURDIR)/$< TIMING_SDC=constraints/fmd_$(word 1,$(subst _, ,$*)).sdc \
+	  TIMING_DB=$(CURDIR)/$< TIMING_SPEF=$(CURDIR)/$(FINAL_SPEF) TIMING_SDC=constraints/fmd_$(word 1,$(subst _, ,$*)).sdc \
 	  TIMING_CORNER=$(word 2,$(subst _, ,$*)) TIMING_LIMITS=1 TIMING_REPORT=$(CURDIR)/$@ > /dev/null \
 	  || { cp $@ $@.failed; head -5 $@; exit 1; }
 	head -5 $@
@@ -232,7 +250,7 @@ scan-shift-test: $(SCAN_WORK)/scan_shift.pass
 .PHONY: ir
 ir: $(FLOW_WORK)/ir/ir.rpt
 
-$(FLOW_WORK)/ir/ir.rpt: $(RESULTS)/6_final.odb $(RESULTS)/6_final.def scripts/power_sources.py flow/ir_drop.tcl
+$(FLOW_WORK)/ir/ir.rpt: $(RESULTS)/6_final.odb $(RESULTS)/6_final.def scripts/power_sources.py flow/ir_drop.tcl flow/kit_resistance.tcl
 	mkdir -p $(@D)
 	python3 scripts/power_sources.py --def $(RESULTS)/6_final.def --vsrc $(@D)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ir_drop.tcl RUN_LOG_NAME_STEM=ir IR_DB=$(CURDIR)/$< \

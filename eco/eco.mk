@@ -8,7 +8,7 @@
 
 REVB_DIR = $(FLOW_WORK)/revb
 REVB_THREADS ?= 4
-REVB_SCRIPTS = eco/revb.tcl eco/revb_procs.tcl
+REVB_SCRIPTS = eco/revb.tcl eco/revb_procs.tcl flow/kit_resistance.tcl
 REVB_SDC = constraints/fmd_revb.sdc
 REVB_ORFS = $(ORFS) NUM_CORES=$(REVB_THREADS) RESULTS_DIR=$(CURDIR)/$(REVB_DIR) \
   OBJECTS_DIR=$(CURDIR)/$(REVB_DIR)/objects LOG_DIR=$(CURDIR)/$(REVB_DIR)/logs REPORTS_DIR=$(CURDIR)/$(REVB_DIR)/reports

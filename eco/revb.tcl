@@ -16,6 +16,7 @@ set ::clock_tree_built 1
 read_sdc $::env(REVB_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] .. flow kit_resistance.tcl]
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [info script]] revb_procs.tcl]
 

@@ -2,13 +2,13 @@
 #
 # Hold into the SRAMs' inputs and from the input ports comes out worse on
 # extracted wires than on the global routes that the earlier repair saw. We
-# extract the routed wires and time them as the sign-off does, one corner at a
-# time, with the wire capacitance 12% up at the slow corner and 12% down at
-# the fast one. With both corners in one session the port budgets count from a
-# register picked for both, and port hold at the fast corner read up to
-# 0.09 ns kinder than the sign-off's. Hold is repaired with a small margin,
-# only at the ends that miss it, and only the nets that the repair touched are
-# routed again.
+# time the routed wires as the sign-off does, one corner at a time, from the
+# extraction of the DEF (ECO_SPEF, flow/extract.tcl) with the capacitance
+# scaled for the corner. With both corners in one session the port budgets
+# count from a register picked for both, and port hold at the fast corner
+# read up to 0.09 ns kinder than the sign-off's. Hold is repaired with a
+# small margin, only at the ends that miss it, and only the nets that the
+# repair touched are routed again.
 
 set corner $::env(ECO_CORNER)
 set margin 0.03
@@ -23,36 +23,14 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] read_parasitics.tcl]
+read_corner_spef $::env(ECO_SPEF) $corner
 
-# Extracts the routed wires and reads them with the capacitance unit of the
-# SPEF scaled by the corner's factor.
-proc read_corner_parasitics {stem corner} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $stem.spef
-  set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
-  set in [open $stem.spef r]
-  set out [open ${stem}_$corner.spef w]
-  while {[gets $in line] >= 0} {
-    if {[string match {\*C_UNIT *} $line]} {
-      puts $out "*C_UNIT $scale PF"
-      break
-    }
-    puts $out $line
-  }
-  fcopy $in $out
-  close $in
-  close $out
-  read_spef ${stem}_$corner.spef
-  file delete $stem.spef ${stem}_$corner.spef
-}
-
-define_process_corner -ext_model_index 0 X
-read_corner_parasitics $::env(RESULTS_DIR)/eco_hold_$corner $corner
 puts "eco: $corner corner, before the repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# cell places before the repair
+# cell masters and places before the repair
 set block [ord::get_db_block]
 set places [dict create]
 foreach inst [$block getInsts] {
@@ -85,26 +63,20 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $corner corner, $changed cells added, resized or moved, [dict size $touched] nets to route again"
 
-if {$changed > 0} {
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire != "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire != "NULL"} {
+    odb::dbWire_destroy $wire
   }
-  global_route -end_incremental
+}
+global_route -end_incremental
+if {$changed > 0} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_hold_${corner}_drc.rpt -verbose 1]
   detailed_route {*}$route_args
   if {[check_antennas]} {
     repair_antennas
     detailed_route {*}$route_args
   }
-  read_corner_parasitics $::env(RESULTS_DIR)/eco_hold_$corner $corner
-} else {
-  global_route -end_incremental
 }
-puts "eco: $corner corner, after the repair"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
 
 write_db $::env(ECO_DB)

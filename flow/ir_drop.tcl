@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 read_sdc $::env(IR_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] kit_resistance.tcl]
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 
 # Every net toggles in a fifth of the core cycles, clocks in every one. The

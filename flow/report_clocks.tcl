@@ -22,8 +22,9 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-  set wires "extracted"
+  source [file join [file dirname [info script]] read_parasitics.tcl]
+  read_corner_spef $::env(CLOCK_SPEF) slow
+  set wires "extracted from the DEF, capacitance x1.12"
 } else {
   estimate_parasitics -placement
   set wires "estimated from the placement"

@@ -25,27 +25,13 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
-# Routed wires are read as the sign-off reads them: the wire capacitance is
-# 12% up at the slow corner and 12% down at the fast one.
+
+# Routed wires are read as the sign-off reads them: extracted from the DEF
+# (TIMING_SPEF, flow/extract.tcl), with the wire capacitance 12% up at the
+# slow corner and 12% down at the fast one.
 if {$routed} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file rootname $::env(TIMING_REPORT)].spef
-  write_spef $spef
-  set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
-  set in [open $spef r]
-  set out [open $spef.$corner w]
-  while {[gets $in line] >= 0} {
-    if {[string match {\*C_UNIT *} $line]} {
-      puts $out "*C_UNIT $scale PF"
-      break
-    }
-    puts $out $line
-  }
-  fcopy $in $out
-  close $in
-  close $out
-  read_spef $spef.$corner
-  file delete $spef $spef.$corner
+  source [file join [file dirname [info script]] read_parasitics.tcl]
+  set scale [read_corner_spef $::env(TIMING_SPEF) $corner]
   set wires "extracted, capacitance x$scale"
 } else {
   estimate_parasitics -placement

@@ -37,13 +37,20 @@ $(VIEWS_DIR)/$(1)/fmd.v: $(2)/6_final.v
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-# LEF abstract and the nominal extraction
-$(VIEWS_DIR)/$(1)/fmd.lef $(VIEWS_DIR)/$(1)/fmd_typ.spef &: $(2)/6_final.odb flow/views_layout.tcl
+# LEF abstract
+$(VIEWS_DIR)/$(1)/fmd.lef: $(2)/6_final.odb flow/views_layout.tcl
 	mkdir -p $(VIEWS_DIR)/$(1) $(VIEWS_WORK)/$(1)
 	$$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_layout.tcl RUN_LOG_NAME_STEM=$(1)_layout \
 	  VIEWS_DB=$(abspath $(2))/6_final.odb VIEWS_OUT=$(CURDIR)/$(VIEWS_DIR)/$(1) \
 	  > $(VIEWS_WORK)/$(1)/layout.log 2>&1 || { tail -20 $(VIEWS_WORK)/$(1)/layout.log; exit 1; }
-	test -s $(VIEWS_DIR)/$(1)/fmd.lef && test -s $(VIEWS_DIR)/$(1)/fmd_typ.spef
+	test -s $(VIEWS_DIR)/$(1)/fmd.lef
+
+# nominal extraction of the final DEF, as the sign-off extracts
+$(VIEWS_DIR)/$(1)/fmd_typ.spef: $(2)/6_final.def flow/extract.tcl flow/kit_resistance.tcl
+	mkdir -p $(VIEWS_DIR)/$(1) $(VIEWS_WORK)/$(1)
+	$$(EXTRACT) WORK_HOME=$(CURDIR)/$(VIEWS_WORK) RUN_LOG_NAME_STEM=$(1)_extract EXTRACT_DEF=$(abspath $(2))/6_final.def \
+	  EXTRACT_SPEF=$(CURDIR)/$$@ > $(VIEWS_WORK)/$(1)/extract.log 2>&1 || { tail -20 $(VIEWS_WORK)/$(1)/extract.log; exit 1; }
+	test -s $$@
 
 $(VIEWS_DIR)/$(1)/fmd_slow.spef $(VIEWS_DIR)/$(1)/fmd_fast.spef: $(VIEWS_DIR)/$(1)/fmd_%.spef: $(VIEWS_DIR)/$(1)/fmd_typ.spef
 	sed '1,30s/^\*C_UNIT 1 PF$$$$/*C_UNIT $$(VIEWS_CAP_SCALE_$$*) PF/' $$< > $$@

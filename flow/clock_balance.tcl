@@ -133,21 +133,23 @@ foreach name $trees {
     $mean($name) $now $target [expr {[llength $added] ? $added : "no delay"}]]
 }
 
-# Output interface registers ahead of the register trees. Routed, the lead
-# comes out 0.25 to 0.3 ns, well inside the 0.5 ns that the port registers
-# may stand from the mean arrival.
-set output_lead 0.25
+# Output interface registers ahead of the register trees, by 0.2 ns but never
+# later than 1.95 ns: revision B's output budget holds them to 2.0 ns of
+# insertion at the slow corner, and the routed arrival came within 0.04 ns of
+# this aim (run 012). The port registers may stand 0.5 ns from the mean.
+set output_aim [expr {min($target - 0.2, 1.95)}]
 set sinks(out) [tree_sinks [$block findNet clk_core_out]]
 set before [mean_latency $sinks(out)]
-lassign [shift_to [$block findInst clk_core_out_buf] $sinks(out) [expr {$target - $output_lead}]] now added
+lassign [shift_to [$block findInst clk_core_out_buf] $sinks(out) $output_aim] now added
 puts [format "clock: %-14s %5d sinks, mean %.3f to %.3f ns (aim %.3f), %s" clk_core_out [llength $sinks(out)] \
-  $before $now [expr {$target - $output_lead}] [expr {[llength $added] ? $added : "no delay"}]]
+  $before $now $output_aim [expr {[llength $added] ? $added : "no delay"}]]
 
 # Every SRAM chain ends in a buffer that leads the interface registers of its
-# macros. The aim is 0.25 ns where the read timing asks for about 0.3 ns,
-# because the chains' wide Metal4 and Metal5 wires come out faster once
-# routed: the routed leads were 0.28 to 0.48 ns when 0.3 ns was aimed at.
-set sram_lead 0.25
+# macros. The read timing asks for about 0.3 ns, but the routed leads spread
+# from 0.08 to 0.41 ns round an aim of 0.18 ns (run 012), and the SRAM clock
+# pins count in the tree's skew, so the aim is kept at 0.18 ns and hold repair
+# covers the rest.
+set sram_lead 0.18
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp {^clk_\w+_sram_chain_\d+_\d+_buf$} $name]} continue

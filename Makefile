@@ -203,6 +203,20 @@ ROUTED_TIMING = $(foreach mode,func shift revb,$(foreach corner,slow fast,$(TIMI
 routed-timing: $(ROUTED_TIMING)
 revb-timing: $(TIMING)/routed_revb_slow.rpt $(TIMING)/routed_revb_fast.rpt
 
+# Revision B's port budgets as the timer applies them, against its sign-off
+# configuration's entries, which the sign-off's own sdc check does not bind
+# over the locked ones. The test runs the same check on revision A's
+# constraints, which must fail.
+BUDGET_CHECK = python3 scripts/check_port_budgets.py --config signoff/fmd_revb_ports.toml --ports 'fe_*' out_ready 'out_data*'
+.PHONY: revb-budgets revb-budgets-test
+revb-budgets: $(TIMING)/routed_revb_slow.rpt scripts/check_port_budgets.py
+	$(BUDGET_CHECK) --report $<
+
+revb-budgets-test: $(TIMING)/routed_func_slow.rpt scripts/check_port_budgets.py
+	! $(BUDGET_CHECK) --report $< > $(TIMING)/budgets_test.txt
+	grep "^FAIL" $(TIMING)/budgets_test.txt | head -3
+	@echo "the budget check fails on revision A's constraints, as it must"
+
 $(TIMING)/routed_%.rpt: $(RESULTS)/6_final.odb $(FINAL_SPEF) $(wildcard constraints/*.sdc) flow/report_timing.tcl flow/read_parasitics.tcl
 	mkdir -p $(TIMING)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_routed_$* \
@@ -216,7 +230,7 @@ $(TIMING)/routed_%.rpt: $(RESULTS)/6_final.odb $(FINAL_SPEF) $(wildcard constrai
 # revision. Every check runs, and any failure fails the target. The checks are
 # called through MAKE_COMMAND, not MAKE, so that make -n only prints this
 # recipe.
-OWN_CHECKS = check-floorplan check-floorplan-test clocks clocks-test routed-timing revb-timing ir \
+OWN_CHECKS = check-floorplan check-floorplan-test clocks clocks-test routed-timing revb-timing revb-budgets revb-budgets-test ir \
   scan-shift scan-shift-test equiv xcheck revb-check revb-check-test equiv-revb views-check views-check-test
 signoff: final $(FLOW_WORK)/fmd_placed.def revb views
 	@status=0; \

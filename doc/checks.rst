@@ -1,9 +1,11 @@
-Equivalence and reset checks
-============================
+Own checks
+==========
 
-Two checks of our own run beside sign-off. The first proves that the netlist of the last layout
-stage equals the RTL. The second simulates the block in four states and shows that no control
-output is unknown once a reset has acted. Both are make targets (``make equiv`` and
+The project's own checks run beside sign-off and cover what the sign-off command does not
+measure. The first proves that the netlist of the last layout stage equals the RTL. The second
+simulates the block in four states and shows that no control output is unknown once a reset has
+acted. Later sections cover the clock tree, the routed timing of each mode, the static IR drop,
+the hand-off views and revision B. Both are make targets (``make equiv`` and
 ``make xcheck``), and the commands and job settings of the tools behind them are kept in
 ``tools/`` (the equivalence make include with its scripts, and the four-state run script).
 Each target passes only on a clean result. A missing input, a tool that does not start, a time-out
@@ -209,3 +211,39 @@ the real DEF with a limit of 0. It passes only if all three fail.
 The sign-off's frozen check judges the same database against revision A as well, in
 signoff/fmd_revb.toml. The script is kept beside it because it runs in seconds and names each
 clock cell that changed, where the frozen check gives counts.
+
+Clock insertion and skew
+------------------------
+
+``make clocks`` times the final database at the slow corner with the routed parasitics that
+``flow/extract.tcl`` writes from the DEF (the sign-off's extraction, capacitance times 1.12). For
+each clock it takes the latency of every register clock pin and SRAM clock pin, midway between
+early and late arrival, and fails when the latest is over 3.0 ns (insertion), when the latest
+less the earliest is over 0.6 ns (skew), or when the output interface registers of ``u_out.u_port``
+stand later than 2.0 ns. The SRAM clock pins count in the skew, although each SRAM is clocked
+ahead of its interface registers on purpose, because the plan's 0.6 ns covers every sink of the
+tree. The report also gives each SRAM's lead over the mean of its own interface registers.
+``make clocks-test`` runs the check on the placed database, which has no tree, and passes only if
+the check fails there.
+
+Routed timing
+-------------
+
+``make routed-timing`` times the final database in the modes ``func``, ``shift`` and revision
+B's ``revb`` (``constraints/fmd_revb.sdc`` on revision A's layout), at the slow and the fast
+corner, one corner a session, with the same parasitics as the clock check and the capacitance
+scaled by 1.12 at the slow corner and 0.88 at the fast one. Any negative setup or hold slack
+fails. ``make revb-timing`` is the revision B part of it. The check was seen to fail in run 011
+on a layout whose hold ECO had run with both corners in one session (-0.003 ns at ``scan_in[0]``).
+
+Static IR drop
+--------------
+
+``make ir`` analyzes the grid of the final database at the typical corner, 1.2 V, with every net
+switching in a fifth of the core cycles, and feeds it only where the chip's TopMetal2 straps cross
+the block's TopMetal1 straps of the same net (``scripts/power_sources.py --vsrc``, the pitch of
+:doc:`integration`). Every layer gets the resistance of the technology LEF first. The check fails
+when either rail drops more than 3% of the supply, or when the analysis reports no worst-case drop
+for a rail. It stands beside the sign-off's own analysis, which takes the testbench's workload
+activity. The check was seen to fail in run 011, at 7.2% on VDD,
+while it still carried the timer's default activity through the logic.

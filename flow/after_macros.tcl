@@ -11,4 +11,43 @@ foreach blockage [$block getBlockages] {
 }
 puts "macros: $removed placement blockages of the macro placer removed"
 
+# The slots of about 3.7 um between neighbouring SRAMs (the pairs of the
+# tower, u_hist1 beside u_coef2) have few tracks between the macros' own
+# obstructions, and the global router ran nets through the one beside u_coef2
+# a track over its capacity (run 013). Signal layers are blocked there.
+set slot_limit [expr {10.0 * [$block getDbUnitsPerMicron]}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getBBox]
+  }
+}
+set slots 0
+foreach a $macros {
+  foreach b $macros {
+    if {$a eq $b} continue
+    # b east of a, overlapping in y
+    set gap [expr {[$b xMin] - [$a xMax]}]
+    set y0 [expr {max([$a yMin], [$b yMin])}]
+    set y1 [expr {min([$a yMax], [$b yMax])}]
+    if {$gap > 0 && $gap < $slot_limit && $y1 > $y0} {
+      foreach layer {Metal2 Metal3 Metal4 Metal5} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$a xMax] $y0 [$b xMin] $y1
+      }
+      incr slots
+    }
+    # b north of a, overlapping in x
+    set gap [expr {[$b yMin] - [$a yMax]}]
+    set x0 [expr {max([$a xMin], [$b xMin])}]
+    set x1 [expr {min([$a xMax], [$b xMax])}]
+    if {$gap > 0 && $gap < $slot_limit && $x1 > $x0} {
+      foreach layer {Metal2 Metal3 Metal4 Metal5} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 [$a yMax] $x1 [$b yMin]
+      }
+      incr slots
+    }
+  }
+}
+puts "macros: signal layers blocked in $slots slots between SRAMs"
+
 source [file join [file dirname [info script]] pins.tcl]

@@ -25,6 +25,11 @@ export CORNERS = slow fast
 export FLOOR_UTILIZATION = 53
 export FLOOR_ASPECT = 1.5
 export CORE_MARGIN = 10.0
+# The outline was frozen at the RTL freeze (d1fd9f2), where 53% gave this
+# core, and joined the limits as the die area. The memory test's extra read
+# register would otherwise widen the core by one site step.
+export FLOOR_CORE_WIDTH = 2317.44
+export FLOOR_CORE_HEIGHT = 1546.02
 export MACRO_PLACE_HALO = 10 10
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl

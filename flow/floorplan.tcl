@@ -46,6 +46,14 @@ set aspect $::env(FLOOR_ASPECT)
 set core_area [expr {($cell_area + $macro_area) / $target}]
 set width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
 set height [expr {ceil($width / $aspect / $row_height) * $row_height}]
+
+# Once the outline is frozen, the core keeps its size whatever the netlist's
+# area, and the utilization is only reported.
+if {[info exists ::env(FLOOR_CORE_WIDTH)] && $::env(FLOOR_CORE_WIDTH) ne ""} {
+  set width $::env(FLOOR_CORE_WIDTH)
+  set height $::env(FLOOR_CORE_HEIGHT)
+  puts "floorplan: core $width by $height um, the outline frozen with the RTL"
+}
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
 
 # The margin is rounded up to whole sites and rows, so that the rows and

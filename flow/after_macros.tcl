@@ -14,7 +14,7 @@ puts "macros: $removed placement blockages of the macro placer removed"
 # The slots of about 3.7 um between neighbouring SRAMs (the pairs of the
 # tower, u_hist1 beside u_coef2) have few tracks between the macros' own
 # obstructions, and the global router ran nets through the one beside u_coef2
-# a track over its capacity (run 013). Signal layers are blocked there.
+# a track over its capacity (run 012). Signal layers are blocked there.
 set slot_limit [expr {10.0 * [$block getDbUnitsPerMicron]}]
 set macros {}
 foreach inst [$block getInsts] {

@@ -247,3 +247,16 @@ when either rail drops more than 3% of the supply, or when the analysis reports 
 for a rail. It stands beside the sign-off's own analysis, which takes the testbench's workload
 activity. The check was seen to fail in run 011, at 7.2% on VDD,
 while it still carried the timer's default activity through the logic.
+
+Revision B's port budgets
+-------------------------
+
+``make revb-budgets`` reads the routed timing report of revision B's constraints at the slow
+corner and takes the external delay of every path that starts at an input port or ends at an
+output port. Each delay must be at least the share of its clock's period that the matching entry
+of ``signoff/fmd_revb_ports.toml`` gives (52% for the front end and the output stream, 50% for
+``out_ready``), and the front end, ``out_ready`` and ``out_data`` must each be judged on some
+path. The sign-off's own sdc check cannot stand in for it: under ``signoff/fmd_revb.toml`` it
+passes revision A's constraints as well, so the revision B entries bind nothing over the locked
+ones (tb/pending). ``make revb-budgets-test`` runs the check on revision A's constraints, where it
+must fail.

@@ -479,7 +479,7 @@ much p-well between their buried n-layers.
      - only the SRAM interface registers and their hold cells in the channels
      - ``u_dec0`` facing south at the top, then the pairs ``u_dec1``/``u_dec2``,
        ``u_loop1`` (MX) over ``u_loop0`` (R0) so that ``u_loop0`` faces the discriminator,
-       ``u_bin0``/``u_bin1``, ``u_xform0``/``u_xform1``, with channels of 125 um and a 15 um routing
+       ``u_bin0``/``u_bin1``, ``u_xform0``/``u_xform1``, with channels of 125 um and a 22 um routing
        corridor along the east edge
    * - West of the tower, north to south
      - stereo and RDS decoder, discriminator, transform, each beside its memories
@@ -503,7 +503,10 @@ detector and loop filter spread over the die can't close in six stages.
 
 The tower channels were first planned at about 100 um. Global routing then overflowed at their
 west mouths, where each channel carries about 450 pin nets against about 440 tracks, so they grew
-to 125 um (runs/007). The tower's west edge sits on the router's 7.2 um tiles.
+to 125 um (runs/007). The tower's west edge sits on the router's 7.2 um tiles. The corridor east
+of the tower has no rows, so that it carries only the wires that pass round a pair, and the
+signal layers are blocked in the 3.7 um slots between neighbouring SRAMs, where the router had
+squeezed clock and data nets beside ``u_coef2`` (runs/011, runs/012).
 
 Clock tree
 ----------
@@ -515,8 +518,10 @@ trunk: a buffered route on Metal4 and Metal5 at double width from the clock pin 
 centroid of the sinks, and then a balanced tree with leaves of at most eight sinks (the library's
 fanout limit). The output interface registers hang on an early branch (at most 2.0 ns), and the
 rest of the tree stays within 2.6 ns, so skew stays within 0.6 ns. Each SRAM is clocked ahead of
-its interface registers by the offset derived under Read timing. The flow aims at 0.25 ns on
-estimated wires, which comes to 0.18 to 0.41 ns once routed (runs/008). ``clk_fe`` and ``clk_reg`` get
+its interface registers by the offset derived under Read timing. The flow aims at 0.18 ns on
+estimated wires, which comes to 0.08 to 0.41 ns once routed, and puts the output interface
+registers 0.2 ns ahead of the tree but never later than 1.95 ns (runs/012). Skew and insertion
+are measured on the sign-off's extraction at the slow corner. ``clk_fe`` and ``clk_reg`` get
 small local trees near their edges.
 
 The early branch exists for revision B. Its output budget is 7.30 x 0.48 - 0.219 = 3.285 ns. With

@@ -14,10 +14,10 @@ edge.
 
    * - Chain
      - Clock
-     - Flops (placed design)
+     - Flops (run 013)
    * - 0 to 5
      - ``clk_core``
-     - 1,393 or 1,394 each, 8,361 in all
+     - 1,413 or 1,414 each, 8,480 in all
    * - 6
      - ``clk_fe``
      - 472
@@ -25,7 +25,7 @@ edge.
      - ``clk_reg``
      - 69
 
-That is all 8,902 flops of the placed design. The stitching writes the order of every chain to
+That is all 9,021 flops of the design. The stitching writes the order of every chain to
 ``scan_chains.txt`` beside the placed database and a summary to ``scan_chains.rpt`` among its
 reports.
 
@@ -62,22 +62,22 @@ functional input low, and starts every flop from a random value. Each chain gets
 pseudo-random pattern of 2L + 16 bits. After L edges the pattern starts to come out, and the
 testbench compares the next L + 16 bits with what went in, so every flop passes every one of
 those bits. For chain 7 that is 85 bits compared in 154 cycles. All chains shift together for
-2 x 1,394 + 16 = 2,804 cycles (140 us).
+2 x 1,414 + 16 = 2,844 cycles (142 us).
 
-.. list-table:: Placed design
+.. list-table:: Final netlist of run 013
    :header-rows: 1
 
    * - Chain
      - Flops
      - Bits compared
      - Mismatches
-   * - 0, 2, 4
-     - 1,393
-     - 1,409
+   * - 0, 1, 3, 4
+     - 1,413
+     - 1,429
      - 0
-   * - 1, 3, 5
-     - 1,394
-     - 1,410
+   * - 2, 5
+     - 1,414
+     - 1,430
      - 0
    * - 6
      - 472

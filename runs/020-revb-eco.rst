@@ -1,6 +1,9 @@
 020: revision B by ECO on revision A's routed database
 ======================================================
 
+The ECO was first written and tried on run 009's database, below. The section "On run 013" at
+the end gives the build and sign-off of the released revision B.
+
 Revision B moves the output stream (``out_valid``, ``out_ready``, ``out_data[39:0]``) from the
 north edge to the north half of the east edge and tightens its budgets to 52% (outputs) and 50%
 (``out_ready``), with the front-end inputs at 52%. The RTL and the clock tree stay as they are.
@@ -103,3 +106,38 @@ constraints/fmd_func.sdc (40% and 45%) passed sign-off's sdc check, with the bud
 included first and again with it included last. So the 52%, 50% and 52% budgets rest on
 constraints/fmd_revb.sdc alone until that is settled, and the sdc check's pass on revision B
 says nothing about them.
+
+On run 013
+----------
+
+``make revb`` ran the same scripts on revision A of run 013 (flow of a32efce) without a change:
+the ports, port buffers and clock cells were found by query. It made 40 of revision A's output
+delay cells buffers, added 42 buffers beside the moved pins and routed 124 nets again, and the
+global and detailed routes ended clean::
+
+   revb: 42 pins on the east edge from y 1426.49 down, pitch 2.52 um
+   revb: 40 delay cells at the output ports made buffers
+   revb: 124 nets to route again
+   revb: global route, no overflow
+
+.. list-table:: Revision B of run 013 against revision A
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells added, resized, moved, removed (``make revb-check``)
+     - 42, 40, 0, 0 (82 of 1,500)
+   * - Clock cells compared, clock sinks on their revision A leaf
+     - 1,825 with no difference, 9,061 of 9,061
+   * - Routed timing with revision B's constraints (``make revb-timing``)
+     - setup +0.515 ns (slow), hold +0.035 ns (fast)
+   * - Port budgets as applied (``make revb-budgets``)
+     - front end 52%, ``out_ready`` 50%, output stream 52%
+   * - Equivalence of the final netlist with the RTL (``make equiv-revb``)
+     - equivalent
+   * - Full sign-off (``signoff run signoff/fmd_revb.toml --record``)
+     - SIGNOFF PASS fmd_revb, 30 checks passed: setup +0.521 ns (slow), hold +0.035 ns (fast), 81.9 mW, static drop 0.16%, 0 DRC markers, LVS clean, 72,203 cells placed
+
+The sign-off's frozen check compared the clock tree, placement, logic, ports and outline with
+revision A's final DEF and passed all five without an exception. Its sdc check cannot judge the
+revision B budgets (tb/pending), so ``make revb-budgets`` stands in for it.

@@ -231,7 +231,7 @@ $(TIMING)/routed_%.rpt: $(RESULTS)/6_final.odb $(FINAL_SPEF) $(wildcard constrai
 # called through MAKE_COMMAND, not MAKE, so that make -n only prints this
 # recipe.
 OWN_CHECKS = check-floorplan check-floorplan-test clocks clocks-test routed-timing revb-timing revb-budgets revb-budgets-test ir \
-  scan-shift scan-shift-test equiv xcheck revb-check revb-check-test equiv-revb views-check views-check-test
+  scan-shift scan-shift-test scan-shift-revb equiv xcheck revb-check revb-check-test equiv-revb views-check views-check-test
 signoff: final $(FLOW_WORK)/fmd_placed.def revb views
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
@@ -259,6 +259,13 @@ $(SCAN_WORK)/scan_shift.pass: $(RESULTS)/6_final.def $(SCAN_SCRIPTS)
 
 scan-shift-test: $(SCAN_WORK)/scan_shift.pass
 	scripts/scan_shift/broken_chain.sh $(SCAN_WORK)
+
+# the same shift through revision B's final netlist
+.PHONY: scan-shift-revb
+scan-shift-revb: $(SCAN_WORK)-revb/scan_shift.pass
+
+$(SCAN_WORK)-revb/scan_shift.pass: $(FLOW_WORK)/revb/6_final.def $(SCAN_SCRIPTS)
+	LAYOUT_TOOL="$(PNR_RUN) -threads 2" scripts/scan_shift/run.sh $< $(SCAN_WORK)-revb
 
 # Static IR drop of the final layout, fed at the chip's TopMetal2 crossings
 .PHONY: ir

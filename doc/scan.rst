@@ -93,6 +93,9 @@ stitching's own listing flop for flop. The same test also passed on a netlist ta
 tree synthesis, where the flops sit behind buffered clock trees, so the zero-delay cell models
 show no race between a flop and the next one on a later clock branch.
 
+``make scan-shift-revb`` runs the same shift through revision B's final netlist, whose chains are
+revision A's (run 020: all eight chains, 9,021 flops, no mismatch).
+
 ``make scan-shift-test`` shows that the check fails on a broken chain. ``broken_chain.sh`` takes a
 copy of the netlist from the last passing run and breaks chain 7 at its middle flop in two ways.
 In the first, that flop takes its scan input from the net before its neighbour, so one flop drops

@@ -184,3 +184,93 @@ out). The commit is the one whose RTL was built.
      - 0 (router), 0 (decks)
      - 1.122
      - 68,052
+   * - `010 <010-size-by-unit.rst>`_, synthesis by unit
+     - ee8a839
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - not counted
+     - 53,466 (synthesis, units kept)
+   * - `011 <011-closure-margins.rst>`_, r1, memory test read registered
+     - 40c677b
+     - GDS
+     - not read
+     - not read
+     - +0.017 before the ECO
+     - 12 gcell edges
+     - 0 (router)
+     - not counted
+     - not counted
+   * - `011 <011-closure-margins.rst>`_, r7, hold ECO one corner a session
+     - 40c677b
+     - GDS
+     - +0.254
+     - 0
+     - +0.032
+     - 24 gcell edges
+     - 0 (router)
+     - not counted
+     - not counted
+   * - `011 <011-closure-margins.rst>`_, r10, slew limit and setup margin
+     - 40c677b
+     - GDS
+     - +0.458
+     - 0
+     - +0.040
+     - 0
+     - 0 (router)
+     - not counted
+     - not counted
+   * - `012 <012-extraction-skew-outline.rst>`_, a1, flow of b4811e7
+     - 40c677b
+     - GDS, full sign-off
+     - +0.52 (flow)
+     - 0
+     - -0.003 (sign-off)
+     - 0
+     - 0 (router)
+     - not counted
+     - not counted
+   * - `012 <012-extraction-skew-outline.rst>`_, a4, frozen outline, slots blocked
+     - 40c677b
+     - GDS
+     - +0.515 (flow)
+     - 0
+     - +0.035 (flow)
+     - 0
+     - 0 (router)
+     - not counted
+     - not counted
+   * - `013 <013-signed-layout.rst>`_, revision A signed off
+     - 40c677b
+     - GDS, full sign-off, SIGNOFF PASS
+     - +0.521
+     - 0
+     - +0.035
+     - 0
+     - 0 (router), 0 (decks)
+     - 1.188
+     - 72,161
+   * - `020 <020-revb-eco.rst>`_, revision B by ECO on run 013
+     - 40c677b
+     - GDS, full sign-off, SIGNOFF PASS
+     - +0.521
+     - 0
+     - +0.035
+     - 0
+     - 0 (router), 0 (decks)
+     - 1.188
+     - 72,203
+   * - `030 <030-release.rst>`_, release runs and make signoff from a clean checkout
+     - 40c677b
+     - GDS, full sign-off of both revisions
+     - see record
+     - 0
+     - see record
+     - 0
+     - see record
+     - 1.188
+     - 72,161

@@ -135,6 +135,8 @@ global and detailed routes ended clean::
      - front end 52%, ``out_ready`` 50%, output stream 52%
    * - Equivalence of the final netlist with the RTL (``make equiv-revb``)
      - equivalent
+   * - Scan shift through the final netlist (``make scan-shift-revb``)
+     - 8 of 8 chains, 9,021 flops, no mismatch
    * - Full sign-off (``signoff run signoff/fmd_revb.toml --record``)
      - SIGNOFF PASS fmd_revb, 30 checks passed: setup +0.521 ns (slow), hold +0.035 ns (fast), 81.9 mW, static drop 0.16%, 0 DRC markers, LVS clean, 72,203 cells placed
 

@@ -550,4 +550,4 @@ Sign-off
 There is one level, ``fmd``, configured in signoff/fmd.toml with the specification's limits in
 signoff/fmd.limits.toml. Revision B gets its own configuration with its own port budgets, the
 same limits and a frozen table against revision A. What is not yet met is listed in
-signoff/pending with its figure.
+tb/pending with its figure.

@@ -14,16 +14,17 @@ with the output stream on the north half of the east edge.
 
 ## Release 1.0
 
-Release 1.0 is commit @RELEASE@. Its layouts are built by `make signoff` from that commit's
-files, and the figures below come from run 013 (revision A) and run 020 (revision B), built from
-the flow of commit a32efce, whose layouts are identical cell for cell (DEF checksums) to those that
-a clean checkout builds (runs/030). The RTL is frozen at d1fd9f2 with one change that the closure
+This is release 1.0 (tag v1.0). Its figures come from commit 4426e94: run 013 (revision A) and
+run 020 (revision B), whose layouts the flow of a32efce built and whose full sign-off that commit
+recorded in runs/signoff.csv. A clean checkout builds the same layouts, with equal DEFs, and
+signs them off again (runs/030). The RTL is frozen at d1fd9f2 with one change that the closure
 asked for, the memory test's read register of 40c677b.
 
 The design is signed off. The full sign-off of run 013 ends `SIGNOFF PASS fmd` (29 checks
 passed) and `SIGNOFF PASS fmd_revb` (30 passed), and the project's own checks pass on both
-revisions. The release runs (`signoff run ... --release`) and the `make signoff` run from a clean
-checkout are recorded in runs/030.
+revisions. The release runs end `SIGNOFF PASS fmd: 30 passed` and `SIGNOFF PASS fmd_revb: 31
+passed`, the record check included, and `make signoff` from a clean checkout is recorded in
+runs/030.
 
 | Target (specification) | Limit | Revision A | Revision B | Where |
 |---|---|---|---|---|

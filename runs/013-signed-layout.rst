@@ -49,7 +49,7 @@ The project's own checks passed on the same layout:
 
 The tower channels hold 41 to 46% of cells and the two loop regions 58% and 54% (density by region
 on the final DEF, ``scripts/density_map.py``), against the 84% that the review's case R9 found for
-the first plan. A clean checkout of @COMMIT@ built the same layouts, with equal DEFs for both
+the first plan. A clean checkout of 4426e94 built the same layouts, with equal DEFs for both
 revisions (runs/030).
 
 .. image:: 013-final-layout.png

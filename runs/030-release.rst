@@ -25,7 +25,14 @@ so the release runs repeat the figures of runs 013 and 020.
 revision A from the RTL to GDS, revision B from it by the ECO and the views of both, ran the
 project's own checks and the sign-off of both configurations::
 
-@CLEAN_LINES@
+   SIGNOFF PASS fmd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS fmd_revb: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+No own check failed. The clone stands outside the project's parent folder, so the lock check had
+nothing to compare and counts as not applicable there; it passed in the release runs above. In that
+clone the build (``make final revb views``, 8.5 minutes) and then the own checks ran first as
+separate make targets, and ``make signoff`` found them up to date, ran the own checks that always
+run and the two sign-offs, in 105 minutes with the release runs beside it on the same machine.
 
 The final DEFs of both revisions in that clone are byte for byte those of run 013 and run 020
 (MD5 6d01bfdc42a5caafe3e92cccc5c3de20 for revision A and 2d90e2faed3d65635a97fb88cd02510b for

@@ -23,6 +23,7 @@ all: place timing def check-floorplan check-floorplan-test final clocks routed-t
 include tools/tools.mk
 include tools/equivalence.mk
 -include tb/bench.mk
+include tests/unit/unit.mk
 include eco/eco.mk
 include flow/views.mk
 

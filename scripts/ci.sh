@@ -27,6 +27,11 @@ signoff_function() {
 }
 
 step "model cases match the model" python3 model/make_cases.py --check
+step "channelizer unit bench" make unit-channelizer
+step "discriminator unit bench" make unit-disc
+step "stereo decoder unit bench" make unit-stereo
+step "RDS decoder unit bench, block sync and blocks" make unit-rds
+step "control unit benches (fifo, regs, bist, macros, out)" make unit-control
 step "sign-off function checks (testbench, coverage, mutants)" signoff_function
 step "flow through placement, floorplan check, early sign-off" make ci
 step "equivalence of the placed netlist with the RTL" make equiv

@@ -23,15 +23,16 @@ SRAM_MODELS = [
     "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
 ]
 
+# FMD_RTL points to another RTL folder
+RTL_DIR = pathlib.Path(os.environ.get("FMD_RTL", ROOT / "rtl"))
 RTL = [
-    "rtl/fmd_pkg.sv",
-    "rtl/fmd_sram_1p.sv",
-    "rtl/fmd_sram_2p.sv",
-    "rtl/fmd_polyphase.sv",
-    "rtl/fmd_xform_kernel.sv",
-    "rtl/fmd_xform.sv",
-    "rtl/fmd_binbuf.sv",
-    "tests/unit/channelizer/tb_chan.sv",
+    "fmd_pkg.sv",
+    "fmd_sram_1p.sv",
+    "fmd_sram_2p.sv",
+    "fmd_polyphase.sv",
+    "fmd_xform_kernel.sv",
+    "fmd_xform.sv",
+    "fmd_binbuf.sv",
 ]
 
 
@@ -69,7 +70,8 @@ def build(taps, folder):
         "-j", "2", "--threads", "1", "+define+FUNCTIONAL",
         "--top-module", "tb_chan", f"-GTAPS={taps}", "--Mdir", str(folder / "obj"), "-o", "tb_chan",
     ]
-    command += [str(ROOT / f) for f in RTL]
+    command += [str(RTL_DIR / f) for f in RTL]
+    command.append(str(ROOT / "tests/unit/channelizer/tb_chan.sv"))
     for model in SRAM_MODELS:
         command += ["-v", str(sram_dir / model)]
     (folder / "obj").mkdir(parents=True, exist_ok=True)

@@ -1,11 +1,12 @@
 #!/bin/bash
 # Control unit benches: sample FIFO, register port, memory test access, output stream.
-# Usage: run.sh [bench ...]. FMD_PKG and FMD_RTL point to another package file or RTL folder.
+# Usage: run.sh [bench ...]. FMD_PKG and FMD_RTL point to another package file or RTL folder,
+# BUILD_DIR to another output folder.
 set -u
 top=$(git -C "$(dirname "$0")" rev-parse --show-toplevel)
 rtl=${FMD_RTL:-$top/rtl}
 here=$top/tests/unit/control
-out=$top/build/ctrl/unit
+out=${BUILD_DIR:-$top/build/ctrl/unit}
 pkg=${FMD_PKG:-$rtl/fmd_pkg.sv}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
@@ -35,7 +36,7 @@ for bench in $benches; do
   timeout 120 "$out/obj_$bench/sim" > "$log" 2>&1
   status=$?
   grep -v "^- " "$log" | tail -n 20
-  if [ $status -eq 0 ] && grep -q "tb_$bench: [0-9]* passed, 0 failed" "$log"; then
+  if [ $status -eq 0 ] && grep -q "^tb_$bench: [1-9][0-9]* passed, 0 failed$" "$log"; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))

@@ -1,15 +1,17 @@
 #!/bin/bash
 # fmd_disc unit bench: model-made cases, RTL run in Verilator, bit-exact MPX compare
+# FMD_RTL points to another RTL folder, BUILD_DIR to another output folder.
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
+rtl=${FMD_RTL:-$root/rtl}
 build=${BUILD_DIR:-$root/build/disc/unit}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 
 # generated table must match its generator
-(cd "$root/model" && python3 -m fmd_model.disc sine) | diff -q - "$root/rtl/fmd_disc_sine.sv"
+(cd "$root/model" && python3 -m fmd_model.disc sine) | diff -q - "$rtl/fmd_disc_sine.sv"
 
 python3 "$here/gen.py" --out "$build/default" --bursts 10
 python3 "$here/gen.py" --out "$build/gains" --bursts 8 --kp 2 --ki 4 --seed 2
@@ -18,7 +20,7 @@ python3 "$here/gen.py" --out "$build/corrupt" --bursts 4 --corrupt
 
 verilator --binary --timing -sv -j 2 --top-module tb_disc -Mdir "$build/obj" -o tb_disc \
   -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
-  "$root/rtl/fmd_pkg.sv" "$root/rtl/fmd_sram_1p.sv" "$root"/rtl/fmd_disc*.sv \
+  "$rtl/fmd_pkg.sv" "$rtl/fmd_sram_1p.sv" "$rtl"/fmd_disc*.sv \
   "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$here/tb_disc.sv" > "$build/verilate.log" 2>&1 || { tail -20 "$build/verilate.log"; exit 1; }
 

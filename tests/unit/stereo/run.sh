@@ -1,16 +1,18 @@
 #!/bin/bash
 # fmd_stereo unit bench: model-made cases, RTL run in Verilator, bit-exact compare
+# FMD_RTL points to another RTL folder, BUILD_DIR to another output folder.
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
+rtl=${FMD_RTL:-$root/rtl}
 build=${BUILD_DIR:-$root/build/stereo/unit}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 
 # generated tables must match their generator
-(cd "$root/model" && python3 -m fmd_model.stereo sine) | diff -q - "$root/rtl/fmd_stereo_sine.sv"
-(cd "$root/model" && python3 -m fmd_model.stereo taps) | diff -q - "$root/rtl/fmd_stereo_taps.sv"
+(cd "$root/model" && python3 -m fmd_model.stereo sine) | diff -q - "$rtl/fmd_stereo_sine.sv"
+(cd "$root/model" && python3 -m fmd_model.stereo taps) | diff -q - "$rtl/fmd_stereo_taps.sv"
 (cd "$root/model" && python3 -c "
 from fmd_model import stereo
 assert (stereo.decimator_design() == stereo.DECIMATOR_TAPS).all(), 'decimator taps differ from their design'
@@ -22,7 +24,7 @@ python3 "$here/gen.py" --out "$build/corrupt" --bursts 80 --kp 0 --ki 4 --thresh
 
 verilator --binary --timing -sv -j 2 --assert --top-module tb_stereo -Mdir "$build/obj" -o tb_stereo \
   -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
-  "$root/rtl/fmd_pkg.sv" "$root/rtl/fmd_sram_1p.sv" "$root"/rtl/fmd_stereo*.sv \
+  "$rtl/fmd_pkg.sv" "$rtl/fmd_sram_1p.sv" "$rtl"/fmd_stereo*.sv \
   "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$here/tb_stereo.sv" > "$build/verilate.log" 2>&1 || { tail -20 "$build/verilate.log"; exit 1; }

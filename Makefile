@@ -54,7 +54,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS)
 
 # placement: scan stitching after the first global placement, then the
 # timing-driven placement, repair and legalization
-PLACE_SCRIPTS = flow/first_placement.tcl flow/scan_stitch.tcl flow/regions.tcl flow/repair_placed.tcl
+PLACE_SCRIPTS = flow/first_placement.tcl flow/read_registers.tcl flow/scan_stitch.tcl flow/regions.tcl flow/repair_placed.tcl
 place: $(RESULTS)/3_place.odb
 
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
@@ -132,7 +132,7 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
 # detailed route with antenna repair
 route: $(RESULTS)/5_2_route.odb
 
-$(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb flow/config.mk flow/eco_hold.tcl flow/kit_resistance.tcl \
+$(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb flow/config.mk flow/fill.tcl flow/eco_hold.tcl flow/kit_resistance.tcl \
   flow/extract.tcl flow/read_parasitics.tcl flow/write_def.tcl
 
 # The hold ECO after the route runs once for each corner, in a session of its

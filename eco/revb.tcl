@@ -102,6 +102,11 @@ release_held $held
 check_placement
 check_clock_cells $before $clock_cells
 
+# decoupling and fill cells back into the gaps, ahead of routing as in
+# revision A
+filler_placement $::env(FILL_CELLS)
+global_connect
+
 # nets whose pins changed or moved lose their wires
 set touched [touched_nets $before $pins_before]
 foreach net $port_nets {
@@ -126,7 +131,7 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $out_dir/revb_antennas.rpt
 
-# refill and the supplies of the new cells
+# gaps that the antenna repair left, and the supplies of the new cells
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

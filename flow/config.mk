@@ -57,9 +57,14 @@ export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 400
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/after_cts.tcl
 export FLOW_SDC = $(PROJECT_DIR)/constraints/fmd_flow.sdc
-export SETUP_SLACK_MARGIN = 0.45
+# With the SRAM read registers at their pins (run 033), the paths that bind
+# are long logic and fanout paths whose routed slack follows the margin that
+# the repair aims for.
+export SETUP_SLACK_MARGIN = 0.55
 export HOLD_SLACK_MARGIN = 0.1
 
-# routing
+# routing. The gaps are filled ahead of detailed routing, with decoupling
+# cells wherever one fits and plain fill in the rest, widest first.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
-export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/fill.tcl
+export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1

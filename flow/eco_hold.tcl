@@ -37,11 +37,17 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Decoupling and fill cells take every gap, so they leave for the repair
+# and come back into the gaps that remain before the nets are routed again.
+remove_fillers
+
 # Only the ends under the margin are mended, and no further than the margin,
 # with no cell moved but the new ones.
 global_route -start_incremental
 repair_timing -hold -hold_margin $margin -hold_beyond 0 -hold_missed_only -skip_cell_moves -verbose
 detailed_placement
+filler_placement $::env(FILL_CELLS)
+global_connect
 check_placement
 
 # nets of new, resized or moved cells lose their wires and are routed again
@@ -49,6 +55,9 @@ set touched [dict create]
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
   if {[dict exists $places $name] && [dict get $places $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
   }

@@ -15,4 +15,11 @@ set options {}
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4 TopVia1 TopVia2 TopMetal1 TopMetal2} {
   lappend options -display_option [list "Layers/$layer" false]
 }
+# Fill and decoupling cells cover the free area, so they are hidden.
+lappend options -display_option [list "Instances/Physical/Fill cell" false]
+
+# PICTURE_AREA, in um, draws part of the die instead.
+if {[info exists ::env(PICTURE_AREA)]} {
+  lappend options -area $::env(PICTURE_AREA)
+}
 save_image -width 800 {*}$options $::env(PICTURE_OUT)

@@ -2,9 +2,9 @@
 # (u_disc.u_loop) and the pilot loop (u_stereo.u_pilot), each get a compact
 # region that holds the loop's registers and the logic that serves them
 # alone, centred where the first global placement put them and sized for a
-# density of 55%. Every SRAM's read data flops get a band along its pin edge,
-# so that read data is captured next to the macro. The request flops stay
-# free, since a full cycle covers their wire to the macro.
+# density of 55%. The SRAMs' read data flops stand at fixed sites by their
+# pins (flow/read_registers.tcl). The request flops stay free, since a full
+# cycle covers their wire to the macro.
 
 # Instances whose every output load lies inside the set, found backwards from
 # the registers' inputs, so logic shared with the rest of the design stays out.
@@ -90,7 +90,7 @@ proc loop_region {name pattern} {
   set y0 [expr {max([$core yMin], min([$core yMax] - $height, $y0))}]
 
   # The box keeps 50 um from every macro, clear of the macro's keep-out and
-  # of the read data band beside it. It moves away from the macro on the
+  # of the read data flops beside it. It moves away from the macro on the
   # side where the overlap is smallest.
   set clearance [expr {50 * $dbu}]
   foreach macro [$block getInsts] {
@@ -123,51 +123,5 @@ proc loop_region {name pattern} {
     [expr {double($x0 + $width) / $dbu}] [expr {double($y0 + $height) / $dbu}]]
 }
 
-# Band of at most 40 um below an R0 macro or above an MX one, past its
-# 10 um keep-out, sized for the read data flops at a density of 50%.
-proc interface_region {macro} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set prefix [regsub {\.g_\w+\.u_macro$} [$macro getName] ""]
-  set flops {}
-  set area 0.0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string first "$prefix." $name] == 0 && [string match *rdata_q* $name] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-      lappend flops $inst
-      set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
-    }
-  }
-  if {[llength $flops] == 0} {
-    error "regions: no read data flops for $prefix"
-  }
-  set box [$macro getBBox]
-  set width [expr {[$box xMax] - [$box xMin]}]
-  set halo [expr {10 * $dbu}]
-  set depth [expr {min(40 * $dbu, max(15 * $dbu, round($area / 0.5 / $width)))}]
-  if {[$macro getOrient] eq "R0"} {
-    set y1 [expr {[$box yMin] - $halo}]
-    set y0 [expr {$y1 - $depth}]
-  } else {
-    set y0 [expr {[$box yMax] + $halo}]
-    set y1 [expr {$y0 + $depth}]
-  }
-  set name "[string map {. _} $prefix]_read"
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [$box xMin] $y0 [$box xMax] $y1
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $flops {
-    $group addInst $inst
-  }
-  puts [format "regions: %s %d flops, band %.1f um deep on the %s side" $name [llength $flops] \
-    [expr {double($depth) / $dbu}] [expr {[$macro getOrient] eq "R0" ? "south" : "north"}]]
-}
-
 loop_region discriminator_loop {u_disc.u_loop.*}
 loop_region pilot_loop {u_stereo.u_pilot.*}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    interface_region $inst
-  }
-}

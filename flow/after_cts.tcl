@@ -28,7 +28,7 @@ estimate_parasitics -placement
 # 1.3 ns slower once routed than estimated, on paths that had met (run 011).
 set_max_transition 0.75 [current_design]
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(TREE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -57,11 +57,14 @@ export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 400
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/after_cts.tcl
 export FLOW_SDC = $(PROJECT_DIR)/constraints/fmd_flow.sdc
-# With the SRAM read registers at their pins (run 033), the paths that bind
-# are long logic and fanout paths whose routed slack follows the margin that
-# the repair aims for.
-export SETUP_SLACK_MARGIN = 0.55
+export SETUP_SLACK_MARGIN = 0.45
 export HOLD_SLACK_MARGIN = 0.1
+
+# Setup margin of the repairs after the tree and at global route. With the
+# SRAM read registers at their pins (run 033), the paths that bind there are
+# long logic and fanout paths whose routed slack follows this margin. The
+# floorplan's repair, on the netlist before placement, keeps the 0.45 above.
+export TREE_SETUP_MARGIN = 0.55
 
 # routing. The gaps are filled ahead of detailed routing, with decoupling
 # cells wherever one fits and plain fill in the rest, widest first.

@@ -8,5 +8,8 @@ set_global_routing_layer_adjustment Metal2-Metal5 0.05
 # 0.1 ns further the stage added 3,900 hold buffers instead of 700.
 set ::env(HOLD_SLACK_MARGIN) [expr {$::env(HOLD_SLACK_MARGIN) + 0.05}]
 
+# setup margin as after the clock tree (flow/config.mk)
+set ::env(SETUP_SLACK_MARGIN) $::env(TREE_SETUP_MARGIN)
+
 # the flow's slew limit of the clock tree stage (flow/after_cts.tcl)
 set_max_transition 0.75 [current_design]

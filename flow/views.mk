@@ -106,3 +106,32 @@ PIN_TABLE_DEF_b = $(VIEWS_B_DB)/6_final.def
 pin-table: $(foreach revision,$(PIN_TABLE_REVISIONS),$(PIN_TABLE_DEF_$(revision)))
 	python3 scripts/pin_table.py $(foreach revision,$(PIN_TABLE_REVISIONS),--def $(revision)=$(PIN_TABLE_DEF_$(revision))) \
 	  -o doc/pins.rst
+
+# The views' constraints read back on each final database with the views'
+# own SPEF, at the slow and the fast corner, against the project's
+# constraints read the same way. Any difference over 1 ps fails.
+VIEWS_READBACK_DIR = $(VIEWS_WORK)/readback
+.PHONY: views-readback
+views-readback: views flow/views_readback.tcl
+	mkdir -p $(VIEWS_READBACK_DIR)
+	@status=0; \
+	for revision in $(VIEWS_REVISIONS); do \
+	  db=$$(if [ $$revision = a ]; then echo $(abspath $(VIEWS_A_DB)); else echo $(abspath $(VIEWS_B_DB)); fi); \
+	  for mode in func shift; do \
+	    project=constraints/fmd_$$mode.sdc; \
+	    if [ $$revision = b ] && [ $$mode = func ]; then project=constraints/fmd_revb.sdc; fi; \
+	    for corner in slow fast; do \
+	      for source in view project; do \
+	        sdc=$$(if [ $$source = view ]; then echo $(CURDIR)/$(VIEWS_DIR)/$$revision/fmd_$$mode.sdc; else echo $(CURDIR)/$$project; fi); \
+	        out=$(CURDIR)/$(VIEWS_READBACK_DIR)/$${revision}_$${mode}_$${corner}_$$source.txt; \
+	        rm -f $$out; \
+	        $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_readback.tcl RUN_LOG_NAME_STEM=readback_$${revision}_$${mode}_$${corner}_$$source \
+	          VIEWS_DB=$$db/6_final.odb READBACK_CORNER=$$corner READBACK_SDC=$$sdc \
+	          VIEWS_SPEF=$(CURDIR)/$(VIEWS_DIR)/$$revision/fmd_$$corner.spef READBACK_OUT=$$out > $$out.log 2>&1 \
+	          || { tail -5 $$out.log; status=1; }; \
+	      done; \
+	    done; \
+	  done; \
+	done; \
+	[ $$status -eq 0 ] && python3 scripts/compare_readback.py $(VIEWS_READBACK_DIR) --revisions $(VIEWS_REVISIONS) \
+	  | tee $(VIEWS_DIR)/readback.rpt

@@ -232,7 +232,8 @@ $(TIMING)/routed_%.rpt: $(RESULTS)/6_final.odb $(FINAL_SPEF) $(wildcard constrai
 # called through MAKE_COMMAND, not MAKE, so that make -n only prints this
 # recipe.
 OWN_CHECKS = check-floorplan check-floorplan-test clocks clocks-test routed-timing revb-timing revb-budgets revb-budgets-test ir \
-  scan-shift scan-shift-test scan-shift-revb equiv xcheck revb-check revb-check-test equiv-revb views-check views-check-test
+  scan-shift scan-shift-test scan-shift-revb equiv xcheck revb-check revb-check-test equiv-revb views-check views-check-test \
+  views-readback
 signoff: final $(FLOW_WORK)/fmd_placed.def revb views
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
@@ -279,3 +280,8 @@ $(FLOW_WORK)/ir/ir.rpt: $(RESULTS)/6_final.odb $(RESULTS)/6_final.def scripts/po
 	  IR_SDC=constraints/fmd_func.sdc IR_VSRC_DIR=$(CURDIR)/$(@D) IR_LIMIT_PCT=3 IR_REPORT=$(CURDIR)/$@ > $(@D)/ir.log 2>&1 \
 	  || { tail -20 $(@D)/ir.log; exit 1; }
 	cat $@
+
+# decoupling capacitance of the final layout, in all and by floorplan region
+.PHONY: decap
+decap: $(RESULTS)/6_final.def scripts/decap_report.py
+	python3 scripts/decap_report.py --def $< --lef $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_*.lef)

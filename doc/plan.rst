@@ -335,6 +335,11 @@ Read timing
 
 At the slow corner a macro's clock-to-output is 5.2 to 5.6 ns of the 7.30 ns period. We therefore
 capture every read-data bit in a register placed at the macro's pin edge, with no logic between.
+The flow puts each of these registers at a fixed site in one of the two rows nearest the pin edge,
+centred on its own data pin and in bit order (``flow/read_registers.tcl``). The registers are
+16.8 um wide and the data pins about 11 um apart, so neighbouring bits alternate between the two
+rows. The longer wire, from the register to the unit's logic, then falls into the next cycle,
+which has no macro delay in it (runs/033).
 A request presented in cycle c is registered at the end of c, sampled by the macro at the end of
 c+1, and its data is in the capture register during c+3. Every unit's schedule is built on this
 three-cycle latency.
@@ -479,7 +484,8 @@ much p-well between their buried n-layers.
      - ``u_hist0``, ``u_coef0``, ``u_coef1`` facing south, then a filter channel, then ``u_hist1``
        (MX) back to back on ``u_hist2`` (R0), with ``u_coef2`` beside them
    * - East edge, a tower from north to south
-     - only the SRAM interface registers and their hold cells in the channels
+     - only the SRAM interface registers, read registers at their pins, and their hold cells in
+       the channels
      - ``u_dec0`` facing south at the top, then the pairs ``u_dec1``/``u_dec2``,
        ``u_loop1`` (MX) over ``u_loop0`` (R0) so that ``u_loop0`` faces the discriminator,
        ``u_bin0``/``u_bin1``, ``u_xform0``/``u_xform1``, with channels of 125 um and a 22 um routing

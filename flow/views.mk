@@ -109,7 +109,8 @@ pin-table: $(foreach revision,$(PIN_TABLE_REVISIONS),$(PIN_TABLE_DEF_$(revision)
 
 # The views' constraints read back on each final database with the views'
 # own SPEF, at the slow and the fast corner, against the project's
-# constraints read the same way. Any difference over 1 ps fails.
+# constraints read the same way. A difference beyond the tolerances of
+# scripts/compare_readback.py fails.
 VIEWS_READBACK_DIR = $(VIEWS_WORK)/readback
 .PHONY: views-readback
 views-readback: views flow/views_readback.tcl
@@ -133,5 +134,6 @@ views-readback: views flow/views_readback.tcl
 	    done; \
 	  done; \
 	done; \
-	[ $$status -eq 0 ] && python3 scripts/compare_readback.py $(VIEWS_READBACK_DIR) --revisions $(VIEWS_REVISIONS) \
-	  | tee $(VIEWS_DIR)/readback.rpt
+	[ $$status -eq 0 ] || exit 1; \
+	python3 scripts/compare_readback.py $(VIEWS_READBACK_DIR) --revisions $(VIEWS_REVISIONS) > $(VIEWS_DIR)/readback.rpt; \
+	status=$$?; cat $(VIEWS_DIR)/readback.rpt; exit $$status

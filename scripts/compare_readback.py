@@ -5,7 +5,11 @@ import argparse
 import sys
 from pathlib import Path
 
-TOLERANCE = 0.001
+# The views' constraints tie each port budget to the register nearest the
+# mean clock arrival at the slow corner, where they are written. Read at the
+# fast corner, the project's constraints pick that corner's register, so fast
+# setup may differ by the spread of arrivals around the mean.
+TOLERANCE = {("slow", "setup"): 0.001, ("slow", "hold"): 0.001, ("fast", "setup"): 0.02, ("fast", "hold"): 0.001}
 
 
 def read(path):
@@ -33,11 +37,12 @@ def main():
             for corner in ("slow", "fast"):
                 view = read(args.folder / f"{revision}_{mode}_{corner}_view.txt")
                 project = read(args.folder / f"{revision}_{mode}_{corner}_project.txt")
-                same = all(abs(view[k] - project[k]) <= TOLERANCE for k in ("setup", "hold"))
+                same = all(abs(view[k] - project[k]) <= TOLERANCE[(corner, k)] for k in ("setup", "hold"))
                 failed += not same
                 print(f"{revision:<9} {mode:<6} {corner:<7} {view['setup']:>11.3f} {project['setup']:>8.3f} "
                       f"{view['hold']:>10.3f} {project['hold']:>8.3f}{'' if same else '  DIFFERENT'}")
-    print("PASS" if failed == 0 else f"FAIL: {failed} readings differ by more than {TOLERANCE} ns")
+    print("tolerance in ns: " + ", ".join(f"{corner} {kind} {value}" for (corner, kind), value in TOLERANCE.items()))
+    print("PASS" if failed == 0 else f"FAIL: {failed} readings differ by more than the tolerance")
     return 1 if failed else 0
 
 

@@ -195,12 +195,59 @@ The assertions in the RTL cover R5 (at most two coefficient reads a cycle), R7 (
 written before its last read) and R4 (no SRAM access next to a BIST_EN edge), and run in every
 run above.
 
+RDS run
+~~~~~~~
+
+Block sync needs two whole blocks, and none of the ten runs lasts long enough for one block. The
+``rds`` run reaches sync on 19 stations and takes 66.7 ms of signal, more than sign-off allows
+for all runs together, so it is kept out of sign-off's list and runs on its own
+(``make bench-rds``). Its case is written by model/make_rds_case.py into build/rds-top/cases and
+is not committed, because its samples alone take 6.8 MB. The same make target writes it again
+whenever the model changes.
+
+The case is the workload band from frame 6,850 (17.1 ms) on, 26,664 frames long, as a receiver
+switched on in the middle of a broadcast would see it. Gains and pilot threshold keep their reset
+values. In the test band every station's blocks end within one bit of each other, so the first
+stations take sync at the end of the second whole block, and the case starts just before a block
+begins. Station 44 is the first in sync, at frame 17,831 (44.6 ms). Its next block is sent with
+one information bit flipped, so the decoder must miss it while in sync. Stations 28, 29 and 33
+hold their sync through a good block in the same round, and 16 more stations take sync by the
+end. Among them are stations 10 and 15, the slowest of the band. The shortest such case found
+starts 300 frames later and is 1.5% shorter, but leaves station 10 out of sync (run 032).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - What must hold
+   * - Output stream
+     - All 160,006 words bit for bit, 22 of them RDS words. Station 44 sends no word for its
+       missed block. By frame 11,264 all 47 stereo stations show their pilot, so from then on
+       every audio word carries the decoded L-R.
+   * - Flags at checkpoints
+     - At 27 checkpoints (every 1,024 frames and the frame after the first sync) the input
+       pauses after frame F - 1 until that frame's words are out. RDS_SYNC and PILOT_PRESENT
+       must then equal the model's flags after each station's last burst before frame F
+       (rds.sync.hex and rds.pilot.hex).
+   * - End of the case
+     - The checks of every run, with RDS_SYNC (19 stations) and PILOT_PRESENT from the count
+       file.
+   * - Decoder state
+     - The 480 state words read through memory test after the last frame, as in the state run.
+       The records show station 44 in sync with one miss counted and the offset after the
+       missed one expected, and the stations that held through a good block with none.
+
+The bench takes the case files from the folder given by ``+cases=DIR`` (tests/cases by default),
+and fails at the load when they are missing.
+
 Running
 -------
 
 ``make bench`` builds the bench in build/bench/ and runs all ten runs, printing a verdict and
 the time for each, and fails if any run fails. Sign-off runs the same ten, listed in
-design.json. ``make bench-NAME`` runs one. Each run's log is
+design.json. ``make bench-NAME`` runs one. ``make bench-rds`` runs the RDS run, after writing
+its case from the model when that is missing or older than the model. Each run's log is
 build/bench/NAME.log. The build follows sign-off: Verilator with ``--binary --timing``, the RTL
 files of rtl/ with the package first, the library clock gate model in sim/ and the SRAM models of
 the PDK with ``FUNCTIONAL`` defined. A run passes when its last line before the simulator's report
@@ -288,6 +335,11 @@ The ten runs take 5.1 s together in this build. In sign-off's own build (``signo
 signoff/fmd.toml -j 4 --only design,bench``, which passed) they took 7.1 s together, 2.4 s of it
 the state run, against the 40 s allowed. Building the bench takes about four minutes.
 
+The rds run passed in run 032 in 36 to 41 s for 66.7 ms of simulated time, with 160,006 words
+bit-exact (22 of them RDS words), 27 flag checkpoints and 480 state words equal to the model's.
+From an empty build folder ``make bench-rds`` took 5 min 15 s, about 4.5 min of it building
+the bench and 10 s writing the case.
+
 Coverage and mutants
 --------------------
 
@@ -354,14 +406,13 @@ output (the state never ends more than 20 above 64 times its saturated input, so
 output never exceeds 32767). Each carries its reason there.
 
 The RDS decoder acts at the ports only through RDS words and RDS_SYNC, and both need block
-sync, which no run reaches (see Not checked). The state run instead stops a long case after its
-last frame, enters memory test and reads the state SRAMs of the discriminator, the pilot loop
-and the RDS decoder, and every station's de-emphasis word. The SRAMs keep their contents through
-the entry, so ``bist_rdata`` shows the decoder's whole record and both loops, and the model gives
-the same words. A
-mutant that changes the state shows in that read long before it could change an RDS word.
-The case's low pilot threshold and de-emphasis change reach the pilot estimate and the
-station table as well. These mutants are now caught.
+sync, which no run of sign-off's list reaches (see RDS run). The state run instead stops a long
+case after its last frame, enters memory test and reads the state SRAMs of the discriminator, the
+pilot loop and the RDS decoder, and every station's de-emphasis word. The SRAMs keep their
+contents through the entry, so ``bist_rdata`` shows the decoder's whole record and both loops,
+and the model gives the same words. A mutant that changes the state shows in that read long
+before it could change an RDS word. The case's low pilot threshold and de-emphasis change reach
+the pilot estimate and the station table as well. These mutants are now caught.
 
 .. list-table::
    :header-rows: 1
@@ -425,14 +476,14 @@ fails for each. These survive, by cause.
      - Place
      - Why no run catches it
    * - 0
-     - rtl/fmd_regs_monitor.sv:94, bit 1 of the station compare for the RDS_SYNC flags
-     - Needs a station in block sync, see below.
+     - rtl/fmd_regs_monitor.sv:94, bit 1 of the station compare for station 10's RDS_SYNC flag
+     - Needs station 10 in block sync. The rds run catches it, see below.
    * - 4
      - rtl/fmd_rds_sync.sv:76, a block counted as missed at every boundary while in sync
-     - Needs four blocks in sync.
+     - Needs a good block in sync. The rds run catches it.
    * - 100
      - rtl/fmd_rds_sync.sv:91, miss count after a missed block while in sync
-     - Needs a missed block while in sync.
+     - Needs a missed block in sync. The rds run catches it.
    * - 2
      - rtl/fmd_disc.sv:61, discriminator lead counter not cleared by a clear sequence or
        memory test
@@ -461,13 +512,35 @@ fails for each. These survive, by cause.
        always true. The proof was undecided (run 009 set it aside).
 
 Block sync needs two whole blocks, 52 bits at 1187.5 bit/s (43.8 ms of signal), while the bench
-simulates about 1.5 ms of signal a second, so one run that reaches sync would take 30 s or more
-of the 40 s that sign-off allows for all runs together, and far longer on the netlists. Nor can a
-run start from a state in sync. Memory test can write every word of ``u_dec2``, but its exit
-runs the clear sequence, which writes 0 to all 256 words of ``u_dec2`` and to every other state
-word, and a core reset does the same, so the decoder always restarts from zero state. The state
-run shows the sync fields of every record bit for bit while they still search, which is as far
-as the ports reach within the budget.
+simulates about 1.5 to 2 ms of signal a second. Nor can a run start from a state in sync. Memory
+test can write every word of ``u_dec2``, but its exit runs the clear sequence, which writes 0 to
+all 256 words of ``u_dec2`` and to every other state word, and a core reset does the same, so the
+decoder always restarts from zero state. The rds run, whose case is 1.5% longer than the
+shortest found that shows a missed block in sync, takes 36 to 41 s on the RTL and about 45 s on
+sign-off's mutated netlist. That is about as much as the 40 s that sign-off allows for all runs
+together, and it would take far longer on the netlists. Sign-off's bench therefore keeps the
+ten runs, and mutants 0, 4 and 100 stay survivors of its mutants check.
+
+The rds run was run on the mutated netlist of build/mut-run1 (commit 13cb7e7, whose RTL
+is unchanged since), rebuilt with this testbench and run with each mutant's plusarg. It passes
+with no mutant on and catches all three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Mutant
+     - First failure in the rds run
+   * - 0
+     - RDS_SYNC0 at the end reads 0x3610C166, expected 0x3610C566. Station 10 takes sync in
+       frame 26,649, but its flag is never set. No earlier checkpoint has station 10 in sync.
+   * - 4
+     - ``u_dec2`` word 144 reads 0x04012031B6800000, expected 0x00012031B6800000. Station 28
+       counts a miss for its good block in sync, and so do stations 29 and 33 (words 149 and
+       169).
+   * - 100
+     - ``u_dec2`` word 224 reads 0x0C0130311A000000, expected 0x040130311A000000. Station 44
+       counts three misses for its one missed block.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -517,19 +590,51 @@ is one of sign-off's, run with the mutated netlist of the mutants check.
        ``reg_ack`` did not rise
    * - Mutants 7, 19, 20, 23, 24, 31, 91, 98, 105 and 111
      - state fails as listed in Coverage and mutants
+   * - One bit flipped in station 44's RDS word (word 106,989) of rds.expect.hex
+     - rds fails: ``word 106989 (frame 17831) is 0x6c00022031, expected 0x6c00022030``
+   * - Station 44's bit cleared in the RDS_SYNC checkpoint of frame 17,832 in rds.sync.hex
+     - rds fails: RDS_SYNC1 at frame 17832 reads 0x00001000, expected 0
+   * - rds case missing (no ``+cases``, so the bench looks in tests/cases)
+     - rds fails at the load: ``cannot open tests/cases/rds.count.hex``
+   * - Mutants 0, 4 and 100
+     - rds fails as listed in Coverage and mutants
+
+Unit benches
+------------
+
+Each datapath unit and the control units also have a bench of their own under tests/unit, which
+runs the RTL unit in Verilator and compares it bit for bit with the model: the channelizer at TAPS
+4, 6 and 8, the discriminator, the stereo decoder, the RDS decoder and the five control benches
+(fifo, regs, bist, macros and out). ``make check`` runs each bench as a step of its own through
+``make unit-NAME`` from tests/unit/unit.mk, and ``make unit`` runs all five into build/unit. A
+step passes only when the bench's script exits 0 within 300 s, every pass line of the bench
+appears the stated number of times and the log holds no error, fatal, failed assertion or
+traceback. A missing simulator or PDK SRAM model fails the step before the bench starts. The RDS
+bench is the only run that reaches block sync, so its step also needs the blocks and the bursts in
+sync to equal the model's, with at least 8 blocks and three stations in sync (run 031 compared 8
+blocks and 7,081 bursts in sync over 24,000 bursts). The five steps took 54.5 s together in run
+031. ``make unit-faults`` plants one fault in a copy of the RTL for each bench (a rounding
+constant in the channelizer, the discriminator and the stereo decoder, the block expected after
+block D in the RDS sync, and the full compare of the sample FIFO), and every bench failed on its
+fault.
 
 Not checked
 -----------
 
-* RDS words, RDS_SYNC set, and the block sync logic once sync is held, for the run time given in
-  Coverage and mutants. The cases hold no RDS word and expect RDS_SYNC clear, which the bench
-  does check. The state run compares the decoder's whole state with the model over its first
-  three to four bits. The R8 cases (a mono station with RDS 5 Hz off 57 kHz, a stereo station
-  with RDS in quadrature) are run on the model alone. The RDS unit bench compares the decoder
-  with the model bit for bit, outside sign-off.
-* Stereo audio over a long time. Only the state case sets pilot flags at a compared threshold
-  (0x80, 23 stations), so L-R is added to compared words only there, and the pilot estimate is
-  still settling at its end.
+* RDS words and RDS_SYNC within sign-off. Only the rds run, outside sign-off's runs, reaches
+  block sync (see RDS run). It sees acquisition, a good block and a single missed block in
+  sync, but no loss of sync after four misses in a row, no new acquisition after a loss, and no
+  station in sync for more than two blocks. In it 29 stations never reach sync, RDS_SYNC is
+  read at checkpoints and not after every burst, and it runs on the RTL only, not on the
+  netlists of the gate-level simulation. The R8 cases (a mono station with RDS 5 Hz off
+  57 kHz, a stereo station with RDS in quadrature) are run on the model alone, and the band's
+  stations of those kinds (9 and 22) do not reach sync in the rds run. The RDS unit bench
+  compares the decoder with the model bit for bit over longer runs, in CI but outside sign-off
+  (see Unit benches).
+* Stereo audio over a long time within sign-off. Of the ten runs only the state case sets pilot
+  flags at a compared threshold (0x80, 23 stations), and the pilot estimate is still settling
+  at its end. The rds run compares the audio of all 47 stereo stations with their pilot found
+  at the reset threshold for the last 38 ms of its case.
 * Other values of TAPS and of the discriminator gains. The bench may not override parameters,
   and the cases keep the gains at their reset values.
 * A de-emphasis change together with a bin change. The twins of collisions take one, but are
@@ -550,8 +655,9 @@ Not checked
 Open misses
 -----------
 
-None of the bench's checks fails today, and tb/pending is empty. The two mutant bars stood there
-until the state run took them to 26 of 30 and 15 of 20. The ``pause`` run failed until the RTL
+None of the bench's checks fails today, and tb/pending holds no row of the bench. The two mutant
+bars stood there until the state run took them to 26 of 30 and 15 of 20. The ``pause`` run failed until the RTL
 took the units' pulses only in cycles that follow an edge of the unit clocks (rtl/fmd.sv); it has
 passed since, and is in the sign-off list. Nine mutants still survive, listed with their causes
-in Coverage and mutants. Three of them (0, 4, 100) are real gaps that need block sync.
+in Coverage and mutants. Three of them (0, 4, 100) need block sync. The rds run catches them,
+but it stays outside sign-off's bench, so they remain survivors there.

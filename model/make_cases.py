@@ -95,7 +95,7 @@ def write_case(directory, name, header, fe_re, fe_im, coef_half, table, taps, re
     print(f"{name}: {len(samples)} samples, {result['frames']} frames, {audio} audio words, "
           f"{len(expect) - audio} RDS words, {len(writes)} writes, {len(retune_writes)} retune writes, "
           f"pilot {pilot_high:04X}{pilot_low:08X}, sync {sync_high:04X}{sync_low:08X}")
-    return files
+    return files, result
 
 
 def main():
@@ -154,9 +154,9 @@ def generate(args, out):
         count = frames * top.FRAME_SAMPLES
         return band.fe_re[:count], band.fe_im[:count]
 
-    files = write_case(out, "workload", header, *samples(args.frames), coef_half, table, args.taps)
+    files, _ = write_case(out, "workload", header, *samples(args.frames), coef_half, table, args.taps)
     for frames in variants:
-        files += write_case(out, f"workload_{frames}", header, *samples(frames), coef_half, table, args.taps)
+        files += write_case(out, f"workload_{frames}", header, *samples(frames), coef_half, table, args.taps)[0]
 
     new_table = [list(entry) for entry in table]
     new_table[RETUNE_EMPTY_SLOT][0] = RETUNE_EMPTY_BIN
@@ -165,12 +165,12 @@ def generate(args, out):
     if RETUNE_EMPTY_BIN not in stimulus.empty_bins():
         raise SystemExit("retune target bin is not empty")
     files += write_case(out, "retune", header, *samples(args.frames), coef_half, table, args.taps,
-                        retune=(args.frames // 2, new_table))
+                        retune=(args.frames // 2, new_table))[0]
     state_table = [list(entry) for entry in table]
     state_table[STATE_DEEMPH_SLOT][2] = 1 - state_table[STATE_DEEMPH_SLOT][2]
     state_table = [tuple(entry) for entry in state_table]
     files += write_case(out, "state", header, *samples(args.state_frames), coef_half, table, args.taps,
-                        retune=(STATE_RETUNE_FRAME, state_table), gains=STATE_GAINS, memory=True)
+                        retune=(STATE_RETUNE_FRAME, state_table), gains=STATE_GAINS, memory=True)[0]
     return files
 
 

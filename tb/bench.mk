@@ -34,7 +34,7 @@ $(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) $(BENCH_MODELS)
 # One run, named by the shell variable run. It passes when its last line before the simulator's
 # own report is BENCH PASS and the log holds no failure, error or failed assertion.
 BENCH_RUN = log=$(BENCH_DIR)/$$run.log; start=$$(date +%s.%N); \
-  $(BENCH_BIN) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
+  $(BENCH_BIN) +test=$$run $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
   seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
   if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] \
     && ! grep -qE 'BENCH FAIL|%Error|Assertion failed|\$$error' $$log; then \
@@ -52,3 +52,16 @@ bench: $(BENCH_BIN)
 	for run in $(BENCH_RUNS); do ( $(BENCH_RUN) ) || failed="$$failed $$run"; done; \
 	if [ -n "$$failed" ]; then echo "bench: FAIL ($$failed )"; exit 1; fi; \
 	echo "bench: PASS"
+
+# The rds run takes about 36 s for its 67 ms of signal, nearly all of sign-off's budget for every
+# run together, so it is not in BENCH_RUNS. The model writes its 8 MB case into build/.
+BENCH_RDS_CASES := build/rds-top/cases
+BENCH_MODEL := $(wildcard model/fmd_model/*.py) model/make_cases.py model/make_rds_case.py
+
+$(BENCH_RDS_CASES)/rds.count.hex: $(BENCH_MODEL)
+	python3 model/make_rds_case.py --out $(BENCH_RDS_CASES)
+
+.PHONY: bench-rds
+bench-rds: BENCH_PLUSARGS = +cases=$(BENCH_RDS_CASES)
+bench-rds: $(BENCH_BIN) $(BENCH_RDS_CASES)/rds.count.hex
+	@run=rds; $(BENCH_RUN)

@@ -157,6 +157,11 @@ so the expected words of a shorter case are a prefix of those of a longer one.
      - 128
      - the workload, with a retune at frame 64: slot 2 (group 0) moves from bin 19 to the empty
        bin 12, and slot 45 (group 7) from bin 37 to bin 30, which slot 10 also receives
+   * - ``rds``
+     - 26,664
+     - the workload band from frame 6,850 on, long enough for RDS block sync, with one block of
+       station 44 corrupted while it is in sync. It is written into build/rds-top/cases by
+       ``model/make_rds_case.py`` (``make bench-rds``) and not committed, as it takes 8 MB
 
 Each case NAME has five files. Every line is one hexadecimal value, and the first line of each
 file is a comment with the command that wrote it.

@@ -187,6 +187,20 @@ On revision A (run 009) the check passes with 318 ports in the netlist and the L
 broken copies fail as they must. Revision B is not built yet, so ``make views-check`` with both
 revisions fails on its missing folder.
 
+Views read back
+---------------
+
+``make views-readback`` reads each revision's ``fmd_func.sdc`` and ``fmd_shift.sdc`` back on the
+final database with the view's own SPEF, at the slow and the fast corner, and the project's
+constraints of the same mode the same way, each in a session of its own with the SPEF read
+before the constraints. ``scripts/compare_readback.py`` fails when a reading is missing, lacks
+its setup or hold line, or when the two differ by more than 1 ps, or 20 ps for fast-corner setup
+(see :doc:`integration`, Views). Its first run on the layouts of run 033 failed with seven
+readings apart by up to 45 ps, because the sessions read the constraints before the SPEF, so the
+project's constraints took their reference registers from unextracted clocks. With the SPEF first
+it passes. A copy of the readings with one hold figure changed, and one with a reading removed,
+both fail.
+
 Revision B against revision A
 -----------------------------
 

@@ -550,6 +550,14 @@ crossings as sources and allowed 3% per rail. The block is one level, so the 3% 
 :doc:`integration` states the crossing pitch assumed, so that the chip can budget its own drop on
 top.
 
+The free area of the core is filled with decoupling cells wherever one fits (sg13g2_decap_8 and
+sg13g2_decap_4, 35.5 and 17.9 fF each) and with plain fill elsewhere. They go in ahead of detailed
+routing, so that the router sees their Metal1. Run 033 has 3.03 nF in all, on 1.09 mm2 or 31% of
+the core, 0.38 nF of it in the tower's channels, 0.33 nF in the filter row and 0.25 nF in the two
+loop regions, for about 68 uW of leakage at the typical corner (sign-off power of the workload
+81.79 mW, against 81.90 mW without them in run 013). The SRAMs' decoupling is
+inside the macros.
+
 Sign-off
 --------
 

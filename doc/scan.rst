@@ -14,7 +14,7 @@ edge.
 
    * - Chain
      - Clock
-     - Flops (run 013)
+     - Flops (run 033)
    * - 0 to 5
      - ``clk_core``
      - 1,413 or 1,414 each, 8,480 in all
@@ -64,7 +64,7 @@ testbench compares the next L + 16 bits with what went in, so every flop passes 
 those bits. For chain 7 that is 85 bits compared in 154 cycles. All chains shift together for
 2 x 1,414 + 16 = 2,844 cycles (142 us).
 
-.. list-table:: Final netlist of run 013
+.. list-table:: Final netlist of run 033
    :header-rows: 1
 
    * - Chain
@@ -94,14 +94,14 @@ tree synthesis, where the flops sit behind buffered clock trees, so the zero-del
 show no race between a flop and the next one on a later clock branch.
 
 ``make scan-shift-revb`` runs the same shift through revision B's final netlist, whose chains are
-revision A's (run 020: all eight chains, 9,021 flops, no mismatch).
+revision A's (run 033: all eight chains, 9,021 flops, no mismatch).
 
 ``make scan-shift-test`` shows that the check fails on a broken chain. ``broken_chain.sh`` takes a
 copy of the netlist from the last passing run and breaks chain 7 at its middle flop in two ways.
 In the first, that flop takes its scan input from the net before its neighbour, so one flop drops
 out and the trace must report a fork. In the second, the flop's scan enable is tied low. The trace
-still passes, and the simulation must fail on chain 7 alone (45 of 85 bits mismatched in the last
-run) while the other seven pass.
+still passes, and the simulation must fail on chain 7 alone (39 of 85 bits mismatched on run 033)
+while the other seven pass.
 
 What is not checked
 -------------------

@@ -274,3 +274,53 @@ out). The commit is the one whose RTL was built.
      - see record
      - 1.188
      - 72,161
+   * - `031 <031-unit-benches.rst>`_, unit benches in CI
+     - 40c677b
+     - unit benches
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+   * - `032 <032-rds-top-level.rst>`_, RDS at the top level
+     - 40c677b
+     - testbench run and mutants 0, 4, 100
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+   * - `033 <033-read-registers-decap.rst>`_, d1: read registers at their pins, decoupling fill
+     - 40c677b
+     - GDS
+     - +0.495 (flow)
+     - 0
+     - +0.044 (flow)
+     - 1 edge by 1 track
+     - 0 (router)
+     - not counted
+     - 70,895
+   * - `033 <033-read-registers-decap.rst>`_, revision A of release 1.0.1
+     - 40c677b
+     - GDS, full sign-off, SIGNOFF PASS
+     - +0.973
+     - 0
+     - +0.059
+     - 0
+     - 0 (router), 0 (decks)
+     - 1.181
+     - 71,574
+   * - `033 <033-read-registers-decap.rst>`_, revision B by ECO on it
+     - 40c677b
+     - GDS, full sign-off, SIGNOFF PASS
+     - +0.737
+     - 0
+     - +0.059
+     - 0
+     - 0 (router), 0 (decks)
+     - 1.181
+     - 71,616

@@ -1,29 +1,29 @@
 name,figure,value
 fmd,bench_station_msps,20.308
-fmd,cell_area_um2,1.18818e+06
+fmd,cell_area_um2,1.18068e+06
 fmd,core_area_um2,3.58281e+06
 fmd,die_area_um2,3.66699e+06
 fmd,excepted_endpoints,5022
 fmd,exceptions,24
-fmd,hold_slack_ns,0.034977
+fmd,hold_slack_ns,0.058686
 fmd,max_delays_ns,7.3
 fmd,period_ns,7.3
-fmd,power_mw,81.8981
-fmd,setup_slack_ns,0.520775
+fmd,power_mw,81.7876
+fmd,setup_slack_ns,0.972666
 fmd,synth_cells,53466
 fmd,timed_endpoints,44370
-fmd,wire_length_um,5.35353e+06
+fmd,wire_length_um,5.01121e+06
 fmd_revb,bench_station_msps,20.308
-fmd_revb,cell_area_um2,1.1883e+06
+fmd_revb,cell_area_um2,1.18077e+06
 fmd_revb,core_area_um2,3.58281e+06
 fmd_revb,die_area_um2,3.66699e+06
 fmd_revb,excepted_endpoints,5022
 fmd_revb,exceptions,24
-fmd_revb,hold_slack_ns,0.034977
+fmd_revb,hold_slack_ns,0.058686
 fmd_revb,max_delays_ns,7.3
 fmd_revb,period_ns,7.3
-fmd_revb,power_mw,81.913
-fmd_revb,setup_slack_ns,0.520775
+fmd_revb,power_mw,81.7971
+fmd_revb,setup_slack_ns,0.736858
 fmd_revb,synth_cells,53466
 fmd_revb,timed_endpoints,44370
-fmd_revb,wire_length_um,5.39907e+06
+fmd_revb,wire_length_um,5.05686e+06

@@ -38,6 +38,10 @@ def worst_path(report, kind):
     startpoint = re.match(r"\s*(\S+)", block).group(1)
     endpoint = re.search(r"Endpoint: (\S+)", block).group(1)
     arrival = block.split("data arrival time")[0]
+    # the data path begins at the startpoint, after any clock tree stages
+    body = arrival[arrival.find("\n", arrival.find("Path Type")):]
+    at = body.find(" " + startpoint)
+    arrival = body[at:] if at >= 0 else body
     stages = re.findall(r"[\^v] (\S+)/(\w+) \((\w+)\)", arrival)
     # a stage is a cell output; the first line is the clock pin of the launching register
     outputs = [stage for stage in stages if stage[1] not in ("CLK", "A_CLK", "B_CLK")]

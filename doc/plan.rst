@@ -241,9 +241,11 @@ which adds about 600 cells at their ports.
 
 The corrected plan is **68,065 cells as placed at TAPS = 4**. Run 009 placed 68,052 cells, and
 the difference is the 13 cells by which the flat synthesis of ee8a839 exceeds that of d1fd9f2.
-The released layout of run 013 places 72,161 cells. The 4,100 more come from the closure's repair
+Release 1.0 (run 013) placed 72,161 cells. The 4,100 more come from the closure's repair
 settings, which the estimate above does not include: nets held to 0.75 ns of slew with a 0.45 ns
-setup margin, and hold repaired 0.05 ns further at global route (runs/011).
+setup margin, and hold repaired 0.05 ns further at global route (runs/011). Release 1.0.1
+(run 033) places 71,574, with the read registers at their pins and a 0.55 ns margin after the
+clock tree.
 Each step of two in TAPS adds about 2,500 cells of synthesis and its share of the layout's
 additions.
 

@@ -42,10 +42,10 @@ First review
      - The output interface registers sit on an early branch (at most 2.0 ns) at the north-east
        corner, within reach of both pin sites. Revision B's port budgets are timed on every
        revision A database.
-     - constraints/fmd_revb.sdc timed on every database (make revb-timing): setup +0.515 ns at
-       the slow corner on the routed layout of run 013; output registers at 1.909 ns of insertion
+     - constraints/fmd_revb.sdc timed on every database (make revb-timing): setup +0.970 ns at
+       the slow corner on the routed layout of run 033; output registers at 1.920 ns of insertion
        (make clocks); revision B built by its ECO and signed off with its own configuration
-       (runs/020)
+       (runs/033)
    * - R3
      - SRAM words start unknown and only registers were reset. After reset the RDS decoder loaded
        an unknown sync state, the output FIFO went unknown, and a core reset alone joined seven
@@ -109,15 +109,15 @@ First review
      - The tower channels hold only SRAM interface registers and hold cells. Stereo and RDS get
        a region west of the tower, with the pilot loop in its own placement region.
      - density by region in run 005 (runs/density-by-region.rst): tower channels 31 to 35%;
-       rerun on the final layout of run 013: tower channels 41 to 46% with every repair and
-       hold cell
+       rerun on the final layout of run 033: tower channels 42 to 50% with every repair and
+       hold cell, fill and decoupling cells aside
    * - R10
      - The second filter row was 1,642 um wide with only 1,415 um west of the tower.
      - medium
      - ``u_hist1`` (MX) and ``u_hist2`` (R0) stack back to back with ``u_coef2`` beside them,
        about 940 um.
      - floorplan check in CI and in make signoff (scripts/check_floorplan.py: legal macros,
-       orientations, halos), with its bad-input DEFs; passed on the final layout of run 013
+       orientations, halos), with its bad-input DEFs; passed on the final layout of run 033
    * - R11
      - The block takes all of the 3% IR-drop limit, while the chip's own drop adds to it.
      - medium
@@ -126,7 +126,7 @@ First review
        notes state it with the crossing pitch assumed.
      - ``signoff run`` ir check with the crossings as sources (signoff/fmd_power.toml, pitch in
        the integration notes) and the project's own ``make ir`` with the same sources, both
-       passed on the final layout of run 013
+       passed on the final layout of run 033
    * - R12
      - The outline was given as 2,200 by 1,470 um for 1.65 mm2, which is 51%, not 53%.
      - low
@@ -157,7 +157,7 @@ Second review
        synchronous clears, and the pointer and request synchronizers are one stage longer, so the
        clear arrives first. ``rst_core_n`` reaches ``reg_ack`` the same way on ``clk_reg``.
      - testbench runs ``reset_fe`` and ``reset_reg``, on the RTL and, in sign-off's gate-level
-       simulation, on the final netlist of run 013; the crossings check of sign-off, passed on
+       simulation, on the final netlist of run 033; the crossings check of sign-off, passed on
        that layout
    * - S2
      - The memory test wrote two-port SRAMs through port A and read them through port B. The
@@ -167,7 +167,7 @@ Second review
      - A ``bist_port`` input selects port A or B of a two-port SRAM for each read and write, so
        every port that the function uses can be tested.
      - testbench run ``bist`` (both ports of every two-port SRAM), on the RTL and on the final
-       netlist of run 013
+       netlist of run 033
    * - S3
      - The plan said coefficients survive a core reset, but an asynchronously reset address or
        enable register could change a macro input inside its hold window and disturb a stored
@@ -176,7 +176,7 @@ Second review
      - The SRAM interface registers carry no reset, so reset assertion never changes a macro
        input between clock edges and the coefficients do survive.
      - testbench run ``reset_core`` (no reload after reset, output bit-exact), on the RTL and on
-       the final netlist of run 013; the timing of the interface registers is static and needs no
+       the final netlist of run 033; the timing of the interface registers is static and needs no
        reset check
    * - S4
      - A station-table change in mid-frame mixed two stations in one burst and carried the old
@@ -186,4 +186,4 @@ Second review
        oldest samples are copied, and a changed station restarts from zero state at its next
        burst.
      - testbench run ``collisions`` with the ``retune`` case (unchanged stations bit-exact,
-       moved stations from zero state), on the RTL and on the final netlist of run 013
+       moved stations from zero state), on the RTL and on the final netlist of run 033

@@ -324,3 +324,13 @@ out). The commit is the one whose RTL was built.
      - 0 (router), 0 (decks)
      - 1.181
      - 71,616
+   * - `034 <034-release-1.0.1.rst>`_, release runs and make signoff from a clean checkout
+     - 40c677b
+     - GDS, full sign-off of both revisions, SIGNOFF PASS
+     - +0.973
+     - 0
+     - +0.059
+     - 0
+     - 0 (router), 0 (decks)
+     - 1.181
+     - 71,574

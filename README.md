@@ -14,18 +14,21 @@ with the output stream on the north half of the east edge.
 
 ## Release 1.0.1
 
-This is release 1.0.1. Its layouts are those of run 033 (revision A and, by the ECO, revision B),
-built by the flow of b7ece3d from the RTL of release 1.0, and this commit records their full
-sign-off in runs/signoff.csv. Against release 1.0 (commit
-23e3701, runs 013 and 020) the SRAM read registers stand at their data pins, the free area is
-filled with decoupling cells, the repairs after the clock tree aim at a wider setup margin, the
-unit benches run in CI, and a testbench run outside the sign-off's list reaches RDS block sync
-(runs 031 to 034). The RTL is frozen at d1fd9f2 with one change that the closure asked for, the
-memory test's read register of 40c677b.
+This is release 1.0.1, commit 7dec15a. Its layouts are those of run 033 (revision A and, by the
+ECO, revision B), built by the flow of b7ece3d from the RTL of release 1.0, and its figures come
+from the full sign-off of run 033 that 7dec15a recorded in runs/signoff.csv. Later commits add
+records and notes only. Against release 1.0 (commit 23e3701, runs 013 and 020) the SRAM read
+registers stand at their data pins, the free area is filled with decoupling cells, the repairs
+after the clock tree aim at a wider setup margin, the unit benches run in CI, and a testbench run
+outside the sign-off's list reaches RDS block sync (runs 031 to 034). The RTL is frozen at d1fd9f2
+with one change that the closure asked for, the memory test's read register of 40c677b.
 
-The design is signed off. The full sign-off of run 033 ends `SIGNOFF PASS fmd` (29
-checks passed) and `SIGNOFF PASS fmd_revb` (30 passed), and the project's own checks
-pass on both revisions.
+The design is signed off. The full sign-off of run 033 ends `SIGNOFF PASS fmd` (29 checks
+passed) and `SIGNOFF PASS fmd_revb` (30 passed), and the project's own checks pass on both
+revisions. The release runs (`--release`) end `SIGNOFF PASS fmd: 30 passed` and `SIGNOFF PASS
+fmd_revb: 31 passed`, the record check included, and `make signoff` from a clean checkout of
+7dec15a ends with the same two verdicts and no own check failing, with DEFs equal to those of run
+033 (runs/034).
 
 | Target (specification) | Limit | Revision A | Revision B | Where |
 |---|---|---|---|---|

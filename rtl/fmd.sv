@@ -246,6 +246,7 @@ module fmd #(
   fmd_polyphase #(.TAPS(TAPS)) u_poly (
     .clk(gclk_chan),
     .rst_n(rst_core_sync_n),
+    .test_mode(test_mode),
     .dp_clear(dp_clear),
     .mem_hold(mem_hold),
     .running(running),
@@ -272,6 +273,7 @@ module fmd #(
   fmd_xform u_xform (
     .clk(gclk_chan),
     .rst_n(rst_core_sync_n),
+    .test_mode(test_mode),
     .dp_clear(dp_clear),
     .mem_hold(mem_hold),
     .path_valid(path_valid),
@@ -299,6 +301,7 @@ module fmd #(
   fmd_binbuf u_binbuf (
     .clk(gclk_chan),
     .rst_n(rst_core_sync_n),
+    .test_mode(test_mode),
     .dp_clear(dp_clear),
     .mem_hold(mem_hold),
     .clear_active(clear_active),
@@ -333,6 +336,7 @@ module fmd #(
   fmd_disc u_disc (
     .clk(gclk_demod),
     .rst_n(rst_core_sync_n),
+    .test_mode(test_mode),
     .dp_clear(dp_clear),
     .mem_hold(mem_hold),
     .clear_active(clear_active),
@@ -378,6 +382,7 @@ module fmd #(
   fmd_stereo u_stereo (
     .clk(gclk_demod),
     .rst_n(rst_core_sync_n),
+    .test_mode(test_mode),
     .dp_clear(dp_clear),
     .mem_hold(mem_hold),
     .clear_active(clear_active),
@@ -421,6 +426,7 @@ module fmd #(
   fmd_rds u_rds (
     .clk(gclk_demod),
     .rst_n(rst_core_sync_n),
+    .test_mode(test_mode),
     .dp_clear(dp_clear),
     .mem_hold(mem_hold),
     .clear_active(clear_active),
@@ -452,6 +458,7 @@ module fmd #(
   fmd_out u_out (
     .clk(clk_core),
     .rst_n(rst_core_sync_n),
+    .test_mode(test_mode),
     .flush(bist_active),
     .station_enable(station_enable),
     .audio_valid(audio_valid & gated_tick),

@@ -8,6 +8,7 @@
 module fmd_binbuf (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        dp_clear,
   input  logic        mem_hold,
   input  logic        clear_active,
@@ -158,14 +159,14 @@ module fmd_binbuf (
   logic [63:0] bist_q_bin [2];
 
   fmd_sram_2p #(.WORDS(256), .BITS(32), .ID(fmd_pkg::ID_BIN0)) u_bin0 (
-    .clk(clk), .mem_hold(mem_hold),
+    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode),
     .a_req(bin_a_req[0]), .a_we(bin_a_we), .a_addr(bin_a_addr), .a_wdata(bin_a_wdata), .a_rdata(bin_a_rdata[0]),
     .b_req(bin_b_req[0]), .b_we(1'b0), .b_addr(bin_b_addr), .b_wdata('0), .b_rdata(bin_b_rdata[0]),
     .bist_bus(bist_bus), .bist_q(bist_q_bin[0])
   );
 
   fmd_sram_2p #(.WORDS(256), .BITS(32), .ID(fmd_pkg::ID_BIN1)) u_bin1 (
-    .clk(clk), .mem_hold(mem_hold),
+    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode),
     .a_req(bin_a_req[1]), .a_we(bin_a_we), .a_addr(bin_a_addr), .a_wdata(bin_a_wdata), .a_rdata(bin_a_rdata[1]),
     .b_req(bin_b_req[1]), .b_we(1'b0), .b_addr(bin_b_addr), .b_wdata('0), .b_rdata(bin_b_rdata[1]),
     .bist_bus(bist_bus), .bist_q(bist_q_bin[1])

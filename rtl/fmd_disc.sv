@@ -6,6 +6,7 @@
 module fmd_disc (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        dp_clear,
   input  logic        mem_hold,
   input  logic        clear_active,
@@ -152,6 +153,7 @@ module fmd_disc (
   fmd_sram_1p #(.WORDS(64), .BITS(64), .ID(fmd_pkg::ID_LOOP0)) u_loop0 (
     .clk(clk),
     .mem_hold(mem_hold),
+    .test_mode(test_mode),
     .req(loop_req),
     .we(loop_we),
     .addr(loop_addr),

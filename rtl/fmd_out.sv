@@ -7,6 +7,7 @@
 module fmd_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        flush,
   input  logic [47:0] station_enable,
   input  logic        audio_valid,

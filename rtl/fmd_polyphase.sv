@@ -8,6 +8,7 @@
 module fmd_polyphase #(parameter int TAPS = 6) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        dp_clear,
   input  logic        mem_hold,
   input  logic        running,
@@ -217,21 +218,21 @@ module fmd_polyphase #(parameter int TAPS = 6) (
   assign coef_rdata = (host_bank_pipe[2] == 2'd1) ? coef_bank_rdata[1] : ((host_bank_pipe[2] == 2'd2) ? coef_bank_rdata[2] : coef_bank_rdata[0]);
 
   fmd_sram_1p #(.WORDS(256), .BITS(16), .ID(fmd_pkg::ID_COEF0)) u_coef0 (
-    .clk(clk), .mem_hold(mem_hold),
+    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode),
     .req(coef_bank_req[0]), .we(coef_bank_we[0]), .addr(coef_bank_addr[0]), .wdata(coef_wdata),
     .rdata(coef_bank_rdata[0]),
     .bist_bus(bist_bus), .bist_q(bist_q_coef[0])
   );
 
   fmd_sram_1p #(.WORDS(256), .BITS(16), .ID(fmd_pkg::ID_COEF1)) u_coef1 (
-    .clk(clk), .mem_hold(mem_hold),
+    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode),
     .req(coef_bank_req[1]), .we(coef_bank_we[1]), .addr(coef_bank_addr[1]), .wdata(coef_wdata),
     .rdata(coef_bank_rdata[1]),
     .bist_bus(bist_bus), .bist_q(bist_q_coef[1])
   );
 
   fmd_sram_1p #(.WORDS(256), .BITS(16), .ID(fmd_pkg::ID_COEF2)) u_coef2 (
-    .clk(clk), .mem_hold(mem_hold),
+    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode),
     .req(coef_bank_req[2]), .we(coef_bank_we[2]), .addr(coef_bank_addr[2]), .wdata(coef_wdata),
     .rdata(coef_bank_rdata[2]),
     .bist_bus(bist_bus), .bist_q(bist_q_coef[2])
@@ -315,7 +316,7 @@ module fmd_polyphase #(parameter int TAPS = 6) (
   end
 
   fmd_sram_2p #(.WORDS(256), .BITS(32), .ID(fmd_pkg::ID_HIST0)) u_hist0 (
-    .clk(clk), .mem_hold(mem_hold),
+    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode),
     .a_req(hist_a_req[0]), .a_we(hist_a_we[0]), .a_addr(hist_a_addr[0]), .a_wdata(hist_a_wdata[0]),
     .a_rdata(hist_a_rdata[0]),
     .b_req(hist_b_req[0]), .b_we(1'b0), .b_addr(hist_b_addr[0]), .b_wdata('0), .b_rdata(hist_b_rdata[0]),
@@ -323,7 +324,7 @@ module fmd_polyphase #(parameter int TAPS = 6) (
   );
 
   fmd_sram_2p #(.WORDS(256), .BITS(32), .ID(fmd_pkg::ID_HIST1)) u_hist1 (
-    .clk(clk), .mem_hold(mem_hold),
+    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode),
     .a_req(hist_a_req[1]), .a_we(hist_a_we[1]), .a_addr(hist_a_addr[1]), .a_wdata(hist_a_wdata[1]),
     .a_rdata(hist_a_rdata[1]),
     .b_req(hist_b_req[1]), .b_we(1'b0), .b_addr(hist_b_addr[1]), .b_wdata('0), .b_rdata(hist_b_rdata[1]),
@@ -331,7 +332,7 @@ module fmd_polyphase #(parameter int TAPS = 6) (
   );
 
   fmd_sram_2p #(.WORDS(256), .BITS(32), .ID(fmd_pkg::ID_HIST2)) u_hist2 (
-    .clk(clk), .mem_hold(mem_hold),
+    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode),
     .a_req(hist_a_req[2]), .a_we(hist_a_we[2]), .a_addr(hist_a_addr[2]), .a_wdata(hist_a_wdata[2]),
     .a_rdata(hist_a_rdata[2]),
     .b_req(hist_b_req[2]), .b_we(1'b0), .b_addr(hist_b_addr[2]), .b_wdata('0), .b_rdata(hist_b_rdata[2]),

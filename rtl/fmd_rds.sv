@@ -8,6 +8,7 @@
 module fmd_rds (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        dp_clear,
   input  logic        mem_hold,
   input  logic        clear_active,
@@ -227,6 +228,7 @@ module fmd_rds (
   fmd_sram_1p #(.WORDS(256), .BITS(64), .ID(fmd_pkg::ID_DEC2)) u_dec2 (
     .clk(clk),
     .mem_hold(mem_hold),
+    .test_mode(test_mode),
     .req(memory_request),
     .we(memory_write),
     .addr(memory_address),

@@ -7,6 +7,7 @@ module fmd_sram_1p #(
 ) (
   input  logic                               clk,
   input  logic                               mem_hold,
+  input  logic                               test_mode,
   input  logic                               req,
   input  logic                               we,
   input  logic [ADDR_BITS-1:0]               addr,

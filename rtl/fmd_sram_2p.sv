@@ -7,6 +7,7 @@ module fmd_sram_2p #(
 ) (
   input  logic                               clk,
   input  logic                               mem_hold,
+  input  logic                               test_mode,
   input  logic                               a_req,
   input  logic                               a_we,
   input  logic [ADDR_BITS-1:0]               a_addr,

@@ -6,6 +6,7 @@
 module fmd_stereo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        dp_clear,
   input  logic        mem_hold,
   input  logic        clear_active,
@@ -327,19 +328,19 @@ module fmd_stereo (
   // state memories
   logic [63:0] bist_q_loop1;
   fmd_sram_1p #(.WORDS(64), .BITS(64), .ID(fmd_pkg::ID_LOOP1)) u_loop1 (
-    .clk(clk), .mem_hold(mem_hold), .req(loop_req), .we(loop_we), .addr(loop_addr),
+    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode), .req(loop_req), .we(loop_we), .addr(loop_addr),
     .wdata(loop_wdata), .rdata(loop_rdata), .bist_bus(bist_bus), .bist_q(bist_q_loop1)
   );
 
   logic [63:0] bist_q_dec0;
   fmd_sram_1p #(.WORDS(256), .BITS(64), .ID(fmd_pkg::ID_DEC0)) u_dec0 (
-    .clk(clk), .mem_hold(mem_hold), .req(dec_req), .we(dec_we), .addr(dec_addr),
+    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode), .req(dec_req), .we(dec_we), .addr(dec_addr),
     .wdata(plus_wdata), .rdata(plus_rdata), .bist_bus(bist_bus), .bist_q(bist_q_dec0)
   );
 
   logic [63:0] bist_q_dec1;
   fmd_sram_1p #(.WORDS(256), .BITS(64), .ID(fmd_pkg::ID_DEC1)) u_dec1 (
-    .clk(clk), .mem_hold(mem_hold), .req(dec_req), .we(dec_we), .addr(dec_addr),
+    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode), .req(dec_req), .we(dec_we), .addr(dec_addr),
     .wdata(minus_wdata), .rdata(minus_rdata), .bist_bus(bist_bus), .bist_q(bist_q_dec1)
   );
 

@@ -8,6 +8,7 @@
 module fmd_xform (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        dp_clear,
   input  logic        mem_hold,
   input  logic        path_valid,
@@ -183,13 +184,13 @@ module fmd_xform (
   end
 
   fmd_sram_1p #(.WORDS(64), .BITS(64), .ID(fmd_pkg::ID_XFORM0)) u_xform0 (
-    .clk(clk), .mem_hold(mem_hold),
+    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode),
     .req(half_req[0]), .we(half_we[0]), .addr(half_addr[0]), .wdata(half_wdata[0]), .rdata(half_rdata[0]),
     .bist_bus(bist_bus), .bist_q(bist_q_half[0])
   );
 
   fmd_sram_1p #(.WORDS(64), .BITS(64), .ID(fmd_pkg::ID_XFORM1)) u_xform1 (
-    .clk(clk), .mem_hold(mem_hold),
+    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode),
     .req(half_req[1]), .we(half_we[1]), .addr(half_addr[1]), .wdata(half_wdata[1]), .rdata(half_rdata[1]),
     .bist_bus(bist_bus), .bist_q(bist_q_half[1])
   );

@@ -32,7 +32,7 @@ module tb_out;
     .rst_sync_n(rst_n)
   );
 
-  fmd_out dut (.*);
+  fmd_out dut (.*, .test_mode(1'b0));
 
   int failures = 0;
   int checks = 0;

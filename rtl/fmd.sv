@@ -73,6 +73,7 @@ module fmd #(
   fmd_bist u_bist (
     .clk(clk_core),
     .rst_n(rst_core_sync_n),
+    .test_mode(test_mode),
     .bist_en(bist_en),
     .bist_sel(bist_sel),
     .bist_port(bist_port),

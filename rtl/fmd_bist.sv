@@ -9,6 +9,7 @@
 module fmd_bist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        bist_en,
   input  logic [3:0]  bist_sel,
   input  logic        bist_port,
@@ -148,13 +149,19 @@ module fmd_bist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // address and write data load only with an honoured request
+  logic gclk_request;
+
+  fmd_clock_gate u_gate_request (.clk(clk), .enable(honour), .test_mode(test_mode), .gclk(gclk_request));
+
+  always_ff @(posedge gclk_request) begin
     bus_addr <= bist_addr;
     bus_wdata <= bist_wdata;
   end
 
   always_comb begin
     bist_bus = '0;
+    bist_bus[BIST_OPEN_BIT] = mem_hold | ~rst_n;
     bist_bus[BIST_EN_BIT] = macro_test;
     bist_bus[BIST_SEL_LSB +: 4] = bus_sel;
     bist_bus[BIST_PORT_BIT] = bus_port;
@@ -169,20 +176,29 @@ module fmd_bist (
   // the OR of all 15 wrappers and the way to the port each get a cycle.
   logic [63:0] read_data;
   logic [3:0]  read_delay;
+  logic        gclk_read;
+  logic        gclk_result;
 
-  always_ff @(posedge clk) begin
-    read_data <= bist_q;
-  end
+  fmd_clock_gate u_gate_read (.clk(clk), .enable(read_delay[2]), .test_mode(test_mode), .gclk(gclk_read));
+  fmd_clock_gate u_gate_result (.clk(clk), .enable(read_delay[3]), .test_mode(test_mode), .gclk(gclk_result));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_delay <= '0;
-      bist_rdata <= '0;
     end else begin
       read_delay <= {read_delay[2:0], bus_re};
-      if (read_delay[3]) begin
-        bist_rdata <= read_data;
-      end
+    end
+  end
+
+  always_ff @(posedge gclk_read) begin
+    read_data <= bist_q;
+  end
+
+  always_ff @(posedge gclk_result or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_rdata <= '0;
+    end else begin
+      bist_rdata <= read_data;
     end
   end
 

@@ -2,7 +2,9 @@
 package fmd_pkg;
 
   // memory test request bus, registered in fmd_bist and fanned out to every wrapper
-  localparam int BIST_BUS_BITS = 80;
+  localparam int BIST_BUS_BITS = 81;
+  // opens the wrappers' memory test register clocks, in memory test and in core reset
+  localparam int BIST_OPEN_BIT = 80;
   localparam int BIST_EN_BIT = 79;
   localparam int BIST_SEL_LSB = 75;
   localparam int BIST_PORT_BIT = 74;

@@ -43,21 +43,55 @@ module fmd_sram_1p #(
   logic bist_hit;
   assign bist_hit = (bist_bus[BIST_SEL_LSB +: 4] == 4'(ID));
 
+  // register clocks
+  // The access and write registers load only with a request, the read register only after a
+  // read, and the memory test registers while the bus is open (memory test and core reset).
+  logic write;
+  logic read_done;
+  logic gclk_access;
+  logic gclk_write;
+  logic gclk_read;
+  logic gclk_bist;
+
+  assign write = req & we;
+
+  fmd_clock_gate u_gate_access (.clk(clk), .enable(req), .test_mode(test_mode), .gclk(gclk_access));
+  fmd_clock_gate u_gate_write (.clk(clk), .enable(write), .test_mode(test_mode), .gclk(gclk_write));
+  fmd_clock_gate u_gate_read (.clk(clk), .enable(read_done), .test_mode(test_mode), .gclk(gclk_read));
+  fmd_clock_gate u_gate_bist (.clk(clk), .enable(bist_bus[BIST_OPEN_BIT]), .test_mode(test_mode), .gclk(gclk_bist));
+
+  // enables
   always_ff @(posedge clk) begin
     men_q <= req & ~mem_hold;
-    wen_q <= we;
-    ren_q <= ~we;
+    wen_q <= write;
+    ren_q <= req & ~we;
+    read_done <= (men_q & ren_q) | (bist_men_q & bist_ren_q);
+    bist_read_d1 <= bist_hit & bist_bus[BIST_RE_BIT];
+    bist_read_d2 <= bist_read_d1;
+    bist_read_d3 <= bist_read_d2;
+  end
+
+  // address and write data
+  always_ff @(posedge gclk_access) begin
     addr_q <= addr;
+  end
+
+  always_ff @(posedge gclk_write) begin
     din_q <= wdata;
+  end
+
+  // memory test inputs
+  always_ff @(posedge gclk_bist) begin
     bist_en_q <= bist_bus[BIST_EN_BIT];
     bist_men_q <= bist_hit & (bist_bus[BIST_WE_BIT] | bist_bus[BIST_RE_BIT]);
     bist_wen_q <= bist_bus[BIST_WE_BIT];
     bist_ren_q <= bist_bus[BIST_RE_BIT];
     bist_addr_q <= bist_bus[BIST_ADDR_LSB +: ADDR_BITS];
     bist_din_q <= bist_bus[BIST_WDATA_LSB +: BITS];
-    bist_read_d1 <= bist_hit & bist_bus[BIST_RE_BIT];
-    bist_read_d2 <= bist_read_d1;
-    bist_read_d3 <= bist_read_d2;
+  end
+
+  // read capture
+  always_ff @(posedge gclk_read) begin
     rdata_q <= dout;
   end
 

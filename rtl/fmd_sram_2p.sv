@@ -61,17 +61,69 @@ module fmd_sram_2p #(
   assign bist_access = bist_hit & (bist_bus[BIST_WE_BIT] | bist_bus[BIST_RE_BIT]);
   assign bist_on_b = bist_bus[BIST_PORT_BIT];
 
+  // register clocks
+  // As in the single-port wrapper: access and write registers load with a request, read
+  // registers after a read, memory test registers while the bus is open.
+  logic a_write;
+  logic b_write;
+  logic a_read_done;
+  logic b_read_done;
+  logic gclk_a_access;
+  logic gclk_a_write;
+  logic gclk_a_read;
+  logic gclk_b_access;
+  logic gclk_b_write;
+  logic gclk_b_read;
+  logic gclk_bist;
+
+  assign a_write = a_req & a_we;
+  assign b_write = b_req & b_we;
+
+  fmd_clock_gate u_gate_a_access (.clk(clk), .enable(a_req), .test_mode(test_mode), .gclk(gclk_a_access));
+  fmd_clock_gate u_gate_a_write (.clk(clk), .enable(a_write), .test_mode(test_mode), .gclk(gclk_a_write));
+  fmd_clock_gate u_gate_a_read (.clk(clk), .enable(a_read_done), .test_mode(test_mode), .gclk(gclk_a_read));
+  fmd_clock_gate u_gate_b_access (.clk(clk), .enable(b_req), .test_mode(test_mode), .gclk(gclk_b_access));
+  fmd_clock_gate u_gate_b_write (.clk(clk), .enable(b_write), .test_mode(test_mode), .gclk(gclk_b_write));
+  fmd_clock_gate u_gate_b_read (.clk(clk), .enable(b_read_done), .test_mode(test_mode), .gclk(gclk_b_read));
+  fmd_clock_gate u_gate_bist (.clk(clk), .enable(bist_bus[BIST_OPEN_BIT]), .test_mode(test_mode), .gclk(gclk_bist));
+
+  // enables
   always_ff @(posedge clk) begin
     a_men_q <= a_req & ~mem_hold;
-    a_wen_q <= a_we;
-    a_ren_q <= ~a_we;
-    a_addr_q <= a_addr;
-    a_din_q <= a_wdata;
+    a_wen_q <= a_write;
+    a_ren_q <= a_req & ~a_we;
     b_men_q <= b_req & ~mem_hold;
-    b_wen_q <= b_we;
-    b_ren_q <= ~b_we;
+    b_wen_q <= b_write;
+    b_ren_q <= b_req & ~b_we;
+    a_read_done <= (a_men_q & a_ren_q) | (bist_a_men_q & bist_ren_q);
+    b_read_done <= (b_men_q & b_ren_q) | (bist_b_men_q & bist_ren_q);
+    bist_read_a_d1 <= bist_hit & bist_bus[BIST_RE_BIT] & ~bist_on_b;
+    bist_read_a_d2 <= bist_read_a_d1;
+    bist_read_a_d3 <= bist_read_a_d2;
+    bist_read_b_d1 <= bist_hit & bist_bus[BIST_RE_BIT] & bist_on_b;
+    bist_read_b_d2 <= bist_read_b_d1;
+    bist_read_b_d3 <= bist_read_b_d2;
+  end
+
+  // addresses and write data
+  always_ff @(posedge gclk_a_access) begin
+    a_addr_q <= a_addr;
+  end
+
+  always_ff @(posedge gclk_a_write) begin
+    a_din_q <= a_wdata;
+  end
+
+  always_ff @(posedge gclk_b_access) begin
     b_addr_q <= b_addr;
+  end
+
+  always_ff @(posedge gclk_b_write) begin
     b_din_q <= b_wdata;
+  end
+
+  // memory test inputs
+  always_ff @(posedge gclk_bist) begin
     bist_en_q <= bist_bus[BIST_EN_BIT];
     bist_a_men_q <= bist_access & ~bist_on_b;
     bist_b_men_q <= bist_access & bist_on_b;
@@ -79,13 +131,14 @@ module fmd_sram_2p #(
     bist_ren_q <= bist_bus[BIST_RE_BIT];
     bist_addr_q <= bist_bus[BIST_ADDR_LSB +: ADDR_BITS];
     bist_din_q <= bist_bus[BIST_WDATA_LSB +: BITS];
-    bist_read_a_d1 <= bist_hit & bist_bus[BIST_RE_BIT] & ~bist_on_b;
-    bist_read_a_d2 <= bist_read_a_d1;
-    bist_read_a_d3 <= bist_read_a_d2;
-    bist_read_b_d1 <= bist_hit & bist_bus[BIST_RE_BIT] & bist_on_b;
-    bist_read_b_d2 <= bist_read_b_d1;
-    bist_read_b_d3 <= bist_read_b_d2;
+  end
+
+  // read capture
+  always_ff @(posedge gclk_a_read) begin
     a_rdata_q <= a_dout;
+  end
+
+  always_ff @(posedge gclk_b_read) begin
     b_rdata_q <= b_dout;
   end
 

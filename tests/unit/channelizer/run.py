@@ -27,6 +27,7 @@ SRAM_MODELS = [
 RTL_DIR = pathlib.Path(os.environ.get("FMD_RTL", ROOT / "rtl"))
 RTL = [
     "fmd_pkg.sv",
+    "fmd_clock_gate.sv",
     "fmd_sram_1p.sv",
     "fmd_sram_2p.sv",
     "fmd_polyphase.sv",
@@ -71,6 +72,7 @@ def build(taps, folder):
         "--top-module", "tb_chan", f"-GTAPS={taps}", "--Mdir", str(folder / "obj"), "-o", "tb_chan",
     ]
     command += [str(RTL_DIR / f) for f in RTL]
+    command.append(str(ROOT / "sim/sg13g2_slgcp_1.sv"))
     command.append(str(ROOT / "tests/unit/channelizer/tb_chan.sv"))
     for model in SRAM_MODELS:
         command += ["-v", str(sram_dir / model)]

@@ -67,7 +67,13 @@ module tb_chan #(parameter int TAPS = 6);
   logic [2:0]  sample_slot = '0;
   logic [2:0]  sample_age = '0;
   logic [31:0] sample_data;
-  logic [fmd_pkg::BIST_BUS_BITS-1:0] bist_bus = '0;
+  logic [fmd_pkg::BIST_BUS_BITS-1:0] bist_bus;
+
+  // memory test idle; its register clocks open in reset, as the sequencer does
+  always_comb begin
+    bist_bus = '0;
+    bist_bus[fmd_pkg::BIST_OPEN_BIT] = ~rst_n;
+  end
   logic [63:0] bist_q_poly;
   logic [63:0] bist_q_xform;
   logic [63:0] bist_q_bin;
@@ -106,8 +112,12 @@ module tb_chan #(parameter int TAPS = 6);
   int arrival = 0;
   int max_depth = 0;
 
-  assign fifo_valid = (queue.size() != 0);
-  assign fifo_data = fifo_valid ? queue[0] : '0;
+  // The head is shown by nonblocking assignment, so that registers behind clock gates sample it
+  // before the edge that pops it, as ungated ones do.
+  initial begin
+    fifo_valid = 1'b0;
+    fifo_data = '0;
+  end
 
   always @(posedge clk) begin
     if (running) begin
@@ -129,6 +139,8 @@ module tb_chan #(parameter int TAPS = 6);
         $error("sample FIFO overflow");
       end
     end
+    fifo_valid <= (queue.size() != 0);
+    fifo_data <= (queue.size() != 0) ? queue[0] : '0;
   end
 
   // logs

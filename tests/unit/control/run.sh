@@ -11,14 +11,16 @@ pkg=${FMD_PKG:-$rtl/fmd_pkg.sv}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
 
-files_fifo="$rtl/fmd_sync.sv $rtl/fmd_reset_sync.sv $rtl/fmd_fifo_write.sv $rtl/fmd_fifo_read.sv $rtl/fmd_fe_fifo.sv"
-files_regs="$rtl/fmd_sync.sv $rtl/fmd_reset_sync.sv $rtl/fmd_regs_host.sv $rtl/fmd_regs_table.sv $rtl/fmd_regs_monitor.sv $rtl/fmd_regs.sv"
-files_bist="$rtl/fmd_reset_sync.sv $rtl/fmd_bist.sv"
-files_macros="$rtl/fmd_reset_sync.sv $rtl/fmd_bist.sv $rtl/fmd_sram_1p.sv $rtl/fmd_sram_2p.sv \
+gate="$rtl/fmd_clock_gate.sv $top/sim/sg13g2_slgcp_1.sv"
+
+files_fifo="$gate $rtl/fmd_sync.sv $rtl/fmd_reset_sync.sv $rtl/fmd_fifo_write.sv $rtl/fmd_fifo_read.sv $rtl/fmd_fe_fifo.sv"
+files_regs="$gate $rtl/fmd_sync.sv $rtl/fmd_reset_sync.sv $rtl/fmd_regs_host.sv $rtl/fmd_regs_table.sv $rtl/fmd_regs_monitor.sv $rtl/fmd_regs.sv"
+files_bist="$gate $rtl/fmd_reset_sync.sv $rtl/fmd_bist.sv"
+files_macros="$gate $rtl/fmd_reset_sync.sv $rtl/fmd_bist.sv $rtl/fmd_sram_1p.sv $rtl/fmd_sram_2p.sv \
   $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
   $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
-files_out="$rtl/fmd_reset_sync.sv $rtl/fmd_out_port.sv $rtl/fmd_out.sv"
+files_out="$gate $rtl/fmd_reset_sync.sv $rtl/fmd_out_port.sv $rtl/fmd_out.sv"
 
 benches=${*:-fifo regs bist macros out}
 passed=0

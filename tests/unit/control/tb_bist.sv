@@ -33,7 +33,7 @@ module tb_bist;
     .rst_sync_n(rst_n)
   );
 
-  fmd_bist dut (.*);
+  fmd_bist dut (.*, .test_mode(1'b0));
 
   int failures = 0;
   int checks = 0;

@@ -42,7 +42,7 @@ module tb_macros;
     .rst_sync_n(rst_n)
   );
 
-  fmd_bist dut (.*);
+  fmd_bist dut (.*, .test_mode(1'b0));
 
   assign bist_q = q_hist | q_coef | q_xform | q_dec;
 

@@ -20,7 +20,7 @@ python3 "$here/gen.py" --out "$build/corrupt" --bursts 4 --corrupt
 
 verilator --binary --timing -sv -j 2 --top-module tb_disc -Mdir "$build/obj" -o tb_disc \
   -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
-  "$rtl/fmd_pkg.sv" "$rtl/fmd_sram_1p.sv" "$rtl"/fmd_disc*.sv \
+  "$rtl/fmd_pkg.sv" "$rtl/fmd_clock_gate.sv" "$root/sim/sg13g2_slgcp_1.sv" "$rtl/fmd_sram_1p.sv" "$rtl"/fmd_disc*.sv \
   "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$here/tb_disc.sv" > "$build/verilate.log" 2>&1 || { tail -20 "$build/verilate.log"; exit 1; }
 

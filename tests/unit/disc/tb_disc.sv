@@ -59,7 +59,7 @@ module tb_disc;
     .mpx_fresh(mpx_fresh),
     .burst_done(burst_done),
     .burst_active(burst_active),
-    .bist_bus('0),
+    .bist_bus({~rst_n, 80'd0}),
     .bist_q(bist_q)
   );
 

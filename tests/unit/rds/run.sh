@@ -15,7 +15,7 @@ bursts=$(wc -l < "$build/vectors/expected.hex")
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
   --top-module tb_fmd_rds -Mdir "$build/obj" -o tb_fmd_rds \
-  "$rtl/fmd_pkg.sv" "$rtl/fmd_sram_1p.sv" \
+  "$rtl/fmd_pkg.sv" "$rtl/fmd_clock_gate.sv" "$root/sim/sg13g2_slgcp_1.sv" "$rtl/fmd_sram_1p.sv" \
   "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$rtl/fmd_rds_sine.sv" "$rtl/fmd_rds_mixer.sv" "$rtl/fmd_rds_sync.sv" \

@@ -54,7 +54,7 @@ module tb_fmd_rds;
     .sync_valid(sync_valid),
     .sync_station(sync_station),
     .sync_state(sync_state),
-    .bist_bus('0),
+    .bist_bus({~rst_n, 80'd0}),
     .bist_q(bist_q)
   );
 

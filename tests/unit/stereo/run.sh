@@ -24,7 +24,7 @@ python3 "$here/gen.py" --out "$build/corrupt" --bursts 80 --kp 0 --ki 4 --thresh
 
 verilator --binary --timing -sv -j 2 --assert --top-module tb_stereo -Mdir "$build/obj" -o tb_stereo \
   -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
-  "$rtl/fmd_pkg.sv" "$rtl/fmd_sram_1p.sv" "$rtl"/fmd_stereo*.sv \
+  "$rtl/fmd_pkg.sv" "$rtl/fmd_clock_gate.sv" "$root/sim/sg13g2_slgcp_1.sv" "$rtl/fmd_sram_1p.sv" "$rtl"/fmd_stereo*.sv \
   "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$here/tb_stereo.sv" > "$build/verilate.log" 2>&1 || { tail -20 "$build/verilate.log"; exit 1; }

@@ -71,7 +71,7 @@ module tb_stereo;
     .pilot_valid(pilot_valid),
     .pilot_station(pilot_station),
     .pilot_present(pilot_present),
-    .bist_bus('0),
+    .bist_bus({~rst_n, 80'd0}),
     .bist_q(bist_q)
   );
 

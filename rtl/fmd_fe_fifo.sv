@@ -55,12 +55,23 @@ module fmd_fe_fifo (
   );
 
   // storage, written on clk_fe and read through the synchronized pointer
+  // Each entry has its own clock gate, open only in the cycle that writes it.
   logic [27:0] entry [16];
+  logic [15:0] entry_write;
+  logic [15:0] gclk_entry;
 
-  always_ff @(posedge clk_fe) begin
-    if (push) begin
-      entry[push_addr] <= {fe_i, fe_q};
+  for (genvar e = 0; e < 16; e++) begin : g_entry
+    assign entry_write[e] = push & (push_addr == 4'(e));
+
+    fmd_clock_gate u_gate (.clk(clk_fe), .enable(entry_write[e]), .test_mode(test_mode), .gclk(gclk_entry[e]));
+
+    logic [27:0] data;
+
+    always_ff @(posedge gclk_entry[e]) begin
+      data <= {fe_i, fe_q};
     end
+
+    assign entry[e] = data;
   end
 
   assign rd_data = entry[pop_addr];

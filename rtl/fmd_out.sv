@@ -51,7 +51,15 @@ module fmd_out (
 
   // An RDS word in the same cycle as an audio word does not occur in the
   // burst schedule. Should it happen, it is dropped and counted.
-  always_ff @(posedge clk) begin
+  // The word register loads only with a valid input.
+  logic word_load;
+  logic gclk_word;
+
+  assign word_load = audio_valid | rds_valid;
+
+  fmd_clock_gate u_gate_word (.clk(clk), .enable(word_load), .test_mode(test_mode), .gclk(gclk_word));
+
+  always_ff @(posedge gclk_word) begin
     if (audio_valid) begin
       word <= {KIND_AUDIO, audio_station, audio_left, audio_right};
     end else begin
@@ -97,10 +105,22 @@ module fmd_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer[3:0]] <= word;
+  // each entry has its own clock gate, open only in the cycle that writes it
+  logic [15:0] entry_write;
+  logic [15:0] gclk_entry;
+
+  for (genvar e = 0; e < 16; e++) begin : g_entry
+    assign entry_write[e] = push & (write_pointer[3:0] == 4'(e));
+
+    fmd_clock_gate u_gate (.clk(clk), .enable(entry_write[e]), .test_mode(test_mode), .gclk(gclk_entry[e]));
+
+    logic [39:0] data;
+
+    always_ff @(posedge gclk_entry[e]) begin
+      data <= word;
     end
+
+    assign entry[e] = data;
   end
 
   // output stage

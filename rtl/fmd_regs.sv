@@ -280,6 +280,7 @@ module fmd_regs #(parameter int TAPS = 6) (
   fmd_regs_table u_table (
     .clk(clk_core),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .write(write_station),
     .station(access_addr[5:0]),
     .write_bin(access_wdata[5:0]),

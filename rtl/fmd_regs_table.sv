@@ -8,6 +8,7 @@
 module fmd_regs_table (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         write,
   input  logic [5:0]   station,
   input  logic [5:0]   write_bin,
@@ -28,15 +29,19 @@ module fmd_regs_table (
   logic [47:0] pending_enable;
   logic [47:0] pending_deemph;
 
-  // pending copy
-  always_ff @(posedge clk or negedge rst_n) begin
+  // pending copy, clocked only by host writes
+  logic gclk_pending;
+
+  fmd_clock_gate u_gate_pending (.clk(clk), .enable(write), .test_mode(test_mode), .gclk(gclk_pending));
+
+  always_ff @(posedge gclk_pending or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 48; s++) begin
         pending_bin[s] <= '0;
         pending_enable[s] <= 1'b0;
         pending_deemph[s] <= 1'b0;
       end
-    end else if (write) begin
+    end else begin
       for (int s = 0; s < 48; s++) begin
         if (station == 6'(s)) begin
           pending_bin[s] <= write_bin;
@@ -65,24 +70,52 @@ module fmd_regs_table (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each group of six has its own clock gate, open at the block_done that takes it.
+  for (genvar g = 0; g < 8; g++) begin : g_group
+    logic [35:0] group_bins;
+    logic [5:0]  group_enable;
+    logic [5:0]  group_deemph;
+    logic        gclk_group;
+
+    fmd_clock_gate u_gate (.clk(clk), .enable(take[g]), .test_mode(test_mode), .gclk(gclk_group));
+
+    always_ff @(posedge gclk_group or negedge rst_n) begin
+      if (!rst_n) begin
+        group_bins <= '0;
+        group_enable <= '0;
+        group_deemph <= '0;
+      end else begin
+        for (int i = 0; i < 6; i++) begin
+          group_bins[6*i +: 6] <= pending_bin[6*g + i];
+          group_enable[i] <= pending_enable[6*g + i];
+          group_deemph[i] <= pending_deemph[6*g + i];
+        end
+      end
+    end
+
+    assign station_bin[36*g +: 36] = group_bins;
+    assign station_enable[6*g +: 6] = group_enable;
+    assign station_deemph[6*g +: 6] = group_deemph;
+  end
+
+  // fresh flags, clocked by block_done and fresh_clear
+  logic fresh_load;
+  logic gclk_fresh;
+
+  assign fresh_load = block_done | fresh_clear;
+
+  fmd_clock_gate u_gate_fresh (.clk(clk), .enable(fresh_load), .test_mode(test_mode), .gclk(gclk_fresh));
+
+  always_ff @(posedge gclk_fresh or negedge rst_n) begin
     if (!rst_n) begin
-      station_bin <= '0;
-      station_enable <= '0;
-      station_deemph <= '0;
       station_fresh <= '0;
     end else begin
       for (int s = 0; s < 48; s++) begin
         if (fresh_clear && fresh_station == 6'(s)) begin
           station_fresh[s] <= 1'b0;
         end
-        if (take[s / 6]) begin
-          station_bin[6*s +: 6] <= pending_bin[s];
-          station_enable[s] <= pending_enable[s];
-          station_deemph[s] <= pending_deemph[s];
-          if (pending_bin[s] != station_bin[6*s +: 6]) begin
-            station_fresh[s] <= 1'b1;
-          end
+        if (take[s / 6] && pending_bin[s] != station_bin[6*s +: 6]) begin
+          station_fresh[s] <= 1'b1;
         end
       end
     end

@@ -99,10 +99,13 @@ module fmd_binbuf (
   end
   assign oldest_block = group + 3'd1;
 
-  always_ff @(posedge clk) begin
-    if (copy_read) begin
-      group_bin[copy_read_slot] <= copy_bin;
-    end
+  // group bins and holding copies are clocked only in their six cycles of each block
+  logic gclk_copy;
+
+  fmd_clock_gate u_gate_copy (.clk(clk), .enable(copy_read), .test_mode(test_mode), .gclk(gclk_copy));
+
+  always_ff @(posedge gclk_copy) begin
+    group_bin[copy_read_slot] <= copy_bin;
   end
 
   // port A: the clear, bins of the frame, or the copy
@@ -180,10 +183,15 @@ module fmd_binbuf (
 
   assign capture_slot = 3'(copy_count - COPY_CAPTURE_FIRST);
 
-  always_ff @(posedge clk) begin
-    if ((copy_count >= COPY_CAPTURE_FIRST) && (copy_count <= COPY_CAPTURE_LAST)) begin
-      holding[capture_slot] <= oldest_block[2] ? bin_a_rdata[1] : bin_a_rdata[0];
-    end
+  logic capture;
+  logic gclk_capture;
+
+  assign capture = (copy_count >= COPY_CAPTURE_FIRST) && (copy_count <= COPY_CAPTURE_LAST);
+
+  fmd_clock_gate u_gate_capture (.clk(clk), .enable(capture), .test_mode(test_mode), .gclk(gclk_capture));
+
+  always_ff @(posedge gclk_capture) begin
+    holding[capture_slot] <= oldest_block[2] ? bin_a_rdata[1] : bin_a_rdata[0];
   end
 
   // sample data three cycles after the request

@@ -55,6 +55,20 @@ module fmd_stereo (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
+    end else if (dp_clear) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= mpx_valid;
+    end
+  end
+
+  logic input_load;
+  logic gclk_input;
+  assign input_load = mpx_valid | dp_clear;
+  fmd_clock_gate u_gate_input (.clk(clk), .enable(input_load), .test_mode(test_mode), .gclk(gclk_input));
+
+  always_ff @(posedge gclk_input or negedge rst_n) begin
+    if (!rst_n) begin
       in_mpx <= '0;
       in_first <= 1'b0;
       in_last <= 1'b0;
@@ -62,7 +76,6 @@ module fmd_stereo (
       in_fresh <= 1'b0;
       in_index <= '0;
     end else if (dp_clear) begin
-      in_valid <= 1'b0;
       in_mpx <= '0;
       in_first <= 1'b0;
       in_last <= 1'b0;
@@ -70,15 +83,12 @@ module fmd_stereo (
       in_fresh <= 1'b0;
       in_index <= '0;
     end else begin
-      in_valid <= mpx_valid;
-      if (mpx_valid) begin
-        in_mpx <= mpx;
-        in_first <= mpx_first;
-        in_last <= mpx_last;
-        in_station <= mpx_station;
-        in_fresh <= mpx_fresh;
-        in_index <= mpx_index;
-      end
+      in_mpx <= mpx;
+      in_first <= mpx_first;
+      in_last <= mpx_last;
+      in_station <= mpx_station;
+      in_fresh <= mpx_fresh;
+      in_index <= mpx_index;
     end
   end
 
@@ -122,7 +132,26 @@ module fmd_stereo (
 
   logic pilot_locked;
 
+  // The station registers change only with a clear or a first or last sample, and the SRAM
+  // bases below follow them a cycle later, so their gate stays open for that cycle too.
+  logic station_change;
+  logic station_changed;
+  logic station_load;
+  logic gclk_station;
+  assign station_change = dp_clear | first_in | last_in;
+  assign station_load = station_change | station_changed;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      station_changed <= 1'b1;
+    end else begin
+      station_changed <= station_change;
+    end
+  end
+
+  fmd_clock_gate u_gate_station (.clk(clk), .enable(station_load), .test_mode(test_mode), .gclk(gclk_station));
+
+  always_ff @(posedge gclk_station or negedge rst_n) begin
     if (!rst_n) begin
       current_station <= '0;
       next_station <= '0;
@@ -170,6 +199,7 @@ module fmd_stereo (
   fmd_stereo_pilot u_pilot (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .dp_clear(dp_clear),
     .mpx_valid(mpx_valid),
     .mpx_first(mpx_first),
@@ -226,6 +256,7 @@ module fmd_stereo (
   fmd_stereo_audio u_audio (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .dp_clear(dp_clear),
     .finish(last_pipe[6]),
     .sum_plus(sum_plus),
@@ -266,7 +297,7 @@ module fmd_stereo (
   logic [7:0] done_base;
   logic [7:0] done_base4;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_station) begin
     current_base <= {current_station, 2'b00} + {2'b00, current_station} + 8'd4;
     next_base <= {next_station, 2'b00} + {2'b00, next_station};
     done_base <= {done_station, 2'b00} + {2'b00, done_station};

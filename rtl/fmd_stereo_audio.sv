@@ -2,6 +2,7 @@
 module fmd_stereo_audio (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        dp_clear,
   input  logic        finish,
   input  logic signed [28:0] sum_plus,
@@ -25,11 +26,12 @@ module fmd_stereo_audio (
   logic signed [17:0] plus_r;
   logic signed [17:0] minus_r;
 
-  always_ff @(posedge clk) begin
-    if (finish) begin
-      plus_r <= 18'(sum_plus >>> 12) + 18'(sum_plus[11]);
-      minus_r <= stereo ? 18'(sum_minus >>> 12) + 18'(sum_minus[11]) : 18'sd0;
-    end
+  logic gclk_finish;
+  fmd_clock_gate u_gate_finish (.clk(clk), .enable(finish), .test_mode(test_mode), .gclk(gclk_finish));
+
+  always_ff @(posedge gclk_finish) begin
+    plus_r <= 18'(sum_plus >>> 12) + 18'(sum_plus[11]);
+    minus_r <= stereo ? 18'(sum_minus >>> 12) + 18'(sum_minus[11]) : 18'sd0;
   end
 
   // Left runs one stage ahead of right through the matrix and the de-emphasis.
@@ -43,15 +45,18 @@ module fmd_stereo_audio (
   logic signed [15:0] audio_u;
   assign matrix_wide = stage[0] ? 19'(plus_r) + 19'(minus_r) : 19'(plus_r) - 19'(minus_r);
 
-  always_ff @(posedge clk) begin
-    if (stage[0] || stage[1]) begin
-      if (matrix_wide > 19'sd32767) begin
-        audio_u <= 16'sh7fff;
-      end else if (matrix_wide < -19'sd32768) begin
-        audio_u <= 16'sh8000;
-      end else begin
-        audio_u <= matrix_wide[15:0];
-      end
+  logic matrix_load;
+  logic gclk_matrix;
+  assign matrix_load = stage[0] | stage[1];
+  fmd_clock_gate u_gate_matrix (.clk(clk), .enable(matrix_load), .test_mode(test_mode), .gclk(gclk_matrix));
+
+  always_ff @(posedge gclk_matrix) begin
+    if (matrix_wide > 19'sd32767) begin
+      audio_u <= 16'sh7fff;
+    end else if (matrix_wide < -19'sd32768) begin
+      audio_u <= 16'sh8000;
+    end else begin
+      audio_u <= matrix_wide[15:0];
     end
   end
 
@@ -64,19 +69,33 @@ module fmd_stereo_audio (
   assign state_hi = stage[1] ? state_left : state_right;
   assign state_sum = (stage[3] ? state_left : state_right) + step;
 
-  always_ff @(posedge clk) begin
-    if (stage[1] || stage[2]) begin
-      diff <= 18'(audio_u) - 18'($signed(state_hi) >>> 6);
-    end
+  logic diff_load;
+  logic gclk_diff;
+  assign diff_load = stage[1] | stage[2];
+  fmd_clock_gate u_gate_diff (.clk(clk), .enable(diff_load), .test_mode(test_mode), .gclk(gclk_diff));
+
+  always_ff @(posedge gclk_diff) begin
+    diff <= 18'(audio_u) - 18'($signed(state_hi) >>> 6);
     if (stage[1]) begin
       long_q <= deemph75;
     end
-    if (stage[2] || stage[3]) begin
-      step <= long_q ? (23'(diff) <<< 4) - 23'(diff) : (23'(diff) <<< 4) + (23'(diff) <<< 2) + 23'(diff);
-    end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic step_load;
+  logic gclk_step;
+  assign step_load = stage[2] | stage[3];
+  fmd_clock_gate u_gate_step (.clk(clk), .enable(step_load), .test_mode(test_mode), .gclk(gclk_step));
+
+  always_ff @(posedge gclk_step) begin
+    step <= long_q ? (23'(diff) <<< 4) - 23'(diff) : (23'(diff) <<< 4) + (23'(diff) <<< 2) + 23'(diff);
+  end
+
+  logic state_update;
+  logic gclk_state;
+  assign state_update = dp_clear | state_clear | state_load | stage[3] | stage[4];
+  fmd_clock_gate u_gate_state (.clk(clk), .enable(state_update), .test_mode(test_mode), .gclk(gclk_state));
+
+  always_ff @(posedge gclk_state or negedge rst_n) begin
     if (!rst_n) begin
       state_left <= '0;
       state_right <= '0;
@@ -102,13 +121,17 @@ module fmd_stereo_audio (
   assign state_out = stage[4] ? state_left : state_right;
   assign audio_out = 18'($signed(state_out) >>> 6) + 18'(state_out[5]);
 
-  always_ff @(posedge clk) begin
-    if (stage[4]) begin
-      audio_left <= (audio_out > 18'sd32767) ? 16'h7fff : audio_out[15:0];
-    end
-    if (stage[5]) begin
-      audio_right <= (audio_out > 18'sd32767) ? 16'h7fff : audio_out[15:0];
-    end
+  logic gclk_left;
+  logic gclk_right;
+  fmd_clock_gate u_gate_left (.clk(clk), .enable(stage[4]), .test_mode(test_mode), .gclk(gclk_left));
+  fmd_clock_gate u_gate_right (.clk(clk), .enable(stage[5]), .test_mode(test_mode), .gclk(gclk_right));
+
+  always_ff @(posedge gclk_left) begin
+    audio_left <= (audio_out > 18'sd32767) ? 16'h7fff : audio_out[15:0];
+  end
+
+  always_ff @(posedge gclk_right) begin
+    audio_right <= (audio_out > 18'sd32767) ? 16'h7fff : audio_out[15:0];
   end
 
   // stage strobes

@@ -7,6 +7,7 @@
 module fmd_stereo_pilot (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        dp_clear,
   input  logic        mpx_valid,
   input  logic        mpx_first,
@@ -70,9 +71,14 @@ module fmd_stereo_pilot (
     end
   end
 
-  // shared multiplier
+  // shared multiplier, read in slots 1 to 3 only
   logic signed [25:0] product;
-  always_ff @(posedge clk) begin
+  logic               product_load;
+  logic               gclk_product;
+  assign product_load = |slot[2:0];
+  fmd_clock_gate u_gate_product (.clk(clk), .enable(product_load), .test_mode(test_mode), .gclk(gclk_product));
+
+  always_ff @(posedge gclk_product) begin
     product <= $signed(sample) * factor;
   end
 
@@ -89,10 +95,11 @@ module fmd_stereo_pilot (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[1]) begin
-      demod <= demod_next;
-    end
+  logic gclk_difference;
+  fmd_clock_gate u_gate_difference (.clk(clk), .enable(slot[1]), .test_mode(test_mode), .gclk(gclk_difference));
+
+  always_ff @(posedge gclk_difference) begin
+    demod <= demod_next;
   end
 
   // loop filter shifts; the rounding bit goes in as a carry at the update
@@ -105,13 +112,14 @@ module fmd_stereo_pilot (
   assign prop_shift = {1'b0, kp} + 5'd10;
   assign integ_shift = {1'b0, ki} + 5'd6;
 
-  always_ff @(posedge clk) begin
-    if (slot[2]) begin
-      prop_q <= 16'(product >>> prop_shift);
-      prop_round <= product[prop_shift - 5'd1];
-      integ_q <= 20'(product >>> integ_shift);
-      integ_round <= product[integ_shift - 5'd1];
-    end
+  logic gclk_filter;
+  fmd_clock_gate u_gate_filter (.clk(clk), .enable(slot[2]), .test_mode(test_mode), .gclk(gclk_filter));
+
+  always_ff @(posedge gclk_filter) begin
+    prop_q <= 16'(product >>> prop_shift);
+    prop_round <= product[prop_shift - 5'd1];
+    integ_q <= 20'(product >>> integ_shift);
+    integ_round <= product[integ_shift - 5'd1];
   end
 
   // phase and frequency update
@@ -146,10 +154,11 @@ module fmd_stereo_pilot (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[3]) begin
-      burst_sum <= (first_slot3 ? 21'sd0 : burst_sum) + 21'(product >>> 8);
-    end
+  logic gclk_sum;
+  fmd_clock_gate u_gate_sum (.clk(clk), .enable(slot[3]), .test_mode(test_mode), .gclk(gclk_sum));
+
+  always_ff @(posedge gclk_sum) begin
+    burst_sum <= (first_slot3 ? 21'sd0 : burst_sum) + 21'(product >>> 8);
   end
 
   logic present_next;
@@ -177,7 +186,12 @@ module fmd_stereo_pilot (
     .value(sine_value)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic trig_load;
+  logic gclk_trig;
+  assign trig_load = dp_clear | (|slot[6:4]);
+  fmd_clock_gate u_gate_trig (.clk(clk), .enable(trig_load), .test_mode(test_mode), .gclk(gclk_trig));
+
+  always_ff @(posedge gclk_trig or negedge rst_n) begin
     if (!rst_n) begin
       sin2_q <= {1'b0, 9'(SINE_AT_ZERO)};
       cos_q <= {1'b0, 9'(COSINE_AT_ZERO)};
@@ -200,21 +214,23 @@ module fmd_stereo_pilot (
   end
 
   // loop state
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic loop_load;
+  logic gclk_loop;
+  assign loop_load = dp_clear | start_fresh | slot[3] | last_slot[5] | last_slot[6];
+  fmd_clock_gate u_gate_loop (.clk(clk), .enable(loop_load), .test_mode(test_mode), .gclk(gclk_loop));
+
+  always_ff @(posedge gclk_loop or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
       freq <= '0;
-      step <= PILOT_STEP;
       amplitude <= '0;
       present <= 1'b0;
     end else if (dp_clear) begin
       phase <= '0;
       freq <= '0;
-      step <= PILOT_STEP;
       amplitude <= '0;
       present <= 1'b0;
     end else begin
-      step <= PILOT_STEP + 20'(freq >>> 12);
       if (start_fresh) begin
         phase <= '0;
         freq <= '0;
@@ -234,6 +250,33 @@ module fmd_stereo_pilot (
           amplitude <= amplitude_next;
         end
       end
+    end
+  end
+
+  // The step follows the frequency a cycle later, and the frequency changes only in a loop
+  // load, so the step's gate opens in the cycle after one.
+  logic loop_loaded;
+  logic step_load;
+  logic gclk_step;
+  assign step_load = dp_clear | loop_loaded;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_loaded <= 1'b0;
+    end else begin
+      loop_loaded <= loop_load;
+    end
+  end
+
+  fmd_clock_gate u_gate_step (.clk(clk), .enable(step_load), .test_mode(test_mode), .gclk(gclk_step));
+
+  always_ff @(posedge gclk_step or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= PILOT_STEP;
+    end else if (dp_clear) begin
+      step <= PILOT_STEP;
+    end else begin
+      step <= PILOT_STEP + 20'(freq >>> 12);
     end
   end
 
@@ -261,20 +304,28 @@ module fmd_stereo_pilot (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loaded <= 1'b0;
+    end else if (dp_clear) begin
+      loaded <= 1'b0;
+    end else if (first_slot3) begin
+      loaded <= 1'b1;
+    end
+  end
+
+  logic seed_load;
+  logic gclk_seed;
+  assign seed_load = mpx_valid | dp_clear;
+  fmd_clock_gate u_gate_seed (.clk(clk), .enable(seed_load), .test_mode(test_mode), .gclk(gclk_seed));
+
+  always_ff @(posedge gclk_seed or negedge rst_n) begin
+    if (!rst_n) begin
       seed <= '0;
       seed_present <= 1'b0;
     end else if (dp_clear) begin
-      loaded <= 1'b0;
       seed <= '0;
       seed_present <= 1'b0;
     end else begin
-      if (first_slot3) begin
-        loaded <= 1'b1;
-      end
-      if (mpx_valid) begin
-        seed <= seed_base + {seed_base[14:0], 1'b0};
-        seed_present <= seed_flag;
-      end
+      seed <= seed_base + {seed_base[14:0], 1'b0};
+      seed_present <= seed_flag;
     end
   end
 

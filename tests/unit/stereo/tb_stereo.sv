@@ -42,6 +42,7 @@ module tb_stereo;
   fmd_stereo dut (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(1'b0),
     .dp_clear(dp_clear),
     .mem_hold(1'b0),
     .clear_active(clear_active),
@@ -173,9 +174,12 @@ module tb_stereo;
   end
 
   // sample source: bursts in station order, spacing of 6 cycles or more
+  // Inputs change at the falling edge. Verilator runs the assignments of an initial block as
+  // blocking ones, and a value set at the rising edge would reach the flops in the same edge but
+  // the clock gates' latches only in the next.
 
   task automatic idle(input int cycles);
-    repeat (cycles) @(posedge clk);
+    repeat (cycles) @(negedge clk);
   endtask
 
   task automatic send_burst(input int station);
@@ -188,7 +192,7 @@ module tb_stereo;
       mpx_station <= 6'(station);
       mpx_fresh <= fresh_flags[station * bursts + burst][0];
       sample_slot = i;
-      @(posedge clk);
+      @(negedge clk);
       mpx_valid <= 1'b0;
       idle(tight ? 5 : 5 + int'($urandom_range(0, 3)));
     end
@@ -234,7 +238,7 @@ module tb_stereo;
       clear_active <= 1'b1;
       dp_clear <= 1'b1;
       clear_addr <= 8'(a);
-      @(posedge clk);
+      @(negedge clk);
     end
     clear_active <= 1'b0;
     dp_clear <= 1'b0;

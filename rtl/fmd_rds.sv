@@ -79,10 +79,11 @@ module fmd_rds (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase_pipe[2]) begin
-      carrier_phase <= pending_fresh ? 16'd0 : memory_rdata[23:8];
-    end
+  logic gclk_carrier;
+  fmd_clock_gate u_gate_carrier (.clk(clk), .enable(phase_pipe[2]), .test_mode(test_mode), .gclk(gclk_carrier));
+
+  always_ff @(posedge gclk_carrier) begin
+    carrier_phase <= pending_fresh ? 16'd0 : memory_rdata[23:8];
   end
 
   // mixer
@@ -94,6 +95,7 @@ module fmd_rds (
   fmd_rds_mixer u_mixer (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .dp_clear(dp_clear),
     .in_valid(in_valid),
     .in_mpx(in_mpx),
@@ -269,6 +271,7 @@ module fmd_rds (
   fmd_rds_track u_track (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .dp_clear(dp_clear),
     .record_shift(load_valid | ((stage == WRITING) & port_free)),
     .record_in(fresh ? 61'd0 : memory_rdata[60:0]),
@@ -308,7 +311,12 @@ module fmd_rds (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic result_load;
+  logic gclk_result;
+  assign result_load = dp_clear | track_done | fire;
+  fmd_clock_gate u_gate_result (.clk(clk), .enable(result_load), .test_mode(test_mode), .gclk(gclk_result));
+
+  always_ff @(posedge gclk_result or negedge rst_n) begin
     if (!rst_n) begin
       result_ready <= 1'b0;
       result_block <= 1'b0;

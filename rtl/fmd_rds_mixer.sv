@@ -6,6 +6,7 @@
 module fmd_rds_mixer (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic               dp_clear,
   input  logic               in_valid,
   input  logic [15:0]        in_mpx,
@@ -31,14 +32,19 @@ module fmd_rds_mixer (
   assign pilot = in_first ? in_pilot_present : burst_pilot;
   assign free_reference = in_first ? 16'd0 : free_phase;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic reference_load;
+  logic gclk_reference;
+  assign reference_load = in_valid | dp_clear;
+  fmd_clock_gate u_gate_reference (.clk(clk), .enable(reference_load), .test_mode(test_mode), .gclk(gclk_reference));
+
+  always_ff @(posedge gclk_reference or negedge rst_n) begin
     if (!rst_n) begin
       free_phase <= '0;
       burst_pilot <= 1'b0;
     end else if (dp_clear) begin
       free_phase <= '0;
       burst_pilot <= 1'b0;
-    end else if (in_valid) begin
+    end else begin
       free_phase <= free_reference + FREE_STEP;
       burst_pilot <= pilot;
     end
@@ -61,16 +67,17 @@ module fmd_rds_mixer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid && in_last) begin
+  logic gclk_sample;
+  fmd_clock_gate u_gate_sample (.clk(clk), .enable(in_valid), .test_mode(test_mode), .gclk(gclk_sample));
+
+  always_ff @(posedge gclk_sample) begin
+    if (in_last) begin
       sums_pilot <= pilot;
     end
-    if (in_valid) begin
-      sample_first <= in_first;
-      sample_last <= in_last;
-      sample_mpx <= in_mpx;
-      sample_reference <= pilot ? in_seed_phase : free_reference;
-    end
+    sample_first <= in_first;
+    sample_last <= in_last;
+    sample_mpx <= in_mpx;
+    sample_reference <= pilot ? in_seed_phase : free_reference;
   end
 
   // cosine five cycles after the sample, minus sine six cycles after, both 45 degrees back
@@ -88,7 +95,9 @@ module fmd_rds_mixer (
     .value(table_value)
   );
 
-  // multiplier stage
+  // multiplier stage, loaded only for the two products of a sample
+  logic                 multiply_load;
+  logic                 gclk_multiply;
   logic                 multiply_valid;
   logic                 multiply_q;
   logic signed [15:0]   multiply_a;
@@ -96,17 +105,21 @@ module fmd_rds_mixer (
   logic                 multiply_first;
   logic                 multiply_last;
 
+  assign multiply_load = sample_age[4] | sample_age[5];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       multiply_valid <= 1'b0;
     end else if (dp_clear) begin
       multiply_valid <= 1'b0;
     end else begin
-      multiply_valid <= sample_age[4] | sample_age[5];
+      multiply_valid <= multiply_load;
     end
   end
 
-  always_ff @(posedge clk) begin
+  fmd_clock_gate u_gate_multiply (.clk(clk), .enable(multiply_load), .test_mode(test_mode), .gclk(gclk_multiply));
+
+  always_ff @(posedge gclk_multiply) begin
     multiply_q <= sample_age[5];
     multiply_a <= sample_mpx;
     multiply_b <= table_value;
@@ -131,7 +144,10 @@ module fmd_rds_mixer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic gclk_product;
+  fmd_clock_gate u_gate_product (.clk(clk), .enable(multiply_valid), .test_mode(test_mode), .gclk(gclk_product));
+
+  always_ff @(posedge gclk_product) begin
     product <= multiply_a * multiply_b;
     product_q <= multiply_q;
     product_first <= multiply_first;
@@ -149,13 +165,21 @@ module fmd_rds_mixer (
   assign base = product_first ? ROUNDING : (product_q ? accumulator_q : accumulator_i);
   assign total = base + 26'(product);
 
-  always_ff @(posedge clk) begin
-    if (product_valid && !product_q) begin
-      accumulator_i <= total;
-    end
-    if (product_valid && product_q) begin
-      accumulator_q <= total;
-    end
+  logic accumulate_i;
+  logic accumulate_q;
+  logic gclk_accumulate_i;
+  logic gclk_accumulate_q;
+  assign accumulate_i = product_valid & ~product_q;
+  assign accumulate_q = product_valid & product_q;
+  fmd_clock_gate u_gate_accumulate_i (.clk(clk), .enable(accumulate_i), .test_mode(test_mode), .gclk(gclk_accumulate_i));
+  fmd_clock_gate u_gate_accumulate_q (.clk(clk), .enable(accumulate_q), .test_mode(test_mode), .gclk(gclk_accumulate_q));
+
+  always_ff @(posedge gclk_accumulate_i) begin
+    accumulator_i <= total;
+  end
+
+  always_ff @(posedge gclk_accumulate_q) begin
+    accumulator_q <= total;
   end
 
   assign sum_i = accumulator_i[25:9];

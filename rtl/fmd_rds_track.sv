@@ -8,6 +8,7 @@
 module fmd_rds_track (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic               dp_clear,
   input  logic               record_shift,
   input  logic [60:0]        record_in,
@@ -241,7 +242,23 @@ module fmd_rds_track (
   );
 
   // record registers
-  always_ff @(posedge clk) begin
+  // The record loads when it shifts and in the steps that write it. Steps 9, 10 and 12 write
+  // only at the end of a bit, so their cycles open the gate only with wrap.
+  logic record_step;
+  logic record_load;
+  logic gclk_record;
+  always_comb begin
+    case (phase)
+      4'd1, 4'd2, 4'd3, 4'd4, 4'd5, 4'd8: record_step = 1'b1;
+      4'd9, 4'd10, 4'd12: record_step = wrap;
+      default: record_step = 1'b0;
+    endcase
+  end
+
+  assign record_load = record_shift | record_step;
+  fmd_clock_gate u_gate_record (.clk(clk), .enable(record_load), .test_mode(test_mode), .gclk(gclk_record));
+
+  always_ff @(posedge gclk_record) begin
     if (record_shift) begin
       {misses, count, expected, candidate, synced, block_bits, second_q, first_q, middle,
        second_half, first_half, z2q, z1q, z2i, z1i, coded, ambiguity, delta, tau, freq, theta} <= {record_in, record[304:61]};
@@ -261,14 +278,6 @@ module fmd_rds_track (
           end
           middle <= middle + ((quarter == 2'd1 || quarter == 2'd2) ? 22'(out_i) : 22'sd0);
           tau <= tau_total[17:0];
-          wrap <= tau_total[18];
-        end
-        4'd6: begin
-          negative <= (first_half < second_half);
-          same_sign <= (first_half[21] == second_half[21]);
-        end
-        4'd7: begin
-          error <= negative ? 23'(second_q) - 23'(first_q) : 23'(first_q) - 23'(second_q);
         end
         4'd8: begin
           theta <= theta_next;
@@ -292,10 +301,6 @@ module fmd_rds_track (
             block_bits <= {block_bits[24:0], data};
           end
         end
-        4'd11: begin
-          found <= match_found;
-          code <= match_code;
-        end
         4'd12: begin
           if (wrap) begin
             synced <= synced_next;
@@ -309,6 +314,34 @@ module fmd_rds_track (
         end
       endcase
     end
+  end
+
+  // step results outside the record
+  always_ff @(posedge clk) begin
+    if (!record_shift) begin
+      case (phase)
+        4'd5: wrap <= tau_total[18];
+        4'd6: begin
+          negative <= (first_half < second_half);
+          same_sign <= (first_half[21] == second_half[21]);
+        end
+        4'd11: begin
+          found <= match_found;
+          code <= match_code;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  logic error_load;
+  logic gclk_error;
+  assign error_load = (phase == 4'd7) & ~record_shift;
+  fmd_clock_gate u_gate_error (.clk(clk), .enable(error_load), .test_mode(test_mode), .gclk(gclk_error));
+
+  always_ff @(posedge gclk_error) begin
+    error <= negative ? 23'(second_q) - 23'(first_q) : 23'(first_q) - 23'(second_q);
   end
 
   // result, taken by the sequencer in step 12

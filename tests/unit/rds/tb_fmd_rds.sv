@@ -33,6 +33,7 @@ module tb_fmd_rds;
   fmd_rds dut (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(1'b0),
     .dp_clear(dp_clear),
     .mem_hold(1'b0),
     .clear_active(clear_active),

@@ -252,6 +252,7 @@ module fmd_regs #(parameter int TAPS = 6) (
   fmd_regs_monitor u_monitor (
     .clk(clk_core),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .clear(dp_clear),
     .block_done(block_done),
     .drop(drop),

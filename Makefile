@@ -26,6 +26,7 @@ include tools/equivalence.mk
 include tests/unit/unit.mk
 include eco/eco.mk
 include flow/views.mk
+include scripts/power.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \

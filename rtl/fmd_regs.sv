@@ -134,21 +134,35 @@ module fmd_regs #(parameter int TAPS = 6) (
   assign register_write = (state == DECODE) & ~coef_hit & access_we;
   assign register_read = (state == DECODE) & ~coef_hit & ~access_we;
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  // the access registers are clocked only when a request is taken
+  logic access_take;
+  logic gclk_access;
+
+  assign access_take = (state == IDLE) & host_request;
+
+  fmd_clock_gate u_gate_access (.clk(clk_core), .enable(access_take | ~rst_n), .test_mode(test_mode), .gclk(gclk_access));
+
+  always_ff @(posedge gclk_access or negedge rst_n) begin
     if (!rst_n) begin
-      state <= IDLE;
       access_we <= 1'b0;
       access_addr <= '0;
       access_wdata <= '0;
+    end else begin
+      access_we <= hold_we;
+      access_addr <= hold_addr;
+      access_wdata <= hold_wdata;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
       core_ack <= 1'b0;
       coef_req <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           if (host_request) begin
-            access_we <= hold_we;
-            access_addr <= hold_addr;
-            access_wdata <= hold_wdata;
             state <= DECODE;
           end
         end
@@ -207,6 +221,20 @@ module fmd_regs #(parameter int TAPS = 6) (
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       run <= 1'b0;
+    end else if (run_clear) begin
+      run <= 1'b0;
+    end else if (write_control) begin
+      run <= access_wdata[0];
+    end
+  end
+
+  // loop and threshold settings, clocked only by register writes
+  logic gclk_settings;
+
+  fmd_clock_gate u_gate_settings (.clk(clk_core), .enable(register_write | ~rst_n), .test_mode(test_mode), .gclk(gclk_settings));
+
+  always_ff @(posedge gclk_settings or negedge rst_n) begin
+    if (!rst_n) begin
       disc_kp <= 4'(DISC_KP_RESET);
       disc_ki <= 4'(DISC_KI_RESET);
       pilot_kp <= 4'(PILOT_KP_RESET);
@@ -215,11 +243,6 @@ module fmd_regs #(parameter int TAPS = 6) (
       costas_gain <= 4'(COSTAS_RESET);
       timing_gain <= 4'(TIMING_RESET);
     end else begin
-      if (run_clear) begin
-        run <= 1'b0;
-      end else if (write_control) begin
-        run <= access_wdata[0];
-      end
       if (write_disc) begin
         disc_kp <= access_wdata[3:0];
         disc_ki <= access_wdata[7:4];
@@ -302,14 +325,27 @@ module fmd_regs #(parameter int TAPS = 6) (
   logic        table_changed;
   logic [31:0] table_frame;
 
+  logic table_take;
+  logic gclk_table_frame;
+
+  assign table_take = block_done & table_changed & ~write_station;
+
+  fmd_clock_gate u_gate_table_frame (.clk(clk_core), .enable(table_take | ~rst_n), .test_mode(test_mode), .gclk(gclk_table_frame));
+
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       table_changed <= 1'b0;
-      table_frame <= '0;
     end else if (write_station) begin
       table_changed <= 1'b1;
-    end else if (block_done && table_changed) begin
+    end else if (block_done) begin
       table_changed <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk_table_frame or negedge rst_n) begin
+    if (!rst_n) begin
+      table_frame <= '0;
+    end else begin
       table_frame <= frame_count;
     end
   end
@@ -346,7 +382,14 @@ module fmd_regs #(parameter int TAPS = 6) (
     endcase
   end
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  logic read_load;
+  logic gclk_read;
+
+  assign read_load = register_read | ((state == COEF) & coef_ack & ~access_we);
+
+  fmd_clock_gate u_gate_read (.clk(clk_core), .enable(read_load | ~rst_n), .test_mode(test_mode), .gclk(gclk_read));
+
+  always_ff @(posedge gclk_read or negedge rst_n) begin
     if (!rst_n) begin
       core_rdata <= '0;
     end else if (register_read) begin

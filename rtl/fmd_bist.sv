@@ -180,7 +180,7 @@ module fmd_bist (
   logic        gclk_result;
 
   fmd_clock_gate u_gate_read (.clk(clk), .enable(read_delay[2]), .test_mode(test_mode), .gclk(gclk_read));
-  fmd_clock_gate u_gate_result (.clk(clk), .enable(read_delay[3]), .test_mode(test_mode), .gclk(gclk_result));
+  fmd_clock_gate u_gate_result (.clk(clk), .enable(read_delay[3] | ~rst_n), .test_mode(test_mode), .gclk(gclk_result));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -314,7 +314,7 @@ module fmd_rds (
   logic result_load;
   logic gclk_result;
   assign result_load = dp_clear | track_done | fire;
-  fmd_clock_gate u_gate_result (.clk(clk), .enable(result_load), .test_mode(test_mode), .gclk(gclk_result));
+  fmd_clock_gate u_gate_result (.clk(clk), .enable(result_load | ~rst_n), .test_mode(test_mode), .gclk(gclk_result));
 
   always_ff @(posedge gclk_result or negedge rst_n) begin
     if (!rst_n) begin

@@ -35,7 +35,7 @@ module fmd_rds_mixer (
   logic reference_load;
   logic gclk_reference;
   assign reference_load = in_valid | dp_clear;
-  fmd_clock_gate u_gate_reference (.clk(clk), .enable(reference_load), .test_mode(test_mode), .gclk(gclk_reference));
+  fmd_clock_gate u_gate_reference (.clk(clk), .enable(reference_load | ~rst_n), .test_mode(test_mode), .gclk(gclk_reference));
 
   always_ff @(posedge gclk_reference or negedge rst_n) begin
     if (!rst_n) begin

@@ -41,11 +41,11 @@ module fmd_regs_monitor (
   assign count_load = burst_reset | burst_done;
   assign flag_load = clear | pilot_valid | sync_valid;
 
-  fmd_clock_gate u_gate_frame (.clk(clk), .enable(frame_load), .test_mode(test_mode), .gclk(gclk_frame));
-  fmd_clock_gate u_gate_drop (.clk(clk), .enable(drop_load), .test_mode(test_mode), .gclk(gclk_drop));
-  fmd_clock_gate u_gate_count (.clk(clk), .enable(count_load), .test_mode(test_mode), .gclk(gclk_count));
-  fmd_clock_gate u_gate_held (.clk(clk), .enable(burst_snapshot), .test_mode(test_mode), .gclk(gclk_held));
-  fmd_clock_gate u_gate_flag (.clk(clk), .enable(flag_load), .test_mode(test_mode), .gclk(gclk_flag));
+  fmd_clock_gate u_gate_frame (.clk(clk), .enable(frame_load | ~rst_n), .test_mode(test_mode), .gclk(gclk_frame));
+  fmd_clock_gate u_gate_drop (.clk(clk), .enable(drop_load | ~rst_n), .test_mode(test_mode), .gclk(gclk_drop));
+  fmd_clock_gate u_gate_count (.clk(clk), .enable(count_load | ~rst_n), .test_mode(test_mode), .gclk(gclk_count));
+  fmd_clock_gate u_gate_held (.clk(clk), .enable(burst_snapshot | ~rst_n), .test_mode(test_mode), .gclk(gclk_held));
+  fmd_clock_gate u_gate_flag (.clk(clk), .enable(flag_load | ~rst_n), .test_mode(test_mode), .gclk(gclk_flag));
 
   // frames since the last clear sequence
   always_ff @(posedge gclk_frame or negedge rst_n) begin

@@ -32,7 +32,7 @@ module fmd_regs_table (
   // pending copy, clocked only by host writes
   logic gclk_pending;
 
-  fmd_clock_gate u_gate_pending (.clk(clk), .enable(write), .test_mode(test_mode), .gclk(gclk_pending));
+  fmd_clock_gate u_gate_pending (.clk(clk), .enable(write | ~rst_n), .test_mode(test_mode), .gclk(gclk_pending));
 
   always_ff @(posedge gclk_pending or negedge rst_n) begin
     if (!rst_n) begin
@@ -77,7 +77,7 @@ module fmd_regs_table (
     logic [5:0]  group_deemph;
     logic        gclk_group;
 
-    fmd_clock_gate u_gate (.clk(clk), .enable(take[g]), .test_mode(test_mode), .gclk(gclk_group));
+    fmd_clock_gate u_gate (.clk(clk), .enable(take[g] | ~rst_n), .test_mode(test_mode), .gclk(gclk_group));
 
     always_ff @(posedge gclk_group or negedge rst_n) begin
       if (!rst_n) begin
@@ -104,7 +104,7 @@ module fmd_regs_table (
 
   assign fresh_load = block_done | fresh_clear;
 
-  fmd_clock_gate u_gate_fresh (.clk(clk), .enable(fresh_load), .test_mode(test_mode), .gclk(gclk_fresh));
+  fmd_clock_gate u_gate_fresh (.clk(clk), .enable(fresh_load | ~rst_n), .test_mode(test_mode), .gclk(gclk_fresh));
 
   always_ff @(posedge gclk_fresh or negedge rst_n) begin
     if (!rst_n) begin

@@ -65,7 +65,7 @@ module fmd_stereo (
   logic input_load;
   logic gclk_input;
   assign input_load = mpx_valid | dp_clear;
-  fmd_clock_gate u_gate_input (.clk(clk), .enable(input_load), .test_mode(test_mode), .gclk(gclk_input));
+  fmd_clock_gate u_gate_input (.clk(clk), .enable(input_load | ~rst_n), .test_mode(test_mode), .gclk(gclk_input));
 
   always_ff @(posedge gclk_input or negedge rst_n) begin
     if (!rst_n) begin
@@ -149,7 +149,7 @@ module fmd_stereo (
     end
   end
 
-  fmd_clock_gate u_gate_station (.clk(clk), .enable(station_load), .test_mode(test_mode), .gclk(gclk_station));
+  fmd_clock_gate u_gate_station (.clk(clk), .enable(station_load | ~rst_n), .test_mode(test_mode), .gclk(gclk_station));
 
   always_ff @(posedge gclk_station or negedge rst_n) begin
     if (!rst_n) begin

@@ -93,7 +93,7 @@ module fmd_stereo_audio (
   logic state_update;
   logic gclk_state;
   assign state_update = dp_clear | state_clear | state_load | stage[3] | stage[4];
-  fmd_clock_gate u_gate_state (.clk(clk), .enable(state_update), .test_mode(test_mode), .gclk(gclk_state));
+  fmd_clock_gate u_gate_state (.clk(clk), .enable(state_update | ~rst_n), .test_mode(test_mode), .gclk(gclk_state));
 
   always_ff @(posedge gclk_state or negedge rst_n) begin
     if (!rst_n) begin

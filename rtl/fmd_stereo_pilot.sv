@@ -189,7 +189,7 @@ module fmd_stereo_pilot (
   logic trig_load;
   logic gclk_trig;
   assign trig_load = dp_clear | (|slot[6:4]);
-  fmd_clock_gate u_gate_trig (.clk(clk), .enable(trig_load), .test_mode(test_mode), .gclk(gclk_trig));
+  fmd_clock_gate u_gate_trig (.clk(clk), .enable(trig_load | ~rst_n), .test_mode(test_mode), .gclk(gclk_trig));
 
   always_ff @(posedge gclk_trig or negedge rst_n) begin
     if (!rst_n) begin
@@ -217,7 +217,7 @@ module fmd_stereo_pilot (
   logic loop_load;
   logic gclk_loop;
   assign loop_load = dp_clear | start_fresh | slot[3] | last_slot[5] | last_slot[6];
-  fmd_clock_gate u_gate_loop (.clk(clk), .enable(loop_load), .test_mode(test_mode), .gclk(gclk_loop));
+  fmd_clock_gate u_gate_loop (.clk(clk), .enable(loop_load | ~rst_n), .test_mode(test_mode), .gclk(gclk_loop));
 
   always_ff @(posedge gclk_loop or negedge rst_n) begin
     if (!rst_n) begin
@@ -268,7 +268,7 @@ module fmd_stereo_pilot (
     end
   end
 
-  fmd_clock_gate u_gate_step (.clk(clk), .enable(step_load), .test_mode(test_mode), .gclk(gclk_step));
+  fmd_clock_gate u_gate_step (.clk(clk), .enable(step_load | ~rst_n), .test_mode(test_mode), .gclk(gclk_step));
 
   always_ff @(posedge gclk_step or negedge rst_n) begin
     if (!rst_n) begin
@@ -314,7 +314,7 @@ module fmd_stereo_pilot (
   logic seed_load;
   logic gclk_seed;
   assign seed_load = mpx_valid | dp_clear;
-  fmd_clock_gate u_gate_seed (.clk(clk), .enable(seed_load), .test_mode(test_mode), .gclk(gclk_seed));
+  fmd_clock_gate u_gate_seed (.clk(clk), .enable(seed_load | ~rst_n), .test_mode(test_mode), .gclk(gclk_seed));
 
   always_ff @(posedge gclk_seed or negedge rst_n) begin
     if (!rst_n) begin

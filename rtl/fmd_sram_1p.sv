@@ -44,20 +44,21 @@ module fmd_sram_1p #(
   assign bist_hit = (bist_bus[BIST_SEL_LSB +: 4] == 4'(ID));
 
   // register clocks
-  // The access and write registers load only with a request, the read register only after a
-  // read, and the memory test registers while the bus is open (memory test and core reset).
+  // The address register loads only with a request, write data only with a write, the read
+  // register only after a read, and the memory test registers only while the bus is open (memory
+  // test and core reset). Data registers have a gate for each 16 bits, so that each gate's
+  // registers lie close together along the macro's pin edge.
+  localparam int SLICE = 16;
+  localparam int SLICES = BITS / SLICE;
+
   logic write;
   logic read_done;
   logic gclk_access;
-  logic gclk_write;
-  logic gclk_read;
   logic gclk_bist;
 
   assign write = req & we;
 
   fmd_clock_gate u_gate_access (.clk(clk), .enable(req), .test_mode(test_mode), .gclk(gclk_access));
-  fmd_clock_gate u_gate_write (.clk(clk), .enable(write), .test_mode(test_mode), .gclk(gclk_write));
-  fmd_clock_gate u_gate_read (.clk(clk), .enable(read_done), .test_mode(test_mode), .gclk(gclk_read));
   fmd_clock_gate u_gate_bist (.clk(clk), .enable(bist_bus[BIST_OPEN_BIT]), .test_mode(test_mode), .gclk(gclk_bist));
 
   // enables
@@ -71,28 +72,48 @@ module fmd_sram_1p #(
     bist_read_d3 <= bist_read_d2;
   end
 
-  // address and write data
+  // address
   always_ff @(posedge gclk_access) begin
     addr_q <= addr;
   end
 
-  always_ff @(posedge gclk_write) begin
-    din_q <= wdata;
-  end
-
-  // memory test inputs
+  // memory test controls
   always_ff @(posedge gclk_bist) begin
     bist_en_q <= bist_bus[BIST_EN_BIT];
     bist_men_q <= bist_hit & (bist_bus[BIST_WE_BIT] | bist_bus[BIST_RE_BIT]);
     bist_wen_q <= bist_bus[BIST_WE_BIT];
     bist_ren_q <= bist_bus[BIST_RE_BIT];
     bist_addr_q <= bist_bus[BIST_ADDR_LSB +: ADDR_BITS];
-    bist_din_q <= bist_bus[BIST_WDATA_LSB +: BITS];
   end
 
-  // read capture
-  always_ff @(posedge gclk_read) begin
-    rdata_q <= dout;
+  // write data, memory test data and read capture, a gate for each slice
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+    logic [SLICE-1:0] write_data;
+    logic [SLICE-1:0] test_data;
+    logic [SLICE-1:0] read_data;
+    logic             gclk_write;
+    logic             gclk_bist_data;
+    logic             gclk_read;
+
+    fmd_clock_gate u_gate_write (.clk(clk), .enable(write), .test_mode(test_mode), .gclk(gclk_write));
+    fmd_clock_gate u_gate_bist (.clk(clk), .enable(bist_bus[BIST_OPEN_BIT]), .test_mode(test_mode), .gclk(gclk_bist_data));
+    fmd_clock_gate u_gate_read (.clk(clk), .enable(read_done), .test_mode(test_mode), .gclk(gclk_read));
+
+    always_ff @(posedge gclk_write) begin
+      write_data <= wdata[SLICE*slice +: SLICE];
+    end
+
+    always_ff @(posedge gclk_bist_data) begin
+      test_data <= bist_bus[BIST_WDATA_LSB + SLICE*slice +: SLICE];
+    end
+
+    always_ff @(posedge gclk_read) begin
+      read_data <= dout[SLICE*slice +: SLICE];
+    end
+
+    assign din_q[SLICE*slice +: SLICE] = write_data;
+    assign bist_din_q[SLICE*slice +: SLICE] = test_data;
+    assign rdata_q[SLICE*slice +: SLICE] = read_data;
   end
 
   assign rdata = rdata_q;

@@ -62,29 +62,25 @@ module fmd_sram_2p #(
   assign bist_on_b = bist_bus[BIST_PORT_BIT];
 
   // register clocks
-  // As in the single-port wrapper: access and write registers load with a request, read
-  // registers after a read, memory test registers while the bus is open.
+  // As in the single-port wrapper: address registers load with a request, write data with a
+  // write, read registers after a read, memory test registers while the bus is open, and data
+  // registers have a gate for each 16 bits.
+  localparam int SLICE = 16;
+  localparam int SLICES = BITS / SLICE;
+
   logic a_write;
   logic b_write;
   logic a_read_done;
   logic b_read_done;
   logic gclk_a_access;
-  logic gclk_a_write;
-  logic gclk_a_read;
   logic gclk_b_access;
-  logic gclk_b_write;
-  logic gclk_b_read;
   logic gclk_bist;
 
   assign a_write = a_req & a_we;
   assign b_write = b_req & b_we;
 
   fmd_clock_gate u_gate_a_access (.clk(clk), .enable(a_req), .test_mode(test_mode), .gclk(gclk_a_access));
-  fmd_clock_gate u_gate_a_write (.clk(clk), .enable(a_write), .test_mode(test_mode), .gclk(gclk_a_write));
-  fmd_clock_gate u_gate_a_read (.clk(clk), .enable(a_read_done), .test_mode(test_mode), .gclk(gclk_a_read));
   fmd_clock_gate u_gate_b_access (.clk(clk), .enable(b_req), .test_mode(test_mode), .gclk(gclk_b_access));
-  fmd_clock_gate u_gate_b_write (.clk(clk), .enable(b_write), .test_mode(test_mode), .gclk(gclk_b_write));
-  fmd_clock_gate u_gate_b_read (.clk(clk), .enable(b_read_done), .test_mode(test_mode), .gclk(gclk_b_read));
   fmd_clock_gate u_gate_bist (.clk(clk), .enable(bist_bus[BIST_OPEN_BIT]), .test_mode(test_mode), .gclk(gclk_bist));
 
   // enables
@@ -105,24 +101,16 @@ module fmd_sram_2p #(
     bist_read_b_d3 <= bist_read_b_d2;
   end
 
-  // addresses and write data
+  // addresses
   always_ff @(posedge gclk_a_access) begin
     a_addr_q <= a_addr;
-  end
-
-  always_ff @(posedge gclk_a_write) begin
-    a_din_q <= a_wdata;
   end
 
   always_ff @(posedge gclk_b_access) begin
     b_addr_q <= b_addr;
   end
 
-  always_ff @(posedge gclk_b_write) begin
-    b_din_q <= b_wdata;
-  end
-
-  // memory test inputs
+  // memory test controls
   always_ff @(posedge gclk_bist) begin
     bist_en_q <= bist_bus[BIST_EN_BIT];
     bist_a_men_q <= bist_access & ~bist_on_b;
@@ -130,16 +118,52 @@ module fmd_sram_2p #(
     bist_wen_q <= bist_bus[BIST_WE_BIT];
     bist_ren_q <= bist_bus[BIST_RE_BIT];
     bist_addr_q <= bist_bus[BIST_ADDR_LSB +: ADDR_BITS];
-    bist_din_q <= bist_bus[BIST_WDATA_LSB +: BITS];
   end
 
-  // read capture
-  always_ff @(posedge gclk_a_read) begin
-    a_rdata_q <= a_dout;
-  end
+  // write data, memory test data and read captures, a gate for each slice
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+    logic [SLICE-1:0] a_write_data;
+    logic [SLICE-1:0] b_write_data;
+    logic [SLICE-1:0] test_data;
+    logic [SLICE-1:0] a_read_data;
+    logic [SLICE-1:0] b_read_data;
+    logic             gclk_a_write;
+    logic             gclk_b_write;
+    logic             gclk_bist_data;
+    logic             gclk_a_read;
+    logic             gclk_b_read;
 
-  always_ff @(posedge gclk_b_read) begin
-    b_rdata_q <= b_dout;
+    fmd_clock_gate u_gate_a_write (.clk(clk), .enable(a_write), .test_mode(test_mode), .gclk(gclk_a_write));
+    fmd_clock_gate u_gate_b_write (.clk(clk), .enable(b_write), .test_mode(test_mode), .gclk(gclk_b_write));
+    fmd_clock_gate u_gate_bist (.clk(clk), .enable(bist_bus[BIST_OPEN_BIT]), .test_mode(test_mode), .gclk(gclk_bist_data));
+    fmd_clock_gate u_gate_a_read (.clk(clk), .enable(a_read_done), .test_mode(test_mode), .gclk(gclk_a_read));
+    fmd_clock_gate u_gate_b_read (.clk(clk), .enable(b_read_done), .test_mode(test_mode), .gclk(gclk_b_read));
+
+    always_ff @(posedge gclk_a_write) begin
+      a_write_data <= a_wdata[SLICE*slice +: SLICE];
+    end
+
+    always_ff @(posedge gclk_b_write) begin
+      b_write_data <= b_wdata[SLICE*slice +: SLICE];
+    end
+
+    always_ff @(posedge gclk_bist_data) begin
+      test_data <= bist_bus[BIST_WDATA_LSB + SLICE*slice +: SLICE];
+    end
+
+    always_ff @(posedge gclk_a_read) begin
+      a_read_data <= a_dout[SLICE*slice +: SLICE];
+    end
+
+    always_ff @(posedge gclk_b_read) begin
+      b_read_data <= b_dout[SLICE*slice +: SLICE];
+    end
+
+    assign a_din_q[SLICE*slice +: SLICE] = a_write_data;
+    assign b_din_q[SLICE*slice +: SLICE] = b_write_data;
+    assign bist_din_q[SLICE*slice +: SLICE] = test_data;
+    assign a_rdata_q[SLICE*slice +: SLICE] = a_read_data;
+    assign b_rdata_q[SLICE*slice +: SLICE] = b_read_data;
   end
 
   assign a_rdata = a_rdata_q;

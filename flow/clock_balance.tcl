@@ -14,19 +14,20 @@ proc clock_latency {pin} {
 }
 
 proc is_tree_cell {inst} {
-  regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]
+  regexp {^sg13g2_(buf_|inv_|dlygate|\w*lgcp_)} [[$inst getMaster] getName]
 }
 
-# Clock pins of registers and SRAMs below a net, through tree cells.
+# Clock pins of registers and SRAMs below a net, through tree cells and
+# clock gates.
 proc tree_sinks {net} {
   set found {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     if {[is_tree_cell $inst]} {
-      set output [$inst findITerm X]
-      if {$output eq "NULL"} {
-        set output [$inst findITerm Y]
+      foreach pin {X Y GCLK} {
+        set output [$inst findITerm $pin]
+        if {$output ne "NULL"} break
       }
       set found [concat $found [tree_sinks [$output getNet]]]
     } else {

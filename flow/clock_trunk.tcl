@@ -74,35 +74,93 @@ proc clock_chain {name in_net x0 y0 x1 y1} {
 }
 
 set ::clock_structure {}
+set unit_gates {u_gate_chan u_gate_demod}
 
-# sinks of clk_core, through the clock gates
+# Clock pins of registers and SRAMs below a net, through the clock gates.
+proc leaf_sinks {net} {
+  set found {}
+  foreach iterm [loads $net] {
+    set inst [$iterm getInst]
+    if {[is_clock_gate $inst]} {
+      set found [concat $found [leaf_sinks [[$inst findITerm GCLK] getNet]]]
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# Clock gates below a net, nearest first.
+proc gates_below {net} {
+  set found {}
+  foreach iterm [loads $net] {
+    set inst [$iterm getInst]
+    if {[is_clock_gate $inst]} {
+      lappend found $inst
+      set found [concat $found [gates_below [[$inst findITerm GCLK] getNet]]]
+    }
+  }
+  return $found
+}
+
+proc centroid {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [pin_location $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+}
+
+# unit gates on clk_core
 set port [$block findBTerm clk_core]
 set core_net [$port getNet]
 set gates {}
-set sinks {}
 foreach iterm [loads $core_net] {
   set inst [$iterm getInst]
-  if {[is_clock_gate $inst]} {
+  if {[is_clock_gate $inst] && [lindex [split [$inst getName] .] 0] in $unit_gates} {
     lappend gates $inst
-    set sinks [concat $sinks [loads [[$inst findITerm GCLK] getNet]]]
-  } else {
-    lappend sinks $iterm
   }
 }
-if {[llength $gates] != 2} {
-  error "clock: [llength $gates] clock gates on clk_core, not the two of u_gate_chan and u_gate_demod"
+if {[llength $gates] != [llength $unit_gates]} {
+  error "clock: [llength $gates] of the unit gates $unit_gates found on clk_core"
 }
 
-# tap at the centroid of the sinks
-set sum_x 0.0
-set sum_y 0.0
-foreach iterm $sinks {
-  lassign [pin_location $iterm] x y
-  set sum_x [expr {$sum_x + $x}]
-  set sum_y [expr {$sum_y + $y}]
+# Group gates go to the centroid of the registers behind them. Global
+# placement leaves a gate between its enable and its registers, up to 1 mm
+# from them for the memory test gates, and the tree below it would then start
+# that far away.
+set group_gates {}
+foreach name {clk_core clk_fe clk_reg} {
+  foreach gate [gates_below [[$block findBTerm $name] getNet]] {
+    if {$gate ni $gates} {
+      lappend group_gates $gate
+    }
+  }
 }
-set tap_x [expr {$sum_x / [llength $sinks]}]
-set tap_y [expr {$sum_y / [llength $sinks]}]
+set moves {}
+foreach gate $group_gates {
+  set gate_sinks [leaf_sinks [[$gate findITerm GCLK] getNet]]
+  if {[llength $gate_sinks] == 0} {
+    error "clock: [$gate getName] clocks nothing"
+  }
+  lassign [centroid $gate_sinks] x y
+  lassign [$gate getLocation] old_x old_y
+  lappend moves [expr {abs($x - [microns $old_x]) + abs($y - [microns $old_y])}]
+  $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $gate setPlacementStatus PLACED
+}
+if {[llength $moves]} {
+  set moves [lsort -real $moves]
+  puts [format "clock: %d group gates to their registers, moved %.0f um at the median and %.0f at most" \
+    [llength $moves] [lindex $moves [expr {[llength $moves] / 2}]] [lindex $moves end]]
+}
+set sinks [leaf_sinks $core_net]
+
+# tap at the centroid of the sinks
+lassign [centroid $sinks] tap_x tap_y
 
 # trunk, one large buffer for each span of wire
 set box [$port getBBox]
@@ -115,12 +173,13 @@ set trunk_length [expr {abs($tap_x - $pin_x) + abs($tap_y - $pin_y)}]
 puts [format "clock: trunk over %.0f um from %.0f %.0f to the tap at %.0f %.0f, %s" \
   $trunk_length $pin_x $pin_y $tap_x $tap_y [$tap_net getName]]
 
-# ungated registers, with the output interface registers on a branch of their own
+# registers and group gates of clk_core, with the output interface registers
+# on a branch of their own
 set port_flops {}
 set main_flops {}
 foreach iterm [loads $tap_net] {
   set inst [$iterm getInst]
-  if {[is_clock_gate $inst]} continue
+  if {$inst in $gates} continue
   if {[string match u_out.u_port.* [$inst getName]]} {
     lappend port_flops $iterm
   } else {
@@ -134,7 +193,7 @@ set roots {}
 move_loads $port_flops [clock_buffer sg13g2_buf_8 clk_core_out $tap_net $tap_x $tap_y]
 move_loads $main_flops [clock_buffer sg13g2_buf_8 clk_core_main $tap_net $tap_x $tap_y]
 lappend roots clk_core_out clk_core_main
-puts "clock: clk_core_out [llength $port_flops] output interface registers, clk_core_main [llength $main_flops] registers"
+puts "clock: clk_core_out [llength $port_flops] output interface registers, clk_core_main [llength $main_flops] registers and gates"
 
 # Macros whose clock pins lie within this distance share the end of a chain.
 set cluster_reach 300.0
@@ -202,6 +261,12 @@ foreach name {clk_fe clk_reg} {
   lappend roots [[[$block findBTerm $name] getNet] getName]
 }
 
+# nets behind the group gates
+set gated_nets {}
+foreach gate $group_gates {
+  lappend gated_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+
 # Trunk and SRAM chains on Metal4 and Metal5 at double width and spacing.
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach name $::clock_structure {
@@ -211,7 +276,18 @@ foreach name $::clock_structure {
   }
 }
 
+# Trees behind the group gates are built first. The tree builder then takes
+# them as branches of the root trees and balances each root against them.
+# Listed together with the roots, every gated net became a tree of its own,
+# and the registers behind the gates came up to 1 ns after the others.
+# They get no inverters, which the flow's inverter repair ahead of the root
+# trees would copy next to every register and so unbalance.
+if {[llength $gated_nets]} {
+  clock_tree_synthesis {*}$::env(CTS_ARGS) -no_inverters -clk_nets $gated_nets
+}
+puts "clock: [llength $gated_nets] trees behind the group gates"
+
 # The tree builder grows trees on the root nets alone, so the trunk and the
 # SRAM chains are not buffered again. Its arguments get the nets found here.
-set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$roots}"
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $roots]]
 puts "clock: trees on $roots"

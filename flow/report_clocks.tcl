@@ -50,12 +50,53 @@ proc summary {values} {
   list [llength $values] [lindex $sorted 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $sorted end]
 }
 
+# Clock gates between a clock pin and its port, nearest last.
+proc gates_above {iterm} {
+  set found {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_*lgcp_* $master]} {
+      lappend found $driver
+      set next [$driver findITerm CLK]
+    } elseif {[regexp {^sg13g2_(buf_|inv_|dlygate)} $master]} {
+      set next [$driver findITerm A]
+    } else {
+      break
+    }
+    set net [$next getNet]
+  }
+  return $found
+}
+
+# A gate whose enable is tied low passes the clock in test mode alone.
+proc held_off {gate} {
+  set net [[$gate findITerm GATE] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match *tielo* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set report [open $::env(CLOCK_REPORT) w]
 proc line {text} {
   puts $::report $text
   puts "clocks: $text"
 }
 set failures {}
+set counts [dict create]
 
 line "database $::env(CLOCK_DB)"
 line "constraints $::env(CLOCK_SDC), slow corner, wires $wires"
@@ -68,14 +109,31 @@ foreach clock {clk_core clk_fe clk_reg} {
   set srams [dict create]
   set wrappers [dict create]
   set unclocked 0
+  set held 0
+  set gated 0
   foreach pin [all_registers -clock $clock -clock_pins] {
     set name [get_full_name $pin]
+    set inst [[ord::get_db_block] findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    set iterm [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
+    set above [gates_above $iterm]
     set value [latency $pin $clock]
     if {$value eq ""} {
-      incr unclocked
+      set off 0
+      foreach gate $above {
+        if {[held_off $gate]} {
+          set off 1
+        }
+      }
+      if {$off} {
+        incr held
+      } else {
+        incr unclocked
+      }
       continue
     }
-    set inst [[ord::get_db_block] findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    if {[llength $above] > 1 || ([llength $above] == 1 && ![string match u_gate_* [[lindex $above 0] getName]])} {
+      incr gated
+    }
     if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
       dict lappend groups "SRAM clock pins" $value
       dict lappend srams [regsub {\.g_\w+\.u_macro/.*$} $name ""] $value
@@ -96,6 +154,7 @@ foreach clock {clk_core clk_fe clk_reg} {
   if {$unclocked} {
     lappend failures "$clock: $unclocked clock pins have no arrival"
   }
+  dict set counts $clock [list $gated $held]
   foreach group {registers "output interface registers" "SRAM clock pins" all} {
     if {[dict exists $groups $group]} {
       lassign [summary [dict get $groups $group]] count least mean most
@@ -133,6 +192,26 @@ foreach clock {clk_core clk_fe clk_reg} {
         lappend leads [list $sram [expr {$flop_mean - $sram_mean}]]
       }
     }
+  }
+}
+
+# gates and the registers behind them
+set unit_gates 0
+set group_gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+  if {[string match u_gate_* [$inst getName]]} {
+    incr unit_gates
+  } else {
+    incr group_gates
+  }
+}
+line ""
+line "clock gates: $unit_gates unit gates, $group_gates group gates"
+foreach clock {clk_core clk_fe clk_reg} {
+  if {[dict exists $counts $clock]} {
+    lassign [dict get $counts $clock] gated held
+    line [format "%-9s %5d registers behind group gates, %d more clocked in test mode alone (enable tied low)" $clock $gated $held]
   }
 }
 

@@ -91,3 +91,9 @@ set_max_delay 7.30 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clo
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_max_delay 7.30 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+
+# scan_en and test_mode are still in functional operation and move only in shift, where all three
+# clock ports carry the 50 ns tester clock. Into the front-end domain (its scan multiplexers and
+# the sample FIFO's entry gates) they get the front-end period, not the 7.30 ns of the
+# core-to-front-end crossing, which their core-referenced input delay alone nearly fills.
+set_max_delay 19.53125 -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks clk_fe]

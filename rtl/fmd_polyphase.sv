@@ -350,9 +350,25 @@ module fmd_polyphase #(parameter int TAPS = 6) (
   assign capture_active = run && (step >= COEF_CAPTURE_FIRST) && (step < COEF_CAPTURE_END);
   assign capture_slot = 2'(step - COEF_CAPTURE_FIRST);
 
-  logic signed [15:0] coef_a [LANES];
-  logic signed [15:0] coef_b [LANES];
   logic signed [15:0] coef_mul [LANES];
+
+  // one gate per capture slot; slots 1 and 3 serve lanes 2 and 3 only
+  logic [3:0] gclk_capture;
+
+  for (genvar c = 0; c < 4; c++) begin : g_capture_gate
+    if (c % 2 == 0 || LANES > 2) begin : g_used
+      fmd_clock_gate u_gate_capture (
+        .clk(clk), .enable(capture_active && (capture_slot == 2'(c))), .test_mode(test_mode),
+        .gclk(gclk_capture[c])
+      );
+    end
+  end
+
+  // The operand is read by the products of steps 8 to 135, so it loads on odd steps of a run only.
+  logic operand_load;
+  logic gclk_operand;
+  assign operand_load = run && step[0];
+  fmd_clock_gate u_gate_operand (.clk(clk), .enable(operand_load), .test_mode(test_mode), .gclk(gclk_operand));
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane_coef
     localparam logic [2:0] BLOCK_A = 3'(2 * l);
@@ -360,27 +376,35 @@ module fmd_polyphase #(parameter int TAPS = 6) (
     localparam int BANK_A = (2 * l) % 3;
     localparam int BANK_B = (2 * l + 1) % 3;
 
-    always_ff @(posedge clk) begin
-      if (capture_active && (capture_slot == {1'b0, BLOCK_A[2]})) begin
-        coef_a[l] <= coef_bank_rdata[BANK_A];
-      end
-      if (capture_active && (capture_slot == {1'b1, BLOCK_B[2]})) begin
-        coef_b[l] <= coef_bank_rdata[BANK_B];
-      end
-      if (step[0]) begin
-        coef_mul[l] <= step[1] ? coef_a[l] : coef_b[l];
-      end
+    logic signed [15:0] coef_a;
+    logic signed [15:0] coef_b;
+
+    always_ff @(posedge gclk_capture[{1'b0, BLOCK_A[2]}]) begin
+      coef_a <= coef_bank_rdata[BANK_A];
+    end
+
+    always_ff @(posedge gclk_capture[{1'b1, BLOCK_B[2]}]) begin
+      coef_b <= coef_bank_rdata[BANK_B];
+    end
+
+    always_ff @(posedge gclk_operand) begin
+      coef_mul[l] <= step[1] ? coef_a : coef_b;
     end
   end
 
   // rotator and lane multipliers
+  // Words come back at steps 7 to 134 and their sums leave by step 137, so the whole lane
+  // pipeline loads only while a run is on.
   logic [1:0] lane_bank_pipe [3][LANES];
   logic signed [13:0] sample_i [LANES];
   logic signed [13:0] sample_q [LANES];
   logic signed [29:0] product_i [LANES];
   logic signed [29:0] product_q [LANES];
+  logic gclk_run;
 
-  always_ff @(posedge clk) begin
+  fmd_clock_gate u_gate_run (.clk(clk), .enable(run), .test_mode(test_mode), .gclk(gclk_run));
+
+  always_ff @(posedge gclk_run) begin
     lane_bank_pipe[0] <= lane_bank;
     lane_bank_pipe[1] <= lane_bank_pipe[0];
     lane_bank_pipe[2] <= lane_bank_pipe[1];
@@ -394,7 +418,7 @@ module fmd_polyphase #(parameter int TAPS = 6) (
     assign port = (4 * l < TAPS) ? hist_a_rdata : hist_b_rdata;
     assign word = (bank == 2'd1) ? port[1][27:0] : ((bank == 2'd2) ? port[2][27:0] : port[0][27:0]);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gclk_run) begin
       sample_i[l] <= word[27:14];
       sample_q[l] <= word[13:0];
       product_i[l] <= coef_mul[l] * sample_i[l];
@@ -406,7 +430,7 @@ module fmd_polyphase #(parameter int TAPS = 6) (
   logic signed [31:0] lane_sum_i;
   logic signed [31:0] lane_sum_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_run) begin
     logic signed [31:0] sum_i;
     logic signed [31:0] sum_q;
     sum_i = '0;
@@ -428,11 +452,23 @@ module fmd_polyphase #(parameter int TAPS = 6) (
   logic signed [22:0] path_sum_i;
   logic signed [22:0] path_sum_q;
 
-  always_ff @(posedge clk) begin
-    if (step[1]) begin
-      hold_i[step[0]] <= lane_sum_i;
-      hold_q[step[0]] <= lane_sum_q;
+  // hold k takes the sums of steps 2 mod 4 (k = 0) and 3 mod 4 (k = 1) of a run
+  for (genvar k = 0; k < 2; k++) begin : g_hold
+    logic gclk_hold;
+    fmd_clock_gate u_gate_hold (
+      .clk(clk), .enable(run && step[1] && (step[0] == 1'(k))), .test_mode(test_mode), .gclk(gclk_hold)
+    );
+
+    logic signed [31:0] sum_i;
+    logic signed [31:0] sum_q;
+
+    always_ff @(posedge gclk_hold) begin
+      sum_i <= lane_sum_i;
+      sum_q <= lane_sum_q;
     end
+
+    assign hold_i[k] = sum_i;
+    assign hold_q[k] = sum_q;
   end
 
   assign output_step = 7'(step - OUTPUT_FIRST);
@@ -440,11 +476,12 @@ module fmd_polyphase #(parameter int TAPS = 6) (
   assign path_sum_i = 23'((33'(hold_i[~step[0]]) + 33'(lane_sum_i) + 33'sd512) >>> 10);
   assign path_sum_q = 23'((33'(hold_q[~step[0]]) + 33'(lane_sum_q) + 33'sd512) >>> 10);
 
-  always_ff @(posedge clk) begin
-    if (output_active) begin
-      path_re <= 32'(path_sum_i);
-      path_im <= 32'(path_sum_q);
-    end
+  logic gclk_path;
+  fmd_clock_gate u_gate_path (.clk(clk), .enable(output_active), .test_mode(test_mode), .gclk(gclk_path));
+
+  always_ff @(posedge gclk_path) begin
+    path_re <= 32'(path_sum_i);
+    path_im <= 32'(path_sum_q);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

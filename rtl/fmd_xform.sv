@@ -224,6 +224,7 @@ module fmd_xform (
 
   fmd_xform_kernel u_kernel (
     .clk(clk),
+    .test_mode(test_mode),
     .tick(kernel_tick),
     .phase(kernel_phase),
     .swap(kernel_swap),
@@ -245,10 +246,17 @@ module fmd_xform (
   assign output_q0 = output_count[5:3];
   assign output_k0 = reverse3(output_count[2:0]);
 
-  always_ff @(posedge clk) begin
-    if (kernel_tick && step[0] && (step <= PASS1_TICK_LAST)) begin
+  logic twiddle_lookup;
+  logic gclk_twiddle;
+  assign twiddle_lookup = kernel_tick && step[0] && (step <= PASS1_TICK_LAST);
+  fmd_clock_gate u_gate_twiddle (
+    .clk(clk), .enable(twiddle_lookup || kernel_swap), .test_mode(test_mode), .gclk(gclk_twiddle)
+  );
+
+  always_ff @(posedge gclk_twiddle) begin
+    if (twiddle_lookup) begin
       {twiddle_first, twiddle_second} <= twiddle(6'(output_q0 * output_k0));
-    end else if (kernel_swap) begin
+    end else begin
       twiddle_first <= twiddle_second;
       twiddle_second <= twiddle_first;
     end
@@ -267,24 +275,33 @@ module fmd_xform (
   assign product_first = kernel_re * twiddle_first;
   assign product_second = kernel_re * twiddle_second;
 
-  always_ff @(posedge clk) begin
-    if (step[0]) begin
-      odd_first <= product_first;
-      odd_second <= product_second;
-    end else begin
-      even_first <= product_first;
-      even_second <= product_second;
-    end
+  // Pass 1 writes at odd steps 25 to 151 take the twiddled value of the step before, made
+  // from the even product of two steps before and the odd product of one step before. These
+  // registers load in that window only, since nothing else reads them.
+  logic multiply_active;
+  logic gclk_even;
+  logic gclk_odd;
+
+  assign multiply_active = busy && (step >= PASS1_WRITE_FIRST - 8'd3) && (step < PASS1_WRITE_LAST);
+  fmd_clock_gate u_gate_even (.clk(clk), .enable(multiply_active && !step[0]), .test_mode(test_mode), .gclk(gclk_even));
+  fmd_clock_gate u_gate_odd (.clk(clk), .enable(multiply_active && step[0]), .test_mode(test_mode), .gclk(gclk_odd));
+
+  always_ff @(posedge gclk_odd) begin
+    odd_first <= product_first;
+    odd_second <= product_second;
+  end
+
+  always_ff @(posedge gclk_even) begin
+    even_first <= product_first;
+    even_second <= product_second;
   end
 
   assign sum_re = 24'((41'(even_first) - 41'(odd_first) + 41'sd8192) >>> 14);
   assign sum_im = 24'((41'(even_second) + 41'(odd_second) + 41'sd8192) >>> 14);
 
-  always_ff @(posedge clk) begin
-    if (!step[0]) begin
-      twiddled_re <= sum_re;
-      twiddled_im <= sum_im;
-    end
+  always_ff @(posedge gclk_even) begin
+    twiddled_re <= sum_re;
+    twiddled_im <= sum_im;
   end
 
   // bins from pass 2, bin k0 + 8*k1 with k1 in bit-reversed order
@@ -304,11 +321,12 @@ module fmd_xform (
     return value[15:0];
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (bin_active) begin
-      bin_re <= saturate(kernel_re);
-      bin_im <= saturate(kernel_im);
-    end
+  logic gclk_bin;
+  fmd_clock_gate u_gate_bin (.clk(clk), .enable(bin_active), .test_mode(test_mode), .gclk(gclk_bin));
+
+  always_ff @(posedge gclk_bin) begin
+    bin_re <= saturate(kernel_re);
+    bin_im <= saturate(kernel_im);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

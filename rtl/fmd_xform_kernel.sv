@@ -8,6 +8,7 @@
 // ticks after the group's first input, as the final sums shifted right by 17.
 module fmd_xform_kernel (
   input  logic               clk,
+  input  logic               test_mode,
   input  logic               tick,
   input  logic [2:0]         phase,
   input  logic               swap,
@@ -23,6 +24,15 @@ module fmd_xform_kernel (
 
   assign bias = (phase == 3'd4) ? 25'sd4 : 25'sd0;
 
+  // register clocks: the delay lines and stages move on a tick, the pair registers on their half of it
+  logic gclk_tick;
+  logic gclk_held;
+  logic gclk_partner;
+
+  fmd_clock_gate u_gate_tick (.clk(clk), .enable(tick), .test_mode(test_mode), .gclk(gclk_tick));
+  fmd_clock_gate u_gate_held (.clk(clk), .enable(tick && !phase[0]), .test_mode(test_mode), .gclk(gclk_held));
+  fmd_clock_gate u_gate_partner (.clk(clk), .enable(tick && phase[0]), .test_mode(test_mode), .gclk(gclk_partner));
+
   // stage 1, delay 4: b0..b3 leave at once, d0..d3 four ticks later, d1 and d3 times (1+j)
   logic signed [23:0] delay1_re [4];
   logic signed [23:0] delay1_im [4];
@@ -34,28 +44,26 @@ module fmd_xform_kernel (
   assign head1_re = delay1_re[3];
   assign head1_im = delay1_im[3];
 
-  always_ff @(posedge clk) begin
-    if (tick) begin
-      for (int i = 3; i > 0; i--) begin
-        delay1_re[i] <= delay1_re[i - 1];
-        delay1_im[i] <= delay1_im[i - 1];
-      end
-      if (phase[2]) begin
-        stage1_re <= 25'(head1_re) + 25'(in_re) + bias;
-        stage1_im <= 25'(head1_im) + 25'(in_im) + bias;
-        delay1_re[0] <= 24'(25'(head1_re) - 25'(in_re) + bias);
-        delay1_im[0] <= 24'(25'(head1_im) - 25'(in_im) + bias);
+  always_ff @(posedge gclk_tick) begin
+    for (int i = 3; i > 0; i--) begin
+      delay1_re[i] <= delay1_re[i - 1];
+      delay1_im[i] <= delay1_im[i - 1];
+    end
+    if (phase[2]) begin
+      stage1_re <= 25'(head1_re) + 25'(in_re) + bias;
+      stage1_im <= 25'(head1_im) + 25'(in_im) + bias;
+      delay1_re[0] <= 24'(25'(head1_re) - 25'(in_re) + bias);
+      delay1_im[0] <= 24'(25'(head1_im) - 25'(in_im) + bias);
+    end else begin
+      if (phase[0]) begin
+        stage1_re <= 25'(head1_re) - 25'(head1_im);
+        stage1_im <= 25'(head1_re) + 25'(head1_im);
       end else begin
-        if (phase[0]) begin
-          stage1_re <= 25'(head1_re) - 25'(head1_im);
-          stage1_im <= 25'(head1_re) + 25'(head1_im);
-        end else begin
-          stage1_re <= 25'(head1_re);
-          stage1_im <= 25'(head1_im);
-        end
-        delay1_re[0] <= in_re;
-        delay1_im[0] <= in_im;
+        stage1_re <= 25'(head1_re);
+        stage1_im <= 25'(head1_im);
       end
+      delay1_re[0] <= in_re;
+      delay1_im[0] <= in_im;
     end
   end
 
@@ -78,21 +86,19 @@ module fmd_xform_kernel (
   assign operand2_re = rotate2 ? 26'(stage1_im) : 26'(stage1_re);
   assign operand2_im = rotate2 ? 26'(stage1_re) : 26'(stage1_im);
 
-  always_ff @(posedge clk) begin
-    if (tick) begin
-      delay2_re[1] <= delay2_re[0];
-      delay2_im[1] <= delay2_im[0];
-      if (index2[1]) begin
-        stage2_re <= rotate2 ? head2_re - operand2_re : head2_re + operand2_re;
-        stage2_im <= head2_im + operand2_im;
-        delay2_re[0] <= rotate2 ? head2_re + operand2_re : head2_re - operand2_re;
-        delay2_im[0] <= head2_im - operand2_im;
-      end else begin
-        stage2_re <= head2_re;
-        stage2_im <= head2_im;
-        delay2_re[0] <= 26'(stage1_re);
-        delay2_im[0] <= 26'(stage1_im);
-      end
+  always_ff @(posedge gclk_tick) begin
+    delay2_re[1] <= delay2_re[0];
+    delay2_im[1] <= delay2_im[0];
+    if (index2[1]) begin
+      stage2_re <= rotate2 ? head2_re - operand2_re : head2_re + operand2_re;
+      stage2_im <= head2_im + operand2_im;
+      delay2_re[0] <= rotate2 ? head2_re + operand2_re : head2_re - operand2_re;
+      delay2_im[0] <= head2_im - operand2_im;
+    end else begin
+      stage2_re <= head2_re;
+      stage2_im <= head2_im;
+      delay2_re[0] <= 26'(stage1_re);
+      delay2_im[0] <= 26'(stage1_im);
     end
   end
 
@@ -146,15 +152,19 @@ module fmd_xform_kernel (
   assign sum_re = (41'(held_re) <<< 14) + 41'(upper_re) * 41'sd11585 + (41'(lower_re) <<< 14) + carry_re;
   assign sum_im = (41'(held_im) <<< 14) + 41'(upper_im) * 41'sd11585 + (41'(lower_im) <<< 14) + carry_im;
 
+  always_ff @(posedge gclk_partner) begin
+    partner_re <= stage2_re;
+    partner_im <= stage2_im;
+  end
+
+  always_ff @(posedge gclk_held) begin
+    held_re <= stage2_re;
+    held_im <= stage2_im;
+  end
+
+  // The output loads on a tick or a swap, in about half of all cycles, so it is not gated.
   always_ff @(posedge clk) begin
     if (tick) begin
-      if (second) begin
-        partner_re <= stage2_re;
-        partner_im <= stage2_im;
-      end else begin
-        held_re <= stage2_re;
-        held_im <= stage2_im;
-      end
       out_re <= 24'(sum_re >>> 17);
       out_im <= 24'(sum_im >>> 17);
     end else if (swap) begin

@@ -165,20 +165,25 @@ module fmd_disc (
 
   assign bist_q = bist_q_loop0;
 
-  // loop
+  // loop, one stage per cycle of a sample period
+  logic [5:0]  loop_stage;
   logic        loop_load;
   logic        loop_update;
   logic [15:0] mpx_value;
 
-  assign loop_load = in_burst_q & (step_q == 3'd0) & (sample_q == 4'd0);
-  assign loop_update = in_burst_q & (step_q == 3'd0) & (sample_q != 4'd0);
+  for (genvar k = 0; k < 6; k++) begin : g_loop_stage
+    assign loop_stage[k] = in_burst_q & (step_q == 3'(k));
+  end
+
+  assign loop_load = loop_stage[0] & (sample_q == 4'd0);
+  assign loop_update = loop_stage[0] & (sample_q != 4'd0);
 
   fmd_disc_loop u_loop (
     .clk(clk),
+    .test_mode(test_mode),
+    .stage(loop_stage),
     .load(loop_load),
     .update(loop_update),
-    .capture(step_q == 3'd0),
-    .second(step_q == 3'd2),
     .load_phase(burst_fresh_q ? 32'd0 : loop_rdata[31:0]),
     .load_integ(burst_fresh_q ? 32'd0 : loop_rdata[63:32]),
     .sample_data(sample_data),
@@ -192,35 +197,45 @@ module fmd_disc (
   // MPX out, one cycle after the loop filter has the sample's frequency
   logic mpx_ready;
 
-  assign mpx_ready = in_burst_q & (step_q == 3'd1) & (sample_q != 4'd0);
+  assign mpx_ready = loop_stage[1] & (sample_q != 4'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mpx_valid <= 1'b0;
-      mpx <= 16'd0;
-      mpx_first <= 1'b0;
-      mpx_last <= 1'b0;
-      mpx_station <= 6'd0;
-      mpx_fresh <= 1'b0;
       burst_done <= 1'b0;
     end else if (dp_clear) begin
       mpx_valid <= 1'b0;
-      mpx <= 16'd0;
-      mpx_first <= 1'b0;
-      mpx_last <= 1'b0;
-      mpx_station <= 6'd0;
-      mpx_fresh <= 1'b0;
       burst_done <= 1'b0;
     end else begin
       mpx_valid <= mpx_ready;
       burst_done <= in_burst_q & (sample_q == 4'd8) & (step_q == 3'd4);
-      if (mpx_ready) begin
-        mpx <= mpx_value;
-        mpx_first <= (sample_q == 4'd1);
-        mpx_last <= (sample_q == 4'd8);
-        mpx_station <= station_q;
-        mpx_fresh <= burst_fresh_q;
-      end
+    end
+  end
+
+  logic mpx_load;
+  logic gclk_mpx;
+  assign mpx_load = mpx_ready | dp_clear;
+  fmd_clock_gate u_gate_mpx (.clk(clk), .enable(mpx_load | ~rst_n), .test_mode(test_mode), .gclk(gclk_mpx));
+
+  always_ff @(posedge gclk_mpx or negedge rst_n) begin
+    if (!rst_n) begin
+      mpx <= 16'd0;
+      mpx_first <= 1'b0;
+      mpx_last <= 1'b0;
+      mpx_station <= 6'd0;
+      mpx_fresh <= 1'b0;
+    end else if (dp_clear) begin
+      mpx <= 16'd0;
+      mpx_first <= 1'b0;
+      mpx_last <= 1'b0;
+      mpx_station <= 6'd0;
+      mpx_fresh <= 1'b0;
+    end else begin
+      mpx <= mpx_value;
+      mpx_first <= (sample_q == 4'd1);
+      mpx_last <= (sample_q == 4'd8);
+      mpx_station <= station_q;
+      mpx_fresh <= burst_fresh_q;
     end
   end
 

@@ -1,6 +1,7 @@
 // Phase detector: eight CORDIC vectoring steps over three cycles
 module fmd_disc_cordic (
-  input  logic               clk,
+  input  logic               clk_first,
+  input  logic               clk_second,
   input  logic signed [18:0] x_start,
   input  logic signed [18:0] y_start,
   input  logic               half_turn,
@@ -56,7 +57,7 @@ module fmd_disc_cordic (
   logic signed [18:0] y_a_q;
   logic [15:0]        angle_a_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_first) begin
     x_a_q <= x_a[3];
     y_a_q <= y_a[3];
     angle_a_q <= {angle_start[15] ^ half_turn, angle_start[14:0]} + turn_a;
@@ -100,7 +101,7 @@ module fmd_disc_cordic (
   logic signed [18:0] y_b_q;
   logic [15:0]        angle_b_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_second) begin
     x_b_q <= x_b[3];
     y_b_q <= y_b[3];
     angle_b_q <= angle_a_q + turn_b;

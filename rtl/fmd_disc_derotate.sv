@@ -1,7 +1,8 @@
 // NCO derotation: two multipliers, used for the real part and then the imaginary part
 module fmd_disc_derotate (
-  input  logic               clk,
-  input  logic               capture,
+  input  logic               clk_capture,
+  input  logic               clk_sum,
+  input  logic               clk_magnitude,
   input  logic               second,
   input  logic [31:0]        sample_data,
   input  logic [1:0]         quadrant,
@@ -24,13 +25,11 @@ module fmd_disc_derotate (
   assign re_in = (sample_data[31:16] == 16'h8000) ? 16'sh8001 : signed'(sample_data[31:16]);
   assign im_in = (sample_data[15:0] == 16'h8000) ? 16'sh8001 : signed'(sample_data[15:0]);
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      re_q <= re_in;
-      im_q <= im_in;
-      re_neg_q <= -re_in;
-      im_neg_q <= -im_in;
-    end
+  always_ff @(posedge clk_capture) begin
+    re_q <= re_in;
+    im_q <= im_in;
+    re_neg_q <= -re_in;
+    im_neg_q <= -im_in;
   end
 
   // The quadrant turn is applied to the sample, so the table stays positive.
@@ -76,7 +75,7 @@ module fmd_disc_derotate (
   assign product_sum = 27'(mult_re * cosine_signed) + 27'(mult_im * sine_signed);
   assign sum_next = 18'(product_sum >>> 9);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_sum) begin
     sum_q <= sum_next;
   end
 
@@ -84,7 +83,7 @@ module fmd_disc_derotate (
   logic signed [18:0] x_q;
   logic               negative_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_magnitude) begin
     negative_q <= sum_q[17];
     x_q <= sum_q[17] ? -19'(sum_q) : 19'(sum_q);
   end

@@ -1,8 +1,9 @@
 // Loop filter and NCO phase accumulator of the discriminator
 module fmd_disc_filter (
-  input  logic        clk,
+  input  logic        clk_state,
+  input  logic        clk_error,
+  input  logic        clk_update,
   input  logic        load,
-  input  logic        update,
   input  logic [31:0] load_phase,
   input  logic [31:0] load_integ,
   input  logic [15:0] error,
@@ -21,7 +22,7 @@ module fmd_disc_filter (
 
   assign error_wide = 32'(signed'(error));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_error) begin
     error_ki_q <= error_wide <<< (5'd16 - 5'(ki));
     error_kp_q <= error_wide <<< (5'd16 - 5'(kp));
   end
@@ -31,11 +32,11 @@ module fmd_disc_filter (
   logic [31:0] integ_q;
   logic [31:0] base_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_error) begin
     base_q <= phase_q + integ_q;
   end
 
-  // update
+  // load or update, the only cycles in which clk_state runs
   logic [31:0] integ_sum;
   logic [31:0] phase_sum;
   logic [31:0] integ_next;
@@ -43,21 +44,10 @@ module fmd_disc_filter (
 
   assign integ_sum = integ_q + error_ki_q;
   assign phase_sum = base_q + error_ki_q + error_kp_q;
+  assign phase_next = load ? load_phase : phase_sum;
+  assign integ_next = load ? load_integ : integ_sum;
 
-  always_comb begin
-    if (load) begin
-      phase_next = load_phase;
-      integ_next = load_integ;
-    end else if (update) begin
-      phase_next = phase_sum;
-      integ_next = integ_sum;
-    end else begin
-      phase_next = phase_q;
-      integ_next = integ_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_state) begin
     phase_q <= phase_next;
     integ_q <= integ_next;
   end
@@ -69,10 +59,8 @@ module fmd_disc_filter (
   // frequency estimate, integrator plus proportional path
   logic signed [32:0] freq_q;
 
-  always_ff @(posedge clk) begin
-    if (update) begin
-      freq_q <= 33'(signed'(integ_sum)) + 33'(error_kp_q);
-    end
+  always_ff @(posedge clk_update) begin
+    freq_q <= 33'(signed'(integ_sum)) + 33'(error_kp_q);
   end
 
   // round half up to 2^-16 cycle per sample and saturate

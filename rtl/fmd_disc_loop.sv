@@ -1,10 +1,15 @@
 // Discriminator loop: NCO, derotation, phase detector and loop filter
+//
+// A sample passes the loop in the six cycles of its period, one stage a cycle: load or update
+// with the NCO lookup (stage 0), the real and imaginary passes of the derotation (1 and 2), the
+// two halves of the CORDIC (3 and 4) and the gains (5). Each stage's registers are clocked only
+// in their own cycle of a burst, through one clock gate per stage.
 module fmd_disc_loop (
   input  logic        clk,
+  input  logic        test_mode,
+  input  logic [5:0]  stage,
   input  logic        load,
   input  logic        update,
-  input  logic        capture,
-  input  logic        second,
   input  logic [31:0] load_phase,
   input  logic [31:0] load_integ,
   input  logic [31:0] sample_data,
@@ -14,6 +19,18 @@ module fmd_disc_loop (
   output logic [31:0] integ,
   output logic [15:0] mpx_value
 );
+
+  // stage clocks
+  logic [5:0] gclk_stage;
+  logic       gclk_sum;
+  logic       gclk_update;
+
+  for (genvar k = 0; k < 6; k++) begin : g_stage_gate
+    fmd_clock_gate u_gate_stage (.clk(clk), .enable(stage[k]), .test_mode(test_mode), .gclk(gclk_stage[k]));
+  end
+
+  fmd_clock_gate u_gate_sum (.clk(clk), .enable(stage[1] | stage[2]), .test_mode(test_mode), .gclk(gclk_sum));
+  fmd_clock_gate u_gate_update (.clk(clk), .enable(update), .test_mode(test_mode), .gclk(gclk_update));
 
   logic [7:0]         table_step;
   logic [1:0]         quadrant;
@@ -26,7 +43,8 @@ module fmd_disc_loop (
   logic [15:0]        error;
 
   fmd_disc_nco u_nco (
-    .clk(clk),
+    .clk_step(gclk_stage[0]),
+    .clk_angle(gclk_stage[1]),
     .table_step(table_step),
     .residual(phase[23:16]),
     .quadrant(quadrant),
@@ -36,9 +54,10 @@ module fmd_disc_loop (
   );
 
   fmd_disc_derotate u_derotate (
-    .clk(clk),
-    .capture(capture),
-    .second(second),
+    .clk_capture(gclk_stage[0]),
+    .clk_sum(gclk_sum),
+    .clk_magnitude(gclk_stage[2]),
+    .second(stage[2]),
     .sample_data(sample_data),
     .quadrant(quadrant),
     .cosine(cosine),
@@ -49,7 +68,8 @@ module fmd_disc_loop (
   );
 
   fmd_disc_cordic u_cordic (
-    .clk(clk),
+    .clk_first(gclk_stage[3]),
+    .clk_second(gclk_stage[4]),
     .x_start(x_start),
     .y_start(y_start),
     .half_turn(half_turn),
@@ -58,9 +78,10 @@ module fmd_disc_loop (
   );
 
   fmd_disc_filter u_filter (
-    .clk(clk),
+    .clk_state(gclk_stage[0]),
+    .clk_error(gclk_stage[5]),
+    .clk_update(gclk_update),
     .load(load),
-    .update(update),
     .load_phase(load_phase),
     .load_integ(load_integ),
     .error(error),

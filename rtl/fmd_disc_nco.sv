@@ -1,6 +1,7 @@
 // NCO sine and cosine at the table step above the loop phase
 module fmd_disc_nco (
-  input  logic        clk,
+  input  logic        clk_step,
+  input  logic        clk_angle,
   input  logic [7:0]  table_step,
   input  logic [7:0]  residual,
   output logic [1:0]  quadrant,
@@ -24,14 +25,14 @@ module fmd_disc_nco (
     .value(cosine_value)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_step) begin
     quadrant <= table_step[7:6];
     sine <= sine_value;
     cosine <= cosine_value;
   end
 
   // residual below the table step, taken off the measured angle
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_angle) begin
     angle_start <= 16'd128 - 16'(residual);
   end
 

@@ -164,14 +164,14 @@ module fmd_binbuf (
   fmd_sram_2p #(.WORDS(256), .BITS(32), .ID(fmd_pkg::ID_BIN0)) u_bin0 (
     .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode),
     .a_req(bin_a_req[0]), .a_we(bin_a_we), .a_addr(bin_a_addr), .a_wdata(bin_a_wdata), .a_rdata(bin_a_rdata[0]),
-    .b_req(bin_b_req[0]), .b_we(1'b0), .b_addr(bin_b_addr), .b_wdata('0), .b_rdata(bin_b_rdata[0]),
+    .b_req(bin_b_req[0]), .b_addr(bin_b_addr), .b_rdata(bin_b_rdata[0]),
     .bist_bus(bist_bus), .bist_q(bist_q_bin[0])
   );
 
   fmd_sram_2p #(.WORDS(256), .BITS(32), .ID(fmd_pkg::ID_BIN1)) u_bin1 (
     .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode),
     .a_req(bin_a_req[1]), .a_we(bin_a_we), .a_addr(bin_a_addr), .a_wdata(bin_a_wdata), .a_rdata(bin_a_rdata[1]),
-    .b_req(bin_b_req[1]), .b_we(1'b0), .b_addr(bin_b_addr), .b_wdata('0), .b_rdata(bin_b_rdata[1]),
+    .b_req(bin_b_req[1]), .b_addr(bin_b_addr), .b_rdata(bin_b_rdata[1]),
     .bist_bus(bist_bus), .bist_q(bist_q_bin[1])
   );
 

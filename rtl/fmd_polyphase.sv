@@ -319,7 +319,7 @@ module fmd_polyphase #(parameter int TAPS = 6) (
     .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode),
     .a_req(hist_a_req[0]), .a_we(hist_a_we[0]), .a_addr(hist_a_addr[0]), .a_wdata(hist_a_wdata[0]),
     .a_rdata(hist_a_rdata[0]),
-    .b_req(hist_b_req[0]), .b_we(1'b0), .b_addr(hist_b_addr[0]), .b_wdata('0), .b_rdata(hist_b_rdata[0]),
+    .b_req(hist_b_req[0]), .b_addr(hist_b_addr[0]), .b_rdata(hist_b_rdata[0]),
     .bist_bus(bist_bus), .bist_q(bist_q_hist[0])
   );
 
@@ -327,7 +327,7 @@ module fmd_polyphase #(parameter int TAPS = 6) (
     .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode),
     .a_req(hist_a_req[1]), .a_we(hist_a_we[1]), .a_addr(hist_a_addr[1]), .a_wdata(hist_a_wdata[1]),
     .a_rdata(hist_a_rdata[1]),
-    .b_req(hist_b_req[1]), .b_we(1'b0), .b_addr(hist_b_addr[1]), .b_wdata('0), .b_rdata(hist_b_rdata[1]),
+    .b_req(hist_b_req[1]), .b_addr(hist_b_addr[1]), .b_rdata(hist_b_rdata[1]),
     .bist_bus(bist_bus), .bist_q(bist_q_hist[1])
   );
 
@@ -335,7 +335,7 @@ module fmd_polyphase #(parameter int TAPS = 6) (
     .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode),
     .a_req(hist_a_req[2]), .a_we(hist_a_we[2]), .a_addr(hist_a_addr[2]), .a_wdata(hist_a_wdata[2]),
     .a_rdata(hist_a_rdata[2]),
-    .b_req(hist_b_req[2]), .b_we(1'b0), .b_addr(hist_b_addr[2]), .b_wdata('0), .b_rdata(hist_b_rdata[2]),
+    .b_req(hist_b_req[2]), .b_addr(hist_b_addr[2]), .b_rdata(hist_b_rdata[2]),
     .bist_bus(bist_bus), .bist_q(bist_q_hist[2])
   );
 

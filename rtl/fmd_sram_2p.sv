@@ -1,4 +1,4 @@
-// Two-port SRAM with input registers and read capture at the pin edge
+// Two-port SRAM with input registers and read capture at the pin edge; port B only reads
 module fmd_sram_2p #(
   parameter int WORDS = 256,
   parameter int BITS = 32,
@@ -14,9 +14,7 @@ module fmd_sram_2p #(
   input  logic [BITS-1:0]                    a_wdata,
   output logic [BITS-1:0]                    a_rdata,
   input  logic                               b_req,
-  input  logic                               b_we,
   input  logic [ADDR_BITS-1:0]               b_addr,
-  input  logic [BITS-1:0]                    b_wdata,
   output logic [BITS-1:0]                    b_rdata,
   input  logic [fmd_pkg::BIST_BUS_BITS-1:0]  bist_bus,
   output logic [63:0]                        bist_q
@@ -31,10 +29,8 @@ module fmd_sram_2p #(
   logic [ADDR_BITS-1:0] a_addr_q;
   logic [BITS-1:0]      a_din_q;
   logic                 b_men_q;
-  logic                 b_wen_q;
   logic                 b_ren_q;
   logic [ADDR_BITS-1:0] b_addr_q;
-  logic [BITS-1:0]      b_din_q;
   logic                 bist_en_q;
   logic                 bist_a_men_q;
   logic                 bist_b_men_q;
@@ -69,7 +65,6 @@ module fmd_sram_2p #(
   localparam int SLICES = BITS / SLICE;
 
   logic a_write;
-  logic b_write;
   logic a_read_done;
   logic b_read_done;
   logic gclk_a_access;
@@ -77,7 +72,6 @@ module fmd_sram_2p #(
   logic gclk_bist;
 
   assign a_write = a_req & a_we;
-  assign b_write = b_req & b_we;
 
   fmd_clock_gate u_gate_a_access (.clk(clk), .enable(a_req), .test_mode(test_mode), .gclk(gclk_a_access));
   fmd_clock_gate u_gate_b_access (.clk(clk), .enable(b_req), .test_mode(test_mode), .gclk(gclk_b_access));
@@ -89,8 +83,7 @@ module fmd_sram_2p #(
     a_wen_q <= a_write;
     a_ren_q <= a_req & ~a_we;
     b_men_q <= b_req & ~mem_hold;
-    b_wen_q <= b_write;
-    b_ren_q <= b_req & ~b_we;
+    b_ren_q <= b_req;
     a_read_done <= (a_men_q & a_ren_q) | (bist_a_men_q & bist_ren_q);
     b_read_done <= (b_men_q & b_ren_q) | (bist_b_men_q & bist_ren_q);
     bist_read_a_d1 <= bist_hit & bist_bus[BIST_RE_BIT] & ~bist_on_b;
@@ -123,28 +116,21 @@ module fmd_sram_2p #(
   // write data, memory test data and read captures, a gate for each slice
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
     logic [SLICE-1:0] a_write_data;
-    logic [SLICE-1:0] b_write_data;
     logic [SLICE-1:0] test_data;
     logic [SLICE-1:0] a_read_data;
     logic [SLICE-1:0] b_read_data;
     logic             gclk_a_write;
-    logic             gclk_b_write;
     logic             gclk_bist_data;
     logic             gclk_a_read;
     logic             gclk_b_read;
 
     fmd_clock_gate u_gate_a_write (.clk(clk), .enable(a_write), .test_mode(test_mode), .gclk(gclk_a_write));
-    fmd_clock_gate u_gate_b_write (.clk(clk), .enable(b_write), .test_mode(test_mode), .gclk(gclk_b_write));
     fmd_clock_gate u_gate_bist (.clk(clk), .enable(bist_bus[BIST_OPEN_BIT]), .test_mode(test_mode), .gclk(gclk_bist_data));
     fmd_clock_gate u_gate_a_read (.clk(clk), .enable(a_read_done), .test_mode(test_mode), .gclk(gclk_a_read));
     fmd_clock_gate u_gate_b_read (.clk(clk), .enable(b_read_done), .test_mode(test_mode), .gclk(gclk_b_read));
 
     always_ff @(posedge gclk_a_write) begin
       a_write_data <= a_wdata[SLICE*slice +: SLICE];
-    end
-
-    always_ff @(posedge gclk_b_write) begin
-      b_write_data <= b_wdata[SLICE*slice +: SLICE];
     end
 
     always_ff @(posedge gclk_bist_data) begin
@@ -160,7 +146,6 @@ module fmd_sram_2p #(
     end
 
     assign a_din_q[SLICE*slice +: SLICE] = a_write_data;
-    assign b_din_q[SLICE*slice +: SLICE] = b_write_data;
     assign bist_din_q[SLICE*slice +: SLICE] = test_data;
     assign a_rdata_q[SLICE*slice +: SLICE] = a_read_data;
     assign b_rdata_q[SLICE*slice +: SLICE] = b_read_data;
@@ -179,8 +164,8 @@ module fmd_sram_2p #(
         .A_BIST_CLK(clk), .A_BIST_EN(bist_en_q), .A_BIST_MEN(bist_a_men_q),
         .A_BIST_WEN(bist_wen_q), .A_BIST_REN(bist_ren_q), .A_BIST_ADDR(bist_addr_q),
         .A_BIST_DIN(bist_din_q), .A_BIST_BM({BITS{1'b1}}),
-        .B_CLK(clk), .B_MEN(b_men_q), .B_WEN(b_wen_q), .B_REN(b_ren_q),
-        .B_ADDR(b_addr_q), .B_DIN(b_din_q), .B_DLY(1'b1), .B_DOUT(b_dout), .B_BM({BITS{1'b1}}),
+        .B_CLK(clk), .B_MEN(b_men_q), .B_WEN(1'b0), .B_REN(b_ren_q),
+        .B_ADDR(b_addr_q), .B_DIN({BITS{1'b0}}), .B_DLY(1'b1), .B_DOUT(b_dout), .B_BM({BITS{1'b1}}),
         .B_BIST_CLK(clk), .B_BIST_EN(bist_en_q), .B_BIST_MEN(bist_b_men_q),
         .B_BIST_WEN(bist_wen_q), .B_BIST_REN(bist_ren_q), .B_BIST_ADDR(bist_addr_q),
         .B_BIST_DIN(bist_din_q), .B_BIST_BM({BITS{1'b1}})
@@ -192,6 +177,6 @@ module fmd_sram_2p #(
   assert property (@(posedge clk) !$isunknown({bist_en_q, $past(bist_en_q)}) && $changed(bist_en_q) |-> !(a_men_q | b_men_q | bist_a_men_q | bist_b_men_q) && !$past(a_men_q | b_men_q | bist_a_men_q | bist_b_men_q));
 
   // the macro has no collision logic: one address is never written and accessed on the other port together
-  assert property (@(posedge clk) (a_men_q && b_men_q && (a_wen_q || b_wen_q)) |-> (a_addr_q != b_addr_q));
+  assert property (@(posedge clk) (a_men_q && b_men_q && a_wen_q) |-> (a_addr_q != b_addr_q));
 
 endmodule

@@ -50,7 +50,7 @@ module tb_macros;
   fmd_sram_2p #(.WORDS(256), .BITS(32), .ID(ID_HIST1)) u_hist1 (
     .clk(clk), .test_mode(1'b0), .mem_hold(mem_hold),
     .a_req(1'b0), .a_we(1'b0), .a_addr(8'd0), .a_wdata(32'd0), .a_rdata(hist_a_rdata),
-    .b_req(1'b0), .b_we(1'b0), .b_addr(8'd0), .b_wdata(32'd0), .b_rdata(hist_b_rdata),
+    .b_req(1'b0), .b_addr(8'd0), .b_rdata(hist_b_rdata),
     .bist_bus(bist_bus), .bist_q(q_hist)
   );
 

@@ -195,6 +195,8 @@ module fmd #(
     end
   end
 
+  // The register groups inside the units have clock gates of their own. Those take clk_core and
+  // the unit enable together with their own enable, so that a gated register is one gate deep.
   fmd_clock_gate u_gate_chan (
     .clk(clk_core),
     .enable(unit_clock_enable),
@@ -248,6 +250,8 @@ module fmd #(
     .clk(gclk_chan),
     .rst_n(rst_core_sync_n),
     .test_mode(test_mode),
+    .clk_core(clk_core),
+    .unit_clock_enable(unit_clock_enable),
     .dp_clear(dp_clear),
     .mem_hold(mem_hold),
     .running(running),
@@ -275,6 +279,8 @@ module fmd #(
     .clk(gclk_chan),
     .rst_n(rst_core_sync_n),
     .test_mode(test_mode),
+    .clk_core(clk_core),
+    .unit_clock_enable(unit_clock_enable),
     .dp_clear(dp_clear),
     .mem_hold(mem_hold),
     .path_valid(path_valid),
@@ -303,6 +309,8 @@ module fmd #(
     .clk(gclk_chan),
     .rst_n(rst_core_sync_n),
     .test_mode(test_mode),
+    .clk_core(clk_core),
+    .unit_clock_enable(unit_clock_enable),
     .dp_clear(dp_clear),
     .mem_hold(mem_hold),
     .clear_active(clear_active),
@@ -338,6 +346,8 @@ module fmd #(
     .clk(gclk_demod),
     .rst_n(rst_core_sync_n),
     .test_mode(test_mode),
+    .clk_core(clk_core),
+    .unit_clock_enable(unit_clock_enable),
     .dp_clear(dp_clear),
     .mem_hold(mem_hold),
     .clear_active(clear_active),
@@ -384,6 +394,8 @@ module fmd #(
     .clk(gclk_demod),
     .rst_n(rst_core_sync_n),
     .test_mode(test_mode),
+    .clk_core(clk_core),
+    .unit_clock_enable(unit_clock_enable),
     .dp_clear(dp_clear),
     .mem_hold(mem_hold),
     .clear_active(clear_active),
@@ -428,6 +440,8 @@ module fmd #(
     .clk(gclk_demod),
     .rst_n(rst_core_sync_n),
     .test_mode(test_mode),
+    .clk_core(clk_core),
+    .unit_clock_enable(unit_clock_enable),
     .dp_clear(dp_clear),
     .mem_hold(mem_hold),
     .clear_active(clear_active),

@@ -9,6 +9,8 @@ module fmd_binbuf (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        clk_core,
+  input  logic        unit_clock_enable,
   input  logic        dp_clear,
   input  logic        mem_hold,
   input  logic        clear_active,
@@ -102,7 +104,7 @@ module fmd_binbuf (
   // group bins and holding copies are clocked only in their six cycles of each block
   logic gclk_copy;
 
-  fmd_clock_gate u_gate_copy (.clk(clk), .enable(copy_read), .test_mode(test_mode), .gclk(gclk_copy));
+  fmd_clock_gate u_gate_copy (.clk(clk_core), .enable(unit_clock_enable & copy_read), .test_mode(test_mode), .gclk(gclk_copy));
 
   always_ff @(posedge gclk_copy) begin
     group_bin[copy_read_slot] <= copy_bin;
@@ -162,14 +164,14 @@ module fmd_binbuf (
   logic [63:0] bist_q_bin [2];
 
   fmd_sram_2p #(.WORDS(256), .BITS(32), .ID(fmd_pkg::ID_BIN0)) u_bin0 (
-    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode),
+    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode), .clk_core(clk_core), .unit_clock_enable(unit_clock_enable),
     .a_req(bin_a_req[0]), .a_we(bin_a_we), .a_addr(bin_a_addr), .a_wdata(bin_a_wdata), .a_rdata(bin_a_rdata[0]),
     .b_req(bin_b_req[0]), .b_addr(bin_b_addr), .b_rdata(bin_b_rdata[0]),
     .bist_bus(bist_bus), .bist_q(bist_q_bin[0])
   );
 
   fmd_sram_2p #(.WORDS(256), .BITS(32), .ID(fmd_pkg::ID_BIN1)) u_bin1 (
-    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode),
+    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode), .clk_core(clk_core), .unit_clock_enable(unit_clock_enable),
     .a_req(bin_a_req[1]), .a_we(bin_a_we), .a_addr(bin_a_addr), .a_wdata(bin_a_wdata), .a_rdata(bin_a_rdata[1]),
     .b_req(bin_b_req[1]), .b_addr(bin_b_addr), .b_rdata(bin_b_rdata[1]),
     .bist_bus(bist_bus), .bist_q(bist_q_bin[1])
@@ -188,7 +190,7 @@ module fmd_binbuf (
 
   assign capture = (copy_count >= COPY_CAPTURE_FIRST) && (copy_count <= COPY_CAPTURE_LAST);
 
-  fmd_clock_gate u_gate_capture (.clk(clk), .enable(capture), .test_mode(test_mode), .gclk(gclk_capture));
+  fmd_clock_gate u_gate_capture (.clk(clk_core), .enable(unit_clock_enable & capture), .test_mode(test_mode), .gclk(gclk_capture));
 
   always_ff @(posedge gclk_capture) begin
     holding[capture_slot] <= oldest_block[2] ? bin_a_rdata[1] : bin_a_rdata[0];

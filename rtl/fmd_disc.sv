@@ -7,6 +7,8 @@ module fmd_disc (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        clk_core,
+  input  logic        unit_clock_enable,
   input  logic        dp_clear,
   input  logic        mem_hold,
   input  logic        clear_active,
@@ -154,6 +156,8 @@ module fmd_disc (
     .clk(clk),
     .mem_hold(mem_hold),
     .test_mode(test_mode),
+    .clk_core(clk_core),
+    .unit_clock_enable(unit_clock_enable),
     .req(loop_req),
     .we(loop_we),
     .addr(loop_addr),
@@ -179,8 +183,9 @@ module fmd_disc (
   assign loop_update = loop_stage[0] & (sample_q != 4'd0);
 
   fmd_disc_loop u_loop (
-    .clk(clk),
     .test_mode(test_mode),
+    .clk_core(clk_core),
+    .unit_clock_enable(unit_clock_enable),
     .stage(loop_stage),
     .load(loop_load),
     .update(loop_update),
@@ -215,7 +220,7 @@ module fmd_disc (
   logic mpx_load;
   logic gclk_mpx;
   assign mpx_load = mpx_ready | dp_clear;
-  fmd_clock_gate u_gate_mpx (.clk(clk), .enable(mpx_load | ~rst_n), .test_mode(test_mode), .gclk(gclk_mpx));
+  fmd_clock_gate u_gate_mpx (.clk(clk_core), .enable(unit_clock_enable & (mpx_load | ~rst_n)), .test_mode(test_mode), .gclk(gclk_mpx));
 
   always_ff @(posedge gclk_mpx or negedge rst_n) begin
     if (!rst_n) begin

@@ -5,8 +5,9 @@
 // two halves of the CORDIC (3 and 4) and the gains (5). Each stage's registers are clocked only
 // in their own cycle of a burst, through one clock gate per stage.
 module fmd_disc_loop (
-  input  logic        clk,
   input  logic        test_mode,
+  input  logic        clk_core,
+  input  logic        unit_clock_enable,
   input  logic [5:0]  stage,
   input  logic        load,
   input  logic        update,
@@ -26,11 +27,11 @@ module fmd_disc_loop (
   logic       gclk_update;
 
   for (genvar k = 0; k < 6; k++) begin : g_stage_gate
-    fmd_clock_gate u_gate_stage (.clk(clk), .enable(stage[k]), .test_mode(test_mode), .gclk(gclk_stage[k]));
+    fmd_clock_gate u_gate_stage (.clk(clk_core), .enable(unit_clock_enable & stage[k]), .test_mode(test_mode), .gclk(gclk_stage[k]));
   end
 
-  fmd_clock_gate u_gate_sum (.clk(clk), .enable(stage[1] | stage[2]), .test_mode(test_mode), .gclk(gclk_sum));
-  fmd_clock_gate u_gate_update (.clk(clk), .enable(update), .test_mode(test_mode), .gclk(gclk_update));
+  fmd_clock_gate u_gate_sum (.clk(clk_core), .enable(unit_clock_enable & (stage[1] | stage[2])), .test_mode(test_mode), .gclk(gclk_sum));
+  fmd_clock_gate u_gate_update (.clk(clk_core), .enable(unit_clock_enable & update), .test_mode(test_mode), .gclk(gclk_update));
 
   logic [7:0]         table_step;
   logic [1:0]         quadrant;

@@ -9,6 +9,8 @@ module fmd_polyphase #(parameter int TAPS = 6) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        clk_core,
+  input  logic        unit_clock_enable,
   input  logic        dp_clear,
   input  logic        mem_hold,
   input  logic        running,
@@ -218,21 +220,21 @@ module fmd_polyphase #(parameter int TAPS = 6) (
   assign coef_rdata = (host_bank_pipe[2] == 2'd1) ? coef_bank_rdata[1] : ((host_bank_pipe[2] == 2'd2) ? coef_bank_rdata[2] : coef_bank_rdata[0]);
 
   fmd_sram_1p #(.WORDS(256), .BITS(16), .ID(fmd_pkg::ID_COEF0)) u_coef0 (
-    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode),
+    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode), .clk_core(clk_core), .unit_clock_enable(unit_clock_enable),
     .req(coef_bank_req[0]), .we(coef_bank_we[0]), .addr(coef_bank_addr[0]), .wdata(coef_wdata),
     .rdata(coef_bank_rdata[0]),
     .bist_bus(bist_bus), .bist_q(bist_q_coef[0])
   );
 
   fmd_sram_1p #(.WORDS(256), .BITS(16), .ID(fmd_pkg::ID_COEF1)) u_coef1 (
-    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode),
+    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode), .clk_core(clk_core), .unit_clock_enable(unit_clock_enable),
     .req(coef_bank_req[1]), .we(coef_bank_we[1]), .addr(coef_bank_addr[1]), .wdata(coef_wdata),
     .rdata(coef_bank_rdata[1]),
     .bist_bus(bist_bus), .bist_q(bist_q_coef[1])
   );
 
   fmd_sram_1p #(.WORDS(256), .BITS(16), .ID(fmd_pkg::ID_COEF2)) u_coef2 (
-    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode),
+    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode), .clk_core(clk_core), .unit_clock_enable(unit_clock_enable),
     .req(coef_bank_req[2]), .we(coef_bank_we[2]), .addr(coef_bank_addr[2]), .wdata(coef_wdata),
     .rdata(coef_bank_rdata[2]),
     .bist_bus(bist_bus), .bist_q(bist_q_coef[2])
@@ -316,7 +318,7 @@ module fmd_polyphase #(parameter int TAPS = 6) (
   end
 
   fmd_sram_2p #(.WORDS(256), .BITS(32), .ID(fmd_pkg::ID_HIST0)) u_hist0 (
-    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode),
+    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode), .clk_core(clk_core), .unit_clock_enable(unit_clock_enable),
     .a_req(hist_a_req[0]), .a_we(hist_a_we[0]), .a_addr(hist_a_addr[0]), .a_wdata(hist_a_wdata[0]),
     .a_rdata(hist_a_rdata[0]),
     .b_req(hist_b_req[0]), .b_addr(hist_b_addr[0]), .b_rdata(hist_b_rdata[0]),
@@ -324,7 +326,7 @@ module fmd_polyphase #(parameter int TAPS = 6) (
   );
 
   fmd_sram_2p #(.WORDS(256), .BITS(32), .ID(fmd_pkg::ID_HIST1)) u_hist1 (
-    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode),
+    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode), .clk_core(clk_core), .unit_clock_enable(unit_clock_enable),
     .a_req(hist_a_req[1]), .a_we(hist_a_we[1]), .a_addr(hist_a_addr[1]), .a_wdata(hist_a_wdata[1]),
     .a_rdata(hist_a_rdata[1]),
     .b_req(hist_b_req[1]), .b_addr(hist_b_addr[1]), .b_rdata(hist_b_rdata[1]),
@@ -332,7 +334,7 @@ module fmd_polyphase #(parameter int TAPS = 6) (
   );
 
   fmd_sram_2p #(.WORDS(256), .BITS(32), .ID(fmd_pkg::ID_HIST2)) u_hist2 (
-    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode),
+    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode), .clk_core(clk_core), .unit_clock_enable(unit_clock_enable),
     .a_req(hist_a_req[2]), .a_we(hist_a_we[2]), .a_addr(hist_a_addr[2]), .a_wdata(hist_a_wdata[2]),
     .a_rdata(hist_a_rdata[2]),
     .b_req(hist_b_req[2]), .b_addr(hist_b_addr[2]), .b_rdata(hist_b_rdata[2]),
@@ -358,7 +360,7 @@ module fmd_polyphase #(parameter int TAPS = 6) (
   for (genvar c = 0; c < 4; c++) begin : g_capture_gate
     if (c % 2 == 0 || LANES > 2) begin : g_used
       fmd_clock_gate u_gate_capture (
-        .clk(clk), .enable(capture_active && (capture_slot == 2'(c))), .test_mode(test_mode),
+        .clk(clk_core), .enable(unit_clock_enable & (capture_active && (capture_slot == 2'(c)))), .test_mode(test_mode),
         .gclk(gclk_capture[c])
       );
     end
@@ -368,7 +370,7 @@ module fmd_polyphase #(parameter int TAPS = 6) (
   logic operand_load;
   logic gclk_operand;
   assign operand_load = run && step[0];
-  fmd_clock_gate u_gate_operand (.clk(clk), .enable(operand_load), .test_mode(test_mode), .gclk(gclk_operand));
+  fmd_clock_gate u_gate_operand (.clk(clk_core), .enable(unit_clock_enable & operand_load), .test_mode(test_mode), .gclk(gclk_operand));
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane_coef
     localparam logic [2:0] BLOCK_A = 3'(2 * l);
@@ -402,7 +404,7 @@ module fmd_polyphase #(parameter int TAPS = 6) (
   logic signed [29:0] product_q [LANES];
   logic gclk_run;
 
-  fmd_clock_gate u_gate_run (.clk(clk), .enable(run), .test_mode(test_mode), .gclk(gclk_run));
+  fmd_clock_gate u_gate_run (.clk(clk_core), .enable(unit_clock_enable & run), .test_mode(test_mode), .gclk(gclk_run));
 
   always_ff @(posedge gclk_run) begin
     lane_bank_pipe[0] <= lane_bank;
@@ -456,7 +458,7 @@ module fmd_polyphase #(parameter int TAPS = 6) (
   for (genvar k = 0; k < 2; k++) begin : g_hold
     logic gclk_hold;
     fmd_clock_gate u_gate_hold (
-      .clk(clk), .enable(run && step[1] && (step[0] == 1'(k))), .test_mode(test_mode), .gclk(gclk_hold)
+      .clk(clk_core), .enable(unit_clock_enable & (run && step[1] && (step[0] == 1'(k)))), .test_mode(test_mode), .gclk(gclk_hold)
     );
 
     logic signed [31:0] sum_i;
@@ -477,7 +479,7 @@ module fmd_polyphase #(parameter int TAPS = 6) (
   assign path_sum_q = 23'((33'(hold_q[~step[0]]) + 33'(lane_sum_q) + 33'sd512) >>> 10);
 
   logic gclk_path;
-  fmd_clock_gate u_gate_path (.clk(clk), .enable(output_active), .test_mode(test_mode), .gclk(gclk_path));
+  fmd_clock_gate u_gate_path (.clk(clk_core), .enable(unit_clock_enable & output_active), .test_mode(test_mode), .gclk(gclk_path));
 
   always_ff @(posedge gclk_path) begin
     path_re <= 32'(path_sum_i);

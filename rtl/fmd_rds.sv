@@ -9,6 +9,8 @@ module fmd_rds (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        clk_core,
+  input  logic        unit_clock_enable,
   input  logic        dp_clear,
   input  logic        mem_hold,
   input  logic        clear_active,
@@ -80,7 +82,7 @@ module fmd_rds (
   end
 
   logic gclk_carrier;
-  fmd_clock_gate u_gate_carrier (.clk(clk), .enable(phase_pipe[2]), .test_mode(test_mode), .gclk(gclk_carrier));
+  fmd_clock_gate u_gate_carrier (.clk(clk_core), .enable(unit_clock_enable & phase_pipe[2]), .test_mode(test_mode), .gclk(gclk_carrier));
 
   always_ff @(posedge gclk_carrier) begin
     carrier_phase <= pending_fresh ? 16'd0 : memory_rdata[23:8];
@@ -96,6 +98,8 @@ module fmd_rds (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
+    .clk_core(clk_core),
+    .unit_clock_enable(unit_clock_enable),
     .dp_clear(dp_clear),
     .in_valid(in_valid),
     .in_mpx(in_mpx),
@@ -231,6 +235,8 @@ module fmd_rds (
     .clk(clk),
     .mem_hold(mem_hold),
     .test_mode(test_mode),
+    .clk_core(clk_core),
+    .unit_clock_enable(unit_clock_enable),
     .req(memory_request),
     .we(memory_write),
     .addr(memory_address),
@@ -272,6 +278,8 @@ module fmd_rds (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
+    .clk_core(clk_core),
+    .unit_clock_enable(unit_clock_enable),
     .dp_clear(dp_clear),
     .record_shift(load_valid | ((stage == WRITING) & port_free)),
     .record_in(fresh ? 61'd0 : memory_rdata[60:0]),
@@ -314,7 +322,7 @@ module fmd_rds (
   logic result_load;
   logic gclk_result;
   assign result_load = dp_clear | track_done | fire;
-  fmd_clock_gate u_gate_result (.clk(clk), .enable(result_load | ~rst_n), .test_mode(test_mode), .gclk(gclk_result));
+  fmd_clock_gate u_gate_result (.clk(clk_core), .enable(unit_clock_enable & (result_load | ~rst_n)), .test_mode(test_mode), .gclk(gclk_result));
 
   always_ff @(posedge gclk_result or negedge rst_n) begin
     if (!rst_n) begin

@@ -7,6 +7,8 @@ module fmd_rds_mixer (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               test_mode,
+  input  logic               clk_core,
+  input  logic               unit_clock_enable,
   input  logic               dp_clear,
   input  logic               in_valid,
   input  logic [15:0]        in_mpx,
@@ -35,7 +37,7 @@ module fmd_rds_mixer (
   logic reference_load;
   logic gclk_reference;
   assign reference_load = in_valid | dp_clear;
-  fmd_clock_gate u_gate_reference (.clk(clk), .enable(reference_load | ~rst_n), .test_mode(test_mode), .gclk(gclk_reference));
+  fmd_clock_gate u_gate_reference (.clk(clk_core), .enable(unit_clock_enable & (reference_load | ~rst_n)), .test_mode(test_mode), .gclk(gclk_reference));
 
   always_ff @(posedge gclk_reference or negedge rst_n) begin
     if (!rst_n) begin
@@ -68,7 +70,7 @@ module fmd_rds_mixer (
   end
 
   logic gclk_sample;
-  fmd_clock_gate u_gate_sample (.clk(clk), .enable(in_valid), .test_mode(test_mode), .gclk(gclk_sample));
+  fmd_clock_gate u_gate_sample (.clk(clk_core), .enable(unit_clock_enable & in_valid), .test_mode(test_mode), .gclk(gclk_sample));
 
   always_ff @(posedge gclk_sample) begin
     if (in_last) begin
@@ -117,7 +119,7 @@ module fmd_rds_mixer (
     end
   end
 
-  fmd_clock_gate u_gate_multiply (.clk(clk), .enable(multiply_load), .test_mode(test_mode), .gclk(gclk_multiply));
+  fmd_clock_gate u_gate_multiply (.clk(clk_core), .enable(unit_clock_enable & multiply_load), .test_mode(test_mode), .gclk(gclk_multiply));
 
   always_ff @(posedge gclk_multiply) begin
     multiply_q <= sample_age[5];
@@ -145,7 +147,7 @@ module fmd_rds_mixer (
   end
 
   logic gclk_product;
-  fmd_clock_gate u_gate_product (.clk(clk), .enable(multiply_valid), .test_mode(test_mode), .gclk(gclk_product));
+  fmd_clock_gate u_gate_product (.clk(clk_core), .enable(unit_clock_enable & multiply_valid), .test_mode(test_mode), .gclk(gclk_product));
 
   always_ff @(posedge gclk_product) begin
     product <= multiply_a * multiply_b;
@@ -171,8 +173,8 @@ module fmd_rds_mixer (
   logic gclk_accumulate_q;
   assign accumulate_i = product_valid & ~product_q;
   assign accumulate_q = product_valid & product_q;
-  fmd_clock_gate u_gate_accumulate_i (.clk(clk), .enable(accumulate_i), .test_mode(test_mode), .gclk(gclk_accumulate_i));
-  fmd_clock_gate u_gate_accumulate_q (.clk(clk), .enable(accumulate_q), .test_mode(test_mode), .gclk(gclk_accumulate_q));
+  fmd_clock_gate u_gate_accumulate_i (.clk(clk_core), .enable(unit_clock_enable & accumulate_i), .test_mode(test_mode), .gclk(gclk_accumulate_i));
+  fmd_clock_gate u_gate_accumulate_q (.clk(clk_core), .enable(unit_clock_enable & accumulate_q), .test_mode(test_mode), .gclk(gclk_accumulate_q));
 
   always_ff @(posedge gclk_accumulate_i) begin
     accumulator_i <= total;

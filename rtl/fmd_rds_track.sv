@@ -9,6 +9,8 @@ module fmd_rds_track (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               test_mode,
+  input  logic               clk_core,
+  input  logic               unit_clock_enable,
   input  logic               dp_clear,
   input  logic               record_shift,
   input  logic [60:0]        record_in,
@@ -256,7 +258,7 @@ module fmd_rds_track (
   end
 
   assign record_load = record_shift | record_step;
-  fmd_clock_gate u_gate_record (.clk(clk), .enable(record_load), .test_mode(test_mode), .gclk(gclk_record));
+  fmd_clock_gate u_gate_record (.clk(clk_core), .enable(unit_clock_enable & record_load), .test_mode(test_mode), .gclk(gclk_record));
 
   always_ff @(posedge gclk_record) begin
     if (record_shift) begin
@@ -338,7 +340,7 @@ module fmd_rds_track (
   logic error_load;
   logic gclk_error;
   assign error_load = (phase == 4'd7) & ~record_shift;
-  fmd_clock_gate u_gate_error (.clk(clk), .enable(error_load), .test_mode(test_mode), .gclk(gclk_error));
+  fmd_clock_gate u_gate_error (.clk(clk_core), .enable(unit_clock_enable & error_load), .test_mode(test_mode), .gclk(gclk_error));
 
   always_ff @(posedge gclk_error) begin
     error <= negative ? 23'(second_q) - 23'(first_q) : 23'(first_q) - 23'(second_q);

@@ -8,6 +8,8 @@ module fmd_sram_1p #(
   input  logic                               clk,
   input  logic                               mem_hold,
   input  logic                               test_mode,
+  input  logic                               clk_core,
+  input  logic                               unit_clock_enable,
   input  logic                               req,
   input  logic                               we,
   input  logic [ADDR_BITS-1:0]               addr,
@@ -58,8 +60,8 @@ module fmd_sram_1p #(
 
   assign write = req & we;
 
-  fmd_clock_gate u_gate_access (.clk(clk), .enable(req), .test_mode(test_mode), .gclk(gclk_access));
-  fmd_clock_gate u_gate_bist (.clk(clk), .enable(bist_bus[BIST_OPEN_BIT]), .test_mode(test_mode), .gclk(gclk_bist));
+  fmd_clock_gate u_gate_access (.clk(clk_core), .enable(unit_clock_enable & req), .test_mode(test_mode), .gclk(gclk_access));
+  fmd_clock_gate u_gate_bist (.clk(clk_core), .enable(unit_clock_enable & bist_bus[BIST_OPEN_BIT]), .test_mode(test_mode), .gclk(gclk_bist));
 
   // enables
   always_ff @(posedge clk) begin
@@ -95,9 +97,9 @@ module fmd_sram_1p #(
     logic             gclk_bist_data;
     logic             gclk_read;
 
-    fmd_clock_gate u_gate_write (.clk(clk), .enable(write), .test_mode(test_mode), .gclk(gclk_write));
-    fmd_clock_gate u_gate_bist (.clk(clk), .enable(bist_bus[BIST_OPEN_BIT]), .test_mode(test_mode), .gclk(gclk_bist_data));
-    fmd_clock_gate u_gate_read (.clk(clk), .enable(read_done), .test_mode(test_mode), .gclk(gclk_read));
+    fmd_clock_gate u_gate_write (.clk(clk_core), .enable(unit_clock_enable & write), .test_mode(test_mode), .gclk(gclk_write));
+    fmd_clock_gate u_gate_bist (.clk(clk_core), .enable(unit_clock_enable & bist_bus[BIST_OPEN_BIT]), .test_mode(test_mode), .gclk(gclk_bist_data));
+    fmd_clock_gate u_gate_read (.clk(clk_core), .enable(unit_clock_enable & read_done), .test_mode(test_mode), .gclk(gclk_read));
 
     always_ff @(posedge gclk_write) begin
       write_data <= wdata[SLICE*slice +: SLICE];

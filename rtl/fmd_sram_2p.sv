@@ -8,6 +8,8 @@ module fmd_sram_2p #(
   input  logic                               clk,
   input  logic                               mem_hold,
   input  logic                               test_mode,
+  input  logic                               clk_core,
+  input  logic                               unit_clock_enable,
   input  logic                               a_req,
   input  logic                               a_we,
   input  logic [ADDR_BITS-1:0]               a_addr,
@@ -73,9 +75,9 @@ module fmd_sram_2p #(
 
   assign a_write = a_req & a_we;
 
-  fmd_clock_gate u_gate_a_access (.clk(clk), .enable(a_req), .test_mode(test_mode), .gclk(gclk_a_access));
-  fmd_clock_gate u_gate_b_access (.clk(clk), .enable(b_req), .test_mode(test_mode), .gclk(gclk_b_access));
-  fmd_clock_gate u_gate_bist (.clk(clk), .enable(bist_bus[BIST_OPEN_BIT]), .test_mode(test_mode), .gclk(gclk_bist));
+  fmd_clock_gate u_gate_a_access (.clk(clk_core), .enable(unit_clock_enable & a_req), .test_mode(test_mode), .gclk(gclk_a_access));
+  fmd_clock_gate u_gate_b_access (.clk(clk_core), .enable(unit_clock_enable & b_req), .test_mode(test_mode), .gclk(gclk_b_access));
+  fmd_clock_gate u_gate_bist (.clk(clk_core), .enable(unit_clock_enable & bist_bus[BIST_OPEN_BIT]), .test_mode(test_mode), .gclk(gclk_bist));
 
   // enables
   always_ff @(posedge clk) begin
@@ -124,10 +126,10 @@ module fmd_sram_2p #(
     logic             gclk_a_read;
     logic             gclk_b_read;
 
-    fmd_clock_gate u_gate_a_write (.clk(clk), .enable(a_write), .test_mode(test_mode), .gclk(gclk_a_write));
-    fmd_clock_gate u_gate_bist (.clk(clk), .enable(bist_bus[BIST_OPEN_BIT]), .test_mode(test_mode), .gclk(gclk_bist_data));
-    fmd_clock_gate u_gate_a_read (.clk(clk), .enable(a_read_done), .test_mode(test_mode), .gclk(gclk_a_read));
-    fmd_clock_gate u_gate_b_read (.clk(clk), .enable(b_read_done), .test_mode(test_mode), .gclk(gclk_b_read));
+    fmd_clock_gate u_gate_a_write (.clk(clk_core), .enable(unit_clock_enable & a_write), .test_mode(test_mode), .gclk(gclk_a_write));
+    fmd_clock_gate u_gate_bist (.clk(clk_core), .enable(unit_clock_enable & bist_bus[BIST_OPEN_BIT]), .test_mode(test_mode), .gclk(gclk_bist_data));
+    fmd_clock_gate u_gate_a_read (.clk(clk_core), .enable(unit_clock_enable & a_read_done), .test_mode(test_mode), .gclk(gclk_a_read));
+    fmd_clock_gate u_gate_b_read (.clk(clk_core), .enable(unit_clock_enable & b_read_done), .test_mode(test_mode), .gclk(gclk_b_read));
 
     always_ff @(posedge gclk_a_write) begin
       a_write_data <= a_wdata[SLICE*slice +: SLICE];

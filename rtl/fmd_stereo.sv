@@ -7,6 +7,8 @@ module fmd_stereo (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        clk_core,
+  input  logic        unit_clock_enable,
   input  logic        dp_clear,
   input  logic        mem_hold,
   input  logic        clear_active,
@@ -65,7 +67,7 @@ module fmd_stereo (
   logic input_load;
   logic gclk_input;
   assign input_load = mpx_valid | dp_clear;
-  fmd_clock_gate u_gate_input (.clk(clk), .enable(input_load | ~rst_n), .test_mode(test_mode), .gclk(gclk_input));
+  fmd_clock_gate u_gate_input (.clk(clk_core), .enable(unit_clock_enable & (input_load | ~rst_n)), .test_mode(test_mode), .gclk(gclk_input));
 
   always_ff @(posedge gclk_input or negedge rst_n) begin
     if (!rst_n) begin
@@ -149,7 +151,7 @@ module fmd_stereo (
     end
   end
 
-  fmd_clock_gate u_gate_station (.clk(clk), .enable(station_load | ~rst_n), .test_mode(test_mode), .gclk(gclk_station));
+  fmd_clock_gate u_gate_station (.clk(clk_core), .enable(unit_clock_enable & (station_load | ~rst_n)), .test_mode(test_mode), .gclk(gclk_station));
 
   always_ff @(posedge gclk_station or negedge rst_n) begin
     if (!rst_n) begin
@@ -200,6 +202,8 @@ module fmd_stereo (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
+    .clk_core(clk_core),
+    .unit_clock_enable(unit_clock_enable),
     .dp_clear(dp_clear),
     .mpx_valid(mpx_valid),
     .mpx_first(mpx_first),
@@ -257,6 +261,8 @@ module fmd_stereo (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
+    .clk_core(clk_core),
+    .unit_clock_enable(unit_clock_enable),
     .dp_clear(dp_clear),
     .finish(last_pipe[6]),
     .sum_plus(sum_plus),
@@ -359,19 +365,19 @@ module fmd_stereo (
   // state memories
   logic [63:0] bist_q_loop1;
   fmd_sram_1p #(.WORDS(64), .BITS(64), .ID(fmd_pkg::ID_LOOP1)) u_loop1 (
-    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode), .req(loop_req), .we(loop_we), .addr(loop_addr),
+    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode), .clk_core(clk_core), .unit_clock_enable(unit_clock_enable), .req(loop_req), .we(loop_we), .addr(loop_addr),
     .wdata(loop_wdata), .rdata(loop_rdata), .bist_bus(bist_bus), .bist_q(bist_q_loop1)
   );
 
   logic [63:0] bist_q_dec0;
   fmd_sram_1p #(.WORDS(256), .BITS(64), .ID(fmd_pkg::ID_DEC0)) u_dec0 (
-    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode), .req(dec_req), .we(dec_we), .addr(dec_addr),
+    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode), .clk_core(clk_core), .unit_clock_enable(unit_clock_enable), .req(dec_req), .we(dec_we), .addr(dec_addr),
     .wdata(plus_wdata), .rdata(plus_rdata), .bist_bus(bist_bus), .bist_q(bist_q_dec0)
   );
 
   logic [63:0] bist_q_dec1;
   fmd_sram_1p #(.WORDS(256), .BITS(64), .ID(fmd_pkg::ID_DEC1)) u_dec1 (
-    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode), .req(dec_req), .we(dec_we), .addr(dec_addr),
+    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode), .clk_core(clk_core), .unit_clock_enable(unit_clock_enable), .req(dec_req), .we(dec_we), .addr(dec_addr),
     .wdata(minus_wdata), .rdata(minus_rdata), .bist_bus(bist_bus), .bist_q(bist_q_dec1)
   );
 

@@ -3,6 +3,8 @@ module fmd_stereo_audio (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        clk_core,
+  input  logic        unit_clock_enable,
   input  logic        dp_clear,
   input  logic        finish,
   input  logic signed [28:0] sum_plus,
@@ -27,7 +29,7 @@ module fmd_stereo_audio (
   logic signed [17:0] minus_r;
 
   logic gclk_finish;
-  fmd_clock_gate u_gate_finish (.clk(clk), .enable(finish), .test_mode(test_mode), .gclk(gclk_finish));
+  fmd_clock_gate u_gate_finish (.clk(clk_core), .enable(unit_clock_enable & finish), .test_mode(test_mode), .gclk(gclk_finish));
 
   always_ff @(posedge gclk_finish) begin
     plus_r <= 18'(sum_plus >>> 12) + 18'(sum_plus[11]);
@@ -48,7 +50,7 @@ module fmd_stereo_audio (
   logic matrix_load;
   logic gclk_matrix;
   assign matrix_load = stage[0] | stage[1];
-  fmd_clock_gate u_gate_matrix (.clk(clk), .enable(matrix_load), .test_mode(test_mode), .gclk(gclk_matrix));
+  fmd_clock_gate u_gate_matrix (.clk(clk_core), .enable(unit_clock_enable & matrix_load), .test_mode(test_mode), .gclk(gclk_matrix));
 
   always_ff @(posedge gclk_matrix) begin
     if (matrix_wide > 19'sd32767) begin
@@ -72,7 +74,7 @@ module fmd_stereo_audio (
   logic diff_load;
   logic gclk_diff;
   assign diff_load = stage[1] | stage[2];
-  fmd_clock_gate u_gate_diff (.clk(clk), .enable(diff_load), .test_mode(test_mode), .gclk(gclk_diff));
+  fmd_clock_gate u_gate_diff (.clk(clk_core), .enable(unit_clock_enable & diff_load), .test_mode(test_mode), .gclk(gclk_diff));
 
   always_ff @(posedge gclk_diff) begin
     diff <= 18'(audio_u) - 18'($signed(state_hi) >>> 6);
@@ -84,7 +86,7 @@ module fmd_stereo_audio (
   logic step_load;
   logic gclk_step;
   assign step_load = stage[2] | stage[3];
-  fmd_clock_gate u_gate_step (.clk(clk), .enable(step_load), .test_mode(test_mode), .gclk(gclk_step));
+  fmd_clock_gate u_gate_step (.clk(clk_core), .enable(unit_clock_enable & step_load), .test_mode(test_mode), .gclk(gclk_step));
 
   always_ff @(posedge gclk_step) begin
     step <= long_q ? (23'(diff) <<< 4) - 23'(diff) : (23'(diff) <<< 4) + (23'(diff) <<< 2) + 23'(diff);
@@ -93,7 +95,7 @@ module fmd_stereo_audio (
   logic state_update;
   logic gclk_state;
   assign state_update = dp_clear | state_clear | state_load | stage[3] | stage[4];
-  fmd_clock_gate u_gate_state (.clk(clk), .enable(state_update | ~rst_n), .test_mode(test_mode), .gclk(gclk_state));
+  fmd_clock_gate u_gate_state (.clk(clk_core), .enable(unit_clock_enable & (state_update | ~rst_n)), .test_mode(test_mode), .gclk(gclk_state));
 
   always_ff @(posedge gclk_state or negedge rst_n) begin
     if (!rst_n) begin
@@ -123,8 +125,8 @@ module fmd_stereo_audio (
 
   logic gclk_left;
   logic gclk_right;
-  fmd_clock_gate u_gate_left (.clk(clk), .enable(stage[4]), .test_mode(test_mode), .gclk(gclk_left));
-  fmd_clock_gate u_gate_right (.clk(clk), .enable(stage[5]), .test_mode(test_mode), .gclk(gclk_right));
+  fmd_clock_gate u_gate_left (.clk(clk_core), .enable(unit_clock_enable & stage[4]), .test_mode(test_mode), .gclk(gclk_left));
+  fmd_clock_gate u_gate_right (.clk(clk_core), .enable(unit_clock_enable & stage[5]), .test_mode(test_mode), .gclk(gclk_right));
 
   always_ff @(posedge gclk_left) begin
     audio_left <= (audio_out > 18'sd32767) ? 16'h7fff : audio_out[15:0];

@@ -8,6 +8,8 @@ module fmd_stereo_pilot (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        clk_core,
+  input  logic        unit_clock_enable,
   input  logic        dp_clear,
   input  logic        mpx_valid,
   input  logic        mpx_first,
@@ -76,7 +78,7 @@ module fmd_stereo_pilot (
   logic               product_load;
   logic               gclk_product;
   assign product_load = |slot[2:0];
-  fmd_clock_gate u_gate_product (.clk(clk), .enable(product_load), .test_mode(test_mode), .gclk(gclk_product));
+  fmd_clock_gate u_gate_product (.clk(clk_core), .enable(unit_clock_enable & product_load), .test_mode(test_mode), .gclk(gclk_product));
 
   always_ff @(posedge gclk_product) begin
     product <= $signed(sample) * factor;
@@ -96,7 +98,7 @@ module fmd_stereo_pilot (
   end
 
   logic gclk_difference;
-  fmd_clock_gate u_gate_difference (.clk(clk), .enable(slot[1]), .test_mode(test_mode), .gclk(gclk_difference));
+  fmd_clock_gate u_gate_difference (.clk(clk_core), .enable(unit_clock_enable & slot[1]), .test_mode(test_mode), .gclk(gclk_difference));
 
   always_ff @(posedge gclk_difference) begin
     demod <= demod_next;
@@ -113,7 +115,7 @@ module fmd_stereo_pilot (
   assign integ_shift = {1'b0, ki} + 5'd6;
 
   logic gclk_filter;
-  fmd_clock_gate u_gate_filter (.clk(clk), .enable(slot[2]), .test_mode(test_mode), .gclk(gclk_filter));
+  fmd_clock_gate u_gate_filter (.clk(clk_core), .enable(unit_clock_enable & slot[2]), .test_mode(test_mode), .gclk(gclk_filter));
 
   always_ff @(posedge gclk_filter) begin
     prop_q <= 16'(product >>> prop_shift);
@@ -155,7 +157,7 @@ module fmd_stereo_pilot (
   end
 
   logic gclk_sum;
-  fmd_clock_gate u_gate_sum (.clk(clk), .enable(slot[3]), .test_mode(test_mode), .gclk(gclk_sum));
+  fmd_clock_gate u_gate_sum (.clk(clk_core), .enable(unit_clock_enable & slot[3]), .test_mode(test_mode), .gclk(gclk_sum));
 
   always_ff @(posedge gclk_sum) begin
     burst_sum <= (first_slot3 ? 21'sd0 : burst_sum) + 21'(product >>> 8);
@@ -189,7 +191,7 @@ module fmd_stereo_pilot (
   logic trig_load;
   logic gclk_trig;
   assign trig_load = dp_clear | (|slot[6:4]);
-  fmd_clock_gate u_gate_trig (.clk(clk), .enable(trig_load | ~rst_n), .test_mode(test_mode), .gclk(gclk_trig));
+  fmd_clock_gate u_gate_trig (.clk(clk_core), .enable(unit_clock_enable & (trig_load | ~rst_n)), .test_mode(test_mode), .gclk(gclk_trig));
 
   always_ff @(posedge gclk_trig or negedge rst_n) begin
     if (!rst_n) begin
@@ -217,7 +219,7 @@ module fmd_stereo_pilot (
   logic loop_load;
   logic gclk_loop;
   assign loop_load = dp_clear | start_fresh | slot[3] | last_slot[5] | last_slot[6];
-  fmd_clock_gate u_gate_loop (.clk(clk), .enable(loop_load | ~rst_n), .test_mode(test_mode), .gclk(gclk_loop));
+  fmd_clock_gate u_gate_loop (.clk(clk_core), .enable(unit_clock_enable & (loop_load | ~rst_n)), .test_mode(test_mode), .gclk(gclk_loop));
 
   always_ff @(posedge gclk_loop or negedge rst_n) begin
     if (!rst_n) begin
@@ -268,7 +270,7 @@ module fmd_stereo_pilot (
     end
   end
 
-  fmd_clock_gate u_gate_step (.clk(clk), .enable(step_load | ~rst_n), .test_mode(test_mode), .gclk(gclk_step));
+  fmd_clock_gate u_gate_step (.clk(clk_core), .enable(unit_clock_enable & (step_load | ~rst_n)), .test_mode(test_mode), .gclk(gclk_step));
 
   always_ff @(posedge gclk_step or negedge rst_n) begin
     if (!rst_n) begin
@@ -314,7 +316,7 @@ module fmd_stereo_pilot (
   logic seed_load;
   logic gclk_seed;
   assign seed_load = mpx_valid | dp_clear;
-  fmd_clock_gate u_gate_seed (.clk(clk), .enable(seed_load | ~rst_n), .test_mode(test_mode), .gclk(gclk_seed));
+  fmd_clock_gate u_gate_seed (.clk(clk_core), .enable(unit_clock_enable & (seed_load | ~rst_n)), .test_mode(test_mode), .gclk(gclk_seed));
 
   always_ff @(posedge gclk_seed or negedge rst_n) begin
     if (!rst_n) begin

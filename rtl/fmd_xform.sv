@@ -9,6 +9,8 @@ module fmd_xform (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        clk_core,
+  input  logic        unit_clock_enable,
   input  logic        dp_clear,
   input  logic        mem_hold,
   input  logic        path_valid,
@@ -184,13 +186,13 @@ module fmd_xform (
   end
 
   fmd_sram_1p #(.WORDS(64), .BITS(64), .ID(fmd_pkg::ID_XFORM0)) u_xform0 (
-    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode),
+    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode), .clk_core(clk_core), .unit_clock_enable(unit_clock_enable),
     .req(half_req[0]), .we(half_we[0]), .addr(half_addr[0]), .wdata(half_wdata[0]), .rdata(half_rdata[0]),
     .bist_bus(bist_bus), .bist_q(bist_q_half[0])
   );
 
   fmd_sram_1p #(.WORDS(64), .BITS(64), .ID(fmd_pkg::ID_XFORM1)) u_xform1 (
-    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode),
+    .clk(clk), .mem_hold(mem_hold), .test_mode(test_mode), .clk_core(clk_core), .unit_clock_enable(unit_clock_enable),
     .req(half_req[1]), .we(half_we[1]), .addr(half_addr[1]), .wdata(half_wdata[1]), .rdata(half_rdata[1]),
     .bist_bus(bist_bus), .bist_q(bist_q_half[1])
   );
@@ -225,6 +227,8 @@ module fmd_xform (
   fmd_xform_kernel u_kernel (
     .clk(clk),
     .test_mode(test_mode),
+    .clk_core(clk_core),
+    .unit_clock_enable(unit_clock_enable),
     .tick(kernel_tick),
     .phase(kernel_phase),
     .swap(kernel_swap),
@@ -250,7 +254,7 @@ module fmd_xform (
   logic gclk_twiddle;
   assign twiddle_lookup = kernel_tick && step[0] && (step <= PASS1_TICK_LAST);
   fmd_clock_gate u_gate_twiddle (
-    .clk(clk), .enable(twiddle_lookup || kernel_swap), .test_mode(test_mode), .gclk(gclk_twiddle)
+    .clk(clk_core), .enable(unit_clock_enable & (twiddle_lookup || kernel_swap)), .test_mode(test_mode), .gclk(gclk_twiddle)
   );
 
   always_ff @(posedge gclk_twiddle) begin
@@ -283,8 +287,8 @@ module fmd_xform (
   logic gclk_odd;
 
   assign multiply_active = busy && (step >= PASS1_WRITE_FIRST - 8'd3) && (step < PASS1_WRITE_LAST);
-  fmd_clock_gate u_gate_even (.clk(clk), .enable(multiply_active && !step[0]), .test_mode(test_mode), .gclk(gclk_even));
-  fmd_clock_gate u_gate_odd (.clk(clk), .enable(multiply_active && step[0]), .test_mode(test_mode), .gclk(gclk_odd));
+  fmd_clock_gate u_gate_even (.clk(clk_core), .enable(unit_clock_enable & (multiply_active && !step[0])), .test_mode(test_mode), .gclk(gclk_even));
+  fmd_clock_gate u_gate_odd (.clk(clk_core), .enable(unit_clock_enable & (multiply_active && step[0])), .test_mode(test_mode), .gclk(gclk_odd));
 
   always_ff @(posedge gclk_odd) begin
     odd_first <= product_first;
@@ -322,7 +326,7 @@ module fmd_xform (
   endfunction
 
   logic gclk_bin;
-  fmd_clock_gate u_gate_bin (.clk(clk), .enable(bin_active), .test_mode(test_mode), .gclk(gclk_bin));
+  fmd_clock_gate u_gate_bin (.clk(clk_core), .enable(unit_clock_enable & bin_active), .test_mode(test_mode), .gclk(gclk_bin));
 
   always_ff @(posedge gclk_bin) begin
     bin_re <= saturate(kernel_re);

@@ -9,6 +9,8 @@
 module fmd_xform_kernel (
   input  logic               clk,
   input  logic               test_mode,
+  input  logic               clk_core,
+  input  logic               unit_clock_enable,
   input  logic               tick,
   input  logic [2:0]         phase,
   input  logic               swap,
@@ -29,9 +31,9 @@ module fmd_xform_kernel (
   logic gclk_held;
   logic gclk_partner;
 
-  fmd_clock_gate u_gate_tick (.clk(clk), .enable(tick), .test_mode(test_mode), .gclk(gclk_tick));
-  fmd_clock_gate u_gate_held (.clk(clk), .enable(tick && !phase[0]), .test_mode(test_mode), .gclk(gclk_held));
-  fmd_clock_gate u_gate_partner (.clk(clk), .enable(tick && phase[0]), .test_mode(test_mode), .gclk(gclk_partner));
+  fmd_clock_gate u_gate_tick (.clk(clk_core), .enable(unit_clock_enable & tick), .test_mode(test_mode), .gclk(gclk_tick));
+  fmd_clock_gate u_gate_held (.clk(clk_core), .enable(unit_clock_enable & (tick && !phase[0])), .test_mode(test_mode), .gclk(gclk_held));
+  fmd_clock_gate u_gate_partner (.clk(clk_core), .enable(unit_clock_enable & (tick && phase[0])), .test_mode(test_mode), .gclk(gclk_partner));
 
   // stage 1, delay 4: b0..b3 leave at once, d0..d3 four ticks later, d1 and d3 times (1+j)
   logic signed [23:0] delay1_re [4];

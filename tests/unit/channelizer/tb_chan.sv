@@ -79,7 +79,7 @@ module tb_chan #(parameter int TAPS = 6);
   logic [63:0] bist_q_bin;
 
   fmd_polyphase #(.TAPS(TAPS)) u_poly (
-    .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .dp_clear(dp_clear), .mem_hold(1'b0), .running(running),
+    .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .clk_core(clk), .unit_clock_enable(1'b1), .dp_clear(dp_clear), .mem_hold(1'b0), .running(running),
     .clear_active(clear_active), .clear_addr(clear_addr),
     .fifo_valid(fifo_valid), .fifo_data(fifo_data), .fifo_pop(fifo_pop),
     .coef_req(coef_req), .coef_we(coef_we), .coef_index(coef_index), .coef_wdata(coef_wdata),
@@ -89,7 +89,7 @@ module tb_chan #(parameter int TAPS = 6);
   );
 
   fmd_xform u_xform (
-    .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .dp_clear(dp_clear), .mem_hold(1'b0),
+    .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .clk_core(clk), .unit_clock_enable(1'b1), .dp_clear(dp_clear), .mem_hold(1'b0),
     .path_valid(path_valid), .path_index(path_index), .path_re(path_re), .path_im(path_im),
     .frame_done(frame_done),
     .bin_valid(bin_valid), .bin_index(bin_index), .bin_re(bin_re), .bin_im(bin_im),
@@ -97,7 +97,7 @@ module tb_chan #(parameter int TAPS = 6);
   );
 
   fmd_binbuf u_binbuf (
-    .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .dp_clear(dp_clear), .mem_hold(1'b0),
+    .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .clk_core(clk), .unit_clock_enable(1'b1), .dp_clear(dp_clear), .mem_hold(1'b0),
     .clear_active(clear_active), .clear_addr(clear_addr),
     .bin_valid(bin_valid), .bin_index(bin_index), .bin_re(bin_re), .bin_im(bin_im),
     .block_done(block_done), .station_bin(station_bin),

@@ -48,26 +48,26 @@ module tb_macros;
 
   // one macro of each type, functional ports idle
   fmd_sram_2p #(.WORDS(256), .BITS(32), .ID(ID_HIST1)) u_hist1 (
-    .clk(clk), .test_mode(1'b0), .mem_hold(mem_hold),
+    .clk(clk), .test_mode(1'b0), .clk_core(clk), .unit_clock_enable(1'b1), .mem_hold(mem_hold),
     .a_req(1'b0), .a_we(1'b0), .a_addr(8'd0), .a_wdata(32'd0), .a_rdata(hist_a_rdata),
     .b_req(1'b0), .b_addr(8'd0), .b_rdata(hist_b_rdata),
     .bist_bus(bist_bus), .bist_q(q_hist)
   );
 
   fmd_sram_1p #(.WORDS(256), .BITS(16), .ID(ID_COEF2)) u_coef2 (
-    .clk(clk), .test_mode(1'b0), .mem_hold(mem_hold),
+    .clk(clk), .test_mode(1'b0), .clk_core(clk), .unit_clock_enable(1'b1), .mem_hold(mem_hold),
     .req(1'b0), .we(1'b0), .addr(8'd0), .wdata(16'd0), .rdata(coef_rdata),
     .bist_bus(bist_bus), .bist_q(q_coef)
   );
 
   fmd_sram_1p #(.WORDS(64), .BITS(64), .ID(ID_XFORM0)) u_xform0 (
-    .clk(clk), .test_mode(1'b0), .mem_hold(mem_hold),
+    .clk(clk), .test_mode(1'b0), .clk_core(clk), .unit_clock_enable(1'b1), .mem_hold(mem_hold),
     .req(1'b0), .we(1'b0), .addr(6'd0), .wdata(64'd0), .rdata(xform_rdata),
     .bist_bus(bist_bus), .bist_q(q_xform)
   );
 
   fmd_sram_1p #(.WORDS(256), .BITS(64), .ID(ID_DEC0)) u_dec0 (
-    .clk(clk), .test_mode(1'b0), .mem_hold(mem_hold),
+    .clk(clk), .test_mode(1'b0), .clk_core(clk), .unit_clock_enable(1'b1), .mem_hold(mem_hold),
     .req(1'b0), .we(1'b0), .addr(8'd0), .wdata(64'd0), .rdata(dec_rdata),
     .bist_bus(bist_bus), .bist_q(q_dec)
   );

@@ -34,6 +34,8 @@ module tb_fmd_rds;
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(1'b0),
+    .clk_core(clk),
+    .unit_clock_enable(1'b1),
     .dp_clear(dp_clear),
     .mem_hold(1'b0),
     .clear_active(clear_active),

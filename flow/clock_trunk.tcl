@@ -128,10 +128,49 @@ if {[llength $gates] != [llength $unit_gates]} {
   error "clock: [llength $gates] of the unit gates $unit_gates found on clk_core"
 }
 
-# Group gates go to the centroid of the registers behind them. Global
-# placement leaves a gate between its enable and its registers, up to 1 mm
-# from them for the memory test gates, and the tree below it would then start
-# that far away.
+# Group gates are copied until each drives at most eight registers, and every
+# copy stands at the centroid of its own registers, so that the gates take
+# the place of the tree's leaf buffers. One gate at the centroid of a wide
+# group needed a tree of its own behind it, and with 262 such gates the
+# registers behind them came 0.7 ns after the rest (insertion 3.31 ns, skew
+# 1.42 ns). Copies are split by halving the registers across the wider side,
+# until a copy's registers lie within 120 um of each other in x and in y.
+set leaf_size 8
+set ::leaf_span 120.0
+
+proc split_sinks {iterms limit} {
+  if {[llength $iterms] <= 1} {
+    return [list $iterms]
+  }
+  set placed {}
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [pin_location $iterm] x y
+    lappend placed [list $x $y $iterm]
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  set span_x [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set span_y [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $iterms] <= $limit && max($span_x, $span_y) <= $::leaf_span} {
+    return [list $iterms]
+  }
+  set index [expr {$span_x >= $span_y ? 0 : 1}]
+  set sorted [lmap item [lsort -real -index $index $placed] {lindex $item 2}]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_sinks [lrange $sorted $half end] $limit]
+}
+
+proc place_at {inst x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
 set group_gates {}
 foreach name {clk_core clk_fe clk_reg} {
   foreach gate [gates_below [[$block findBTerm $name] getNet]] {
@@ -140,23 +179,37 @@ foreach name {clk_core clk_fe clk_reg} {
     }
   }
 }
-set moves {}
+set copies 0
+set leaf_gates {}
 foreach gate $group_gates {
-  set gate_sinks [leaf_sinks [[$gate findITerm GCLK] getNet]]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set gate_sinks [loads $gated_net]
   if {[llength $gate_sinks] == 0} {
     error "clock: [$gate getName] clocks nothing"
   }
-  lassign [centroid $gate_sinks] x y
-  lassign [$gate getLocation] old_x old_y
-  lappend moves [expr {abs($x - [microns $old_x]) + abs($y - [microns $old_y])}]
-  $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $gate setPlacementStatus PLACED
+  set clusters [split_sinks $gate_sinks $leaf_size]
+  lassign [centroid [lindex $clusters 0]] x y
+  place_at $gate $x $y
+  lappend leaf_gates $gate
+  set number 0
+  foreach cluster [lrange $clusters 1 end] {
+    incr number
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$number"]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set copy_net [odb::dbNet_create $block "[$gated_net getName]_copy$number"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    move_loads $cluster $copy_net
+    lassign [centroid $cluster] x y
+    place_at $copy $x $y
+    lappend leaf_gates $copy
+    incr copies
+  }
 }
-if {[llength $moves]} {
-  set moves [lsort -real $moves]
-  puts [format "clock: %d group gates to their registers, moved %.0f um at the median and %.0f at most" \
-    [llength $moves] [lindex $moves [expr {[llength $moves] / 2}]] [lindex $moves end]]
-}
+global_connect
+puts "clock: [llength $group_gates] group gates, $copies copies, [llength $leaf_gates] leaf gates of at most $leaf_size registers"
 set sinks [leaf_sinks $core_net]
 
 # tap at the centroid of the sinks
@@ -261,12 +314,6 @@ foreach name {clk_fe clk_reg} {
   lappend roots [[[$block findBTerm $name] getNet] getName]
 }
 
-# nets behind the group gates
-set gated_nets {}
-foreach gate $group_gates {
-  lappend gated_nets [[[$gate findITerm GCLK] getNet] getName]
-}
-
 # Trunk and SRAM chains on Metal4 and Metal5 at double width and spacing.
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach name $::clock_structure {
@@ -276,18 +323,11 @@ foreach name $::clock_structure {
   }
 }
 
-# Trees behind the group gates are built first. The tree builder then takes
-# them as branches of the root trees and balances each root against them.
-# Listed together with the roots, every gated net became a tree of its own,
-# and the registers behind the gates came up to 1 ns after the others.
-# They get no inverters, which the flow's inverter repair ahead of the root
-# trees would copy next to every register and so unbalance.
-if {[llength $gated_nets]} {
-  clock_tree_synthesis {*}$::env(CTS_ARGS) -no_inverters -clk_nets $gated_nets
-}
-puts "clock: [llength $gated_nets] trees behind the group gates"
-
 # The tree builder grows trees on the root nets alone, so the trunk and the
 # SRAM chains are not buffered again. Its arguments get the nets found here.
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $roots]]
+# options of the tree builder itself, where the tool bindings give some
+if {[info exists ::env(CTS_TOOL_ARGS)]} {
+  set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) $::env(CTS_TOOL_ARGS)]
+}
 puts "clock: trees on $roots"

@@ -51,9 +51,12 @@ export MAX_ROUTING_LAYER = Metal5
 
 # clock tree: own trunk and roots, then the tree builder on the root nets.
 # CTS_ARGS takes the place of CTS_CLUSTER_SIZE and the rest, so the leaf
-# size of 8 (the library's fanout limit) is given here.
+# size of 8 (the library's fanout limit) is given here. The tree is built of
+# drive 4 to 16 only: with buffers of drive 1 and 2 it balanced the leaf gates
+# through long chains of weak stages and came out 0.3 ns later (runs/035).
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_trunk.tcl
-export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 400
+export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 400 \
+  -buf_list "sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16"
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/after_cts.tcl
 export FLOW_SDC = $(PROJECT_DIR)/constraints/fmd_flow.sdc

@@ -104,6 +104,12 @@ line "latency in ns, midway between early and late arrival"
 line ""
 line [format "%-9s %-28s %6s %7s %7s %7s" clock group pins min mean max]
 
+# CLOCK_DUMP names a file for the latency of every register and SRAM clock pin
+set dump ""
+if {[info exists ::env(CLOCK_DUMP)] && $::env(CLOCK_DUMP) ne ""} {
+  set dump [open $::env(CLOCK_DUMP) w]
+}
+
 foreach clock {clk_core clk_fe clk_reg} {
   set groups [dict create]
   set srams [dict create]
@@ -130,6 +136,9 @@ foreach clock {clk_core clk_fe clk_reg} {
         incr unclocked
       }
       continue
+    }
+    if {$dump ne ""} {
+      puts $dump [format "%s %s %.3f %s" $clock $name $value [lmap gate $above {$gate getName}]]
     }
     if {[llength $above] > 1 || ([llength $above] == 1 && ![string match u_gate_* [[lindex $above 0] getName]])} {
       incr gated

@@ -23,5 +23,11 @@ $(UNIT_COUNT_DIR)/cells_by_module.rpt: $(RTL) constraints/fmd_flow.sdc tools/syn
 # layout steps run the flow's scripts in the place and route tool
 PNR_RUN = $(PNR_EXE) -exit -no_init
 
+# The layout tool's tree builder otherwise delays a whole tree for the hold of
+# paths into a later one (its CTS-0957), which put the core tree 0.7 to 0.8 ns
+# later with the leaf clock gates of release 1.1; hold repair covers those
+# paths instead.
+export CTS_TOOL_ARGS = -no_tree_balance
+
 # lines of the layout tool's global route log that report overflow
 ROUTE_OVERFLOW = grep -E "GRT-90(10|14|16)|Tightest area"

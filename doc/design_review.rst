@@ -187,3 +187,143 @@ Second review
        burst.
      - testbench run ``collisions`` with the ``retune`` case (unchanged stations bit-exact,
        moved stations from zero state), on the RTL and on the final netlist of run 033
+
+Clock gating review
+-------------------
+
+The clock gating of release 1.1 (doc/plan.rst, Clock gating) was reviewed from the specification
+and that plan alone, with concrete cases worked cycle by cycle: scan shift with every gate, the
+gating check at the slow corner, groups that must load in the first cycle after a reset, a pause
+and restart, and the memory test on every macro. Several findings asked for what the RTL already
+did but the plan did not say. Those changed the plan's text, and the last column names the run
+that shows the behaviour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A core reset in the middle of a memory test write. If the wrapper gates opened on
+       BIST_OPEN alone while the unit enable, which they also take, were low from reset until the
+       clear sequence, BIST_EN and the last BIST_MEN and BIST_WEN would stay high, and the macro
+       would repeat the stale write at the first clear cycle.
+     - high
+     - No change to the design: the unit enable includes the core reset (``~rst_core_sync_n``),
+       so both the unit gates and every gate that takes the unit enable are open throughout a
+       core reset, and BIST_OPEN is set then too. The plan now says so.
+     - testbench run ``bist``, which asserts a core reset in memory test and checks the clear
+       sequence that follows, and restarts from zero state bit-exact after a normal exit; run
+       ``reset_core``
+   * - G2
+     - RUN cleared in the cycle of a ``block_done``: with the channelizer clock stopped, the
+       pulse would be seen by the ungated register file in every cycle of the pause, counting
+       FRAME_COUNT, retaking a station group and pushing the same output word again.
+     - high
+     - No change to the design: every one-cycle event that leaves a unit behind a unit gate is
+       taken only in a cycle that follows an edge of the unit clocks (``gated_tick``), as in
+       release 1.0. The new gates of the register file, station table and output FIFO open on
+       those qualified events. The plan now says so.
+     - testbench run ``pause`` (RUN cleared at a different point of each frame, counters held
+       in the pause, every word compared with the model)
+   * - G3
+     - A memory test read: if the read register's gate opened only on a functional read, it
+       would keep the last functional word, and a mask taken from the same flag would fall
+       before the OR stage samples.
+     - medium
+     - No change to the design: the flag is registered from both the functional and the memory
+       test access (MEN and REN, or BIST_MEN and BIST_REN), and the memory test result is still
+       masked by the separate three-stage read pipeline. A selection of 15 hits no wrapper. The
+       plan now gives both.
+     - testbench run ``bist`` (writes and reads on all 15 macros and both ports of the five
+       two-port ones, each read compared); unit bench ``control`` (``tb_macros``)
+   * - G4
+     - Memory test writes through port B of a two-port SRAM, now that port B has no functional
+       write registers.
+     - medium
+     - No change to the design: the memory test registers, including BIST_WEN and BIST_DIN, are
+       shared by both ports and stay. The plan now says so.
+     - testbench run ``bist`` (``bist_port`` = 1 writes and reads on every two-port SRAM)
+   * - G5
+     - The bin buffer's group bins load with the copy reads, three cycles before the holding
+       copies take their data, so one enable for both would load one of them at the wrong time.
+     - medium
+     - No change to the design: each has its own gate on its own window. The plan now names
+       both.
+     - unit bench ``channelizer`` (group samples compared with the model); testbench run
+       ``workload``
+   * - G6
+     - ``reg_rdata`` after a core reset and a write with no read since must read 0. If the
+       register port's read data loaded only on reads, it would keep the value from before the
+       reset.
+     - medium
+     - No change to the design: the gated register is the core's copy of the read data
+       (``core_rdata``), whose gate is open in reset, so its asynchronous reset applies; the
+       register port's own copy still loads at every acknowledge. The plan's table now names the
+       core copy, and each group's clock.
+     - unit bench ``control`` (``tb_regs``, core reset then write); testbench run ``reset_core``
+   * - G7
+     - With the hold multiplexers removed, a missing term in an enable (a clear that must win over
+       a write, a counter that loads on a write as well as on its event) silently changes a
+       register.
+     - medium
+     - Each enable is the register's old load condition, written next to the register in the
+       RTL, and the plan's table gives each group's enable. The function is held by the
+       bit-exact benches rather than by a sequential equivalence proof against release 1.0.1,
+       which was not run.
+     - all ten testbench runs bit-exact on the RTL and on both final netlists; the five unit
+       benches; the sign-off's mutants check on the new RTL
+   * - G8
+     - The reset term in the enables: a reset held low from time zero sets no register behind a
+       closed gate in simulation, and the plan's reason for the term was worded as if
+       simulators waited for a clock edge in every case.
+     - low
+     - The term stays and the reason is stated exactly: with no edge of either the reset or the
+       gated clock, the simulator never applies the reset. The reset reaching the enables is the
+       synchronized one, and the gate's latch is closed while the clock is high, so its change
+       cannot shorten a clock pulse.
+     - unit bench ``control`` (``tb_regs`` reads the reset values of the settings, which failed
+       before the term); the four-state reset check
+   * - G9
+     - The plan gave no margin for the gating checks and did not say where the gates stand in the
+       tree. A gate ahead of a buffered group gets its clock earlier than its registers, which
+       takes time from the enable.
+     - medium
+     - Every group gate is copied in layout until each copy drives at most eight registers,
+       next to them, so the gates are the tree's leaves and the enable has the full period less
+       the leaf's delay. The unit enable is the same combinational signal at the unit gates and
+       at the group gates, so no group stops a cycle after its unit. The plan's Clock tree
+       section gives the structure, and the sign-off times the gating checks in both modes at
+       both corners.
+     - sign-off timing (gating setup and hold, func and shift, slow and fast); make clocks
+   * - G10
+     - The channelizer section said that the units finish their work while the clock runs
+       during a pause, while the interface specification says that the unit clocks stop at the
+       next edge and the datapath resumes exactly. A coefficient access in a pause opens the
+       unit clocks for its cycles.
+     - medium
+     - The channelizer section now follows the interface specification, and the interface
+       specification states that a coefficient access during a pause runs the datapath for the
+       cycles of the access, as it has since release 1.0.
+     - testbench run ``pause``; the coefficient access in a pause is not run by any test (listed
+       in doc/verification.rst)
+   * - G11
+     - The gates' test enable is ``test_mode``, so in capture the enable logic of every gate is
+       unobserved and its faults are untestable.
+     - low
+     - Kept: ``test_mode`` keeps shift and capture equal to release 1.0 for every flop. The loss
+       of coverage on the enable cones is listed in doc/scan.rst.
+     - make scan-shift, scan-shift-revb (every chain shifts)
+   * - G12
+     - The plan said BIST_EN is low from power-up on, which reset-less flops cannot give before a
+       reset, and gated the 6 to 8-bit SRAM address registers against its own rule of no gate
+       under about 16 flops.
+     - low
+     - BIST_EN is low from the first core reset with the clock running. The rule now reads: no
+       gate for a group under about 8 flops, and none under 16 flops unless it holds in most
+       cycles.
+     - testbench run ``reset_core``; the four-state reset check

@@ -493,7 +493,9 @@ Clearing RUN pauses the datapath. The channelizer and demodulator clocks stop at
 so every unit keeps its state in the middle of whatever it was doing, words already in the output
 FIFO still leave, FRAME_COUNT, BURST_COUNT and BURST_CYCLES hold, and samples that arrive
 meanwhile are discarded. Setting RUN again resumes exactly where the datapath stopped. A pause
-during which the front end presents no sample therefore changes no output word. For a bit-exact comparison with the model, present the first sample
+during which the front end presents no sample therefore changes no output word. A coefficient
+access during a pause opens the unit clocks for the cycles of the access, so work in flight moves
+on by those cycles; a pause that must change no output word has no coefficient access. For a bit-exact comparison with the model, present the first sample
 only after STATUS reads running = 1. That sample is then sample 0 of frame 0.
 
 Memory test port

@@ -411,13 +411,170 @@ what a reset of each domain alone does to the ports, are in :doc:`interface`.
 
 Two unit clock gates (``fmd_clock_gate`` on sg13g2_slgcp_1) serve the channelizer and the
 demodulator. They are open while the run bit is set, during the clear sequence, during memory
-test and while a coefficient access waits, and forced open in ``test_mode``.
+test and while a coefficient access waits, and forced open in ``test_mode``. Register groups have
+gates of their own, described under Clock gating below.
 
 There are two modes. ``func`` is normal operation. ``shift`` is scan shift, with all three clock
 ports carrying the tester's 20 MHz clock (50 ns), ``scan_en`` high and ``test_mode`` high. In
 ``test_mode`` the clock gates are forced on and the reset synchronizers are bypassed, so every
 register is controllable from the ports. There are eight chains: six on ``clk_core``, one on
 ``clk_fe`` and one on ``clk_reg``.
+
+Clock gating
+------------
+
+Release 1.0.1 draws 81.8 mW on the testbench's workload (sign-off power, typical corner, run
+033). Its two unit gates open together whenever the block runs, so all 9,021 flops are clocked in
+every cycle and a register that holds does so through a feedback multiplexer. The flops take
+44.0 mW, nearly all of it at their clock pins (a flop that never changes still draws about
+4.7 uW), and the clock tree another 18.2 mW, while most register groups change value in a small
+share of the cycles. runs/035-power-by-group.rst has the power by unit and kind and the share of
+cycles in which each register group of eight flops or more changes, written by ``make
+power-table`` from the sign-off's per-instance power and a trace of the workload run.
+
+Release 1.1 gives every register group that holds for most of the workload's cycles a clock gate
+on its load condition, by these rules:
+
+* Each gate is an ``fmd_clock_gate`` (sg13g2_slgcp_1). Its enable is the group's load condition,
+  and a register behind it loses its hold multiplexer where the two are the same.
+* The enable is true in every cycle in which a register behind the gate must take a value:
+  synchronous clears, the clear sequence, memory test and, where the registers carry an
+  asynchronous reset, the synchronized reset itself. A simulator applies an asynchronous reset
+  only at an edge of the reset or the clock, so a reset held low from time zero would otherwise
+  set nothing behind a closed gate. The gate's latch is closed while the clock is high, so a
+  change of its enable never shortens a clock pulse.
+* ``test_mode`` forces every gate open through the cell's SCE pin, so scan shift and capture
+  clock every flop as before.
+* A group of fewer than about 8 flops, one of under 16 flops that loads in more than a few
+  cycles in ten, or one whose enable is true in more than about half of the cycles gets no gate.
+  A gate costs about 5 uW at 137 MHz, and its enable logic some more.
+* Inside the units, a gate takes ``clk_core`` and the unit enable together with its own enable,
+  so a gated register is one gate deep. The two unit gates stay and clock the units' ungated
+  registers and the SRAMs. The unit enable is one combinational signal at both, so a group never
+  stops a cycle after its unit, and it includes the core reset, so every gate that takes it is
+  open throughout a core reset.
+* One-cycle events that leave the units (``block_done``, ``burst_done``, ``fresh_clear``, the
+  audio and RDS words) are taken by the register file and the output stream only in a cycle that
+  follows an edge of the unit clocks (``gated_tick``), as in release 1.0. The gates of the
+  station table, the monitor and the output FIFO open on these qualified events, so a pause
+  repeats none of them.
+* A data register along an SRAM's pin edge gets one gate for each 16 bits, so that each gate's
+  registers lie within about 200 um.
+
+Memory test registers in the SRAM wrappers carry no reset, and the macros must see BIST_EN low
+from the first core reset on. Their gates open on a bus bit, BIST_OPEN, that the sequencer sets
+during memory test (``mem_hold``) and during a core reset. The memory test controls, address and
+write data are shared by both ports of a two-port SRAM and stay. Functionally, port B of the
+two-port wrappers only reads, so its write registers are gone and B_WEN and B_DIN are tied low;
+memory test still writes port B through its BIST pins. Each wrapper's REN and WEN are now
+asserted only in a cycle with an access, as MEN always was.
+
+A wrapper's read register loads one cycle after the macro reads, on a flag registered from
+either access: MEN with REN, or BIST_MEN with BIST_REN. Between reads the macro's output holds,
+so the register holds the same word as before. The memory test result is still masked by the
+wrapper's three-stage read pipeline (``bist_read_d1`` to ``d3``) and a selection of 15 reaches no
+wrapper, so ``bist_rdata`` is unchanged.
+
+.. list-table:: Gated groups on ``clk_core`` unless marked, with the changes and power of release 1.0.1 (run 033)
+   :header-rows: 1
+   :widths: 30 8 30 10 10
+
+   * - Groups
+     - Flops
+     - Enable
+     - Changes (% of cycles)
+     - Saving expected (mW)
+   * - SRAM wrappers: memory test registers (15)
+     - 744
+     - BIST_OPEN
+     - 0
+     - 3.8
+   * - SRAM wrappers: read registers
+     - 816
+     - a read in the cycle before
+     - 0.6 to 15
+     - 3.3
+   * - SRAM wrappers: write data
+     - 656
+     - request with write
+     - 10 to 69
+     - 2.3
+   * - SRAM wrappers: addresses
+     - 128
+     - request
+     - 3 to 30
+     - 0.5
+   * - memory test port (u_bist)
+     - 200
+     - honoured request, due read
+     - 0
+     - 1.2
+   * - sample FIFO entries (16), on ``clk_fe``
+     - 448
+     - write of the entry
+     - 1.2 each
+     - 0.7
+   * - output FIFO entries (16) and word
+     - 680
+     - write of the entry, a valid word
+     - 0.1 each, 4.1
+     - 3.2
+   * - station table: pending copy, 8 active groups, fresh flags
+     - 816
+     - host station write, block_done of the group, block_done or fresh_clear
+     - 0 to 0.1
+     - 4.4
+   * - monitor counters and flags
+     - 224
+     - the events that can change them
+     - 0 to 1.4
+     - 1.3
+   * - register file: access, settings, table frame, the core's read data (``core_rdata``)
+     - 133
+     - request taken, register write, table change stamped, read or coefficient read
+     - 0 to 0.3
+     - 0.7
+   * - bin buffer: group bins, holding copies
+     - 228
+     - the six copy reads of each block, the six captures three cycles later (a gate each)
+     - 1.3
+     - 0.9
+   * - polyphase filter: lane pipeline, operands, holds, path
+     - 668
+     - run, and the filter's steps
+     - 7 to 32
+     - 2.6
+   * - transform: kernel delays and stages, held and partner, twiddles, products, bins
+     - 638
+     - the kernel's tick and phase, the transform's steps
+     - 15 to 33
+     - 2.2
+   * - discriminator: six loop stages, frequency update, MPX output
+     - 445
+     - stage of a burst, update, MPX ready
+     - 11 to 25
+     - 1.9
+   * - stereo decoder: input, station, pilot loop, RDS seed, audio path (17 gates)
+     - 485
+     - sample slots and burst stages
+     - 2 to 42
+     - 2.0
+   * - RDS decoder: carrier phase, result, mixer stages, accumulators, tracking record, error
+     - 530
+     - sample slots and burst steps
+     - 2 to 28
+     - 2.0
+
+Together these come to about 33 mW of the flops' 44 mW, less about 5 mW for the gates and what
+the tree keeps clocking, against the goal of 65 mW.
+
+Some groups stay ungated. The stereo decimator's ring, products and operands (226 flops) load
+in about 66% of cycles. The transform kernel's output register loads in half of them. The
+monitor's burst cycle counter counts in 74% of cycles. The output interface registers
+(``u_out.u_port``, 82 flops) sit on the early clock branch, whose 1.92 ns leaves no room for a
+gate's delay under the 2.0 ns that revision B needs. Synchronizers, the reset synchronizers,
+state machines, counters under 16 bits, pipeline valid flags and the SRAM wrappers' MEN, WEN and
+REN registers are too small or change too often.
 
 Unit sections
 -------------
@@ -534,6 +691,16 @@ estimated wires, which comes to 0.08 to 0.41 ns once routed, and puts the output
 registers 0.2 ns ahead of the tree but never later than 1.95 ns (runs/012). Skew and insertion
 are measured on the sign-off's extraction at the slow corner. ``clk_fe`` and ``clk_reg`` get
 small local trees near their edges.
+
+In release 1.1 the register groups' clock gates are the tree's leaves. Before the tree is built,
+each group gate is copied until every copy drives at most eight registers that lie within 80 um
+of each other, and each copy stands at the centroid of its registers. The tree builder takes the
+copies as sinks and balances through them, and the unit gates keep their place at the tap. A
+single gate for a whole group needed a tree of its own behind it and put the gated registers 0.3
+to 0.7 ns after the rest, and a tree that was also allowed small buffers, and to wait for the hold
+of paths into another tree, came out up to 0.8 ns later again (runs/035). The tree is therefore
+built from buffers and inverters of drive 4, 8 and 16 only, with no tree delayed for another's
+hold paths, which the hold repair covers instead.
 
 The early branch exists for revision B. Its output budget is 7.30 x 0.48 - 0.219 = 3.285 ns. With
 clock-to-output, a buffer and up to 785 um of wire past the tower (about 0.99 ns with derate),

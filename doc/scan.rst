@@ -39,6 +39,12 @@ long as the ports are high. A chain of length L then shows the bit shifted in at
 ``scan_out[i]`` after edge n + L - 1, and the tester samples it before edge n + L. Shift timing is
 checked against ``constraints/fmd_shift.sdc``.
 
+Release 1.1 has a clock gate in front of most register groups. Their test input is ``test_mode``
+too, so shift and capture clock every flop as in release 1.0. The price is that in capture the
+gates' enable logic decides nothing, and its stuck-at faults are not observed by a scan test.
+Taking the test input from ``scan_en`` instead would test them, but it changes the interface
+specification's test mode and is not done in 1.1.
+
 Shift test
 ----------
 

@@ -379,9 +379,11 @@ both in 256 cycles. The coefficients and the ping-pong buffer are not cleared: t
 overwrites every word of the buffer that the transform reads. The holding register and the
 latched bins are data and take no reset. They are loaded before the first ``group_start``.
 
-While ``running`` is low the commutator pops nothing, and whatever the filter, the transform and
-the bin buffer hold is finished as long as the clock runs. Samples that the FIFO drops meanwhile
-are lost, so after a pause the frames line up with the model again only after the clear sequence.
+While RUN is clear the channelizer clock is stopped, so the filter, the transform and the bin
+buffer keep their state and resume exactly where they stopped once RUN is set again
+(:doc:`../interface`). The commutator pops nothing while ``running`` is low. A coefficient access
+during a pause opens the clock for the cycles of the access, and work in flight moves on by those
+cycles.
 
 Size
 ~~~~

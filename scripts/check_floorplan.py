@@ -173,9 +173,17 @@ def check_outline(design, outline, settings):
     target = float(settings.get("FLOOR_UTILIZATION", "nan"))
     aspect = float(settings.get("FLOOR_ASPECT", "nan"))
     utilization = float(outline["utilization pct"])
-    if not abs(utilization - target) <= UTILIZATION_TOLERANCE:
-        failures.append(f"floorplan utilization {utilization:.2f}% is not within {UTILIZATION_TOLERANCE} of {target}%")
     width, height = float(outline["core width um"]), float(outline["core height um"])
+    # Once the outline is frozen, the starting utilization stays with the RTL it was sized for:
+    # the core must be the frozen one, and a later netlist may fill it less, never more.
+    frozen = settings.get("FLOOR_CORE_WIDTH"), settings.get("FLOOR_CORE_HEIGHT")
+    if all(frozen):
+        if abs(width - float(frozen[0])) > GRID_UM or abs(height - float(frozen[1])) > GRID_UM:
+            failures.append(f"core {width:.2f} x {height:.2f} um is not the frozen {frozen[0]} x {frozen[1]} um")
+        if utilization > target + UTILIZATION_TOLERANCE:
+            failures.append(f"floorplan utilization {utilization:.2f}% is over the starting {target}%")
+    elif not abs(utilization - target) <= UTILIZATION_TOLERANCE:
+        failures.append(f"floorplan utilization {utilization:.2f}% is not within {UTILIZATION_TOLERANCE} of {target}%")
     if not abs(width / height / aspect - 1) <= ASPECT_TOLERANCE:
         failures.append(f"core {width:.1f} x {height:.1f} um is not {aspect}:1 within {ASPECT_TOLERANCE:.0%}")
     margin_x, margin_y = (float(value) for value in outline["core margin um"].split())
@@ -473,6 +481,21 @@ def self_test(cases):
     failures = check_pins(design, {})
     results.append(not failures)
     print(f"{'PASS' if results[-1] else 'FAIL'} repaired copy passes the pin check: {failures}")
+
+    outline = {"utilization pct": "51.3", "core width um": "2317.44", "core height um": "1546.02",
+               "core margin um": "10.08 11.34"}
+    design = {"die": (0.0, 0.0, 2337.60, 1568.70)}
+    frozen = {"FLOOR_UTILIZATION": "53", "FLOOR_ASPECT": "1.5",
+              "FLOOR_CORE_WIDTH": "2317.44", "FLOOR_CORE_HEIGHT": "1546.02"}
+    failures = check_outline(design, outline, dict(frozen, FLOOR_CORE_WIDTH="2300.00"))
+    results.append(any("not the frozen" in failure for failure in failures))
+    print(f"{'PASS' if results[-1] else 'FAIL'} a core other than the frozen outline is found: {failures}")
+    failures = check_outline(design, dict(outline, **{"utilization pct": "54.0"}), frozen)
+    results.append(any("over the starting" in failure for failure in failures))
+    print(f"{'PASS' if results[-1] else 'FAIL'} utilization over the starting figure is found: {failures}")
+    failures = check_outline(design, outline, frozen)
+    results.append(not any("frozen" in failure or "utilization" in failure for failure in failures))
+    print(f"{'PASS' if results[-1] else 'FAIL'} the frozen outline at 51.3% passes: {failures}")
 
     failures = check_settings({"MIN_ROUTING_LAYER": "Metal2", "MAX_ROUTING_LAYER": "TopMetal1"})
     results.append(bool(failures))

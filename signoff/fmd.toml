@@ -54,7 +54,7 @@ reason = "the core side's view of the front-end reset, passed back so that the w
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_fifo.g_entry"]
+from = ["u_fifo.g_entry[*].data"]
 reason = "FIFO words are read only from entries that the synchronized write pointer shows as written"
 
 [[crossing]]

@@ -233,7 +233,8 @@ $(TIMING)/routed_%.rpt: $(RESULTS)/6_final.odb $(FINAL_SPEF) $(wildcard constrai
 # called through MAKE_COMMAND, not MAKE, so that make -n only prints this
 # recipe.
 OWN_CHECKS = check-floorplan check-floorplan-test clocks clocks-test routed-timing revb-timing revb-budgets revb-budgets-test ir \
-  scan-shift scan-shift-test scan-shift-revb equiv xcheck revb-check revb-check-test equiv-revb views-check views-check-test \
+  scan-shift scan-shift-test scan-shift-revb equiv equiv-final xcheck revb-check revb-check-test equiv-revb equiv-revb-test \
+  views-check views-check-test \
   views-readback bench-rds
 signoff: final $(FLOW_WORK)/fmd_placed.def revb views
 	@status=0; \

@@ -661,3 +661,29 @@ took the units' pulses only in cycles that follow an edge of the unit clocks (rt
 passed since, and is in the sign-off list. Nine mutants still survive, listed with their causes
 in Coverage and mutants. Three of them (0, 4, 100) need block sync. The rds run catches them,
 but it stays outside sign-off's bench, so they remain survivors there.
+
+Release 1.1
+-----------
+
+Release 1.1 adds register clock gating (doc/plan.rst, Clock gating). The testbench, its cases
+and tb/pending are locked as they stood in release 1.0.1, and every run of the list passes
+bit-exact on the 1.1 RTL (snapshots of each RTL commit, 10 of 10 runs each time, the workload at
+20.308 M station samples/s). The unit benches changed only where the ports did (``test_mode``,
+``clk_core`` and ``unit_clock_enable``), and in two places that gating made visible:
+
+* The channelizer bench showed the sample FIFO's head by blocking assignment at the rising edge,
+  and the stereo bench drove its inputs there. Registers behind a gate then saw the new value
+  while ungated ones had seen the old one, and every compare failed. Both benches now change
+  their inputs by nonblocking assignment or at the falling edge; the top-level testbench already
+  drives 1 ns after each edge.
+* Units under test have no memory test sequencer, so their benches set BIST_OPEN while reset is
+  low, as the sequencer does, or the wrappers' memory test registers never load and BIST_EN
+  starts at a random value.
+
+The register bench then found that a gate closed during a reset that is low from time zero left
+the loop settings unknown in simulation, which is why gates in front of registers with an
+asynchronous reset open in reset (doc/design_review.rst, G8).
+
+Not run: a sequential equivalence check of the 1.1 RTL against release 1.0.1's, which would
+show the gated registers equal to the old ones cycle by cycle. Nothing runs a coefficient access
+during a pause, whose effect doc/interface.rst now states.

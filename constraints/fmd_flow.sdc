@@ -96,4 +96,8 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # clock ports carry the 50 ns tester clock. Into the front-end domain (its scan multiplexers and
 # the sample FIFO's entry gates) they get the front-end period, not the 7.30 ns of the
 # core-to-front-end crossing, which their core-referenced input delay alone nearly fills.
-set_max_delay 19.53125 -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks clk_fe]
+# The functional mode holds both by case analysis and sets fmd_test_held, so there the bound would
+# match no path and is left out.
+if {![info exists ::fmd_test_held]} {
+  set_max_delay 19.53125 -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks clk_fe]
+}

@@ -5,8 +5,6 @@
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
+set ::fmd_test_held 1
 source constraints/fmd_flow.sdc
 
-# scan_en and test_mode are held here, so the front-end bound that the flow gives them for
-# repairing shift paths goes back to the crossing's one core period.
-set_max_delay 7.30 -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks clk_fe]

@@ -134,9 +134,12 @@ if {[llength $gates] != [llength $unit_gates]} {
 # group needed a tree of its own behind it, and with 262 such gates the
 # registers behind them came 0.7 ns after the rest (insertion 3.31 ns, skew
 # 1.42 ns). Copies are split by halving the registers across the wider side,
-# until a copy's registers lie within 120 um of each other in x and in y.
-set leaf_size 8
-set ::leaf_span 120.0
+# until a copy's registers lie within 40 um of each other in x and in y.
+# Four registers and that much wire keep the gate's output slew near 120 ps
+# at the typical corner; eight within 120 um gave up to 260 ps, over the
+# 150 ps that sign-off allows at a register's clock pin.
+set leaf_size 4
+set ::leaf_span 40.0
 
 proc split_sinks {iterms limit} {
   if {[llength $iterms] <= 1} {

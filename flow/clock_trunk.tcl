@@ -174,6 +174,19 @@ proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# A leaf gate joins the placement region of its registers, or legalization
+# puts it outside the region: discriminator loop gates stood up to 200 um
+# from their registers and were the latest leaves of the tree (run 037).
+proc join_region {gate iterms} {
+  if {[$gate getGroup] ne "NULL"} {
+    return
+  }
+  set group [[[lindex $iterms 0] getInst] getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $gate
+  }
+}
+
 set group_gates {}
 foreach name {clk_core clk_fe clk_reg} {
   foreach gate [gates_below [[$block findBTerm $name] getNet]] {
@@ -193,6 +206,7 @@ foreach gate $group_gates {
   set clusters [split_sinks $gate_sinks $leaf_size]
   lassign [centroid [lindex $clusters 0]] x y
   place_at $gate $x $y
+  join_region $gate [lindex $clusters 0]
   lappend leaf_gates $gate
   set number 0
   foreach cluster [lrange $clusters 1 end] {
@@ -207,6 +221,7 @@ foreach gate $group_gates {
     move_loads $cluster $copy_net
     lassign [centroid $cluster] x y
     place_at $copy $x $y
+    join_region $copy $cluster
     lappend leaf_gates $copy
     incr copies
   }

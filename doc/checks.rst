@@ -69,6 +69,21 @@ is found.
      - not equivalent (exit 1), difference found at ``out_valid``
      - 109 s
 
+Equivalence of the final netlists
+---------------------------------
+
+``make equiv-final`` and ``make equiv-revb`` run the same proof on the final netlists of revision A
+and revision B. From release 1.1 the clock tree copies each register group's clock gate until
+every copy drives at most four registers, so a final netlist holds 3,102 gates where the RTL has
+275. Before the proof, the netlist copy has each copy joined back into its gate: its registers
+move to the gate's output and the copy goes. A copy is joined only if its clock, enable and test
+input come from the same source as its gate's, through buffers and inverters of the same parity,
+or through repair copies of one cell kind whose inputs do so in turn; otherwise the target fails.
+``make equiv-revb-test`` plants a copy whose enable is its test input, and passes only when the
+join refuses it. Without the join the proof of revision B ran out of its 900 s with 1,211 gate
+latches unpaired. With it, both final netlists of run 037 were proved equal to the RTL in under a
+minute each.
+
 Reset check in four states
 --------------------------
 

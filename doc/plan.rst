@@ -593,7 +593,10 @@ Floorplan
 ---------
 
 The core is sized from the synthesized netlist at 53% utilization, counted as standard cells and
-macros over the core, with a 3:2 outline. The fifteen macros cover 1.047 mm2:
+macros over the core, with a 3:2 outline. The outline was frozen at the RTL freeze of release 1.0.
+Release 1.1's gating removed the hold multiplexers, so the same outline now holds its netlist at
+51.3%; the floorplan check holds the core to the frozen outline and the utilization to at most
+the starting 53%. The fifteen macros cover 1.047 mm2:
 
 .. list-table::
    :header-rows: 1
@@ -693,8 +696,10 @@ are measured on the sign-off's extraction at the slow corner. ``clk_fe`` and ``c
 small local trees near their edges.
 
 In release 1.1 the register groups' clock gates are the tree's leaves. Before the tree is built,
-each group gate is copied until every copy drives at most eight registers that lie within 80 um
-of each other, and each copy stands at the centroid of its registers. The tree builder takes the
+each group gate is copied until every copy drives at most four registers that lie within 40 um
+of each other, so that its output slew stays under the 150 ps that the sign-off allows at a
+register's clock pin, and each copy stands at the centroid of its registers, in their placement
+region if they have one. The tree builder takes the
 copies as sinks and balances through them, and the unit gates keep their place at the tap. A
 single gate for a whole group needed a tree of its own behind it and put the gated registers 0.3
 to 0.7 ns after the rest, and a tree that was also allowed small buffers, and to wait for the hold

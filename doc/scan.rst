@@ -14,10 +14,10 @@ edge.
 
    * - Chain
      - Clock
-     - Flops (run 033)
+     - Flops (run 037)
    * - 0 to 5
      - ``clk_core``
-     - 1,413 or 1,414 each, 8,480 in all
+     - 1,389 or 1,390 each, 8,337 in all
    * - 6
      - ``clk_fe``
      - 472
@@ -25,9 +25,10 @@ edge.
      - ``clk_reg``
      - 69
 
-That is all 9,021 flops of the design. The stitching writes the order of every chain to
-``scan_chains.txt`` beside the placed database and a summary to ``scan_chains.rpt`` among its
-reports.
+That is all 8,878 flops of the design. Release 1.0.1 had 9,021: the two-port wrappers' port B
+write registers went in 1.1, and a few read and load flags came. The stitching writes the order
+of every chain to ``scan_chains.txt`` beside the placed database and a summary to
+``scan_chains.rpt`` among its reports.
 
 Shift mode
 ----------

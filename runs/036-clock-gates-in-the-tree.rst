@@ -42,10 +42,18 @@ with the output interface registers at 2.0 ns at most.
      - g8 with 120 um
      - 2.08 / 2.21 / 2.51
      - 0.61
-   * - final
-     - g14 in the flow (build/flow, commit 9c42d47)
+   * - flow, 9c42d47
+     - g14 in the flow
      - 2.03 / 2.19 / 2.45 (routed)
      - 0.55
+   * - flow, f5c59ac
+     - at most four registers within 40 um a leaf gate
+     - max 2.54 (routed)
+     - 0.63
+   * - flow, 8f821ff (run 037)
+     - and each leaf gate in its registers' placement region
+     - 2.08 / 2.25 / 2.49 (routed)
+     - 0.59
 
 Three causes were found in the paths. A gate at the centroid of a group of 64 registers along a
 784 um SRAM edge needed about 1 ns of tree behind it, so the wide SRAM data groups got a gate for
@@ -58,6 +66,14 @@ tree by up to 0.8 ns so that paths into a later tree would not miss hold (its CT
 balanced through chains of weak buffers. Without that wait and with drive 4 to 16 only, the
 mean fell by 0.45 ns. Copies within 120 um instead of 60 or 80 um left 1,452 leaf gates instead
 of 2,051 or 1,682, with the same skew at CTS.
+
+The sign-off then found the leaf gates' output slew at up to 260 ps at the typical corner on
+2,886 of 8,878 clock pins, against its limit of 150 ps: the gate (sg13g2_slgcp_1, the kit's only
+integrated gate with a test input) is weak for eight registers and 120 um of wire. Four registers
+within 40 um keep it near 120 ps, for 3,102 leaf gates, and the skew rose to 0.63 ns. Its latest
+leaves were the discriminator loop's: legalization had put their gates up to 200 um outside the
+loop's placement region, where their registers stand. With each leaf gate in its registers'
+region the skew is 0.59 ns.
 
 The hold repair that the tree builder no longer does by waiting falls to the flow's hold repair
 after the tree and the hold ECO: 24 cells at the fast corner, none at the slow.

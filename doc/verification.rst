@@ -687,3 +687,12 @@ asynchronous reset open in reset (doc/design_review.rst, G8).
 Not run: a sequential equivalence check of the 1.1 RTL against release 1.0.1's, which would
 show the gated registers equal to the old ones cycle by cycle. Nothing runs a coefficient access
 during a pause, whose effect doc/interface.rst now states.
+
+The sign-off's mutants check, drawn from the 1.1 RTL, catches 25 of 30 mutants over all modules
+against a bar of 26, and 15 of 20 in control logic (run 037). Survivors 0 (a station bit of
+the RDS_SYNC flag decode), 5 (the block sync's hold on a bad block) and 14 (the result block
+register) act only once RDS block sync is held, which none of the ten runs reaches in its time.
+Survivors 3 (the discriminator's lead counter clear) and 6 (a bit of the audio saturation limit)
+are caught by no run of the list and were not examined further. The testbench is locked and the
+RTL frozen for 1.1, so the miss is listed in tb/pending. The RDS run was not run against these
+mutants.

@@ -334,3 +334,43 @@ out). The commit is the one whose RTL was built.
      - 0 (router), 0 (decks)
      - 1.181
      - 71,574
+   * - `035 <035-power-by-group.rst>`_, power of release 1.0.1 by register group
+     - 7dec15a
+     - analysis of run 033's sign-off power, no layout
+     - +0.973
+     - 0
+     - +0.059
+     - 0
+     - 0 (router), 0 (decks)
+     - 1.181
+     - 71,574
+   * - `036 <036-clock-gates-in-the-tree.rst>`_, clock tree trials through the group gates
+     - 06b275d
+     - CTS and routed trials, make clocks only
+     - +0.739 (flow, 9c42d47)
+     - 0
+     - not judged
+     - 35 edges (9c42d47)
+     - not run
+     - not judged
+     - not judged
+   * - `037 <037-release-1.1.rst>`_, revision A of release 1.1
+     - 06b275d (flow 8f821ff)
+     - GDS, full sign-off, FAIL
+     - +0.411
+     - 0
+     - +0.029
+     - 45 edges
+     - 0 (router), 0 (decks)
+     - 1.200
+     - 67,613
+   * - `037 <037-release-1.1.rst>`_, revision B by ECO on it
+     - 06b275d (flow 8f821ff)
+     - GDS, full sign-off, not completed
+     - not recorded
+     - 0
+     - not recorded
+     - 45 edges
+     - 0 (router), 0 (decks)
+     - not recorded
+     - not recorded

@@ -5,7 +5,8 @@ Run 037 is ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit
 A built from the RTL of 06b275d with the leaf clock gates of run 036, revision B by its ECO on
 it, the views of both, the project's own checks, and the full sign-off of both revisions side by
 side. The sign-off of revision A ends ``SIGNOFF FAIL fmd: 28 passed; failed: mutants``, the power goal
-of at most 65.0 mW included, and wrote runs/signoff.csv. The mutants check missed its bar by one
+of at most 65.0 mW included, and wrote revision A's rows of runs/signoff.csv; revision B's rows there are still those of
+run 033. The mutants check missed its bar by one
 (25 of 30 caught, 26 needed); the item went into tb/pending after the run (8e9372b), and the CI
 dry run of that commit reads the same check as open. The sign-off of revision B was killed by the
 system after 45 minutes, when the two runs and a CI dry run beside them had taken all memory. By

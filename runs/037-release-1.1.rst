@@ -53,6 +53,181 @@ rose from 18.21 to 23.95 mW: it now ends in 3,102 clock gates, whose clock pins 
 cycle, in place of buffers. The plan expected about 33 mW less from the flops; the sign-off
 shows 35.2 mW less in all.
 
+By unit, the register file fell most (8.80 to 2.20 mW), as the station table's copies now load
+only when they change, followed by the polyphase filter (13.73 to 6.87 mW) and the stereo
+decoder (12.69 to 7.29 mW). The shared cells rose from 5.66 to 8.84 mW, nearly all of it clock
+tree (5.19 to 8.26 mW), which now drives the leaf gates' clock pins. The full tables of both layouts, with every register group, are
+035-power-table.rst and 037-power-table.rst, both written by ``make power-table``.
+
+.. list-table:: Power by unit on the workload, typical corner (mW), from 035-power-table.rst and 037-power-table.rst
+   :header-rows: 1
+
+   * - Unit
+     - Flops, 033
+     - Flops, 037
+     - Flop power, 033
+     - Flop power, 037
+     - Clock tree, 033
+     - Clock tree, 037
+     - SRAM, 033
+     - SRAM, 037
+     - Total, 033
+     - Total, 037
+   * - u_poly
+     - 1,410
+     - 1,320
+     - 6.90
+     - 2.19
+     - 2.53
+     - 2.99
+     - 2.86
+     - 0.39
+     - 13.73
+     - 6.87
+   * - u_xform
+     - 1,265
+     - 1,267
+     - 6.77
+     - 3.27
+     - 1.45
+     - 2.75
+     - 3.10
+     - 1.13
+     - 14.88
+     - 9.96
+   * - u_binbuf
+     - 656
+     - 594
+     - 2.83
+     - 0.39
+     - 0.69
+     - 0.90
+     - 1.18
+     - 0.11
+     - 4.81
+     - 1.50
+   * - u_disc
+     - 688
+     - 689
+     - 3.42
+     - 0.79
+     - 1.20
+     - 1.17
+     - 0.21
+     - 0.02
+     - 6.34
+     - 2.80
+   * - u_stereo
+     - 1,405
+     - 1,410
+     - 7.34
+     - 3.01
+     - 1.90
+     - 2.27
+     - 1.86
+     - 0.12
+     - 12.69
+     - 7.29
+   * - u_rds
+     - 806
+     - 807
+     - 3.80
+     - 1.18
+     - 0.72
+     - 1.28
+     - 0.95
+     - 0.20
+     - 5.99
+     - 3.10
+   * - u_out
+     - 775
+     - 775
+     - 3.72
+     - 0.49
+     - 1.61
+     - 1.64
+     - 0.00
+     - 0.00
+     - 5.36
+     - 2.15
+   * - u_regs
+     - 1,285
+     - 1,285
+     - 6.84
+     - 0.37
+     - 1.95
+     - 1.82
+     - 0.00
+     - 0.00
+     - 8.80
+     - 2.20
+   * - u_fifo
+     - 499
+     - 499
+     - 0.95
+     - 0.29
+     - 0.36
+     - 0.66
+     - 0.00
+     - 0.00
+     - 1.36
+     - 0.96
+   * - u_bist
+     - 229
+     - 229
+     - 1.37
+     - 0.18
+     - 0.60
+     - 0.20
+     - 0.00
+     - 0.00
+     - 2.04
+     - 0.46
+   * - clock gates
+     - 0
+     - 0
+     - 0.00
+     - 0.00
+     - 0.02
+     - 0.02
+     - 0.00
+     - 0.00
+     - 0.02
+     - 0.02
+   * - top level
+     - 3
+     - 3
+     - 0.02
+     - 0.02
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.09
+     - 0.49
+   * - shared
+     - 0
+     - 0
+     - 0.00
+     - 0.00
+     - 5.19
+     - 8.26
+     - 0.00
+     - 0.00
+     - 5.66
+     - 8.84
+   * - total
+     - 9,021
+     - 8,878
+     - 43.96
+     - 12.17
+     - 18.21
+     - 23.95
+     - 10.16
+     - 1.96
+     - 81.79
+     - 46.63
+
 Timing and clocks
 -----------------
 

@@ -225,6 +225,7 @@ class Design:
         self.driver = {}
         self.sinks = defaultdict(list)
         self.out_nets = defaultdict(list)
+        self.root_of = {}
         for name, pins in netlist.pins.items():
             cell = netlist.cells[name]
             for pin, nets in pins.items():
@@ -273,7 +274,9 @@ class Design:
         gate = None
         for _ in range(1000):
             if net in self.netlist.inputs:
-                return net if gate is None else GATED_CLOCKS.get(gate, gate)
+                label = net if gate is None else GATED_CLOCKS.get(gate, f"{gate} gates")
+                self.root_of[label] = net
+                return label
             if net not in self.driver:
                 fail(f"clock of {what} ends at undriven net {net}")
             name, _pin = self.driver[net]
@@ -298,7 +301,13 @@ class Design:
     def clock_of_cell(self, name):
         """Clock that a clock tree cell carries; a gate counts on its own output clock."""
         if is_gate(self.netlist.cells[name]):
-            return GATED_CLOCKS.get(name.split(".")[0], name)
+            top = name.split(".")[0]
+            upstream = self.clock_of_net(self.netlist.pins[name]["CLK"][0], name)
+            if top in GATED_CLOCKS or upstream not in self.netlist.inputs:
+                return GATED_CLOCKS.get(top, upstream)
+            label = f"{top} gates"
+            self.root_of[label] = upstream
+            return label
         return self.clock_of_net(self.netlist.pins[name][self.clock_input(name)][0], name)
 
     def unit_masks(self, unit_of_anchor, bits):
@@ -659,11 +668,9 @@ def main():
             tracked[base, ()] = [sources[name] for name in names]
 
     changes, edges, first, last = read_trace(arguments.vcd, arguments.scope, tracked)
-    root_of = {"clk_chan": "clk_core", "clk_demod": "clk_core"}
-
     def describe(names, keys):
         group_clocks = sorted({clocks[name] for name in names})
-        roots = {root_of.get(clock, clock) for clock in group_clocks}
+        roots = {design.root_of[clock] for clock in group_clocks}
         if len(roots) != 1:
             return "/".join(group_clocks), None
         clock_edges = edges[roots.pop()]

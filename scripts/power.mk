@@ -64,4 +64,4 @@ power-table: $(POWER_VCD) scripts/power_table.py
 # the script on broken inputs, where it must stop
 .PHONY: power-table-test
 power-table-test:
-	bash tests/power/bad_inputs.sh $(POWER_DIR)/bad $(POWER_LIBERTY)
+	POWER_SIGNOFF=$(POWER_SIGNOFF) POWER_REGISTERS=$(POWER_REGISTERS) bash tests/power/bad_inputs.sh $(POWER_DIR)/bad $(POWER_LIBERTY)

@@ -4,13 +4,15 @@ set -uo pipefail
 work=$1
 shift
 mkdir -p "$work"
-signoff=build/signoff/fmd
+signoff=${POWER_SIGNOFF:-build/signoff/fmd}
+registers=${POWER_REGISTERS:-build/flow/synth/registers.tsv}
 
 : > "$work/empty.vcd"
-head -c 5000000 $signoff/power/instances.tsv > "$work/cut.tsv"
+{ head -n 150000 $signoff/power/instances.tsv; sed -n 150001p $signoff/power/instances.tsv | cut -f 1-3; } > "$work/cut.tsv"
 head -n 150000 $signoff/power/instances.tsv > "$work/short.tsv"
-grep -v 'u_out.entry\[3\]\[7\]' build/flow/synth/registers.tsv > "$work/registers.tsv"
-sed 's/"power_mw": 81\.[0-9]*/"power_mw": 83.0/' $signoff/report.json > "$work/report.json"
+grep -v -E '^u_out\.(g_)?entry\[3\]\.?(data)?\[7\]' $registers > "$work/registers.tsv"
+python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["power_mw"] *= 1.015; json.dump(report, open(sys.argv[2], "w"))' \
+  $signoff/report.json "$work/report.json"
 
 failed=0
 expect() {
@@ -29,7 +31,6 @@ expect() {
   fi
 }
 
-registers=build/flow/synth/registers.tsv
 expect "power table cut in a line" "fields, 6 expected" "$work/cut.tsv" $registers $signoff/report.json "$@"
 expect "power table cut at a line end" "differ" "$work/short.tsv" $registers $signoff/report.json "$@"
 expect "missing power table" "missing" "$work/none.tsv" $registers $signoff/report.json "$@"

@@ -236,17 +236,18 @@ OWN_CHECKS = check-floorplan check-floorplan-test clocks clocks-test routed-timi
   scan-shift scan-shift-test scan-shift-revb equiv equiv-final xcheck revb-check revb-check-test equiv-revb equiv-revb-test \
   views-check views-check-test \
   views-readback bench-rds
-# The two sign-off runs go side by side with the own checks, each into a log of its own, and
-# SIGNOFF_FLAGS reaches both (--record or --release).
+# The own checks run first, then the two sign-off runs side by side, each into a log of its own,
+# since both runs beside the own checks ran out of memory (47 GB). SIGNOFF_FLAGS reaches both
+# (--record or --release).
 SIGNOFF_FLAGS ?=
 signoff: final $(FLOW_WORK)/fmd_placed.def revb views
 	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE_COMMAND) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
+	done; \
 	for name in fmd fmd_revb; do \
 	  ( signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) > build/signoff-$$name.log 2>&1; \
 	    echo $$? > build/signoff-$$name.status ) & \
-	done; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE_COMMAND) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
 	done; \
 	wait; \
 	for name in fmd fmd_revb; do \

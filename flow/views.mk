@@ -7,8 +7,9 @@ VIEWS_REVISIONS ?= a b
 VIEWS_A_DB ?= $(RESULTS)
 VIEWS_B_DB ?= $(FLOW_WORK)/revb
 VIEWS_CORNERS = slow typ fast
-VIEWS_FILES = fmd.gds fmd.lef fmd.v $(foreach corner,$(VIEWS_CORNERS),fmd_$(corner).lib fmd_$(corner).spef) \
-  fmd_func.sdc fmd_shift.sdc
+VIEWS_MODES = func shift
+VIEWS_FILES = fmd.gds fmd.lef fmd.v \
+  $(foreach corner,$(VIEWS_CORNERS),fmd_$(corner).lib fmd_$(corner).spef $(foreach mode,$(VIEWS_MODES),fmd_$(mode)_$(corner).sdc))
 VIEWS_SDC = $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 
 # The kit's calibrated extraction rules hold one corner, the nominal one.
@@ -22,11 +23,11 @@ VIEWS_RUN = $(ORFS) WORK_HOME=$(CURDIR)/$(VIEWS_WORK) NUM_CORES=$(VIEWS_THREADS)
 .PHONY: views views-check views-check-test $(foreach revision,a b,views-$(revision))
 views: $(foreach revision,$(VIEWS_REVISIONS),views-$(revision))
 
-# views of one revision: name, database folder, functional SDC, shift SDC
+# views of one revision: name, database folder, functional SDC
 define views_revision
 views-$(1): $(addprefix $(VIEWS_DIR)/$(1)/,$(VIEWS_FILES))
 	@echo "views of revision $(1) in $(VIEWS_DIR)/$(1)"
-	@cd $(VIEWS_DIR)/$(1) && ls -l $(VIEWS_FILES) | awk '{ printf "  %-14s %12d bytes\n", $$$$9, $$$$5 }'
+	@cd $(VIEWS_DIR)/$(1) && ls -l $(VIEWS_FILES) | awk '{ printf "  %-18s %12d bytes\n", $$$$9, $$$$5 }'
 	@echo "  slow and fast SPEF: nominal extraction with capacitance scaled, the kit's calibrated rules have one corner"
 
 $(VIEWS_DIR)/$(1)/fmd.gds: $(2)/6_final.gds
@@ -72,21 +73,29 @@ $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(1)/fmd_$(corner).lib): $(VIEWS_
 	  > $(VIEWS_WORK)/$(1)/lib_$$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/$(1)/lib_$$*.log; exit 1; }
 	test -s $$@
 	@grep -h "WARNING" $(VIEWS_WORK)/$(1)/lib_$$*.log | sed 's|^|$$@: |' || true
+endef
 
-# constraints of each mode as the session reads them, written flat
-$(VIEWS_DIR)/$(1)/fmd_func.sdc: $(3)
-$(VIEWS_DIR)/$(1)/fmd_shift.sdc: $(4)
-$(VIEWS_DIR)/$(1)/fmd_func.sdc $(VIEWS_DIR)/$(1)/fmd_shift.sdc: $(VIEWS_DIR)/$(1)/fmd_%.sdc: \
-  $(VIEWS_DIR)/$(1)/fmd_slow.spef $(2)/6_final.odb $(VIEWS_SDC) flow/views_sdc.tcl
-	$$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=$(1)_sdc_$$* \
-	  VIEWS_DB=$(abspath $(2))/6_final.odb VIEWS_SPEF=$(CURDIR)/$(VIEWS_DIR)/$(1)/fmd_slow.spef \
-	  VIEWS_SDC=$$(if $$(filter func,$$*),$(3),$(4)) VIEWS_OUT_SDC=$(CURDIR)/$$@ \
-	  > $(VIEWS_WORK)/$(1)/sdc_$$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/$(1)/sdc_$$*.log; exit 1; }
+# Constraints of one mode, written flat once for each corner in a session
+# that has that corner alone: the port budgets name the register nearest the
+# mean clock arrival, and that register differs between corners.
+# views_mode: revision, database folder, mode, the mode's SDC
+define views_mode
+$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(1)/fmd_$(3)_$(corner).sdc): $(VIEWS_DIR)/$(1)/fmd_$(3)_%.sdc: \
+  $(VIEWS_DIR)/$(1)/fmd_%.spef $(2)/6_final.odb $(4) $(VIEWS_SDC) flow/views_sdc.tcl
+	mkdir -p $(VIEWS_WORK)/$(1)
+	$$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=$(1)_sdc_$(3)_$$* \
+	  VIEWS_DB=$(abspath $(2))/6_final.odb VIEWS_CORNER=$$* VIEWS_SPEF=$(CURDIR)/$$(word 1,$$^) \
+	  VIEWS_SDC=$(4) VIEWS_OUT_SDC=$(CURDIR)/$$@ \
+	  > $(VIEWS_WORK)/$(1)/sdc_$(3)_$$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/$(1)/sdc_$(3)_$$*.log; exit 1; }
 	test -s $$@
 endef
 
-$(eval $(call views_revision,a,$(VIEWS_A_DB),constraints/fmd_func.sdc,constraints/fmd_shift.sdc))
-$(eval $(call views_revision,b,$(VIEWS_B_DB),constraints/fmd_revb.sdc,constraints/fmd_shift.sdc))
+$(eval $(call views_revision,a,$(VIEWS_A_DB),constraints/fmd_func.sdc))
+$(eval $(call views_revision,b,$(VIEWS_B_DB),constraints/fmd_revb.sdc))
+$(eval $(call views_mode,a,$(VIEWS_A_DB),func,constraints/fmd_func.sdc))
+$(eval $(call views_mode,a,$(VIEWS_A_DB),shift,constraints/fmd_shift.sdc))
+$(eval $(call views_mode,b,$(VIEWS_B_DB),func,constraints/fmd_revb.sdc))
+$(eval $(call views_mode,b,$(VIEWS_B_DB),shift,constraints/fmd_shift.sdc))
 
 # Every view present, not empty and read; the check builds nothing, so run
 # it after make views.
@@ -107,10 +116,9 @@ pin-table: $(foreach revision,$(PIN_TABLE_REVISIONS),$(PIN_TABLE_DEF_$(revision)
 	python3 scripts/pin_table.py $(foreach revision,$(PIN_TABLE_REVISIONS),--def $(revision)=$(PIN_TABLE_DEF_$(revision))) \
 	  -o doc/pins.rst
 
-# The views' constraints read back on each final database with the views'
-# own SPEF, at the slow and the fast corner, against the project's
-# constraints read the same way. A difference beyond the tolerances of
-# scripts/compare_readback.py fails.
+# The views' constraints of each corner read back on each final database
+# with that corner's SPEF, against the project's constraints read the same
+# way. A difference beyond the tolerance of scripts/compare_readback.py fails.
 VIEWS_READBACK_DIR = $(VIEWS_WORK)/readback
 .PHONY: views-readback
 views-readback: views flow/views_readback.tcl
@@ -118,12 +126,12 @@ views-readback: views flow/views_readback.tcl
 	@status=0; \
 	for revision in $(VIEWS_REVISIONS); do \
 	  db=$$(if [ $$revision = a ]; then echo $(abspath $(VIEWS_A_DB)); else echo $(abspath $(VIEWS_B_DB)); fi); \
-	  for mode in func shift; do \
+	  for mode in $(VIEWS_MODES); do \
 	    project=constraints/fmd_$$mode.sdc; \
 	    if [ $$revision = b ] && [ $$mode = func ]; then project=constraints/fmd_revb.sdc; fi; \
-	    for corner in slow fast; do \
+	    for corner in $(VIEWS_CORNERS); do \
 	      for source in view project; do \
-	        sdc=$$(if [ $$source = view ]; then echo $(CURDIR)/$(VIEWS_DIR)/$$revision/fmd_$$mode.sdc; else echo $(CURDIR)/$$project; fi); \
+	        sdc=$$(if [ $$source = view ]; then echo $(CURDIR)/$(VIEWS_DIR)/$$revision/fmd_$${mode}_$$corner.sdc; else echo $(CURDIR)/$$project; fi); \
 	        out=$(CURDIR)/$(VIEWS_READBACK_DIR)/$${revision}_$${mode}_$${corner}_$$source.txt; \
 	        rm -f $$out; \
 	        $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_readback.tcl RUN_LOG_NAME_STEM=readback_$${revision}_$${mode}_$${corner}_$$source \
@@ -135,5 +143,6 @@ views-readback: views flow/views_readback.tcl
 	  done; \
 	done; \
 	[ $$status -eq 0 ] || exit 1; \
-	python3 scripts/compare_readback.py $(VIEWS_READBACK_DIR) --revisions $(VIEWS_REVISIONS) > $(VIEWS_DIR)/readback.rpt; \
+	python3 scripts/compare_readback.py $(VIEWS_READBACK_DIR) --revisions $(VIEWS_REVISIONS) \
+	  --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS) > $(VIEWS_DIR)/readback.rpt; \
 	status=$$?; cat $(VIEWS_DIR)/readback.rpt; exit $$status

@@ -9,13 +9,14 @@ import sys
 import tempfile
 
 CORNERS = {"slow": 1.08, "typ": 1.20, "fast": 1.32}
+MODES = ["func", "shift"]
 CLOCKS = ["clk_core", "clk_fe", "clk_reg"]
 BUS = "out_data"
 BUS_WIDTH = 40
 VIEWS = (["fmd.gds", "fmd.lef", "fmd.v"]
          + [f"fmd_{corner}.lib" for corner in CORNERS]
          + [f"fmd_{corner}.spef" for corner in CORNERS]
-         + ["fmd_func.sdc", "fmd_shift.sdc"])
+         + [f"fmd_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS])
 
 
 def netlist_ports(path):
@@ -41,6 +42,17 @@ def netlist_ports(path):
             elif re.match(r"\s*(wire|endmodule|\w+\s+\w+\s*\()", line):
                 break
     return ports
+
+
+def netlist_instances(path):
+    """Instance names in the netlist, escaped names without their backslash."""
+    names = set()
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*\w+\s+(\\\S+|[A-Za-z_]\w*)\s*\(", line)
+            if match:
+                names.add(match.group(1).lstrip("\\"))
+    return names
 
 
 def lef_pins(path):
@@ -125,8 +137,10 @@ def check(folder):
     present = lambda name: f"{name}: missing" not in faults and f"{name}: empty" not in faults
 
     ports = []
+    instances = set()
     if present("fmd.v"):
         ports = netlist_ports(os.path.join(folder, "fmd.v"))
+        instances = netlist_instances(os.path.join(folder, "fmd.v"))
         if not ports:
             faults.append("fmd.v: no ports of module fmd")
 
@@ -183,14 +197,22 @@ def check(folder):
             if not d_net:
                 faults.append(f"{name}: no *D_NET")
 
-    for mode in ("func", "shift"):
-        name = f"fmd_{mode}.sdc"
-        if present(name):
-            with open(os.path.join(folder, name)) as handle:
-                text = handle.read()
-            for clock in CLOCKS:
-                if not re.search(rf"create_clock\s.*-name\s+{clock}\b", text):
-                    faults.append(f"{name}: no create_clock for {clock}")
+    for mode in MODES:
+        for corner in CORNERS:
+            name = f"fmd_{mode}_{corner}.sdc"
+            if present(name):
+                with open(os.path.join(folder, name)) as handle:
+                    text = handle.read()
+                for clock in CLOCKS:
+                    if not re.search(rf"create_clock\s.*-name\s+{clock}\b", text):
+                        faults.append(f"{name}: no create_clock for {clock}")
+                    if not re.search(rf"-clock\s+\[get_clocks\s+\{{?{clock}\}}?\].*-reference_pin", text):
+                        faults.append(f"{name}: no port delay on {clock} with a reference pin")
+                references = {(braced or bare).rpartition("/")[0] for braced, bare
+                              in re.findall(r"-reference_pin\s+\[get_pins\s+(?:\{([^}]+)\}|(\S+))\]", text)}
+                if instances:
+                    for instance in sorted(references - instances):
+                        faults.append(f"{name}: reference pin of {instance}, which is no instance of fmd.v")
 
     if present("fmd.gds"):
         with open(os.path.join(folder, "fmd.gds"), "rb") as handle:
@@ -237,6 +259,17 @@ def self_test(good, scratch):
         ("out_data[7] taken out of fmd.lef",
          lambda f: edit(f, "fmd.lef", r"  PIN out_data\[7\]\n.*?END out_data\[7\]\n", ""),
          "fmd.lef: no pin out_data[7]"),
+        ("fmd_func_fast.sdc removed", lambda f: os.remove(os.path.join(f, "fmd_func_fast.sdc")),
+         "fmd_func_fast.sdc: missing"),
+        ("clk_reg's clock taken out of fmd_shift_typ.sdc",
+         lambda f: edit(f, "fmd_shift_typ.sdc", r"create_clock -name clk_reg [^\n]*\n", ""),
+         "fmd_shift_typ.sdc: no create_clock for clk_reg"),
+        ("fmd_func_slow.sdc written before the tree",
+         lambda f: edit(f, "fmd_func_slow.sdc", r" -reference_pin \[get_pins \{[^}]*\}\]", ""),
+         "fmd_func_slow.sdc: no port delay on clk_core with a reference pin"),
+        ("reference register of fmd_shift_fast.sdc not in the netlist",
+         lambda f: edit(f, "fmd_shift_fast.sdc", r"(-reference_pin \[get_pins \{)[^}]*/CLK\}", r"\1u_gone/CLK}", 1),
+         "fmd_shift_fast.sdc: reference pin of u_gone, which is no instance of fmd.v"),
         ("fmd_fast.lib written at the slow corner",
          lambda f: edit(f, "fmd_fast.lib", r"nom_voltage : [0-9.]+;", "nom_voltage : 1.08;", 1),
          "fmd_fast.lib: nominal voltage 1.08, not 1.32 V of the fast corner"),

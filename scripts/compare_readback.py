@@ -5,11 +5,9 @@ import argparse
 import sys
 from pathlib import Path
 
-# The views' constraints tie each port budget to the register nearest the
-# mean clock arrival at the slow corner, where they are written. Read at the
-# fast corner, the project's constraints pick that corner's register, so fast
-# setup may differ by the spread of arrivals around the mean.
-TOLERANCE = {("slow", "setup"): 0.001, ("slow", "hold"): 0.001, ("fast", "setup"): 0.02, ("fast", "hold"): 0.001}
+# Each corner's views are written at that corner, so a reading may differ
+# from the project's by one step of its last digit at most.
+TOLERANCE = 0.001
 
 
 def read(path):
@@ -28,20 +26,22 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", type=Path)
     parser.add_argument("--revisions", nargs="+", required=True)
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"])
     args = parser.parse_args()
 
     failed = 0
     print(f"{'revision':<9} {'mode':<6} {'corner':<7} {'setup view':>11} {'project':>8} {'hold view':>10} {'project':>8}")
     for revision in args.revisions:
-        for mode in ("func", "shift"):
-            for corner in ("slow", "fast"):
+        for mode in args.modes:
+            for corner in args.corners:
                 view = read(args.folder / f"{revision}_{mode}_{corner}_view.txt")
                 project = read(args.folder / f"{revision}_{mode}_{corner}_project.txt")
-                same = all(abs(view[k] - project[k]) <= TOLERANCE[(corner, k)] for k in ("setup", "hold"))
+                same = all(round(abs(view[k] - project[k]), 6) <= TOLERANCE for k in ("setup", "hold"))
                 failed += not same
                 print(f"{revision:<9} {mode:<6} {corner:<7} {view['setup']:>11.3f} {project['setup']:>8.3f} "
                       f"{view['hold']:>10.3f} {project['hold']:>8.3f}{'' if same else '  DIFFERENT'}")
-    print("tolerance in ns: " + ", ".join(f"{corner} {kind} {value}" for (corner, kind), value in TOLERANCE.items()))
+    print(f"tolerance {TOLERANCE} ns on setup and hold at every corner")
     print("PASS" if failed == 0 else f"FAIL: {failed} readings differ by more than the tolerance")
     return 1 if failed else 0
 

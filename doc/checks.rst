@@ -180,7 +180,7 @@ Hand-off views
 :doc:`integration`, Views). It builds nothing, so a view that is missing stays missing and fails
 the check. ``scripts/check_views.py`` fails a revision's folder on any of these.
 
-* One of the eleven views is missing or empty.
+* One of the fifteen views is missing or empty.
 * The GDS file does not start with a GDSII header record.
 * A port bit of the netlist's module ``fmd`` has no pin, or a pin without a shape, in the LEF, the
   LEF has a signal pin that is no port, or VDD or VSS is missing as a power or ground pin.
@@ -189,12 +189,16 @@ the check. ``scripts/check_views.py`` fails a revision's folder on any of these.
   ``out_data`` bus lacks a bit or a bit has no timing arc. The voltage catches a model written
   in a session that had another corner loaded.
 * A SPEF file has no ``*DESIGN "fmd"`` header or no net.
-* A mode's SDC has no ``create_clock`` for one of the three clocks.
+* A mode's SDC of a corner has no ``create_clock`` for one of the three clocks, no port delay
+  with a reference pin on one of them, or a reference pin on a register that is no instance of
+  the netlist.
 
 ``make views-check-test`` takes the first revision's folder, which must pass, and breaks a copy
-of it in six ways, one at a time: a Liberty file removed, a SPEF file emptied, ``out_data``
+of it in ten ways, one at a time: a Liberty file removed, a SPEF file emptied, ``out_data``
 renamed in the slow model, ``clk_fe`` renamed in the typical model, the pin ``out_data[7]``
-taken out of the LEF, and the fast model's voltage set to the slow corner's. The copies link to
+taken out of the LEF, the fast model's voltage set to the slow corner's, the fast functional SDC
+removed, ``clk_reg``'s clock taken out of the typical shift SDC, the reference pins stripped from
+the slow functional SDC, and a reference register of the fast shift SDC renamed. The copies link to
 the unchanged views, so the test takes a few seconds. It passes only if every broken copy fails
 for the reason expected.
 
@@ -205,16 +209,19 @@ revisions fails on its missing folder.
 Views read back
 ---------------
 
-``make views-readback`` reads each revision's ``fmd_func.sdc`` and ``fmd_shift.sdc`` back on the
-final database with the view's own SPEF, at the slow and the fast corner, and the project's
-constraints of the same mode the same way, each in a session of its own with the SPEF read
-before the constraints. ``scripts/compare_readback.py`` fails when a reading is missing, lacks
-its setup or hold line, or when the two differ by more than 1 ps, or 20 ps for fast-corner setup
-(see :doc:`integration`, Views). Its first run on the layouts of run 033 failed with seven
+``make views-readback`` reads each revision's SDC view of each mode and corner back on the final
+database at that corner with the view's own SPEF, and the project's constraints of the same mode
+the same way, each in a session of its own with the SPEF read before the constraints.
+``scripts/compare_readback.py`` fails when a reading is missing, lacks its setup or hold line, or
+when the two differ by more than 1 ps (see :doc:`integration`, Views). Its first run on the layouts of run 033 failed with seven
 readings apart by up to 45 ps, because the sessions read the constraints before the SPEF, so the
 project's constraints took their reference registers from unextracted clocks. With the SPEF first
-it passes. A copy of the readings with one hold figure changed, and one with a reading removed,
-both fail.
+it passed with the slow and fast corners read, and fast setup within 20 ps. On the layouts of
+run 037 that margin was exceeded (22 to 31 ps), because a single SDC written at the slow corner
+fixes the slow corner's reference registers. Each corner's SDC is now written at its own corner,
+and on run 037's layouts all twelve readings agree exactly with a tolerance of 1 ps everywhere.
+Read the old way, the same layouts fail with four readings apart. A copy of the readings with
+one hold figure changed, and one with a reading removed, both fail.
 
 Revision B against revision A
 -----------------------------

@@ -24,6 +24,7 @@ include tools/tools.mk
 include tools/equivalence.mk
 -include tb/bench.mk
 include tests/unit/unit.mk
+include tests/extra/extra.mk
 include eco/eco.mk
 include flow/views.mk
 include scripts/power.mk
@@ -235,7 +236,7 @@ $(TIMING)/routed_%.rpt: $(RESULTS)/6_final.odb $(FINAL_SPEF) $(wildcard constrai
 OWN_CHECKS = check-floorplan check-floorplan-test clocks clocks-test routed-timing revb-timing revb-budgets revb-budgets-test ir \
   scan-shift scan-shift-test scan-shift-revb equiv equiv-final xcheck revb-check revb-check-test equiv-revb equiv-revb-test \
   views-check views-check-test \
-  views-readback bench-rds
+  views-readback bench-rds bench-extra
 # The own checks run first, then the two sign-off runs side by side, each into a log of its own,
 # since both runs beside the own checks ran out of memory (47 GB). SIGNOFF_FLAGS reaches both
 # (--record or --release).

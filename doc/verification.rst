@@ -692,7 +692,53 @@ The sign-off's mutants check, drawn from the 1.1 RTL, catches 25 of 30 mutants o
 against a bar of 26, and 15 of 20 in control logic (run 037). Survivors 0 (a station bit of
 the RDS_SYNC flag decode), 5 (the block sync's hold on a bad block) and 14 (the result block
 register) act only once RDS block sync is held, which none of the ten runs reaches in its time.
-Survivors 3 (the discriminator's lead counter clear) and 6 (a bit of the audio saturation limit)
-are caught by no run of the list and were not examined further. The testbench is locked and the
-RTL frozen for 1.1, so the miss is listed in tb/pending. The RDS run was not run against these
-mutants.
+The other two survivors cannot be caught at the ports:
+
+* Mutant 3 (rtl/fmd_disc.sv:64) drops the clear of the discriminator's two-bit lead counter
+  ``lead_q``. The rest of the burst sequencer is still cleared, and ``group_start`` is low while
+  the clear is on, so the counter only runs down from 3 to 0 during the memory test. It differs
+  only when the entry falls in the cycle in which ``group_start`` is high, and then ``u_loop0``
+  gets ``A_REN`` high for one cycle with ``A_MEN`` low, and its ``A_ADDR`` reads 0 instead of 17
+  until the clear sequence's first write. That is a change of an idle RAM's pins, which the
+  mutants check sets aside when its analysis finishes; here it did not. A scratch testbench ran
+  the RTL beside a copy with this mutant and compared every output at every edge, for memory
+  test entries at 370 consecutive core cycles of one frame, paused and running. Two entries hit
+  that cycle, ``lead_q`` differed in 7 cycles, and no output differed.
+* Mutant 6 (rtl/fmd_stereo_audio.sv:132) changes the saturation value of the audio output, a
+  branch that is never taken (the coverage exclusion of ``fmd_stereo_audio`` in
+  signoff/fmd_coverage.toml gives the bound), and the check's proof did not decide it in time.
+
+The rds run of the testbench was run on run 037's mutated netlist (the mutants check's own
+build, with each survivor's plusarg). It passes with no mutant on and catches mutant 0 (RDS_SYNC0
+read 0x3610c166 where 0x3610c566 was expected) and mutant 5 (a memory test read of the RDS state
+in macro 14, word 149, with bit 58 set). It misses 3, 6 and 14; mutant 14 was not examined
+further. On this netlist the rds run takes 230 to 290 s, against about 45 s in release 1.0.1,
+and sign-off stops a run after 63 s, so it cannot join the list. Gate-level runs go at about
+15 us of simulated time a second, which would make it over an hour on each netlist.
+
+The testbench is locked and the RTL frozen for 1.1, so the miss of the all-modules bar (25 of
+30) is listed in tb/pending. Since an extra bench counts for neither bar at a release, no added
+bench could make the release run pass either.
+
+Memory test in a burst
+~~~~~~~~~~~~~~~~~~~~~~
+
+tests/extra/fmd_clear_tb.sv (``make bench-extra``) pulses ``bist_en`` twice in the middle of a
+discriminator burst of the workload_64 case, once during a pause and once while running. After
+the pause entry, BURST_COUNT must read as it did in the pause, because the datapath stays stopped
+through the entry, the exit and the clear sequence. After each exit, the first STATUS read must
+show memory test or clear sequence active, STATUS must then settle to 0, and CONTROL and
+FRAME_COUNT must read 0. Once RUN is set again, the whole case must come out bit-exact, with
+FRAME_COUNT 64, DROP_COUNT 0 and the case's final PILOT_PRESENT and RDS_SYNC values. It reuses the
+testbench's package, host and sink unchanged and takes under a second. It fails on sign-off
+mutants 1, 4, 7, 16 and 18, on a scratch RTL whose memory test exit leaves RUN set, and on one
+whose burst sequencer is not cleared (BURST_COUNT 0x1e for 0x19). It catches none of the five
+survivors, so it is run by ``make check`` and ``make signoff`` and not listed as an extra bench
+of the sign-off.
+
+Its scratch sweep found one mismatch with doc/interface.rst, Output stream, that no run checks.
+If a memory test entry falls in the cycle in which the output port would load a new word,
+``out_data`` takes that word at the flush while ``out_valid`` falls, so it changes while
+``out_valid`` is low, where the specification says it holds the last word offered. The word is
+never transferred. The port has loaded ``out_data`` this way since release 1.0
+(rtl/fmd_out_port.sv), and the RTL is frozen for 1.1, so the mismatch stays open.

@@ -45,14 +45,23 @@ EQ_FINAL_DIR ?= build/eq/final
 equiv-final: $(RESULTS)/6_final.odb $(SYNTH_DIR)/fmd.v
 	@$(EQ_ENV) EQ_DB=$(RESULTS)/6_final.odb EQ_DIR=$(EQ_FINAL_DIR) bash tools/eqcheck/prove.sh
 
-# the final netlist's clock gate copies are joined into their gates for the proof; the join must
-# refuse a copy whose enable differs from its gate's
+# The final netlist's clock gate copies are joined into their gates for the proof, and the join
+# must refuse a copy whose enable differs from its gate's. Fault 1 puts a copy's enable on its test
+# input, and fault 2 inverts a net six logic cells down a private copy of the enable's cone, below
+# what the structural match sees. Each must be refused by the proof, with a counterexample.
 equiv-revb-test: $(FLOW_WORK)/revb/6_final.odb $(SYNTH_DIR)/fmd.v
-	@if $(EQ_ENV) EQ_DB=$(FLOW_WORK)/revb/6_final.odb EQ_DIR=$(EQ_REVB_DIR)-test EQ_JOIN_FAULT=1 \
-	    bash tools/eqcheck/prove.sh > $(EQ_REVB_DIR)-test.log 2>&1; then \
-	  echo "equiv-revb-test: FAIL (the planted enable fault was joined)"; exit 1; \
-	elif grep -q "has another source" $(EQ_REVB_DIR)-test/write_netlist.log; then \
-	  echo "equiv-revb-test: PASS (the join refused the planted enable fault)"; \
-	else \
-	  tail -n 5 $(EQ_REVB_DIR)-test.log; echo "equiv-revb-test: FAIL (no refusal found)"; exit 1; \
-	fi
+	@status=0; \
+	for fault in 1 2; do \
+	  dir=$(EQ_REVB_DIR)-test$$fault; \
+	  if $(EQ_ENV) EQ_DB=$(FLOW_WORK)/revb/6_final.odb EQ_DIR=$$dir EQ_JOIN_FAULT=$$fault \
+	      bash tools/eqcheck/prove.sh > $$dir.log 2>&1; then \
+	    echo "equiv-revb-test: FAIL (planted fault $$fault was joined)"; status=1; continue; \
+	  fi; \
+	  copy=$$(sed -n 's/^equivalence netlist: .*fault planted on \([^ ,]*\)\/GATE.*/\1/p' $$dir/write_netlist.log); \
+	  if [ -n "$$copy" ] && grep -F "$$copy/GATE not proven equal" $$dir/write_netlist.log | grep -q "(counterexample"; then \
+	    echo "equiv-revb-test: PASS (fault $$fault on $$copy refused by the proof)"; \
+	  else \
+	    tail -n 5 $$dir.log; echo "equiv-revb-test: FAIL (no refusal of planted fault $$fault found)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

@@ -56,11 +56,16 @@ for library in "${libraries[@]}"; do
   liberty="$liberty${liberty:+, }'$library'"
 done
 
-# placed netlist with the scan chains stitched, and the copy without scan_out
+# placed netlist with the scan chains stitched, and a copy without scan_out
+# and with the clock gate copies joined (their proofs go to join/)
+rm -rf "$work/join"
 EQ_DB=$(realpath "$EQ_DB") EQ_NETLIST=$work/in/fmd_placed.v EQ_NETLIST_NOSCAN=$work/in/fmd_placed_noscan.v \
+  EQ_JOIN_DIR=$work/join EQ_JOIN_PROVER=$repo/scripts/gate_enable_proof.py EQ_JOIN_LIBERTY=$(realpath "${libraries[0]}") \
+  EQ_JOIN_THREADS=$threads \
   "$pnr_exe" -exit -no_init -threads 1 "$repo/tools/eqcheck/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 \
-  || { tail -n 20 "$work/write_netlist.log"; fail "netlist not written"; }
+  || { grep -h 'not proven' "$work/write_netlist.log" | head -n 20; tail -n 5 "$work/write_netlist.log"; fail "netlist not written"; }
 [ -s "$work/in/fmd_placed_noscan.v" ] || fail "netlist not written"
+grep -h -E '^equivalence netlist: .*(joined|pins to prove)' "$work/write_netlist.log" | sed -e 's/^equivalence netlist/eqcheck/'
 
 if [ $fault -eq 1 ]; then
   sed -i -e 's/\.X(out_valid)/.X(fault_swap)/' -e 's/\.X(reg_ack)/.X(out_valid)/' \

@@ -77,12 +77,22 @@ and revision B. From release 1.1 the clock tree copies each register group's clo
 every copy drives at most four registers, so a final netlist holds 3,102 gates where the RTL has
 275. Before the proof, the netlist copy has each copy joined back into its gate: its registers
 move to the gate's output and the copy goes. A copy is joined only if its clock, enable and test
-input come from the same source as its gate's, through buffers and inverters of the same parity,
-or through repair copies of one cell kind whose inputs do so in turn; otherwise the target fails.
-``make equiv-revb-test`` plants a copy whose enable is its test input, and passes only when the
-join refuses it. Without the join the proof of revision B ran out of its 900 s with 1,211 gate
-latches unpaired. With it, both final netlists of run 037 were proved equal to the RTL in under a
-minute each.
+input carry the same function as its gate's. The first test is structural: the same source through
+buffers and inverters of the same parity, or repair copies of one cell kind whose inputs match in
+turn. A pin that fails it goes to a SAT proof in Yosys (``scripts/gate_enable_proof.py``) on the
+logic cones of both nets, cut at registers, gate latches, macros and ports and built from the
+kit's cell functions. The test inputs are left free there, which is stricter than the main proof.
+A pin is joined only on a closed proof; a counterexample, a timeout or a tool error refuses it and
+fails the target.
+
+On run 037's layouts the structural test refused ten enable pins in each revision, in four gate
+groups where timing repair had rebuilt an ``and2`` enable as a ``nand2`` and an inverter, with the
+inverters split differently along the chain, so both targets failed in that run. With the proof,
+2,817 of the 2,827 copies are joined structurally and 10 by proof, and both final netlists prove
+equal to the RTL (4,737 compare points, about 80 s each). ``make equiv-revb-test`` plants two
+faults that the proof must refuse with a counterexample: a copy whose enable is its test input,
+and a copy whose enable cone differs only by an inverter six logic cells down. Without the join
+the proof of revision B ran out of its 900 s with 1,211 gate latches unpaired.
 
 Reset check in four states
 --------------------------

@@ -237,9 +237,9 @@ OWN_CHECKS = check-floorplan check-floorplan-test clocks clocks-test routed-timi
   scan-shift scan-shift-test scan-shift-revb equiv equiv-final xcheck revb-check revb-check-test equiv-revb equiv-revb-test \
   views-check views-check-test \
   views-readback bench-rds bench-extra
-# The own checks run first, then the two sign-off runs side by side, each into a log of its own,
-# since both runs beside the own checks ran out of memory (47 GB). SIGNOFF_FLAGS reaches both
-# (--record or --release).
+# The own checks run first, then the sign-off of each revision, one after the other, each into a
+# log of its own. Two sign-off runs side by side took 44 of the machine's 47 GB in their design
+# rule and layout checks. SIGNOFF_FLAGS reaches both (--record or --release).
 SIGNOFF_FLAGS ?=
 signoff: final $(FLOW_WORK)/fmd_placed.def revb views
 	@status=0; \
@@ -247,11 +247,8 @@ signoff: final $(FLOW_WORK)/fmd_placed.def revb views
 	  $(MAKE_COMMAND) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
 	done; \
 	for name in fmd fmd_revb; do \
-	  ( signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) > build/signoff-$$name.log 2>&1; \
-	    echo $$? > build/signoff-$$name.status ) & \
-	done; \
-	wait; \
-	for name in fmd fmd_revb; do \
+	  signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) > build/signoff-$$name.log 2>&1; \
+	  echo $$? > build/signoff-$$name.status; \
 	  tail -n 1 build/signoff-$$name.log; \
 	  [ "$$(cat build/signoff-$$name.status)" = 0 ] || { status=1; echo "FAILED: signoff run signoff/$$name.toml (build/signoff-$$name.log)"; }; \
 	done; \

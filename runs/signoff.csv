@@ -14,16 +14,16 @@ fmd,synth_cells,46057
 fmd,timed_endpoints,50017
 fmd,wire_length_um,5.31252e+06
 fmd_revb,bench_station_msps,20.308
-fmd_revb,cell_area_um2,1.18077e+06
+fmd_revb,cell_area_um2,1.19995e+06
 fmd_revb,core_area_um2,3.58281e+06
 fmd_revb,die_area_um2,3.66699e+06
-fmd_revb,excepted_endpoints,5022
+fmd_revb,excepted_endpoints,9852
 fmd_revb,exceptions,24
-fmd_revb,hold_slack_ns,0.058686
+fmd_revb,hold_slack_ns,0.029243
 fmd_revb,max_delays_ns,7.3
 fmd_revb,period_ns,7.3
-fmd_revb,power_mw,81.7971
-fmd_revb,setup_slack_ns,0.736858
-fmd_revb,synth_cells,53466
-fmd_revb,timed_endpoints,44370
-fmd_revb,wire_length_um,5.05686e+06
+fmd_revb,power_mw,46.6343
+fmd_revb,setup_slack_ns,0.371909
+fmd_revb,synth_cells,46057
+fmd_revb,timed_endpoints,50017
+fmd_revb,wire_length_um,5.35791e+06

@@ -374,3 +374,23 @@ out). The commit is the one whose RTL was built.
      - 0 (router), 0 (decks)
      - not recorded
      - not recorded
+   * - `038 <038-release-1.1-checks.rst>`_, revision A of release 1.1, own checks closed
+     - 06b275d (flow 589cbbd)
+     - GDS, full sign-off and release run, OPEN (release FAIL), mutants alone
+     - +0.411
+     - 0
+     - +0.029
+     - 45 edges
+     - 0 (router), 0 (decks)
+     - 1.200
+     - 67,613
+   * - `038 <038-release-1.1-checks.rst>`_, revision B by ECO on it
+     - 06b275d (flow 589cbbd)
+     - GDS, full sign-off and release run, OPEN, mutants alone
+     - +0.372
+     - 0
+     - +0.029
+     - 45 edges
+     - 0 (router), 0 (decks)
+     - 1.200
+     - 67,655

@@ -690,9 +690,9 @@ during a pause, whose effect doc/interface.rst now states.
 
 The sign-off's mutants check, drawn from the 1.1 RTL, catches 25 of 30 mutants over all modules
 against a bar of 26, and 15 of 20 in control logic (run 037). Survivors 0 (a station bit of
-the RDS_SYNC flag decode), 5 (the block sync's hold on a bad block) and 14 (the result block
-register) act only once RDS block sync is held, which none of the ten runs reaches in its time.
-The other two survivors cannot be caught at the ports:
+the RDS_SYNC flag decode) and 5 (the block sync's hold on a bad block) act only once RDS block
+sync is held, which none of the ten runs reaches in its time. The other three survivors cannot
+be caught at the ports:
 
 * Mutant 3 (rtl/fmd_disc.sv:64) drops the clear of the discriminator's two-bit lead counter
   ``lead_q``. The rest of the burst sequencer is still cleared, and ``group_start`` is low while
@@ -707,14 +707,20 @@ The other two survivors cannot be caught at the ports:
 * Mutant 6 (rtl/fmd_stereo_audio.sv:132) changes the saturation value of the audio output, a
   branch that is never taken (the coverage exclusion of ``fmd_stereo_audio`` in
   signoff/fmd_coverage.toml gives the bound), and the check's proof did not decide it in time.
+* Mutant 14 (rtl/fmd_rds.sv:342) inverts the value that ``result_block`` keeps when neither the
+  clear nor ``track_done`` loads it, and its clock gate then opens only at ``fire``. That cycle
+  also clears ``result_ready``, ``result_block`` is read only beside ``result_ready`` (in
+  ``rds_valid``), and ``result_ready`` rises again only at a ``track_done``, which loads
+  ``result_block`` anew. Read so from the RTL, the inverted value is never used, and the rds run
+  below passes with it.
 
-The rds run of the testbench was run on run 037's mutated netlist (the mutants check's own
-build, with each survivor's plusarg). It passes with no mutant on and catches mutant 0 (RDS_SYNC0
-read 0x3610c166 where 0x3610c566 was expected) and mutant 5 (a memory test read of the RDS state
-in macro 14, word 149, with bit 58 set). It misses 3, 6 and 14; mutant 14 was not examined
-further. On this netlist the rds run takes 230 to 290 s, against about 45 s in release 1.0.1,
-and sign-off stops a run after 63 s, so it cannot join the list. Gate-level runs go at about
-15 us of simulated time a second, which would make it over an hour on each netlist.
+The rds run of the testbench was run on run 037's mutated netlist (the mutants check's own build,
+with each survivor's plusarg). It passes with no mutant on and catches mutant 0 (RDS_SYNC0 read
+0x3610c166 where 0x3610c566 was expected) and mutant 5 (a memory test read of the RDS state in
+macro 14, word 149, with bit 58 set). It misses 3, 6 and 14. On this netlist the rds run takes 230
+to 290 s, against about 45 s in release 1.0.1, and sign-off stops a run after 63 s, so it cannot
+join the list. Gate-level runs go at about 15 us of simulated time a second, which would make it
+over an hour on each netlist.
 
 The testbench is locked and the RTL frozen for 1.1, so the miss of the all-modules bar (25 of
 30) is listed in tb/pending. Since an extra bench counts for neither bar at a release, no added

@@ -159,6 +159,6 @@ What stays open
 The mutants check catches 25 of 30 mutants over all modules on the 1.1 RTL, one under its bar,
 so both revisions end open and the release runs, in which nothing may be open, fail. Of the
 survivors, 0 and 5 are caught by the testbench's rds run, which is too long for the sign-off's
-list, and 3 and 6 cannot be seen at the ports (doc/verification.rst, Release 1.1). The sign-off's
+list, and 3, 6 and 14 cannot be seen at the ports (doc/verification.rst, Release 1.1). The sign-off's
 sdc check still passes revision A's constraints under revision B's configuration, so ``make
 revb-budgets`` stands in for it (a ``tool:`` row).

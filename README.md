@@ -74,15 +74,16 @@ goal is met in both revisions, and every sign-off check of both passes but the m
 
 Open:
 
-- The sign-off's mutants check on the 1.1 RTL catches 25 of 30 mutants over all modules, one
-  under its bar, and 15 of 20 in control logic. Survivors 0, 5 and 14 act only once RDS block
-  sync is held, which no run of the list reaches in its time. The testbench's rds run catches 0
-  and 5, but on the mutants check's netlist it takes 230 to 290 s, past the 63 s that the check
-  allows a run. Survivor 3 changes only an idle SRAM's read enable and address at a memory test
-  entry, and survivor 6 a saturation value that is never selected, so neither shows at the
-  ports (doc/verification.rst, Release 1.1). The testbench is locked and the RTL frozen, and no
-  extra bench counts at a release, so the item stays pending (tb/pending) and both release runs
-  fail on it.
+- The sign-off's mutants check on the 1.1 RTL catches 25 of 30 mutants over all modules, one under
+  its bar, and 15 of 20 in control logic. Survivors 0 and 5 act only once RDS block sync is held,
+  which no run of the list reaches in its time. The testbench's rds run catches both, but on the
+  mutants check's netlist it takes 230 to 290 s, past the 63 s that the check allows a run.
+  Survivor 14 inverts a value that the RDS result register holds and that is never read, survivor 3
+  changes only an idle SRAM's read enable and address at a memory test entry, and survivor 6 a
+  saturation value that is never selected, so none of these three shows at the ports
+  (doc/verification.rst, Release 1.1). The testbench is locked and the RTL frozen, and no extra
+  bench counts at a release, so the item stays pending (tb/pending) and both release runs fail on
+  it.
 - The sign-off's sdc check cannot bind revision B's port budgets: under signoff/fmd_revb.toml it
   passes revision A's constraints as well (tried again on the layout of 1.1 with signoff 1.6d, 24
   of 24 items each time), so the entries of signoff/fmd_revb_ports.toml bind nothing over the

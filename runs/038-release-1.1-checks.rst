@@ -162,3 +162,7 @@ survivors, 0 and 5 are caught by the testbench's rds run, which is too long for 
 list, and 3, 6 and 14 cannot be seen at the ports (doc/verification.rst, Release 1.1). The sign-off's
 sdc check still passes revision A's constraints under revision B's configuration, so ``make
 revb-budgets`` stands in for it (a ``tool:`` row).
+
+A CI dry run (``.ci/run`` in a clean checkout of b2968d1 with an empty HOME) ended 11 passed, 0
+failed in 16 minutes, the memory test entry testbench included and the mutants check reading
+open on the pending rows.

@@ -722,6 +722,14 @@ to 290 s, against about 45 s in release 1.0.1, and sign-off stops a run after 63
 join the list. Gate-level runs go at about 15 us of simulated time a second, which would make it
 over an hour on each netlist.
 
+A third way was tried on 2026-12-21, since survivors 3, 6 and 14 fall in the classes that the
+check replaces once its analysis decides them. The mutants check alone was started on a scratch
+copy of signoff/fmd.toml with ``patience = 12`` in place of 3. Its command lines gave each
+mutant's proof the same limit of 20 s of CPU time and each set-aside analysis the same 16 s as
+in run 038, so a longer patience does not let the check decide them, and the run was stopped
+once that was read. In run 038 the proofs of 3, 6 and 14 and their set-aside analyses all ended
+at those limits with no answer.
+
 The testbench is locked and the RTL frozen for 1.1, so the miss of the all-modules bar (25 of
 30) is listed in tb/pending. Since an extra bench counts for neither bar at a release, no added
 bench could make the release run pass either.

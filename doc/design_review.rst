@@ -309,8 +309,8 @@ that shows the behaviour.
      - The channelizer section now follows the interface specification, and the interface
        specification states that a coefficient access during a pause runs the datapath for the
        cycles of the access, as it has since release 1.0.
-     - testbench run ``pause``; the coefficient access in a pause is not run by any test (listed
-       in doc/verification.rst)
+     - testbench run ``pause``; make bench-pause-coef (coefficient accesses in five pauses,
+       three of them inside a filter burst, bit-exact)
    * - G11
      - The gates' test enable is ``test_mode``, so in capture the enable logic of every gate is
        unobserved and its faults are untestable.

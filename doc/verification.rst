@@ -685,8 +685,9 @@ the loop settings unknown in simulation, which is why gates in front of register
 asynchronous reset open in reset (doc/design_review.rst, G8).
 
 Not run: a sequential equivalence check of the 1.1 RTL against release 1.0.1's, which would
-show the gated registers equal to the old ones cycle by cycle. Nothing runs a coefficient access
-during a pause, whose effect doc/interface.rst now states.
+show the gated registers equal to the old ones cycle by cycle. A coefficient access during a
+pause, whose effect doc/interface.rst now states, is run by its own testbench (Coefficient
+accesses in a pause, below).
 
 The sign-off's mutants check, drawn from the 1.1 RTL, catches 25 of 30 mutants over all modules
 against a bar of 26, and 15 of 20 in control logic (run 037). Survivors 0 (a station bit of
@@ -756,3 +757,79 @@ If a memory test entry falls in the cycle in which the output port would load a 
 ``out_valid`` is low, where the specification says it holds the last word offered. The word is
 never transferred. The port has loaded ``out_data`` this way since release 1.0
 (rtl/fmd_out_port.sv), and the RTL is frozen for 1.1, so the mismatch stays open.
+
+Coefficient accesses in a pause
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+tests/extra/fmd_pause_coef_tb.sv (``make bench-pause-coef``, and with the memory test bench in
+``make bench-extra``) runs the workload_64 case from power-on and clears RUN five times. In each
+pause the front end is quiet, the host reads four coefficients from each of the three banks,
+writes two per bank back with the value they hold (and 0xA5A5 in the reserved upper half), and
+reads STATUS after every access. RUN is then set again and the feed goes on. The FIFO is empty
+when RUN is cleared, since a pause discards what it holds.
+
+During a pause the unit clocks open only in the cycles of a coefficient access, all together, the
+commutator takes no sample, and the host gets a bank only in a cycle that the filter leaves free.
+The datapath therefore passes through the states it would have passed through while running, so
+the bench requires the whole case bit-exact. It places the pauses by the design's state, which it
+reads inside the design, as the sign-off's testbench never does:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Pause
+     - Stopped at
+     - Filter after the accesses
+     - FRAME_COUNT in the pause
+   * - 0
+     - filter step 14, in a burst
+     - step 113
+     - 4, then 5
+   * - 1
+     - filter step 65, in a burst
+     - run finished
+     - 13
+   * - 2
+     - filter step 110, in a burst
+     - run finished
+     - 21
+   * - 3
+     - filter idle, commutator empty
+     - idle
+     - 29
+   * - 4
+     - filter idle, 20 samples in the commutator
+     - idle
+     - 37
+
+A pause that does not land where it is meant to fails the run. Besides the 384 words, it checks
+FRAME_COUNT 64, DROP_COUNT 0 and the case's PILOT_PRESENT and RDS_SYNC at the end, each COEF read
+against the case, STATUS showing the pause after every access, one edge of each unit clock for
+every core cycle with an access open and none otherwise (3 us after the last access included),
+every acknowledge within the bound of doc/interface.rst (at most 4 ``clk_reg`` edges plus one
+frame for a coefficient access), and all 128 coefficients read back after the case. On the 1.1
+RTL it passes in about a second. In pause 0 the accesses carried the filter from step 14 to 113,
+and frame 4's transform finished with RUN cleared, which is the work in flight moving on that the
+specification describes. The 18 accesses of the first three pauses waited 3 to 10 cycles for a
+bank, and no mismatch with doc/interface.rst was found.
+
+It was run on scratch copies of the RTL with a planted fault, and failed on each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Fault
+     - Outcome
+   * - filter operand gate enabled by ``running`` instead of the unit clock enable
+     - 325 output words wrong, the first in frame 5 (pause 0)
+   * - read data of coefficient banks 1 and 2 swapped
+     - COEF 37 reads 0x029e for 0xfc56, and the readback after the case fails
+   * - unit clocks held open two cycles after each access
+     - unit clock count (109 edges for 73 access cycles)
+   * - unit clocks left open until RUN is set
+     - unit clock count (2,270 edges for 73 access cycles)
+   * - a write of CONTROL never clears RUN
+     - the datapath does not stop, STATUS reads 0x401
+

@@ -63,7 +63,7 @@ check included, and the mutants check failed. `signoff run signoff/fmd_revb.toml
 Closed: the specification (doc/), the bit-exact reference model with its cases, the RTL at full
 size with register clock gating, the top-level testbench (ten runs in the sign-off's list,
 bit-exact on the RTL and on the final netlists, and the RDS run beside them), the unit benches
-and a testbench of memory test entries in a burst, constraints by mode, synthesis, the layout
+a testbench of memory test entries in a burst and one of coefficient accesses in pauses, constraints by mode, synthesis, the layout
 flow from synthesis to GDS with the project's own floorplan, grid, read register placement,
 decoupling fill, clock trunk with leaf clock gates, scan, hold ECO and extraction, revision B by a
 scripted ECO on revision A's routed database, the hand-off views of both revisions with an SDC for
@@ -81,7 +81,9 @@ Open:
   Survivor 14 inverts a value that the RDS result register holds and that is never read, survivor 3
   changes only an idle SRAM's read enable and address at a memory test entry, and survivor 6 a
   saturation value that is never selected, so none of these three shows at the ports
-  (doc/verification.rst, Release 1.1). The testbench is locked and the RTL frozen, and no extra
+  (doc/verification.rst, Release 1.1). The check replaces such mutants once its proof or its
+  set-aside analysis decides them, but on this design both stop at their CPU limit (20 s and
+  16 s a mutant), and a patience of 12 in place of 3 leaves those limits as they are. The testbench is locked and the RTL frozen, and no extra
   bench counts at a release, so the item stays pending (tb/pending) and both release runs fail on
   it.
 - The sign-off's sdc check cannot bind revision B's port budgets: under signoff/fmd_revb.toml it
@@ -99,16 +101,16 @@ Open:
 - The slow and fast SPEF of the views are the nominal extraction with capacitance scaled by 1.12
   and 0.88, because the kit's calibrated extraction rules have one corner, as the sign-off
   does (doc/integration.rst).
-- Not run: a sequential equivalence check of the 1.1 RTL against release 1.0.1's, and a
-  coefficient access during a pause (doc/verification.rst); the gates' enable logic is not
-  observed by a scan test, since `test_mode` holds every gate open (doc/scan.rst).
+- Not run: a sequential equivalence check of the 1.1 RTL against release 1.0.1's
+  (doc/verification.rst); the gates' enable logic is not observed by a scan test, since
+  `test_mode` holds every gate open (doc/scan.rst).
 
 The block is one level, so the flat timing check across a hierarchy has nothing to join.
 
 ## Building and testing
 
 The test command is `make check`, which CI runs. It checks the model's cases, runs the five unit
-benches against the model and the memory test entry testbench, the sign-off command's function
+benches against the model and the two extra testbenches (memory test entries in a burst, coefficient accesses in pauses), the sign-off command's function
 checks (lock, design description, testbench, coverage and mutants), the flow through placement with
 the floorplan check and the early sign-off run, the equivalence proof of the placed netlist against
 the RTL and the four-state reset check, and ends with a count of passed and failed checks.
@@ -118,7 +120,7 @@ the RTL and the four-state reset check, and ends with a count of passed and fail
 | `make check` | everything CI runs |
 | `make bench`, `make bench-NAME` | the top-level testbench, all runs of the sign-off's list or one |
 | `make bench-rds` | the RDS run, with its case written from the model into build/ |
-| `make bench-extra` | memory test entered in the middle of a burst, paused and running (tests/extra) |
+| `make bench-extra` | memory test entered in the middle of a burst, paused and running, and coefficient accesses in pauses (tests/extra; `bench-clear` and `bench-pause-coef` run one) |
 | `make unit`, `make unit-NAME`, `make unit-faults` | the unit benches, and each on a planted fault |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | revision A by stage; each stage saves its database and restarts when its inputs change |
 | `make revb` | revision B, the ECO on revision A's final database (eco/) |

@@ -684,10 +684,11 @@ The register bench then found that a gate closed during a reset that is low from
 the loop settings unknown in simulation, which is why gates in front of registers with an
 asynchronous reset open in reset (doc/design_review.rst, G8).
 
-Not run: a sequential equivalence check of the 1.1 RTL against release 1.0.1's, which would
-show the gated registers equal to the old ones cycle by cycle. A coefficient access during a
-pause, whose effect doc/interface.rst now states, is run by its own testbench (Coefficient
-accesses in a pause, below).
+Not run: a formal sequential equivalence check of the 1.1 RTL against release 1.0.1's. A
+lockstep testbench compares the two RTLs at every port in every cycle under random traffic
+instead (Lockstep against release 1.0.1, below), which shows equality only for the runs it makes.
+A coefficient access during a pause, whose effect doc/interface.rst now states, is run by its own
+testbench (Coefficient accesses in a pause, below).
 
 The sign-off's mutants check, drawn from the 1.1 RTL, catches 25 of 30 mutants over all modules
 against a bar of 26, and 15 of 20 in control logic (run 037). Survivors 0 (a station bit of
@@ -832,4 +833,78 @@ It was run on scratch copies of the RTL with a planted fault, and failed on each
      - unit clock count (2,270 edges for 73 access cycles)
    * - a write of CONTROL never clears RUN
      - the datapath does not stop, STATUS reads 0x401
+
+Lockstep against release 1.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clock gating must leave every port as it was, so tests/lockstep/fmd_lockstep_tb.sv (``make
+lockstep``, in ``make check`` and ``make signoff``) runs the RTL beside the RTL of release 1.0.1
+and compares ``reg_ack``, ``reg_rdata``, ``out_valid``, ``out_data``, ``bist_rdata`` and
+``scan_out`` 0.5 ns after every rising edge of each of the three clocks. tests/lockstep/reference.sh
+writes the old RTL from commit 7dec15a with every module renamed, and fails if git or the commit
+is missing, or if a module keeps its name. Both copies start from random register and memory
+values of their own, and comparison starts while all three resets are still low, so every port is
+compared in every cycle from then on.
+
+The stimulus is drawn from a seed. After the workload case's setup, with some gains and thresholds
+at random, run phases alternate with pauses, memory test sessions (one of them cut by a core
+reset, and ``bist_en`` pulses that land in a clear sequence), and each of the three resets at a
+random time, often in the middle of a register access. Throughout, the front end changes between
+steady, gapped, jittered and quiet feeds and 24-sample bursts that fill the FIFO, the receiver
+between full, random and no ready, and the host makes random accesses to every register,
+coefficient and station entry, unmapped addresses included, with the memory test port driven at
+random while ``bist_en`` is low. Each seed runs about 2.5 ms of simulated time in 7 to 10 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 16 18 16 24
+
+   * - Seed
+     - Core cycles compared
+     - Output words
+     - Register accesses
+     - Memory test entries
+     - Pauses, core/front-end/register resets
+   * - 1
+     - 378,616
+     - 2,271
+     - 5,599
+     - 14
+     - 9, 11/6/6
+   * - 2
+     - 375,205
+     - 1,946
+     - 5,639
+     - 15
+     - 8, 12/5/8
+   * - 3
+     - 336,895
+     - 1,950
+     - 5,043
+     - 12
+     - 7, 12/8/5
+
+No port differed on seeds 1 to 3 of ``make lockstep``, nor on seeds 4 to 15 run by hand.
+``make lockstep-test`` builds the bench on a copy of the RTL whose output FIFO entry 5 is clocked
+in every cycle, and passes only if the bench then fails with a port mismatch (``out_data`` at
+96,781.55 ns on seed 1). Of six other gates held open by hand, four failed the bench. The other
+two (``u_gate_update`` of the discriminator loop and ``u_gate_seed`` of the pilot loop) load a value
+on the same edge at which its only reader takes the old one, so they change nothing.
+
+A memory test read of a coefficient or transform word compares the simulator's start values until
+a write has reached the word, because those SRAMs are never cleared, so the bench reads such a
+word only after a memory test write to it. RDS words need about 44 ms of signal, so the random
+runs give none. ``make lockstep-rds`` feeds the RDS run's case once, with no resets, pauses or
+memory tests, and passes: 66.8 ms simulated in 212 s (run of 2026-12-21), 160,006 words of which 22 are RDS, as
+the model gives. It is not in ``make check``. Scan (``test_mode`` and ``scan_en`` are held low),
+the saturation of BURST_CYCLES and DROP_COUNT, and collisions that need one exact cycle are not
+reached, the last only by chance.
+
+The bench found one gap in doc/interface.rst, Front-end interface. The specification says that
+the block is built for 12.8 MS/s on average and that a sample arriving at a full FIFO is lost,
+but it gives no limit on the average rate. A first version of the bench fed one sample in every
+``clk_fe`` cycle, and at 176.6 us the transform's assertion (a frame arrives only after the
+previous transform is done) failed, so a sustained stream above 12.8 MS/s runs frames into the
+transform rather than losing samples at the FIFO. The bench keeps to the nominal rate over each
+frame, apart from the 24-sample bursts above, and the gap stays open.
 

@@ -33,6 +33,8 @@ step "stereo decoder unit bench" make unit-stereo
 step "RDS decoder unit bench, block sync and blocks" make unit-rds
 step "control unit benches (fifo, regs, bist, macros, out)" make unit-control
 step "memory test entered in a burst, and coefficient accesses in pauses" make bench-extra
+step "lockstep comparison with the RTL of release 1.0.1" make lockstep
+step "lockstep comparison fails on a planted fault" make lockstep-test
 step "sign-off function checks (testbench, coverage, mutants)" signoff_function
 step "flow through placement, floorplan check, early sign-off" make ci
 step "equivalence of the placed netlist with the RTL" make equiv

@@ -1,0 +1,118 @@
+# Lockstep bench: the RTL against release 1.0.1 from git, built and run in Verilator
+
+LOCKSTEP_DIR := build/lockstep
+LOCKSTEP_COMMIT := 7dec15a
+LOCKSTEP_SEEDS := 1 2 3
+LOCKSTEP_EXTRA_STEPS := 30
+LOCKSTEP_REF_LIST := $(LOCKSTEP_DIR)/ref/files.f
+LOCKSTEP_BIN := $(LOCKSTEP_DIR)/obj/fmd_lockstep_tb
+LOCKSTEP_FAULT_DIR := $(LOCKSTEP_DIR)/fault
+LOCKSTEP_FAULT_BIN := $(LOCKSTEP_FAULT_DIR)/obj/fmd_lockstep_tb
+LOCKSTEP_FAULT_SEED := 1
+
+LOCKSTEP_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+LOCKSTEP_RTL := rtl/fmd_pkg.sv $(filter-out rtl/fmd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+LOCKSTEP_MODELS := sim/sg13g2_slgcp_1.sv \
+  $(LOCKSTEP_SRAM)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
+  $(LOCKSTEP_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+  $(LOCKSTEP_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(LOCKSTEP_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(LOCKSTEP_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(LOCKSTEP_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+LOCKSTEP_TB := tb/fmd_tb_pkg.sv tests/lockstep/fmd_lockstep_tb.sv
+
+.PHONY: lockstep lockstep-build lockstep-test lockstep-rds lockstep-reference
+
+# The reference is written again on every run, so that a missing git or commit fails the
+# check. Its files are replaced only when they change, so the binary is not rebuilt for nothing.
+lockstep-reference:
+
+$(LOCKSTEP_REF_LIST): lockstep-reference
+	tests/lockstep/reference.sh $(LOCKSTEP_DIR)/ref $(LOCKSTEP_COMMIT)
+
+# Two copies of the design share the SRAM and gating cell models. MODDUP is an error, because
+# a module left with its name would silently stand for both copies.
+# $(1) folder, $(2) RTL under test
+define LOCKSTEP_VERILATE
+	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
+	mkdir -p $(1)
+	verilator --binary --timing --assert --timescale 1ns/1ps +define+FUNCTIONAL \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -Werror-MODDUP \
+	  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+	  -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  --top-module fmd_lockstep_tb --Mdir $(1)/obj -o fmd_lockstep_tb \
+	  $(2) -f $(LOCKSTEP_REF_LIST) $(LOCKSTEP_MODELS) $(LOCKSTEP_TB) > $(1)/build.log 2>&1 \
+	  || { grep -E '^%Error' $(1)/build.log | head -n 20; exit 1; }
+endef
+
+# One run, set by the shell variables bin, seed, args and log. Both copies start from random
+# register and memory values of their own. It passes when its last line before the
+# simulator's own report is BENCH PASS and the log holds no failure, error or failed assertion.
+LOCKSTEP_RUN = start=$$(date +%s.%N); \
+  $$bin +seed=$$seed $$args +verilator+seed+$$seed +verilator+rand+reset+2 > $$log 2>&1; \
+  status=$$?; seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
+  if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] \
+    && ! grep -qE 'BENCH FAIL|%Error|Assertion failed|\$$error' $$log; then \
+    passed=1; else passed=0; fi
+
+lockstep-build: $(LOCKSTEP_BIN)
+
+$(LOCKSTEP_BIN): $(LOCKSTEP_RTL) $(LOCKSTEP_REF_LIST) $(LOCKSTEP_TB) $(LOCKSTEP_MODELS)
+	$(call LOCKSTEP_VERILATE,$(LOCKSTEP_DIR),$(LOCKSTEP_RTL))
+
+lockstep: $(LOCKSTEP_BIN)
+	@failed=""; bin=$(LOCKSTEP_BIN); args="+extra_steps=$(LOCKSTEP_EXTRA_STEPS)"; \
+	for seed in $(LOCKSTEP_SEEDS); do \
+	  log=$(LOCKSTEP_DIR)/seed$$seed.log; $(LOCKSTEP_RUN); \
+	  grep -E '^(seed [0-9]+:|cycles|output|register|memory|pauses)' $$log | sed 's/^/  /'; \
+	  if [ $$passed -eq 1 ]; then echo "lockstep seed $$seed: PASS ($$seconds s)"; \
+	  else grep -E 'BENCH FAIL|%Error|Assertion' $$log | head -n 5; \
+	    echo "lockstep seed $$seed: FAIL ($$seconds s, log in $$log)"; failed="$$failed $$seed"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "lockstep: FAIL (seeds$$failed )"; exit 1; fi; \
+	echo "lockstep: PASS"
+
+# The bench must fail on a copy of the RTL in which the clock gate of output FIFO entry 5 is
+# stuck open. That entry then takes every new word while it waits, which shows when the
+# receiver holds words back. The copy is checked to differ from rtl/ before it is built.
+LOCKSTEP_FAULT_RTL = $(patsubst rtl/%,$(LOCKSTEP_FAULT_DIR)/rtl/%,$(LOCKSTEP_RTL))
+
+$(LOCKSTEP_FAULT_DIR)/rtl/fmd_pkg.sv: $(LOCKSTEP_RTL)
+	rm -rf $(LOCKSTEP_FAULT_DIR)/rtl
+	mkdir -p $(LOCKSTEP_FAULT_DIR)/rtl
+	cp $(LOCKSTEP_RTL) $(LOCKSTEP_FAULT_DIR)/rtl/
+	sed -i 's/\.enable(entry_write\[e\])/.enable(entry_write[e] | (e == 5))/' $(LOCKSTEP_FAULT_DIR)/rtl/fmd_out.sv
+	@if cmp -s rtl/fmd_out.sv $(LOCKSTEP_FAULT_DIR)/rtl/fmd_out.sv; then \
+	  echo "lockstep-test: the fault edit no longer matches rtl/fmd_out.sv"; rm -rf $(LOCKSTEP_FAULT_DIR)/rtl; exit 1; fi
+	diff rtl/fmd_out.sv $(LOCKSTEP_FAULT_DIR)/rtl/fmd_out.sv || true
+
+$(LOCKSTEP_FAULT_BIN): $(LOCKSTEP_FAULT_DIR)/rtl/fmd_pkg.sv $(LOCKSTEP_REF_LIST) $(LOCKSTEP_TB) $(LOCKSTEP_MODELS)
+	$(call LOCKSTEP_VERILATE,$(LOCKSTEP_FAULT_DIR),$(LOCKSTEP_FAULT_RTL))
+
+lockstep-test: $(LOCKSTEP_FAULT_BIN)
+	@bin=$(LOCKSTEP_FAULT_BIN); seed=$(LOCKSTEP_FAULT_SEED); args="+extra_steps=$(LOCKSTEP_EXTRA_STEPS)"; \
+	log=$(LOCKSTEP_FAULT_DIR)/seed$$seed.log; \
+	$(LOCKSTEP_RUN); \
+	if [ $$passed -eq 1 ]; then \
+	  echo "lockstep-test: FAIL, the bench passed with the planted fault ($$seconds s, log in $$log)"; exit 1; \
+	elif grep -q 'differs, release 1.1' $$log; then \
+	  grep -m 3 'differs, release 1.1' $$log; \
+	  echo "lockstep-test: PASS, the bench failed on the planted fault ($$seconds s)"; \
+	else \
+	  grep -E 'BENCH FAIL|%Error|Assertion' $$log | head -n 5; \
+	  echo "lockstep-test: FAIL, the bench failed with no port mismatch ($$seconds s, log in $$log)"; exit 1; \
+	fi
+
+# RDS words and block sync need about 44 ms of a coherent signal, far beyond the random runs.
+# lockstep-rds therefore feeds the model's RDS case (written by the rule of make bench-rds) once,
+# at its nominal rate with full ready and register reads alone. It takes about four minutes and
+# is not part of lockstep. The bench fails when no RDS word comes out.
+LOCKSTEP_RDS_CASE = $(or $(BENCH_RDS_CASES),build/rds-top/cases)/rds
+
+lockstep-rds: $(LOCKSTEP_BIN) $(LOCKSTEP_RDS_CASE).count.hex
+	@bin=$(LOCKSTEP_BIN); seed=1; args="+stream +case=$(LOCKSTEP_RDS_CASE)"; log=$(LOCKSTEP_DIR)/rds.log; \
+	$(LOCKSTEP_RUN); \
+	grep -E '^(seed [0-9]+:|cycles|output|register)' $$log | sed 's/^/  /'; \
+	if [ $$passed -eq 1 ]; then echo "lockstep-rds: PASS ($$seconds s)"; \
+	else grep -E 'BENCH FAIL|%Error|Assertion' $$log | head -n 5; \
+	  echo "lockstep-rds: FAIL ($$seconds s, log in $$log)"; exit 1; fi

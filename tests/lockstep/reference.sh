@@ -1,0 +1,64 @@
+#!/bin/bash
+# Writes the RTL of release 1.0.1 from git, every module renamed with the prefix ref_
+# Usage: reference.sh OUT [COMMIT]
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+out=${1:?usage: reference.sh OUT [COMMIT]}
+commit=${2:-7dec15a}
+
+fail() {
+  echo "lockstep reference: $*" >&2
+  exit 1
+}
+
+command -v git > /dev/null || fail "git is not installed, the reference RTL cannot be read"
+git rev-parse --git-dir > /dev/null 2>&1 || fail "$(pwd) is not a git checkout"
+git cat-file -e "$commit^{commit}" 2> /dev/null || fail "commit $commit is not in the repository"
+
+mapfile -t files < <(git ls-tree --name-only "$commit" rtl/ | grep '\.sv$')
+[ "${#files[@]}" -gt 0 ] || fail "commit $commit has no rtl/*.sv"
+
+scratch=$(mktemp -d)
+trap 'rm -rf "$scratch"' EXIT
+
+for file in "${files[@]}"; do
+  git show "$commit:$file" > "$scratch/$(basename "$file")" || fail "cannot read $file at $commit"
+done
+
+# every module and package declared at that commit
+mapfile -t names < <(cat "$scratch"/*.sv | sed -nE 's/^[[:space:]]*(module|package)[[:space:]]+([A-Za-z_][A-Za-z0-9_]*).*/\2/p' | sort -u)
+[ "${#names[@]}" -gt 0 ] || fail "no module found in rtl/ at $commit"
+pattern=$(IFS='|'; echo "${names[*]}")
+
+mkdir -p "$scratch/ref"
+for file in "${files[@]}"; do
+  name=$(basename "$file")
+  sed -E "s/\\b($pattern)\\b/ref_\\1/g" "$scratch/$name" > "$scratch/ref/ref_$name"
+done
+
+# A name left over would make Verilator take one copy for both, so it is checked here.
+declared=$(cat "$scratch"/ref/*.sv | sed -nE 's/^[[:space:]]*(module|package)[[:space:]]+([A-Za-z_][A-Za-z0-9_]*).*/\2/p' | sort -u)
+if grep -qv '^ref_' <<< "$declared"; then
+  fail "unrenamed module in the reference: $(grep -v '^ref_' <<< "$declared" | tr '\n' ' ')"
+fi
+if grep -hoE '\b(fmd[A-Za-z0-9_]*)[[:space:]]*(::|#|[[:space:]]u_)' "$scratch"/ref/*.sv | grep -q .; then
+  fail "the reference still refers to a module or package of the current RTL"
+fi
+
+# package first, then the rest in name order; files are replaced only when they change
+mkdir -p "$out"
+{
+  echo "$out/ref_fmd_pkg.sv"
+  for file in "$scratch"/ref/*.sv; do
+    [ "$(basename "$file")" = ref_fmd_pkg.sv ] || echo "$out/$(basename "$file")"
+  done
+} > "$scratch/files.f"
+
+for file in "$scratch"/ref/*.sv "$scratch/files.f"; do
+  cmp -s "$file" "$out/$(basename "$file")" || cp "$file" "$out/$(basename "$file")"
+done
+for file in "$out"/*.sv; do
+  [ -e "$scratch/ref/$(basename "$file")" ] || rm -f "$file"
+done
+echo "lockstep reference: ${#files[@]} files of $commit in $out"

@@ -63,7 +63,8 @@ check included, and the mutants check failed. `signoff run signoff/fmd_revb.toml
 Closed: the specification (doc/), the bit-exact reference model with its cases, the RTL at full
 size with register clock gating, the top-level testbench (ten runs in the sign-off's list,
 bit-exact on the RTL and on the final netlists, and the RDS run beside them), the unit benches
-a testbench of memory test entries in a burst and one of coefficient accesses in pauses, constraints by mode, synthesis, the layout
+a testbench of memory test entries in a burst and one of coefficient accesses in pauses, a
+lockstep testbench against the RTL of release 1.0.1, constraints by mode, synthesis, the layout
 flow from synthesis to GDS with the project's own floorplan, grid, read register placement,
 decoupling fill, clock trunk with leaf clock gates, scan, hold ECO and extraction, revision B by a
 scripted ECO on revision A's routed database, the hand-off views of both revisions with an SDC for
@@ -101,16 +102,22 @@ Open:
 - The slow and fast SPEF of the views are the nominal extraction with capacitance scaled by 1.12
   and 0.88, because the kit's calibrated extraction rules have one corner, as the sign-off
   does (doc/integration.rst).
-- Not run: a sequential equivalence check of the 1.1 RTL against release 1.0.1's
-  (doc/verification.rst); the gates' enable logic is not observed by a scan test, since
-  `test_mode` holds every gate open (doc/scan.rst).
+- doc/interface.rst, Front-end interface, gives the 12.8 MS/s rate as an average but no limit
+  on it. A stream held above that rate runs frames into the transform (its assertion fails)
+  instead of losing samples at the full FIFO. The receiver's front end delivers 12.8 MS/s, and the
+  testbench's 24-sample burst at the full FIFO passes, so the gap in the specification stays open
+  (doc/verification.rst, Lockstep against release 1.0.1).
+- Not run: a formal sequential equivalence check of the 1.1 RTL against release 1.0.1's. A
+  lockstep testbench (`make lockstep`) compares the two at every port in every cycle under random
+  traffic instead, and found no difference on 15 seeds. The gates' enable logic is not observed
+  by a scan test, since `test_mode` holds every gate open (doc/scan.rst).
 
 The block is one level, so the flat timing check across a hierarchy has nothing to join.
 
 ## Building and testing
 
 The test command is `make check`, which CI runs. It checks the model's cases, runs the five unit
-benches against the model and the two extra testbenches (memory test entries in a burst, coefficient accesses in pauses), the sign-off command's function
+benches against the model, the two extra testbenches (memory test entries in a burst, coefficient accesses in pauses), the lockstep comparison with the RTL of release 1.0.1 and its planted fault, the sign-off command's function
 checks (lock, design description, testbench, coverage and mutants), the flow through placement with
 the floorplan check and the early sign-off run, the equivalence proof of the placed netlist against
 the RTL and the four-state reset check, and ends with a count of passed and failed checks.
@@ -121,6 +128,7 @@ the RTL and the four-state reset check, and ends with a count of passed and fail
 | `make bench`, `make bench-NAME` | the top-level testbench, all runs of the sign-off's list or one |
 | `make bench-rds` | the RDS run, with its case written from the model into build/ |
 | `make bench-extra` | memory test entered in the middle of a burst, paused and running, and coefficient accesses in pauses (tests/extra; `bench-clear` and `bench-pause-coef` run one) |
+| `make lockstep`, `lockstep-test`, `lockstep-rds` | the RTL beside release 1.0.1's (from git, commit 7dec15a), every port compared in every cycle: three random seeds, the same on a planted fault, and the RDS run's case (about 4 minutes) |
 | `make unit`, `make unit-NAME`, `make unit-faults` | the unit benches, and each on a planted fault |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | revision A by stage; each stage saves its database and restarts when its inputs change |
 | `make revb` | revision B, the ECO on revision A's final database (eco/) |
@@ -132,7 +140,7 @@ the RTL and the four-state reset check, and ends with a count of passed and fail
 | `python3 model/make_cases.py` | regenerates tests/cases from the model |
 
 The project needs the `signoff` command, which is the sign-off, OpenROAD-flow-scripts in
-`$FLOW_HOME`, OpenROAD, the IHP SG13G2 PDK in `$PDK_ROOT`, KLayout, Verilator, Yosys (for the
+`$FLOW_HOME`, OpenROAD, the IHP SG13G2 PDK in `$PDK_ROOT`, KLayout, Verilator, git with the repository's history (for the lockstep testbench), Yosys (for the
 proofs of gate copies in the equivalence checks) and Python 3 with NumPy. The tools that run synthesis, layout, simulation and equivalence, with their versions and
 the step each runs, are listed in [tools/README.rst](tools/README.rst). The decoupling report
 also needs ngspice with the kit's models.

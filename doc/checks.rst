@@ -198,17 +198,25 @@ the check. ``scripts/check_views.py`` fails a revision's folder on any of these.
   corner (1.08, 1.20 and 1.32 V), a clock pin is missing or not marked as a clock, or the
   ``out_data`` bus lacks a bit or a bit has no timing arc. The voltage catches a model written
   in a session that had another corner loaded.
+* The clock-to-output of ``out_valid``, ``out_data[0]``, ``reg_ack`` or ``bist_rdata[0]`` (the
+  first entry of its first rise table) does not fall from the slow model to the typical one and
+  from the typical to the fast one. A model written with several corners loaded carries the slow
+  delays whatever its header says, and a fast model with slow clock-to-output would hide hold
+  misses at the top.
 * A SPEF file has no ``*DESIGN "fmd"`` header or no net.
 * A mode's SDC of a corner has no ``create_clock`` for one of the three clocks, no port delay
   with a reference pin on one of them, or a reference pin on a register that is no instance of
   the netlist.
 
 ``make views-check-test`` takes the first revision's folder, which must pass, and breaks a copy
-of it in ten ways, one at a time: a Liberty file removed, a SPEF file emptied, ``out_data``
+of it in eleven ways, one at a time: a Liberty file removed, a SPEF file emptied, ``out_data``
 renamed in the slow model, ``clk_fe`` renamed in the typical model, the pin ``out_data[7]``
 taken out of the LEF, the fast model's voltage set to the slow corner's, the fast functional SDC
 removed, ``clk_reg``'s clock taken out of the typical shift SDC, the reference pins stripped from
-the slow functional SDC, and a reference register of the fast shift SDC renamed. The copies link to
+the slow functional SDC, a reference register of the fast shift SDC renamed, and the slow
+model copied in as the fast one under the fast corner's name and voltage. On the views of run
+039 the first entry for ``out_valid`` is 2.673, 1.711 and 1.185 ns at slow, typical and fast in
+revision A, and 3.087, 1.946 and 1.317 ns in revision B. The copies link to
 the unchanged views, so the test takes a few seconds. It passes only if every broken copy fails
 for the reason expected.
 

@@ -13,6 +13,8 @@ MODES = ["func", "shift"]
 CLOCKS = ["clk_core", "clk_fe", "clk_reg"]
 BUS = "out_data"
 BUS_WIDTH = 40
+# outputs whose clock-to-output must fall from the slow corner to the fast one
+ORDERED_OUTPUTS = ["out_valid", "out_data[0]", "reg_ack", "bist_rdata[0]"]
 VIEWS = (["fmd.gds", "fmd.lef", "fmd.v"]
          + [f"fmd_{corner}.lib" for corner in CORNERS]
          + [f"fmd_{corner}.spef" for corner in CORNERS]
@@ -113,6 +115,20 @@ def liberty(path):
     return library, voltage, pins, buses
 
 
+def clock_to_output(path, pin):
+    """First entry of the first cell_rise table of an output pin, in ns, or None."""
+    with open(path) as handle:
+        text = handle.read()
+    start = re.search(r'pin\(\s*"?%s"?\s*\)\s*\{' % re.escape(pin), text)
+    if not start:
+        return None
+    table = re.compile(r'cell_rise\s*\([^)]*\)\s*\{\s*values\s*\(\s*"\s*([-0-9.eE+]+)').search(text, start.end())
+    following = re.compile(r'\bpin\s*\(').search(text, start.end())
+    if not table or (following and following.start() < table.start()):
+        return None
+    return float(table.group(1))
+
+
 def spef_ok(path):
     design = d_net = False
     with open(path, errors="replace") as handle:
@@ -187,6 +203,20 @@ def check(folder):
                     faults.append(f"{name}: bus {BUS} lacks {bit}")
                 elif pins[bit]["arcs"] == 0:
                     faults.append(f"{name}: {bit} has no timing arc")
+
+    # A view written with several corners loaded carries the slow delays under any header, so
+    # every output's clock-to-output must fall from slow to typical to fast.
+    order = [corner for corner in ("slow", "typ", "fast") if present(f"fmd_{corner}.lib")]
+    if len(order) > 1:
+        for pin in ORDERED_OUTPUTS:
+            delays = {corner: clock_to_output(os.path.join(folder, f"fmd_{corner}.lib"), pin) for corner in order}
+            for corner, delay in delays.items():
+                if delay is None:
+                    faults.append(f"fmd_{corner}.lib: no clock-to-output table for {pin}")
+            for slower, faster in zip(order, order[1:]):
+                if delays[slower] is not None and delays[faster] is not None and delays[faster] >= delays[slower]:
+                    faults.append(f"fmd_{faster}.lib: clock-to-output of {pin} not below the {slower} corner's "
+                                  f"({delays[faster]:.3f} against {delays[slower]:.3f} ns)")
 
     for corner in CORNERS:
         name = f"fmd_{corner}.spef"
@@ -273,7 +303,20 @@ def self_test(good, scratch):
         ("fmd_fast.lib written at the slow corner",
          lambda f: edit(f, "fmd_fast.lib", r"nom_voltage : [0-9.]+;", "nom_voltage : 1.08;", 1),
          "fmd_fast.lib: nominal voltage 1.08, not 1.32 V of the fast corner"),
+        ("fmd_fast.lib with the slow corner's delays under the fast header",
+         lambda f: slow_delays_as_fast(f),
+         "fmd_fast.lib: clock-to-output of out_valid not below the typ corner's"),
     ]
+
+    def slow_delays_as_fast(folder):
+        with open(os.path.join(folder, "fmd_slow.lib")) as handle:
+            text = handle.read()
+        text = re.sub(r"library\s*\(\s*fmd_slow\s*\)", "library (fmd_fast)", text, count=1)
+        text = re.sub(r"nom_voltage : [0-9.]+;", "nom_voltage : 1.32;", text, count=1)
+        os.remove(os.path.join(folder, "fmd_fast.lib"))
+        with open(os.path.join(folder, "fmd_fast.lib"), "w") as handle:
+            handle.write(text)
+
     failed = 0
     for label, breaking, expected in cases:
         folder = tempfile.mkdtemp(prefix="case-", dir=scratch)
@@ -281,7 +324,7 @@ def self_test(good, scratch):
             os.symlink(os.path.abspath(os.path.join(good, name)), os.path.join(folder, name))
         breaking(folder)
         faults = check(folder)
-        if expected in faults:
+        if any(fault.startswith(expected) for fault in faults):
             print(f"fails as it must, {label}: {expected}")
         else:
             failed += 1

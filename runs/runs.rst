@@ -394,3 +394,23 @@ out). The commit is the one whose RTL was built.
      - 0 (router), 0 (decks)
      - 1.200
      - 67,655
+   * - `039 <039-checks-after-1.1.rst>`_, revision A of release 1.1, lockstep and pause testbenches
+     - 06b275d (flow 6d5fba3)
+     - GDS, full sign-off, OPEN, mutants alone
+     - +0.411
+     - 0
+     - +0.029
+     - 45 edges
+     - 0 (router), 0 (decks)
+     - 1.200
+     - 67,613
+   * - `039 <039-checks-after-1.1.rst>`_, revision B by ECO on it
+     - 06b275d (flow 6d5fba3)
+     - GDS, full sign-off, OPEN, mutants alone
+     - +0.372
+     - 0
+     - +0.029
+     - 45 edges
+     - 0 (router), 0 (decks)
+     - 1.200
+     - 67,655

@@ -21,18 +21,21 @@ and reload their registers only with an access, and the gates are the clock tree
 (doc/plan.rst, Clock gating; runs 035 to 038). The RTL was changed for this alone and is frozen
 again at 06b275d. The figures below are those of run 038, `make signoff SIGNOFF_FLAGS=--record`
 in a clean checkout of commit 589cbbd, whose sign-off wrote runs/signoff.csv. Its layouts are
-byte for byte those of run 037 (commit 8f821ff). Later commits change records, documents and the
-order of the two sign-off runs in `make signoff` only.
+byte for byte those of run 037 (commit 8f821ff). Run 039, `make signoff` in a clean checkout of
+commit 6d5fba3, gave the same layouts byte for byte and the same figures (both record checks
+passed) with two more own checks, a lockstep comparison with the RTL of release 1.0.1 and a
+testbench of coefficient accesses in pauses. Later commits change checks, records and documents
+only.
 
 The workload power is 46.63 mW in revision A and 46.63 mW in revision B against the goal of 65.0 mW
-(81.79 mW in 1.0.1). Both sign-offs end open on one item alone: `SIGNOFF OPEN fmd` with 28 checks
-passed and `SIGNOFF OPEN fmd_revb` with 29 passed, the power goal included, and the mutants check
-open in both. It misses its bar on the 1.1 RTL by one mutant (25 of 30 caught, 26 needed), which
+(81.79 mW in 1.0.1). Both sign-offs end open on one item alone: in run 038 `SIGNOFF OPEN fmd` with 28 checks
+passed and `SIGNOFF OPEN fmd_revb` with 29 passed, and in run 039, with the record check run
+against them, 29 and 30, the power goal included and the mutants check open in both. It misses its bar on the 1.1 RTL by one mutant (25 of 30 caught, 26 needed), which
 stays in tb/pending. The release runs, in which nothing may be open, therefore fail: `signoff run
 signoff/fmd.toml --release` in the same checkout ends `SIGNOFF FAIL fmd` with 29 passed, the record
 check included, and the mutants check failed. `signoff run signoff/fmd_revb.toml --release` ends
 `SIGNOFF FAIL fmd_revb` with 30 passed, on the mutants check alone as well. Every own check of
-`make signoff` passes.
+`make signoff` passes in both runs.
 
 | Target (specification) | Limit | Revision A | Revision B | Where |
 |---|---|---|---|---|

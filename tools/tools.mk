@@ -5,6 +5,10 @@ PNR_EXE ?= /usr/local/bin/laypnr
 SIM_EXE ?= poppy
 EQUIV_EXE ?= eqcheck
 
+# The testbenches are built by the simulator's compiling front end, which takes Verilator's
+# options, so that they run as the sign-off's own testbench check runs them.
+export BENCH_SIM ?= $(SIM_EXE) verilate
+
 # synthesis
 $(SYNTH_DIR)/fmd.v: $(RTL) constraints/fmd_flow.sdc tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)

@@ -62,7 +62,7 @@ routed one. It runs ``scripts/scan_shift/run.sh`` in these steps:
    error on an open end, a fork, a loop, the wrong output port, a chain on two clocks, or any flop
    that is on no chain. The lengths and the parity of inverters along each chain go to the
    testbench as plusargs.
-#. Verilator builds ``scan_shift_tb.sv`` with the models and the netlist and runs it.
+#. The simulator builds ``scan_shift_tb.sv`` with the models and the netlist and runs it.
 
 The testbench drives the tester clock on all three clock ports, holds the resets inactive and every
 functional input low, and starts every flop from a random value. Each chain gets its own
@@ -118,7 +118,7 @@ What is not checked
 * ATPG and fault coverage. No patterns are generated.
 * Timing. The models have no delays, and shift timing and hold on the chain links belong to the
   static timing run in shift mode.
-* Unknown values. Verilator is a two-state simulator, so flops start from random values instead of
+* Unknown values. The build is two-state, so flops start from random values instead of
   X, and a floating net shows as 0 or 1.
 * Resets through the ports, which stay inactive for the whole test.
 * The SRAMs and their test port, which are black boxes here.

@@ -27,7 +27,7 @@ Bench structure
    * - tb/fmd_tb_pkg.sv
      - Strict reader for the case files
    * - tb/bench.mk
-     - Build and runs in Verilator, included by the Makefile
+     - Build and runs in the simulator, included by the Makefile
 
 The three clocks run at their nominal periods with different start phases: ``clk_core`` at the
 period given by ``+period_ns`` (7.3 ns), ``clk_fe`` at 19.53125 ns and ``clk_reg`` at 40 ns. Every
@@ -248,7 +248,8 @@ Running
 the time for each, and fails if any run fails. Sign-off runs the same ten, listed in
 design.json. ``make bench-NAME`` runs one. ``make bench-rds`` runs the RDS run, after writing
 its case from the model when that is missing or older than the model. Each run's log is
-build/bench/NAME.log. The build follows sign-off: Verilator with ``--binary --timing``, the RTL
+build/bench/NAME.log. The build follows sign-off, which uses Verilator: the simulator's compiling front end takes the
+same options (``--binary --timing``), the RTL
 files of rtl/ with the package first, the library clock gate model in sim/ and the SRAM models of
 the PDK with ``FUNCTIONAL`` defined. A run passes when its last line before the simulator's report
 is ``BENCH PASS`` and its log holds no ``BENCH FAIL``, error or failed assertion.
@@ -603,7 +604,7 @@ Unit benches
 ------------
 
 Each datapath unit and the control units also have a bench of their own under tests/unit, which
-runs the RTL unit in Verilator and compares it bit for bit with the model: the channelizer at TAPS
+runs the RTL unit in the simulator and compares it bit for bit with the model: the channelizer at TAPS
 4, 6 and 8, the discriminator, the stereo decoder, the RDS decoder and the five control benches
 (fifo, regs, bist, macros and out). ``make check`` runs each bench as a step of its own through
 ``make unit-NAME`` from tests/unit/unit.mk, and ``make unit`` runs all five into build/unit. A

@@ -35,7 +35,7 @@ power-release-check:
 # more) stay out of the trace. The width limit applies to a whole array, and u_out.entry has 640 bits.
 $(POWER_BIN): $(POWER_SOURCE)/commit tests/power/trace.sv
 	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
-	cd $(POWER_SOURCE) && verilator --binary --timing --assert --timescale 1ns/1ps +define+FUNCTIONAL \
+	cd $(POWER_SOURCE) && $(BENCH_SIM) --binary --timing --assert --timescale 1ns/1ps +define+FUNCTIONAL \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
 	  --x-initial unique --x-assign unique --output-groups 3 --output-split-cfuncs 1000 \
 	  --trace --trace-max-array 48 --trace-max-width 2048 \

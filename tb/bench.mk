@@ -1,4 +1,4 @@
-# Top-level testbench, built and run in Verilator as sign-off runs it
+# Top-level testbench, built by the simulator with the options that sign-off gives Verilator
 
 BENCH_DIR := build/bench
 BENCH_BIN := $(BENCH_DIR)/obj/fmd_tb
@@ -23,7 +23,7 @@ bench-build: $(BENCH_BIN)
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) $(BENCH_MODELS)
 	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing --assert --timescale 1ns/1ps +define+FUNCTIONAL \
+	$(BENCH_SIM) --binary --timing --assert --timescale 1ns/1ps +define+FUNCTIONAL \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
 	  --x-initial unique --x-assign unique --output-groups 3 --output-split-cfuncs 1000 \
 	  -j 3 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \

@@ -461,7 +461,7 @@ Assertions
 Unit bench
 ~~~~~~~~~~
 
-``tests/unit/channelizer/run.py`` builds the three units in Verilator with the kit's SRAM models,
+``tests/unit/channelizer/run.py`` builds the three units in the simulator with the kit's SRAM models,
 clears the memories, loads and reads back the coefficients, and runs a sample stream at 12.8 MS/s
 against the 137 MHz clock. The stimulus has five carriers with noise and then full-scale random
 samples. A second case uses random full-scale coefficients, to reach the widths above. The

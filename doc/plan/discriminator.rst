@@ -239,7 +239,7 @@ CORDIC step, tried in the model, gave about 5 dB more in each band.
 Verification
 ~~~~~~~~~~~~
 
-``tests/unit/disc/run.sh`` runs the RTL unit in Verilator (``--binary --timing``) against the
+``tests/unit/disc/run.sh`` runs the RTL unit in the simulator (``--binary --timing``) against the
 model. ``gen.py`` makes the cases with the model: 48 stations with FM tones and multiplexes from
 amplitude 300 to 20,000 and carrier offsets up to 120 kHz, full-scale noise, samples at the
 corners of the 16-bit range, and silence, with fresh restarts at the first burst, in the middle

@@ -398,7 +398,7 @@ at TAPS = 4 with seed 2. The latest station's first block came at 149 ms and 128
 used the quality script's block matching on the RDS decoder's output alone and are not part of
 any script in the repository.
 
-``tests/unit/rds/run.sh`` runs the RTL in Verilator against the model. Four stations (0, 47,
+``tests/unit/rds/run.sh`` runs the RTL in the simulator against the model. Four stations (0, 47,
 21 and 5) take turns for 6,000 bursts each, bursts 54 cycles apart with a random start delay of
 0 to 6 cycles (so ``in_last`` to ``in_last`` can be as short as 48 cycles). Station 0 is mono
 with RDS 5 Hz high, 47 is stereo with RDS in quadrature, 21 is stereo with its pilot flag off for

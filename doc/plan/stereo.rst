@@ -412,7 +412,7 @@ The script fails if a stereo case has no flag after 0.25 s or less than 40 dB of
 mono case raises the flag or leaves the 8000 to 30000 range, or if any SNR is below 40 dB. With
 ``--corrupt`` it swaps the pilot between the stereo and the mono cases, and all six cases fail.
 
-``tests/unit/stereo/run.sh`` runs the RTL in Verilator against the model on 48 stations of eight
+``tests/unit/stereo/run.sh`` runs the RTL in the simulator against the model on 48 stations of eight
 kinds (stereo tones, a pilot 4 Hz off, mono, full-scale noise, the corners of the 16-bit range,
 silence, an overdeviated stereo signal clipped at the MPX range, and RDS in quadrature), with
 fresh bursts at several points. It compares every audio word, every RDS feed sample with its

@@ -2,6 +2,7 @@
 # Bad inputs for the scan shift check, on the netlist of a passing run.sh:
 # broken_chain.sh WORK_DIR
 set -euo pipefail
+: "${BENCH_SIM:?BENCH_SIM is not set (the simulator build command, tools/tools.mk)}"
 
 if [ $# -ne 1 ]; then
   echo "usage: $0 WORK_DIR" >&2
@@ -46,7 +47,7 @@ python3 "$here/break_chain.py" --netlist "$work/fmd.v" --listing "$work/chains.t
 python3 "$here/chains.py" --netlist "$broken/enable.v" "${libs[@]}" --report "$broken/enable.rpt" \
   --plusargs "$broken/enable.args" > "$broken/enable.log" 2>&1 \
   || { echo "scan bad inputs: trace refused the netlist with a tied scan enable"; tail -5 "$broken/enable.log"; exit 1; }
-verilator --binary --timing -j 2 --threads 1 --timescale 1ns/1ps -Wno-LATCH -CFLAGS -O0 \
+$BENCH_SIM --binary --timing -j 2 --threads 1 --timescale 1ns/1ps -Wno-LATCH -CFLAGS -O0 \
   --top-module scan_shift_tb -Mdir "$broken/obj" \
   "$here/scan_shift_tb.sv" "$work/cells.sv" "$broken/enable.v" > "$broken/build.log" 2>&1 \
   || { grep -m 20 -E "%(Error|Warning)" "$broken/build.log"; exit 1; }

@@ -2,6 +2,7 @@
 # Scan shift simulation of a placed or routed DEF: run.sh DEF WORK_DIR, with
 # LAYOUT_TOOL set to the command that runs an OpenROAD Tcl script
 set -euo pipefail
+: "${BENCH_SIM:?BENCH_SIM is not set (the simulator build command, tools/tools.mk)}"
 
 if [ $# -ne 2 ] || [ -z "${LAYOUT_TOOL:-}" ]; then
   echo "usage: LAYOUT_TOOL='TOOL OPTIONS' $0 DEF WORK_DIR" >&2
@@ -32,7 +33,7 @@ python3 "$here/chains.py" --netlist "$work/fmd.v" "${libs[@]}" --report "$work/c
 # Simulation with two threads for the build and one for the run. The C++
 # is compiled without optimization, which saves about half a minute of
 # build, and the run takes under a second either way.
-verilator --binary --timing -j 2 --threads 1 --timescale 1ns/1ps -Wno-LATCH -CFLAGS -O0 \
+$BENCH_SIM --binary --timing -j 2 --threads 1 --timescale 1ns/1ps -Wno-LATCH -CFLAGS -O0 \
   --top-module scan_shift_tb -Mdir "$work/obj" \
   "$here/scan_shift_tb.sv" "$work/cells.sv" "$work/fmd.v" > "$work/build.log" 2>&1 \
   || { grep -m 20 -E "%(Error|Warning)" "$work/build.log"; tail -5 "$work/build.log"; exit 1; }

@@ -1,4 +1,4 @@
-# Extra top-level testbenches, built and run in Verilator as sign-off runs the main one
+# Extra top-level testbenches, built by the simulator as the main one is
 
 EXTRA_PERIOD_NS := 7.3
 
@@ -13,7 +13,7 @@ EXTRA_MODELS := sim/sg13g2_slgcp_1.sv \
   $(EXTRA_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 EXTRA_COMMON_TB := tb/fmd_tb_pkg.sv tb/fmd_tb_host.sv tb/fmd_tb_sink.sv
 
-EXTRA_VERILATOR := verilator --binary --timing --assert --timescale 1ns/1ps +define+FUNCTIONAL \
+EXTRA_BUILD := $(BENCH_SIM) --binary --timing --assert --timescale 1ns/1ps +define+FUNCTIONAL \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
   --x-initial unique --x-assign unique --output-groups 3 --output-split-cfuncs 1000 \
   -j 3 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
@@ -51,7 +51,7 @@ bench-extra-build: $(EXTRA_BIN) $(PAUSE_BIN)
 $(EXTRA_BIN): $(EXTRA_RTL) $(EXTRA_TB) $(EXTRA_MODELS)
 	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
 	mkdir -p $(EXTRA_DIR)
-	$(EXTRA_VERILATOR) --top-module fmd_clear_tb --Mdir $(EXTRA_DIR)/obj -o fmd_clear_tb \
+	$(EXTRA_BUILD) --top-module fmd_clear_tb --Mdir $(EXTRA_DIR)/obj -o fmd_clear_tb \
 	  $(EXTRA_RTL) $(EXTRA_MODELS) $(EXTRA_TB) > $(EXTRA_DIR)/build.log 2>&1 \
 	  || { grep -E '^%Error' $(EXTRA_DIR)/build.log | head -n 20; exit 1; }
 
@@ -59,7 +59,7 @@ $(PAUSE_BIN): $(PAUSE_RTL) $(PAUSE_TB) $(EXTRA_MODELS)
 	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
 	@test -f $(PAUSE_RTL_DIR)/fmd.sv || { echo "no fmd.sv in $(PAUSE_RTL_DIR)"; exit 1; }
 	mkdir -p $(PAUSE_DIR)
-	$(EXTRA_VERILATOR) --top-module fmd_pause_coef_tb --Mdir $(PAUSE_DIR)/obj -o fmd_pause_coef_tb \
+	$(EXTRA_BUILD) --top-module fmd_pause_coef_tb --Mdir $(PAUSE_DIR)/obj -o fmd_pause_coef_tb \
 	  $(PAUSE_RTL) $(EXTRA_MODELS) $(PAUSE_TB) > $(PAUSE_DIR)/build.log 2>&1 \
 	  || { grep -E '^%Error' $(PAUSE_DIR)/build.log | head -n 20; exit 1; }
 

@@ -1,4 +1,4 @@
-# Lockstep bench: the RTL against release 1.0.1 from git, built and run in Verilator
+# Lockstep bench: the RTL against release 1.0.1 from git, built by the simulator as the testbench is
 
 LOCKSTEP_DIR := build/lockstep
 LOCKSTEP_COMMIT := 7dec15a
@@ -33,10 +33,10 @@ $(LOCKSTEP_REF_LIST): lockstep-reference
 # Two copies of the design share the SRAM and gating cell models. MODDUP is an error, because
 # a module left with its name would silently stand for both copies.
 # $(1) folder, $(2) RTL under test
-define LOCKSTEP_VERILATE
+define LOCKSTEP_BUILD
 	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
 	mkdir -p $(1)
-	verilator --binary --timing --assert --timescale 1ns/1ps +define+FUNCTIONAL \
+	$(BENCH_SIM) --binary --timing --assert --timescale 1ns/1ps +define+FUNCTIONAL \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -Werror-MODDUP \
 	  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
 	  -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
@@ -58,7 +58,7 @@ LOCKSTEP_RUN = start=$$(date +%s.%N); \
 lockstep-build: $(LOCKSTEP_BIN)
 
 $(LOCKSTEP_BIN): $(LOCKSTEP_RTL) $(LOCKSTEP_REF_LIST) $(LOCKSTEP_TB) $(LOCKSTEP_MODELS)
-	$(call LOCKSTEP_VERILATE,$(LOCKSTEP_DIR),$(LOCKSTEP_RTL))
+	$(call LOCKSTEP_BUILD,$(LOCKSTEP_DIR),$(LOCKSTEP_RTL))
 
 lockstep: $(LOCKSTEP_BIN)
 	@failed=""; bin=$(LOCKSTEP_BIN); args="+extra_steps=$(LOCKSTEP_EXTRA_STEPS)"; \
@@ -87,7 +87,7 @@ $(LOCKSTEP_FAULT_DIR)/rtl/fmd_pkg.sv: $(LOCKSTEP_RTL)
 	diff rtl/fmd_out.sv $(LOCKSTEP_FAULT_DIR)/rtl/fmd_out.sv || true
 
 $(LOCKSTEP_FAULT_BIN): $(LOCKSTEP_FAULT_DIR)/rtl/fmd_pkg.sv $(LOCKSTEP_REF_LIST) $(LOCKSTEP_TB) $(LOCKSTEP_MODELS)
-	$(call LOCKSTEP_VERILATE,$(LOCKSTEP_FAULT_DIR),$(LOCKSTEP_FAULT_RTL))
+	$(call LOCKSTEP_BUILD,$(LOCKSTEP_FAULT_DIR),$(LOCKSTEP_FAULT_RTL))
 
 lockstep-test: $(LOCKSTEP_FAULT_BIN)
 	@bin=$(LOCKSTEP_FAULT_BIN); seed=$(LOCKSTEP_FAULT_SEED); args="+extra_steps=$(LOCKSTEP_EXTRA_STEPS)"; \

@@ -37,7 +37,7 @@ for file in "${files[@]}"; do
   sed -E "s/\\b($pattern)\\b/ref_\\1/g" "$scratch/$name" > "$scratch/ref/ref_$name"
 done
 
-# A name left over would make Verilator take one copy for both, so it is checked here.
+# A name left over would make the simulator take one copy for both, so it is checked here.
 declared=$(cat "$scratch"/ref/*.sv | sed -nE 's/^[[:space:]]*(module|package)[[:space:]]+([A-Za-z_][A-Za-z0-9_]*).*/\2/p' | sort -u)
 if grep -qv '^ref_' <<< "$declared"; then
   fail "unrenamed module in the reference: $(grep -v '^ref_' <<< "$declared" | tr '\n' ' ')"

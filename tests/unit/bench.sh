@@ -15,7 +15,8 @@ fail() {
 }
 
 # tools and inputs
-for tool in verilator python3 timeout realpath; do
+[ -n "${BENCH_SIM:-}" ] || fail "BENCH_SIM is not set (the simulator build command, tools/tools.mk)"
+for tool in "${BENCH_SIM%% *}" python3 timeout realpath; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"

@@ -44,13 +44,13 @@ plant() {
 }
 
 # path sums rounded at bit 8 instead of bit 9
-plant channelizer fmd_polyphase.sv 476 "s/33'sd512) >>> 10/33'sd256) >>> 10/" "(paths|bins|groups): FAIL"
+plant channelizer fmd_polyphase.sv 478 "s/33'sd512) >>> 10/33'sd256) >>> 10/" "(paths|bins|groups): FAIL"
 
 # MPX rounded at bit 14 instead of bit 15
 plant disc fmd_disc_filter.sv 69 "s/33'sd32768) >>> 16/33'sd16384) >>> 16/" "^MISMATCH"
 
 # audio rounded with bit 4 of the de-emphasis state instead of bit 5
-plant stereo fmd_stereo_audio.sv 122 "s/18'(state_out\[5\])/18'(state_out[4])/" "^MISMATCH"
+plant stereo fmd_stereo_audio.sv 124 "s/18'(state_out\[5\])/18'(state_out[4])/" "^MISMATCH"
 
 # block B expected after block D instead of block A
 plant rds fmd_rds_sync.sv 59 "s/successor = 3'd0/successor = 3'd1/" "^MISMATCH"

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Unit bench of the channelizer: builds tb_chan in Verilator and compares its output with the model."""
+"""Unit bench of the channelizer: builds tb_chan in the simulator and compares its output with the model."""
 
 import argparse
 import os
 import pathlib
+import shlex
 import subprocess
 import sys
 
@@ -66,8 +67,10 @@ def write_hex(path, values, bits):
 
 def build(taps, folder):
     sram_dir = pathlib.Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
-    command = [
-        "verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    if not os.environ.get("BENCH_SIM"):
+        sys.exit("BENCH_SIM is not set (the simulator build command, tools/tools.mk)")
+    command = shlex.split(os.environ["BENCH_SIM"]) + [
+        "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
         "-j", "2", "--threads", "1", "+define+FUNCTIONAL",
         "--top-module", "tb_chan", f"-GTAPS={taps}", "--Mdir", str(folder / "obj"), "-o", "tb_chan",
     ]

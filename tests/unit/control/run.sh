@@ -3,6 +3,7 @@
 # Usage: run.sh [bench ...]. FMD_PKG and FMD_RTL point to another package file or RTL folder,
 # BUILD_DIR to another output folder.
 set -u
+: "${BENCH_SIM:?BENCH_SIM is not set (the simulator build command, tools/tools.mk)}"
 top=$(git -C "$(dirname "$0")" rev-parse --show-toplevel)
 rtl=${FMD_RTL:-$top/rtl}
 here=$top/tests/unit/control
@@ -28,7 +29,7 @@ failed=0
 for bench in $benches; do
   eval "files=\$files_$bench"
   log=$out/tb_$bench.log
-  if ! verilator --binary --timing -j 2 --assert -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
+  if ! $BENCH_SIM --binary --timing -j 2 --assert -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
       --top-module tb_$bench -Mdir "$out/obj_$bench" -o sim \
       "$pkg" $files "$here/tb_$bench.sv" > "$out/build_$bench.log" 2>&1; then
     echo "tb_$bench: build failed, see $out/build_$bench.log"

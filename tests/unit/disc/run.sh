@@ -1,7 +1,8 @@
 #!/bin/bash
-# fmd_disc unit bench: model-made cases, RTL run in Verilator, bit-exact MPX compare
+# fmd_disc unit bench: model-made cases, RTL run in the simulator, bit-exact MPX compare
 # FMD_RTL points to another RTL folder, BUILD_DIR to another output folder.
 set -euo pipefail
+: "${BENCH_SIM:?BENCH_SIM is not set (the simulator build command, tools/tools.mk)}"
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
@@ -18,7 +19,7 @@ python3 "$here/gen.py" --out "$build/gains" --bursts 8 --kp 2 --ki 4 --seed 2
 python3 "$here/gen.py" --out "$build/clear" --bursts 6 --group0 5 --clear-frame 21
 python3 "$here/gen.py" --out "$build/corrupt" --bursts 4 --corrupt
 
-verilator --binary --timing -sv -j 2 --top-module tb_disc -Mdir "$build/obj" -o tb_disc \
+$BENCH_SIM --binary --timing -sv -j 2 --top-module tb_disc -Mdir "$build/obj" -o tb_disc \
   -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
   "$rtl/fmd_pkg.sv" "$rtl/fmd_clock_gate.sv" "$root/sim/sg13g2_slgcp_1.sv" "$rtl/fmd_sram_1p.sv" "$rtl"/fmd_disc*.sv \
   "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \

@@ -2,6 +2,7 @@
 # fmd_rds unit bench against the model, built in BUILD (build/rds by default)
 # FMD_RTL points to another RTL folder. Arguments go to make_vectors.py.
 set -euo pipefail
+: "${BENCH_SIM:?BENCH_SIM is not set (the simulator build command, tools/tools.mk)}"
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 rtl=${FMD_RTL:-$root/rtl}
@@ -13,14 +14,14 @@ mkdir -p "$build"
 python3 "$root/tests/unit/rds/make_vectors.py" --out "$build/vectors" "$@" | tee "$build/vectors.log"
 bursts=$(wc -l < "$build/vectors/expected.hex")
 
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
+$BENCH_SIM --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
   --top-module tb_fmd_rds -Mdir "$build/obj" -o tb_fmd_rds \
   "$rtl/fmd_pkg.sv" "$rtl/fmd_clock_gate.sv" "$root/sim/sg13g2_slgcp_1.sv" "$rtl/fmd_sram_1p.sv" \
   "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$rtl/fmd_rds_sine.sv" "$rtl/fmd_rds_mixer.sv" "$rtl/fmd_rds_sync.sv" \
   "$rtl/fmd_rds_track.sv" "$rtl/fmd_rds.sv" "$root/tests/unit/rds/tb_fmd_rds.sv" \
-  > "$build/verilator.log" 2>&1 || { tail -30 "$build/verilator.log"; exit 1; }
+  > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
 
 "$build/obj/tb_fmd_rds" +stimulus="$build/vectors/stimulus.hex" +expected="$build/vectors/expected.hex" +bursts="$bursts" \
   | tee "$build/sim.log"

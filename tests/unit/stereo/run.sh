@@ -1,7 +1,8 @@
 #!/bin/bash
-# fmd_stereo unit bench: model-made cases, RTL run in Verilator, bit-exact compare
+# fmd_stereo unit bench: model-made cases, RTL run in the simulator, bit-exact compare
 # FMD_RTL points to another RTL folder, BUILD_DIR to another output folder.
 set -euo pipefail
+: "${BENCH_SIM:?BENCH_SIM is not set (the simulator build command, tools/tools.mk)}"
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
@@ -22,7 +23,7 @@ python3 "$here/gen.py" --out "$build/fast" --bursts 300 --kp 0 --ki 4 --threshol
 python3 "$here/gen.py" --out "$build/default" --bursts 120 --seed 2
 python3 "$here/gen.py" --out "$build/corrupt" --bursts 80 --kp 0 --ki 4 --threshold 256 --seed 3 --corrupt
 
-verilator --binary --timing -sv -j 2 --assert --top-module tb_stereo -Mdir "$build/obj" -o tb_stereo \
+$BENCH_SIM --binary --timing -sv -j 2 --assert --top-module tb_stereo -Mdir "$build/obj" -o tb_stereo \
   -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
   "$rtl/fmd_pkg.sv" "$rtl/fmd_clock_gate.sv" "$root/sim/sg13g2_slgcp_1.sv" "$rtl/fmd_sram_1p.sv" "$rtl"/fmd_stereo*.sv \
   "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \

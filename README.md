@@ -143,7 +143,7 @@ the RTL and the four-state reset check, and ends with a count of passed and fail
 | `python3 model/make_cases.py` | regenerates tests/cases from the model |
 
 The project needs the `signoff` command, which is the sign-off, OpenROAD-flow-scripts in
-`$FLOW_HOME`, OpenROAD, the IHP SG13G2 PDK in `$PDK_ROOT`, KLayout, Verilator, git with the repository's history (for the lockstep testbench), Yosys (for the
+`$FLOW_HOME`, OpenROAD, the IHP SG13G2 PDK in `$PDK_ROOT`, KLayout, Verilator (which the sign-off command runs), git with the repository's history (for the lockstep testbench), Yosys (for the
 proofs of gate copies in the equivalence checks) and Python 3 with NumPy. The tools that run synthesis, layout, simulation and equivalence, with their versions and
 the step each runs, are listed in [tools/README.rst](tools/README.rst). The decoupling report
 also needs ngspice with the kit's models.

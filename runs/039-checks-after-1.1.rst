@@ -79,6 +79,16 @@ clock-to-output must now fall from the slow model to the typical and the fast on
 this run's views, it passes for both revisions, and its self-test's new case, a fast model with
 the slow delays under the fast header, fails as it must.
 
+After this run the testbenches, unit benches, scan shift and the power trace were moved from
+Verilator to the project's simulator (commits c3494fa and 3793a75, tools/README.rst). In run
+039's checkout, with this run's layouts, every one of them passed again: the ten testbench runs
+(49 s in all), the five unit benches, both extra benches, the lockstep seeds and its planted
+fault, scan shift of both revisions and its broken chain, and the RDS run (509 s, against 119 s
+before). ``make power-table`` on this run's sign-off gave run 037's power table line for line.
+``make unit-faults`` had not been run since release 1.0.1, and two of its edits no longer matched
+the 1.1 RTL, so it failed with no fault planted for the channelizer and stereo benches. With the
+edits moved to their new lines, each of the five benches fails on its fault again.
+
 Other runs of this session
 --------------------------
 

@@ -87,7 +87,9 @@ fault, scan shift of both revisions and its broken chain, and the RDS run (509 s
 before). ``make power-table`` on this run's sign-off gave run 037's power table line for line.
 ``make unit-faults`` had not been run since release 1.0.1, and two of its edits no longer matched
 the 1.1 RTL, so it failed with no fault planted for the channelizer and stereo benches. With the
-edits moved to their new lines, each of the five benches fails on its fault again.
+edits moved to their new lines, each of the five benches fails on its fault again. A CI dry run
+of 3793a75 (``.ci/run`` in a clean checkout with an empty HOME) then ended 13 passed, 0 failed in
+800 s.
 
 Other runs of this session
 --------------------------

@@ -65,7 +65,7 @@ check included, and the mutants check failed. `signoff run signoff/fmd_revb.toml
 
 Closed: the specification (doc/), the bit-exact reference model with its cases, the RTL at full
 size with register clock gating, the top-level testbench (ten runs in the sign-off's list,
-bit-exact on the RTL and on the final netlists, and the RDS run beside them), the unit benches
+bit-exact on the RTL and on the final netlists, and the RDS run beside them), the unit benches,
 a testbench of memory test entries in a burst and one of coefficient accesses in pauses, a
 lockstep testbench against the RTL of release 1.0.1, constraints by mode, synthesis, the layout
 flow from synthesis to GDS with the project's own floorplan, grid, read register placement,
@@ -73,7 +73,7 @@ decoupling fill, clock trunk with leaf clock gates, scan, hold ECO and extractio
 scripted ECO on revision A's routed database, the hand-off views of both revisions with an SDC for
 each mode and corner (`make views`, read back within 1 ps by `make views-readback`), the power
 analysis by register group (`make power-table`, runs/035 and runs/037), and the project's own
-checks, which all pass in run 038, the equivalence of both final netlists included. The power
+checks, which all pass in runs 038 and 039, the equivalence of both final netlists included. The power
 goal is met in both revisions, and every sign-off check of both passes but the mutants bar.
 
 Open:
@@ -87,9 +87,9 @@ Open:
   saturation value that is never selected, so none of these three shows at the ports
   (doc/verification.rst, Release 1.1). The check replaces such mutants once its proof or its
   set-aside analysis decides them, but on this design both stop at their CPU limit (20 s and
-  16 s a mutant), and a patience of 12 in place of 3 leaves those limits as they are. The testbench is locked and the RTL frozen, and no extra
-  bench counts at a release, so the item stays pending (tb/pending) and both release runs fail on
-  it.
+  16 s a mutant), and a patience of 12 in place of 3 leaves those limits as they are. The
+  testbench is locked and the RTL frozen, and no extra bench counts at a release, so the item
+  stays pending (tb/pending) and both release runs fail on it.
 - The sign-off's sdc check cannot bind revision B's port budgets: under signoff/fmd_revb.toml it
   passes revision A's constraints as well (tried again on the layout of 1.1 with signoff 1.6d, 24
   of 24 items each time), so the entries of signoff/fmd_revb_ports.toml bind nothing over the
@@ -99,7 +99,7 @@ Open:
   the cycle in which it would load a new word, where doc/interface.rst, Output stream, says
   `out_data` holds the last word offered. The word is never transferred. The port has done so
   since release 1.0 and the RTL is frozen for 1.1, so the mismatch stays open
-  (doc/verification.rst, Memory test in a burst).
+  (doc/verification.rst, Memory test in a burst; doc/integration.rst, Known deviations).
 - The first size estimate of 31,000 cells is not reachable at any TAPS. The plan's corrected
   estimate by unit is 68,065 cells as placed (doc/plan.rst, Planned size).
 - The slow and fast SPEF of the views are the nominal extraction with capacitance scaled by 1.12
@@ -109,7 +109,7 @@ Open:
   on it. A stream held above that rate runs frames into the transform (its assertion fails)
   instead of losing samples at the full FIFO. The receiver's front end delivers 12.8 MS/s, and the
   testbench's 24-sample burst at the full FIFO passes, so the gap in the specification stays open
-  (doc/verification.rst, Lockstep against release 1.0.1).
+  (doc/verification.rst, Lockstep against release 1.0.1; doc/integration.rst, Known deviations).
 - Not run: a formal sequential equivalence check of the 1.1 RTL against release 1.0.1's. A
   lockstep testbench (`make lockstep`) compares the two at every port in every cycle under random
   traffic instead, and found no difference on 15 seeds. The gates' enable logic is not observed

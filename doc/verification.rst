@@ -905,7 +905,35 @@ The bench found one gap in doc/interface.rst, Front-end interface. The specifica
 the block is built for 12.8 MS/s on average and that a sample arriving at a full FIFO is lost,
 but it gives no limit on the average rate. A first version of the bench fed one sample in every
 ``clk_fe`` cycle, and at 176.6 us the transform's assertion (a frame arrives only after the
-previous transform is done) failed, so a sustained stream above 12.8 MS/s runs frames into the
-transform rather than losing samples at the FIFO. The bench keeps to the nominal rate over each
-frame, apart from the 24-sample bursts above, and the gap stays open.
+previous transform is done) failed. The bench now keeps to the nominal rate over each frame,
+apart from the 24-sample bursts above.
+
+A scratch testbench, not kept in the repository, then swept the rate on the 1.1 RTL with the
+workload setup, ``clk_core`` at 7.3 ns and samples spread evenly by a phase accumulator on
+``clk_fe``, 256 frames of workload_256 a rate (2026-12-21):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Above 12.8 MS/s
+     - First failure
+     - Output and FIFO
+   * - 0 to 4.0%
+     - none (also over 1,024 frames at 3.5 and 4.0%)
+     - all 1,536 words exact, no sample lost
+   * - 4.1 to 5%
+     - fmd_disc.sv, a group starts while the last one runs, then fmd_stereo.sv
+     - most words wrong, no sample lost
+   * - 10 to 80%
+     - the bin buffer's assertion (fmd_binbuf.sv), with the two above
+     - half the words or fewer, mostly wrong; samples lost from 50%
+   * - 90% and more
+     - the transform's (fmd_xform.sv)
+     - from 100%, no word while samples arrive
+
+At about 4% above the nominal rate a frame lasts about 329 ``clk_core`` cycles, so the
+discriminator's schedule, not the FIFO or the transform, sets the limit. The specification gives
+none, so the gap stays open, and doc/integration.rst, Known deviations, gives the chip team the
+measured bound. The sweep ran at one core period only.
 

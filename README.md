@@ -106,9 +106,11 @@ Open:
   and 0.88, because the kit's calibrated extraction rules have one corner, as the sign-off
   does (doc/integration.rst).
 - doc/interface.rst, Front-end interface, gives the 12.8 MS/s rate as an average but no limit
-  on it. A stream held above that rate runs frames into the transform (its assertion fails)
-  instead of losing samples at the full FIFO. The receiver's front end delivers 12.8 MS/s, and the
-  testbench's 24-sample burst at the full FIFO passes, so the gap in the specification stays open
+  on it. A scratch sweep found every word exact up to 4.0% above that rate, and from 4.1% the
+  discriminator's station groups overlap and most words come out wrong, where a reader of the
+  specification would expect samples to be lost at the full FIFO instead. The receiver's front
+  end delivers 12.8 MS/s, and the testbench's 24-sample burst at the full FIFO passes, so the gap
+  in the specification stays open
   (doc/verification.rst, Lockstep against release 1.0.1; doc/integration.rst, Known deviations).
 - Not run: a formal sequential equivalence check of the 1.1 RTL against release 1.0.1's. A
   lockstep testbench (`make lockstep`) compares the two at every port in every cycle under random

@@ -107,6 +107,10 @@ stays and ``make revb-budgets`` stands in.
 A CI dry run (``.ci/run`` in a clean checkout of 6d5fba3 with an empty HOME) ended 13 passed, 0
 failed in 1,030 s, the two new lockstep steps included.
 
+A scratch rate sweep on the 1.1 RTL, whose testbench is not in the repository, fed the workload
+setup at 0 to 300% above 12.8 MS/s. Every word came out exact up to 4.0% above, and from 4.1% the
+discriminator's station groups overlapped (doc/verification.rst, Lockstep against release 1.0.1).
+
 What stays open
 ---------------
 

@@ -463,11 +463,21 @@ on its load condition, by these rules:
 
 Memory test registers in the SRAM wrappers carry no reset, and the macros must see BIST_EN low
 from the first core reset on. Their gates open on a bus bit, BIST_OPEN, that the sequencer sets
-during memory test (``mem_hold``) and during a core reset. The memory test controls, address and
-write data are shared by both ports of a two-port SRAM and stay. Functionally, port B of the
-two-port wrappers only reads, so its write registers are gone and B_WEN and B_DIN are tied low;
-memory test still writes port B through its BIST pins. Each wrapper's REN and WEN are now
-asserted only in a cycle with an access, as MEN always was.
+during memory test (``mem_hold``) and during a core reset. The memory test address and write
+data are shared by both ports of a two-port SRAM and stay; its read and write enables are
+registered for each port. Functionally, port B of the two-port wrappers only reads, so its write
+registers are gone and B_WEN and B_DIN are tied low; memory test still writes port B through its
+BIST pins.
+
+Each wrapper raises REN and WEN only in a cycle with an access, that is together with MEN, which
+a request gets only while ``mem_hold`` is low. The memory test raises BIST_REN and BIST_WEN only
+on the macro and port that it selects, together with BIST_MEN. The first 1.1 RTL (06b275d) still
+raised REN or WEN without MEN for one cycle when a memory test began in a unit's burst, and gave
+every macro the memory test's BIST_REN and BIST_WEN; the SRAM enable monitor of
+doc/verification.rst found both. No access and no output changes with this. The macros' Liberty
+views charge a clock edge by MEN, WEN and REN, and a memory test edge by BIST_MEN alone, so the
+workload's power does not change either: the one-cycle enables cost about 2.6 pJ at a memory
+test entry.
 
 A wrapper's read register loads one cycle after the macro reads, on a flag registered from
 either access: MEN with REN, or BIST_MEN with BIST_REN. Between reads the macro's output holds,

@@ -63,11 +63,12 @@ module fmd_sram_1p #(
   fmd_clock_gate u_gate_access (.clk(clk_core), .enable(unit_clock_enable & req), .test_mode(test_mode), .gclk(gclk_access));
   fmd_clock_gate u_gate_bist (.clk(clk_core), .enable(unit_clock_enable & bist_bus[BIST_OPEN_BIT]), .test_mode(test_mode), .gclk(gclk_bist));
 
-  // enables
+  // enables: REN and WEN go with MEN, so a request in the cycle in which the hold begins raises
+  // none of them, and the memory test raises them only on the macro that it selects
   always_ff @(posedge clk) begin
     men_q <= req & ~mem_hold;
-    wen_q <= write;
-    ren_q <= req & ~we;
+    wen_q <= write & ~mem_hold;
+    ren_q <= req & ~we & ~mem_hold;
     read_done <= (men_q & ren_q) | (bist_men_q & bist_ren_q);
     bist_read_d1 <= bist_hit & bist_bus[BIST_RE_BIT];
     bist_read_d2 <= bist_read_d1;
@@ -83,8 +84,8 @@ module fmd_sram_1p #(
   always_ff @(posedge gclk_bist) begin
     bist_en_q <= bist_bus[BIST_EN_BIT];
     bist_men_q <= bist_hit & (bist_bus[BIST_WE_BIT] | bist_bus[BIST_RE_BIT]);
-    bist_wen_q <= bist_bus[BIST_WE_BIT];
-    bist_ren_q <= bist_bus[BIST_RE_BIT];
+    bist_wen_q <= bist_hit & bist_bus[BIST_WE_BIT];
+    bist_ren_q <= bist_hit & bist_bus[BIST_RE_BIT];
     bist_addr_q <= bist_bus[BIST_ADDR_LSB +: ADDR_BITS];
   end
 

@@ -36,8 +36,10 @@ module fmd_sram_2p #(
   logic                 bist_en_q;
   logic                 bist_a_men_q;
   logic                 bist_b_men_q;
-  logic                 bist_wen_q;
-  logic                 bist_ren_q;
+  logic                 bist_a_wen_q;
+  logic                 bist_a_ren_q;
+  logic                 bist_b_wen_q;
+  logic                 bist_b_ren_q;
   logic [ADDR_BITS-1:0] bist_addr_q;
   logic [BITS-1:0]      bist_din_q;
   logic                 bist_read_a_d1;
@@ -79,15 +81,16 @@ module fmd_sram_2p #(
   fmd_clock_gate u_gate_b_access (.clk(clk_core), .enable(unit_clock_enable & b_req), .test_mode(test_mode), .gclk(gclk_b_access));
   fmd_clock_gate u_gate_bist (.clk(clk_core), .enable(unit_clock_enable & bist_bus[BIST_OPEN_BIT]), .test_mode(test_mode), .gclk(gclk_bist));
 
-  // enables
+  // enables: as in the single-port wrapper, REN and WEN go with MEN, and the memory test raises
+  // them only on the port of the macro that it selects
   always_ff @(posedge clk) begin
     a_men_q <= a_req & ~mem_hold;
-    a_wen_q <= a_write;
-    a_ren_q <= a_req & ~a_we;
+    a_wen_q <= a_write & ~mem_hold;
+    a_ren_q <= a_req & ~a_we & ~mem_hold;
     b_men_q <= b_req & ~mem_hold;
-    b_ren_q <= b_req;
-    a_read_done <= (a_men_q & a_ren_q) | (bist_a_men_q & bist_ren_q);
-    b_read_done <= (b_men_q & b_ren_q) | (bist_b_men_q & bist_ren_q);
+    b_ren_q <= b_req & ~mem_hold;
+    a_read_done <= (a_men_q & a_ren_q) | (bist_a_men_q & bist_a_ren_q);
+    b_read_done <= (b_men_q & b_ren_q) | (bist_b_men_q & bist_b_ren_q);
     bist_read_a_d1 <= bist_hit & bist_bus[BIST_RE_BIT] & ~bist_on_b;
     bist_read_a_d2 <= bist_read_a_d1;
     bist_read_a_d3 <= bist_read_a_d2;
@@ -110,8 +113,10 @@ module fmd_sram_2p #(
     bist_en_q <= bist_bus[BIST_EN_BIT];
     bist_a_men_q <= bist_access & ~bist_on_b;
     bist_b_men_q <= bist_access & bist_on_b;
-    bist_wen_q <= bist_bus[BIST_WE_BIT];
-    bist_ren_q <= bist_bus[BIST_RE_BIT];
+    bist_a_wen_q <= bist_hit & bist_bus[BIST_WE_BIT] & ~bist_on_b;
+    bist_a_ren_q <= bist_hit & bist_bus[BIST_RE_BIT] & ~bist_on_b;
+    bist_b_wen_q <= bist_hit & bist_bus[BIST_WE_BIT] & bist_on_b;
+    bist_b_ren_q <= bist_hit & bist_bus[BIST_RE_BIT] & bist_on_b;
     bist_addr_q <= bist_bus[BIST_ADDR_LSB +: ADDR_BITS];
   end
 
@@ -164,12 +169,12 @@ module fmd_sram_2p #(
         .A_CLK(clk), .A_MEN(a_men_q), .A_WEN(a_wen_q), .A_REN(a_ren_q),
         .A_ADDR(a_addr_q), .A_DIN(a_din_q), .A_DLY(1'b1), .A_DOUT(a_dout), .A_BM({BITS{1'b1}}),
         .A_BIST_CLK(clk), .A_BIST_EN(bist_en_q), .A_BIST_MEN(bist_a_men_q),
-        .A_BIST_WEN(bist_wen_q), .A_BIST_REN(bist_ren_q), .A_BIST_ADDR(bist_addr_q),
+        .A_BIST_WEN(bist_a_wen_q), .A_BIST_REN(bist_a_ren_q), .A_BIST_ADDR(bist_addr_q),
         .A_BIST_DIN(bist_din_q), .A_BIST_BM({BITS{1'b1}}),
         .B_CLK(clk), .B_MEN(b_men_q), .B_WEN(1'b0), .B_REN(b_ren_q),
         .B_ADDR(b_addr_q), .B_DIN({BITS{1'b0}}), .B_DLY(1'b1), .B_DOUT(b_dout), .B_BM({BITS{1'b1}}),
         .B_BIST_CLK(clk), .B_BIST_EN(bist_en_q), .B_BIST_MEN(bist_b_men_q),
-        .B_BIST_WEN(bist_wen_q), .B_BIST_REN(bist_ren_q), .B_BIST_ADDR(bist_addr_q),
+        .B_BIST_WEN(bist_b_wen_q), .B_BIST_REN(bist_b_ren_q), .B_BIST_ADDR(bist_addr_q),
         .B_BIST_DIN(bist_din_q), .B_BIST_BM({BITS{1'b1}})
       );
     end

@@ -13,21 +13,27 @@ EXTRA_MODELS := sim/sg13g2_slgcp_1.sv \
   $(EXTRA_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 EXTRA_COMMON_TB := tb/fmd_tb_pkg.sv tb/fmd_tb_host.sv tb/fmd_tb_sink.sv
 
+# the SRAM enable monitor, bound into every bench built here
+EXTRA_PINS := tests/extra/fmd_sram_pins.sv
+
 EXTRA_BUILD := $(BENCH_SIM) --binary --timing --assert --timescale 1ns/1ps +define+FUNCTIONAL \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
   --x-initial unique --x-assign unique --output-groups 3 --output-split-cfuncs 1000 \
   -j 3 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
-# A bench passes when its last line before the simulator's own report is BENCH PASS and the log
-# holds no failure, error or failed assertion. It is called with name, bin and log set.
+# A bench passes when its last line before the SRAM enable monitor's summary and the
+# simulator's own report is BENCH PASS, the monitor's summary reads SRAM PINS PASS, and the log
+# holds no failure, error or failed assertion. It is called with name, bin and log set, and
+# args for the run's plusargs.
 EXTRA_RUN = start=$$(date +%s.%N); \
-  $$bin $(EXTRA_PLUSARGS) +period_ns=$(EXTRA_PERIOD_NS) > $$log 2>&1; status=$$?; \
+  $$bin $$args +period_ns=$(EXTRA_PERIOD_NS) > $$log 2>&1; status=$$?; \
   seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
-  if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] \
-    && ! grep -qE 'BENCH FAIL|%Error|Assertion failed|\$$error' $$log; then \
-    echo "$$name: PASS ($$seconds s)"; \
+  if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | grep -v '^SRAM PINS' | tail -n 1)" = "BENCH PASS" ] \
+    && grep -q '^SRAM PINS PASS' $$log \
+    && ! grep -qE 'BENCH FAIL|SRAM PINS FAIL|%Error|Assertion failed|\$$error' $$log; then \
+    echo "$$name: PASS ($$seconds s; $$(grep '^SRAM PINS PASS' $$log | sed 's/^SRAM PINS PASS: //'))"; \
   else \
-    grep -E 'BENCH FAIL|%Error|Assertion' $$log | head -n 5; \
+    grep -E 'BENCH FAIL|SRAM PINS|%Error|Assertion' $$log | head -n 5; \
     echo "$$name: FAIL ($$seconds s, log in $$log)"; false; \
   fi
 
@@ -44,35 +50,85 @@ PAUSE_RTL_DIR := rtl
 PAUSE_RTL := $(PAUSE_RTL_DIR)/fmd_pkg.sv $(filter-out $(PAUSE_RTL_DIR)/fmd_pkg.sv,$(sort $(wildcard $(PAUSE_RTL_DIR)/*.sv)))
 PAUSE_TB := $(EXTRA_COMMON_TB) tests/extra/fmd_pause_coef_tb.sv
 
-.PHONY: bench-extra bench-extra-build bench-clear bench-pause-coef
+# The sign-off's testbench, unchanged, with the SRAM enable monitor bound in. PINS_RTL_DIR can
+# name a scratch copy of the RTL, built into a PINS_DIR of its own.
+PINS_DIR := build/extra-pins
+PINS_BIN = $(PINS_DIR)/obj/fmd_tb
+PINS_RTL_DIR := rtl
+PINS_RTL = $(PINS_RTL_DIR)/fmd_pkg.sv $(filter-out $(PINS_RTL_DIR)/fmd_pkg.sv,$(sort $(wildcard $(PINS_RTL_DIR)/*.sv)))
+PINS_TB := $(EXTRA_COMMON_TB) tb/fmd_tb.sv
+# the runs of design.json's bench, one a line
+PINS_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 
-bench-extra-build: $(EXTRA_BIN) $(PAUSE_BIN)
+.PHONY: bench-extra bench-extra-build bench-clear bench-pause-coef bench-sram-pins bench-sram-pins-test
 
-$(EXTRA_BIN): $(EXTRA_RTL) $(EXTRA_TB) $(EXTRA_MODELS)
+bench-extra-build: $(EXTRA_BIN) $(PAUSE_BIN) $(PINS_BIN)
+
+$(EXTRA_BIN): $(EXTRA_RTL) $(EXTRA_TB) $(EXTRA_MODELS) $(EXTRA_PINS)
 	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
 	mkdir -p $(EXTRA_DIR)
 	$(EXTRA_BUILD) --top-module fmd_clear_tb --Mdir $(EXTRA_DIR)/obj -o fmd_clear_tb \
-	  $(EXTRA_RTL) $(EXTRA_MODELS) $(EXTRA_TB) > $(EXTRA_DIR)/build.log 2>&1 \
+	  $(EXTRA_RTL) $(EXTRA_MODELS) $(EXTRA_PINS) $(EXTRA_TB) > $(EXTRA_DIR)/build.log 2>&1 \
 	  || { grep -E '^%Error' $(EXTRA_DIR)/build.log | head -n 20; exit 1; }
 
-$(PAUSE_BIN): $(PAUSE_RTL) $(PAUSE_TB) $(EXTRA_MODELS)
+$(PAUSE_BIN): $(PAUSE_RTL) $(PAUSE_TB) $(EXTRA_MODELS) $(EXTRA_PINS)
 	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
 	@test -f $(PAUSE_RTL_DIR)/fmd.sv || { echo "no fmd.sv in $(PAUSE_RTL_DIR)"; exit 1; }
 	mkdir -p $(PAUSE_DIR)
 	$(EXTRA_BUILD) --top-module fmd_pause_coef_tb --Mdir $(PAUSE_DIR)/obj -o fmd_pause_coef_tb \
-	  $(PAUSE_RTL) $(EXTRA_MODELS) $(PAUSE_TB) > $(PAUSE_DIR)/build.log 2>&1 \
+	  $(PAUSE_RTL) $(EXTRA_MODELS) $(EXTRA_PINS) $(PAUSE_TB) > $(PAUSE_DIR)/build.log 2>&1 \
 	  || { grep -E '^%Error' $(PAUSE_DIR)/build.log | head -n 20; exit 1; }
 
+# design.json's bench defines (FUNCTIONAL) are in EXTRA_BUILD already
+$(PINS_BIN): $(PINS_RTL) $(PINS_TB) $(EXTRA_MODELS) $(EXTRA_PINS)
+	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
+	@test -f $(PINS_RTL_DIR)/fmd.sv || { echo "no fmd.sv in $(PINS_RTL_DIR)"; exit 1; }
+	mkdir -p $(PINS_DIR)
+	$(EXTRA_BUILD) --top-module fmd_tb --Mdir $(PINS_DIR)/obj -o fmd_tb \
+	  $(PINS_RTL) $(EXTRA_MODELS) $(EXTRA_PINS) $(PINS_TB) > $(PINS_DIR)/build.log 2>&1 \
+	  || { grep -E '^%Error' $(PINS_DIR)/build.log | head -n 20; exit 1; }
+
 bench-clear: $(EXTRA_BIN)
-	@name=bench-clear; bin=$(EXTRA_BIN); log=$(EXTRA_DIR)/clear.log; $(EXTRA_RUN)
+	@name=bench-clear; bin=$(EXTRA_BIN); log=$(EXTRA_DIR)/clear.log; args=; $(EXTRA_RUN)
 
 bench-pause-coef: $(PAUSE_BIN)
-	@name=bench-pause-coef; bin=$(PAUSE_BIN); log=$(PAUSE_DIR)/pause_coef.log; $(EXTRA_RUN)
+	@name=bench-pause-coef; bin=$(PAUSE_BIN); log=$(PAUSE_DIR)/pause_coef.log; args=; $(EXTRA_RUN)
 
-# both benches, each run even when the other fails
-bench-extra: $(EXTRA_BIN) $(PAUSE_BIN)
+# every run of the sign-off's testbench with the monitor, each run even when another fails
+bench-sram-pins: $(PINS_BIN)
+	@runs=$$($(PINS_RUNS)) || exit 1; [ -n "$$runs" ] || { echo "no runs in design.json"; exit 1; }; \
+	status=0; count=$$(echo "$$runs" | wc -l); \
+	for index in $$(seq 1 $$count); do \
+	  args=$$(echo "$$runs" | sed -n "$${index}p"); run=$$(echo $$args | sed 's/^+//; s/ +/,/g'); \
+	  name="bench-sram-pins $$run"; bin=$(PINS_BIN); log=$(PINS_DIR)/$$run.log; \
+	  ( $(EXTRA_RUN) ) || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "bench-sram-pins: PASS ($$count runs)"; else echo "bench-sram-pins: FAIL"; fi; \
+	exit $$status
+
+# The monitor must fail on a scratch copy of the RTL whose single-port wrappers raise REN and
+# WEN without MEN at a memory test entry and pass the memory test's BIST_WEN and BIST_REN to
+# every macro, as before the change to the wrappers' enables; the bist run meets both.
+PINS_FAULT_DIR := build/extra-pins-fault
+bench-sram-pins-test:
+	rm -rf $(PINS_FAULT_DIR) && mkdir -p $(PINS_FAULT_DIR)/rtl && cp rtl/*.sv $(PINS_FAULT_DIR)/rtl/
+	sed -i -e 's/^\(    wen_q <= write\) & ~mem_hold;/\1;/' -e 's/^\(    ren_q <= req & ~we\) & ~mem_hold;/\1;/' \
+	  -e 's/^\(    bist_[wr]en_q <= \)bist_hit & /\1/' $(PINS_FAULT_DIR)/rtl/fmd_sram_1p.sv
+	@test $$(diff rtl/fmd_sram_1p.sv $(PINS_FAULT_DIR)/rtl/fmd_sram_1p.sv | grep -c '^>') -eq 4 \
+	  || { echo "bench-sram-pins-test: the fault was not planted (fmd_sram_1p.sv changed?)"; exit 1; }
+	$(MAKE) --no-print-directory $(PINS_FAULT_DIR)/obj/fmd_tb PINS_DIR=$(PINS_FAULT_DIR) PINS_RTL_DIR=$(PINS_FAULT_DIR)/rtl
+	@name=bench-sram-pins-test; bin=$(PINS_FAULT_DIR)/obj/fmd_tb; log=$(PINS_FAULT_DIR)/bist.log; args=+test=bist; \
+	if ( $(EXTRA_RUN) ) > /dev/null; then echo "bench-sram-pins-test: the monitor passed a planted fault"; exit 1; fi; \
+	grep '^SRAM PINS FAIL:' $$log; \
+	grep -qE '^SRAM PINS FAIL: .*, [1-9][0-9]* enables without MEN, [1-9][0-9]* memory test enables without BIST_MEN' $$log \
+	  || { echo "bench-sram-pins-test: the monitor missed one of the two planted faults"; exit 1; }; \
+	echo "bench-sram-pins-test: the monitor fails on the planted faults, as it must"
+
+# all three benches, each run even when another fails
+bench-extra: $(EXTRA_BIN) $(PAUSE_BIN) $(PINS_BIN)
 	@status=0; \
-	name=bench-clear; bin=$(EXTRA_BIN); log=$(EXTRA_DIR)/clear.log; ( $(EXTRA_RUN) ) || status=1; \
-	name=bench-pause-coef; bin=$(PAUSE_BIN); log=$(PAUSE_DIR)/pause_coef.log; ( $(EXTRA_RUN) ) || status=1; \
+	name=bench-clear; bin=$(EXTRA_BIN); log=$(EXTRA_DIR)/clear.log; args=; ( $(EXTRA_RUN) ) || status=1; \
+	name=bench-pause-coef; bin=$(PAUSE_BIN); log=$(PAUSE_DIR)/pause_coef.log; args=; ( $(EXTRA_RUN) ) || status=1; \
+	$(MAKE) --no-print-directory bench-sram-pins || status=1; \
 	if [ $$status -eq 0 ]; then echo "bench-extra: PASS"; else echo "bench-extra: FAIL"; fi; \
 	exit $$status

@@ -44,7 +44,9 @@ case $name in
     ;;
   stereo)
     command=(env BUILD_DIR="$out" bash "$here/stereo/run.sh")
-    pass_lines=("3:^BENCH PASS$" "1:^stereo bench: corrupted case failed as it must$")
+    pass_lines=("4:^BENCH PASS$" "1:^stereo bench: corrupted case failed as it must$"
+      "1:^audio limit bench: [0-9]+ vectors, [1-9][0-9]* words at 0x7fff, 0 mismatches$"
+      "1:^audio limit bench: corrupted case failed as it must$")
     ;;
   rds)
     command=(env BUILD="$out" bash "$here/rds/run.sh")

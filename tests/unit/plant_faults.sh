@@ -14,7 +14,7 @@ missed=0
 # runs BENCH on the copy and passes only if the bench fails with a line matching FAILURE
 plant() {
   local bench=$1 file=$2 line=$3 edit=$4 failure=$5
-  local folder=$out/$bench
+  local folder=$out/$bench-${file%.sv}-$line
   echo "=== $bench: rtl/$file:$line"
   rm -rf "$folder"
   mkdir -p "$folder"
@@ -51,6 +51,9 @@ plant disc fmd_disc_filter.sv 69 "s/33'sd32768) >>> 16/33'sd16384) >>> 16/" "^MI
 
 # audio rounded with bit 4 of the de-emphasis state instead of bit 5
 plant stereo fmd_stereo_audio.sv 124 "s/18'(state_out\[5\])/18'(state_out[4])/" "^MISMATCH"
+
+# the audio output limited to 0x7ffd instead of 0x7fff (the audio limit bench)
+plant stereo fmd_stereo_audio.sv 132 "s/16'h7fff/16'h7ffd/" "audio_left 7ffd, model 7fff"
 
 # block B expected after block D instead of block A
 plant rds fmd_rds_sync.sv 59 "s/successor = 3'd0/successor = 3'd1/" "^MISMATCH"

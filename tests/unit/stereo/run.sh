@@ -43,6 +43,24 @@ run +dir="$build/fast" +bursts=300 +kp=0 +ki=4 +threshold=256
 run +dir="$build/fast" +bursts=300 +kp=0 +ki=4 +threshold=256 +tight=1
 run +dir="$build/default" +bursts=120 +kp=3 +ki=8 +threshold=512
 
+# the audio output limit, from de-emphasis states above those the decoder can reach
+python3 "$here/limit_gen.py" --out "$build/limit.hex"
+python3 "$here/limit_gen.py" --out "$build/limit_corrupt.hex" --corrupt
+$BENCH_SIM --binary --timing -sv -j 2 --assert --top-module tb_audio_limit -Mdir "$build/limit_obj" -o tb_audio_limit \
+  -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
+  "$rtl/fmd_pkg.sv" "$rtl/fmd_clock_gate.sv" "$root/sim/sg13g2_slgcp_1.sv" "$rtl/fmd_stereo_audio.sv" \
+  "$here/tb_audio_limit.sv" > "$build/limit_verilate.log" 2>&1 || { tail -20 "$build/limit_verilate.log"; exit 1; }
+"$build/limit_obj/tb_audio_limit" +vectors="$build/limit.hex" > "$build/limit.log" 2>&1 || true
+grep -v "^- " "$build/limit.log"
+passed "$build/limit.log"
+"$build/limit_obj/tb_audio_limit" +vectors="$build/limit_corrupt.hex" > "$build/limit_corrupt.log" 2>&1 || true
+if passed "$build/limit_corrupt.log"; then
+  echo "audio limit bench: corrupted case passed, the compare is broken"
+  exit 1
+fi
+grep -m1 MISMATCH "$build/limit_corrupt.log"
+echo "audio limit bench: corrupted case failed as it must"
+
 # the compare must catch a single flipped bit
 "$build/obj/tb_stereo" +dir="$build/corrupt" +bursts=80 +kp=0 +ki=4 +threshold=256 > "$build/corrupt.log" 2>&1 || true
 if passed "$build/corrupt.log"; then

@@ -617,7 +617,8 @@ blocks and 7,081 bursts in sync over 24,000 bursts). The five steps took 54.5 s 
 031. ``make unit-faults`` plants one fault in a copy of the RTL for each bench (a rounding
 constant in the channelizer, the discriminator and the stereo decoder, the block expected after
 block D in the RDS sync, and the full compare of the sample FIFO), and every bench failed on its
-fault.
+fault. Since f8829c2 the stereo step also runs the audio limit bench (Audio output limit, below),
+and a sixth fault, the left audio limit at 0x7ffd, fails it: 6 planted, 0 missed.
 
 Not checked
 -----------
@@ -648,7 +649,8 @@ Not checked
   a DROP_COUNT or BURST_COUNT write in the cycle of a new event, and a station write in the cycle
   of a block_done.
 * Saturated bins, the pilot loop's frequency and amplitude limits and the stereo matrix limit,
-  which need inputs beyond the test band, the BURST_CYCLES limit (31 s), and ``test_mode``.
+  which need inputs beyond the test band (the audio output limit, which no input reaches, is
+  compared at the unit: Audio output limit, below), the BURST_CYCLES limit (31 s), and ``test_mode``.
   These are the reachable points that coverage still lists.
 * Clock frequencies off their nominal values, scan shift, and unknown values after reset (the
   four-state simulation covers those).
@@ -937,3 +939,60 @@ discriminator's schedule, not the FIFO or the transform, sets the limit. The spe
 none, so the gap stays open, and doc/integration.rst, Known deviations, gives the chip team the
 measured bound. The sweep ran at one core period only.
 
+
+SRAM enables
+~~~~~~~~~~~~
+
+doc/plan.rst, Clock gating, has each wrapper raise a macro's REN or WEN only together with MEN,
+and the memory test raise BIST_REN or BIST_WEN only together with BIST_MEN, on the macro and port
+that it selects. tests/extra/fmd_sram_pins.sv binds a monitor to every port of the fifteen macros
+(20 ports, five of them a two-port macro's port B) and checks it at every clock edge: with
+BIST_EN low, REN or WEN high needs MEN high, and with BIST_EN high, BIST_REN or BIST_WEN high
+needs BIST_MEN high. When the run ends, it prints one line, SRAM PINS PASS or SRAM PINS FAIL,
+with the ports bound, the edges checked, the accesses of each kind and the enables that broke the
+rule. It fails when any enable broke it, when the ports bound are not 20, or when no edge was
+checked.
+
+``make bench-sram-pins`` builds the sign-off's testbench unchanged with the monitor bound in, and
+runs each of the ten runs of design.json. Both extra benches (memory test in a burst and
+coefficient accesses in a pause) are built with it as well, and ``make bench-extra`` runs all
+three. A run passes only when the bench passes and the monitor reads SRAM PINS PASS. On the RTL
+of c4f49af every run passes. Examples: the workload run checks 943,240 port edges and 120,320
+accesses, the bist run 12,420 memory test accesses and the state run 955,976 accesses, and no
+enable breaks the rule.
+
+The monitor's first runs (scratch builds of 2026-12-21 on the RTL of 06b275d) found two breaks of
+the rule, which doc/plan.rst stated but no check read:
+
+* The bist run had 3 edges, and the memory test in a burst bench 9, at which a macro saw REN or
+  WEN with MEN low. These were the edges at which a memory test began while a unit made a
+  request. A wrapper registered MEN as ``req & ~mem_hold``, but REN and WEN without the hold.
+* The bist run had 236,000 edges at which a macro saw BIST_REN or BIST_WEN with BIST_MEN low. The
+  memory test's read and write enables went to all fifteen macros, and to both ports of a
+  two-port macro, and only BIST_MEN was decoded from the selection.
+
+Neither made an access or changed an output, and the macros' Liberty views charge a clock edge
+by MEN, WEN and REN, and a memory test edge by BIST_MEN alone. The wrappers were changed in c4f49af
+nonetheless, as the SRAM item of the clock gating plan asks for enables in access cycles only,
+the memory test path included. ``make bench-sram-pins-test`` restores the old enables of the
+single-port wrapper in a scratch copy. It passes only if the monitor then fails the bist run with
+enables of both kinds: 3 without MEN and 116,910 without BIST_MEN.
+
+Audio output limit
+~~~~~~~~~~~~~~~~~~
+
+The audio words of fmd_stereo_audio are limited to 0x7fff at the top, and no input of the block
+reaches that limit: the coverage exclusion in signoff/fmd_coverage.toml gives the bound. The limit
+is therefore checked at the unit, from state pairs above that bound loaded as the state store
+would load them. tests/unit/stereo/limit_gen.py makes 3,000 vectors with the model's arithmetic
+(model/fmd_model/stereo.py: rounding of the decimator sums, the matrix limit, de-emphasis, the
+output rounding and limit). Each vector is a state pair, two decimator sums and the stereo and
+75 us flags, with the model's new state pair and audio words. The vectors stay where the unit's
+23-bit state holds the model's value and the bottom limit is not needed, which is the range the
+RTL is written for. tests/unit/stereo/tb_audio_limit.sv applies one station burst a vector and
+compares both states and both words.
+
+In ``make unit-stereo`` it compares 3,000 vectors, 2,845 of their words at 0x7fff, with no
+mismatch. A copy of the vectors with one expected bit flipped must fail. ``make unit-faults``
+limits the left word to 0x7ffd in a copy of the RTL (line 132, where sign-off mutant 6 lies), and
+the bench fails on it.

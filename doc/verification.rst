@@ -739,6 +739,17 @@ The testbench is locked and the RTL frozen for 1.1, so the miss of the all-modul
 30) is listed in tb/pending. Since an extra bench counts for neither bar at a release, no added
 bench could make the release run pass either.
 
+Run 040 drew its mutants from the RTL of c4f49af, whose SRAM wrappers raise REN and WEN only
+with MEN (SRAM enables, below). It again catches 25 of 30 and 15 of 20. Its survivors 0, 3, 5
+and 14 make the changes listed above, and its survivor 7 makes the change of mutant 6 above (bit
+1 of the limit value 0x7fff inverted). With the new wrappers, mutant 3 no longer raises
+``A_REN`` of ``u_loop0`` at the entry, since the request falls in a cycle of ``mem_hold``; as read
+from the RTL, only the idle macro's address register still differs. The scratch sweep above was
+not repeated on this RTL. Since f8829c2 the stereo unit bench compares the audio limit with the
+model from loaded states (Audio output limit, below) and fails on the change of survivor 7, so
+of the five survivors, 0 and 5 are caught by the rds run and 7 by a unit bench, all outside the
+sign-off, and 3 and 14 by none.
+
 Memory test in a burst
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -14,10 +14,10 @@ edge.
 
    * - Chain
      - Clock
-     - Flops (run 037)
+     - Flops (run 040)
    * - 0 to 5
      - ``clk_core``
-     - 1,389 or 1,390 each, 8,337 in all
+     - 1,391 or 1,392 each, 8,347 in all
    * - 6
      - ``clk_fe``
      - 472
@@ -25,8 +25,9 @@ edge.
      - ``clk_reg``
      - 69
 
-That is all 8,878 flops of the design. Release 1.0.1 had 9,021: the two-port wrappers' port B
-write registers went in 1.1, and a few read and load flags came. The stitching writes the order
+That is all 8,888 flops of the design. Release 1.0.1 had 9,021: the two-port wrappers' port B
+write registers went in 1.1, and a few read and load flags came, with a memory test read and
+write enable for each port of the five two-port wrappers (c4f49af). The stitching writes the order
 of every chain to ``scan_chains.txt`` beside the placed database and a summary to
 ``scan_chains.rpt`` among its reports.
 

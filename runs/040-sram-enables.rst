@@ -110,6 +110,36 @@ the macros' views charge a functional clock edge by MEN, WEN and REN. The other 
 run 038 are those of a new layout from the same flow: 0.7 mW less combinational power with
 207,000 um less wire, 0.7 mW more in the tree. Setup slack at the slow corner is 0.295 ns better.
 
+Release runs
+------------
+
+The release runs followed in the same checkout, one after the other, with the lock beside it
+this time:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   FAIL  mutants      1 of 2 items passed, 1161 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL fmd (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       5 of 5 items passed, 241 s
+   FAIL  mutants      1 of 2 items passed, 1404 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL fmd_revb (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+
+They took 1,285 and 1,555 s. Each fails on the mutants bar alone.
+
+The sign-off's sdc check was tried once more on this layout for the ``tool:`` row of tb/pending:
+a scratch copy of signoff/fmd_revb.toml that gives the functional mode revision A's
+constraints/fmd_func.sdc passed it with 24 of 24 items (``--only sdc``, 195 s), so the check
+still binds none of revision B's port budgets and ``make revb-budgets`` stands in.
+
+A CI dry run (``.ci/run`` in a clean checkout of 35df428 with an empty HOME) ended 14 passed, 0
+failed in 822 s.
+
 Own checks
 ----------
 

@@ -10,56 +10,54 @@ SRAMs and is laid out flat as one level. It is delivered in two revisions from o
 with the output stream on the north edge, and revision B, made from A's routed database by an ECO,
 with the output stream on the north half of the east edge.
 
-![Routed layout of revision A, runs 037 and 038 (the same layout): filter SRAMs on the north edge, the SRAM tower on the east edge, the two loop regions in the middle; fill and decoupling cells hidden](runs/037-final-layout.png)
+![Routed layout of revision A, run 040: filter SRAMs on the north edge, the SRAM tower on the east edge, the two loop regions in the middle; fill and decoupling cells hidden](runs/040-final-layout.png)
 
 ## Release 1.1
 
 This is release 1.1. It adds register clock gating to release 1.0.1 (commit 7dec15a, which stays
 buildable from its own checkout): every register group that holds for most of the workload's
 cycles is clocked through a gate on its load condition, the SRAM wrappers assert their enables
-and reload their registers only with an access, and the gates are the clock tree's leaves
-(doc/plan.rst, Clock gating; runs 035 to 038). The RTL was changed for this alone and is frozen
-again at 06b275d. The figures below are those of run 038, `make signoff SIGNOFF_FLAGS=--record`
-in a clean checkout of commit 589cbbd, whose sign-off wrote runs/signoff.csv. Its layouts are
-byte for byte those of run 037 (commit 8f821ff). Run 039, `make signoff` in a clean checkout of
-commit 6d5fba3, gave the same layouts byte for byte and the same figures (both record checks
-passed) with two more own checks, a lockstep comparison with the RTL of release 1.0.1 and a
-testbench of coefficient accesses in pauses. Later commits change checks, records and documents
-only.
+and reload their registers only with an access, the memory test path included, and the gates are
+the clock tree's leaves (doc/plan.rst, Clock gating; runs 035 to 040). The RTL was changed for
+this alone and is frozen again at c4f49af, whose change to the SRAM wrappers' enables completed
+the SRAM item. The figures below are those of run 040, `make signoff SIGNOFF_FLAGS=--record` in a
+clean checkout of commit befcee5, whose sign-off wrote runs/signoff.csv. Later commits change
+checks, records and documents only.
 
-The workload power is 46.63 mW in revision A and 46.63 mW in revision B against the goal of 65.0 mW
-(81.79 mW in 1.0.1). Both sign-offs end open on one item alone: in run 038 `SIGNOFF OPEN fmd` with 28 checks
-passed and `SIGNOFF OPEN fmd_revb` with 29 passed, and in run 039, with the record check run
-against them, 29 and 30, the power goal included and the mutants check open in both. It misses its bar on the 1.1 RTL by one mutant (25 of 30 caught, 26 needed), which
-stays in tb/pending. The release runs, in which nothing may be open, therefore fail: `signoff run
-signoff/fmd.toml --release` in the same checkout ends `SIGNOFF FAIL fmd` with 29 passed, the record
-check included, and the mutants check failed. `signoff run signoff/fmd_revb.toml --release` ends
-`SIGNOFF FAIL fmd_revb` with 30 passed, on the mutants check alone as well. Every own check of
-`make signoff` passes in both runs.
+The workload power is 46.60 mW in revision A and 46.62 mW in revision B against the goal of
+65.0 mW (81.79 mW in 1.0.1). Both sign-offs end open on one item alone, the mutants check:
+`SIGNOFF OPEN fmd` with 27 checks passed and `SIGNOFF OPEN fmd_revb` with 28, the power goal
+included (the lock check had nothing to compare in that checkout). The mutants check misses its
+bar on the 1.1 RTL by one mutant (25 of 30 caught, 26 needed), which stays in tb/pending. The
+release runs, in which nothing may be open, therefore fail on it. In the same checkout, with the
+lock beside it, `signoff run signoff/fmd.toml --release` ends `SIGNOFF FAIL fmd` with 29 passed
+and `signoff run signoff/fmd_revb.toml --release` ends `SIGNOFF FAIL fmd_revb` with 30 passed,
+each failed on the mutants check alone, their lock and record checks passed (16 of 16 figures
+against runs/signoff.csv). Every own check of `make signoff` passes.
 
 | Target (specification) | Limit | Revision A | Revision B | Where |
 |---|---|---|---|---|
-| Workload power, typical corner | <= 65.0 mW | 46.63 mW (81.79 in 1.0.1) | 46.63 mW | sign-off power, goal power_mw |
-| Core clock setup, every mode and corner, 5% OCV | 7.30 ns, slack >= 0 | +0.411 ns | +0.372 ns | sign-off slack |
-| Hold, every mode and corner | slack >= 0 | +0.029 ns (fast) | +0.029 ns (fast) | sign-off slack |
+| Workload power, typical corner | <= 65.0 mW | 46.60 mW (81.79 in 1.0.1) | 46.62 mW | sign-off power, goal power_mw |
+| Core clock setup, every mode and corner, 5% OCV | 7.30 ns, slack >= 0 | +0.706 ns | +0.706 ns | sign-off slack |
+| Hold, every mode and corner | slack >= 0 | +0.032 ns (fast) | +0.032 ns (fast) | sign-off slack |
 | Port budgets, functional mode | A: 40%, front end 45%; B: output and front end 52%, `out_ready` 50% | constraints/fmd_func.sdc | applied (make revb-budgets) | sign-off sdc; own check for B |
-| Clock insertion delay, slow corner | <= 3.0 ns | 2.490 ns | same tree | make clocks |
-| Clock skew, slow corner (registers and SRAM clock pins) | <= 0.6 ns | 0.586 ns | same tree | make clocks |
-| Output interface registers' insertion | <= 2.0 ns | 1.908 ns | same tree | make clocks |
-| Static IR drop per rail | <= 3% | 0.15% (worst rail) | 0.15% | sign-off ir; make ir |
+| Clock insertion delay, slow corner | <= 3.0 ns | 2.278 ns | same tree | make clocks |
+| Clock skew, slow corner (registers and SRAM clock pins) | <= 0.6 ns | 0.421 ns | same tree | make clocks |
+| Output interface registers' insertion | <= 2.0 ns | 1.896 ns | same tree | make clocks |
+| Static IR drop per rail | <= 3% | 0.17% (worst rail) | 0.17% | sign-off ir; make ir |
 | DRC, LVS | clean | 0 markers, clean | 0 markers, clean | sign-off drc, lvs |
 | Die area, outline frozen | <= 3,667,000 um2 | 3,666,993 um2 | 3,666,993 um2 | sign-off goals |
 | Discriminator capacity | >= 20.2 M station samples/s | 20.308 | same RTL | testbench run workload |
-| Utilization at the floorplan, outline 3:2 | 53% at the outline's freeze | 51.30% (frozen outline, gating removed the hold multiplexers) | same outline | make check-floorplan |
-| Cells as placed, fill and decoupling aside | 68,065 corrected plan (first estimate 31,000) | 67,613 | 67,655 | sign-off placement |
-| Clock gates | | 275 in the RTL, 3,102 leaf gates in layout; 7,947 of 8,878 flops gated | same | make clocks |
+| Utilization at the floorplan, outline 3:2 | 53% at the outline's freeze | 51.33% (frozen outline, gating removed the hold multiplexers) | same outline | make check-floorplan |
+| Cells as placed, fill and decoupling aside | 68,065 corrected plan (first estimate 31,000) | 67,099 | 67,141 | sign-off placement |
+| Clock gates | | 275 in the RTL, 3,130 leaf gates in layout; 7,957 of 8,888 flops gated | same | make clocks |
 | Line and branch coverage | >= 90% | 98.7%, 97.9% | same | sign-off coverage |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 25 of 30, 15 of 20 (all: missed by one, pending) | same | sign-off mutants |
 | Final netlist equal to the RTL | proved | proved (sign-off equiv and rtl; make equiv-final) | proved (sign-off equiv and rtl; make equiv-revb) | sign-off equiv and rtl; make equiv (placed), equiv-final, equiv-revb |
 | Views read back against the project's constraints | within 1 ps | slow, typical and fast equal | slow, typical and fast equal | make views-readback |
-| Scan chains shift | all chains | 8 of 8, 8,878 flops | 8 of 8, 8,878 flops | make scan-shift, scan-shift-revb |
-| Cells disturbed by the ECO | <= 1,500 | | 76 (42 added, 34 resized) | make revb-check |
-| Clock tree frozen by the ECO | unchanged | | 4,010 clock cells and 8,918 leaves unchanged | make revb-check; sign-off frozen |
+| Scan chains shift | all chains | 8 of 8, 8,888 flops | 8 of 8, 8,888 flops | make scan-shift, scan-shift-revb |
+| Cells disturbed by the ECO | <= 1,500 | | 82 (42 added, 40 resized) | make revb-check |
+| Clock tree frozen by the ECO | unchanged | | 4,002 clock cells and 8,928 leaves unchanged | make revb-check; sign-off frozen |
 
 ## What is closed and what is open
 
@@ -67,32 +65,35 @@ Closed: the specification (doc/), the bit-exact reference model with its cases, 
 size with register clock gating, the top-level testbench (ten runs in the sign-off's list,
 bit-exact on the RTL and on the final netlists, and the RDS run beside them), the unit benches,
 a testbench of memory test entries in a burst and one of coefficient accesses in pauses, a
-lockstep testbench against the RTL of release 1.0.1, constraints by mode, synthesis, the layout
+monitor of every SRAM port's enables bound into the testbench's ten runs and both of those
+testbenches, a unit bench of the audio output limit, a lockstep testbench against the RTL of
+release 1.0.1, constraints by mode, synthesis, the layout
 flow from synthesis to GDS with the project's own floorplan, grid, read register placement,
 decoupling fill, clock trunk with leaf clock gates, scan, hold ECO and extraction, revision B by a
 scripted ECO on revision A's routed database, the hand-off views of both revisions with an SDC for
 each mode and corner (`make views`, read back within 1 ps by `make views-readback`), the power
 analysis by register group (`make power-table`, runs/035 and runs/037), and the project's own
-checks, which all pass in runs 038 and 039, the equivalence of both final netlists included. The power
+checks, which all pass in run 040, the equivalence of both final netlists included. The power
 goal is met in both revisions, and every sign-off check of both passes but the mutants bar.
 
 Open:
 
 - The sign-off's mutants check on the 1.1 RTL catches 25 of 30 mutants over all modules, one under
-  its bar, and 15 of 20 in control logic. Survivors 0 and 5 act only once RDS block sync is held,
-  which no run of the list reaches in its time. The testbench's rds run catches both, but on the
-  mutants check's netlist it takes 230 to 290 s, past the 63 s that the check allows a run.
-  Survivor 14 inverts a value that the RDS result register holds and that is never read, survivor 3
-  changes only an idle SRAM's read enable and address at a memory test entry, and survivor 6 a
-  saturation value that is never selected, so none of these three shows at the ports
-  (doc/verification.rst, Release 1.1). The check replaces such mutants once its proof or its
-  set-aside analysis decides them, but on this design both stop at their CPU limit (20 s and
+  its bar, and 15 of 20 in control logic (run 040). Survivors 0 and 5 act only once RDS block
+  sync is held, which no run of the list reaches in its time. The testbench's rds run catches
+  both, but on the mutants check's netlist it took 230 to 290 s, past the 63 s that the check
+  allows a run. Survivor 7 changes the audio output's limit value, which no input of the block
+  reaches; the stereo unit bench's audio limit run catches it, outside the sign-off. Survivor 14
+  inverts a value that the RDS result register holds and that is never read, and survivor 3
+  changes only an idle SRAM's address register at a memory test entry, so neither shows at the
+  ports (doc/verification.rst, Release 1.1). The check replaces such mutants once its proof or
+  its set-aside analysis decides them, but on this design both stop at their CPU limit (20 s and
   16 s a mutant), and a patience of 12 in place of 3 leaves those limits as they are. The
-  testbench is locked and the RTL frozen, and no extra bench counts at a release, so the item
-  stays pending (tb/pending) and both release runs fail on it.
+  testbench is locked and no extra bench counts at a release, so the item stays pending
+  (tb/pending) and both release runs fail on it.
 - The sign-off's sdc check cannot bind revision B's port budgets: under signoff/fmd_revb.toml it
-  passes revision A's constraints as well (tried again on the layout of 1.1 with signoff 1.6d, 24
-  of 24 items each time), so the entries of signoff/fmd_revb_ports.toml bind nothing over the
+  passes revision A's constraints as well (tried again on the layouts of 1.1 of runs 037 and 040
+  with signoff 1.6d, 24 of 24 items each time), so the entries of signoff/fmd_revb_ports.toml bind nothing over the
   locked limits. `make revb-budgets` holds the timer's port delays of revision B to them instead
   and is seen to fail on revision A's constraints (tb/pending, a `tool:` row).
 - The output port changes `out_data` while `out_valid` is low when a memory test entry falls in
@@ -122,7 +123,7 @@ The block is one level, so the flat timing check across a hierarchy has nothing 
 ## Building and testing
 
 The test command is `make check`, which CI runs. It checks the model's cases, runs the five unit
-benches against the model, the two extra testbenches (memory test entries in a burst, coefficient accesses in pauses), the lockstep comparison with the RTL of release 1.0.1 and its planted fault, the sign-off command's function
+benches against the model, the two extra testbenches (memory test entries in a burst, coefficient accesses in pauses) and the testbench's runs with the SRAM enable monitor, the monitor on a planted fault, the lockstep comparison with the RTL of release 1.0.1 and its planted fault, the sign-off command's function
 checks (lock, design description, testbench, coverage and mutants), the flow through placement with
 the floorplan check and the early sign-off run, the equivalence proof of the placed netlist against
 the RTL and the four-state reset check, and ends with a count of passed and failed checks.
@@ -132,7 +133,8 @@ the RTL and the four-state reset check, and ends with a count of passed and fail
 | `make check` | everything CI runs |
 | `make bench`, `make bench-NAME` | the top-level testbench, all runs of the sign-off's list or one |
 | `make bench-rds` | the RDS run, with its case written from the model into build/ |
-| `make bench-extra` | memory test entered in the middle of a burst, paused and running, and coefficient accesses in pauses (tests/extra; `bench-clear` and `bench-pause-coef` run one) |
+| `make bench-extra` | memory test entered in the middle of a burst, paused and running, coefficient accesses in pauses, and the testbench's ten runs with the SRAM enable monitor (tests/extra; `bench-clear`, `bench-pause-coef` and `bench-sram-pins` run one) |
+| `make bench-sram-pins-test` | the SRAM enable monitor on the wrappers' old enables, planted in a copy, where it must fail |
 | `make lockstep`, `lockstep-test`, `lockstep-rds` | the RTL beside release 1.0.1's (from git, commit 7dec15a), every port compared in every cycle: three random seeds, the same on a planted fault, and the RDS run's case (about 4 minutes) |
 | `make unit`, `make unit-NAME`, `make unit-faults` | the unit benches, and each on a planted fault |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | revision A by stage; each stage saves its database and restarts when its inputs change |

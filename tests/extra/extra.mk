@@ -124,6 +124,31 @@ bench-sram-pins-test:
 	  || { echo "bench-sram-pins-test: the monitor missed one of the two planted faults"; exit 1; }; \
 	echo "bench-sram-pins-test: the monitor fails on the planted faults, as it must"
 
+# The memory test entry at a group start must fail on a scratch copy of the RTL in which the
+# clear does not reach the discriminator's lead counter (the change of sign-off mutant 3 of run
+# 040): the counter starts a burst in the hold, and the binning buffer's assertion that samples
+# are read only while a group runs fails.
+CLEAR_FAULT_DIR := build/extra-clear-fault
+# the copy's files, listed by the shell once the copy exists
+CLEAR_FAULT_RTL = $(CLEAR_FAULT_DIR)/rtl/fmd_pkg.sv $$(ls $(CLEAR_FAULT_DIR)/rtl/*.sv | grep -v '/fmd_pkg.sv$$' | sort)
+.PHONY: bench-clear-test
+bench-clear-test:
+	rm -rf $(CLEAR_FAULT_DIR) && mkdir -p $(CLEAR_FAULT_DIR)/rtl && cp rtl/*.sv $(CLEAR_FAULT_DIR)/rtl/
+	awk '/end else if \(dp_clear\) begin/ && !done { print; getline; \
+	  if ($$0 ~ /^ *lead_q <= 2.d0;$$/) { print "      lead_q <= start ? 2'"'"'d3 : (lead_q != 2'"'"'d0) ? lead_q - 2'"'"'d1 : lead_q;"; done = 1; next } } \
+	  { print }' rtl/fmd_disc.sv > $(CLEAR_FAULT_DIR)/rtl/fmd_disc.sv
+	@test $$(diff rtl/fmd_disc.sv $(CLEAR_FAULT_DIR)/rtl/fmd_disc.sv | grep -c '^>') -eq 1 \
+	  || { echo "bench-clear-test: the fault was not planted (fmd_disc.sv changed?)"; exit 1; }
+	diff rtl/fmd_disc.sv $(CLEAR_FAULT_DIR)/rtl/fmd_disc.sv || true
+	$(EXTRA_BUILD) --top-module fmd_clear_tb --Mdir $(CLEAR_FAULT_DIR)/obj -o fmd_clear_tb \
+	  $(CLEAR_FAULT_RTL) $(EXTRA_MODELS) $(EXTRA_PINS) $(EXTRA_TB) > $(CLEAR_FAULT_DIR)/build.log 2>&1 \
+	  || { grep -E '^%Error' $(CLEAR_FAULT_DIR)/build.log | head -n 20; exit 1; }
+	@name=bench-clear-test; bin=$(CLEAR_FAULT_DIR)/obj/fmd_clear_tb; log=$(CLEAR_FAULT_DIR)/clear.log; args=; \
+	if ( $(EXTRA_RUN) ) > /dev/null; then echo "bench-clear-test: the bench passed the planted fault"; exit 1; fi; \
+	grep -m 1 'fmd_binbuf.sv.*Assertion failed' $$log \
+	  || { echo "bench-clear-test: the bench failed, but not on the binning buffer's assertion (log in $$log)"; exit 1; }; \
+	echo "bench-clear-test: the bench fails on the planted fault, as it must"
+
 # all three benches, each run even when another fails
 bench-extra: $(EXTRA_BIN) $(PAUSE_BIN) $(PINS_BIN)
 	@status=0; \

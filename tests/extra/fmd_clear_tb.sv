@@ -287,6 +287,53 @@ module fmd_clear_tb;
     host.check(ADDR_FRAME_COUNT, '1, 32'h0, {"FRAME_COUNT after memory test ", when});
   endtask
 
+  // Memory test entered in the cycle in which a group starts. The binning buffer raises
+  // group_start one edge after its copy count reaches COPY_LAST (10), and the memory test's hold
+  // begins two edges after bist_en is seen. A pulse driven 2 ns after the edge that leaves the
+  // copy count at 9 therefore brings the hold's first cycle together with group_start. The
+  // bench reads the copy count inside the design, as the sign-off's testbench never does, and
+  // the entry must land there.
+  int group_entries = 0;
+  always @(posedge clk_core) begin
+    if (dut.mem_hold && !$past(dut.mem_hold) && dut.u_binbuf.group_start) begin
+      group_entries++;
+    end
+  end
+
+  task automatic memory_test_at_group_start();
+    int waited;
+    logic [31:0] data;
+    waited = 0;
+    do begin
+      @(posedge clk_core);
+      #1;
+      waited++;
+    end while (dut.u_binbuf.copy_count != 4'd9 && waited < 5000);
+    if (waited >= 5000) begin
+      fail("no group start within 5,000 cycles");
+      return;
+    end
+    #1;
+    bist_en = 1'b1;
+    sink.flush_allowed = 1'b1;
+    sink.quiet_delay = 3;
+    @(posedge clk_core);
+    #2;
+    bist_en = 1'b0;
+    @(posedge clk_core);
+    @(posedge clk_core);
+    #1;
+    if (group_entries != 1) begin
+      fail($sformatf("the memory test entry did not land in a group start (%0d)", group_entries));
+    end
+    host.read(ADDR_STATUS, data);
+    if ((data & STATUS_FLAGS) != STATUS_CLEARING && (data & STATUS_FLAGS) != STATUS_TEST) begin
+      fail($sformatf("STATUS reads 0x%08h just after memory test entered at a group start", data));
+    end
+    wait_status('0, "clear sequence after memory test entered at a group start");
+    host.check(ADDR_CONTROL, '1, 32'h0, "CONTROL after memory test entered at a group start");
+  endtask
+
   // the run
   initial begin
     logic [31:0] bursts;
@@ -320,6 +367,13 @@ module fmd_clear_tb;
     start_case();
     wait_next_word(sink.words_before(RUN_FRAME) + 1, 40000.0);
     memory_test_pulse("entered while running");
+    feed_stop();
+
+    // Memory test entered at a group start while running, which the discriminator's burst
+    // sequencer sees in the same cycle as the clear (doc/verification.rst, Release 1.1).
+    start_case();
+    wait_next_word(sink.words_before(RUN_FRAME) + 1, 40000.0);
+    memory_test_at_group_start();
     feed_stop();
     start_case();
     wait_next_word(sink.words_before(case_frames), 40000.0 + 2500.0 * real'(case_frames));

@@ -743,12 +743,21 @@ Run 040 drew its mutants from the RTL of c4f49af, whose SRAM wrappers raise REN 
 with MEN (SRAM enables, below). It again catches 25 of 30 and 15 of 20. Its survivors 0, 3, 5
 and 14 make the changes listed above, and its survivor 7 makes the change of mutant 6 above (bit
 1 of the limit value 0x7fff inverted). With the new wrappers, mutant 3 no longer raises
-``A_REN`` of ``u_loop0`` at the entry, since the request falls in a cycle of ``mem_hold``; as read
-from the RTL, only the idle macro's address register still differs. The scratch sweep above was
-not repeated on this RTL. Since f8829c2 the stereo unit bench compares the audio limit with the
-model from loaded states (Audio output limit, below) and fails on the change of survivor 7, so
-of the five survivors, 0 and 5 are caught by the rds run and 7 by a unit bench, all outside the
-sign-off, and 3 and 14 by none.
+``A_REN`` of ``u_loop0`` at the entry, since the request falls in a cycle of ``mem_hold``. Since
+f8829c2 the stereo unit bench compares the audio limit with the model from loaded states (Audio
+output limit, below) and fails on the change of survivor 7.
+
+The scratch sweep of mutant 3 was repeated on the RTL of c4f49af (2026-12-22), with the memory
+test bench's running entry moved by 0 to 369 core cycles and every port folded into a hash at each
+edge of the three clocks, on the RTL and on a copy with the mutant's change. One entry in 370
+fell in a group start. There, with the RTL's assertions on, the copy stopped on the binning
+buffer's assertion that samples are read only while a group runs (rtl/fmd_binbuf.sv): the lead
+counter, not cleared, starts a burst inside the hold and asks for a sample. With assertions off,
+as the mutants check simulates, that entry and three more in which ``lead_q`` differed gave the
+same hash as the RTL, so no port differs. The memory test burst bench now makes that entry on
+purpose (Memory test in a burst, below), and ``make bench-clear-test`` shows it failing on the
+change, through the assertion. Of the five survivors, 0 and 5 are thus caught by the rds run, 7
+by a unit bench and 3 by an own run's assertion, all outside the sign-off, and 14 by none.
 
 Memory test in a burst
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -765,6 +774,15 @@ mutants 1, 4, 7, 16 and 18, on a scratch RTL whose memory test exit leaves RUN s
 whose burst sequencer is not cleared (BURST_COUNT 0x1e for 0x19). It catches none of the five
 survivors, so it is run by ``make check`` and ``make signoff`` and not listed as an extra bench
 of the sign-off.
+
+Since 16e740f it makes a third entry, while running, in the cycle in which the binning buffer
+raises ``group_start``. It reads the buffer's copy count inside the design and drives
+``bist_en`` 2 ns after the edge that leaves the count at 9, so that the hold's first cycle and
+``group_start`` coincide, and fails if the entry does not land there. The case must still come
+out bit-exact afterwards. ``make bench-clear-test`` plants the change of sign-off mutant 3 of run
+040 in a copy of the RTL, and the bench then fails on the assertion in rtl/fmd_binbuf.sv. The
+sign-off's mutated netlist carries no assertions, and no port differs there, so mutant 3 stays a
+survivor of the sign-off.
 
 Its scratch sweep found one mismatch with doc/interface.rst, Output stream, that no run checks.
 If a memory test entry falls in the cycle in which the output port would load a new word,

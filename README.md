@@ -84,9 +84,11 @@ Open:
   both, but on the mutants check's netlist it took 230 to 290 s, past the 63 s that the check
   allows a run. Survivor 7 changes the audio output's limit value, which no input of the block
   reaches; the stereo unit bench's audio limit run catches it, outside the sign-off. Survivor 14
-  inverts a value that the RDS result register holds and that is never read, and survivor 3
-  changes only an idle SRAM's address register at a memory test entry, so neither shows at the
-  ports (doc/verification.rst, Release 1.1). The check replaces such mutants once its proof or
+  inverts a value that the RDS result register holds and that is never read, so it shows at no
+  port. Survivor 3 shows at no port either: at a memory test entry in a group start it changes an
+  idle SRAM's address register, and it trips an assertion of the RTL, which the memory test
+  burst testbench now catches, but the sign-off's mutated netlist has no assertions
+  (doc/verification.rst, Release 1.1). The check replaces such mutants once its proof or
   its set-aside analysis decides them, but on this design both stop at their CPU limit (20 s and
   16 s a mutant), and a patience of 12 in place of 3 leaves those limits as they are. The
   testbench is locked and no extra bench counts at a release, so the item stays pending
@@ -123,7 +125,7 @@ The block is one level, so the flat timing check across a hierarchy has nothing 
 ## Building and testing
 
 The test command is `make check`, which CI runs. It checks the model's cases, runs the five unit
-benches against the model, the two extra testbenches (memory test entries in a burst, coefficient accesses in pauses) and the testbench's runs with the SRAM enable monitor, the monitor on a planted fault, the lockstep comparison with the RTL of release 1.0.1 and its planted fault, the sign-off command's function
+benches against the model, the two extra testbenches (memory test entries in a burst, coefficient accesses in pauses) and the testbench's runs with the SRAM enable monitor, the monitor and the memory test burst testbench on planted faults, the lockstep comparison with the RTL of release 1.0.1 and its planted fault, the sign-off command's function
 checks (lock, design description, testbench, coverage and mutants), the flow through placement with
 the floorplan check and the early sign-off run, the equivalence proof of the placed netlist against
 the RTL and the four-state reset check, and ends with a count of passed and failed checks.
@@ -135,6 +137,7 @@ the RTL and the four-state reset check, and ends with a count of passed and fail
 | `make bench-rds` | the RDS run, with its case written from the model into build/ |
 | `make bench-extra` | memory test entered in the middle of a burst, paused and running, coefficient accesses in pauses, and the testbench's ten runs with the SRAM enable monitor (tests/extra; `bench-clear`, `bench-pause-coef` and `bench-sram-pins` run one) |
 | `make bench-sram-pins-test` | the SRAM enable monitor on the wrappers' old enables, planted in a copy, where it must fail |
+| `make bench-clear-test` | the memory test burst testbench on a copy whose clear misses the discriminator's lead counter, where it must fail |
 | `make lockstep`, `lockstep-test`, `lockstep-rds` | the RTL beside release 1.0.1's (from git, commit 7dec15a), every port compared in every cycle: three random seeds, the same on a planted fault, and the RDS run's case (about 4 minutes) |
 | `make unit`, `make unit-NAME`, `make unit-faults` | the unit benches, and each on a planted fault |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | revision A by stage; each stage saves its database and restarts when its inputs change |

@@ -191,7 +191,10 @@ of the audio limit value 0x7fff inverted, rtl/fmd_stereo_audio.sv:132). Since f8
 with the model from loaded states (doc/verification.rst, Audio output limit) and fails on that
 same change, outside the sign-off. Mutant 3 (rtl/fmd_disc.sv:64) no longer raises ``u_loop0``'s
 read enable at a memory test entry with the new wrappers, as read from the RTL; it still changes
-that macro's address register, which is idle then. Both rows stay in tb/pending.
+that macro's address register, which is idle then. A scratch sweep after this run found that at
+an entry in a group start the change also trips an assertion of the RTL, with no port changed,
+and the memory test burst bench now makes that entry (16e740f; doc/verification.rst, Release
+1.1). Both rows stay in tb/pending.
 
 .. image:: 040-final-layout.png
    :alt: Routed layout of revision A, run 040

@@ -138,7 +138,8 @@ constraints/fmd_func.sdc passed it with 24 of 24 items (``--only sdc``, 195 s), 
 still binds none of revision B's port budgets and ``make revb-budgets`` stands in.
 
 A CI dry run (``.ci/run`` in a clean checkout of 35df428 with an empty HOME) ended 14 passed, 0
-failed in 822 s.
+failed in 822 s, and one of 4cb7c66, with the memory test entry at a group start and its
+planted-fault test, 15 passed, 0 failed in 597 s.
 
 Own checks
 ----------

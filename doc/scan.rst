@@ -27,7 +27,7 @@ edge.
 
 That is all 8,888 flops of the design. Release 1.0.1 had 9,021: the two-port wrappers' port B
 write registers went in 1.1, and a few read and load flags came, with a memory test read and
-write enable for each port of the five two-port wrappers (c4f49af). The stitching writes the order
+write enable for each port of the five two-port wrappers (59ceef0). The stitching writes the order
 of every chain to ``scan_chains.txt`` beside the placed database and a summary to
 ``scan_chains.rpt`` among its reports.
 

@@ -739,7 +739,7 @@ The testbench is locked and the RTL frozen for 1.1, so the miss of the all-modul
 30) is listed in tb/pending. Since an extra bench counts for neither bar at a release, no added
 bench could make the release run pass either.
 
-Run 040 drew its mutants from the RTL of c4f49af, whose SRAM wrappers raise REN and WEN only
+Run 040 drew its mutants from the RTL of 59ceef0, whose SRAM wrappers raise REN and WEN only
 with MEN (SRAM enables, below). It again catches 25 of 30 and 15 of 20. Its survivors 0, 3, 5
 and 14 make the changes listed above, and its survivor 7 makes the change of mutant 6 above (bit
 1 of the limit value 0x7fff inverted). With the new wrappers, mutant 3 no longer raises
@@ -747,7 +747,7 @@ and 14 make the changes listed above, and its survivor 7 makes the change of mut
 f8829c2 the stereo unit bench compares the audio limit with the model from loaded states (Audio
 output limit, below) and fails on the change of survivor 7.
 
-The scratch sweep of mutant 3 was repeated on the RTL of c4f49af (2026-12-22), with the memory
+The scratch sweep of mutant 3 was repeated on the RTL of 59ceef0 (2026-12-22), with the memory
 test bench's running entry moved by 0 to 369 core cycles and every port folded into a hash at each
 edge of the three clocks, on the RTL and on a copy with the mutant's change. One entry in 370
 fell in a group start. There, with the RTL's assertions on, the copy stopped on the binning
@@ -986,7 +986,7 @@ checked.
 runs each of the ten runs of design.json. Both extra benches (memory test in a burst and
 coefficient accesses in a pause) are built with it as well, and ``make bench-extra`` runs all
 three. A run passes only when the bench passes and the monitor reads SRAM PINS PASS. On the RTL
-of c4f49af every run passes. Examples: the workload run checks 943,240 port edges and 120,320
+of 59ceef0 every run passes. Examples: the workload run checks 943,240 port edges and 120,320
 accesses, the bist run 12,420 memory test accesses and the state run 955,976 accesses, and no
 enable breaks the rule.
 
@@ -1001,7 +1001,7 @@ the rule, which doc/plan.rst stated but no check read:
   two-port macro, and only BIST_MEN was decoded from the selection.
 
 Neither made an access or changed an output, and the macros' Liberty views charge a clock edge
-by MEN, WEN and REN, and a memory test edge by BIST_MEN alone. The wrappers were changed in c4f49af
+by MEN, WEN and REN, and a memory test edge by BIST_MEN alone. The wrappers were changed in 59ceef0
 nonetheless, as the SRAM item of the clock gating plan asks for enables in access cycles only,
 the memory test path included. ``make bench-sram-pins-test`` restores the old enables of the
 single-port wrapper in a scratch copy. It passes only if the monitor then fails the bist run with

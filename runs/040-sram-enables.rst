@@ -2,7 +2,7 @@ Run 040: release 1.1 with the SRAM enables in access cycles only
 ================================================================
 
 Run 040 is ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit befcee5 with an
-empty HOME. Since run 039 the RTL changed in one place, the SRAM wrappers (c4f49af): REN and WEN
+empty HOME. Since run 039 the RTL changed in one place, the SRAM wrappers (59ceef0): REN and WEN
 now go only with MEN, so that a request in the cycle in which a memory test begins raises none of
 them, and the memory test raises BIST_REN and BIST_WEN only on the macro and port that it selects
 (five two-port wrappers got two more memory test flops each). The SRAM enable monitor that found

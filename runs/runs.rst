@@ -415,7 +415,7 @@ out). The commit is the one whose RTL was built.
      - 1.200
      - 67,655
    * - `040 <040-sram-enables.rst>`_, revision A of release 1.1 with the SRAM enables in access cycles only
-     - c4f49af (flow befcee5)
+     - 59ceef0 (flow befcee5)
      - GDS, full sign-off, OPEN, mutants alone
      - +0.706
      - 0
@@ -425,7 +425,7 @@ out). The commit is the one whose RTL was built.
      - 1.201
      - 67,099
    * - `040 <040-sram-enables.rst>`_, revision B by ECO on it
-     - c4f49af (flow befcee5)
+     - 59ceef0 (flow befcee5)
      - GDS, full sign-off, OPEN, mutants alone
      - +0.706
      - 0

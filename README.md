@@ -19,7 +19,7 @@ buildable from its own checkout): every register group that holds for most of th
 cycles is clocked through a gate on its load condition, the SRAM wrappers assert their enables
 and reload their registers only with an access, the memory test path included, and the gates are
 the clock tree's leaves (doc/plan.rst, Clock gating; runs 035 to 040). The RTL was changed for
-this alone and is frozen again at c4f49af, whose change to the SRAM wrappers' enables completed
+this alone and is frozen again at 59ceef0, whose change to the SRAM wrappers' enables completed
 the SRAM item. The figures below are those of run 040, `make signoff SIGNOFF_FLAGS=--record` in a
 clean checkout of commit befcee5, whose sign-off wrote runs/signoff.csv. Later commits change
 checks, records and documents only.

@@ -237,7 +237,7 @@ $(TIMING)/routed_%.rpt: $(RESULTS)/6_final.odb $(FINAL_SPEF) $(wildcard constrai
 OWN_CHECKS = check-floorplan check-floorplan-test clocks clocks-test routed-timing revb-timing revb-budgets revb-budgets-test ir \
   scan-shift scan-shift-test scan-shift-revb equiv equiv-final xcheck revb-check revb-check-test equiv-revb equiv-revb-test \
   views-check views-check-test \
-  views-readback bench-rds bench-extra bench-clear-test bench-sram-pins-test lockstep lockstep-test
+  views-readback bench-rds bench-extra bench-clear-test bench-sram-pins-test bench-rate bench-rate-test lockstep lockstep-test
 # The own checks run first, then the sign-off of each revision, one after the other, each into a
 # log of its own. Two sign-off runs side by side took 44 of the machine's 47 GB in their design
 # rule and layout checks. SIGNOFF_FLAGS reaches both (--record or --release).

@@ -486,6 +486,15 @@ block is built for 12.8 MS/s, one sample every fourth cycle on average. The FIFO
 and rides out the filter's busy phase. A sample that arrives at a full FIFO is lost without
 indication.
 
+The average rate has a bound. Measured against ``clk_core`` at 137 MHz, the samples of any
+stretch of frames arrive at no more than 4% above 12.8 MS/s (13.31 MS/s, one sample in 10.29
+``clk_core`` cycles); the same holds for ``clk_core`` slower than 137 MHz with the front end at
+its nominal rate, the ratio being what counts. The FIFO's losses at a full FIFO cover short
+bursts only, not a longer excess: above the bound the discriminator's next station group starts
+while the last one runs, and the output words are not specified. A source clocked from the same
+reference as ``clk_fe``, with one sample in every fourth ``clk_fe`` cycle and any jitter inside
+the four cycles, stays far inside the bound.
+
 The core discards samples while it is not running. Frame 0 begins with the first sample taken
 from the FIFO while running.
 

@@ -964,9 +964,15 @@ workload setup, ``clk_core`` at 7.3 ns and samples spread evenly by a phase accu
      - from 100%, no word while samples arrive
 
 At about 4% above the nominal rate a frame lasts about 329 ``clk_core`` cycles, so the
-discriminator's schedule, not the FIFO or the transform, sets the limit. The specification gives
-none, so the gap stays open, and doc/integration.rst, Known deviations, gives the chip team the
-measured bound. The sweep ran at one core period only.
+discriminator's schedule, not the FIFO or the transform, sets the limit. The sweep ran at one
+core period only.
+
+Since 2026-12-22 doc/interface.rst, Front-end interface, bounds the average rate at 4% above 12.8
+MS/s against ``clk_core`` at 137 MHz. ``make bench-rate`` (in ``make check``) runs the testbench's
+workload run with ``clk_core`` at 7.592 ns, 4% slow, which puts the front end 4% above its nominal
+ratio to the core, and requires every word exact; ``make bench-rate-test`` runs it at 7.665 ns,
+5% over, and requires it to fail on the discriminator's group assertion (rtl/fmd_disc.sv). Both
+pass on the 1.1 RTL (doc/integration.rst, Front-end rate).
 
 
 SRAM enables

@@ -35,6 +35,7 @@ step "control unit benches (fifo, regs, bist, macros, out)" make unit-control
 step "memory test entered in a burst, coefficient accesses in pauses, SRAM enables in every run" make bench-extra
 step "SRAM enable monitor fails on planted faults" make bench-sram-pins-test
 step "memory test entry at a group start fails on a planted fault" make bench-clear-test
+step "workload at the front-end rate bound, and failing past it" make bench-rate bench-rate-test
 step "lockstep comparison with the RTL of release 1.0.1" make lockstep
 step "lockstep comparison fails on a planted fault" make lockstep-test
 step "sign-off function checks (testbench, coverage, mutants)" signoff_function

@@ -65,3 +65,35 @@ $(BENCH_RDS_CASES)/rds.count.hex: $(BENCH_MODEL)
 bench-rds: BENCH_PLUSARGS = +cases=$(BENCH_RDS_CASES)
 bench-rds: $(BENCH_BIN) $(BENCH_RDS_CASES)/rds.count.hex
 	@run=rds; $(BENCH_RUN)
+
+# Front-end rate bound (doc/interface.rst, Front-end interface). The testbench's workload run with
+# clk_core 4% slower than 7.3 ns sees the front end's 12.8 MS/s at 4% above its nominal ratio to
+# the core, the bound that the specification sets. bench-rate requires the run to pass there;
+# bench-rate-test runs it 5% over, past the bound, where it must fail on the discriminator's
+# assertion that a station group never starts while the last one runs (rtl/fmd_disc.sv).
+BENCH_RATE_PERIOD_NS := 7.592
+BENCH_RATE_OVER_NS := 7.665
+BENCH_RATE_RUN = log=$(BENCH_DIR)/rate-$$period.log; \
+  $(BENCH_BIN) +test=workload +period_ns=$$period > $$log 2>&1; status=$$?; \
+  if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] \
+    && ! grep -qE 'BENCH FAIL|%Error|Assertion failed|\$$error' $$log; then result=pass; else result=fail; fi
+
+.PHONY: bench-rate bench-rate-test
+bench-rate: $(BENCH_BIN)
+	@period=$(BENCH_RATE_PERIOD_NS); $(BENCH_RATE_RUN); \
+	if [ $$result = pass ]; then \
+	  echo "bench-rate: workload passes with clk_core at $$period ns, the front end 4% over its nominal rate"; \
+	  grep '^FIGURE' $$log; \
+	else \
+	  grep -E 'BENCH FAIL|%Error|Assertion' $$log | head -n 5; \
+	  echo "bench-rate: FAIL, workload with clk_core at $$period ns (log in $$log)"; exit 1; \
+	fi
+
+bench-rate-test: $(BENCH_BIN)
+	@period=$(BENCH_RATE_OVER_NS); $(BENCH_RATE_RUN); \
+	if [ $$result = pass ]; then \
+	  echo "bench-rate-test: workload passed with clk_core at $$period ns, past the bound"; exit 1; \
+	fi; \
+	grep -qE 'fmd_disc.sv:[0-9]+: Assertion failed' $$log \
+	  || { echo "bench-rate-test: the run failed, but not on the discriminator's group assertion (log in $$log)"; exit 1; }; \
+	echo "bench-rate-test: workload fails with clk_core at $$period ns, 5% past the nominal ratio, as it must"

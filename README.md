@@ -48,6 +48,7 @@ against runs/signoff.csv). Every own check of `make signoff` passes.
 | DRC, LVS | clean | 0 markers, clean | 0 markers, clean | sign-off drc, lvs |
 | Die area, outline frozen | <= 3,667,000 um2 | 3,666,993 um2 | 3,666,993 um2 | sign-off goals |
 | Discriminator capacity | >= 20.2 M station samples/s | 20.308 | same RTL | testbench run workload |
+| Front-end rate bound (doc/interface.rst) | 4% above 12.8 MS/s against `clk_core` | workload exact at 4% (fails at 5%) | same RTL | make bench-rate, bench-rate-test |
 | Utilization at the floorplan, outline 3:2 | 53% at the outline's freeze | 51.33% (frozen outline, gating removed the hold multiplexers) | same outline | make check-floorplan |
 | Cells as placed, fill and decoupling aside | 68,065 corrected plan (first estimate 31,000) | 67,099 | 67,141 | sign-off placement |
 | Clock gates | | 275 in the RTL, 3,130 leaf gates in layout; 7,957 of 8,888 flops gated | same | make clocks |
@@ -108,13 +109,6 @@ Open:
 - The slow and fast SPEF of the views are the nominal extraction with capacitance scaled by 1.12
   and 0.88, because the kit's calibrated extraction rules have one corner, as the sign-off
   does (doc/integration.rst).
-- doc/interface.rst, Front-end interface, gives the 12.8 MS/s rate as an average but no limit
-  on it. A scratch sweep found every word exact up to 4.0% above that rate, and from 4.1% the
-  discriminator's station groups overlap and most words come out wrong, where a reader of the
-  specification would expect samples to be lost at the full FIFO instead. The receiver's front
-  end delivers 12.8 MS/s, and the testbench's 24-sample burst at the full FIFO passes, so the gap
-  in the specification stays open
-  (doc/verification.rst, Lockstep against release 1.0.1; doc/integration.rst, Known deviations).
 - Not run: a formal sequential equivalence check of the 1.1 RTL against release 1.0.1's. A
   lockstep testbench (`make lockstep`) compares the two at every port in every cycle under random
   traffic instead, and found no difference on 15 seeds. The gates' enable logic is not observed
@@ -125,7 +119,7 @@ The block is one level, so the flat timing check across a hierarchy has nothing 
 ## Building and testing
 
 The test command is `make check`, which CI runs. It checks the model's cases, runs the five unit
-benches against the model, the two extra testbenches (memory test entries in a burst, coefficient accesses in pauses) and the testbench's runs with the SRAM enable monitor, the monitor and the memory test burst testbench on planted faults, the lockstep comparison with the RTL of release 1.0.1 and its planted fault, the sign-off command's function
+benches against the model, the two extra testbenches (memory test entries in a burst, coefficient accesses in pauses) and the testbench's runs with the SRAM enable monitor, the monitor and the memory test burst testbench on planted faults, the workload run at the front-end rate bound and past it, the lockstep comparison with the RTL of release 1.0.1 and its planted fault, the sign-off command's function
 checks (lock, design description, testbench, coverage and mutants), the flow through placement with
 the floorplan check and the early sign-off run, the equivalence proof of the placed netlist against
 the RTL and the four-state reset check, and ends with a count of passed and failed checks.
@@ -138,6 +132,7 @@ the RTL and the four-state reset check, and ends with a count of passed and fail
 | `make bench-extra` | memory test entered in the middle of a burst, paused and running, coefficient accesses in pauses, and the testbench's ten runs with the SRAM enable monitor (tests/extra; `bench-clear`, `bench-pause-coef` and `bench-sram-pins` run one) |
 | `make bench-sram-pins-test` | the SRAM enable monitor on the wrappers' old enables, planted in a copy, where it must fail |
 | `make bench-clear-test` | the memory test burst testbench on a copy whose clear misses the discriminator's lead counter, where it must fail |
+| `make bench-rate`, `bench-rate-test` | the testbench's workload run with `clk_core` 4% slow, the front end at the bound of doc/interface.rst, where it must pass, and 5% slow, where it must fail |
 | `make lockstep`, `lockstep-test`, `lockstep-rds` | the RTL beside release 1.0.1's (from git, commit 7dec15a), every port compared in every cycle: three random seeds, the same on a planted fault, and the RDS run's case (about 4 minutes) |
 | `make unit`, `make unit-NAME`, `make unit-faults` | the unit benches, and each on a planted fault |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | revision A by stage; each stage saves its database and restarts when its inputs change |

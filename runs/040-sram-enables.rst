@@ -135,7 +135,9 @@ They took 1,285 and 1,555 s. Each fails on the mutants bar alone.
 The sign-off's sdc check was tried once more on this layout for the ``tool:`` row of tb/pending:
 a scratch copy of signoff/fmd_revb.toml that gives the functional mode revision A's
 constraints/fmd_func.sdc passed it with 24 of 24 items (``--only sdc``, 195 s), so the check
-still binds none of revision B's port budgets and ``make revb-budgets`` stands in.
+still binds none of revision B's port budgets and ``make revb-budgets`` stands in. The same
+scratch run on this layout on 2026-12-22, after the tool's notes asked for every ``tool:`` row to
+be tried again, gave the same: ``PASS  sdc  24 of 24 items passed, 157 s``.
 
 A CI dry run (``.ci/run`` in a clean checkout of 35df428 with an empty HOME) ended 14 passed, 0
 failed in 822 s, and one of 4cb7c66, with the memory test entry at a group start and its

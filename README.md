@@ -96,7 +96,7 @@ Open:
   (tb/pending) and both release runs fail on it.
 - The sign-off's sdc check cannot bind revision B's port budgets: under signoff/fmd_revb.toml it
   passes revision A's constraints as well (tried again on the layouts of 1.1 of runs 037 and 040
-  with signoff 1.6d, 24 of 24 items each time), so the entries of signoff/fmd_revb_ports.toml bind nothing over the
+  with signoff 1.6d, the last on 2026-12-22, 24 of 24 items each time), so the entries of signoff/fmd_revb_ports.toml bind nothing over the
   locked limits. `make revb-budgets` holds the timer's port delays of revision B to them instead
   and is seen to fail on revision A's constraints (tb/pending, a `tool:` row).
 - The output port changes `out_data` while `out_valid` is low when a memory test entry falls in

@@ -658,12 +658,14 @@ Not checked
 Open misses
 -----------
 
-None of the bench's checks fails today, and tb/pending holds no row of the bench. The two mutant
-bars stood there until the state run took them to 26 of 30 and 15 of 20. The ``pause`` run failed until the RTL
-took the units' pulses only in cycles that follow an edge of the unit clocks (rtl/fmd.sv); it has
-passed since, and is in the sign-off list. Nine mutants still survive, listed with their causes
-in Coverage and mutants. Three of them (0, 4, 100) need block sync. The rds run catches them,
-but it stays outside sign-off's bench, so they remain survivors there.
+None of the bench's runs fails today. On the RTL of release 1.0.1 tb/pending held no row of the
+bench: the two mutant bars stood there until the state run took them to 26 of 30 and 15 of 20.
+The ``pause`` run failed until the RTL took the units' pulses only in cycles that follow an edge
+of the unit clocks (rtl/fmd.sv); it has passed since, and is in the sign-off list. On that RTL
+nine mutants survived, listed with their causes in Coverage and mutants. Three of them (0, 4,
+100) need block sync. The rds run catches them, but it stays outside sign-off's bench, so they
+remained survivors there. On the 1.1 RTL the all-modules bar is missed by one (25 of 30), and
+that miss is in tb/pending for both revisions (Release 1.1, below).
 
 Release 1.1
 -----------

@@ -128,7 +128,7 @@ if {[llength $gates] != [llength $unit_gates]} {
   error "clock: [llength $gates] of the unit gates $unit_gates found on clk_core"
 }
 
-# Group gates are copied until each drives at most eight registers, and every
+# Group gates are copied until each drives at most four registers, and every
 # copy stands at the centroid of its own registers, so that the gates take
 # the place of the tree's leaf buffers. One gate at the centroid of a wide
 # group needed a tree of its own behind it, and with 262 such gates the

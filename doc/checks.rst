@@ -74,8 +74,8 @@ Equivalence of the final netlists
 
 ``make equiv-final`` and ``make equiv-revb`` run the same proof on the final netlists of revision A
 and revision B. From release 1.1 the clock tree copies each register group's clock gate until
-every copy drives at most four registers, so a final netlist holds 3,102 gates where the RTL has
-275. Before the proof, the netlist copy has each copy joined back into its gate: its registers
+every copy drives at most four registers, so the final netlist of run 040 holds 3,130 gates where
+the RTL has 275 (3,102 in run 037). Before the proof, the netlist copy has each copy joined back into its gate: its registers
 move to the gate's output and the copy goes. A copy is joined only if its clock, enable and test
 input carry the same function as its gate's. The first test is structural: the same source through
 buffers and inverters of the same parity, or repair copies of one cell kind whose inputs match in
@@ -220,9 +220,9 @@ revision A, and 3.087, 1.946 and 1.317 ns in revision B. The copies link to
 the unchanged views, so the test takes a few seconds. It passes only if every broken copy fails
 for the reason expected.
 
-On revision A (run 009) the check passes with 318 ports in the netlist and the LEF, and all six
-broken copies fail as they must. Revision B is not built yet, so ``make views-check`` with both
-revisions fails on its missing folder.
+On revision A of run 009 the check passed with 318 ports in the netlist and the LEF, and the six
+broken copies of that time failed as they must. In run 040 both revisions pass with 15 views
+each, and all eleven broken copies fail.
 
 Views read back
 ---------------

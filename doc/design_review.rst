@@ -293,7 +293,7 @@ that shows the behaviour.
        tree. A gate ahead of a buffered group gets its clock earlier than its registers, which
        takes time from the enable.
      - medium
-     - Every group gate is copied in layout until each copy drives at most eight registers,
+     - Every group gate is copied in layout until each copy drives at most four registers,
        next to them, so the gates are the tree's leaves and the enable has the full period less
        the leaf's delay. The unit enable is the same combinational signal at the unit gates and
        at the group gates, so no group stops a cycle after its unit. The plan's Clock tree

@@ -581,8 +581,9 @@ the tree keeps clocking, against the goal of 65 mW.
 Some groups stay ungated. The stereo decimator's ring, products and operands (226 flops) load
 in about 66% of cycles. The transform kernel's output register loads in half of them. The
 monitor's burst cycle counter counts in 74% of cycles. The output interface registers
-(``u_out.u_port``, 82 flops) sit on the early clock branch, whose 1.92 ns leaves no room for a
-gate's delay under the 2.0 ns that revision B needs. Synchronizers, the reset synchronizers,
+(``u_out.u_port``, 82 flops) sit on the early clock branch, whose 1.92 ns in release 1.0.1
+(run 033; 1.896 ns in run 040) leaves no room for a gate's delay under the 2.0 ns that revision B
+needs. Synchronizers, the reset synchronizers,
 state machines, counters under 16 bits, pipeline valid flags and the SRAM wrappers' MEN, WEN and
 REN registers are too small or change too often.
 

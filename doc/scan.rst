@@ -69,8 +69,9 @@ The testbench drives the tester clock on all three clock ports, holds the resets
 functional input low, and starts every flop from a random value. Each chain gets its own
 pseudo-random pattern of 2L + 16 bits. After L edges the pattern starts to come out, and the
 testbench compares the next L + 16 bits with what went in, so every flop passes every one of
-those bits. For chain 7 that is 85 bits compared in 154 cycles. All chains shift together for
-2 x 1,414 + 16 = 2,844 cycles (142 us).
+those bits. For chain 7 that is 85 bits compared in 154 cycles. All chains shift together, for
+2 x 1,414 + 16 = 2,844 cycles (142 us) on the netlist of run 033 and 2 x 1,392 + 16 = 2,800
+cycles (140 us) on those of run 040.
 
 .. list-table:: Final netlist of run 033
    :header-rows: 1

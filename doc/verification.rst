@@ -523,7 +523,7 @@ together, and it would take far longer on the netlists. Sign-off's bench therefo
 ten runs, and mutants 0, 4 and 100 stay survivors of its mutants check.
 
 The rds run was run on the mutated netlist of build/mut-run1 (commit 13cb7e7, whose RTL
-is unchanged since), rebuilt with this testbench and run with each mutant's plusarg. It passes
+stayed unchanged up to release 1.0.1), rebuilt with this testbench and run with each mutant's plusarg. It passes
 with no mutant on and catches all three.
 
 .. list-table::
@@ -652,8 +652,9 @@ Not checked
   which need inputs beyond the test band (the audio output limit, which no input reaches, is
   compared at the unit: Audio output limit, below), the BURST_CYCLES limit (31 s), and ``test_mode``.
   These are the reachable points that coverage still lists.
-* Clock frequencies off their nominal values, scan shift, and unknown values after reset (the
-  four-state simulation covers those).
+* Clock frequencies off their nominal values, apart from ``clk_core`` 4% and 5% slow in ``make
+  bench-rate`` and ``bench-rate-test`` (Lockstep against release 1.0.1, below), scan shift, and
+  unknown values after reset (the four-state simulation covers those).
 
 Open misses
 -----------
@@ -670,8 +671,9 @@ that miss is in tb/pending for both revisions (Release 1.1, below).
 Release 1.1
 -----------
 
-Release 1.1 adds register clock gating (doc/plan.rst, Clock gating). The testbench, its cases
-and tb/pending are locked as they stood in release 1.0.1, and every run of the list passes
+Release 1.1 adds register clock gating (doc/plan.rst, Clock gating). The testbench and its
+cases are locked as they stood in release 1.0.1, tb/pending has gained only the two mutants rows
+of 1.1, and every run of the list passes
 bit-exact on the 1.1 RTL (snapshots of each RTL commit, 10 of 10 runs each time, the workload at
 20.308 M station samples/s). The unit benches changed only where the ports did (``test_mode``,
 ``clk_core`` and ``unit_clock_enable``), and in two places that gating made visible:
@@ -772,10 +774,11 @@ show memory test or clear sequence active, STATUS must then settle to 0, and CON
 FRAME_COUNT must read 0. Once RUN is set again, the whole case must come out bit-exact, with
 FRAME_COUNT 64, DROP_COUNT 0 and the case's final PILOT_PRESENT and RDS_SYNC values. It reuses the
 testbench's package, host and sink unchanged and takes under a second. It fails on sign-off
-mutants 1, 4, 7, 16 and 18, on a scratch RTL whose memory test exit leaves RUN set, and on one
-whose burst sequencer is not cleared (BURST_COUNT 0x1e for 0x19). It catches none of the five
-survivors, so it is run by ``make check`` and ``make signoff`` and not listed as an extra bench
-of the sign-off.
+mutants 1, 4, 7, 16 and 18 of runs 037 and 038, on a scratch RTL whose memory test exit leaves
+RUN set, and on one whose burst sequencer is not cleared (BURST_COUNT 0x1e for 0x19). Its first
+two entries catch none of the five survivors, and the third (below) catches survivor 3 only
+through an assertion, which the sign-off's mutated netlist lacks. It is therefore run by ``make
+check`` and ``make signoff`` and not listed as an extra bench of the sign-off.
 
 Since 16e740f it makes a third entry, while running, in the cycle in which the binning buffer
 raises ``group_start``. It reads the buffer's copy count inside the design and drives
@@ -934,9 +937,9 @@ the model gives. It is not in ``make check``. Scan (``test_mode`` and ``scan_en`
 the saturation of BURST_CYCLES and DROP_COUNT, and collisions that need one exact cycle are not
 reached, the last only by chance.
 
-The bench found one gap in doc/interface.rst, Front-end interface. The specification says that
-the block is built for 12.8 MS/s on average and that a sample arriving at a full FIFO is lost,
-but it gives no limit on the average rate. A first version of the bench fed one sample in every
+The bench found one gap in doc/interface.rst, Front-end interface. The specification then said
+that the block is built for 12.8 MS/s on average and that a sample arriving at a full FIFO is
+lost, but gave no limit on the average rate; it now gives one (end of this section). A first version of the bench fed one sample in every
 ``clk_fe`` cycle, and at 176.6 us the transform's assertion (a frame arrives only after the
 previous transform is done) failed. The bench now keeps to the nominal rate over each frame,
 apart from the 24-sample bursts above.
@@ -1031,5 +1034,5 @@ compares both states and both words.
 
 In ``make unit-stereo`` it compares 3,000 vectors, 2,845 of their words at 0x7fff, with no
 mismatch. A copy of the vectors with one expected bit flipped must fail. ``make unit-faults``
-limits the left word to 0x7ffd in a copy of the RTL (line 132, where sign-off mutant 6 lies), and
+limits the left word to 0x7ffd in a copy of the RTL (line 132, where sign-off mutant 7 of run 040 lies, numbered 6 in runs 037 to 039), and
 the bench fails on it.

@@ -281,7 +281,7 @@ follows.
 
 Equivalence of the final netlists joins each layout copy of a clock gate into its gate before the
 proof, and only where the copy's clock, enable and test input are built like its gate's
-(tools/eqcheck/write_netlist.tcl; ``make equiv-revb-test`` shows a planted enable refused). On
+(the equivalence scripts' netlist writer in tools/; ``make equiv-revb-test`` shows a planted enable refused). On
 the layout of commit 9c42d47 (1,177 copies) the join and both proofs passed in under a minute.
 On this layout's 2,827 copies timing repair rebuilt the enable logic of some copies in other
 cells (a NAND and an inverter where the gate has an AND, for

@@ -17,7 +17,7 @@ wrote its 14 rows of runs/signoff.csv:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no lock beside the checkout), so nothing was compared
    PASS  slack        39 of 39 items passed, 389 s
    PASS  power        5 of 5 items passed, 889 s
    PASS  gatesim      20 of 20 items passed, 980 s
@@ -32,8 +32,9 @@ wrote its 14 rows of runs/signoff.csv:
    OPEN  mutants      1 of 2 items passed, 1332 s
    SIGNOFF OPEN fmd_revb (not signed off): 28 passed; open: mutants; not applicable: lock, rebuilt, levels, faults, record
 
-The clean checkout lay in a folder with no ../shared beside it, so the lock check had nothing to
-compare in these two runs; it is one check fewer than run 039's 29 and 30. The release runs below
+The clean checkout had no lock beside it, so the lock check had nothing to compare in these two
+runs. That is one check fewer than run 038's 28 and 29, the last runs with ``--record``, and two
+fewer than run 039's 29 and 30, whose record check compared figures. The release runs below
 were run in the same checkout with the lock beside it.
 
 .. list-table:: Sign-off figures of run 040 beside runs 033 (release 1.0.1) and 038

@@ -67,7 +67,8 @@ size with register clock gating, the top-level testbench (ten runs in the sign-o
 bit-exact on the RTL and on the final netlists, and the RDS run beside them), the unit benches,
 a testbench of memory test entries in a burst and one of coefficient accesses in pauses, a
 monitor of every SRAM port's enables bound into the testbench's ten runs and both of those
-testbenches, a unit bench of the audio output limit, a lockstep testbench against the RTL of
+testbenches, a unit bench of the audio output limit, the front-end rate bound of doc/interface.rst with the
+workload run at and past it, a lockstep testbench against the RTL of
 release 1.0.1, constraints by mode, synthesis, the layout
 flow from synthesis to GDS with the project's own floorplan, grid, read register placement,
 decoupling fill, clock trunk with leaf clock gates, scan, hold ECO and extraction, revision B by a
@@ -139,7 +140,7 @@ the RTL and the four-state reset check, and ends with a count of passed and fail
 | `make revb` | revision B, the ECO on revision A's final database (eco/) |
 | `make views` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both revisions, in build/views |
 | `make signoff` | builds both revisions and the views, runs the project's own checks and then the sign-off of each revision (`SIGNOFF_FLAGS=--record` or `--release` reaches both) |
-| `make clocks`, `routed-timing`, `revb-timing`, `revb-budgets`, `ir`, `scan-shift`, `scan-shift-revb`, `equiv`, `equiv-final`, `equiv-revb`, `xcheck`, `check-floorplan`, `revb-check`, `views-check`, `views-readback` | the project's own checks, each with a `-test` target where one applies |
+| `make clocks`, `routed-timing`, `revb-timing`, `revb-budgets`, `ir`, `scan-shift`, `scan-shift-revb`, `equiv`, `equiv-final`, `equiv-revb`, `xcheck`, `check-floorplan`, `revb-check`, `views-check`, `views-readback` | the project's layout and netlist checks, each with a `-test` target where one applies; `make signoff` runs them with the testbench checks above (OWN_CHECKS in the Makefile) |
 | `make decap` | decoupling capacitance of the final layout, by region |
 | `make power-table` | workload power by unit, kind and register group from a sign-off's per-instance power and a trace of the workload run (`POWER_RELEASE` names the RTL's commit) |
 | `python3 model/make_cases.py` | regenerates tests/cases from the model |

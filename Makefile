@@ -237,7 +237,8 @@ $(TIMING)/routed_%.rpt: $(RESULTS)/6_final.odb $(FINAL_SPEF) $(wildcard constrai
 OWN_CHECKS = check-floorplan check-floorplan-test clocks clocks-test routed-timing revb-timing revb-budgets revb-budgets-test ir \
   scan-shift scan-shift-test scan-shift-revb equiv equiv-final xcheck revb-check revb-check-test equiv-revb equiv-revb-test \
   views-check views-check-test \
-  views-readback bench-rds bench-extra bench-clear-test bench-sram-pins-test bench-rate bench-rate-test lockstep lockstep-test
+  views-readback bench-rds bench-extra bench-clear-test bench-sram-pins-test bench-rate bench-rate-test lockstep lockstep-test \
+  enable-cone enable-cone-test
 # The own checks run first, then the sign-off of each revision, one after the other, each into a
 # log of its own. Two sign-off runs side by side took 44 of the machine's 47 GB in their design
 # rule and layout checks. SIGNOFF_FLAGS reaches both (--record or --release).
@@ -279,6 +280,21 @@ scan-shift-revb: $(SCAN_WORK)-revb/scan_shift.pass
 
 $(SCAN_WORK)-revb/scan_shift.pass: $(FLOW_WORK)/revb/6_final.def $(SCAN_SCRIPTS)
 	LAYOUT_TOOL="$(PNR_RUN) -threads 2" scripts/scan_shift/run.sh $< $(SCAN_WORK)-revb
+
+# Logic that only feeds clock gate enables, which test_mode takes out of scan capture
+.PHONY: enable-cone enable-cone-test
+ENABLE_CONE_LIBS = --lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach macro,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['macros']))"),\
+  --lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+
+enable-cone: $(SCAN_WORK)/enable_cone.txt
+
+$(SCAN_WORK)/enable_cone.txt: $(SCAN_WORK)/scan_shift.pass scripts/enable_cone.py
+	python3 scripts/enable_cone.py $(SCAN_WORK)/fmd.v $(ENABLE_CONE_LIBS) --out $@.part
+	mv $@.part $@
+
+enable-cone-test:
+	scripts/enable_cone_test.sh build/enable-cone-test
 
 # Static IR drop of the final layout, fed at the chip's TopMetal2 crossings
 .PHONY: ir

@@ -47,6 +47,34 @@ gates' enable logic decides nothing, and its stuck-at faults are not observed by
 Taking the test input from ``scan_en`` instead would test them, but it changes the interface
 specification's test mode and is not done in 1.1.
 
+``make enable-cone`` measures that logic on the final netlist that the shift test reads
+(scripts/enable_cone.py, with pin directions from the kit's Liberty). A combinational cell counts
+as observed when a path leads from it to a data pin of a flop, a pin of an SRAM or an output
+port, and as enable-only when its paths end at the gates' GATE pins alone. On revision A of run
+040 (2026-12-22):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+   * - Clock gates (``sg13g2_slgcp_1``), their test pins all driven from ``test_mode``
+     - 3,132 on 729 enable nets
+   * - Logic cells (tie, fill, decoupling, tap and clock network cells aside)
+     - 51,327
+   * - Observed in capture, 741 of them also feeding GATE pins
+     - 49,495
+   * - Enable-only, 646 of them buffers and 128 inverters
+     - 991 (1.9% of logic cells, 1.4% of their pins)
+   * - ``test_mode`` buffer tree, reaching test pins alone
+     - 841
+
+The enable-only cells and the GATE pins hold about 10,700 uncollapsed stuck-at faults (two a
+pin) that no scan test observes. The count is structural: an observed cell that also feeds a
+GATE pin may still have faults seen only through the enable, so the figure is a lower bound.
+``make enable-cone-test`` runs the script on a small netlist with known answers and on broken
+inputs, which it must refuse.
+
 Shift test
 ----------
 

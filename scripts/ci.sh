@@ -42,6 +42,7 @@ step "sign-off function checks (testbench, coverage, mutants)" signoff_function
 step "flow through placement, floorplan check, early sign-off" make ci
 step "equivalence of the placed netlist with the RTL" make equiv
 step "four-state reset check" make xcheck
+step "enable-only logic report on known and broken netlists" make enable-cone-test
 
 echo
 for name in "${failures[@]}"; do

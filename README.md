@@ -113,7 +113,9 @@ Open:
 - Not run: a formal sequential equivalence check of the 1.1 RTL against release 1.0.1's. A
   lockstep testbench (`make lockstep`) compares the two at every port in every cycle under random
   traffic instead, and found no difference on 15 seeds. The gates' enable logic is not observed
-  by a scan test, since `test_mode` holds every gate open (doc/scan.rst).
+  by a scan test, since `test_mode` holds every gate open: `make enable-cone` finds 991 logic cells
+  (1.9%) that feed gate enables alone in run 040's final netlist, about 10,700 stuck-at faults
+  with the gates' own enable pins (doc/scan.rst).
 
 The block is one level, so the flat timing check across a hierarchy has nothing to join.
 
@@ -123,7 +125,7 @@ The test command is `make check`, which CI runs. It checks the model's cases, ru
 benches against the model, the two extra testbenches (memory test entries in a burst, coefficient accesses in pauses) and the testbench's runs with the SRAM enable monitor, the monitor and the memory test burst testbench on planted faults, the workload run at the front-end rate bound and past it, the lockstep comparison with the RTL of release 1.0.1 and its planted fault, the sign-off command's function
 checks (lock, design description, testbench, coverage and mutants), the flow through placement with
 the floorplan check and the early sign-off run, the equivalence proof of the placed netlist against
-the RTL and the four-state reset check, and ends with a count of passed and failed checks.
+the RTL, the four-state reset check and the enable-only logic report's self-test, and ends with a count of passed and failed checks.
 
 | Target | Does |
 |---|---|
@@ -141,6 +143,7 @@ the RTL and the four-state reset check, and ends with a count of passed and fail
 | `make views` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both revisions, in build/views |
 | `make signoff` | builds both revisions and the views, runs the project's own checks and then the sign-off of each revision (`SIGNOFF_FLAGS=--record` or `--release` reaches both) |
 | `make clocks`, `routed-timing`, `revb-timing`, `revb-budgets`, `ir`, `scan-shift`, `scan-shift-revb`, `equiv`, `equiv-final`, `equiv-revb`, `xcheck`, `check-floorplan`, `revb-check`, `views-check`, `views-readback` | the project's layout and netlist checks, each with a `-test` target where one applies; `make signoff` runs them with the testbench checks above (OWN_CHECKS in the Makefile) |
+| `make enable-cone`, `enable-cone-test` | the logic of the final netlist that feeds clock gate enables alone, which scan capture does not observe, and the script on known and broken netlists |
 | `make decap` | decoupling capacitance of the final layout, by region |
 | `make power-table` | workload power by unit, kind and register group from a sign-off's per-instance power and a trace of the workload run (`POWER_RELEASE` names the RTL's commit) |
 | `python3 model/make_cases.py` | regenerates tests/cases from the model |

@@ -434,3 +434,23 @@ out). The commit is the one whose RTL was built.
      - 0 (router), 0 (decks)
      - 1.201
      - 67,141
+   * - `041 <041-repeat.rst>`_, revision A of release 1.1 rebuilt from a clean checkout, the same layout as run 040
+     - 59ceef0 (flow 2f7a394)
+     - GDS, full sign-off, OPEN, mutants alone, lock and record passed
+     - +0.706
+     - 0
+     - +0.032
+     - 0 (no congestion report left)
+     - 0 (router), 0 (decks)
+     - 1.201
+     - 67,099
+   * - `041 <041-repeat.rst>`_, revision B by ECO on it
+     - 59ceef0 (flow 2f7a394)
+     - GDS, full sign-off, OPEN, mutants alone, lock and record passed
+     - +0.706
+     - 0
+     - +0.032
+     - 0 (no congestion report left)
+     - 0 (router), 0 (decks)
+     - 1.201
+     - 67,141

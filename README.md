@@ -33,7 +33,11 @@ release runs, in which nothing may be open, therefore fail on it. In the same ch
 lock beside it, `signoff run signoff/fmd.toml --release` ends `SIGNOFF FAIL fmd` with 29 passed
 and `signoff run signoff/fmd_revb.toml --release` ends `SIGNOFF FAIL fmd_revb` with 30 passed,
 each failed on the mutants check alone, their lock and record checks passed (16 of 16 figures
-against runs/signoff.csv). Every own check of `make signoff` passes.
+against runs/signoff.csv). Run 041, `make signoff` in a clean checkout of 2f7a394 with the lock
+beside it, rebuilt both final DEFs byte for byte and ended `SIGNOFF OPEN fmd` with 29 passed and
+`SIGNOFF OPEN fmd_revb` with 30, lock and record included. Every own check of `make signoff`
+passed in it, the front-end rate checks added since run 040 included; `make enable-cone`, added
+after 2f7a394, was run by hand on that netlist.
 
 | Target (specification) | Limit | Revision A | Revision B | Where |
 |---|---|---|---|---|

@@ -79,7 +79,7 @@ decoupling fill, clock trunk with leaf clock gates, scan, hold ECO and extractio
 scripted ECO on revision A's routed database, the hand-off views of both revisions with an SDC for
 each mode and corner (`make views`, read back within 1 ps by `make views-readback`), the power
 analysis by register group (`make power-table`, runs/035 and runs/037), and the project's own
-checks, which all pass in run 040, the equivalence of both final netlists included. The power
+checks, which all pass in runs 040 and 041, the equivalence of both final netlists included. The power
 goal is met in both revisions, and every sign-off check of both passes but the mutants bar.
 
 Open:

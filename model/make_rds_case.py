@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Write the RDS case of the top-level testbench from the model, into a build folder."""
+"""Write the RDS case of the top-level testbench's rds run from the model, into tests/rds."""
 
 import argparse
 import contextlib
+import filecmp
 import os
 import sys
+import tempfile
 
 for variable in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
     os.environ.setdefault(variable, "1")
@@ -81,9 +83,28 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--taps", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "build",
-                                                      "rds-top", "cases"))
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "rds"))
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate into a scratch folder and fail if any file in --out differs")
     args = parser.parse_args()
+
+    if args.check:
+        with tempfile.TemporaryDirectory() as scratch:
+            status = generate(args, scratch)
+            names = sorted(name for name in os.listdir(scratch) if name.endswith(".hex"))
+            stale = [name for name in names
+                     if not os.path.exists(os.path.join(args.out, name))
+                     or not filecmp.cmp(os.path.join(scratch, name), os.path.join(args.out, name), shallow=False)]
+        passed = len(names) - len(stale)
+        stale += sorted(set(name for name in os.listdir(args.out) if name.endswith(".hex")) - set(names))
+        for name in stale:
+            print(f"stale, missing or not generated: {name}")
+        print(f"{passed} passed, {len(stale)} failed")
+        sys.exit(1 if stale or status or not names else 0)
+    sys.exit(generate(args, args.out))
+
+
+def generate(args, out):
 
     command = "python3 model/make_rds_case.py"
     if args.seed != 1:
@@ -100,8 +121,8 @@ def main():
     fe_im = band.fe_im[first:]
     coef_half = channelizer.prototype(args.taps)
 
-    os.makedirs(args.out, exist_ok=True)
-    _, result = make_cases.write_case(args.out, "rds", header, fe_re, fe_im, coef_half, table, args.taps,
+    os.makedirs(out, exist_ok=True)
+    _, result = make_cases.write_case(out, "rds", header, fe_re, fe_im, coef_half, table, args.taps,
                                       memory=True)
 
     # what the case is for, as the model decodes it
@@ -134,12 +155,12 @@ def main():
     checkpoints = sorted(set(range(CHECKPOINT_FRAMES, FRAMES, CHECKPOINT_FRAMES)) | {confirm + 1})
     if checkpoints[-1] > 0xFFFF:
         problems.append("checkpoint frames need more than 16 bits")
-    write_checkpoints(os.path.join(args.out, "rds"), header, result, checkpoints)
+    write_checkpoints(os.path.join(out, "rds"), header, result, checkpoints)
     print(f"{len(checkpoints)} flag checkpoints, first sync from frame {confirm + 1}")
 
     for problem in problems:
         print(f"error: {problem}")
-    sys.exit(1 if problems else 0)
+    return 1 if problems else 0
 
 
 if __name__ == "__main__":

@@ -27,6 +27,7 @@ signoff_function() {
 }
 
 step "model cases match the model" python3 model/make_cases.py --check
+step "RDS case matches the model" python3 model/make_rds_case.py --check
 step "channelizer unit bench" make unit-channelizer
 step "discriminator unit bench" make unit-disc
 step "stereo decoder unit bench" make unit-stereo

@@ -50,16 +50,13 @@ bench-%: $(BENCH_BIN)
 bench: $(BENCH_BIN)
 	@failed=""; \
 	for run in $(BENCH_RUNS); do ( $(BENCH_RUN) ) || failed="$$failed $$run"; done; \
+	$(MAKE) --no-print-directory bench-rds || failed="$$failed rds"; \
 	if [ -n "$$failed" ]; then echo "bench: FAIL ($$failed )"; exit 1; fi; \
 	echo "bench: PASS"
 
-# The rds run takes about 36 s for its 67 ms of signal, nearly all of sign-off's budget for every
-# run together, so it is not in BENCH_RUNS. The model writes its 8 MB case into build/.
-BENCH_RDS_CASES := build/rds-top/cases
-BENCH_MODEL := $(wildcard model/fmd_model/*.py) model/make_cases.py model/make_rds_case.py
-
-$(BENCH_RDS_CASES)/rds.count.hex: $(BENCH_MODEL)
-	python3 model/make_rds_case.py --out $(BENCH_RDS_CASES)
+# The rds run feeds 67 ms of signal from its own case, which the model writes into tests/rds
+# (python3 model/make_rds_case.py; --check compares). It is in design.json's list with that case.
+BENCH_RDS_CASES := tests/rds
 
 .PHONY: bench-rds
 bench-rds: BENCH_PLUSARGS = +cases=$(BENCH_RDS_CASES)

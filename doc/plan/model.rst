@@ -160,8 +160,9 @@ so the expected words of a shorter case are a prefix of those of a longer one.
    * - ``rds``
      - 26,664
      - the workload band from frame 6,850 on, long enough for RDS block sync, with one block of
-       station 44 corrupted while it is in sync. It is written into build/rds-top/cases by
-       ``model/make_rds_case.py`` (``make bench-rds``) and not committed, as it takes 8 MB
+       station 44 corrupted while it is in sync. It is written into tests/rds by
+       ``model/make_rds_case.py`` and committed there (8 MB), since the rds run is in the
+       sign-off's list; ``--check`` compares the committed files with the model
 
 Each case NAME has five files. Every line is one hexadecimal value, and the first line of each
 file is a comment with the command that wrote it.

@@ -104,10 +104,10 @@ lockstep-test: $(LOCKSTEP_FAULT_BIN)
 	fi
 
 # RDS words and block sync need about 44 ms of a coherent signal, far beyond the random runs.
-# lockstep-rds therefore feeds the model's RDS case (written by the rule of make bench-rds) once,
+# lockstep-rds therefore feeds the model's RDS case (tests/rds, the testbench's rds run's) once,
 # at its nominal rate with full ready and register reads alone. It takes about four minutes and
 # is not part of lockstep. The bench fails when no RDS word comes out.
-LOCKSTEP_RDS_CASE = $(or $(BENCH_RDS_CASES),build/rds-top/cases)/rds
+LOCKSTEP_RDS_CASE = $(or $(BENCH_RDS_CASES),tests/rds)/rds
 
 lockstep-rds: $(LOCKSTEP_BIN) $(LOCKSTEP_RDS_CASE).count.hex
 	@bin=$(LOCKSTEP_BIN); seed=1; args="+stream +case=$(LOCKSTEP_RDS_CASE)"; log=$(LOCKSTEP_DIR)/rds.log; \

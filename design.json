@@ -86,7 +86,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/rds"
     ],
     "seconds": 4,
     "timescale": "1ns/1ps",
@@ -103,7 +104,8 @@
       "+test=bist",
       "+test=collisions",
       "+test=pause",
-      "+test=state"
+      "+test=state",
+      "+test=rds +cases=tests/rds"
     ]
   },
   "spec": "doc/plan.rst",

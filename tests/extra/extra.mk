@@ -99,7 +99,7 @@ bench-sram-pins: $(PINS_BIN)
 	@runs=$$($(PINS_RUNS)) || exit 1; [ -n "$$runs" ] || { echo "no runs in design.json"; exit 1; }; \
 	status=0; count=$$(echo "$$runs" | wc -l); \
 	for index in $$(seq 1 $$count); do \
-	  args=$$(echo "$$runs" | sed -n "$${index}p"); run=$$(echo $$args | sed 's/^+//; s/ +/,/g'); \
+	  args=$$(echo "$$runs" | sed -n "$${index}p"); run=$$(echo $$args | sed 's/^+//; s/ +/,/g; s#/#_#g'); \
 	  name="bench-sram-pins $$run"; bin=$(PINS_BIN); log=$(PINS_DIR)/$$run.log; \
 	  ( $(EXTRA_RUN) ) || status=1; \
 	done; \

@@ -239,18 +239,24 @@ OWN_CHECKS = check-floorplan check-floorplan-test clocks clocks-test routed-timi
   views-check views-check-test \
   views-readback bench-rds bench-extra bench-clear-test bench-sram-pins-test bench-rate bench-rate-test lockstep lockstep-test \
   enable-cone enable-cone-test
-# The own checks run first, then the sign-off of each revision, one after the other, each into a
-# log of its own. Two sign-off runs side by side took 44 of the machine's 47 GB in their design
-# rule and layout checks. SIGNOFF_FLAGS reaches both (--record or --release).
+# Revision A's sign-off starts with the own checks beside it. Revision B's starts once revision
+# A's design rule check has reported, because two sign-offs side by side took 44 of the
+# machine's 47 GB in their design rule and layout checks, while the rest of a sign-off, chiefly
+# the gate-level runs (about 1.5 hours since the rds run joined the list), needs little memory.
+# Each sign-off writes a log of its own, and SIGNOFF_FLAGS reaches both (--record or --release).
 SIGNOFF_FLAGS ?=
+SIGNOFF_HEAVY_DONE = grep -qE '^[A-Z/]+ +drc ' build/signoff-fmd.log
 signoff: final $(FLOW_WORK)/fmd_placed.def revb views
 	@status=0; \
+	signoff run signoff/fmd.toml $(SIGNOFF_FLAGS) > build/signoff-fmd.log 2>&1 & first=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE_COMMAND) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
 	done; \
+	while kill -0 $$first 2>/dev/null && ! $(SIGNOFF_HEAVY_DONE); do sleep 30; done; \
+	signoff run signoff/fmd_revb.toml $(SIGNOFF_FLAGS) > build/signoff-fmd_revb.log 2>&1 & second=$$!; \
+	wait $$first; echo $$? > build/signoff-fmd.status; \
+	wait $$second; echo $$? > build/signoff-fmd_revb.status; \
 	for name in fmd fmd_revb; do \
-	  signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) > build/signoff-$$name.log 2>&1; \
-	  echo $$? > build/signoff-$$name.status; \
 	  tail -n 1 build/signoff-$$name.log; \
 	  [ "$$(cat build/signoff-$$name.status)" = 0 ] || { status=1; echo "FAILED: signoff run signoff/$$name.toml (build/signoff-$$name.log)"; }; \
 	done; \

@@ -198,12 +198,12 @@ run above.
 RDS run
 ~~~~~~~
 
-Block sync needs two whole blocks, and none of the ten runs lasts long enough for one block. The
-``rds`` run reaches sync on 19 stations and takes 66.7 ms of signal, more than sign-off allows
-for all runs together, so it is kept out of sign-off's list and runs on its own
-(``make bench-rds``). Its case is written by model/make_rds_case.py into build/rds-top/cases and
-is not committed, because its samples alone take 6.8 MB. The same make target writes it again
-whenever the model changes.
+Block sync needs two whole blocks, and none of the other runs lasts long enough for one block.
+The ``rds`` run reaches sync on 19 stations and takes 66.7 ms of signal. It was kept out of the
+sign-off's list until release 1.1, and has been in it since (Release 1.1, below). Its case is
+written by model/make_rds_case.py into tests/rds and committed there, 6.8 MB of it samples;
+``python3 model/make_rds_case.py --check`` (in ``make check``) regenerates it and fails when a
+file differs. ``make bench-rds`` runs it alone.
 
 The case is the workload band from frame 6,850 (17.1 ms) on, 26,664 frames long, as a receiver
 switched on in the middle of a broadcast would see it. Gains and pilot threshold keep their reset
@@ -727,9 +727,9 @@ The rds run of the testbench was run on run 037's mutated netlist (the mutants c
 with each survivor's plusarg). It passes with no mutant on and catches mutant 0 (RDS_SYNC0 read
 0x3610c166 where 0x3610c566 was expected) and mutant 5 (a memory test read of the RDS state in
 macro 14, word 149, with bit 58 set). It misses 3, 6 and 14. On this netlist the rds run takes 230
-to 290 s, against about 45 s in release 1.0.1, and sign-off stops a run after 63 s, so it cannot
-join the list. Gate-level runs go at about 15 us of simulated time a second, which would make it
-over an hour on each netlist.
+to 290 s, against about 45 s in release 1.0.1. We read then that sign-off stops every run after
+63 s, so that the rds run could not join the list. That reading was wrong (The rds run in the
+list, below): the limit was the state run's alone.
 
 A third way was tried on 2026-12-21, since survivors 3, 6 and 14 fall in the classes that the
 check replaces once its analysis decides them. The mutants check alone was started on a scratch
@@ -740,8 +740,8 @@ once that was read. In run 038 the proofs of 3, 6 and 14 and their set-aside ana
 at those limits with no answer.
 
 The testbench is locked and the RTL frozen for 1.1, so the miss of the all-modules bar (25 of
-30) is listed in tb/pending. Since an extra bench counts for neither bar at a release, no added
-bench could make the release run pass either.
+30) was listed in tb/pending until the rds run joined the list. Since an extra bench counts for
+neither bar at a release, no added bench could make the release run pass.
 
 Run 040 drew its mutants from the RTL of 59ceef0, whose SRAM wrappers raise REN and WEN only
 with MEN (SRAM enables, below). It again catches 25 of 30 and 15 of 20. Its survivors 0, 3, 5
@@ -762,6 +762,33 @@ same hash as the RTL, so no port differs. The memory test burst bench now makes 
 purpose (Memory test in a burst, below), and ``make bench-clear-test`` shows it failing on the
 change, through the assertion. Of the five survivors, 0 and 5 are thus caught by the rds run, 7
 by a unit bench and 3 by an own run's assertion, all outside the sign-off, and 14 by none.
+
+The rds run in the list
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutants check does not stop every run at one time. It gives each run a CPU limit scaled from
+that run's own time on the mutated netlist with no mutant on, as its scripts show
+(``ulimit -S -t``): in the scratch run below, 14 to 20 s for the short runs and 33 s for the
+state run. The 63 s read before was the state run's limit in one sign-off; in the sign-offs whose
+folders are still on this machine it ranges from 20 to 53 s, with the run's own time under load.
+The rds run, 130 s on that netlist with no mutant on, got 657 s. The rds run therefore joined design.json's list on
+2026-12-22, with its case committed in tests/rds (``+test=rds +cases=tests/rds``). The testbench
+itself is unchanged.
+
+A scratch sign-off of the function checks with that list (``--only
+design,bench,coverage,mutants`` on the RTL of 59ceef0, same draw) passed the testbench and
+coverage and caught 27 of 30 mutants over all modules (90%, bar 85%) and 16 of 20 in control
+logic (80%, bar 70%). The rds run caught survivors 0 and 5 and control survivor 102 (the
+block sync's miss count after a bad block). Survivors 3, 7 and 14 stay, with the causes above,
+and the control survivors 91, 94, 107 and 111 as before. The two mutants rows left tb/pending,
+since the check fails a pending row under which nothing fails.
+
+The price is time. The testbench's runs now take 133 s together in the sign-off, against the 40 s
+that the sign-off advises, and its gate-level check runs the rds run from four starts on two
+netlists at about 26 us of simulated time a second, some 45 minutes a run, four at a time. That
+puts about 1.5 hours into each revision's sign-off, and ``make signoff`` therefore starts
+revision B's sign-off once revision A's design rule check has reported, rather than after A's
+whole sign-off.
 
 Memory test in a burst
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -275,7 +275,7 @@ that shows the behaviour.
        RTL, and the plan's table gives each group's enable. The function is held by the
        bit-exact benches rather than by a sequential equivalence proof against release 1.0.1,
        which was not run.
-     - all ten testbench runs bit-exact on the RTL and on both final netlists; the five unit
+     - every testbench run bit-exact on the RTL and on both final netlists; the five unit
        benches; the sign-off's mutants check on the new RTL
    * - G8
      - The reset term in the enables: a reset held low from time zero sets no register behind a

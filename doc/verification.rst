@@ -244,10 +244,10 @@ and fails at the load when they are missing.
 Running
 -------
 
-``make bench`` builds the bench in build/bench/ and runs all ten runs, printing a verdict and
-the time for each, and fails if any run fails. Sign-off runs the same ten, listed in
-design.json. ``make bench-NAME`` runs one. ``make bench-rds`` runs the RDS run, after writing
-its case from the model when that is missing or older than the model. Each run's log is
+``make bench`` builds the bench in build/bench/ and runs every run, printing a verdict and
+the time for each, and fails if any run fails. Sign-off runs the same runs, listed in
+design.json: the ten below and, since release 1.1, the rds run with its committed case.
+``make bench-NAME`` runs one, and ``make bench-rds`` the rds run. Each run's log is
 build/bench/NAME.log. The build follows sign-off, which uses Verilator: the simulator's compiling front end takes the
 same options (``--binary --timing``), the RTL
 files of rtl/ with the package first, the library clock gate model in sim/ and the SRAM models of
@@ -332,7 +332,7 @@ Run with ``make bench`` on commit 13cb7e7 (RTL at TAPS = 4, as frozen), in Veril
        model's
      - 2,690
 
-The ten runs take 5.1 s together in this build. In sign-off's own build (``signoff run
+The ten runs take 5.1 s together in this build (before release 1.1). In sign-off's own build (``signoff run
 signoff/fmd.toml -j 4 --only design,bench``, which passed) they took 7.1 s together, 2.4 s of it
 the state run, against the 40 s allowed. Building the bench takes about four minutes.
 
@@ -665,8 +665,8 @@ The ``pause`` run failed until the RTL took the units' pulses only in cycles tha
 of the unit clocks (rtl/fmd.sv); it has passed since, and is in the sign-off list. On that RTL
 nine mutants survived, listed with their causes in Coverage and mutants. Three of them (0, 4,
 100) need block sync. The rds run catches them, but it stays outside sign-off's bench, so they
-remained survivors there. On the 1.1 RTL the all-modules bar is missed by one (25 of 30), and
-that miss is in tb/pending for both revisions (Release 1.1, below).
+remained survivors there. On the 1.1 RTL the all-modules bar was missed by one (25 of 30) until
+the rds run joined the list, which takes it to 27 of 30 (Release 1.1, The rds run in the list).
 
 Release 1.1
 -----------
@@ -1021,7 +1021,8 @@ rule. It fails when any enable broke it, when the ports bound are not 20, or whe
 checked.
 
 ``make bench-sram-pins`` builds the sign-off's testbench unchanged with the monitor bound in, and
-runs each of the ten runs of design.json. Both extra benches (memory test in a burst and
+runs each run of design.json, the rds run included since it joined the list (750 s under the
+monitor in run 042). Both extra benches (memory test in a burst and
 coefficient accesses in a pause) are built with it as well, and ``make bench-extra`` runs all
 three. A run passes only when the bench passes and the monitor reads SRAM PINS PASS. On the RTL
 of 59ceef0 every run passes. Examples: the workload run checks 943,240 port edges and 120,320

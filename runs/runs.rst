@@ -454,3 +454,23 @@ out). The commit is the one whose RTL was built.
      - 0 (router), 0 (decks)
      - 1.201
      - 67,141
+   * - `042 <042-release-1.1.rst>`_, release 1.1: revision A, the rds run in the list
+     - 59ceef0 (flow 154e33b)
+     - GDS, release sign-off, PASS
+     - +0.706
+     - 0
+     - +0.032
+     - 0 (no congestion report left)
+     - 0 (router), 0 (decks)
+     - 1.201
+     - 67,099
+   * - `042 <042-release-1.1.rst>`_, release 1.1: revision B by ECO on it
+     - 59ceef0 (flow 154e33b)
+     - GDS, release sign-off, PASS
+     - +0.706
+     - 0
+     - +0.032
+     - 0 (no congestion report left)
+     - 0 (router), 0 (decks)
+     - 1.201
+     - 67,141

@@ -20,24 +20,23 @@ cycles is clocked through a gate on its load condition, the SRAM wrappers assert
 and reload their registers only with an access, the memory test path included, and the gates are
 the clock tree's leaves (doc/plan.rst, Clock gating; runs 035 to 040). The RTL was changed for
 this alone and is frozen again at 59ceef0, whose change to the SRAM wrappers' enables completed
-the SRAM item. The figures below are those of run 040, `make signoff SIGNOFF_FLAGS=--record` in a
-clean checkout of commit befcee5, whose sign-off wrote runs/signoff.csv. Later commits change
-checks, records and documents only.
+the SRAM item.
+
+Release 1.1 is signed off by run 042, `make signoff SIGNOFF_FLAGS=--release` in a clean checkout
+of commit 154e33b with the lock beside it: `SIGNOFF PASS fmd` with 30 checks passed and
+`SIGNOFF PASS fmd_revb` with 31, the power goal, lock and record included, and every own
+check of `make signoff` passed (96 minutes in all). Its final DEFs are byte for byte those of
+run 040, `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of befcee5, whose sign-off
+wrote runs/signoff.csv; the record checks of run 042 compared all 16 figures of each revision
+with it. The layout figures below are therefore run 040's. Commits after befcee5 change checks,
+the sign-off's list of testbench runs, the order in which `make signoff` runs the two
+sign-offs, a comment in the flow, records and documents only. The testbench's rds run
+joined that list in run 042, and the mutants check then catches 27 of 30 mutants over all
+modules and 16 of 20 in control logic, where run 040 caught 25 of 30 against a bar of 26
+(doc/verification.rst, The rds run in the list).
 
 The workload power is 46.60 mW in revision A and 46.62 mW in revision B against the goal of
-65.0 mW (81.79 mW in 1.0.1). Both sign-offs end open on one item alone, the mutants check:
-`SIGNOFF OPEN fmd` with 27 checks passed and `SIGNOFF OPEN fmd_revb` with 28, the power goal
-included (the lock check had nothing to compare in that checkout). The mutants check misses its
-bar on the 1.1 RTL by one mutant (25 of 30 caught, 26 needed), which stays in tb/pending. The
-release runs, in which nothing may be open, therefore fail on it. In the same checkout, with the
-lock beside it, `signoff run signoff/fmd.toml --release` ends `SIGNOFF FAIL fmd` with 29 passed
-and `signoff run signoff/fmd_revb.toml --release` ends `SIGNOFF FAIL fmd_revb` with 30 passed,
-each failed on the mutants check alone, their lock and record checks passed (16 of 16 figures
-against runs/signoff.csv). Run 041, `make signoff` in a clean checkout of 2f7a394 with the lock
-beside it, rebuilt both final DEFs byte for byte and ended `SIGNOFF OPEN fmd` with 29 passed and
-`SIGNOFF OPEN fmd_revb` with 30, lock and record included. Every own check of `make signoff`
-passed in it, the front-end rate checks added since run 040 included; `make enable-cone`, added
-after 2f7a394, was run by hand on that netlist.
+65.0 mW (81.79 mW in 1.0.1).
 
 | Target (specification) | Limit | Revision A | Revision B | Where |
 |---|---|---|---|---|
@@ -56,8 +55,8 @@ after 2f7a394, was run by hand on that netlist.
 | Utilization at the floorplan, outline 3:2 | 53% at the outline's freeze | 51.33% (frozen outline, gating removed the hold multiplexers) | same outline | make check-floorplan |
 | Cells as placed, fill and decoupling aside | 68,065 corrected plan (first estimate 31,000) | 67,099 | 67,141 | sign-off placement |
 | Clock gates | | 275 in the RTL, 3,130 leaf gates in layout; 7,957 of 8,888 flops gated | same | make clocks |
-| Line and branch coverage | >= 90% | 98.7%, 97.9% | same | sign-off coverage |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 25 of 30, 15 of 20 (all: missed by one, pending) | same | sign-off mutants |
+| Line and branch coverage | >= 90% | 99.3%, 98.3% (run 042) | same | sign-off coverage |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 (run 042) | same | sign-off mutants |
 | Final netlist equal to the RTL | proved | proved (sign-off equiv and rtl; make equiv-final) | proved (sign-off equiv and rtl; make equiv-revb) | sign-off equiv and rtl; make equiv (placed), equiv-final, equiv-revb |
 | Views read back against the project's constraints | within 1 ps | slow, typical and fast equal | slow, typical and fast equal | make views-readback |
 | Scan chains shift | all chains | 8 of 8, 8,888 flops | 8 of 8, 8,888 flops | make scan-shift, scan-shift-revb |
@@ -67,10 +66,10 @@ after 2f7a394, was run by hand on that netlist.
 ## What is closed and what is open
 
 Closed: the specification (doc/), the bit-exact reference model with its cases, the RTL at full
-size with register clock gating, the top-level testbench (ten runs in the sign-off's list,
-bit-exact on the RTL and on the final netlists, and the RDS run beside them), the unit benches,
-a testbench of memory test entries in a burst and one of coefficient accesses in pauses, a
-monitor of every SRAM port's enables bound into the testbench's ten runs and both of those
+size with register clock gating, the top-level testbench (eleven runs in the sign-off's list, the
+rds run with its committed case among them, bit-exact on the RTL and on the final netlists), the
+unit benches, a testbench of memory test entries in a burst and one of coefficient accesses in
+pauses, a monitor of every SRAM port's enables bound into the testbench's runs and both of those
 testbenches, a unit bench of the audio output limit, the front-end rate bound of doc/interface.rst with the
 workload run at and past it, a lockstep testbench against the RTL of
 release 1.0.1, constraints by mode, synthesis, the layout
@@ -79,26 +78,11 @@ decoupling fill, clock trunk with leaf clock gates, scan, hold ECO and extractio
 scripted ECO on revision A's routed database, the hand-off views of both revisions with an SDC for
 each mode and corner (`make views`, read back within 1 ps by `make views-readback`), the power
 analysis by register group (`make power-table`, runs/035 and runs/037), and the project's own
-checks, which all pass in runs 040 and 041, the equivalence of both final netlists included. The power
-goal is met in both revisions, and every sign-off check of both passes but the mutants bar.
+checks, which all pass in runs 040 to 042, the equivalence of both final netlists included. The power
+goal is met in both revisions, and both release runs end SIGNOFF PASS (run 042).
 
 Open:
 
-- The sign-off's mutants check on the 1.1 RTL catches 25 of 30 mutants over all modules, one under
-  its bar, and 15 of 20 in control logic (run 040). Survivors 0 and 5 act only once RDS block
-  sync is held, which no run of the list reaches in its time. The testbench's rds run catches
-  both, but on the mutants check's netlist it took 230 to 290 s, past the 63 s that the check
-  allows a run. Survivor 7 changes the audio output's limit value, which no input of the block
-  reaches; the stereo unit bench's audio limit run catches it, outside the sign-off. Survivor 14
-  inverts a value that the RDS result register holds and that is never read, so it shows at no
-  port. Survivor 3 shows at no port either: at a memory test entry in a group start it changes an
-  idle SRAM's address register, and it trips an assertion of the RTL, which the memory test
-  burst testbench now catches, but the sign-off's mutated netlist has no assertions
-  (doc/verification.rst, Release 1.1). The check replaces such mutants once its proof or
-  its set-aside analysis decides them, but on this design both stop at their CPU limit (20 s and
-  16 s a mutant), and a patience of 12 in place of 3 leaves those limits as they are. The
-  testbench is locked and no extra bench counts at a release, so the item stays pending
-  (tb/pending) and both release runs fail on it.
 - The sign-off's sdc check cannot bind revision B's port budgets: under signoff/fmd_revb.toml it
   passes revision A's constraints as well (tried again on the layouts of 1.1 of runs 037 and 040
   with signoff 1.6d, the last on 2026-12-22, 24 of 24 items each time), so the entries of signoff/fmd_revb_ports.toml bind nothing over the
@@ -114,6 +98,8 @@ Open:
 - The slow and fast SPEF of the views are the nominal extraction with capacitance scaled by 1.12
   and 0.88, because the kit's calibrated extraction rules have one corner, as the sign-off
   does (doc/integration.rst).
+- CI takes longer than its 20-minute aim since the rds run joined the sign-off's list: a dry run
+  of 154e33b took 39 minutes beside run 042, 28 of them in the sign-off's function checks.
 - Not run: a formal sequential equivalence check of the 1.1 RTL against release 1.0.1's. A
   lockstep testbench (`make lockstep`) compares the two at every port in every cycle under random
   traffic instead, and found no difference on 15 seeds. The gates' enable logic is not observed
@@ -135,8 +121,8 @@ the RTL, the four-state reset check and the enable-only logic report's self-test
 |---|---|
 | `make check` | everything CI runs |
 | `make bench`, `make bench-NAME` | the top-level testbench, all runs of the sign-off's list or one |
-| `make bench-rds` | the RDS run, with its case written from the model into build/ |
-| `make bench-extra` | memory test entered in the middle of a burst, paused and running, coefficient accesses in pauses, and the testbench's ten runs with the SRAM enable monitor (tests/extra; `bench-clear`, `bench-pause-coef` and `bench-sram-pins` run one) |
+| `make bench-rds` | the rds run alone, with its committed case in tests/rds (`python3 model/make_rds_case.py --check` compares it with the model) |
+| `make bench-extra` | memory test entered in the middle of a burst, paused and running, coefficient accesses in pauses, and the testbench's runs with the SRAM enable monitor (tests/extra; `bench-clear`, `bench-pause-coef` and `bench-sram-pins` run one) |
 | `make bench-sram-pins-test` | the SRAM enable monitor on the wrappers' old enables, planted in a copy, where it must fail |
 | `make bench-clear-test` | the memory test burst testbench on a copy whose clear misses the discriminator's lead counter, where it must fail |
 | `make bench-rate`, `bench-rate-test` | the testbench's workload run with `clk_core` 4% slow, the front end at the bound of doc/interface.rst, where it must pass, and 5% slow, where it must fail |
@@ -145,7 +131,7 @@ the RTL, the four-state reset check and the enable-only logic report's self-test
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | revision A by stage; each stage saves its database and restarts when its inputs change |
 | `make revb` | revision B, the ECO on revision A's final database (eco/) |
 | `make views` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both revisions, in build/views |
-| `make signoff` | builds both revisions and the views, runs the project's own checks and then the sign-off of each revision (`SIGNOFF_FLAGS=--record` or `--release` reaches both) |
+| `make signoff` | builds both revisions and the views, runs the project's own checks beside revision A's sign-off and starts revision B's once A's design rule check has reported (`SIGNOFF_FLAGS=--record` or `--release` reaches both; 96 minutes in run 042) |
 | `make clocks`, `routed-timing`, `revb-timing`, `revb-budgets`, `ir`, `scan-shift`, `scan-shift-revb`, `equiv`, `equiv-final`, `equiv-revb`, `xcheck`, `check-floorplan`, `revb-check`, `views-check`, `views-readback` | the project's layout and netlist checks, each with a `-test` target where one applies; `make signoff` runs them with the testbench checks above (OWN_CHECKS in the Makefile) |
 | `make enable-cone`, `enable-cone-test` | the logic of the final netlist that feeds clock gate enables alone, which scan capture does not observe, and the script on known and broken netlists |
 | `make decap` | decoupling capacitance of the final layout, by region |

@@ -79,5 +79,12 @@ A CI dry run of 154e33b (``.ci/run`` in a clean checkout with an empty HOME, bes
 ended 18 passed, 0 failed in 2,364 s, of which the sign-off's function checks took 1,659 s. That
 is over the 20 minutes that CI aims at, against 582 s before the rds run joined the list.
 
+Release 1.1 is therefore this commit's RTL (59ceef0) with the layouts of run 040. Release 1.0.1
+(7dec15a) stays buildable from its own checkout. Still open: the ``tool:`` row of tb/pending (the
+sdc check binds none of revision B's port budgets, and ``make revb-budgets`` stands in), the
+``out_data`` change at a memory test entry, the 31,000-cell first estimate, the scaled slow and
+fast SPEF of the views, and CI's time; not run: a formal sequential equivalence check against
+release 1.0.1 (README, What is closed and what is open).
+
 .. image:: 042-final-layout.png
    :alt: Routed layout of revision A, run 042, the same as run 040's

@@ -623,12 +623,12 @@ and a sixth fault, the left audio limit at 0x7ffd, fails it: 6 planted, 0 missed
 Not checked
 -----------
 
-* RDS words and RDS_SYNC within sign-off. Only the rds run, outside sign-off's runs, reaches
-  block sync (see RDS run). It sees acquisition, a good block and a single missed block in
-  sync, but no loss of sync after four misses in a row, no new acquisition after a loss, and no
-  station in sync for more than two blocks. In it 29 stations never reach sync, RDS_SYNC is
-  read at checkpoints and not after every burst, and it runs on the RTL only, not on the
-  netlists of the gate-level simulation. The R8 cases (a mono station with RDS 5 Hz off
+* RDS sync beyond the rds run. Only the rds run reaches block sync (see RDS run); it has been in
+  sign-off's list, and so in the gate-level simulation of both netlists, since release 1.1. It
+  sees acquisition, a good block and a single missed block in sync, but no loss of sync after
+  four misses in a row, no new acquisition after a loss, and no station in sync for more than
+  two blocks. In it 29 stations never reach sync, and RDS_SYNC is read at checkpoints and not
+  after every burst. The R8 cases (a mono station with RDS 5 Hz off
   57 kHz, a stereo station with RDS in quadrature) are run on the model alone, and the band's
   stations of those kinds (9 and 22) do not reach sync in the rds run. The RDS unit bench
   compares the decoder with the model bit for bit over longer runs, in CI but outside sign-off

@@ -783,6 +783,40 @@ block sync's miss count after a bad block). Survivors 3, 7 and 14 stay, with the
 and the control survivors 91, 94, 107 and 111 as before. The two mutants rows left tb/pending,
 since the check fails a pending row under which nothing fails.
 
+The four survivors of the control draw were read from the RTL and run on the sign-off's mutated
+build (run 042, each with the runs named, all ending BENCH PASS; the check's comparison of every
+output in every cycle was not repeated):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Mutant
+     - Cause
+     - Kind
+   * - 91, ``loop_loaded`` of the pilot loop never reset (rtl/fmd_stereo_pilot.sv:265)
+     - It only opens the gate of ``step``, which always loads ``PILOT_STEP`` plus the scaled
+       frequency. It can differ only at the first enabled edge after reset, when the frequency
+       is still 0 and ``step`` already holds ``PILOT_STEP``. Runs from five random starts pass.
+     - changes no port
+   * - 94, ``~flush`` stuck at 1 in the output FIFO's push (rtl/fmd_out.sv:84)
+     - It adds one entry write at the edge at which a memory test entry flushes the FIFO. The
+       flush clears both pointers, so the entry is written again before it can be read, and the
+       output port loads only valid words.
+     - changes no port
+   * - 107, the gate of the held BURST_CYCLES copy always open (rtl/fmd_regs_monitor.sv:47)
+     - BURST_CYCLES then follows the live count instead of the copy taken when BURST_COUNT is
+       read. The testbench reads BURST_CYCLES only after a reset with RUN clear and straight
+       after BURST_COUNT once the stream has ended, where both agree; a read of BURST_CYCLES
+       some bursts after a read of BURST_COUNT would catch it. The testbench is locked and a
+       case carries no reads.
+     - not reached
+   * - 111, ``step < PASS2_TICK_LAST`` stuck at 1 in the transform (rtl/fmd_xform.sv:221)
+     - It adds three kernel ticks after the last bin is taken, on the same edge or later. No bin
+       or product register loads again before the next pass rebuilds the kernel's pipeline, so
+       only three gated clock pulses a frame are added.
+     - changes no port
+
 The price is time. The testbench's runs now take 133 s together in the sign-off, against the 40 s
 that the sign-off advises, and its gate-level check runs the rds run from four starts on two
 netlists at about 26 us of simulated time a second, some 45 minutes a run, four at a time. That

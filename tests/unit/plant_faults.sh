@@ -62,5 +62,8 @@ plant rds fmd_rds_sync.sv 59 "s/successor = 3'd0/successor = 3'd1/" "^MISMATCH"
 plant control fmd_fifo_write.sv 48 \
   "s/{~read_gray_sync\[4:3\], read_gray_sync\[2:0\]}/{~read_gray_sync[4], read_gray_sync[3:0]}/" "^FAIL [0-9]"
 
+# the held BURST_CYCLES copy loaded in every cycle, as its gate always open
+plant control fmd_regs_monitor.sv 47 "s/\.enable(burst_snapshot | ~rst_n)/.enable(1'b1)/" "^FAIL [0-9].*BURST_CYCLES"
+
 echo "$planted passed, $missed failed"
 [ $missed -eq 0 ]

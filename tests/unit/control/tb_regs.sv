@@ -319,7 +319,18 @@ module tb_regs;
       burst_done = 1'b0;
     end
     expect_read(12'h00A, 32'd3, "BURST_COUNT");
+
+    // a burst between the two reads must not reach the copy
+    @(negedge clk_core);
+    burst_active = 1'b1;
+    repeat (54) @(negedge clk_core);
+    burst_active = 1'b0;
+    burst_done = 1'b1;
+    @(negedge clk_core);
+    burst_done = 1'b0;
     expect_read(12'h00B, 32'd162, "BURST_CYCLES copied by the BURST_COUNT read");
+    expect_read(12'h00A, 32'd4, "BURST_COUNT after one more burst");
+    expect_read(12'h00B, 32'd216, "BURST_CYCLES copied by the second BURST_COUNT read");
     write(12'h00A, 32'd0);
     expect_read(12'h00A, 32'd0, "BURST_COUNT cleared");
     expect_read(12'h00B, 32'd0, "BURST_CYCLES cleared");

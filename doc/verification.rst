@@ -618,7 +618,11 @@ blocks and 7,081 bursts in sync over 24,000 bursts). The five steps took 54.5 s 
 constant in the channelizer, the discriminator and the stereo decoder, the block expected after
 block D in the RDS sync, and the full compare of the sample FIFO), and every bench failed on its
 fault. Since f8829c2 the stereo step also runs the audio limit bench (Audio output limit, below),
-and a sixth fault, the left audio limit at 0x7ffd, fails it: 6 planted, 0 missed.
+and a sixth fault, the left audio limit at 0x7ffd, fails it. The register bench runs one
+discriminator burst between a read of BURST_COUNT and the read of BURST_CYCLES that follows, so
+that the copy of BURST_CYCLES must hold, and a seventh fault, the copy's gate held open (the
+change of control survivor 107 of run 042), fails it with BURST_CYCLES read as 216 for 162: 7
+planted, 0 missed. ``make unit-faults`` has been a step of ``make check`` since then.
 
 Not checked
 -----------
@@ -807,10 +811,10 @@ output in every cycle was not repeated):
    * - 107, the gate of the held BURST_CYCLES copy always open (rtl/fmd_regs_monitor.sv:47)
      - BURST_CYCLES then follows the live count instead of the copy taken when BURST_COUNT is
        read. The testbench reads BURST_CYCLES only after a reset with RUN clear and straight
-       after BURST_COUNT once the stream has ended, where both agree; a read of BURST_CYCLES
-       some bursts after a read of BURST_COUNT would catch it. The testbench is locked and a
-       case carries no reads.
-     - not reached
+       after BURST_COUNT once the stream has ended, where both agree, and it is locked, and a
+       case carries no reads. The register unit bench (tests/unit/control/tb_regs.sv) now runs
+       a burst between the two reads and catches the change (Unit benches, below).
+     - not reached by the testbench; caught by a unit bench
    * - 111, ``step < PASS2_TICK_LAST`` stuck at 1 in the transform (rtl/fmd_xform.sv:221)
      - It adds three kernel ticks after the last bin is taken, on the same edge or later. No bin
        or product register loads again before the next pass rebuilds the kernel's pipeline, so

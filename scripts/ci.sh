@@ -33,6 +33,7 @@ step "discriminator unit bench" make unit-disc
 step "stereo decoder unit bench" make unit-stereo
 step "RDS decoder unit bench, block sync and blocks" make unit-rds
 step "control unit benches (fifo, regs, bist, macros, out)" make unit-control
+step "unit benches fail on planted faults" make unit-faults
 step "memory test entered in a burst, coefficient accesses in pauses, SRAM enables in every run" make bench-extra
 step "SRAM enable monitor fails on planted faults" make bench-sram-pins-test
 step "memory test entry at a group start fails on a planted fault" make bench-clear-test

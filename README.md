@@ -112,7 +112,7 @@ The block is one level, so the flat timing check across a hierarchy has nothing 
 ## Building and testing
 
 The test command is `make check`, which CI runs. It checks the model's cases, runs the five unit
-benches against the model, the two extra testbenches (memory test entries in a burst, coefficient accesses in pauses) and the testbench's runs with the SRAM enable monitor, the monitor and the memory test burst testbench on planted faults, the workload run at the front-end rate bound and past it, the lockstep comparison with the RTL of release 1.0.1 and its planted fault, the sign-off command's function
+benches against the model and each on a planted fault, the two extra testbenches (memory test entries in a burst, coefficient accesses in pauses) and the testbench's runs with the SRAM enable monitor, the monitor and the memory test burst testbench on planted faults, the workload run at the front-end rate bound and past it, the lockstep comparison with the RTL of release 1.0.1 and its planted fault, the sign-off command's function
 checks (lock, design description, testbench, coverage and mutants), the flow through placement with
 the floorplan check and the early sign-off run, the equivalence proof of the placed netlist against
 the RTL, the four-state reset check and the enable-only logic report's self-test, and ends with a count of passed and failed checks.

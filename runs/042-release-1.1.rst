@@ -77,7 +77,9 @@ own checks also run the rds run twice, alone and under the SRAM enable monitor:
 
 A CI dry run of 154e33b (``.ci/run`` in a clean checkout with an empty HOME, beside this run)
 ended 18 passed, 0 failed in 2,364 s, of which the sign-off's function checks took 1,659 s. That
-is over the 20 minutes that CI aims at, against 582 s before the rds run joined the list.
+is over the 20 minutes that CI aims at, against 582 s before the rds run joined the list. A dry
+run of 4f09e8c, alone on the machine and with the unit benches' planted faults added to
+``make check``, ended 19 passed, 0 failed in 1,768 s, 1,179 s of it in the function checks.
 
 Release 1.1 is therefore this commit's RTL (59ceef0) with the layouts of run 040. Release 1.0.1
 (7dec15a) stays buildable from its own checkout. Still open: the ``tool:`` row of tb/pending (the

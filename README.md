@@ -99,7 +99,8 @@ Open:
   and 0.88, because the kit's calibrated extraction rules have one corner, as the sign-off
   does (doc/integration.rst).
 - CI takes longer than its 20-minute aim since the rds run joined the sign-off's list: a dry run
-  of 154e33b took 39 minutes beside run 042, 28 of them in the sign-off's function checks.
+  of 154e33b took 39 minutes beside run 042, and one of 4f09e8c, alone on the machine, 29 minutes
+  (19 passed, 0 failed), 20 of them in the sign-off's function checks.
 - Not run: a formal sequential equivalence check of the 1.1 RTL against release 1.0.1's. A
   lockstep testbench (`make lockstep`) compares the two at every port in every cycle under random
   traffic instead, and found no difference on 15 seeds. The gates' enable logic is not observed

@@ -27,6 +27,9 @@ include tests/unit/unit.mk
 include tests/extra/extra.mk
 include tests/lockstep/lockstep.mk
 include eco/eco.mk
+include eco/v12.mk
+include tools/equivalence-v12.mk
+include scripts/scan_capture/capture.mk
 include flow/views.mk
 include scripts/power.mk
 
@@ -229,34 +232,38 @@ $(TIMING)/routed_%.rpt: $(RESULTS)/6_final.odb $(FINAL_SPEF) $(wildcard constrai
 	  || { cp $@ $@.failed; head -5 $@; exit 1; }
 	head -5 $@
 
-# Full sign-off of everything built: revision A, revision B by its ECO and the
-# views of both, then the project's own checks and the sign-off of each
-# revision. Every check runs, and any failure fails the target. The checks are
-# called through MAKE_COMMAND, not MAKE, so that make -n only prints this
-# recipe.
-OWN_CHECKS = check-floorplan check-floorplan-test clocks clocks-test routed-timing revb-timing revb-budgets revb-budgets-test ir \
-  scan-shift scan-shift-test scan-shift-revb equiv equiv-final xcheck revb-check revb-check-test equiv-revb equiv-revb-test \
-  views-check views-check-test \
-  views-readback bench-rds bench-extra bench-clear-test bench-sram-pins-test bench-rate bench-rate-test lockstep lockstep-test \
-  enable-cone enable-cone-test
+# Full sign-off of release 1.2: revision A and revision B of release 1.1 as
+# make builds them, the 1.2 ECO on each, the views of both 1.2 revisions, then
+# the project's own checks and the sign-off of each 1.2 revision. Every check
+# runs, and any failure fails the target. The checks are called through
+# MAKE_COMMAND, not MAKE, so that make -n only prints this recipe. The checks
+# on 1.1 data are the self-tests that need a known layout and the placed
+# design's own checks.
+OWN_CHECKS = check-floorplan check-floorplan-test clocks-test revb-budgets-test scan-shift-test equiv equiv-revb-test \
+  revb-check-test enable-cone enable-cone-test \
+  clocks-v12 clocks-revb-v12 routed-timing-v12 revb-budgets-v12 ir-v12 v12-check revb-check-v12 \
+  scan-shift-v12 scan-shift-revb-v12 scan-capture-v12 scan-capture-test enable-cone-v12 \
+  equiv-v12 equiv-revb-v12 equiv-v12-ref xcheck-v12 views-check-v12 views-check-test-v12 views-readback-v12 \
+  bench-v12 bench-extra-v12 out-hold out-hold-test lockstep-v12 lockstep-v12-test unit-v12
 # Revision A's sign-off starts with the own checks beside it. Revision B's starts once revision
 # A's design rule check has reported, because two sign-offs side by side took 44 of the
 # machine's 47 GB in their design rule and layout checks, while the rest of a sign-off, chiefly
-# the gate-level runs (about 1.5 hours since the rds run joined the list), needs little memory.
-# Each sign-off writes a log of its own, and SIGNOFF_FLAGS reaches both (--record or --release).
+# the gate-level runs, needs little memory. Each sign-off writes a log of its own, and
+# SIGNOFF_FLAGS reaches both (--record or --release).
 SIGNOFF_FLAGS ?=
-SIGNOFF_HEAVY_DONE = grep -qE '^[A-Z/]+ +drc ' build/signoff-fmd.log
-signoff: final $(FLOW_WORK)/fmd_placed.def revb views
+SIGNOFF_NAMES = fmd_v12 fmd_revb_v12
+SIGNOFF_HEAVY_DONE = grep -qE '^[A-Z/]+ +drc ' build/signoff-fmd_v12.log
+signoff: final $(FLOW_WORK)/fmd_placed.def revb v12 $(V12_REF_DIR)/fmd.v views-v12
 	@status=0; \
-	signoff run signoff/fmd.toml $(SIGNOFF_FLAGS) > build/signoff-fmd.log 2>&1 & first=$$!; \
+	signoff run signoff/fmd_v12.toml $(SIGNOFF_FLAGS) > build/signoff-fmd_v12.log 2>&1 & first=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE_COMMAND) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
 	done; \
 	while kill -0 $$first 2>/dev/null && ! $(SIGNOFF_HEAVY_DONE); do sleep 30; done; \
-	signoff run signoff/fmd_revb.toml $(SIGNOFF_FLAGS) > build/signoff-fmd_revb.log 2>&1 & second=$$!; \
-	wait $$first; echo $$? > build/signoff-fmd.status; \
-	wait $$second; echo $$? > build/signoff-fmd_revb.status; \
-	for name in fmd fmd_revb; do \
+	signoff run signoff/fmd_revb_v12.toml $(SIGNOFF_FLAGS) > build/signoff-fmd_revb_v12.log 2>&1 & second=$$!; \
+	wait $$first; echo $$? > build/signoff-fmd_v12.status; \
+	wait $$second; echo $$? > build/signoff-fmd_revb_v12.status; \
+	for name in $(SIGNOFF_NAMES); do \
 	  tail -n 1 build/signoff-$$name.log; \
 	  [ "$$(cat build/signoff-$$name.status)" = 0 ] || { status=1; echo "FAILED: signoff run signoff/$$name.toml (build/signoff-$$name.log)"; }; \
 	done; \

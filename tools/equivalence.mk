@@ -65,3 +65,12 @@ equiv-revb-test: $(FLOW_WORK)/revb/6_final.odb $(SYNTH_DIR)/fmd.v
 	  fi; \
 	done; \
 	exit $$status
+
+# four-state reset check on the patched RTL of release 1.2, and on it with the fault planted
+XCHECK_V12_DIR ?= build/xcheck-v12
+XCHECK_V12_ENV = XCHECK_DIR=$(XCHECK_V12_DIR) XCHECK_RTL="$(V12_RTL)" XCHECK_THREADS=$(XCHECK_THREADS) SIM_EXE=$(SIM_EXE)
+
+.PHONY: xcheck-v12
+xcheck-v12: rtl-v12
+	@$(XCHECK_V12_ENV) bash tools/xcheck/run.sh rtl
+	@$(XCHECK_V12_ENV) bash tools/xcheck/run.sh fault

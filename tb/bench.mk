@@ -1,12 +1,16 @@
 # Top-level testbench, built by the simulator with the options that sign-off gives Verilator
 
+# BENCH_RTL_DIR and BENCH_DIR can name another copy of the RTL and a build folder of its own.
+# The list takes the names of rtl/*.sv, so the copy need not exist before make has made it.
+BENCH_RTL_DIR := rtl
 BENCH_DIR := build/bench
 BENCH_BIN := $(BENCH_DIR)/obj/fmd_tb
 BENCH_PERIOD_NS := 7.3
 BENCH_RUNS := workload reset_core reset_fe reset_reg backpressure coef_run bist collisions pause state
 
 BENCH_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-BENCH_RTL := rtl/fmd_pkg.sv $(filter-out rtl/fmd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_RTL := $(BENCH_RTL_DIR)/fmd_pkg.sv \
+  $(filter-out $(BENCH_RTL_DIR)/fmd_pkg.sv,$(patsubst rtl/%,$(BENCH_RTL_DIR)/%,$(sort $(wildcard rtl/*.sv))))
 BENCH_MODELS := sim/sg13g2_slgcp_1.sv \
   $(BENCH_SRAM)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
   $(BENCH_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
@@ -94,3 +98,10 @@ bench-rate-test: $(BENCH_BIN)
 	grep -qE 'fmd_disc.sv:[0-9]+: Assertion failed' $$log \
 	  || { echo "bench-rate-test: the run failed, but not on the discriminator's group assertion (log in $$log)"; exit 1; }; \
 	echo "bench-rate-test: workload fails with clk_core at $$period ns, 5% past the nominal ratio, as it must"
+
+# Release 1.2: every run of `make bench` on the patched RTL, built in a folder of its own
+BENCH_V12_DIR := build/bench-v12
+
+.PHONY: bench-v12
+bench-v12: rtl-v12
+	@$(MAKE) --no-print-directory bench BENCH_RTL_DIR=$(V12_RTL_DIR) BENCH_DIR=$(BENCH_V12_DIR)

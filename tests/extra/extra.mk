@@ -3,7 +3,10 @@
 EXTRA_PERIOD_NS := 7.3
 
 EXTRA_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-EXTRA_RTL := rtl/fmd_pkg.sv $(filter-out rtl/fmd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# EXTRA_RTL_DIR can name another copy of the RTL, listed by the names of rtl/*.sv
+EXTRA_RTL_DIR := rtl
+EXTRA_RTL := $(EXTRA_RTL_DIR)/fmd_pkg.sv \
+  $(filter-out $(EXTRA_RTL_DIR)/fmd_pkg.sv,$(patsubst rtl/%,$(EXTRA_RTL_DIR)/%,$(sort $(wildcard rtl/*.sv))))
 EXTRA_MODELS := sim/sg13g2_slgcp_1.sv \
   $(EXTRA_SRAM)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
   $(EXTRA_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
@@ -156,4 +159,94 @@ bench-extra: $(EXTRA_BIN) $(PAUSE_BIN) $(PINS_BIN)
 	name=bench-pause-coef; bin=$(PAUSE_BIN); log=$(PAUSE_DIR)/pause_coef.log; args=; ( $(EXTRA_RUN) ) || status=1; \
 	$(MAKE) --no-print-directory bench-sram-pins || status=1; \
 	if [ $$status -eq 0 ]; then echo "bench-extra: PASS"; else echo "bench-extra: FAIL"; fi; \
+	exit $$status
+
+# Release 1.2: the output hold monitor (tests/extra/fmd_out_hold.sv) is bound in beside the SRAM
+# enable monitor, and a run passes as with EXTRA_RUN and with the summary OUT HOLD PASS.
+EXTRA_HOLD := tests/extra/fmd_out_hold.sv
+HOLD_RUN = start=$$(date +%s.%N); \
+  $$bin $$args +period_ns=$(EXTRA_PERIOD_NS) > $$log 2>&1; status=$$?; \
+  seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
+  if [ $$status -eq 0 ] && [ "$$(grep -vE '^(- |SRAM PINS|OUT HOLD)' $$log | tail -n 1)" = "BENCH PASS" ] \
+    && grep -q '^SRAM PINS PASS' $$log && grep -q '^OUT HOLD PASS' $$log \
+    && ! grep -qE 'BENCH FAIL|SRAM PINS FAIL|OUT HOLD FAIL|%Error|Assertion failed|\$$error' $$log; then \
+    echo "$$name: PASS ($$seconds s; $$(grep '^OUT HOLD PASS' $$log | sed 's/^OUT HOLD PASS: //'))"; \
+  else \
+    grep -E 'BENCH FAIL|SRAM PINS FAIL|OUT HOLD|%Error|Assertion' $$log | head -n 5; \
+    echo "$$name: FAIL ($$seconds s, log in $$log)"; false; \
+  fi
+
+# Memory test entered in loads of the output port, with both monitors. HOLD_RTL_DIR names the
+# RTL, built into a HOLD_DIR of its own.
+HOLD_RTL_DIR := rtl
+HOLD_DIR := build/out-hold-test
+HOLD_BIN := $(HOLD_DIR)/obj/fmd_out_hold_tb
+HOLD_RTL := $(HOLD_RTL_DIR)/fmd_pkg.sv \
+  $(filter-out $(HOLD_RTL_DIR)/fmd_pkg.sv,$(patsubst rtl/%,$(HOLD_RTL_DIR)/%,$(sort $(wildcard rtl/*.sv))))
+HOLD_TB := $(EXTRA_COMMON_TB) tests/extra/fmd_out_hold_tb.sv
+
+$(HOLD_BIN): $(HOLD_RTL) $(HOLD_TB) $(EXTRA_MODELS) $(EXTRA_PINS) $(EXTRA_HOLD)
+	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
+	mkdir -p $(HOLD_DIR)
+	$(EXTRA_BUILD) --top-module fmd_out_hold_tb --Mdir $(HOLD_DIR)/obj -o fmd_out_hold_tb \
+	  $(HOLD_RTL) $(EXTRA_MODELS) $(EXTRA_PINS) $(EXTRA_HOLD) $(HOLD_TB) > $(HOLD_DIR)/build.log 2>&1 \
+	  || { grep -E '^%Error' $(HOLD_DIR)/build.log | head -n 20; exit 1; }
+
+# out-hold runs that bench and every run of the sign-off's testbench but rds on the patched RTL,
+# each with both monitors. The rds run, minutes long, has the monitor in bench-extra-v12.
+OUT_HOLD_DIR := build/out-hold
+OUT_HOLD_MONITORS := $(EXTRA_PINS) $(EXTRA_HOLD)
+
+.PHONY: out-hold out-hold-test
+out-hold: rtl-v12
+	@test -n "$(BENCH_RUNS)" || { echo "out-hold: no runs in BENCH_RUNS (tb/bench.mk)"; exit 1; }
+	@$(MAKE) --no-print-directory $(OUT_HOLD_DIR)/obj/fmd_out_hold_tb HOLD_DIR=$(OUT_HOLD_DIR) HOLD_RTL_DIR=$(V12_RTL_DIR)
+	@$(MAKE) --no-print-directory $(OUT_HOLD_DIR)/bench/obj/fmd_tb PINS_DIR=$(OUT_HOLD_DIR)/bench PINS_RTL_DIR=$(V12_RTL_DIR) \
+	  EXTRA_PINS="$(OUT_HOLD_MONITORS)"
+	@status=0; \
+	name=out-hold; bin=$(OUT_HOLD_DIR)/obj/fmd_out_hold_tb; log=$(OUT_HOLD_DIR)/out_hold.log; args=; \
+	( $(HOLD_RUN) ) || status=1; \
+	for run in $(BENCH_RUNS); do \
+	  name="out-hold $$run"; bin=$(OUT_HOLD_DIR)/bench/obj/fmd_tb; log=$(OUT_HOLD_DIR)/bench/$$run.log; args=+test=$$run; \
+	  ( $(HOLD_RUN) ) || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "out-hold: PASS"; else echo "out-hold: FAIL"; fi; \
+	exit $$status
+
+# In release 1.1 the port takes the next word in a load that meets a memory test entry, while
+# out_valid falls, so the bench must fail on rtl/ with the hold monitor's message. The run goes on
+# past the first $error, and the monitor must count one change for each of the bench's entries.
+out-hold-test: $(HOLD_BIN)
+	@name=out-hold-test; bin=$(HOLD_BIN); log=$(HOLD_DIR)/out_hold.log; args=+verilator+error+limit+100; \
+	if ( $(HOLD_RUN) ) > /dev/null; then echo "out-hold-test: the bench passed on the 1.1 RTL"; exit 1; fi; \
+	grep -m 1 'OUT HOLD FAIL' $$log \
+	  || { echo "out-hold-test: the bench failed, but not on the hold monitor (log in $$log)"; exit 1; }; \
+	entries=$$(sed -n 's/^memory test entries in output port loads: \([0-9]*\) with out_ready high, \([0-9]*\) with out_ready low,.*/\1 + \2/p' $$log); \
+	changes=$$(sed -n 's/^OUT HOLD FAIL: .*, \([0-9]*\) changes of out_data with out_valid low$$/\1/p' $$log); \
+	[ -n "$$entries" ] && [ -n "$$changes" ] && [ $$(($$entries)) -gt 0 ] && [ $$(($$entries)) -eq "$$changes" ] \
+	  || { echo "out-hold-test: $$changes changes seen for the entries ($$entries) in loads (log in $$log)"; exit 1; }; \
+	echo "out-hold-test: the hold monitor fails on the 1.1 RTL at all $$changes memory test entries in loads, as it must"
+
+# The three extra benches on the patched RTL with both monitors, built in build/extra-v12
+EXTRA_V12_DIR := build/extra-v12
+
+.PHONY: bench-extra-v12
+bench-extra-v12: rtl-v12
+	@$(MAKE) --no-print-directory $(EXTRA_V12_DIR)/clear/obj/fmd_clear_tb $(EXTRA_V12_DIR)/pause/obj/fmd_pause_coef_tb \
+	  $(EXTRA_V12_DIR)/pins/obj/fmd_tb EXTRA_DIR=$(EXTRA_V12_DIR)/clear PAUSE_DIR=$(EXTRA_V12_DIR)/pause \
+	  PINS_DIR=$(EXTRA_V12_DIR)/pins EXTRA_RTL_DIR=$(V12_RTL_DIR) PAUSE_RTL_DIR=$(V12_RTL_DIR) PINS_RTL_DIR=$(V12_RTL_DIR) \
+	  EXTRA_PINS="$(OUT_HOLD_MONITORS)"
+	@runs=$$($(PINS_RUNS)) || exit 1; [ -n "$$runs" ] || { echo "no runs in design.json"; exit 1; }; \
+	status=0; count=$$(echo "$$runs" | wc -l); \
+	name=bench-clear; bin=$(EXTRA_V12_DIR)/clear/obj/fmd_clear_tb; log=$(EXTRA_V12_DIR)/clear/clear.log; args=; \
+	( $(HOLD_RUN) ) || status=1; \
+	name=bench-pause-coef; bin=$(EXTRA_V12_DIR)/pause/obj/fmd_pause_coef_tb; log=$(EXTRA_V12_DIR)/pause/pause_coef.log; args=; \
+	( $(HOLD_RUN) ) || status=1; \
+	for index in $$(seq 1 $$count); do \
+	  args=$$(echo "$$runs" | sed -n "$${index}p"); run=$$(echo $$args | sed 's/^+//; s/ +/,/g; s#/#_#g'); \
+	  name="bench-sram-pins $$run"; bin=$(EXTRA_V12_DIR)/pins/obj/fmd_tb; log=$(EXTRA_V12_DIR)/pins/$$run.log; \
+	  ( $(HOLD_RUN) ) || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "bench-extra-v12: PASS ($$count runs of the sign-off's testbench)"; \
+	else echo "bench-extra-v12: FAIL"; fi; \
 	exit $$status

@@ -1,34 +1,39 @@
 #!/bin/bash
 # Every unit bench must fail on a copy of rtl/ with one line changed in its unit.
-# Usage: plant_faults.sh [OUT], build/unit/faults by default
+# Usage: plant_faults.sh [OUT [RTL [TESTS]]], build/unit/faults, rtl and tests/unit by default.
+# TESTS is a folder of unit benches (bench.sh), such as a patched copy of tests/unit.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 out=${1:-build/unit/faults}
+rtl=${2:-rtl}
+tests=${3:-tests/unit}
+[ -d "$rtl" ] || { echo "no RTL folder $rtl"; exit 1; }
+[ -f "$tests/bench.sh" ] || { echo "no bench.sh in $tests"; exit 1; }
 mkdir -p "$out"
 exec > >(tee "$out/report.log") 2>&1
 
 planted=0
 missed=0
 
-# plant BENCH FILE LINE EDIT FAILURE: applies the sed EDIT to line LINE of rtl/FILE in a copy,
+# plant BENCH FILE LINE EDIT FAILURE: applies the sed EDIT to line LINE of RTL/FILE in a copy,
 # runs BENCH on the copy and passes only if the bench fails with a line matching FAILURE
 plant() {
   local bench=$1 file=$2 line=$3 edit=$4 failure=$5
   local folder=$out/$bench-${file%.sv}-$line
-  echo "=== $bench: rtl/$file:$line"
+  echo "=== $bench: $rtl/$file:$line"
   rm -rf "$folder"
   mkdir -p "$folder"
-  cp -r rtl "$folder/rtl"
+  cp -r "$rtl" "$folder/rtl"
   sed -i "${line}${edit}" "$folder/rtl/$file"
-  if cmp -s "rtl/$file" "$folder/rtl/$file"; then
-    echo "$bench: line $line of rtl/$file does not match the edit, no fault planted"
+  if cmp -s "$rtl/$file" "$folder/rtl/$file"; then
+    echo "$bench: line $line of $rtl/$file does not match the edit, no fault planted"
     missed=$((missed + 1))
     return
   fi
-  diff "rtl/$file" "$folder/rtl/$file"
+  diff "$rtl/$file" "$folder/rtl/$file"
 
   local start=$SECONDS
-  if bash tests/unit/bench.sh "$bench" "$folder/run" "$folder/rtl" > "$folder/bench.out" 2>&1; then
+  if bash "$tests/bench.sh" "$bench" "$folder/run" "$folder/rtl" > "$folder/bench.out" 2>&1; then
     echo "$bench: bench passed with the fault ($((SECONDS - start)) s), see $folder/bench.out"
     missed=$((missed + 1))
   elif grep -qE "$failure" "$folder/run/bench.log"; then

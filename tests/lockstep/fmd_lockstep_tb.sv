@@ -1,4 +1,4 @@
-// Lockstep comparison of fmd against the renamed RTL of release 1.0.1
+// Lockstep comparison of fmd against the renamed RTL of an earlier release
 module fmd_lockstep_tb;
 
   import fmd_tb_pkg::*;
@@ -65,7 +65,7 @@ module fmd_lockstep_tb;
   logic        test_mode = 1'b0;
   logic [7:0]  scan_in = '0;
 
-  // outputs of the design under test (release 1.1) and of the reference
+  // outputs of the design under test and of the reference
   logic        dut_reg_ack;
   logic [31:0] dut_reg_rdata;
   logic        dut_out_valid;
@@ -153,14 +153,29 @@ module fmd_lockstep_tb;
   bit valid_before = 1'b0;
   logic [39:0] data_before = '0;
 
+  // With +release=1.2 the design under test is release 1.2 and the reference is release 1.1.
+  // A flush in a cycle in which the output port loads a word leaves that word in the out_data
+  // of release 1.1 while out_valid falls, and release 1.2 keeps the word before it. From such a
+  // flush to the next valid word or core reset, out_data is therefore not compared while
+  // out_valid is low, and the cycles in which it differs are counted. Release 1.2 must also keep
+  // out_data while out_valid is low, resets aside.
+  string release_name = "1.1";
+  string dut_name = "release 1.1";
+  string ref_name = "reference";
+  bit hold_data = 1'b0;
+  longint idle_differences = 0;
+  int flush_loads = 0;
+  bit stale_data = 1'b0;
+  bit core_reset_seen = 1'b0;
+
   task automatic compare_port(input string port, input logic [63:0] value, input logic [63:0] expected,
                               input string clock);
     if (value !== expected) begin
       mismatches++;
       errors++;
       if (mismatches <= 20) begin
-        $display("BENCH FAIL %0.3f ns (%s): %s differs, release 1.1 0x%0h, reference 0x%0h", $realtime, clock,
-                 port, value, expected);
+        $display("BENCH FAIL %0.3f ns (%s): %s differs, %s 0x%0h, %s 0x%0h", $realtime, clock, port, dut_name,
+                 value, ref_name, expected);
       end
     end
   endtask
@@ -169,7 +184,13 @@ module fmd_lockstep_tb;
     compare_port("reg_ack", 64'(dut_reg_ack), 64'(ref_reg_ack), clock);
     compare_port("reg_rdata", 64'(dut_reg_rdata), 64'(ref_reg_rdata), clock);
     compare_port("out_valid", 64'(dut_out_valid), 64'(ref_out_valid), clock);
-    compare_port("out_data", 64'(dut_out_data), 64'(ref_out_data), clock);
+    if (stale_data && !dut_out_valid && !ref_out_valid) begin
+      if (dut_out_data !== ref_out_data && clock == "clk_core") begin
+        idle_differences++;
+      end
+    end else begin
+      compare_port("out_data", 64'(dut_out_data), 64'(ref_out_data), clock);
+    end
     compare_port("bist_rdata", dut_bist_rdata, ref_bist_rdata, clock);
     compare_port("scan_out", 64'(dut_scan_out), 64'(ref_scan_out), clock);
   endtask
@@ -196,10 +217,31 @@ module fmd_lockstep_tb;
       if (dut_bist_rdata != bist_before) begin
         bist_changes++;
       end
+      if (hold_data && !dut_out_valid && dut_out_data !== data_before && !core_reset_seen
+          && dut.rst_core_sync_n) begin
+        fail($sformatf("out_data of %s changes while out_valid is low, 0x%0h after 0x%0h", dut_name, dut_out_data,
+                       data_before));
+      end
     end
+    if (dut_out_valid || core_reset_seen || !dut.rst_core_sync_n) begin
+      stale_data = 1'b0;
+    end
+    core_reset_seen = 1'b0;
     bist_before = dut_bist_rdata;
     valid_before = dut_out_valid;
     data_before = dut_out_data;
+  end
+
+  always @(negedge dut.rst_core_sync_n) begin
+    core_reset_seen = 1'b1;
+  end
+
+  // a flush in a load cycle, seen at the falling edge ahead of the rising edge that takes it
+  always @(negedge clk_core) begin
+    if (hold_data && armed && dut.u_out.u_port.flush && dut.u_out.u_port.load && dut.u_out.u_port.next_valid) begin
+      flush_loads++;
+      stale_data = 1'b1;
+    end
   end
 
   always @(posedge clk_fe) begin
@@ -346,11 +388,12 @@ module fmd_lockstep_tb;
 
   // The source and the receiver change their mode every few microseconds while traffic runs.
   bit modes_on = 1'b0;
+  bit aiming = 1'b0;
 
   initial begin
     forever begin
       #(real'(between(1000, 8000)) + 0.25);
-      if (modes_on) begin
+      if (modes_on && !aiming) begin
         case (below(10))
           0: fe_mode = FE_OFF;
           1: fe_mode = FE_FLOOD;
@@ -682,20 +725,50 @@ module fmd_lockstep_tb;
     return $realtime < clear_start_ns + 300.0 * 7.3;
   endfunction
 
+  // With +aim_entries, three in five of the entries that may be aimed wait, with the receiver
+  // stopped, for three words in the output FIFO outside a clear sequence, and bist_en rises with
+  // the receiver ready again. The flush then comes two edges later, in a cycle that loads a word.
+  bit aim_entries = 1'b0;
+  int aimed_entries = 0;
+
+  task automatic entry_edge(input bit aim);
+    @(posedge clk_core);
+    #2;
+    if (aim_entries && aim) begin
+      if (chance(60)) begin
+        aiming = 1'b1;
+        aimed_entries++;
+        if (fe_mode == FE_OFF) begin
+          fe_mode = FE_GAPS;
+        end
+        ready_mode = READY_NEVER;
+        for (int cycle = 0; cycle < 20000; cycle++) begin
+          @(posedge clk_core);
+          #2;
+          if (dut.rst_core_sync_n && !dut.clear_active && !dut.bist_active && !clear_possible()
+              && dut.u_out.used >= 5'd3) begin
+            break;
+          end
+        end
+        ready_mode = READY_ALWAYS;
+        aiming = 1'b0;
+      end
+    end
+  endtask
+
   // Memory test with random accesses. The window opens four edges after E0, which is the first
   // edge after bist_en rises when no clear sequence runs; with one possibly running, writes are
   // counted from 300 cycles on. The first entry writes every coefficient and transform word,
   // so that all of them can be read from then on.
   bit swept = 1'b0;
 
-  task automatic memory_test(input bit with_reset);
+  task automatic memory_test(input bit with_reset, input bit aim);
     int open_after;
     int cycles;
     int reset_at;
     int sweep;
 
-    @(posedge clk_core);
-    #2;
+    entry_edge(aim);
     bist_en = 1'b1;
     memory_test_entries++;
     open_after = clear_possible() ? 300 : 8;
@@ -738,8 +811,7 @@ module fmd_lockstep_tb;
 
   // a pulse of one to three cycles, which completes the entry and then exits
   task automatic memory_test_pulse();
-    @(posedge clk_core);
-    #2;
+    entry_edge(1'b1);
     bist_en = 1'b1;
     memory_test_pulses++;
     repeat (between(1, 3)) @(posedge clk_core);
@@ -941,11 +1013,11 @@ module fmd_lockstep_tb;
     case (kind)
       STEP_PAUSE: pause();
       STEP_MEMORY_TEST: begin
-        memory_test(1'b0);
+        memory_test(1'b0, 1'b1);
         after_memory_test(1'b1);
       end
       STEP_MEMORY_RESET: begin
-        memory_test(1'b1);
+        memory_test(1'b1, 1'b1);
         maybe_wait_idle();
         load_settings(1'b1);
         set_run(1'b1);
@@ -955,7 +1027,7 @@ module fmd_lockstep_tb;
         memory_test_pulse();
         if (chance(40)) begin
           repeat (between(2, 40)) @(posedge clk_core);
-          memory_test(1'b0);
+          memory_test(1'b0, 1'b0);
           after_memory_test(1'b1);
         end else begin
           after_memory_test(1'b0);
@@ -1005,6 +1077,10 @@ module fmd_lockstep_tb;
              bist_changes);
     $display("pauses: %0d, resets: %0d rst_core_n, %0d rst_fe_n, %0d rst_reg_n", pauses, core_resets, fe_resets,
              reg_resets);
+    if (hold_data) begin
+      $display("held out_data: %0d entries in a load cycle (%0d aimed), %0d clk_core cycles differing while out_valid is low",
+               flush_loads, aimed_entries, idle_differences);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1025,6 +1101,16 @@ module fmd_lockstep_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("case=%s", case_path));
     stream = $test$plusargs("stream");
+    aim_entries = $test$plusargs("aim_entries");
+    void'($value$plusargs("release=%s", release_name));
+    if (release_name == "1.2") begin
+      hold_data = 1'b1;
+      dut_name = "release 1.2";
+      ref_name = "release 1.1";
+    end else if (release_name != "1.1") begin
+      fail($sformatf("+release=%s names no pair of releases this bench compares", release_name));
+      finish_run();
+    end
     extra = 6;
     void'($value$plusargs("extra_steps=%d", extra));
     random_state = random_state ^ (64'(unsigned'(seed)) * 64'hD6E8_FEB8_6659_FD93);

@@ -22,6 +22,7 @@ LOCKSTEP_MODELS := sim/sg13g2_slgcp_1.sv \
 LOCKSTEP_TB := tb/fmd_tb_pkg.sv tests/lockstep/fmd_lockstep_tb.sv
 
 .PHONY: lockstep lockstep-build lockstep-test lockstep-rds lockstep-reference
+.PHONY: lockstep-v12 lockstep-v12-build lockstep-v12-test lockstep-v12-rds
 
 # The reference is written again on every run, so that a missing git or commit fails the
 # check. Its files are replaced only when they change, so the binary is not rebuilt for nothing.
@@ -32,7 +33,7 @@ $(LOCKSTEP_REF_LIST): lockstep-reference
 
 # Two copies of the design share the SRAM and gating cell models. MODDUP is an error, because
 # a module left with its name would silently stand for both copies.
-# $(1) folder, $(2) RTL under test
+# $(1) folder, $(2) RTL under test, $(3) file list of the reference if not release 1.0.1
 define LOCKSTEP_BUILD
 	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
 	mkdir -p $(1)
@@ -41,7 +42,7 @@ define LOCKSTEP_BUILD
 	  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
 	  -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 	  --top-module fmd_lockstep_tb --Mdir $(1)/obj -o fmd_lockstep_tb \
-	  $(2) -f $(LOCKSTEP_REF_LIST) $(LOCKSTEP_MODELS) $(LOCKSTEP_TB) > $(1)/build.log 2>&1 \
+	  $(2) -f $(or $(3),$(LOCKSTEP_REF_LIST)) $(LOCKSTEP_MODELS) $(LOCKSTEP_TB) > $(1)/build.log 2>&1 \
 	  || { grep -E '^%Error' $(1)/build.log | head -n 20; exit 1; }
 endef
 
@@ -116,3 +117,112 @@ lockstep-rds: $(LOCKSTEP_BIN) $(LOCKSTEP_RDS_CASE).count.hex
 	if [ $$passed -eq 1 ]; then echo "lockstep-rds: PASS ($$seconds s)"; \
 	else grep -E 'BENCH FAIL|%Error|Assertion' $$log | head -n 5; \
 	  echo "lockstep-rds: FAIL ($$seconds s, log in $$log)"; exit 1; fi
+
+# Release 1.2 against release 1.1: the patched copy of rtl/ beside rtl/ itself, renamed as the
+# reference. The copy is made by the rtl-v12 target, which eco/v12.mk defines after this file is
+# read, so its folder is used in recipes alone and the binary depends on the copy's own sources.
+LOCKSTEP_V12_DIR := build/lockstep-v12
+LOCKSTEP_V12_SEEDS := 1 2 3 4
+LOCKSTEP_V12_ARGS := +release=1.2 +aim_entries +extra_steps=$(LOCKSTEP_EXTRA_STEPS)
+LOCKSTEP_V12_REF_LIST := $(LOCKSTEP_V12_DIR)/ref/files.f
+LOCKSTEP_V12_BIN := $(LOCKSTEP_V12_DIR)/obj/fmd_lockstep_tb
+LOCKSTEP_V12_SOURCES := $(LOCKSTEP_RTL) eco/rtl-v12.patch
+LOCKSTEP_V12_RTL = $(patsubst rtl/%,$(V12_RTL_DIR)/%,$(LOCKSTEP_RTL))
+
+$(LOCKSTEP_V12_REF_LIST): $(LOCKSTEP_RTL) tests/lockstep/reference.sh
+	tests/lockstep/reference.sh $(LOCKSTEP_V12_DIR)/ref rtl
+
+lockstep-v12-build: $(LOCKSTEP_V12_BIN)
+
+$(LOCKSTEP_V12_BIN): $(LOCKSTEP_V12_SOURCES) $(LOCKSTEP_V12_REF_LIST) $(LOCKSTEP_TB) $(LOCKSTEP_MODELS) | rtl-v12
+	$(call LOCKSTEP_BUILD,$(LOCKSTEP_V12_DIR),$(LOCKSTEP_V12_RTL),$(LOCKSTEP_V12_REF_LIST))
+
+# Each seed reports the clk_core cycles in which out_data of the two releases differs while
+# out_valid is low. Their sum must not be 0, or no flush met a load cycle and the run did not
+# show the change of release 1.2.
+lockstep-v12: $(LOCKSTEP_V12_BIN)
+	@failed=""; differing=0; bin=$(LOCKSTEP_V12_BIN); args="$(LOCKSTEP_V12_ARGS)"; \
+	for seed in $(LOCKSTEP_V12_SEEDS); do \
+	  log=$(LOCKSTEP_V12_DIR)/seed$$seed.log; $(LOCKSTEP_RUN); \
+	  grep -E '^(seed [0-9]+:|cycles|output|register|memory|pauses|held)' $$log | sed 's/^/  /'; \
+	  cycles=$$(sed -nE 's/^held out_data: .*, ([0-9]+) clk_core cycles differing .*/\1/p' $$log); \
+	  if [ $$passed -eq 1 ] && [ -n "$$cycles" ]; then differing=$$((differing + cycles)); \
+	    echo "lockstep-v12 seed $$seed: PASS ($$seconds s)"; \
+	  else grep -E 'BENCH FAIL|%Error|Assertion' $$log | head -n 5; \
+	    [ -n "$$cycles" ] || echo "no held out_data count in $$log"; \
+	    echo "lockstep-v12 seed $$seed: FAIL ($$seconds s, log in $$log)"; failed="$$failed $$seed"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "lockstep-v12: FAIL (seeds$$failed )"; exit 1; fi; \
+	if [ $$differing -eq 0 ]; then \
+	  echo "lockstep-v12: FAIL, out_data never differed while out_valid was low, so no flush met a load cycle"; exit 1; fi; \
+	echo "lockstep-v12: PASS, out_data differed while out_valid was low in $$differing clk_core cycles"
+
+# The bench must fail on three faults planted in copies of the 1.2 RTL. In the first, a flush
+# clears out_data, and the RTL's own assertion on it is removed, so that only the bench's check
+# that release 1.2 keeps out_data can see it. The second is the FIFO entry gate of lockstep-test,
+# which shows that out_data is still compared while out_valid is high. The third resets out_data
+# to 1, a difference while out_valid is low that no flush in a load cycle accounts for.
+LOCKSTEP_V12_HOLD_DIR := $(LOCKSTEP_V12_DIR)/fault-hold
+LOCKSTEP_V12_HOLD_EDIT = -e "s/end else if (load && next_valid && !flush) begin/end else if (flush) begin\n      out_data <= '0;\n    end else if (load \&\& next_valid) begin/" \
+  -e '/!out_valid |-> \$$stable(out_data)/d'
+LOCKSTEP_V12_ENTRY_DIR := $(LOCKSTEP_V12_DIR)/fault-entry
+LOCKSTEP_V12_ENTRY_EDIT = -e 's/\.enable(entry_write\[e\])/.enable(entry_write[e] | (e == 5))/'
+LOCKSTEP_V12_RESET_DIR := $(LOCKSTEP_V12_DIR)/fault-reset
+LOCKSTEP_V12_RESET_EDIT = -e "s/out_data <= '0;/out_data <= 40'd1;/"
+LOCKSTEP_V12_HOLD_MESSAGE := out_data of release 1.2 changes while out_valid is low
+LOCKSTEP_V12_MISMATCH_MESSAGE := out_data differs, release 1.2
+
+# $(1) folder, $(2) file, $(3) sed edits
+define LOCKSTEP_V12_FAULT
+	rm -rf $(1)/rtl
+	mkdir -p $(1)/rtl
+	cp $(LOCKSTEP_V12_RTL) $(1)/rtl/
+	sed -i $(3) $(1)/rtl/$(2)
+	@if cmp -s $(V12_RTL_DIR)/$(2) $(1)/rtl/$(2); then \
+	  echo "lockstep-v12-test: the fault edit no longer matches $(V12_RTL_DIR)/$(2)"; rm -rf $(1)/rtl; exit 1; fi
+	diff $(V12_RTL_DIR)/$(2) $(1)/rtl/$(2) || true
+	$(call LOCKSTEP_BUILD,$(1),$(patsubst rtl/%,$(1)/rtl/%,$(LOCKSTEP_RTL)),$(LOCKSTEP_V12_REF_LIST))
+endef
+
+# $(1) folder, $(2) message that the failure must show
+define LOCKSTEP_V12_FAULT_RUN
+	@bin=$(1)/obj/fmd_lockstep_tb; seed=$(LOCKSTEP_FAULT_SEED); args="$(LOCKSTEP_V12_ARGS)"; \
+	log=$(1)/seed$$seed.log; \
+	$(LOCKSTEP_RUN); \
+	if [ $$passed -eq 1 ]; then \
+	  echo "lockstep-v12-test: FAIL, the bench passed with the fault in $(1) ($$seconds s, log in $$log)"; exit 1; \
+	elif grep -q '$(2)' $$log; then \
+	  grep -m 3 '$(2)' $$log; \
+	  echo "lockstep-v12-test: the bench failed on the fault in $(1) ($$seconds s)"; \
+	else \
+	  grep -E 'BENCH FAIL|%Error|Assertion' $$log | head -n 5; \
+	  echo "lockstep-v12-test: FAIL, the bench failed on the fault in $(1) without '$(2)' ($$seconds s, log in $$log)"; \
+	  exit 1; \
+	fi
+endef
+
+$(LOCKSTEP_V12_HOLD_DIR)/obj/fmd_lockstep_tb: $(LOCKSTEP_V12_SOURCES) $(LOCKSTEP_V12_REF_LIST) $(LOCKSTEP_TB) $(LOCKSTEP_MODELS) | rtl-v12
+	$(call LOCKSTEP_V12_FAULT,$(LOCKSTEP_V12_HOLD_DIR),fmd_out_port.sv,$(LOCKSTEP_V12_HOLD_EDIT))
+
+$(LOCKSTEP_V12_ENTRY_DIR)/obj/fmd_lockstep_tb: $(LOCKSTEP_V12_SOURCES) $(LOCKSTEP_V12_REF_LIST) $(LOCKSTEP_TB) $(LOCKSTEP_MODELS) | rtl-v12
+	$(call LOCKSTEP_V12_FAULT,$(LOCKSTEP_V12_ENTRY_DIR),fmd_out.sv,$(LOCKSTEP_V12_ENTRY_EDIT))
+
+$(LOCKSTEP_V12_RESET_DIR)/obj/fmd_lockstep_tb: $(LOCKSTEP_V12_SOURCES) $(LOCKSTEP_V12_REF_LIST) $(LOCKSTEP_TB) $(LOCKSTEP_MODELS) | rtl-v12
+	$(call LOCKSTEP_V12_FAULT,$(LOCKSTEP_V12_RESET_DIR),fmd_out_port.sv,$(LOCKSTEP_V12_RESET_EDIT))
+
+lockstep-v12-test: $(foreach fault,HOLD ENTRY RESET,$(LOCKSTEP_V12_$(fault)_DIR)/obj/fmd_lockstep_tb)
+	$(call LOCKSTEP_V12_FAULT_RUN,$(LOCKSTEP_V12_HOLD_DIR),$(LOCKSTEP_V12_HOLD_MESSAGE))
+	$(call LOCKSTEP_V12_FAULT_RUN,$(LOCKSTEP_V12_ENTRY_DIR),$(LOCKSTEP_V12_MISMATCH_MESSAGE))
+	$(call LOCKSTEP_V12_FAULT_RUN,$(LOCKSTEP_V12_RESET_DIR),$(LOCKSTEP_V12_MISMATCH_MESSAGE))
+	@echo "lockstep-v12-test: PASS, the bench failed on all three planted faults"
+
+# The RDS case of lockstep-rds on release 1.2 against release 1.1. It holds no memory test, so
+# out_data never differs, and it runs far longer than lockstep-v12, which therefore leaves it out.
+lockstep-v12-rds: $(LOCKSTEP_V12_BIN) $(LOCKSTEP_RDS_CASE).count.hex
+	@bin=$(LOCKSTEP_V12_BIN); seed=1; args="+stream +case=$(LOCKSTEP_RDS_CASE) +release=1.2"; \
+	log=$(LOCKSTEP_V12_DIR)/rds.log; \
+	$(LOCKSTEP_RUN); \
+	grep -E '^(seed [0-9]+:|cycles|output|register|held)' $$log | sed 's/^/  /'; \
+	if [ $$passed -eq 1 ]; then echo "lockstep-v12-rds: PASS ($$seconds s)"; \
+	else grep -E 'BENCH FAIL|%Error|Assertion' $$log | head -n 5; \
+	  echo "lockstep-v12-rds: FAIL ($$seconds s, log in $$log)"; exit 1; fi

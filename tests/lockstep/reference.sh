@@ -1,34 +1,41 @@
 #!/bin/bash
-# Writes the RTL of release 1.0.1 from git, every module renamed with the prefix ref_
-# Usage: reference.sh OUT [COMMIT]
+# Writes the RTL of release 1.0.1 from git, or that of a folder, every module renamed with the prefix ref_
+# Usage: reference.sh OUT [COMMIT | FOLDER]
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-out=${1:?usage: reference.sh OUT [COMMIT]}
-commit=${2:-7dec15a}
+out=${1:?usage: reference.sh OUT [COMMIT | FOLDER]}
+source=${2:-7dec15a}
 
 fail() {
   echo "lockstep reference: $*" >&2
   exit 1
 }
 
-command -v git > /dev/null || fail "git is not installed, the reference RTL cannot be read"
-git rev-parse --git-dir > /dev/null 2>&1 || fail "$(pwd) is not a git checkout"
-git cat-file -e "$commit^{commit}" 2> /dev/null || fail "commit $commit is not in the repository"
-
-mapfile -t files < <(git ls-tree --name-only "$commit" rtl/ | grep '\.sv$')
-[ "${#files[@]}" -gt 0 ] || fail "commit $commit has no rtl/*.sv"
-
 scratch=$(mktemp -d)
 trap 'rm -rf "$scratch"' EXIT
 
-for file in "${files[@]}"; do
-  git show "$commit:$file" > "$scratch/$(basename "$file")" || fail "cannot read $file at $commit"
-done
+# a folder of the working tree, as it stands
+if [ -d "$source" ]; then
+  mapfile -t files < <(find "$source" -maxdepth 1 -name '*.sv' | sort)
+  [ "${#files[@]}" -gt 0 ] || fail "$source holds no *.sv"
+  cp "${files[@]}" "$scratch/"
+else
+  command -v git > /dev/null || fail "git is not installed, the reference RTL cannot be read"
+  git rev-parse --git-dir > /dev/null 2>&1 || fail "$(pwd) is not a git checkout"
+  git cat-file -e "$source^{commit}" 2> /dev/null || fail "commit $source is not in the repository"
 
-# every module and package declared at that commit
+  mapfile -t files < <(git ls-tree --name-only "$source" rtl/ | grep '\.sv$')
+  [ "${#files[@]}" -gt 0 ] || fail "commit $source has no rtl/*.sv"
+
+  for file in "${files[@]}"; do
+    git show "$source:$file" > "$scratch/$(basename "$file")" || fail "cannot read $file at $source"
+  done
+fi
+
+# every module and package declared in the source
 mapfile -t names < <(cat "$scratch"/*.sv | sed -nE 's/^[[:space:]]*(module|package)[[:space:]]+([A-Za-z_][A-Za-z0-9_]*).*/\2/p' | sort -u)
-[ "${#names[@]}" -gt 0 ] || fail "no module found in rtl/ at $commit"
+[ "${#names[@]}" -gt 0 ] || fail "no module found in the RTL of $source"
 pattern=$(IFS='|'; echo "${names[*]}")
 
 mkdir -p "$scratch/ref"
@@ -61,4 +68,4 @@ done
 for file in "$out"/*.sv; do
   [ -e "$scratch/ref/$(basename "$file")" ] || rm -f "$file"
 done
-echo "lockstep reference: ${#files[@]} files of $commit in $out"
+echo "lockstep reference: ${#files[@]} files of $source in $out"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Logic of a flat netlist that only feeds clock-gate enables, and so is not observed in scan capture."""
+"""Logic of a flat netlist that only feeds the enables of clock gates held open in scan capture, and so is not observed."""
 
 import argparse
 import bisect
@@ -616,7 +616,7 @@ def percent(part, whole):
 
 
 class Analysis:
-    def __init__(self, netlist, cells):
+    def __init__(self, netlist, cells, scan_enable):
         self.netlist = netlist
         self.cells = cells
         self.names = []
@@ -629,6 +629,8 @@ class Analysis:
         self.gate_pins = []
         self.test_pins = []
         self.build()
+        self.scan_enable = scan_enable
+        self.following = self.capture_gates()
         self.mask = self.propagate()
 
     def build(self):
@@ -695,12 +697,45 @@ class Analysis:
                 names = ", ".join(self.names[i] for i in drivers[:3])
                 raise Failure(f"net {netlist.net_names[net]} has {count} drivers ({names})")
 
+    def clocks_flops(self, index):
+        """True where a gate's output reaches a flop's clock pin through buffers, inverters and gates."""
+        pending = list(self.outputs[index])
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for sink, pin in self.sinks.get(net, ()):
+                cell = self.masters[sink]
+                if cell.kind == "sequential" and pin in cell.clock_pins:
+                    return True
+                if cell.kind == "clock_gate" and pin in cell.roles["clock"]:
+                    pending.extend(self.outputs[sink])
+                elif cell.kind == "combinational" and single_input_sense(cell) is not None:
+                    pending.extend(self.outputs[sink])
+        return False
+
+    def capture_gates(self):
+        """Gates whose test pin is the scan enable, which is low in capture, and that clock flops."""
+        if self.netlist.ports.get(self.scan_enable) not in ("input", "inout"):
+            raise Failure(f"{self.netlist.path}: no input port {self.scan_enable} (--scan-enable)")
+        source = f"port {self.scan_enable}"
+        return {index for index, net in self.test_pins
+                if self.test_source(net) == source and self.clocks_flops(index)}
+
     def endpoint(self, index, pin):
         cell = self.masters[index]
 
-        # SCE holds every gate open in scan capture, so the value on GATE is never seen there
+        # A gate whose test pin is held high in scan capture is open there, so the
+        # value on its GATE pin is never seen. A gate whose test pin is the scan
+        # enable follows GATE in capture, and its registers hold or load by it. A
+        # stuck test pin of such a gate shows in capture (stuck high) or in shift
+        # (stuck low, with the enable low), so both pins observe.
         if cell.kind == "clock_gate":
             role = next((role for role, pins in cell.roles.items() if pin in pins), None)
+            if index in self.following and role in ("enable", "test"):
+                return OBSERVE
             return {"enable": GATE, "test": TEST, "clock": CLOCK}.get(role, OBSERVE)
         if cell.kind in ("sequential", "memory"):
             return CLOCK if pin in cell.clock_pins else OBSERVE
@@ -800,7 +835,8 @@ class Analysis:
         enable_pins = pins(enable)
         logic_pins = pins(combinational) - pins(groups["clock"])
         gate_pins = len(self.gate_pins)
-        faults = 2 * enable_pins + 2 * gate_pins
+        unobserved_pins = sum(1 for index, _ in self.gate_pins if index not in self.following)
+        faults = 2 * enable_pins + 2 * unobserved_pins
         gate_cells = sorted({masters[i].name for i in gates})
         enable_nets = collections.defaultdict(list)
         for index, net in self.gate_pins:
@@ -822,6 +858,9 @@ class Analysis:
         out(f"test pins (SCE): {len(self.test_pins)}")
         for source, count in sorted(sources.items(), key=lambda item: (-item[1], item[0])):
             out(f"  driven from {source}: {count}")
+        out(f"gates that follow GATE in scan capture (test pin on port {self.scan_enable}, clocking flops): "
+            f"{len(self.following)}")
+        out(f"GATE pins not observed in scan capture: {unobserved_pins}")
         out("")
 
         out("Cells")
@@ -846,7 +885,7 @@ class Analysis:
         out(f"share of logic cells: {percent(len(enable), logic)}")
         out(f"enable-only cell pins: {enable_pins}")
         out(f"share of logic cell pins: {percent(enable_pins, logic_pins)}")
-        out(f"uncollapsed stuck-at faults: {faults} (2 x {enable_pins} cell pins + 2 x {gate_pins} GATE pins)")
+        out(f"uncollapsed stuck-at faults: {faults} (2 x {enable_pins} cell pins + 2 x {unobserved_pins} GATE pins)")
         out("")
 
         out("Enable-only cells by cell")
@@ -925,12 +964,14 @@ def main():
     parser.add_argument("netlist", help="flat structural Verilog netlist")
     parser.add_argument("--lib", action="append", required=True, help="Liberty file (repeat as needed)")
     parser.add_argument("--out", help="report file")
+    parser.add_argument("--scan-enable", default="scan_en",
+                        help="port that is high in scan shift and low in capture (default scan_en)")
     args = parser.parse_args()
 
     try:
         cells = load_libraries(args.lib)
         netlist = Netlist(args.netlist)
-        lines = Analysis(netlist, cells).report(args.lib)
+        lines = Analysis(netlist, cells, args.scan_enable).report(args.lib)
     except Failure as error:
         print(f"enable_cone: error: {error}", file=sys.stderr)
         return 1

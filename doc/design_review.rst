@@ -327,3 +327,234 @@ that shows the behaviour.
        gate for a group under about 8 flops, and none under 16 flops unless it holds in most
        cycles.
      - testbench run ``reset_core``; the four-state reset check
+
+Release 1.2 review
+------------------
+
+This review read the interface specification and the plan's Release 1.2 section and worked
+through scan shift, a capture with a gate closed, function, the first cycle after each reset, a
+memory test entry at a port load with ``out_ready`` low and high, and a pause around it.
+
+Each finding was checked against the patched RTL before it was acted on. The RTL of 1.2 is
+frozen with the ECO, so every fix is made in the documents, as a statement of what the design
+does or as a rule for the tester and pattern generation. The last column names the target or run
+that shows the behaviour, and says what no run covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Shift, capture and shift again with a group whose enable is low. The gate's latch is
+       transparent while its clock is low, so ``scan_en`` must still be high at its test input
+       when the last shift edge arrives there (up to about 2.6 ns after the port on
+       ``clk_core``), low before the capture edge arrives, and high again only after the capture
+       edge and before the first shift-out edge. If it falls early at one gate, that group misses
+       the last shift edge and loads the wrong bits. If it rises before the capture edge reaches
+       a gate or a scan enable, the group takes that edge or the chain input against the
+       pattern. The specification gives ``scan_en`` no clock and no budget, and the plan's
+       "within one cycle" covers only the setup side. The sign-off's case analysis and the ECO
+       leave all 3,132 test inputs and every scan enable untimed, now behind 857 buffers that
+       were sized for a static ``test_mode``.
+     - high
+     - The interface specification (Ports, Scan, Test timing) gives ``scan_en`` the clock
+       ``clk_core`` and the budget of the other inputs (40% of the period, minimum 0), with one
+       front-end period into ``clk_fe``. The tester changes ``scan_en``, ``test_mode`` and the
+       reset ports only in the low phase of its clock, at least 19.53 ns before the next rising
+       edge, and the specification gives the order of shift, capture and shift-out. The plan
+       (Release 1.2, Timing) states what times these paths. No design change.
+     - ``make routed-timing-v12``: the flow's constraints time ``scan_en`` on both routed 1.2
+       layouts at both corners, setup and hold at the 2,924 gate test inputs and every scan
+       enable on ``clk_core`` (worst setup +0.039 ns at the slow corner, at a gate's SCE pin,
+       worst hold +0.157 ns slow and +0.033 ns fast, +0.032 ns in revision B). The sign-off's
+       electrical check passes on revision A's 1.2 layout (run of its subset of checks), and on
+       revision B it is run by ``make signoff``. Not covered: hold of ``scan_en`` at the 208 test
+       inputs on ``clk_fe`` and at the scan enables of chains 6 and 7, which the constraints do
+       not check, and a timed gate-level simulation, which was not run.
+   * - E2
+     - A capture edge, which all three clock ports take together, at which a crossing's source
+       changes. In 1.2 a sample FIFO entry on ``clk_fe`` whose write enable is true loads at that
+       edge. The core's read path and pointer synchronizers on ``clk_core``, with up to 2.6 ns
+       of insertion against a small local tree, can take the old or the new value. The same holds
+       for the request, acknowledge and read-data crossings of the register port. These paths are
+       asynchronous in ``func`` and cut by ``scan_en`` in ``shift``, so no mode times them, and the
+       captured value depends on the part.
+     - medium
+     - The interface specification (Scan, Crossings in capture) says that a capture edge pulsing
+       more than one clock port leaves the 158 registers that take a crossing unknown, lists them
+       by group with their counts, and has pattern generation mask them, or pulse one clock port
+       alone. No design change.
+     - Not covered by a run: a rule for pattern generation. The 158 receivers are read from the
+       crossing table of the sign-off's crossing check on revision A's 1.2 layout. ``make
+       scan-capture-v12`` pulses the three ports together with zero-delay models, so it shows no
+       race.
+   * - E3
+     - A pattern that releases ``rst_core_n`` in the capture cycle. With ``test_mode`` high the
+       port reaches the registers directly, and through the reset term of the unit enable it also
+       reaches the latches of both unit gates and of every group gate that carries the term.
+       If the port rises early in the low phase, the units miss the edge as the specification
+       says. If it rises near the edge, each gate's decision and each flop's recovery rest on an
+       untimed path. This is new in 1.2, since in 1.1 the gates were open in capture whatever
+       their enables were. The Scan section also says that the first edge after release is the
+       first at which the domain's registers load, and then says that the units miss it.
+     - medium
+     - The interface specification (Scan) says that at the first edge after a release in
+       ``test_mode`` the ungated registers load and the gated ones follow their enables. A
+       pattern may drive a reset port low in the low phase before the capture edge and releases
+       it in the low phase after it, so that no reset changes near an edge and every reset port
+       is high at every shift edge. No design change.
+     - Not covered by a run: a rule for the test program. The sign-off's shift mode bounds the
+       reset ports to 7.30 ns through the bypasses, with setup at the gate enables (+1.649 ns)
+       and recovery (+1.833 ns) met at the slow corner on revision A, and checks no removal.
+       ``make scan-capture-v12`` holds the resets inactive.
+   * - E4
+     - The chip's test controller raises ``scan_en`` before ``test_mode`` at test entry, or drops
+       ``test_mode`` first at the end. In between, ``scan_en`` high with ``test_mode`` low now
+       opens every gate and shifts every flop while the resets go through their synchronizers.
+       ``test_mode`` high with ``scan_en`` low runs the block in capture on whatever clock is
+       present, with the resets bypassed. The specification calls the first combination invalid
+       but gives no order for the two inputs, no clock state while they change and no recovery.
+     - medium
+     - The interface specification (Scan, Test timing) gives the order. ``test_mode`` rises
+       before ``scan_en`` and falls after it, at least one tester period apart, with the reset
+       ports high, and it says what each invalid combination does. Every test ends with the
+       resets of E5, which also recover from a time spent with ``scan_en`` high and ``test_mode``
+       low. No design change.
+     - Not covered by a run: a rule for the test program. No simulation enters or leaves test
+       mode. The capture test starts with both inputs high and ends there.
+   * - E5
+     - Function after a scan test. Shift opens the unit gates, so every SRAM is clocked at each
+       shift edge with chain data in its wrapper's request registers (enables, address, data and
+       BIST_EN). The documents name nothing that blocks those requests, so the coefficient banks
+       take random writes and BIST_EN changes next to accesses. Afterwards every register holds
+       chain data, BIST_EN and ``RUN`` included. The specification says that the coefficients
+       survive a core reset and says nothing about a scan test, so a chip team can expect them
+       kept.
+     - medium
+     - The interface specification (Scan, After a scan test) says that shift clocks every SRAM
+       with chain data, so any macro may be written, that their contents and outputs are unknown
+       to pattern generation, and that a scan test is followed by all three resets for at least
+       200 ns with the clocks running and by a coefficient reload. Clocks and resets says that
+       the coefficients do not survive a scan test. No design change: the wrappers do not block
+       requests in shift, in 1.1 as in 1.2.
+     - In part: ``make xcheck-v12`` starts the patched RTL with every register unknown, as a scan
+       test may leave it, and shows every control output known and output words after the resets
+       and a coefficient load. Not covered: it reads the ports, not BIST_EN at the macros, and no
+       simulation of shift followed by function was run.
+   * - E6
+     - ``RUN`` cleared in the cycle of a ``block_done`` (as in G2) with a station write pending,
+       then a memory test entry in the pause. Memory test opens the unit clocks, so the units
+       get edges from about E2 on and ``gated_tick`` is high after each, while the datapath is
+       said to have stopped at E1. The documents do not say what holds the units then, nor
+       whether the register file takes any unit event after E1. A ``block_done`` or
+       ``burst_done`` taken there would apply the pending entry to a group, stamp TABLE_FRAME
+       and move BURST_COUNT or BURST_CYCLES, which the clear sequence does not reset. The
+       specification also says without exception that setting ``RUN`` again resumes exactly
+       where the datapath stopped, while a memory test or core reset in the pause loses the
+       state and clears ``RUN``.
+     - medium
+     - Read from the RTL. From E2 on the units are clocked with ``dp_clear`` high, which clears
+       their sequencers and event registers, so they make no event. The interface specification
+       (Entry and exit) says that the register file takes no unit event after E2, what the
+       station table, TABLE_FRAME and the burst counters read after an entry in a pause, and when
+       a pending station write takes effect. The pause paragraph (Front-end interface) gains the
+       exception for memory test and core reset. The plan (Clocks, resets and modes) says what
+       holds the units.
+     - In part: ``make bench-extra-v12`` (memory test in a burst) enters memory test in a pause
+       on the patched RTL, reads BURST_COUNT as it was in the pause and restarts bit-exact. Not
+       covered: a pause that began at a block_done with a station write pending, and TABLE_FRAME,
+       BURST_CYCLES and the station table after it.
+   * - E7
+     - Memory test entry at a port load, worked three ways. With ``out_valid`` and ``out_ready``
+       high and a word behind, the offered word is transferred at E2 and the next one is flushed.
+       With ``out_valid`` low and a word reaching the port, nothing is transferred or loaded.
+       With ``out_ready`` low, the offered word is lost and neither release loads. No word is
+       lost or duplicated beyond what the specification says, but its Entry table has the stream
+       flushed at E1 while the flush acts at E2 (1.1 could load at E2 only because the FIFO and
+       skid word still held words). It does not say whether flushed words count in DROP_COUNT.
+       The planned lockstep comparison names only cycles in which the port loads.
+     - low
+     - The interface specification's Entry table has the port still load at E1, and the FIFO, the
+       word behind the offered one and ``out_valid`` clear at E2. The Output stream section and
+       Requests that meet say that flushed words are not counted in DROP_COUNT, as the RTL does
+       (``drop`` is masked by the flush in ``fmd_out``). The design is not changed beyond the
+       ECO's output hold.
+     - ``make out-hold`` (four entries in port loads under the hold monitor, passes on 1.2) and
+       ``make out-hold-test`` (fails on 1.1 at all four); ``make lockstep-v12``, 40 entries in
+       load cycles over four seeds with every port equal to 1.1 except ``out_data`` after the
+       flush. Not covered: no run aims at a load at E1 or at the form with ``out_ready`` low, and
+       DROP_COUNT after a flush is read only by the lockstep's random reads, against the same
+       rule in 1.1.
+   * - E8
+     - The plan says that ``gated_tick`` is set by ``unit_clock_enable | scan_en`` so that it
+       stays true to the unit clocks in shift. Every flop is a scan flop, so in shift
+       ``gated_tick`` takes the chain and the term has no effect in any valid mode. In capture it
+       holds a pattern value before the edge and takes ``unit_clock_enable`` at it, which agrees
+       with the unit gates because ``scan_en`` is low. The result is deterministic, but a test team
+       reading the plan would expect ``gated_tick`` forced high after shift.
+     - low
+     - The plan (Release 1.2, Clock gate test inputs) now says that ``gated_tick`` is a scan flop
+       whose D is not taken in shift, that in function and capture it takes ``unit_clock_enable``
+       as the unit gates do, and that the ``scan_en`` term is redundant in 1.2 and stays because
+       the RTL is frozen.
+     - In part: ``make scan-capture-v12`` checks that ``gated_tick``, an ungated register, loads
+       its D at the capture edge and that the unit gates follow their enable. The two are not
+       compared with each other.
+   * - E9
+     - The specification names three reset synchronizers, one of them for ``rst_fe_n`` with
+       ``rst_core_n`` on ``clk_fe``, and the ECO keeps three bypass multiplexers. The plan
+       (Clocks, resets and modes) says that on ``clk_fe`` each of the two resets is released
+       through a synchronizer. If there are two there, one has no bypass, and in capture the
+       FIFO's write half would not be controlled from the ports.
+     - low
+     - The plan (Clocks, resets and modes) was wrong: on ``clk_fe`` both resets are combined
+       ahead of one synchronizer (``u_reset`` of ``fmd_fifo_write``), so the three synchronizers
+       of the specification each have a bypass. The plan also names the three foreign level
+       synchronizers, which carry data and need none. No design change.
+     - Read from the RTL. The sign-off's crossing check on revision A's 1.2 layout lists both
+       resets reaching ``clk_fe`` only at the two stages of that synchronizer, and ``make
+       v12-ref`` and the ECO logs keep three bypass multiplexers on ``test_mode``. No check lists
+       every synchronizer with its bypass.
+   * - E10
+     - Figures without a source. The ECO's timing table and "the first ECO run of each revision"
+       cite no run, revision A's proof gives 46 s with no run, and revision B's proof has no
+       result. The 857 buffers in 16 levels and the 4,002 clock tree cells and 4,005 clock nets
+       name no run. The 1.1 slack into ``out_data`` is given for revision A only and from the
+       sign-off's parasitics, so the cost of the new gates is not shown like for like. Revision
+       B's +0.78 ns into ``out_data`` and +0.785 ns for the design read as if the design's worst
+       path were better than its worst ``out_data`` path.
+     - low
+     - The plan (Release 1.2) cites the log of ``make v12`` for each revision for the layout and
+       timing figures, gives the ``out_data`` slack before and after the ECO for both revisions
+       on that extraction (A +1.89 and +1.67 ns, B +0.81 and +0.78 ns), explains B's +0.785 and
+       +0.78 ns as one path, gives the source of the 857 buffers, and says why the sign-off
+       counts 11 changed nets against the ECO's 10. The log prints the ``out_data`` slacks to two
+       decimals only. The proof part gives each result with its target.
+     - The run logs of ``make v12`` for both revisions, ``make equiv-v12`` (passed, 46 s) and
+       ``make equiv-v12-ref`` (passed, 47 s). ``make equiv-revb-v12`` is run by ``make signoff``
+       and has no result yet.
+   * - E11
+     - The aim of the change, that the 991 enable-only cells and about 10,700 faults become
+       testable, is argued from structure alone. The plan's three checks (shift, capture
+       simulation and ``make enable-cone``) show that the gates follow their enables, but none
+       shows that capture patterns detect those faults.
+     - low
+     - The plan (Release 1.2, Proof and tests) gives the gain as a structural expectation and
+       says that coverage is not measured in 1.2. No patterns were generated.
+     - Not covered: no ATPG or fault simulation was run. ``make enable-cone-v12`` gives the
+       structural count (0 enable-only cells on revision A's 1.2 netlist against 991 with 10,738
+       faults in 1.1), and ``make scan-capture-test`` shows one stuck enable changing 198
+       captured bits.
+
+Several cases were found correctly specified. These are scan shift with the test inputs on
+``scan_en`` (every gate open and every flop shifting, reset synchronizers included, with the
+timing of E1 aside) and function with both test inputs low, which differs from release 1.1 only
+in the output hold from E2 on. They also include the first cycle after each reset in function,
+where the unit gates miss the edge that ends it and a pending register access is still served,
+and memory test exit and restart with ``RUN`` cleared at X4. The polarities of the three select
+gates, the three moved pins and the ten nets routed again agree with each other.

@@ -153,13 +153,13 @@ Ports
    * - ``scan_en``
      - in
      - 1
-     -
-     - Scan shift enable
+     - ``clk_core``
+     - Scan shift enable, also holds every clock gate open (see Scan)
    * - ``test_mode``
      - in
      - 1
-     -
-     - Scan mode, low in function
+     - static
+     - Scan mode, bypasses the reset synchronizers, low in function (see Scan)
    * - ``scan_in``
      - in
      - 8
@@ -199,7 +199,7 @@ The SRAMs are never reset. After every core reset, a clear sequence writes zero 
 word (path history, bin buffer, loop state and filter histories), one address per cycle for 256
 cycles (see Clear sequence). The coefficient SRAMs are not cleared. Their interface registers have
 no reset, so an asynchronous reset never changes a macro input between clock edges and the stored
-coefficients survive a core reset.
+coefficients survive a core reset. They do not survive a scan test (see Scan).
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -443,10 +443,16 @@ Output stream
 -------------
 
 A word is transferred at every rising edge of ``clk_core`` at which ``out_valid`` and
-``out_ready`` are both high. ``out_valid`` never falls, and ``out_data`` never changes, while a
-word waits to be taken, except on a core reset or a memory test entry. ``out_ready`` may be high
-or low in any cycle. At full ready the port moves one word per cycle. While ``out_valid`` is low,
-``out_data`` holds the last word offered (0 after a core reset).
+``out_ready`` are both high. While a word waits to be taken, ``out_valid`` stays high and
+``out_data`` keeps the word, except that a core reset or a memory test entry drops ``out_valid``
+and a core reset clears ``out_data``. ``out_ready`` may be high or low in any cycle. At full ready
+the port moves one word per cycle.
+
+While ``out_valid`` is low, ``out_data`` holds the last word offered (0 after a core reset), so
+``out_data`` changes only at an edge after which ``out_valid`` is high, or on a core reset. At a
+memory test entry ``out_valid`` falls at edge E2 (see Entry and exit), and ``out_data`` keeps the
+word offered before E2, whether or not that word was transferred at E2. A word that the port would
+have loaded at E2 is flushed and never appears on ``out_data``.
 
 .. list-table::
    :header-rows: 1
@@ -476,7 +482,8 @@ not counted as drops.
 The stream holds 16 words in its FIFO and two more in the output stage (the offered word and a
 second one behind it). A word that arrives while the FIFO holds 16 words is dropped and counted in
 DROP_COUNT. With ``out_ready`` held low, the first 18 words are kept and the following ones are
-dropped until the receiver takes words again. The block never waits for the receiver.
+dropped until the receiver takes words again. The block never waits for the receiver. Words lost
+in the flush of a memory test entry are not counted in DROP_COUNT.
 
 Front-end interface
 -------------------
@@ -501,11 +508,14 @@ from the FIFO while running.
 Clearing RUN pauses the datapath. The channelizer and demodulator clocks stop at the next edge,
 so every unit keeps its state in the middle of whatever it was doing, words already in the output
 FIFO still leave, FRAME_COUNT, BURST_COUNT and BURST_CYCLES hold, and samples that arrive
-meanwhile are discarded. Setting RUN again resumes exactly where the datapath stopped. A pause
-during which the front end presents no sample therefore changes no output word. A coefficient
-access during a pause opens the unit clocks for the cycles of the access, so work in flight moves
-on by those cycles; a pause that must change no output word has no coefficient access. For a bit-exact comparison with the model, present the first sample
-only after STATUS reads running = 1. That sample is then sample 0 of frame 0.
+meanwhile are discarded. Setting RUN again resumes exactly where the datapath stopped, unless a
+memory test entry or a core reset came in the pause. Either loses the datapath's state and clears
+RUN, and the datapath then starts from zero state after the clear sequence. A pause during which
+the front end presents no sample therefore changes no output word. A coefficient access during a
+pause opens the unit clocks for the cycles of the access, so work in flight moves on by those
+cycles. A pause that must change no output word has no coefficient access. For a bit-exact
+comparison with the model, present the first sample only after STATUS reads running = 1. That
+sample is then sample 0 of frame 0.
 
 Memory test port
 ----------------
@@ -651,11 +661,14 @@ at which the clear sequence ends.
    * - E0
      - ``bist_en`` sampled high
    * - E1
-     - The datapath stops (memory test active in STATUS), the output stream is flushed, samples are
-       discarded, and functional SRAM requests are blocked from the next edge on
+     - The datapath stops, and STATUS reads memory test active. From the next edge on, samples
+       are discarded and functional SRAM requests are blocked. The output port still loads a word
+       at E1 as at any other edge.
    * - E2
-     - ``out_valid`` is low from here on. A word offered with ``out_ready`` high at E2 is still
-       transferred. The last functional access a macro may see is at E2.
+     - The output FIFO, the word behind the offered one and ``out_valid`` clear, and ``out_valid``
+       is low from here on. ``out_data`` keeps the last word offered. A word offered with
+       ``out_ready`` high at E2 is still transferred. The last functional access a macro may see
+       is at E2.
    * - E3
      - BIST_EN rises at all 15 macros. The cycle before it has every enable low.
    * - E4
@@ -686,9 +699,19 @@ reset during memory test ends it at once: every access is dropped, BIST_EN falls
 the second edge after the reset is asserted, with no access next to that change, and the clear
 sequence runs after release.
 
+From E2 until the datapath starts again after the clear sequence, the channelizer and the
+demodulator are held in their cleared state. Their clocks run, but they make no block_done, no
+burst and no output word, so the register file takes no unit event after E2. An event that a
+running datapath made at E1 is still taken at E2, and an entry in a pause makes none.
+
 Memory test may overwrite the coefficients. The host reloads them before setting ``RUN`` again.
 The registers and the station table are kept. FRAME_COUNT, PILOT_PRESENT and RDS_SYNC restart
-from 0.
+from 0. After an entry in a pause, TABLE_FRAME, BURST_COUNT and BURST_CYCLES read after exit as
+they did in the pause, and both copies of the station table (pending and active) hold what they
+held in the pause. A station write that
+is still pending at the entry takes effect at the first block_done of its group after ``RUN`` is
+set again, counted in the new FRAME_COUNT, and the first block_done after the restart stamps
+TABLE_FRAME for it.
 
 Clear sequence
 ~~~~~~~~~~~~~~
@@ -720,8 +743,9 @@ Requests that meet
      - Held until memory test ends, then served and acknowledged.
    * - Memory test entered in mid-traffic
      - The datapath stops at E1 and its state is lost. Words in the output stream are flushed and
-       lost, except one transferred at E2. Samples are discarded. After exit the clear sequence
-       runs and ``RUN`` must be set again.
+       lost, except one transferred at E2, and are not counted in DROP_COUNT. ``out_data`` keeps
+       the last word offered. Samples are discarded. After exit the clear sequence runs and
+       ``RUN`` must be set again.
    * - A full output FIFO
      - The arriving word is dropped and DROP_COUNT counts it. Words already held are not disturbed.
    * - A write and a read of one two-port address in one cycle
@@ -745,7 +769,145 @@ Scan
 There are eight scan chains: chains 0 to 5 on ``clk_core``, chain 6 on ``clk_fe`` and chain 7 on
 ``clk_reg``, each from ``scan_in[i]`` to ``scan_out[i]``. They are stitched by location after the
 first placement, so the RTL ties ``scan_out`` low and the netlist drives it from the last flop of
-each chain (lengths in :doc:`scan`). In
-``test_mode`` the clock gates are forced open and the reset synchronizers pass the reset ports
-through, so every register is controlled from the ports. ``scan_en`` and ``test_mode`` are low in
-function. Scan shift runs at 20 MHz with all three clock ports carrying the tester's clock.
+each chain (lengths in :doc:`scan`). Scan shift runs at 20 MHz with all three clock ports carrying
+the tester's clock. A capture cycle is one edge of that clock with ``scan_en`` low and
+``test_mode`` still high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 18 24 24
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Flops take
+     - Clock gates
+     - Resets
+   * - Function
+     - 0
+     - 0
+     - functional input
+     - follow their enables
+     - released through the synchronizers
+   * - Shift
+     - 1
+     - 1
+     - scan input
+     - open
+     - straight from the ports
+   * - Capture
+     - 0
+     - 1
+     - functional input
+     - follow their enables
+     - straight from the ports
+
+``scan_en`` drives the scan enable of every flop and the test input of every clock gate. A gate
+takes its enable, or its test input, while its clock is low and passes the next clock pulse only
+if either was high, so in shift every flop is clocked at every edge of its clock. In capture a
+register behind a gate whose enable is low keeps its shifted-in value through the capture edge,
+and the registers behind each gate show whether its enable was true. ``scan_en`` and
+``test_mode`` are low in function. Release 1.1 takes the clock gates' test input from
+``test_mode``, so there every gate is open in capture as well.
+
+``test_mode`` makes the three reset synchronizers (``rst_core_n`` on ``clk_core``, ``rst_reg_n``
+on ``clk_reg``, and ``rst_fe_n`` with ``rst_core_n`` for the sample FIFO's write half on
+``clk_fe``) pass their reset ports through, so every register is controlled from the ports. A
+domain then leaves reset as its port rises. At the first rising edge of its clock after that its
+ungated registers load, and a gated register loads only if its gate's enable is true. In function
+the domain leaves reset at the second or third edge (Clocks and resets). The foreign resets that
+act as synchronous clears (``rst_fe_n`` and ``rst_reg_n`` on ``clk_core``, ``rst_core_n`` on
+``clk_reg``) keep their two-stage synchronizers in ``test_mode``.
+
+The two unit clock gates are open through a core reset. In the first ``clk_core`` cycle after it
+ends, ``RUN`` is clear and the clear sequence has not begun, so the units miss the edge that ends
+that cycle, in function and in capture alike. Only in shift does ``scan_en`` hold them open there.
+
+Test timing
+~~~~~~~~~~~
+
+``scan_en`` is an input on ``clk_core`` with the budget of the other inputs, 40% of the period.
+It may change from a rising edge of ``clk_core`` until 2.92 ns after it, and the block carries
+it to every clock gate's test input and every scan enable on ``clk_core`` before the next edge at
+137 MHz. Into ``clk_fe`` (the sample FIFO's entry gates and chain 6) the change is allowed one
+front-end period (19.53 ns), and into ``clk_reg`` (chain 7) one core period.
+
+On the tester the three clock ports carry one 50 ns clock, which leaves more time than these
+bounds. The tester changes ``scan_en``, ``test_mode`` and the reset ports only in the low phase
+of that clock and at least 19.53 ns before its next rising edge, that is 25 to 30 ns after a
+rising edge at a 50% duty cycle. Every change then lies far from the rising edges, so no domain
+needs a hold margin for it, and each gate's latch, transparent in the low phase, follows it.
+
+A test runs in this order:
+
+#. With the reset ports high, ``test_mode`` rises. The clock ports then carry the tester's clock,
+   and ``scan_en`` rises at least one tester period after ``test_mode``.
+#. Each pattern is shifted in with ``scan_en`` high. The reset ports are high at every shift
+   edge, so that no register is reset while the chains shift.
+#. After the last shift edge ``scan_en`` falls. The next rising edge is the capture edge. A
+   pattern may drive a reset port low before that edge, and must release it again in the low
+   phase after it.
+#. ``scan_en`` rises in the low phase after the capture edge, before the first shift edge, and
+   the captured state is shifted out while the next pattern is shifted in.
+#. At the end ``scan_en`` falls, and ``test_mode`` falls at least one tester period later, with
+   the reset ports high.
+
+``scan_en`` high with ``test_mode`` low is not a valid mode. The resets then go through their
+synchronizers, whose stages shift chain data like every other flop, so registers are reset at
+random while the chains shift. ``test_mode`` high with ``scan_en`` low runs the block as in a
+capture cycle on whatever clock is applied. Both cases are ended by the resets below.
+
+Crossings in capture
+~~~~~~~~~~~~~~~~~~~~
+
+A capture edge that all three clock ports take together is not a defined event for the
+crossings. The domains' clock trees differ in delay, and the paths between them are not timed
+against each other, so a register that takes a crossing may see its source before or after the
+same edge, and the captured value depends on the part. Pattern generation therefore treats as
+unknown, after every capture edge that pulses more than one clock port, the 158 registers that
+take a crossing from another domain:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 12
+
+   * - Clock
+     - Registers
+     - Count
+   * - ``clk_core``
+     - path history write data, which takes the sample FIFO's words
+     - 84
+   * - ``clk_core``
+     - access address, write data and write flag, which take the held register request
+     - 29
+   * - ``clk_core``
+     - first stages of the FIFO's write pointer synchronizer and of the request synchronizer
+     - 6
+   * - ``clk_fe``
+     - first stages of the FIFO's read pointer synchronizer and live flag synchronizer
+     - 6
+   * - ``clk_reg``
+     - ``reg_rdata``, which takes the core's read data
+     - 32
+   * - ``clk_reg``
+     - first stage of the acknowledge synchronizer
+     - 1
+
+The sign-off's crossing check lists each of them by name with its source. A capture edge that
+pulses one clock port alone, with the other two held low, needs no mask, because no source of a
+crossing changes at it.
+
+After a scan test
+~~~~~~~~~~~~~~~~~
+
+Shift opens every clock gate, so each SRAM is clocked at every shift edge with chain data in its
+wrapper's request registers (enables, address, write data and BIST_EN). Any macro may be written
+at random, the coefficient banks included, and BIST_EN may change next to an access. After the
+test every register holds chain data, ``CONTROL.RUN`` included. For pattern generation the
+contents and outputs of the 15 macros are unknown.
+
+A scan test is therefore followed, with ``scan_en`` and ``test_mode`` low and the functional
+clocks running, by all three resets asserted together for at least 200 ns (Clocks and resets).
+The core reset takes BIST_EN low at every macro at the second edge after it is asserted, as in
+memory test, and the clear sequence runs after release. The host then loads the coefficients
+again before setting ``RUN``, as after memory test.

@@ -399,26 +399,40 @@ Clocks, resets and modes
 The three clocks are asynchronous to each other. Each domain has its own active-low reset
 (``rst_core_n``, ``rst_fe_n``, ``rst_reg_n``), asserted asynchronously and released through a
 reset synchronizer in that domain. Each crossing is reset as a unit. On ``clk_fe`` the whole
-domain belongs to the sample FIFO's write half, so both resets clear it asynchronously and each is
-released through a synchronizer. On ``clk_reg`` only ``rst_reg_n`` clears the request half, and
+domain belongs to the sample FIFO's write half, so both resets clear it asynchronously. The two
+ports are combined ahead of one reset synchronizer there (``u_reset`` of ``fmd_fifo_write``), so
+the block has three reset synchronizers (``fmd_reset_sync``): ``u_core_reset`` on ``clk_core``,
+that one on ``clk_fe`` and ``u_reset`` of ``fmd_regs_host`` on ``clk_reg``. Each has a bypass
+multiplexer on ``test_mode``. On ``clk_reg`` only ``rst_reg_n`` clears the request half, and
 ``rst_core_n`` arrives through a synchronizer as a synchronous clear of the acknowledge path. On
-``clk_core`` a foreign reset must never asynchronously clear
-registers that feed running core logic, because the falling edge can reach one counter before a
-clock edge and another after it. The foreign resets are therefore synchronized onto ``clk_core``,
-assertion included, and act as synchronous clears, and the pointer and request synchronizers are
-one stage longer than the reset synchronizers, so that the clear arrives first. The details, and
-what a reset of each domain alone does to the ports, are in :doc:`interface`.
+``clk_core`` a foreign reset must never asynchronously clear registers that feed running core
+logic, because the falling edge can reach one counter before a clock edge and another after it.
+The foreign resets are therefore synchronized onto ``clk_core``, assertion included, and act as
+synchronous clears, and the pointer and request synchronizers are one stage longer than the reset
+synchronizers, so that the clear arrives first. These three level synchronizers (``rst_fe_n`` in
+the FIFO's read half, ``rst_reg_n`` in the register file, ``rst_core_n`` in the register port's
+host half) are plain two-stage ``fmd_sync`` instances without a bypass. Their output is data, not
+a reset, and in scan their flops are loaded and captured like any other. The details, and what a
+reset of each domain alone does to the ports, are in :doc:`interface`.
 
 Two unit clock gates (``fmd_clock_gate`` on sg13g2_slgcp_1) serve the channelizer and the
 demodulator. They are open while the run bit is set, during the clear sequence, during memory
-test and while a coefficient access waits, and forced open in ``test_mode``. Register groups have
-gates of their own, described under Clock gating below.
+test and while a coefficient access waits, and held open by ``scan_en`` in scan shift (by
+``test_mode`` in release 1.1). Register groups have gates of their own, described under Clock
+gating below. In memory test and in the clear sequence the units are clocked with ``dp_clear``
+high, which clears their sequencers and the registers of their one-cycle events at every edge. The
+units therefore make no event and no output word while memory test holds their clocks open.
 
-There are two modes. ``func`` is normal operation. ``shift`` is scan shift, with all three clock
-ports carrying the tester's 20 MHz clock (50 ns), ``scan_en`` high and ``test_mode`` high. In
-``test_mode`` the clock gates are forced on and the reset synchronizers are bypassed, so every
-register is controllable from the ports. There are eight chains: six on ``clk_core``, one on
-``clk_fe`` and one on ``clk_reg``.
+There are two timing modes. ``func`` is normal operation. ``shift`` is scan shift, with all three
+clock ports carrying the tester's 20 MHz clock (50 ns), ``scan_en`` high and ``test_mode`` high.
+A capture cycle is an edge of the tester's clock with ``scan_en`` low and ``test_mode`` still
+high, and it has no timing mode of its own. The layout flow's constraints, which leave both
+inputs free, time ``scan_en`` for it (Release 1.2, Timing). ``test_mode`` bypasses the reset
+synchronizers, so every reset is controlled from its port. ``scan_en`` holds every clock gate
+open, so shift clocks every flop, while in capture a gated register is clocked only when its
+enable is true. Release 1.1 opened the gates on ``test_mode`` instead, in capture as well (see
+Release 1.2). There are eight chains: six on ``clk_core``, one on ``clk_fe`` and one on
+``clk_reg``.
 
 Clock gating
 ------------
@@ -443,8 +457,8 @@ on its load condition, by these rules:
   only at an edge of the reset or the clock, so a reset held low from time zero would otherwise
   set nothing behind a closed gate. The gate's latch is closed while the clock is high, so a
   change of its enable never shortens a clock pulse.
-* ``test_mode`` forces every gate open through the cell's SCE pin, so scan shift and capture
-  clock every flop as before.
+* The cell's test input (SCE) holds the gate open. In release 1.1 it is ``test_mode``, so scan
+  shift and capture clock every flop as in release 1.0. Release 1.2 takes it from ``scan_en``.
 * A group of fewer than about 8 flops, one of under 16 flops that loads in more than a few
   cycles in ten, or one whose enable is true in more than about half of the cycles gets no gate.
   A gate costs about 5 uW at 137 MHz, and its enable logic some more.
@@ -743,6 +757,255 @@ loop regions, for about 68 uW of leakage at the typical corner (sign-off power o
 81.79 mW, against 81.90 mW without them in run 013). The SRAMs' decoupling is
 inside the macros.
 
+Release 1.2
+-----------
+
+Release 1.2 is a functional ECO on the signed layouts of release 1.1, which are the layouts of
+run 040, built from RTL commit 59ceef0 and signed off by run 042. It fixes two faults, one at the
+output port and one in scan capture. Every cell of a 1.1 layout keeps its place and size, and the
+clock tree keeps its cells, places and sinks. Each layout gains three gates in the output port,
+three pins move to other nets for the test inputs, and ten nets are routed again.
+
+The RTL change is a patch in eco/ (eco/rtl-v12.patch). Make applies it to a copy of rtl/ in
+build/rtl-v12 (``make rtl-v12``), and the synthesis of the patched RTL (``make synth-v12``), the
+testbench runs and the proofs of 1.2 read that copy. rtl/ stays at release 1.1, so make still
+rebuilds the 1.1 databases from it, and the ECO starts from those.
+
+Output hold in a flush
+~~~~~~~~~~~~~~~~~~~~~~
+
+:doc:`interface` (Output stream) has ``out_data`` hold the last word offered while ``out_valid``
+is low. The port of 1.1 breaks this at some memory test entries. The flush (``bist_active``)
+drops ``out_valid`` at edge E2, and if the port would load a new word at that edge, ``out_data``
+takes it all the same. The word is never transferred, and a receiver that samples ``out_data``
+only with ``out_valid`` high sees no difference, but the pins change while nothing is offered
+(:doc:`integration`, Known deviations).
+
+In 1.2 ``fmd_out_port`` loads ``out_data`` only when ``load && next_valid && !flush``. A new
+assertion in the port checks that ``out_data`` never changes at an edge after which ``out_valid``
+is low, core resets aside.
+
+Clock gate test inputs
+~~~~~~~~~~~~~~~~~~~~~~
+
+In 1.1 the test input (SCE) of every clock gate is ``test_mode``, which is high through the whole
+test. In capture the gates are therefore open whatever their enables say, and the enable logic
+decides nothing that a scan test can observe. ``make enable-cone`` finds 991 of the 51,327 logic
+cells (1.9%) of run 040's final netlist that feed gate enables alone, with 10,738 uncollapsed
+stuck-at faults on their pins and the GATE pins (:doc:`scan`).
+
+In 1.2 the test input is ``scan_en``. A gate is open through shift, where ``scan_en`` is high, and
+follows its enable in a capture cycle, where ``scan_en`` is low, so the registers behind it show
+in the captured pattern whether the enable was true. ``test_mode`` keeps the bypass of the three
+reset synchronizers (core reset, register side and the sample FIFO's write side). In function both
+inputs are low, and nothing changes there.
+
+The patch puts ``scan_en`` wherever a clock gate or ``gated_tick`` took ``test_mode``, so
+``gated_tick`` takes
+``unit_clock_enable | scan_en`` instead of ``unit_clock_enable | test_mode``. In 1.2 the
+``scan_en`` term has no effect in any valid mode. ``gated_tick`` is a scan flop, so in shift it
+takes the chain and its D is not used. In function and in capture ``scan_en`` is low, and it
+takes ``unit_clock_enable``, which is also the enable of both unit gates, so after a capture edge
+it shows whether the unit gates passed that edge. The term is redundant and stays because the 1.2
+RTL is frozen. In 1.1 the ``test_mode`` term did act in capture, where it held ``gated_tick``
+high beside unit gates that ``test_mode`` held open.
+
+Changes in the layouts
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO (eco/v12.tcl, ``make v12``) runs on each revision's routed 1.1 database under that
+revision's functional constraints. It marks the clock tree cells and clock nets as untouchable,
+edits the netlist, places the new cells in gaps left by the removed fill cells, and routes again
+only the nets whose pins changed. It stops if a 1.1 cell has moved, changed its size or gone. The
+figures of this section are from the log of ``make v12`` for each revision (v12.log in the
+revision's ECO folder), which prints the same lines for both: 4,002 clock cells and 4,005 clock
+nets kept, 3 cells added and 10 nets routed again. The 1.2 DEF differs from the 1.1 DEF in 11
+nets, the figure that the sign-off reports. The eleventh (``net13484``) keeps its pins, and only
+its wire changed when the router made room for the others.
+
+Synthesis built the next state of ``out_data`` from three select nets. Each is driven by one gate
+and spread over the 40 bits by an inverter tree. A new gate between each root and its tree adds
+the flush, which it takes from net23854, the net of ``bist_active``'s buffer tree nearest the
+roots. In a flush the two take selects are forced off and the hold select on.
+
+.. list-table:: Select nets of ``out_data`` and the gates that add the flush
+   :header-rows: 1
+
+   * - Select
+     - Root in 1.1
+     - Inverters
+     - New gate
+   * - take the FIFO's word, active low
+     - nand3 ``_072321_``, net ``_035305_``
+     - 2
+     - sg13g2_or2_1 ``eco12_take_fifo_gate``
+   * - take the skid word, active high
+     - nor2b ``_072330_``, net ``_035314_``
+     - 1
+     - sg13g2_nor2b_1 ``eco12_take_skid_gate``
+   * - hold, active low
+     - nor2b ``remap19388``, net ``net9079``
+     - 5
+     - sg13g2_nor2b_1 ``eco12_hold_gate`` (sg13g2_nor2b_2 in revision B)
+
+In 1.1 ``test_mode``'s buffer tree has 857 buffers and inverters in 16 levels, traced from the
+port on revision A's 1.1 final netlist (the one that ``make scan-shift`` writes). The report of
+``make enable-cone`` on that netlist puts 841 of them on paths to gate test inputs alone. The
+tree reaches the three bypass multiplexers, the 3,132 gate test inputs and the or2 that sets
+``gated_tick``. Its first two
+buffers (``load_slew20290`` and ``rebuffer15732``) each drive one of the multiplexers. The ECO cuts
+the tree below the second buffer, whose net is ``net15724``. The two branches there
+(``load_slew20318`` and ``rebuffer15767``) take ``scan_en`` from ``net14487``, the nearest net of
+``scan_en``'s own tree, and the third multiplexer (``_073424_``, on the front-end write side),
+which lay deep in one branch, moves up to ``net15724``. No cell is added, and three pins are
+rewired. The script checks that the cut has two branches, that below it lie one multiplexer,
+``gated_tick``'s set and gate test inputs alone, and that none of them takes ``test_mode``
+inverted.
+
+Both revisions get the same edits at the same places, and in both the router ends with no
+violation and no antenna violation.
+
+Timing
+~~~~~~
+
+The new gates lie on the paths from ``out_ready`` to the D pins of ``out_data``, between the
+select roots and their inverter trees. The ECO extracts each layout before and after the change
+and reports the worst slack over both corners of its functional constraints. Its log gives the
+design's worst slacks to three decimals and those of the ``out_data`` endpoints to two.
+
+.. list-table:: Timing of the ECO runs, on the ECO's own extraction (make v12)
+   :header-rows: 1
+
+   * - Figure
+     - Revision A, 1.1
+     - Revision A, 1.2
+     - Revision B, 1.1
+     - Revision B, 1.2
+   * - Worst setup slack into ``out_data`` (``out_data[14]``)
+     - +1.89 ns
+     - +1.67 ns
+     - +0.81 ns
+     - +0.78 ns
+   * - Worst setup slack of the design
+     - +0.839 ns
+     - +0.839 ns
+     - +0.813 ns
+     - +0.785 ns
+   * - Worst hold slack of the design
+     - +0.042 ns
+     - +0.042 ns
+     - +0.042 ns
+     - +0.042 ns
+   * - Worst hold slack into ``out_data``
+     -
+     - +0.24 ns
+     -
+     - +0.24 ns
+
+The new gates cost 0.22 ns on revision A's ``out_data`` paths and 0.03 ns on revision B's, whose
+repair sized ``eco12_hold_gate`` up to sg13g2_nor2b_2. The repair after the edits may size only
+the new cells, and it changed nothing in revision A. Revision B has less to spare because its
+``out_ready`` budget is wider (50% of the period against 40%). After the ECO its worst setup
+path is an ``out_data`` path. The design's +0.785 ns and the +0.78 ns of ``out_data[14]`` are
+the same slack, printed to three and to two decimals.
+
+The sign-off's two modes hold ``scan_en`` and ``test_mode`` by case analysis, at 0 in ``func``
+and at 1 in ``shift``, so they do not time the paths from ``scan_en`` to the gate test inputs, as
+they did not time those from ``test_mode``. The layout flow's constraints (constraints/fmd_flow.sdc)
+leave both inputs free, as core-clock inputs with the budget of the scan inputs (40% of the
+``clk_core`` period as input delay, 0 as the minimum), and bound the paths into the front-end
+domain to one front-end period. ``make routed-timing-v12`` times both routed 1.2 layouts with
+them at both corners (the ``routed_flow`` reports in each revision's timing folder), and any
+negative slack fails it:
+
+.. list-table:: Routed 1.2 layouts under the flow's constraints
+   :header-rows: 1
+
+   * - Figure
+     - Revision A
+     - Revision B
+   * - Worst setup slack, slow corner
+     - +0.039 ns
+     - +0.039 ns
+   * - Worst hold slack, slow corner
+     - +0.157 ns
+     - +0.157 ns
+   * - Worst setup slack, fast corner
+     - +2.396 ns
+     - +2.396 ns
+   * - Worst hold slack, fast corner
+     - +0.033 ns
+     - +0.032 ns
+
+The worst setup path at the slow corner runs from ``scan_en`` to a gate's test input
+(``u_binbuf.u_bin0.g_slice[1].u_gate_a_write.u_cell_copy6/SCE``) in both revisions, through 18
+buffers and inverters of the rewired tree in revision A. Setup and hold of ``scan_en`` are thus
+timed in a 7.30 ns frame at the 2,924 gate test inputs and every scan enable on ``clk_core``, and
+a tester frame of 50 ns is looser. Into ``clk_fe`` and ``clk_reg`` the constraints bound setup
+only and check no hold from ``clk_core``, so the 208 test inputs of the sample FIFO's entry gates
+and the scan enables of chains 6 and 7 have no hold check. :doc:`interface` (Scan, Test timing)
+has the tester change ``scan_en`` in the low phase of its clock, far from both edges, for that
+reason. The sign-off's electrical check (slew, capacitance and fanout on every net, ``scan_en``'s
+tree included) passes on revision A's 1.2 layout, in a run of its subset of checks. On revision B
+it is run by ``make signoff``. No timed gate-level simulation of shift and capture is run.
+
+Proof and tests
+~~~~~~~~~~~~~~~
+
+``make equiv-v12`` proves revision A's 1.2 final netlist equal to the patched RTL with
+``scan_en`` and ``test_mode`` held at 0 (passed, 46 s). ``make equiv-revb-v12`` runs the same
+proof on revision B's, and is run by ``make signoff``.
+
+The sign-off's equiv check compares each final netlist with the netlist named as its synthesis. A
+fresh synthesis of the patched RTL was tried first. Against it the check could not decide 40
+registers (lane 0's products ``u_poly.product_i[0][8..27]`` and ``product_q[0][8..27]``) after 21
+minutes, because a fresh synthesis is restructured throughout. The reference is therefore release
+1.1's synthesized netlist with the two changes made in it by eco/v12_synth.tcl (``make
+v12-ref``): a 2:1 multiplexer in front of each of the 40 ``out_data`` registers that selects the
+register's own output in a flush, and the 277 gate test inputs of the synthesized netlist and
+``gated_tick``'s set moved from ``test_mode`` to ``scan_en``, with the three bypass multiplexers
+kept on ``test_mode``. ``make equiv-v12-ref`` proves that reference equal to the patched RTL
+(passed, 47 s). With it the sign-off's equiv check on revision A passed in 21 s. The sign-off's
+rtl check compares each final netlist with the patched RTL itself.
+
+These proofs see the output hold but not the change of test inputs, because in functional mode the
+test inputs and the bypasses are constant. Scan shift cannot tell the two inputs apart either,
+since both are high in shift. The test inputs are covered by three checks on the final netlists
+(:doc:`scan`):
+
+* ``make scan-shift-v12`` and ``make scan-shift-revb-v12`` shift through every chain of both
+  revisions with no mismatch, so the chains and the open gates survive the ECO.
+* ``make scan-capture-v12`` and ``make scan-capture-revb-v12`` load 96 states by shift and
+  capture each with one edge with ``scan_en`` low and ``test_mode`` high. In both revisions no
+  register behind any of the 3,132 gates (8,598 registers) disagreed with its gate's enable, and
+  ``make scan-capture-test`` shows the check failing on the 1.1 netlist and a stuck enable
+  changing the captured state.
+* ``make enable-cone-v12`` finds all 3,132 gate test inputs of revision A's 1.2 netlist driven
+  from ``scan_en`` and no enable-only logic left, against 991 cells in 1.1.
+
+The aim of the change is that the 991 enable-only cells and their 10,738 stuck-at faults become
+testable. That is a structural expectation. No patterns were generated and no fault simulation
+was run, so the coverage that release 1.2 gains is not measured.
+
+On the RTL, the port's new assertion runs in every testbench run of the patched copy. ``make
+out-hold`` enters memory test in four loads of the output port with a monitor on ``out_data`` and
+passes, and ``make out-hold-test`` fails on the 1.1 RTL at all four. ``make lockstep-v12`` runs the
+patched RTL beside release 1.1 over four seeds and compares every port in every cycle. It steers
+memory test entries into cycles in which the port loads (40 entries over the four seeds), and
+every port is equal apart from ``out_data`` in the window after such a flush. :doc:`verification`
+(Release 1.2) lists every check of the release.
+
+Revision B
+~~~~~~~~~~
+
+Revision B's 1.2 is the same ECO applied to revision B's 1.1 database. It is not revision B's ECO
+run again on revision A's 1.2 database. Each 1.2 revision's frozen table in the sign-off is then
+against its own 1.1 layout, and it holds by construction, since the ECO moves and removes no
+cell. Revision B must still be revision A plus its own ECO. That is checked with the counts that
+``make revb-check`` gives for 1.1, taken on revision B's 1.2 layout against revision A's: the
+cells that revision B disturbs, within the limit of 1,500, and an unchanged clock tree. The hold
+gate, which revision B's repair sized up, is one of the disturbed cells.
+
 Sign-off
 --------
 
@@ -750,3 +1013,10 @@ There is one level, ``fmd``, configured in signoff/fmd.toml with the specificati
 signoff/fmd.limits.toml. Revision B gets its own configuration with its own port budgets, the
 same limits and a frozen table against revision A. What is not yet met is listed in
 tb/pending with its figure.
+
+Release 1.2 has a configuration for each revision (signoff/fmd_v12.toml and
+signoff/fmd_revb_v12.toml) with the same limits and modes, the patched RTL's design description,
+the equivalence reference of ``make v12-ref`` as its synthesis (Proof and tests above), and a
+frozen table against that revision's 1.1 layout, which keeps the clock tree, placement, ports,
+pins and outline. Until both end ``SIGNOFF PASS``,
+:doc:`integration` keeps the output hold among its known deviations.

@@ -1102,3 +1102,110 @@ In ``make unit-stereo`` it compares 3,000 vectors, 2,845 of their words at 0x7ff
 mismatch. A copy of the vectors with one expected bit flipped must fail. ``make unit-faults``
 limits the left word to 0x7ffd in a copy of the RTL (line 132, where sign-off mutant 7 of run 040 lies, numbered 6 in runs 037 to 039), and
 the bench fails on it.
+
+Release 1.2
+-----------
+
+Release 1.2 is a functional ECO on the signed 1.1 layouts (:doc:`plan`, Release 1.2). The
+testbench, its cases and the unit benches are those of release 1.1. The unit benches take their
+port changes from a patch in eco/, and every RTL check runs on the patched copy in build/rtl-v12.
+``make check`` (CI) runs the checks on the RTL, and ``make signoff`` runs all of them beside the
+sign-off of both 1.2 configurations. The results below are those of the runs on this machine on
+2026-12-22.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Check
+     - What it shows
+     - Run by
+   * - sign-off function checks (``--only lock,design,bench,coverage,mutants`` on
+       signoff/fmd_v12.toml)
+     - The locked testbench, coverage and mutants on the patched RTL. It passed: every run
+       bit-exact, lines 99.3% and branches 98.3%, mutants 90% over all modules and 80% in
+       control logic.
+     - ``make check``; the whole sign-off in ``make signoff``
+   * - ``bench-v12``
+     - Every run of ``make bench`` and the rds run on the patched RTL, in a build of its own, with
+       the port's new assertion. All eleven runs pass, the workload at 20.308 M station samples/s.
+     - ``make signoff``
+   * - ``unit-v12``, ``unit-faults-v12``
+     - The unit benches on the patched RTL, and the seven planted faults of ``unit-faults`` in
+       copies of it, each failing its bench (7 of 7).
+     - ``make check``; ``unit-v12`` also in ``make signoff``
+   * - ``bench-extra-v12``
+     - Memory test in a burst, coefficient accesses in pauses, and every run of the sign-off's
+       list with the SRAM enable monitor and the output hold monitor bound in. All 13 runs pass,
+       with both monitors.
+     - ``make check`` and ``make signoff``
+   * - ``out-hold``, ``out-hold-test``
+     - A testbench that enters memory test in four loads of the output port (``out_ready`` high,
+       ``out_ready`` low with the first word into an empty port, the skid word after RUN was
+       cleared in a receiver stall, the third load of a drain), and the testbench's short runs,
+       under a monitor that fails any change of ``out_data`` at a ``clk_core`` edge while
+       ``out_valid`` is low. It passes on 1.2 and fails on the 1.1 RTL at all four entries.
+     - ``make check`` and ``make signoff``
+   * - ``lockstep-v12``, ``lockstep-v12-test``
+     - The patched RTL beside release 1.1, every port compared in every cycle over four seeds,
+       with memory test entries steered into load cycles of the port (40 of them). Every port is
+       equal apart from ``out_data`` in the window after such a flush. The bench fails on three
+       faults planted in the patched RTL.
+     - ``make check`` and ``make signoff``
+   * - ``xcheck-v12``
+     - The four-state reset check on the patched RTL: every control output known after each
+       reset from an unknown start, with output words after each. All 13 checkpoints pass, and
+       the planted fault fails it.
+     - ``make check`` and ``make signoff``
+   * - ``scan-shift-v12``, ``scan-shift-revb-v12``
+     - Shift through all eight chains of each 1.2 final netlist, no mismatch in either.
+     - ``make signoff``
+   * - ``scan-capture-v12``, ``scan-capture-revb-v12``, ``scan-capture-test``
+     - One capture edge from 96 shifted-in states. Every gate follows its enable, with no failure
+       on either revision. The check fails on the 1.1 netlist, and a stuck enable changes the
+       captured state (:doc:`scan`, Capture test).
+     - ``make signoff`` runs the first and the last. ``scan-capture-revb-v12`` is in neither
+       target and was run on its own.
+   * - ``enable-cone-v12``
+     - Every gate test input of revision A's 1.2 netlist on ``scan_en``, and no enable-only
+       logic left (991 cells in 1.1). A structural count, not a fault simulation.
+     - ``make signoff``
+   * - ``equiv-v12``, ``equiv-revb-v12``, ``equiv-v12-ref``
+     - Each 1.2 final netlist, and the sign-off's equivalence reference, proved equal to the
+       patched RTL with ``scan_en`` and ``test_mode`` held at 0. Revision A passed in 46 s and the
+       reference in 47 s. Revision B's proof has no result yet.
+     - ``make signoff``
+   * - ``v12-check``, ``revb-check-v12``
+     - Each 1.2 layout against its own 1.1 layout (no 1.1 cell moved or removed, clock tree
+       kept), and revision B's 1.2 layout against revision A's (cells disturbed within 1,500,
+       clock tree unchanged).
+     - ``make signoff``
+   * - ``clocks-v12``, ``clocks-revb-v12``
+     - Clock insertion delay and skew of each 1.2 layout, which the ECO must leave as in 1.1.
+     - ``make signoff``
+   * - ``routed-timing-v12``, ``revb-budgets-v12``
+     - Routed timing of both 1.2 layouts in ``func`` (or revision B's constraints), ``shift`` and
+       the layout flow's constraints at both corners, where ``scan_en`` and ``test_mode`` are
+       free inputs on ``clk_core``. Any negative slack fails. Under the flow's constraints the
+       worst setup slack is +0.039 ns at the slow corner, at a gate's test input, and the worst
+       hold slack +0.157 ns slow and +0.033 ns fast (+0.032 ns in revision B). Revision B's port
+       budgets are checked on its 1.2 layout.
+     - ``make signoff``
+   * - ``ir-v12``
+     - Static IR drop of each 1.2 layout against the 3% limit.
+     - ``make signoff``
+   * - ``views-v12``, ``views-check-v12``, ``views-check-test-v12``, ``views-readback-v12``
+     - The hand-off views of both 1.2 revisions, their checks, and the timing of each view read
+       back against the project's own, which agreed within 0.001 ns at every corner and mode.
+     - ``make signoff``
+
+The scan capture checks, the layout checks and the equivalence proofs need the 1.2 layouts, so
+CI runs none of them. Several checks above have no result yet, because no ``make signoff`` of
+release 1.2 has run to its end. The sign-off's own checks of revision A's 1.2 layout that were
+run on their own (equiv against the reference in 21 s, crossings, frozen table, routing,
+antenna, timing, clocks and electrical) passed. Revision B's are run by ``make signoff`` only.
+
+What release 1.2 leaves unchecked is listed with each finding in :doc:`design_review` (Release
+1.2 review). In short, no timed simulation of shift and capture is run, the hold of ``scan_en``
+into ``clk_fe`` and ``clk_reg`` is not checked, the capture test holds the resets inactive and
+does not order capture edges across the domains, and no patterns or fault coverage are made.

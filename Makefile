@@ -242,9 +242,9 @@ $(TIMING)/routed_%.rpt: $(RESULTS)/6_final.odb $(FINAL_SPEF) $(wildcard constrai
 OWN_CHECKS = check-floorplan check-floorplan-test clocks-test revb-budgets-test scan-shift-test equiv equiv-revb-test \
   revb-check-test enable-cone enable-cone-test \
   clocks-v12 clocks-revb-v12 routed-timing-v12 revb-budgets-v12 ir-v12 v12-check revb-check-v12 \
-  scan-shift-v12 scan-shift-revb-v12 scan-capture-v12 scan-capture-test enable-cone-v12 \
+  scan-shift-v12 scan-shift-revb-v12 scan-capture-v12 scan-capture-revb-v12 scan-capture-test enable-cone-v12 \
   equiv-v12 equiv-revb-v12 equiv-v12-ref xcheck-v12 views-check-v12 views-check-test-v12 views-readback-v12 \
-  bench-v12 bench-extra-v12 out-hold out-hold-test lockstep-v12 lockstep-v12-test unit-v12
+  bench-v12 bench-extra-v12 out-hold out-hold-test lockstep-v12 lockstep-v12-test unit-v12 unit-faults-v12
 # Revision A's sign-off starts with the own checks beside it. Revision B's starts once revision
 # A's design rule check has reported, because two sign-offs side by side took 44 of the
 # machine's 47 GB in their design rule and layout checks, while the rest of a sign-off, chiefly

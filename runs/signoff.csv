@@ -27,3 +27,31 @@ fmd_revb,setup_slack_ns,0.705712
 fmd_revb,synth_cells,46189
 fmd_revb,timed_endpoints,50113
 fmd_revb,wire_length_um,5.15104e+06
+fmd_revb_v12,bench_station_msps,20.308
+fmd_revb_v12,cell_area_um2,1.20122e+06
+fmd_revb_v12,core_area_um2,3.58281e+06
+fmd_revb_v12,die_area_um2,3.66699e+06
+fmd_revb_v12,excepted_endpoints,9838
+fmd_revb_v12,exceptions,24
+fmd_revb_v12,hold_slack_ns,0.03191
+fmd_revb_v12,max_delays_ns,7.3
+fmd_revb_v12,period_ns,7.3
+fmd_revb_v12,power_mw,46.6201
+fmd_revb_v12,setup_slack_ns,0.705712
+fmd_revb_v12,synth_cells,46229
+fmd_revb_v12,timed_endpoints,50113
+fmd_revb_v12,wire_length_um,5.15164e+06
+fmd_v12,bench_station_msps,20.308
+fmd_v12,cell_area_um2,1.20111e+06
+fmd_v12,core_area_um2,3.58281e+06
+fmd_v12,die_area_um2,3.66699e+06
+fmd_v12,excepted_endpoints,9838
+fmd_v12,exceptions,24
+fmd_v12,hold_slack_ns,0.031924
+fmd_v12,max_delays_ns,7.3
+fmd_v12,period_ns,7.3
+fmd_v12,power_mw,46.6007
+fmd_v12,setup_slack_ns,0.705712
+fmd_v12,synth_cells,46229
+fmd_v12,timed_endpoints,50113
+fmd_v12,wire_length_um,5.10605e+06

@@ -253,7 +253,7 @@ OWN_CHECKS = check-floorplan check-floorplan-test clocks-test revb-budgets-test 
 SIGNOFF_FLAGS ?=
 SIGNOFF_NAMES = fmd_v12 fmd_revb_v12
 SIGNOFF_HEAVY_DONE = grep -qE '^[A-Z/]+ +drc ' build/signoff-fmd_v12.log
-signoff: final $(FLOW_WORK)/fmd_placed.def revb v12 $(V12_REF_DIR)/fmd.v views-v12
+signoff: final $(FLOW_WORK)/fmd_placed.def revb v12 $(V12_RTL_DIR)/patched $(V12_REF_DIR)/fmd.v views-v12
 	@status=0; \
 	signoff run signoff/fmd_v12.toml $(SIGNOFF_FLAGS) > build/signoff-fmd_v12.log 2>&1 & first=$$!; \
 	for check in $(OWN_CHECKS); do \

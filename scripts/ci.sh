@@ -22,9 +22,22 @@ step() {
   fi
 }
 
+# The sign-off's function checks need only the sources and leave most cores idle for much of
+# their time, so they start first, run beside the other steps and are counted last.
+mkdir -p build
+signoff_log=build/signoff-ci.log
+signoff_start=$SECONDS
+{ make --no-print-directory rtl-v12 && \
+    signoff run signoff/fmd_v12.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci; } \
+  > "$signoff_log" 2>&1 &
+signoff_pid=$!
+
 signoff_function() {
-  make --no-print-directory rtl-v12 && \
-    signoff run signoff/fmd_v12.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+  local status=0
+  wait "$signoff_pid" || status=$?
+  cat "$signoff_log"
+  echo "sign-off function checks: $((SECONDS - signoff_start)) s from their start"
+  return "$status"
 }
 
 step "model cases match the model" python3 model/make_cases.py --check
@@ -44,12 +57,12 @@ step "release 1.2 output hold: memory test entries in port loads, short testbenc
 step "output hold monitor fails on the release 1.1 RTL" make out-hold-test
 step "workload at the front-end rate bound, and failing past it" make bench-rate bench-rate-test
 step "lockstep comparison of release 1.2 with release 1.1, and on planted faults" make lockstep-v12 lockstep-v12-test
-step "sign-off function checks of release 1.2 (testbench, coverage, mutants)" signoff_function
 step "flow through placement, floorplan check, early sign-off" make ci
 step "equivalence of the placed netlist with the RTL" make equiv
 step "four-state reset check" make xcheck
 step "four-state reset check of the release 1.2 RTL" make xcheck-v12
 step "enable-only logic report on known and broken netlists" make enable-cone-test
+step "sign-off function checks of release 1.2 (testbench, coverage, mutants)" signoff_function
 
 echo
 for name in "${failures[@]}"; do

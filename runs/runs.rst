@@ -474,3 +474,23 @@ out). The commit is the one whose RTL was built.
      - 0 (router), 0 (decks)
      - 1.201
      - 67,141
+   * - `043 <043-release-1.2.rst>`_, release 1.2: functional ECO on revision A's 1.1 layout
+     - 59ceef0 with eco/rtl-v12.patch (flow 7e81944)
+     - GDS by ECO, release sign-off, PASS
+     - +0.706
+     - 0
+     - +0.032
+     - 0 (incremental global route)
+     - 0 (router), 0 (decks)
+     - 1.201
+     - 67,102
+   * - `043 <043-release-1.2.rst>`_, release 1.2: the same ECO on revision B's 1.1 layout
+     - 59ceef0 with eco/rtl-v12.patch (flow 7e81944)
+     - GDS by ECO, release sign-off, PASS
+     - +0.706
+     - 0
+     - +0.032
+     - 0 (incremental global route)
+     - 0 (router), 0 (decks)
+     - 1.201
+     - 67,144

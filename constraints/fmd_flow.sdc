@@ -98,6 +98,21 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # core-to-front-end crossing, which their core-referenced input delay alone nearly fills.
 # The functional mode holds both by case analysis and sets fmd_test_held, so there the bound would
 # match no path and is left out.
-if {![info exists ::fmd_test_held]} {
+if {![info exists ::fmd_test_held] && ![info exists ::fmd_scan_en_timed]} {
   set_max_delay 19.53125 -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks clk_fe]
+}
+
+# Release 2.0 times them in every domain instead. Each port also gets an input delay on clk_fe and
+# clk_reg, so that its gate test inputs and scan enables there have setup and hold checks against
+# their own tree, as on clk_core. A transition at the port is then timed once, against the
+# capturing domain's clock, and its arrivals on the other two clocks are false paths there.
+if {[info exists ::fmd_scan_en_timed] && ![info exists ::fmd_test_held]} {
+  set test_inputs [get_ports {scan_en test_mode}]
+  set_input_delay {*}$fe_clock -max [expr {0.40 * 19.53125}] -add_delay $test_inputs
+  set_input_delay {*}$fe_clock -min 0.0 -add_delay $test_inputs
+  set_input_delay {*}$reg_clock -max [expr {0.40 * 40.0}] -add_delay $test_inputs
+  set_input_delay {*}$reg_clock -min 0.0 -add_delay $test_inputs
+  set_false_path -from [get_clocks clk_core] -through $test_inputs -to [get_clocks {clk_fe clk_reg}]
+  set_false_path -from [get_clocks clk_fe] -through $test_inputs -to [get_clocks {clk_core clk_reg}]
+  set_false_path -from [get_clocks clk_reg] -through $test_inputs -to [get_clocks {clk_core clk_fe}]
 }

@@ -50,4 +50,50 @@ foreach a $macros {
 }
 puts "macros: signal layers blocked in $slots slots between SRAMs"
 
+# Where the settings ask for it, the channels that carry the macros' pin
+# wires take standard cells only up to a given density in global placement:
+# the tower channels, and the strips between a macro and a core edge less
+# than 150 um away. In the compact outline the placer filled them to about
+# 50%, against 30 to 37% in release 1.x (and under 1% in the west route
+# channel), and the global routes along them ran up to 512 tracks over.
+if {[info exists ::env(MACRO_CHANNEL_DENSITY)] && $::env(MACRO_CHANNEL_DENSITY) ne ""} {
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {30 * $dbu}]
+  set strip [expr {150 * $dbu}]
+  set tower {}
+  set channels {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$core xMax] - [$box xMax] < $reach} {
+      lappend tower [list [$box yMin] [$box yMax] [$box xMin]]
+      continue
+    }
+    set west [expr {[$box xMin] - [$core xMin]}]
+    if {$west > 0 && $west <= $strip} {
+      lappend channels [list [$core xMin] [$box yMin] [$box xMin] [$box yMax]]
+    }
+    set south [expr {[$box yMin] - [$core yMin]}]
+    if {$south > 0 && $south <= $strip} {
+      lappend channels [list [$box xMin] [$core yMin] [$box xMax] [$box yMin]]
+    }
+  }
+  set tower [lsort -integer -index 0 $tower]
+  set west [tcl::mathfunc::min {*}[lmap macro $tower {lindex $macro 2}]]
+  set below [$core yMin]
+  foreach macro $tower {
+    lassign $macro y0 y1
+    if {$y0 - $below > $reach} {
+      lappend channels [list $west $below [$core xMax] $y0]
+    }
+    set below [expr {max($below, $y1)}]
+  }
+  foreach channel $channels {
+    set blockage [odb::dbBlockage_create $block {*}$channel]
+    $blockage setMaxDensity $::env(MACRO_CHANNEL_DENSITY)
+  }
+  puts "macros: [llength $channels] channels held to $::env(MACRO_CHANNEL_DENSITY)% in placement"
+}
+
 source [file join [file dirname [info script]] pins.tcl]

@@ -9,6 +9,8 @@ set core_x0 [expr {double([$core xMin]) / $dbu}]
 set core_y0 [expr {double([$core yMin]) / $dbu}]
 set core_x1 [expr {double([$core xMax]) / $dbu}]
 set core_y1 [expr {double([$core yMax]) / $dbu}]
+set ::core_y0 $core_y0
+set ::core_y1 $core_y1
 
 set channel_min 80.0
 
@@ -114,13 +116,21 @@ set tower {
   {u_bin0 u_bin1}
   {u_xform0 u_xform1}
 }
-set stack 0.0
+proc tower_stack {groups} {
+  set stack 0.0
+  foreach group $groups {
+    set stack [expr {$stack + ([llength $group] - 1) * ($::macro_gap + 3.78)}]
+    foreach name $group {
+      lassign [memory_size $name] width height
+      set stack [expr {$stack + $height}]
+    }
+  }
+  return $stack
+}
 set tower_width 0.0
 foreach group $tower {
-  set stack [expr {$stack + ([llength $group] - 1) * ($::macro_gap + 3.78)}]
   foreach name $group {
     lassign [memory_size $name] width height
-    set stack [expr {$stack + $height}]
     set tower_width [expr {max($tower_width, $width)}]
   }
 }
@@ -130,9 +140,31 @@ foreach group $tower {
 # channels of 125 um leave some room for the interface registers' own wiring.
 # At 125 um the mouth of the loop pair's channel still ran a track over,
 # so the channels take all the height but the 130 um that stay below the
-# tower for u_xform1 and the transform.
-set channels [expr {[llength $tower] - 1}]
-set channel [expr {min(130.0, ($core_y1 - $core_y0 - $stack - 130.0) / $channels)}]
+# tower for its lowest macro, whose pins face south.
+# In a core too low for channels of 120 um (release 1.x routed its 125 um
+# channels once the tower stood on the router's tiles), the tower's lowest
+# pair leaves it and stands as a south pair west of the tower's foot, a
+# channel's width from it, with 130 um below it as below the tower.
+set channel_need 120.0
+set ::below_tower 130.0
+# Channels of 130 um still overflowed by one to two tracks a tile along the
+# mouths of the compact tower, where the logic west of them is denser than
+# in release 1.x, so a channel takes up to 160 um where the core has room.
+set ::channel_most 160.0
+proc tower_channel {groups} {
+  set height [expr {$::core_y1 - $::core_y0 - [tower_stack $groups] - $::below_tower}]
+  expr {min($::channel_most, $height / ([llength $groups] - 1))}
+}
+set south_pair {}
+set channel [tower_channel $tower]
+if {$channel < $channel_need} {
+  set south_pair [lindex $tower end]
+  set tower [lrange $tower 0 end-1]
+  set channel [tower_channel $tower]
+  puts [format "macros: %s leave the tower for the south, as the core is %.1f um tall" \
+    [join $south_pair /] [expr {$core_y1 - $core_y0}]]
+}
+set stack [tower_stack $tower]
 if {$channel < $channel_min} {
   error [format "macros: tower channels of %.1f um, under %.0f um; the core is too low" $channel $channel_min]
 }
@@ -163,6 +195,17 @@ foreach group $tower {
 }
 puts [format "macros: tower channels %.1f um, %.1f um below the tower, %.1f um between north row and tower" \
   $channel [expr {$y + $channel - $core_y0}] $gap]
+
+# the south pair, its east edge a channel's width west of the tower
+if {[llength $south_pair] == 2} {
+  lassign [memory_size [lindex $south_pair 0]] upper_width upper_height
+  lassign [memory_size [lindex $south_pair 1]] lower_width lower_height
+  set south_east [grid_x [expr {$tower_west - $channel}] down]
+  set south_top [expr {$core_y0 + $::below_tower + $upper_height + $lower_height + $::macro_gap + 3.78}]
+  set foot [place_pair {*}$south_pair $south_top $south_east]
+  puts [format "macros: south pair %.1f um above the core's foot, %.1f um west of the tower" \
+    [expr {$foot - $core_y0}] [expr {$tower_west - $south_east}]]
+}
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

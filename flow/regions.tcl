@@ -50,6 +50,79 @@ proc private_logic {members} {
   return $members
 }
 
+# The west mouths of the tower's channels, where each channel's pin wires
+# turn into the logic: a band 200 um deep in front of each gap between
+# macros on the east edge, and of the gap below the tower. A loop region
+# there, at 55% density, put the global routes of the compact outline up to
+# 512 tracks over.
+proc channel_mouths {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set depth [expr {200 * [$block getDbUnitsPerMicron]}]
+  set reach [expr {30 * [$block getDbUnitsPerMicron]}]
+  set tower {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$core xMax] - [$box xMax] < $reach} {
+      lappend tower [list [$box yMin] [$box yMax] [$box xMin]]
+    }
+  }
+  if {![llength $tower]} {
+    return {}
+  }
+  set tower [lsort -integer -index 0 $tower]
+  set west [tcl::mathfunc::min {*}[lmap macro $tower {lindex $macro 2}]]
+  set mouths {}
+  set below [$core yMin]
+  foreach macro $tower {
+    lassign $macro y0 y1
+    if {$y0 - $below > $reach} {
+      lappend mouths [list [expr {$west - $depth}] $below $west $y0]
+    }
+    set below [expr {max($below, $y1)}]
+  }
+  return $mouths
+}
+
+# Whether a box lies inside the core, clear of every macro by the clearance,
+# of the channel mouths and of every region made before.
+proc region_box_free {x0 y0 width height clearance {mouths 1}} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set x1 [expr {$x0 + $width}]
+  set y1 [expr {$y0 + $height}]
+  if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+    return 0
+  }
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    if {$x0 < [$box xMax] + $clearance && $x1 > [$box xMin] - $clearance &&
+        $y0 < [$box yMax] + $clearance && $y1 > [$box yMin] - $clearance} {
+      return 0
+    }
+  }
+  set bands {}
+  if {$mouths} {
+    set bands $::channel_mouths
+  }
+  foreach mouth $bands {
+    lassign $mouth mx0 my0 mx1 my1
+    if {$x0 < $mx1 && $x1 > $mx0 && $y0 < $my1 && $y1 > $my0} {
+      return 0
+    }
+  }
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 proc loop_region {name pattern} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -110,6 +183,36 @@ proc loop_region {name pattern} {
     }
   }
 
+  # Where those moves leave the box outside the core, on a macro or on a
+  # region made before, as in a core too small for them to clear every
+  # macro, it goes to the nearest
+  # place, on a 7.56 um grid round its centre, that is inside the core, clear
+  # of the macros, the channel mouths and the regions made before.
+  if {![region_box_free $x0 $y0 $width $height 0 0]} {
+    set step [expr {2 * $row_height}]
+    set best {}
+    for {set ring 1} {$ring <= 200 && $best eq ""} {incr ring} {
+      set candidates {}
+      for {set i -$ring} {$i <= $ring} {incr i} {
+        foreach {dx dy} [list $i -$ring $i $ring -$ring $i $ring $i] {
+          set cx [expr {int($center_x - $width / 2) + $dx * $step}]
+          set cy [expr {[$core yMin] + int(($center_y - $height / 2 - [$core yMin]) / $row_height) * $row_height + $dy * $step}]
+          if {[region_box_free $cx $cy $width $height $clearance]} {
+            lappend candidates [list [expr {hypot($dx, $dy)}] $cx $cy]
+          }
+        }
+      }
+      if {[llength $candidates]} {
+        set best [lindex [lsort -real -index 0 $candidates] 0]
+      }
+    }
+    if {$best eq ""} {
+      error "regions: no place in the core for $name"
+    }
+    lassign $best distance x0 y0
+    puts [format "regions: %s moved %.0f um from its placed centre to a free place" $name [expr {$distance * $step / $dbu}]]
+  }
+
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]
@@ -123,5 +226,6 @@ proc loop_region {name pattern} {
     [expr {double($x0 + $width) / $dbu}] [expr {double($y0 + $height) / $dbu}]]
 }
 
+set ::channel_mouths [channel_mouths]
 loop_region discriminator_loop {u_disc.u_loop.*}
 loop_region pilot_loop {u_stereo.u_pilot.*}

@@ -1,0 +1,24 @@
+# fmd layout settings of release 2.0, the compact outline: release 1.x's
+# settings (flow/config.mk) with a 3:2 outline of at most 3.0 mm2 and the
+# flow constraints that time scan_en in every clock domain. The scripts are
+# the same; they take the outline from these settings and find the macros,
+# pins and regions by query.
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# 368 rows of 3.78 um and 4,378 sites of 0.48 um, with the margins of 10.08
+# and 11.34 um that floorplan.tcl rounds to: a die of 2,121.60 by 1,413.72 um,
+# 2,999,348 um2 and 1.5007 wide for high.
+export FLOOR_CORE_WIDTH = 2101.44
+export FLOOR_CORE_HEIGHT = 1391.04
+
+export SDC_FILE = $(PROJECT_DIR)/constraints/fmd_flow_compact.sdc
+export FLOW_SDC = $(PROJECT_DIR)/constraints/fmd_flow_compact.sdc
+
+# The 1.2 netlist fills the compact core to 62.95% with its macros. The
+# figure is the floorplan check's starting utilization here; the core is
+# fixed above.
+export FLOOR_UTILIZATION = 63
+
+# placement
+export MACRO_CHANNEL_DENSITY = 35

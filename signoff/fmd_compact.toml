@@ -1,0 +1,94 @@
+# fmd release 2.0, revision A: the 1.2 RTL in the compact outline
+include = ["signoff/fmd_compact.limits.toml", "signoff/fmd_coverage.toml", "signoff/fmd_power.toml"]
+name = "fmd_compact"
+design = "design_v12.json"
+patience = 3
+
+[vars]
+flow = "build/compact"
+
+[files]
+synth = "$flow/synth/fmd.v"
+def = "$flow/results/ihp-sg13g2/fmd/base/6_final.def"
+gds = "$flow/results/ihp-sg13g2/fmd/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fmd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fmd_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# crossings between clk_fe, clk_reg and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.u_write.write_gray", "u_fifo.u_read.read_gray"]
+reason = "sample FIFO pointers in Gray code: one bit changes for each push or pop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_host.request", "u_regs.core_ack"]
+reason = "four-phase register handshake: request and acknowledge are levels held until answered"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.u_read.u_fe_reset_sync.stage"]
+reason = "the core side's view of the front-end reset, passed back so that the write side waits until both sides are out of reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_entry[*].data"]
+reason = "FIFO words are read only from entries that the synchronized write pointer shows as written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_host.hold_addr", "u_regs.u_host.hold_wdata", "u_regs.u_host.hold_we"]
+reason = "held with the request until the acknowledge; the core takes them after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+reason = "held by the core until the request drops; the register side takes it after the synchronized acknowledge"
+
+# resets: asserted asynchronously, released through synchronizers in each domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "core reset port; reaches clk_fe and clk_reg only through their reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fe_n"]
+modes = ["func"]
+reason = "front-end reset port; on clk_core it is synchronized and used as a synchronous clear"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+modes = ["func"]
+reason = "register-port reset; on clk_core it is synchronized and used as a synchronous clear"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register has bits above 15; the port is 32 bits wide for reads"

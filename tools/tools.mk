@@ -10,9 +10,9 @@ EQUIV_EXE ?= eqcheck
 export BENCH_SIM ?= $(SIM_EXE) verilate
 
 # synthesis
-$(SYNTH_DIR)/fmd.v: $(RTL) constraints/fmd_flow.sdc tools/synth.tcl
+$(SYNTH_DIR)/fmd.v: $(RTL) $(FLOW_SDC_FILE) constraints/fmd_flow.sdc tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
-	FMD_RTL="$(RTL)" FMD_SDC=constraints/fmd_flow.sdc NUM_CORES=$(NUM_CORES) \
+	FMD_RTL="$(RTL)" FMD_SDC=$(FLOW_SDC_FILE) NUM_CORES=$(NUM_CORES) \
 	  $(SYNTH_EXE) tools/synth.tcl $(SYNTH_DIR) $(TAPS) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	tail -5 $(SYNTH_DIR)/synth.log

@@ -6,6 +6,7 @@ import math
 import os
 import re
 import sys
+import tempfile
 from pathlib import Path
 
 UTILIZATION_TOLERANCE = 0.5   # percentage points around the configured figure
@@ -21,7 +22,8 @@ SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 SUPPLY_PIN_LAYER = "TopMetal1"
 CHAIN_CLOCKS = ["clk_core"] * 6 + ["clk_fe", "clk_reg"]
 FANOUT_LIMIT = 8
-TOWER = ["u_dec0", "u_dec1", "u_dec2", "u_loop1", "u_loop0", "u_bin0", "u_bin1", "u_xform0", "u_xform1"]
+TOWER = ["u_dec0", "u_dec1", "u_dec2", "u_loop1", "u_loop0", "u_bin0", "u_bin1"]
+TRANSFORM_PAIR = ["u_xform0", "u_xform1"]   # upper and lower, at the tower's foot or as the south pair
 TOWER_CORRIDOR_UM = 22.2      # routing corridor east of the tower, 15 um and up to one router tile more
 NORTH_ROW = ["u_hist0", "u_coef0", "u_coef1"]
 PIN_EDGES = [
@@ -110,12 +112,20 @@ def read_lef_sizes(paths):
     return sizes
 
 
-def read_config(path):
-    settings = {}
+def read_config(path, settings=None):
+    settings = {} if settings is None else settings
     for line in read_text(path).splitlines():
-        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+        include = re.match(r"\s*-?include\s+(.*?)\s*$", line)
+        if include:
+            # Settings that come after the include override the included file's.
+            name = include.group(1).replace("$(dir $(lastword $(MAKEFILE_LIST)))", f"{Path(path).parent}/")
+            if "$" in name or " " in name:
+                raise InputError(f"unparsed include in {path}: {line.strip()}")
+            read_config(name, settings)
+            continue
+        match = re.match(r"\s*export\s+(\w+)\s*(\??)=\s*(.*?)\s*$", line)
+        if match and not (match.group(2) and match.group(1) in settings):
+            settings[match.group(1)] = match.group(3)
     return settings
 
 
@@ -159,6 +169,28 @@ def core_box(design, outline):
     margin_x, margin_y = (float(value) for value in outline["core margin um"].split())
     x0, y0 = design["die"][0] + margin_x, design["die"][1] + margin_y
     return (x0, y0, x0 + float(outline["core width um"]), y0 + float(outline["core height um"]))
+
+
+def on_east_edge(box, core):
+    return core[2] - box[2] <= TOWER_CORRIDOR_UM + ABUTTED_UM
+
+
+def arrangement(by_label, core):
+    """The tower's macros and the south pair, as the transform pair stands; None if it stands in neither form."""
+    pair = [by_label.get(label) for label in TRANSFORM_PAIR]
+    if None in pair or all(on_east_edge(box, core) for box in pair):
+        return TOWER + TRANSFORM_PAIR, []
+    tower = [by_label[label] for label in TOWER if label in by_label]
+    if tower and all(box[2] < min(other[0] for other in tower) for box in pair):
+        return TOWER, TRANSFORM_PAIR
+    return None
+
+
+def tower_west(boxes, core):
+    by_label = {short_name(name): box for name, box in boxes.items() if box}
+    tower, _ = arrangement(by_label, core) or (TOWER, [])
+    edges = [by_label[label][0] for label in tower if label in by_label]
+    return min(edges) if edges else None
 
 
 def on_grid(value, step, origin=0.0):
@@ -239,15 +271,21 @@ def check_macros(design, sizes, core):
         box = by_label.get(label)
         if box and core[3] - box[3] > ABUTTED_UM:
             failures.append(f"{label} is not on the north edge")
+    form = arrangement(by_label, core)
+    if form is None:
+        failures.append("u_xform0 and u_xform1 stand neither at the foot of the tower nor as a south pair west of it")
+    tower, south_pair = form or (TOWER, [])
     tops = []
-    for label in TOWER:
+    for label in tower:
         box = by_label.get(label)
-        if box and core[2] - box[2] > TOWER_CORRIDOR_UM + ABUTTED_UM:
+        if box and not on_east_edge(box, core):
             failures.append(f"{label} is not on the east edge")
         if box:
             tops.append((label, box[3]))
     if [label for label, _ in sorted(tops, key=lambda item: -item[1])] != [label for label, _ in tops]:
-        failures.append("the tower is not in the order " + ", ".join(TOWER) + " from north to south")
+        failures.append("the tower is not in the order " + ", ".join(tower) + " from north to south")
+    if south_pair:
+        failures += check_south_pair(design, boxes, by_label, tower, core)
 
     # standard cells stay out of the keep-outs
     intruders = 0
@@ -264,12 +302,30 @@ def check_macros(design, sizes, core):
     return failures
 
 
+def check_south_pair(design, boxes, by_label, tower, core):
+    failures = []
+    upper, lower = (by_label[label] for label in TRANSFORM_PAIR)
+    orients = {short_name(name): design["components"][name]["orient"] for name in boxes}
+    if orients[TRANSFORM_PAIR[0]] != "FS" or orients[TRANSFORM_PAIR[1]] != "N":
+        failures.append(f"south pair is {orients[TRANSFORM_PAIR[0]]} over {orients[TRANSFORM_PAIR[1]]}, "
+                        "not MX (FS) over R0 (N) with the lower one's pins facing south")
+    if not (0 <= upper[1] - lower[3] < ABUTTED_UM and min(upper[2], lower[2]) > max(upper[0], lower[0])):
+        failures.append(f"{TRANSFORM_PAIR[0]} does not stand back to back over {TRANSFORM_PAIR[1]}")
+    west = min(by_label[label][0] for label in tower if label in by_label) - max(upper[2], lower[2])
+    if west < MIN_CHANNEL_UM:
+        failures.append(f"south pair is {west:.1f} um west of the tower, under {MIN_CHANNEL_UM} um")
+    foot = lower[1] - core[1]
+    if foot < MIN_CHANNEL_UM:
+        failures.append(f"south pair stands {foot:.1f} um above the core's foot, under {MIN_CHANNEL_UM} um")
+    return failures
+
+
 def pin_edge(pin, die):
     distances = {"west": pin["x"] - die[0], "east": die[2] - pin["x"], "south": pin["y"] - die[1], "north": die[3] - pin["y"]}
     return min(distances, key=distances.get)
 
 
-def check_pins(design, boxes):
+def check_pins(design, west):
     failures = []
     die = design["die"]
     for name, pin in sorted(design["pins"].items()):
@@ -288,11 +344,9 @@ def check_pins(design, boxes):
     clock = design["pins"].get("clk_core")
     if clock and clock["x"] is not None and math.hypot(clock["x"] - die[0], clock["y"] - die[1]) > CLOCK_CORNER_UM:
         failures.append(f"clk_core is not within {CLOCK_CORNER_UM} um of the south-west corner")
-    tower = [box for name, box in boxes.items() if box and short_name(name) in TOWER]
-    if tower:
-        tower_west = min(box[0] for box in tower)
+    if west is not None:
         outputs = [pin for name, pin in design["pins"].items() if name.startswith("out_") and pin["x"] is not None]
-        if not outputs or any(not tower_west - 300.0 < pin["x"] < tower_west for pin in outputs):
+        if not outputs or any(not west - 300.0 < pin["x"] < west for pin in outputs):
             failures.append("the output stream pins are not on the north edge just west of the tower")
     supplies = [name for name, pin in design["pins"].items() if pin["special"]]
     for name in ("VDD", "VSS"):
@@ -392,11 +446,18 @@ def check_scan(design):
     if missing:
         failures.append(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
 
-    # scan enable: every SCE pin behind a buffer tree from the port
+    failures += check_scan_enable(design, pin_net, loads, drivers, flops)
+    return failures
+
+
+def check_scan_enable(design, pin_net, loads, drivers, flops):
+    failures = []
     enable_net = pin_net.get(("PIN", "scan_en"))
     reached = {inst for inst, pin in follow_buffers(design, loads, pin_net, enable_net) if pin == "SCE"} if enable_net else set()
-    if reached != flops:
-        failures.append(f"scan_en reaches {len(reached)} of {len(flops)} scan enables")
+    # The clock gates of release 1.2 take scan_en on their SCE pins too, where 1.1's took test_mode.
+    print(f"  scan_en: {len(reached & flops)} scan flops, {len(reached - flops)} clock gates")
+    if reached & flops != flops:
+        failures.append(f"scan_en reaches {len(reached & flops)} of {len(flops)} scan enables")
     widest = max((sum(1 for term in terms if term[0] != "PIN" and term != drivers.get(net)) for net, terms in loads.items()
                   if any(pin == "SCE" for _, pin in terms)), default=0)
     if widest > FANOUT_LIMIT:
@@ -447,7 +508,7 @@ def run(def_path, config_path, outline_path):
     passed = [
         report("outline", check_outline(design, outline, settings)),
         report("macros", check_macros(design, sizes, core)),
-        report("pins", check_pins(design, macro_boxes(design, sizes))),
+        report("pins", check_pins(design, tower_west(macro_boxes(design, sizes), core))),
         report("routing layers", check_settings(settings)),
     ]
     print("scan chains:")
@@ -457,7 +518,7 @@ def run(def_path, config_path, outline_path):
 
 
 def self_test(cases):
-    """The checks must fail on the committed bad inputs and pass on their repaired copies."""
+    """The checks must fail on bad inputs, committed or built here, and pass on their repaired copies."""
     sizes = read_lef_sizes(lef_paths())
     results = []
 
@@ -473,12 +534,65 @@ def self_test(cases):
     results.append(not any("orientation" in failure for failure in failures))
     print(f"{'PASS' if results[-1] else 'FAIL'} repaired copy passes the orientation check: {failures}")
 
+    # compact outline, macros as its floorplan placed them
+    core = (10.08, 11.34, 2111.52, 1402.38)
+    compact = {
+        "u_poly.u_hist0": ("2P_256x32", 10.08, 1262.52, "N"),
+        "u_poly.u_coef0": ("1P_256x16", 716.16, 1281.42, "N"),
+        "u_poly.u_coef1": ("1P_256x16", 956.16, 1281.42, "N"),
+        "u_poly.u_hist1": ("2P_256x32", 109.92, 979.02, "FS"),
+        "u_poly.u_hist2": ("2P_256x32", 109.92, 835.38, "N"),
+        "u_poly.u_coef2": ("1P_256x16", 816.48, 994.14, "FS"),
+        "u_stereo.u_dec0": ("1P_256x64", 1303.20, 1281.42, "N"),
+        "u_stereo.u_dec1": ("1P_256x64", 1303.20, 1001.70, "FS"),
+        "u_rds.u_dec2": ("1P_256x64", 1303.20, 876.96, "N"),
+        "u_stereo.u_loop1": ("1P_64x64", 1303.20, 650.16, "FS"),
+        "u_disc.u_loop0": ("1P_64x64", 1303.20, 582.12, "N"),
+        "u_binbuf.u_bin0": ("2P_256x32", 1384.80, 287.28, "FS"),
+        "u_binbuf.u_bin1": ("2P_256x32", 1384.80, 143.64, "N"),
+        "u_xform.u_xform0": ("1P_64x64", 358.08, 211.68, "FS"),
+        "u_xform.u_xform1": ("1P_64x64", 358.08, 143.64, "N"),
+    }
+
+    def compact_design(**moves):
+        design = {"die": (0.0, 0.0, 2121.60, 1413.72), "components": {}}
+        for name, (size, x, y, orient) in compact.items():
+            x, y, orient = moves.get(short_name(name), (x, y, orient))
+            design["components"][f"{name}.u_macro"] = {"master": f"RM_IHPSG13_{size}_c2_bm_bist", "status": "FIXED",
+                                                        "x": x, "y": y, "orient": orient, "halo": [10.0] * 4}
+        return design
+
+    def expect(found, text, failures):
+        results.append(found)
+        print(f"{'PASS' if found else 'FAIL'} {text}: {failures}")
+
+    failures = check_macros(compact_design(), sizes, core)
+    expect(not failures, "compact tower of seven with the transform pair to the south-west passes", failures)
+    failures = check_macros(compact_design(u_xform0=(1303.20, 211.68, "FS"), u_xform1=(1303.20, 143.64, "N")), sizes, core)
+    expect(any("overlaps u_xform0" in failure for failure in failures), "south pair on the east edge is found", failures)
+    failures = check_macros(compact_design(u_xform0=(1303.20, 211.68, "FS")), sizes, core)
+    expect(any("neither at the foot" in failure for failure in failures), "transform pair split between the forms is found",
+           failures)
+    failures = check_macros(compact_design(u_xform0=(448.32, 211.68, "FS"), u_xform1=(448.32, 143.64, "N")), sizes, core)
+    expect(any("70.4 um west of the tower" in failure for failure in failures), "south pair 70.4 um from the tower is found",
+           failures)
+    failures = check_macros(compact_design(u_xform0=(358.08, 154.98, "FS"), u_xform1=(358.08, 86.94, "N")), sizes, core)
+    expect(any("75.6 um above the core's foot" in failure for failure in failures), "south pair 75.6 um above the foot is found",
+           failures)
+    failures = check_macros(compact_design(u_xform0=(358.08, 211.68, "N"), u_xform1=(358.08, 143.64, "FS")), sizes, core)
+    expect(any("not MX (FS) over R0 (N)" in failure for failure in failures), "south pair facing inwards is found", failures)
+    failures = check_macros(compact_design(u_xform0=(358.08, 219.24, "FS")), sizes, core)
+    expect(any("back to back" in failure for failure in failures), "south pair 11.2 um apart is found", failures)
+    failures = check_macros(compact_design(u_loop1=(1303.20, 582.12, "FS"), u_loop0=(1303.20, 650.16, "N")), sizes, core)
+    expect(any("tower is not in the order u_dec0" in failure for failure in failures),
+           "compact tower with u_loop0 over u_loop1 is found", failures)
+
     design = read_def(cases / "check_floorplan_pin_edge.def")
-    failures = check_pins(design, {})
+    failures = check_pins(design, None)
     results.append(any("fe_valid is on the east edge" in failure for failure in failures))
     print(f"{'PASS' if results[-1] else 'FAIL'} front-end pin on the east edge is found: {failures}")
     design["pins"]["fe_valid"]["x"] = design["die"][0]
-    failures = check_pins(design, {})
+    failures = check_pins(design, None)
     results.append(not failures)
     print(f"{'PASS' if results[-1] else 'FAIL'} repaired copy passes the pin check: {failures}")
 
@@ -500,6 +614,36 @@ def self_test(cases):
     failures = check_settings({"MIN_ROUTING_LAYER": "Metal2", "MAX_ROUTING_LAYER": "TopMetal1"})
     results.append(bool(failures))
     print(f"{'PASS' if results[-1] else 'FAIL'} signals up to TopMetal1 are found: {failures}")
+
+    # settings of an outline that includes release 1.x's
+    with tempfile.TemporaryDirectory() as folder:
+        Path(folder, "config.mk").write_text("export FLOOR_UTILIZATION = 53\nexport FLOOR_ASPECT = 1.5\n"
+                                             "export MAX_ROUTING_LAYER = Metal5\n")
+        Path(folder, "compact.mk").write_text("export FLOOR_UTILIZATION = 70\n"
+                                              "include $(dir $(lastword $(MAKEFILE_LIST)))config.mk\n"
+                                              "export MAX_ROUTING_LAYER = TopMetal1\n")
+        settings = read_config(Path(folder, "compact.mk"))
+        expect(settings == {"FLOOR_UTILIZATION": "53", "FLOOR_ASPECT": "1.5", "MAX_ROUTING_LAYER": "TopMetal1"},
+               "included settings come first and the including file's override them", settings)
+        Path(folder, "compact.mk").write_text("include $(PLATFORM_DIR)/config.mk\n")
+        try:
+            read_config(Path(folder, "compact.mk"))
+            expect(False, "an include that cannot be followed is found", "read")
+        except InputError as error:
+            expect(True, "an include that cannot be followed is found", error)
+
+    # a flop on test_mode instead of scan_en, beside a clock gate on scan_en
+    design = {"components": {"flop0": {"master": "sg13g2_sdfrbpq_1"}, "flop1": {"master": "sg13g2_sdfrbpq_1"},
+                             "gate0": {"master": "sg13g2_slgcp_1"}, "buffer0": {"master": "sg13g2_buf_4"}},
+              "pins": {"scan_en": {"special": False}, "test_mode": {"special": False}},
+              "nets": {"scan_en": [("PIN", "scan_en"), ("buffer0", "A")],
+                       "scan_en_tree": [("buffer0", "X"), ("flop0", "SCE"), ("gate0", "SCE")],
+                       "test_mode": [("PIN", "test_mode"), ("flop1", "SCE")]}}
+    failures = check_scan_enable(design, *connectivity(design), {"flop0", "flop1"})
+    expect(any("reaches 1 of 2" in failure for failure in failures), "scan flop off the scan enable tree is found", failures)
+    design["nets"]["scan_en_tree"].append(design["nets"].pop("test_mode")[1])
+    failures = check_scan_enable(design, *connectivity(design), {"flop0", "flop1"})
+    expect(not failures, "repaired copy with a clock gate on scan_en passes", failures)
     return all(results)
 
 
@@ -508,7 +652,7 @@ def main():
     parser.add_argument("--def", dest="def_path", help="placed DEF")
     parser.add_argument("--config", help="the flow's config.mk")
     parser.add_argument("--outline", help="outline report of the floorplan step")
-    parser.add_argument("--self-test", action="store_true", help="run on the committed bad inputs in tests/cases")
+    parser.add_argument("--self-test", action="store_true", help="run on the bad inputs in tests/cases and built-in ones")
     args = parser.parse_args()
     try:
         if args.self_test:

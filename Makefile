@@ -5,6 +5,12 @@ NUM_CORES ?= 8
 TAPS ?=
 RTL_DIR ?= rtl
 FLOW_WORK ?= build/flow
+# layout settings and the flow's constraints: release 1.x's by default, the
+# compact outline's in build/compact (flow/compact.mk)
+FLOW_CONFIG ?= flow/config.mk
+FLOW_SDC_FILE ?= constraints/fmd_flow.sdc
+# scan simulations of the final netlists
+SCAN_WORK ?= build/scan
 
 RTL = $(RTL_DIR)/fmd_pkg.sv $(filter-out $(RTL_DIR)/fmd_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SYNTH_DIR = $(FLOW_WORK)/synth
@@ -15,7 +21,7 @@ UNIT_COUNT_DIR = $(FLOW_WORK)/synth-units
 UNIT_MODULES = fmd_fe_fifo fmd_polyphase fmd_xform fmd_binbuf fmd_disc fmd_stereo fmd_rds fmd_out fmd_regs fmd_bist
 
 .PHONY: all synth unit-counts floorplan place timing def picture check-floorplan check-floorplan-test early ci
-.PHONY: cts grt route final clocks clocks-test routed-timing revb-timing final-picture signoff
+.PHONY: cts grt route final clocks clocks-test routed-timing revb-timing final-picture signoff signoff-v12
 all: place timing def check-floorplan check-floorplan-test final clocks routed-timing
 
 .DELETE_ON_ERROR:
@@ -34,7 +40,7 @@ include flow/views.mk
 include scripts/power.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/fmd.v NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE)
 
 # synthesis
@@ -44,10 +50,10 @@ synth: $(SYNTH_DIR)/fmd.v
 unit-counts: $(UNIT_COUNT_DIR)/cells_by_module.rpt
 	grep -E "^===|cells$$" $<
 
-$(RESULTS)/1_synth.odb: $(SYNTH_DIR)/fmd.v constraints/fmd_flow.sdc flow/config.mk
+$(RESULTS)/1_synth.odb: $(SYNTH_DIR)/fmd.v $(FLOW_SDC_FILE) $(FLOW_CONFIG) flow/config.mk
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_DIR)/fmd.v $(RESULTS)/1_2_yosys.v
-	cp constraints/fmd_flow.sdc $(RESULTS)/1_2_yosys.sdc
+	cp $(FLOW_SDC_FILE) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
 # floorplan: outline, scan flops, macros, pins, rows and power grid
@@ -69,7 +75,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
 # placed timing at the slow corner: functional, revision B budgets and scan shift
 timing: $(TIMING)/func.rpt $(TIMING)/revb.rpt $(TIMING)/shift.rpt
 
-$(TIMING)/%.rpt: $(RESULTS)/3_place.odb constraints/fmd_%.sdc constraints/fmd_flow.sdc flow/report_timing.tcl
+$(TIMING)/%.rpt: $(RESULTS)/3_place.odb constraints/fmd_%.sdc $(FLOW_SDC_FILE) constraints/fmd_flow.sdc flow/report_timing.tcl
 	mkdir -p $(TIMING)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$* \
 	  TIMING_DB=$(CURDIR)/$< TIMING_SDC=constraints/fmd_$*.sdc TIMING_REPORT=$(CURDIR)/$@ > /dev/null
@@ -93,14 +99,15 @@ $(PICTURE): $(FLOW_WORK)/fmd_placed.def flow/picture.tcl
 
 # floorplan and scan targets held on the placed design
 check-floorplan: $(FLOW_WORK)/fmd_placed.def
-	python3 scripts/check_floorplan.py --def $< --config flow/config.mk \
+	python3 scripts/check_floorplan.py --def $< --config $(FLOW_CONFIG) \
 	  --outline $(REPORTS)/floorplan_outline.rpt
 
 check-floorplan-test:
 	python3 scripts/check_floorplan.py --self-test
 
+SIGNOFF_CONFIG ?= signoff/fmd.toml
 early: $(FLOW_WORK)/fmd_placed.def
-	signoff run signoff/fmd.toml --early $<
+	signoff run $(SIGNOFF_CONFIG) --early $<
 
 ci: place check-floorplan check-floorplan-test early
 
@@ -118,10 +125,10 @@ $(STAMPS)/%.sha: FORCE
 
 # clock tree: trunk and roots, trees on the root nets, delays at the roots,
 # then setup and hold repair against the built tree
-CTS_SCRIPTS = flow/clock_trunk.tcl flow/clock_balance.tcl flow/after_cts.tcl constraints/fmd_flow.sdc
+CTS_SCRIPTS = flow/clock_trunk.tcl flow/clock_balance.tcl flow/after_cts.tcl $(FLOW_SDC_FILE) constraints/fmd_flow.sdc
 cts: $(RESULTS)/4_cts.odb
 
-$(STAMPS)/cts.sha: $(RESULTS)/3_place.odb $(CTS_SCRIPTS) flow/config.mk
+$(STAMPS)/cts.sha: $(RESULTS)/3_place.odb $(CTS_SCRIPTS) $(FLOW_CONFIG) flow/config.mk
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 	$(ORFS) do-cts
@@ -129,7 +136,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 # global route, where each layout change is judged first
 grt: $(RESULTS)/5_1_grt.odb
 
-$(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb flow/global_route.tcl flow/config.mk
+$(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb flow/global_route.tcl $(FLOW_CONFIG) flow/config.mk
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
 	$(ORFS) do-5_1_grt
@@ -138,7 +145,7 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
 # detailed route with antenna repair
 route: $(RESULTS)/5_2_route.odb
 
-$(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb flow/config.mk flow/fill.tcl flow/eco_hold.tcl flow/kit_resistance.tcl \
+$(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb $(FLOW_CONFIG) flow/config.mk flow/fill.tcl flow/eco_hold.tcl flow/kit_resistance.tcl \
   flow/extract.tcl flow/read_parasitics.tcl flow/write_def.tcl
 
 # The hold ECO after the route runs once for each corner, in a session of its
@@ -148,11 +155,14 @@ EXTRACT_EXE ?= openroad
 EXTRACT = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl OPENROAD_EXE=$(EXTRACT_EXE)
 WRITE_DEF = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl
 ECO_WORK = $(FLOW_WORK)/eco_hold
+# corners of the ECO in their order; where the settings give a setup margin,
+# the slow corner's session repairs setup first, and goes ahead of the fast one
+ECO_CORNERS ?= fast slow
 
 $(RESULTS)/5_2_route.odb: $(STAMPS)/route.sha
 	$(ORFS) do-5_2_route
 	mkdir -p $(ECO_WORK)
-	for corner in fast slow; do \
+	for corner in $(ECO_CORNERS); do \
 	  $(WRITE_DEF) RUN_LOG_NAME_STEM=5_2_eco_def_$$corner DEF_DB=$(CURDIR)/$@ DEF_OUT=$(CURDIR)/$(ECO_WORK)/route.def > /dev/null || exit 1; \
 	  $(EXTRACT) RUN_LOG_NAME_STEM=5_2_eco_extract_$$corner EXTRACT_DEF=$(CURDIR)/$(ECO_WORK)/route.def \
 	    EXTRACT_SPEF=$(CURDIR)/$(ECO_WORK)/route.spef > /dev/null || exit 1; \
@@ -165,7 +175,7 @@ $(RESULTS)/5_2_route.odb: $(STAMPS)/route.sha
 # drawn metal
 final: $(RESULTS)/6_final.gds
 
-$(STAMPS)/final.sha: $(RESULTS)/5_2_route.odb flow/config.mk scripts/gds_pins.py
+$(STAMPS)/final.sha: $(RESULTS)/5_2_route.odb $(FLOW_CONFIG) flow/config.mk scripts/gds_pins.py
 
 $(RESULTS)/6_final.gds: $(STAMPS)/final.sha
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
@@ -239,31 +249,50 @@ $(TIMING)/routed_%.rpt: $(RESULTS)/6_final.odb $(FINAL_SPEF) $(wildcard constrai
 # MAKE_COMMAND, not MAKE, so that make -n only prints this recipe. The checks
 # on 1.1 data are the self-tests that need a known layout and the placed
 # design's own checks.
-OWN_CHECKS = check-floorplan check-floorplan-test clocks-test revb-budgets-test scan-shift-test equiv equiv-revb-test \
+OWN_CHECKS_V12 = check-floorplan check-floorplan-test clocks-test revb-budgets-test scan-shift-test equiv equiv-revb-test \
   revb-check-test enable-cone enable-cone-test \
   clocks-v12 clocks-revb-v12 routed-timing-v12 revb-budgets-v12 ir-v12 v12-check revb-check-v12 \
   scan-shift-v12 scan-shift-revb-v12 scan-capture-v12 scan-capture-revb-v12 scan-capture-test enable-cone-v12 \
   equiv-v12 equiv-revb-v12 equiv-v12-ref xcheck-v12 views-check-v12 views-check-test-v12 views-readback-v12 \
   bench-v12 bench-extra-v12 out-hold out-hold-test lockstep-v12 lockstep-v12-test unit-v12 unit-faults-v12
+signoff-v12: final $(FLOW_WORK)/fmd_placed.def revb v12 $(V12_RTL_DIR)/patched $(V12_REF_DIR)/fmd.v views-v12
+signoff-v12: SIGNOFF_FIRST = fmd_v12
+signoff-v12: SIGNOFF_SECOND = fmd_revb_v12
+signoff-v12: OWN_CHECKS = $(OWN_CHECKS_V12)
+
+# Full sign-off of release 2.0: both compact revisions as make builds them in
+# build/compact, their views, the 1.2 RTL copy, then the own checks of 2.0
+# and the sign-off of each revision, run as for release 1.2. The checks that
+# need no layout are those of 1.2.
+OWN_CHECKS = compact-check-floorplan compact-check-floorplan-test compact-clocks compact-clocks-test \
+  compact-routed-timing compact-revb-timing compact-revb-budgets compact-revb-budgets-test compact-ir \
+  compact-revb-check compact-revb-check-test scan-en-timing scan-en-timing-test \
+  compact-scan-shift compact-scan-shift-revb compact-scan-shift-test \
+  compact-scan-capture compact-scan-capture-revb compact-scan-capture-test compact-enable-cone compact-enable-cone-test \
+  compact-equiv-final compact-equiv-revb compact-equiv-revb-test xcheck-v12 \
+  compact-views-check compact-views-check-test compact-views-readback \
+  bench-v12 bench-extra-v12 out-hold out-hold-test lockstep-v12 lockstep-v12-test unit-v12 unit-faults-v12
+SIGNOFF_FIRST = fmd_compact
+SIGNOFF_SECOND = fmd_compact_revb
+signoff: compact-signoff-inputs
+
 # Revision A's sign-off starts with the own checks beside it. Revision B's starts once revision
 # A's design rule check has reported, because two sign-offs side by side took 44 of the
 # machine's 47 GB in their design rule and layout checks, while the rest of a sign-off, chiefly
 # the gate-level runs, needs little memory. Each sign-off writes a log of its own, and
 # SIGNOFF_FLAGS reaches both (--record or --release).
 SIGNOFF_FLAGS ?=
-SIGNOFF_NAMES = fmd_v12 fmd_revb_v12
-SIGNOFF_HEAVY_DONE = grep -qE '^[A-Z/]+ +drc ' build/signoff-fmd_v12.log
-signoff: final $(FLOW_WORK)/fmd_placed.def revb v12 $(V12_RTL_DIR)/patched $(V12_REF_DIR)/fmd.v views-v12
+signoff signoff-v12:
 	@status=0; \
-	signoff run signoff/fmd_v12.toml $(SIGNOFF_FLAGS) > build/signoff-fmd_v12.log 2>&1 & first=$$!; \
+	signoff run signoff/$(SIGNOFF_FIRST).toml $(SIGNOFF_FLAGS) > build/signoff-$(SIGNOFF_FIRST).log 2>&1 & first=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE_COMMAND) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
 	done; \
-	while kill -0 $$first 2>/dev/null && ! $(SIGNOFF_HEAVY_DONE); do sleep 30; done; \
-	signoff run signoff/fmd_revb_v12.toml $(SIGNOFF_FLAGS) > build/signoff-fmd_revb_v12.log 2>&1 & second=$$!; \
-	wait $$first; echo $$? > build/signoff-fmd_v12.status; \
-	wait $$second; echo $$? > build/signoff-fmd_revb_v12.status; \
-	for name in $(SIGNOFF_NAMES); do \
+	while kill -0 $$first 2>/dev/null && ! grep -qE '^[A-Z/]+ +drc ' build/signoff-$(SIGNOFF_FIRST).log; do sleep 30; done; \
+	signoff run signoff/$(SIGNOFF_SECOND).toml $(SIGNOFF_FLAGS) > build/signoff-$(SIGNOFF_SECOND).log 2>&1 & second=$$!; \
+	wait $$first; echo $$? > build/signoff-$(SIGNOFF_FIRST).status; \
+	wait $$second; echo $$? > build/signoff-$(SIGNOFF_SECOND).status; \
+	for name in $(SIGNOFF_FIRST) $(SIGNOFF_SECOND); do \
 	  tail -n 1 build/signoff-$$name.log; \
 	  [ "$$(cat build/signoff-$$name.status)" = 0 ] || { status=1; echo "FAILED: signoff run signoff/$$name.toml (build/signoff-$$name.log)"; }; \
 	done; \
@@ -276,7 +305,6 @@ check:
 
 # scan shift through every chain of the final netlist
 .PHONY: scan-shift scan-shift-test
-SCAN_WORK = build/scan
 SCAN_SCRIPTS = $(wildcard scripts/scan_shift/*)
 
 scan-shift: $(SCAN_WORK)/scan_shift.pass
@@ -306,8 +334,9 @@ $(SCAN_WORK)/enable_cone.txt: $(SCAN_WORK)/scan_shift.pass scripts/enable_cone.p
 	python3 scripts/enable_cone.py $(SCAN_WORK)/fmd.v $(ENABLE_CONE_LIBS) --out $@.part
 	mv $@.part $@
 
+ENABLE_CONE_TEST_DIR ?= build/enable-cone-test
 enable-cone-test:
-	scripts/enable_cone_test.sh build/enable-cone-test
+	scripts/enable_cone_test.sh $(ENABLE_CONE_TEST_DIR)
 
 # Static IR drop of the final layout, fed at the chip's TopMetal2 crossings
 .PHONY: ir
@@ -325,3 +354,83 @@ $(FLOW_WORK)/ir/ir.rpt: $(RESULTS)/6_final.odb $(RESULTS)/6_final.def scripts/po
 .PHONY: decap
 decap: $(RESULTS)/6_final.def scripts/decap_report.py
 	python3 scripts/decap_report.py --def $< --lef $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_*.lef)
+
+# Release 2.0: the same flow on the 1.2 RTL (build/rtl-v12) with the compact
+# outline's settings, in build/compact. make compact-TARGET makes TARGET there,
+# e.g. compact-place or compact-final.
+COMPACT_WORK = build/compact
+COMPACT = $(MAKE) --no-print-directory FLOW_WORK=$(COMPACT_WORK) RTL_DIR=$(V12_RTL_DIR) \
+  FLOW_CONFIG=flow/compact.mk FLOW_SDC_FILE=constraints/fmd_flow_compact.sdc SIGNOFF_CONFIG=signoff/fmd_compact.toml ECO_CORNERS="slow fast"
+compact-%: $(V12_RTL_DIR)/patched
+	$(COMPACT) $*
+
+# Checks of release 2.0 whose folders release 1.x keeps outside build/flow get
+# folders of their own under build/compact here, and the views go to
+# build/views-compact.
+COMPACT_VIEWS_DIR ?= build/views-compact
+COMPACT_CHECK_DIRS = SCAN_WORK=$(COMPACT_WORK)/scan ENABLE_CONE_TEST_DIR=$(COMPACT_WORK)/enable-cone-test \
+  CAPTURE_WORK=$(COMPACT_WORK)/scan-capture CAPTURE_TEST_OLD=$(COMPACT_WORK)/scan-test-mode \
+  CAPTURE_TEST_SCAN=$(COMPACT_WORK)/scan CAPTURE_TEST_CLEAN=$(COMPACT_WORK)/scan-capture \
+  CAPTURE_TEST_WORK=$(COMPACT_WORK)/scan-capture-test \
+  EQ_FINAL_DIR=$(COMPACT_WORK)/eq/final EQ_REVB_DIR=$(COMPACT_WORK)/eq/revb VIEWS_DIR=$(COMPACT_VIEWS_DIR)
+COMPACT_CHECKS = scan-shift scan-shift-revb scan-shift-test scan-capture scan-capture-revb scan-capture-test \
+  enable-cone enable-cone-test equiv-final equiv-revb equiv-revb-test views views-check views-check-test views-readback
+.PHONY: $(addprefix compact-,$(COMPACT_CHECKS)) compact-signoff-inputs
+$(addprefix compact-,$(COMPACT_CHECKS)): compact-%: $(V12_RTL_DIR)/patched
+	$(COMPACT) $(COMPACT_CHECK_DIRS) $*
+
+# what the sign-off of release 2.0 reads, made in one run
+compact-signoff-inputs: $(V12_RTL_DIR)/patched
+	$(COMPACT) $(COMPACT_CHECK_DIRS) final def revb views
+
+# scan_en and test_mode into every clock domain of both compact revisions, at
+# both corners with the flow's constraints. Any negative slack fails, and so
+# does a domain without a timed setup or hold path from scan_en into its test
+# inputs. The test times revision A with release 1.x's constraints, which
+# leave hold into clk_fe and clk_reg untimed, and must fail on exactly that.
+.PHONY: scan-en-timing scan-en-timing-test
+ifeq ($(FLOW_WORK),$(COMPACT_WORK))
+SCAN_EN_DIR = $(TIMING)/scan_en
+SCAN_EN_CHECK = python3 scripts/check_scan_en_timing.py
+SCAN_EN_INPUTS = flow/report_scan_en.tcl flow/read_parasitics.tcl $(wildcard constraints/*.sdc)
+SCAN_EN_REPORTS = $(foreach revision,a b,$(foreach corner,slow fast,$(revision):$(corner)=$(SCAN_EN_DIR)/$(revision)_$(corner).rpt))
+SCAN_EN_TEST_REPORTS = $(foreach corner,slow fast,a:$(corner)=$(SCAN_EN_DIR)/test_a_$(corner).rpt)
+
+# $(1) report name, $(2) corner, $(3) constraints
+define SCAN_EN_REPORT
+	mkdir -p $(@D)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_scan_en.tcl RUN_LOG_NAME_STEM=scan_en_$(1) \
+	  SCAN_EN_DB=$(CURDIR)/$(word 1,$^) SCAN_EN_SPEF=$(CURDIR)/$(word 2,$^) SCAN_EN_SDC=$(3) \
+	  SCAN_EN_CORNER=$(2) SCAN_EN_REPORT=$(CURDIR)/$@ > /dev/null \
+	  || { rm -f $@; tail -5 $(FLOW_WORK)/logs/ihp-sg13g2/fmd/base/scan_en_$(1).log; exit 1; }
+endef
+
+$(SCAN_EN_DIR)/a_%.rpt: $(RESULTS)/6_final.odb $(FINAL_SPEF) $(SCAN_EN_INPUTS)
+	$(call SCAN_EN_REPORT,a_$*,$*,$(FLOW_SDC_FILE))
+$(SCAN_EN_DIR)/b_%.rpt: $(REVB_DIR)/6_final.odb $(REVB_SPEF) $(SCAN_EN_INPUTS)
+	$(call SCAN_EN_REPORT,b_$*,$*,$(FLOW_SDC_FILE))
+$(SCAN_EN_DIR)/test_a_%.rpt: $(RESULTS)/6_final.odb $(FINAL_SPEF) $(SCAN_EN_INPUTS)
+	$(call SCAN_EN_REPORT,test_a_$*,$*,constraints/fmd_flow.sdc)
+
+scan-en-timing: $(foreach report,$(SCAN_EN_REPORTS),$(lastword $(subst =, ,$(report)))) scripts/check_scan_en_timing.py
+	$(SCAN_EN_CHECK) --sdc $(FLOW_SDC_FILE) $(SCAN_EN_REPORTS) > $(SCAN_EN_DIR)/scan_en.txt \
+	  || { cat $(SCAN_EN_DIR)/scan_en.txt; exit 1; }
+	cat $(SCAN_EN_DIR)/scan_en.txt
+
+scan-en-timing-test: $(foreach report,$(SCAN_EN_TEST_REPORTS),$(lastword $(subst =, ,$(report)))) scripts/check_scan_en_timing.py
+	! $(SCAN_EN_CHECK) --sdc constraints/fmd_flow.sdc $(SCAN_EN_TEST_REPORTS) > $(SCAN_EN_DIR)/test.txt
+	grep "^FAIL" $(SCAN_EN_DIR)/test.txt
+	@for corner in slow fast; do \
+	  for clock in clk_fe clk_reg; do \
+	    grep -qx "FAIL a $$corner: no timed hold path from scan_en in $$clock" $(SCAN_EN_DIR)/test.txt \
+	      || { echo "scan-en-timing-test: FAIL (hold into $$clock at the $$corner corner not found untimed)"; exit 1; }; \
+	  done; \
+	done
+	@! grep -E "no timed (setup|hold path from scan_en in clk_core)" $(SCAN_EN_DIR)/test.txt \
+	  || { echo "scan-en-timing-test: FAIL (the check missed paths that release 1.x times)"; exit 1; }
+	$(SCAN_EN_CHECK) --self-test $(SCAN_EN_DIR)/broken $(SCAN_EN_DIR)/test_a_slow.rpt
+	@echo "scan-en-timing-test: PASS (release 1.x's constraints leave hold into clk_fe and clk_reg untimed, and broken reports are refused)"
+else
+scan-en-timing scan-en-timing-test: $(V12_RTL_DIR)/patched
+	$(COMPACT) $@
+endif

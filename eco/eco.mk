@@ -17,7 +17,7 @@ REVB_ORFS = $(ORFS) NUM_CORES=$(REVB_THREADS) RESULTS_DIR=$(CURDIR)/$(REVB_DIR) 
 revb: $(REVB_DIR)/6_final.gds
 
 $(FLOW_WORK)/stamps/revb.sha: $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(REVB_SCRIPTS) $(REVB_SDC) \
-  constraints/fmd_func.sdc constraints/fmd_flow.sdc flow/config.mk scripts/gds_pins.py
+  constraints/fmd_func.sdc constraints/fmd_flow.sdc $(FLOW_CONFIG) flow/config.mk scripts/gds_pins.py
 
 # pins moved, repair, incremental route and fill, then the GDS merge as in
 # the flow's final stage
@@ -44,3 +44,10 @@ revb-check: $(RESULTS)/6_final.def $(REVB_DIR)/6_final.def
 # or a flop on another leaf, and on a limit of 0
 revb-check-test: $(RESULTS)/6_final.def $(REVB_DIR)/6_final.def
 	python3 scripts/eco_compare.py --self-test $(REVB_DIR)/compare-test $^
+
+# parasitics of revision B, extracted from its DEF as the sign-off does
+REVB_SPEF = $(REVB_DIR)/parasitics/6_final.spef
+
+$(REVB_SPEF): $(REVB_DIR)/6_final.def flow/extract.tcl flow/kit_resistance.tcl
+	mkdir -p $(@D)
+	$(EXTRACT) RUN_LOG_NAME_STEM=extract_revb EXTRACT_DEF=$(CURDIR)/$< EXTRACT_SPEF=$(CURDIR)/$@ > /dev/null

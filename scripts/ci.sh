@@ -58,6 +58,7 @@ step "output hold monitor fails on the release 1.1 RTL" make out-hold-test
 step "workload at the front-end rate bound, and failing past it" make bench-rate bench-rate-test
 step "lockstep comparison of release 1.2 with release 1.1, and on planted faults" make lockstep-v12 lockstep-v12-test
 step "flow through placement, floorplan check, early sign-off" make ci
+step "compact flow through placement, floorplan check, early sign-off" make compact-ci
 step "equivalence of the placed netlist with the RTL" make equiv
 step "four-state reset check" make xcheck
 step "four-state reset check of the release 1.2 RTL" make xcheck-v12

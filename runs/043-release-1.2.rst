@@ -170,7 +170,7 @@ Checks of the test change
    enable-only cells: 0               (991 on the 1.1 netlist)
    out-hold: PASS                     (out-hold-test: fails on the 1.1 RTL at all 4 entries)
    lockstep-v12: PASS, out_data differed while out_valid was low in 233634 clk_core cycles
-   eqcheck: PASS                      (equiv-v12, equiv-revb-v12, equiv-v12-ref)
+   equivalence proved                 (equiv-v12, equiv-revb-v12, equiv-v12-ref)
 
 What was not run
 ----------------

@@ -27,8 +27,14 @@ estimate_parasitics -placement
 # that no small gate is left driving a long wire: such nets came out 0.5 to
 # 1.3 ns slower once routed than estimated, on paths that had met (run 011).
 set_max_transition 0.75 [current_design]
+# Where the settings ask for it, the repairs behind the tree move no cell,
+# so that each register stays beside the gate copy that was placed for it.
+set moves {}
+if {[info exists ::env(TREE_KEEP_PLACES)] && $::env(TREE_KEEP_PLACES)} {
+  set moves -skip_cell_moves
+}
 repair_design
-repair_timing -setup -setup_margin $::env(TREE_SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(TREE_SETUP_MARGIN) {*}$moves
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose

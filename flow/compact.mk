@@ -20,5 +20,22 @@ export FLOW_SDC = $(PROJECT_DIR)/constraints/fmd_flow_compact.sdc
 # fixed above.
 export FLOOR_UTILIZATION = 63
 
+# The route channel west of u_hist1 and u_hist2 carries the samples and
+# write controls from the front end up to the filter lanes, beside the read
+# data of u_hist2. At 100 um its vertical tracks ran full in the compact
+# core, and a write data net of the history banks went 2,198 um round the
+# banks for 635 um between its ends, 1.4 ns late at the slow corner.
+export ROUTE_CHANNEL = 150
+
 # placement
 export MACRO_CHANNEL_DENSITY = 35
+
+# The repairs behind the tree may move cells, as in release 1.x. Runs 048
+# and 049 kept every cell in place (TREE_KEEP_PLACES = 1 with a setup move
+# sequence at global route, and ECO_KEEP_FOOTPRINT = 1): the gated clocks
+# stayed short, but the hold buffers at the SRAM inputs went up to 370 um
+# away and setup missed by 1.6 to 1.9 ns once routed.
+
+# routing: setup is repaired once more on the routed wires, at the slow
+# corner, in the ECO after the detailed route (flow/eco_hold.tcl)
+export ECO_SETUP_MARGIN = 0.05

@@ -41,10 +41,22 @@ foreach inst [$block getInsts] {
 # and come back into the gaps that remain before the nets are routed again.
 remove_fillers
 
-# Only the ends under the margin are mended, and no further than the margin,
-# with no cell moved but the new ones.
+# Where the settings give a setup margin, setup is repaired first at the
+# slow corner on the extracted wires. Then only the hold ends under the
+# margin are mended, and no further than it, with no cell moved but the new
+# ones.
+# Where the settings ask for it, a resized cell keeps its footprint. In the
+# compact outline a hold buffer at an SRAM's pins, resized to a wider delay
+# cell, found no room there and was legalized 370 um away.
+set footprint {}
+if {[info exists ::env(ECO_KEEP_FOOTPRINT)] && $::env(ECO_KEEP_FOOTPRINT)} {
+  set footprint -match_cell_footprint
+}
 global_route -start_incremental
-repair_timing -hold -hold_margin $margin -hold_beyond 0 -hold_missed_only -skip_cell_moves -verbose
+if {$corner eq "slow" && [info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves {*}$footprint -verbose
+}
+repair_timing -hold -hold_margin $margin -hold_beyond 0 -hold_missed_only -skip_cell_moves {*}$footprint -verbose
 detailed_placement
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -100,6 +100,9 @@ set north_row_east [expr {$x + $coef_width}]
 # on the west for the read data of u_hist2, whose pins face south.
 set filter_channel 150.0
 set route_channel 100.0
+if {[info exists ::env(ROUTE_CHANNEL)] && $::env(ROUTE_CHANNEL) ne ""} {
+  set route_channel $::env(ROUTE_CHANNEL)
+}
 set second_top [expr {$core_y1 - $hist_height - $filter_channel}]
 set second_east [grid_x [expr {$core_x0 + $route_channel + $hist_width}] up]
 place_pair u_hist1 u_hist2 $second_top $second_east

@@ -290,6 +290,39 @@ scaled by 1.12 at the slow corner and 0.88 at the fast one. Any negative setup o
 fails. ``make revb-timing`` is the revision B part of it. The check was seen to fail in run 011
 on a layout whose hold ECO had run with both corners in one session (-0.003 ns at ``scan_in[0]``).
 
+Timing of ``scan_en``
+---------------------
+
+``make scan-en-timing`` times ``scan_en`` and ``test_mode`` into all three clock domains of both
+compact revisions, with release 2.0's flow constraints (constraints/fmd_flow_compact.sdc, see
+:doc:`plan`, Release 2.0: compact outline, Timing of scan_en). The sign-off's modes hold both
+ports by case analysis, so the sign-off does not time them. ``flow/report_scan_en.tcl`` reads
+each final database at the slow and the fast corner, one corner a session, with the same
+parasitics as the routed timing check and propagated clocks. It stops on a database without a
+clock tree. The endpoints are the test inputs of the clock gates and the scan enables of the scan
+flops, and the script stops if it finds none of either. For each port, clock and check (setup
+and hold) it reports the worst path to a gate test input, to a scan enable and to any endpoint.
+
+``scripts/check_scan_en_timing.py`` prints the worst slacks by revision, corner, clock and check,
+and fails on any of these.
+
+* A negative slack.
+* A clock domain in which no setup path, or no hold path, from ``scan_en`` to a gate test input
+  or a scan enable is timed.
+* A report that is missing, was timed with other constraints or at another corner, lacks the
+  count of endpoints, ends early, lacks a section or has one twice, or holds a line the script
+  does not parse.
+* A path that does not start at its port, is of the other check, is captured by another clock,
+  or ends at a pin of another kind than its section asks for.
+
+``make scan-en-timing-test`` times revision A with the flow constraints of release 1.x
+(constraints/fmd_flow.sdc) at both corners. The check must fail there on the untimed hold from
+``scan_en`` into ``clk_fe`` and ``clk_reg`` at each corner, and must still find setup in every
+domain and hold in ``clk_core``. The test then writes six broken copies of the slow report (a
+section removed, the last line removed, a stray line, a slack line removed, a slack set to
+-0.123 ns, and the other corner in the header) and passes only if each copy is refused for the
+reason expected. The slacks of the release layouts are those of run 051.
+
 Static IR drop
 --------------
 

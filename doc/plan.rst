@@ -1020,3 +1020,315 @@ the equivalence reference of ``make v12-ref`` as its synthesis (Proof and tests 
 frozen table against that revision's 1.1 layout, which keeps the clock tree, placement, ports,
 pins and outline. Until both end ``SIGNOFF PASS``,
 :doc:`integration` keeps the output hold among its known deviations.
+
+Release 2.0: compact outline
+----------------------------
+
+Release 2.0 is fmd in a smaller outline. Function, clocks, modes, corners, port budgets, power and
+throughput are those of release 1.2, and the die is a 3:2 outline of at most 3,000,000 um2, 18%
+under the 3,667,000 um2 of release 1.x. The sign-off's limits (signoff/fmd_compact.limits.toml)
+differ from signoff/fmd.limits.toml in that goal alone. Both revisions are built in build/compact
+by the flow of release 1.x with the settings of flow/compact.mk, revision B by its ECO on revision
+A's compact layout, and they are signed off by signoff/fmd_compact.toml and
+signoff/fmd_compact_revb.toml. ``make compact-TARGET`` makes a target of the flow there, so
+``make compact-clocks``, ``make compact-ir`` and ``make compact-decap`` are the clock, IR drop and
+decoupling checks of release 1.x on the compact layout. The release run is run 051, with the
+settings of flow/compact.mk at commit 63c863b. The outline, macro positions and region boxes below
+are taken from its logs, and seven trials came before it (runs/044 to runs/050).
+
+The RTL is that of release 1.2, with no further change. The change of 1.2 stays a patch
+(eco/rtl-v12.patch) that ``make rtl-v12`` applies to a copy in build/rtl-v12. It is not folded
+into rtl/, so that rtl/ still builds release 1.1, whose layouts the 1.2 ECO refers to by cell and
+net name. The 1.2 sign-off and release 2.0 read the same patched files through design_v12.json.
+
+Outline
+~~~~~~~
+
+A 3:2 die of 3,000,000 um2 is 2,121.3 by 1,414.2 um. With the margins of release 1.x (10.08 um
+or 21 sites at the sides, 11.34 um or 3 rows at top and bottom) the core takes 368 rows of 3.78 um
+and 4,378 sites of 0.48 um, which is 2,101.44 by 1,391.04 um. The die is then 2,121.60 by
+1,413.72 um = 2,999,348 um2, and one more row or column would take it over the goal. Synthesis of
+the 1.2 RTL gives 46,316 cells with 792,990.8 um2 of standard cells, and the 15 SRAMs cover
+1,047,212.6 um2.
+
+.. table:: Outline with the 1.2 netlist (release 2.0 from run 051)
+
+   ======================================  ======================  ======================
+   Figure                                  Release 1.x             Release 2.0
+   ======================================  ======================  ======================
+   Core                                    2,317.44 x 1,546.02 um  2,101.44 x 1,391.04 um
+   Core area                               3,582,809 um2           2,923,187 um2
+   Die                                     2,337.60 x 1,568.70 um  2,121.60 x 1,413.72 um
+   Die area                                3,666,993 um2           2,999,348 um2
+   Cells and macros over the core          51.36%                  62.95%
+   Core area that the macros leave free    2,535,596 um2           1,875,974 um2
+   Cell density in that area               31.3%                   42.3%
+   ======================================  ======================  ======================
+
+The utilization is (792,990.8 + 1,047,212.6) / 2,923,187 = 62.95%. flow/compact.mk fixes the core
+and takes 63% as the starting utilization, which ``make compact-check-floorplan`` holds as a
+ceiling, as it holds 53% for release 1.x. The density in the free area, 792,990.8 /
+(2,923,187 - 1,047,212.6) = 42.3% against 31.3%, is what the channels below must cope with.
+
+Macros
+~~~~~~
+
+The tower of release 1.x stacks ``u_dec0`` and the pairs ``u_dec1``/``u_dec2``,
+``u_loop1``/``u_loop0``, ``u_bin0``/``u_bin1`` and ``u_xform0``/``u_xform1``. With each pair's
+3.2 um gap and a row of 3.78 um for snapping, that is 118.78 + 2 x 118.78 + 2 x 64.36 + 2 x 136.97
++ 2 x 64.36 + 4 x 6.98 = 915.64 um of macros. In a core 1,391.04 um tall, with 130 um kept below
+the tower for the pins of its lowest macro, the four channels would get (1,391.04 - 915.64 - 130) /
+4 = 86.4 um each, where release 1.x needed at least 120 um (Channel widths below).
+
+flow/macros.tcl therefore takes the lowest pair out of the tower wherever the channels would come
+under 120 um. ``u_xform0`` (MX) over ``u_xform1`` (R0) stand as a south pair west of the tower's
+foot, a channel's width west of the tower and 132.3 um above the core's foot. The tower keeps
+779.94 um of macros, which leaves (1,391.04 - 779.94 - 130) / 3 = 160.4 um a channel, and the
+script caps a channel at 160 um. The other rules of the Floorplan section stand: R0 or MX only,
+3.2 um between neighbouring macros, the tower's west edge on the router's 7.2 um tiles (here
+1,303.2 um), a corridor east of the tower (23.8 um) and the signal layers blocked in the 8 slots
+between SRAMs. The second row leaves a route channel of 150 um at the core's west edge
+(``ROUTE_CHANNEL``), where release 1.x leaves 100 um, and ``u_coef2`` ends 200 um west of the
+tower.
+
+.. table:: Macro positions in run 051, lower-left corners (R0 faces its pins south, MX north)
+
+   ===========  ============  ===========  =========  =========
+   Place        Instance      Orientation  x (um)     y (um)
+   ===========  ============  ===========  =========  =========
+   North row    ``u_hist0``   R0           10.08      1,262.52
+   \            ``u_coef0``   R0           716.16     1,281.42
+   \            ``u_coef1``   R0           956.16     1,281.42
+   Second row   ``u_hist1``   MX           159.84     979.02
+   \            ``u_hist2``   R0           159.84     835.38
+   \            ``u_coef2``   MX           866.40     994.14
+   Tower        ``u_dec0``    R0           1,303.20   1,281.42
+   \            ``u_dec1``    MX           1,303.20   1,001.70
+   \            ``u_dec2``    R0           1,303.20   876.96
+   \            ``u_loop1``   MX           1,303.20   650.16
+   \            ``u_loop0``   R0           1,303.20   582.12
+   \            ``u_bin0``    MX           1,384.80   287.28
+   \            ``u_bin1``    R0           1,384.80   143.64
+   South pair   ``u_xform0``  MX           358.08     211.68
+   \            ``u_xform1``  R0           358.08     143.64
+   ===========  ============  ===========  =========  =========
+
+On rows, the tower channels are 160.9, 162.4 and 157.9 um from the top, 132.3 um stay below the
+tower, the south pair ends 160.6 um west of it and the north row 110.2 um short of it.
+
+The arrangement still follows the data. Samples enter on the west edge into the sample FIFO and
+the commutator. The polyphase lanes sit in the filter channel under the north row, where they read
+``u_hist0`` from above and ``u_hist1`` from below, and the samples, the write controls and
+``u_hist2``'s read data pass through the route channel on the west. The transform lies round the
+south pair, and its bins cross one channel east into the bin buffer at the tower's foot, as they
+crossed one channel up the tower in release 1.x. Above the bin buffer ``u_loop0`` faces south
+towards the discriminator and ``u_loop1`` north towards the stereo decoder, whose memories and the
+RDS decoder's stand at the top of the tower. The two loops have regions between the south pair and
+the second row (Loop regions below). The output FIFO sits at the west mouth of the top channel,
+and the output leaves through the north edge.
+
+Channel widths
+~~~~~~~~~~~~~~
+
+A tower channel is as wide as the wires of the pins that face into it. The wrappers tie each
+macro's bit masks and delay pins through a tie cell at the pin, and port B of a two-port macro
+only reads, so its write pins are tied too. Every other signal pin takes a wire out of the
+channel's west mouth. The counts are from the kit's LEF views.
+
+.. table:: Signal pins of the SRAMs
+
+   ===============================  ======================  ======  =====  =====
+   Macro                            Instances               Signal  Tied   Wired
+   ===============================  ======================  ======  =====  =====
+   RM_IHPSG13_2P_256x32_c2_bm_bist  ``u_hist0..2``,         372     163    209
+                                    ``u_bin0..1``
+   RM_IHPSG13_1P_256x16_c2_bm_bist  ``u_coef0..2``          106     33     73
+   RM_IHPSG13_1P_64x64_c2_bm_bist   ``u_xform0..1``,        342     129    213
+                                    ``u_loop0..1``
+   RM_IHPSG13_1P_256x64_c2_bm_bist  ``u_dec0..2``           346     129    217
+   ===============================  ======================  ======  =====  =====
+
+The top channel carries the wired pins of ``u_dec0`` and ``u_dec1`` (434), the next those of
+``u_dec2`` and ``u_loop1`` (430) and the lowest those of ``u_loop0`` and ``u_bin0`` (422). They
+leave on Metal3 and Metal5, each with a pitch of 0.42 um, which after the router's reserve of 5%
+gives 2 x 0.95 / 0.42 = 4.52 tracks per um of channel. A channel of 86.4 um then has 391 tracks,
+fewer than its pins, 100 um has 452, 125 um has 565 and 160 um has 723. Release 1.x planned 100
+um, and its global route overflowed at the west mouths, about 450 nets against about 440 tracks
+once the via stacks under the supply straps had taken their share (runs/007). It went to 125 um,
+which leaves room for the interface registers' own wires and for the wires that pass the mouth.
+
+The compact core is denser west of the tower, and the trials below brought its global route down.
+
+.. list-table:: Floorplan trials of the compact outline
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - 044
+     - tower channels of 130 um, release 1.x's cap
+     - 90 tracks over, at the west ends of the tower channels
+   * - 045
+     - channels of up to 160 um
+     - 6 tracks over with release 1.x's constraints, 512 with those of release 2.0 (the discriminator
+       region at a channel mouth), 445 with the region kept out of the mouths
+   * - 046
+     - tower channels, and strips between a macro and a core edge within 150 um, held to 35% in
+       global placement
+     - 3 tracks over, routed setup -1.391 ns
+   * - 047
+     - route channel of 150 um
+     - 27 tracks over, routed setup +0.029 ns, hold met
+
+In run 045 the channels were 47 to 56% full of cells at placement, against 30 to 37% in release
+1.x, because the placer found less free area elsewhere. From run 046 on, flow/after_macros.tcl
+puts partial placement blockages of 35% (``MACRO_CHANNEL_DENSITY``) over the three tower channels,
+the space below the tower and the strips west of ``u_hist1`` and ``u_hist2`` and south of
+``u_xform1``, seven in all. They act in global placement only. flow/repair_placed.tcl removes them
+before legalization, which would take them as full over the read registers fixed at the macros'
+pins. Run 046 then missed setup in the history banks' write paths, because a write data net went
+2,198 um round the banks for 635 um between its ends, the 100 um route channel being full. At 150
+um that channel has about 590 vertical tracks on Metal2 and Metal4 (pitch 0.48 um) instead of
+about 400, and run 047 met setup. Its 27 tracks lie mostly on Metal4 between ``u_coef2`` and the
+tower, all within the layers' 5% reserve, and the detailed route ended with no violation.
+
+Our rule is to route in detail only from a global route with no overflow. The release layout
+breaks it. It takes run 047's settings and is routed in detail with 27 tracks of global route
+overflow, because every other layout missed setup: run 046, whose global route was 3 tracks over,
+by 1.391 ns, and the three trials that removed the cause of run 047's clock skew (runs 048 to 050,
+Clock tree below) by 1.644, 1.860 and 0.025 ns.
+
+Loop regions
+~~~~~~~~~~~~
+
+The two six-cycle loops get their regions as in release 1.x (flow/regions.tcl). Each is sized for
+55% density round the centroid of its cells in the first global placement and then moved 50 um
+clear of every macro, away from each macro on its side of least overlap. In the compact core those
+moves can leave a box outside the core, on a macro or on the other region. The box then goes to
+the nearest place, on a grid of 7.56 um round its centre, that lies inside the core, 50 um clear
+of every macro, clear of the other region and clear of a band 200 um deep in front of the west
+mouth of each tower channel and of the space below the tower. The bands keep the loops' dense
+logic out of the places where the pin wires turn into the logic (run 045).
+
+.. table:: Loop regions in run 051
+
+   ======================  =========  =====  ==========  ==============================  ======
+   Region                  Registers  Cells  Area (um2)  Box (um)                        Moved
+   ======================  =========  =====  ==========  ==============================  ======
+   ``discriminator_loop``  851        6,519  83,992      709.5, 328.9 to 1,100.3, 722.0  554 um
+   ``pilot_loop``          363        2,794  38,874      436.7, 423.4 to 702.6, 691.7    431 um
+   ======================  =========  =====  ==========  ==============================  ======
+
+Both boxes lie between the south pair and the second row, the discriminator's 2.9 um west of the
+mouth bands and the pilot loop's west of the discriminator's.
+
+Pins
+~~~~
+
+flow/pins.tcl is unchanged, so the pins keep their edges. The front end is on the west edge from
+0.30 of the die height (424.1 um), the register port, scan and memory test are on the south edge,
+and ``clk_core`` is at the south-west corner (30.24 um along the south edge). Revision A's 42
+output pins stand on the north edge just west of the tower, at (gap - 20) / 42 with a cap of 4 um.
+Revision B's ECO (``move_output_pins`` in eco/revb_procs.tcl) puts them on the north half of the
+east edge, in the top tower channel, at (channel - 10) / 41 rounded down to whole Metal3 tracks
+of 0.42 um, with the same cap.
+
+.. table:: Output pin pitch
+
+   ==========  ================================  ==========================================
+   Revision    Release 1.x                       Release 2.0
+   ==========  ================================  ==========================================
+   A, north    4.0 um in a gap of 326.2 um       90.2 / 42 = 2.15 um in a gap of 110.2 um
+   B, east     2.52 um in a channel of 125.1 um  8 tracks = 3.36 um in a channel of 160.9 um
+   ==========  ================================  ==========================================
+
+In run 051, revision A's pins run from 1,205.28 to 1,293.12 um and snap to the 0.48 um Metal4
+tracks, 1.92 and 2.40 um apart in turn. In revision B, (160.9 - 10) / 41 = 3.68 um gives 8
+tracks, and the pins span 137.8 um centred in the channel, from y = 1,269.8 down to 1,132.1 um.
+The release 1.x pitch of revision B is that of runs/020.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as in release 1.x. ``clk_core`` enters at the south-west corner, and the
+farthest SRAM clock pin is still ``A_CLK`` of ``u_dec0`` at the top of the tower, 386.4 um along
+its south edge, at (1,689.6, 1,281.4) um. That is 1,659 + 1,281 = 2,940 um of Manhattan wire from
+the clock pin, against 3,311 um in release 1.x and the 3.6 mm that the Clock tree section allows
+for the tower's far end. The limits stay 3.0 ns of insertion delay and 0.6 ns of skew at the slow
+corner, with the early branch of the output registers within 2.0 ns. The tower is as wide as
+before, so revision B's output wire past it and its budget are unchanged.
+
+The clock skew of the compact layout is over the 0.6 ns limit, and this is open. In run 047 ``make
+compact-clocks`` failed with a ``clk_core`` skew of 1.038 ns. The setup repair at the global route
+had moved 14 registers of ``u_coef2`` from beside their gate copies at the macro's pins to behind
+the 119 um tall macro, leaving gated clock nets of about 700 um with 1.0 ns of slew. Three
+attempts followed, and none of them met setup.
+
+.. list-table:: Clock trials, on run 047's floorplan
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - 048
+     - no cell moves after the tree (``TREE_KEEP_PLACES`` and a setup move sequence without cell
+       moves at the global route)
+     - routed setup -1.644 ns. Hold buffers at the SRAM inputs, resized in the fast corner's hold
+       ECO, were legalized up to 370 um away.
+   * - 049
+     - the same, and resized cells keep their footprint (``ECO_KEEP_FOOTPRINT``)
+     - routed setup -1.860 ns. New hold buffers were placed far from the pins.
+   * - 050
+     - cell moves in the tree repair, none at the global route
+     - routed setup -0.025 ns, skew 1.161 ns
+
+Once no cell may move, the rows along the filter lanes have no room left for hold buffers by the
+SRAM pins. ``TREE_KEEP_PLACES`` and ``ECO_KEEP_FOOTPRINT`` stay in the flow, off in
+flow/compact.mk. The insertion delay and skew of the release are those of ``make compact-clocks``
+on run 051.
+
+Power grid and decoupling
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is that of release 1.x (flow/pdn.tcl unchanged). The TopMetal1 straps keep their width
+and 75.6 um pitch, fewer of them cross the narrower core, and each is 1,391 um long instead of
+1,546 um. The block draws the same power on 18% less core, so the current per unit area rises by
+3,582,809 / 2,923,187 = 1.23, and the static drop should rise by about that share from release
+1.x's 0.22% on VDD (run 033), far under the limit of 3% per rail.
+
+The decoupling cells fill what the standard cells leave, ahead of routing. If release 2.0 places
+about as much cell area as release 1.0.1 (1.18 mm2, run 033), the cells leave 2.92 - 1.05 - 1.18
+= 0.69 mm2 of the compact core, against 1.35 mm2 in release 1.x. Less the macros' 10 um
+keep-outs (0.15 mm2) and the corridor east of the tower (0.03 mm2), that is about 0.51 mm2
+against 1.17 mm2. Run 033 filled 1.09 mm2 of its 1.17 mm2 with 3.03 nF, and at that share the
+compact core takes about 0.48 mm2 or 1.3 nF, less than half, before more repair in the denser
+core takes some of it. The decoupling is the local charge for the current at each clock edge. It
+does not enter the static analysis, and no dynamic drop is analyzed. The drop and the decoupling
+of the release are those of ``make compact-ir`` and ``make compact-decap`` on run 051.
+
+Timing of ``scan_en``
+~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.2 the flow's constraints time ``scan_en`` and ``test_mode`` on ``clk_core`` alone.
+Into ``clk_fe`` and ``clk_reg`` they bound setup only and leave hold unchecked (Release 1.2,
+Timing). Release 2.0's constraints (constraints/fmd_flow_compact.sdc) set ``::fmd_scan_en_timed``
+and read constraints/fmd_flow.sdc, which then gives both ports an input delay on each of the three
+clocks, with the budget of that domain's scan inputs, and leaves out the bound into ``clk_fe``. A
+path launched on one clock through these ports and captured on another is false. A change at the
+port is thus timed once, against the clock of its endpoint, and setup and hold are checked at
+every gate test input and scan enable in all three domains.
+
+.. table:: Input delay of ``scan_en`` and ``test_mode`` in release 2.0's flow constraints
+
+   ============  ===========  =======  =======  ====================================================
+   Clock         Period       Maximum  Minimum  Endpoints
+   ============  ===========  =======  =======  ====================================================
+   ``clk_core``  7.30 ns      2.92 ns  0        gate test inputs, scan enables of chains 0 to 5
+   ``clk_fe``    19.53125 ns  7.81 ns  0        test inputs of the sample FIFO's entry gates, scan
+                                                enables of chain 6
+   ``clk_reg``   40.0 ns      16.0 ns  0        scan enables of chain 7
+   ============  ===========  =======  =======  ====================================================
+
+The sign-off's modes still hold both ports by case analysis. ``make scan-en-timing`` times both
+compact revisions with these constraints (:doc:`checks`, Timing of scan_en), and its slacks for
+the release are those of run 051.

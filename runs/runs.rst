@@ -494,3 +494,73 @@ out). The commit is the one whose RTL was built.
      - 0 (router), 0 (decks)
      - 1.201
      - 67,144
+   * - `044 <044-compact-trial-1.rst>`_, compact trial 1, 130 um tower channels
+     - 59ceef0 with eco/rtl-v12.patch
+     - global route
+     - -0.61 (tree)
+     - not recorded
+     - not recorded
+     - 90 tracks
+     - not routed
+     - not counted
+     - 46,316 synthesized
+   * - `045 <045-compact-trial-2.rst>`_, compact trial 2, 160 um channels
+     - 59ceef0 with eco/rtl-v12.patch
+     - global route, three variants
+     - not recorded
+     - not recorded
+     - not recorded
+     - 6, 512, 445 tracks
+     - not routed
+     - not counted
+     - not counted
+   * - `046 <046-compact-trial-3.rst>`_, compact trial 3, channels held to 35%
+     - 59ceef0 with eco/rtl-v12.patch
+     - GDS
+     - -1.391
+     - -14.635
+     - +0.166
+     - 3 tracks
+     - 0 (router)
+     - not counted
+     - not counted
+   * - `047 <047-compact-trial-4.rst>`_, compact trial 4, 150 um route channel
+     - 59ceef0 with eco/rtl-v12.patch
+     - GDS
+     - +0.029
+     - 0
+     - +0.010 (fast)
+     - 27 tracks
+     - 0 (router)
+     - not counted
+     - not counted
+   * - `048 <048-compact-keep-places.rst>`_, no cell moves after the tree
+     - 59ceef0 with eco/rtl-v12.patch
+     - GDS
+     - -1.644
+     - -4.709
+     - +0.049
+     - 19 tracks
+     - 0 (router)
+     - not counted
+     - not counted
+   * - `049 <049-compact-keep-footprint.rst>`_, no cell moves, footprints kept
+     - 59ceef0 with eco/rtl-v12.patch
+     - GDS
+     - -1.860
+     - -6.242
+     - -0.034
+     - 19 tracks
+     - 0 (router)
+     - not counted
+     - not counted
+   * - `050 <050-compact-moves-at-tree.rst>`_, cell moves in the tree repair only
+     - 59ceef0 with eco/rtl-v12.patch
+     - GDS
+     - -0.025
+     - -0.034
+     - +0.020 (fast)
+     - 27 tracks
+     - 0 (router)
+     - not counted
+     - not counted

@@ -558,3 +558,131 @@ in the output hold from E2 on. They also include the first cycle after each rese
 where the unit gates miss the edge that ends it and a pending register access is still served,
 and memory test exit and restart with ``RUN`` cleared at X4. The polarities of the three select
 gates, the three moved pins and the ten nets routed again agree with each other.
+
+Release 2.0 review
+------------------
+
+This review read the interface specification and the plan's Release 2.0 section, with the kit's
+SRAM LEF views and standard-cell Liberty files for sizes, pin positions and delays. It worked six
+cases through the compact outline: the macros and channels against the core, the routing supply
+at the tower channels' mouths, clock insertion to the top of the tower, IR drop with less
+decoupling, revision B's output pins on the east edge and hold at the fast corner. The clock
+case, the output pins and the static part of the IR drop case gave no finding.
+
+No run was made for this review. Every figure below is arithmetic on the section's numbers or an
+estimate from the kit's data, with 0.2 fF per um of wire from the Liberty wire-load tables, and
+the last column names the target or run that would show it. In the clock case the farthest
+``clk_core`` sinks are the registers at the east end of the top channel, about 2,054 + 1,271 =
+3,325 um of wire from the clock pin, not the 2,940 um to ``A_CLK`` of ``u_dec0``. Seven
+``sg13g2_buf_16`` stages of about 500 um (0.19 to 0.21 ns each at the slow corner), a clock gate
+(0.33 to 0.38 ns) and two or three leaf levels still put the insertion at about 2.3 to 2.5 ns,
+and the near sinks can be padded to keep the skew under 0.6 ns. Revision B's pins stand 8 Metal3
+tracks (3.36 um) apart, and its output wire runs about 870 to 1,000 um from the registers at the
+top channel's west mouth. With the early branch at its 2.0 ns cap, about 0.42 ns from clock to Q
+and one or two buffer stages of 0.2 ns bring the path to about 2.8 to 2.9 ns against a budget
+of 7.30 x 0.48 - 0.219 = 3.285 ns. The static drop scales with the current density in the area
+the macros leave free, 1.35 rather than 1.23, to about 0.30% on VDD.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The 15 macros fit the core as placed. Every edge lies inside 10.08 to 2,111.52 um by 11.34
+       to 1,402.38 um, neighbours stand 3.2 to 6.67 um apart, the tower channels measure 160.9,
+       162.4 and 157.9 um and the corridor east of the tower 23.8 um. The north face of
+       ``u_xform0`` gets no such channel. Its pins face north at y = 276.04 um, and the
+       ``discriminator_loop`` box starts 56.56 um above them, which is all that the regions' 50 um
+       clearance asks. After the 10 um keep-out the strip is 46.56 um tall, or 210 tracks of Metal3
+       and Metal5. Of the macro's 213 wired pins, 109 lie under the box (x = 708.9 to 1,099.7 um).
+       If each has its wrapper register at the pin (scan flops of about 69 um2), the 107 registers
+       there fill 40% of the strip before any other cell. The whole face would need 47.1 um of
+       tracks for its pins alone, the case of release 1.x's 100 um channels. The mouth bands
+       protect only the tower channels and the space below the tower, and one of the three tracks
+       still over in runs/046 lies at the north-east corner of ``u_xform0``.
+     - medium
+     - flow/regions.tcl holds each loop box out of a band in front of every macro face that carries
+       pins, as deep as the 120 um that the plan asks of a tower channel. Here a box of about 394
+       by 385 um from (708.9, 396.0) to (1,103.2, 781.0) keeps 55% density, stands 120 um over
+       ``u_xform0`` and 54 um under ``u_hist2``, and stays clear of the pilot loop's box and of the
+       mouth bands.
+     - In part by run 051, whose global and detailed route show that corner. Not covered: no check
+       measures the space between a loop box and a pin face outside the tower, so a later move of a
+       box goes unseen until routing.
+   * - C2
+     - The outline table gives 62.95% of cells and macros over the core, and ``make
+       compact-check-floorplan`` holds 63% as a ceiling. That leaves 1,400 um2, about 20 scan
+       flops, against 58,700 um2 under release 1.x's 53%. Any change to the synthesized netlist
+       larger than that stops the compact flow at the floorplan, although the limits that matter in
+       this core are the cell densities in the free area and in the channels.
+     - low
+     - Set the compact ceiling with a stated margin, for example 64%, which leaves 30,600 um2 and
+       43.9% cell density in the free area, and say in the plan what the ceiling protects.
+     - ``make compact-check-floorplan``, which fails as soon as the netlist grows past the ceiling.
+   * - C3
+     - Mouths of the tower channels. At 4.52 tracks per um the top channel (160.9 um) has 728
+       tracks, the middle one (162.4 um) 735 and the lowest (157.9 um) 714, about 20 fewer each
+       under the via stacks if they take the share that run 007 found. The wired pins take 434, 430
+       and 422, and revision B adds its 42 output nets to the top channel (476). That leaves 230 to
+       290 tracks, twice the spare of release 1.x's 125 um channels, as long as the channels stay
+       as sparse as in runs/046. Each channel already holds the wrapper registers at its pins and
+       their tie cells, up to 416 to 430 scan flops of about 69 um2 and 258 to 292 tie cells of 7.3
+       um2, which is about 31,000 um2 or 28% of the 110,000 um2 that the keep-outs leave (784.48 x
+       140.9 um in the top channel). The 35% limit leaves about 7 points for everything else and
+       acts in global placement only. Clock tree synthesis, repair and hold buffering run after
+       flow/repair_placed.tcl has removed it, and nothing keeps their cells out of the channels,
+       while trial 2 showed 445 to 512 tracks over at 47 to 56%. The global route of runs/046 (3
+       tracks over) was taken before those steps.
+     - medium
+     - Cut each channel's partial blockage back to the rows between the register rows (10 um
+       keep-out and about five rows, 29 um, from each macro face), so that legalization never sees
+       it over a fixed register and it can stay through clock tree synthesis and repair. Report
+       each of the seven areas' cell density after repair and fail above a stated limit, for
+       example 40%.
+     - Run 048, whose global and detailed route show the mouths with every cell placed. Not
+       covered: no target reports the channels' cell density after clock tree synthesis or repair.
+   * - C4
+     - Decoupling in the compact core. At the 65.0 mW limit the block draws 54.2 mA at 1.2 V, or
+       0.40 nC per 7.30 ns cycle, a switched capacitance of about 0.33 nF. The section's estimate
+       of 1.3 nF of decoupling is 3.9 times that, against 9.2 times (3.03 nF) in run 033, and the
+       free area caps it at 0.51 mm2 x 2.78 nF/mm2 = 1.42 nF. If a third of a cycle's charge is
+       drawn in the few hundred picoseconds after the edge and comes from the decoupling, the droop
+       is about 0.13 / 1.3 = 0.10 V (8.4%) against 0.043 V (3.6%) in release 1.x, before the idle
+       logic's own capacitance is counted. The section states that no dynamic drop is analyzed, and
+       the 3% limit of the sign-off applies to the static drop only.
+     - medium
+     - Add a dynamic drop analysis of the compact layout at the 65 mW activity with a stated limit,
+       or at least give ``make compact-decap`` a floor in nF overall and per area at the loop
+       regions and the tower channels. If the floor cannot be met in 0.51 mm2, release 2.0 needs
+       another source of decoupling or a larger outline. The static estimate should scale by the
+       free area (1.35, about 0.30%).
+     - ``make compact-ir`` (static drop) and ``make compact-decap`` (amount of decoupling), both on
+       run 051. Not covered: the dynamic drop, which no target analyzes and which the sign-off's
+       static limit does not see.
+   * - C5
+     - Hold at the fast corner with shorter wires. Nets in the free area shorten by about 14% (the
+       square root of 31.3 / 42.3) and the longest clock path by 11% (3,311 to 2,940 um). At the
+       fast corner a scan flop takes about 0.16 to 0.19 ns from clock to Q and has a hold time of
+       about -0.10 ns at D, SI and SE, so a chain hop keeps about 0.26 ns before skew and loses
+       only a few picoseconds when its wire shortens. The SRAM inputs keep their registers at the
+       pins. Port inputs timed with a minimum delay of 0, as the section gives for ``scan_en``,
+       need about the fast insertion as data delay. That is roughly 1.2 ns (0.53 of the 2.3 ns
+       estimated at the slow corner, from the ratio of ``sg13g2_buf_16`` delays), or three to four
+       ``sg13g2_dlygate4sd3_1`` cells of 0.29 ns a bit, and it shrinks with the tree. The losses
+       are thus small, but the section gives no hold margin to set them against. The sign-off's
+       limits carry an uncertainty for setup only, ``make scan-en-timing`` fails only on negative
+       slack from the flow's own parasitics, and the sign-off's modes hold ``scan_en`` by case
+       analysis.
+     - low
+     - State the hold margin that the flow repairs to at the fast corner, let ``make
+       scan-en-timing`` fail below that margin rather than below zero, and give the worst hold
+       slack of each group (port inputs, SRAM inputs, chain hops and ``scan_en``) on run 051 beside
+       release 1.x's.
+     - The sign-off of both compact revisions (hold at the slow and fast corners in func and shift)
+       and ``make scan-en-timing``, both on run 051. Not covered: hold of ``scan_en`` on the
+       sign-off's extraction, and any margin above zero.

@@ -28,9 +28,27 @@ global placement, the route channel west of the history banks is 150 um, and set
 once more on the routed wires. The flow constraints now time setup and hold of `scan_en` and
 `test_mode` in all three clock domains (`make scan-en-timing`).
 
-STATUS_20
+Release 2.0 is built and checked by run 051, `make signoff SIGNOFF_FLAGS=--release` in a clean
+checkout of 63c863b with the lock beside it (runs/051-release-2.0.rst). Its layout repeats run
+047's. Every own check of `make signoff` passed except `make compact-clocks`, whose skew is over
+its limit (open, below). The sign-off verdicts of both revisions are in the run record.
 
-TABLE_20
+| Target (specification) | Limit | Revision A | Revision B | Where |
+|---|---|---|---|---|
+| Die area, 3:2 | <= 3,000,000 um2 | 2,999,348 um2 (2,121.60 x 1,413.72 um) | same | sign-off goals |
+| Utilization, cells and macros over the core | | 62.95% at the floorplan (51.4% in 1.x) | same | flow/floorplan.tcl |
+| Setup, slow corner, func / shift / revb constraints, flow's extraction | slack >= 0 | +0.029 / +1.736 ns | +0.029 ns (revb) | make compact-routed-timing |
+| Hold, slow / fast corner | slack >= 0 | +0.164 / +0.010 ns | same | make compact-routed-timing |
+| `scan_en` and `test_mode` into `clk_core`, `clk_fe`, `clk_reg`: setup, slow | slack >= 0 | +0.318, +6.651, +19.170 ns | same | make scan-en-timing |
+| The same: hold, fast | slack >= 0 | +0.067, +0.437, +0.369 ns | same | make scan-en-timing |
+| Clock insertion delay, slow corner | <= 3.0 ns | 2.790 ns | same tree | make compact-clocks |
+| Clock skew, slow corner | <= 0.6 ns | 1.038 ns, over | same tree | make compact-clocks (open) |
+| Output interface registers' insertion | <= 2.0 ns | 1.779 ns | same tree | make compact-clocks |
+| Static IR drop per rail, own analysis at activity 0.2 | <= 3% | 0.30% | | make compact-ir |
+| Cells disturbed by revision B's ECO, against A | <= 1,500 | | 42 added, clock tree unchanged | make compact-revb-check |
+| Port budgets of revision B | output and front end 52%, `out_ready` 50% | | applied | make compact-revb-budgets |
+| Scan chains shift, capture cycle | all chains, no failure | 8 of 8, capture passed | same | make compact-scan-shift, compact-scan-capture |
+| Final netlist equal to the 1.2 RTL | proved | proved | proved | make compact-equiv-final, compact-equiv-revb |
 
 ## Release 1.2
 
@@ -71,13 +89,13 @@ Open:
 - The sign-off's sdc check cannot bind revision B's port budgets: it passes revision A's
   constraints under revision B's configuration too, so `make revb-budgets` (`make
   compact-revb-budgets` on release 2.0) holds the timer's port delays of revision B to them, and
-  is seen to fail on revision A's constraints (tb/pending, a `tool:` row). REVB_RETRY
+  is seen to fail on revision A's constraints (tb/pending, a `tool:` row).
 - The first size estimate of 31,000 cells is not reachable at any TAPS. The plan's corrected
   estimate by unit is 68,065 cells as placed (doc/plan.rst, Planned size).
 - The slow and fast SPEF of the views are the nominal extraction with capacitance scaled by 1.12
   and 0.88, because the kit's calibrated extraction rules have one corner, as the sign-off does
   (doc/integration.rst).
-- CI aims at 20 minutes and is not shown to meet it. CI_LINE Within the sign-off's function
+- CI aims at 20 minutes and is not shown to meet it. Within the sign-off's function
   checks, which start first and run beside the other steps, the mutants check's rds runs set the
   time; the committed RDS case is already the shortest that still catches mutants 0, 5 and 102.
 - Review findings not acted on (doc/design_review.rst): no check holds a loop region clear of a

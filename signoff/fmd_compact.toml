@@ -1,5 +1,5 @@
 # fmd release 2.0, revision A: the 1.2 RTL in the compact outline
-include = ["signoff/fmd_compact.limits.toml", "signoff/fmd_coverage.toml", "signoff/fmd_power.toml"]
+include = ["signoff/fmd_compact.limits.toml", "signoff/fmd_coverage.toml", "signoff/fmd_compact_power.toml"]
 name = "fmd_compact"
 design = "design_v12.json"
 patience = 3

@@ -1,6 +1,6 @@
 # fmd release 2.0, revision B: the output interface on the north half of the east edge,
 # an ECO on revision A's final compact layout
-include = ["signoff/fmd_revb_ports.toml", "signoff/fmd_compact.limits.toml", "signoff/fmd_coverage.toml", "signoff/fmd_power.toml"]
+include = ["signoff/fmd_revb_ports.toml", "signoff/fmd_compact.limits.toml", "signoff/fmd_coverage.toml", "signoff/fmd_compact_power.toml"]
 name = "fmd_compact_revb"
 design = "design_v12.json"
 patience = 3

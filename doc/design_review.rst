@@ -686,3 +686,12 @@ the macros leave free, 1.35 rather than 1.23, to about 0.30% on VDD.
      - The sign-off of both compact revisions (hold at the slow and fast corners in func and shift)
        and ``make scan-en-timing``, both on run 051. Not covered: hold of ``scan_en`` on the
        sign-off's extraction, and any margin above zero.
+
+Of these, C2 needs no change, since the floorplan check allows 0.5 points over the starting
+utilization, so the ceiling is 63.5% against 62.95%. C1, C3 and C4 were not acted on in release
+2.0: no check keeps a loop region clear of a pin face outside the tower, none reports channel
+density after the repairs, and no dynamic drop is analyzed. Run 051's sign-off found slew misses
+where the rows beside the filter lanes and behind ``u_coef2`` are full after the repairs, which
+is C3's concern seen from the other side (README, What is closed and what is open). C5's figures
+are run 051's ``make scan-en-timing``: hold +0.067 ns on ``clk_core``, +0.437 ns on ``clk_fe`` and
++0.369 ns on ``clk_reg`` at the fast corner.

@@ -31,7 +31,16 @@ once more on the routed wires. The flow constraints now time setup and hold of `
 Release 2.0 is built and checked by run 051, `make signoff SIGNOFF_FLAGS=--release` in a clean
 checkout of 63c863b with the lock beside it (runs/051-release-2.0.rst). Its layout repeats run
 047's. Every own check of `make signoff` passed except `make compact-clocks`, whose skew is over
-its limit (open, below). The sign-off verdicts of both revisions are in the run record.
+its limit (open, below). Release 2.0 is not signed off. Revision A's sign-off failed
+on two checks and stopped on a third: electrical (slew up to 2.048 ns at 35 SRAM inputs of
+`u_hist1`, against 0.595, where the hold ECO's buffers stand far from the pins), clocks (675 ps of
+clock slew at 18 register clock pins of `u_coef2`, against 150, on the moved registers' long gated
+clock nets) and ir, which named release 1.x's feed points, outside the compact die (the compact
+ones are now in signoff/fmd_compact_power.toml). Lock, design, size, placement, structure,
+grid, antenna, equiv, crossings, parasitics, corners, slack (39 of 39), bench, lvs, constrained,
+exceptions, sdc, drc, routing, coverage, macros, power and rtl passed. The session's time ran out
+before A's mutants and gate-level checks and revision B's sign-off ended, so the run was stopped
+and runs/signoff.csv holds no 2.0 figures.
 
 | Target (specification) | Limit | Revision A | Revision B | Where |
 |---|---|---|---|---|
@@ -48,7 +57,9 @@ its limit (open, below). The sign-off verdicts of both revisions are in the run 
 | Cells disturbed by revision B's ECO, against A | <= 1,500 | | 42 added, clock tree unchanged | make compact-revb-check |
 | Port budgets of revision B | output and front end 52%, `out_ready` 50% | | applied | make compact-revb-budgets |
 | Scan chains shift, capture cycle | all chains, no failure | 8 of 8, capture passed | same | make compact-scan-shift, compact-scan-capture |
-| Final netlist equal to the 1.2 RTL | proved | proved | proved | make compact-equiv-final, compact-equiv-revb |
+| Final netlist equal to the 1.2 RTL | proved | proved | proved | make compact-equiv-final, compact-equiv-revb; sign-off equiv, rtl |
+| DRC, LVS | clean | 0 markers, clean | not run | sign-off drc, lvs, routing |
+| Slew and capacitance | library and sign-off limits | 35 SRAM inputs and 1 output over, 18 clock pins over | not run | sign-off electrical, clocks (open) |
 
 ## Release 1.2
 
@@ -76,6 +87,10 @@ each compact final netlist with the 1.2 RTL, and the project's own checks.
 
 Open:
 
+- The slew misses of the compact layout in the sign-off's electrical and clocks checks (above),
+  listed in tb/pending. Both come from full rows beside the filter lanes and behind `u_coef2`,
+  where the repairs after the tree place cells far from their pins. No slew repair runs on the
+  routed wires yet.
 - Clock skew of the compact layout: `make compact-clocks` gives 1.038 ns against 0.6 (insertion
   2.790 ns against 3.0). Fourteen registers of `u_coef2` are 0.5 to 0.7 ns late, because the setup
   repair at the global route moved them from beside their gate copies at the macro's pins to
@@ -95,7 +110,8 @@ Open:
 - The slow and fast SPEF of the views are the nominal extraction with capacitance scaled by 1.12
   and 0.88, because the kit's calibrated extraction rules have one corner, as the sign-off does
   (doc/integration.rst).
-- CI aims at 20 minutes and is not shown to meet it. Within the sign-off's function
+- CI aims at 20 minutes and is not shown to meet it. A dry run of 63c863b beside run 051 ended 24
+  passed, 0 failed in 3,933 s, on a machine shared with the release run. Within the sign-off's function
   checks, which start first and run beside the other steps, the mutants check's rds runs set the
   time; the committed RDS case is already the shortest that still catches mutants 0, 5 and 102.
 - Review findings not acted on (doc/design_review.rst): no check holds a loop region clear of a

@@ -564,3 +564,13 @@ out). The commit is the one whose RTL was built.
      - 0 (router)
      - not counted
      - not counted
+   * - `051 <051-release-2.0.rst>`_, release 2.0: compact outline, release run (stopped before its end)
+     - 59ceef0 with eco/rtl-v12.patch (flow 63c863b)
+     - GDS of both revisions; revision A's sign-off FAIL on electrical and clocks, ir stopped
+     - +0.029
+     - 0
+     - +0.010 (fast)
+     - 27 tracks
+     - 0 (router), 0 (decks)
+     - not counted
+     - not counted

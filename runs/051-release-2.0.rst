@@ -5,8 +5,9 @@ Run 051 is ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of 63c86
 HOME and the project's lock beside it, on 2026-12-22. It built release 2.0 from synthesis of the
 1.2 RTL with the settings of flow/compact.mk (run 047's), revision B by its ECO, the views of
 both revisions, then ran the own checks beside revision A's sign-off. The session's time ran out
-before the run ended, so it was stopped after revision A's sign-off had reported the checks below
-and before revision B's sign-off began; what did not run is listed at the end.
+before the run ended, so it was stopped at 21:17 (UTC), after revision A's sign-off had reported
+the checks below but its gate-level check, and while revision B's was in its first checks. What
+did not run is listed at the end.
 
 Layout
 ------
@@ -65,10 +66,16 @@ Sign-off of revision A
    PASS  drc (3 of 3), routing (6 of 6), coverage (31 of 31), macros (19 of 19), power (5 of 5)
    ERROR ir           0 of 2 items passed
            error drop/VDD: power.sources: ['TopMetal1', 65.88, 1537.5] lies on no wire of VDD
+   PASS  rtl (7 of 7), mutants (2 of 2)
 
 The IR check stopped because the configuration still named release 1.x's feed points, which lie
 outside the compact die. signoff/fmd_compact_power.toml now holds the compact outline's, made by
-scripts/power_sources.py from this run's DEF, after 63c863b.
+scripts/power_sources.py from this run's DEF, after 63c863b. With it, ``signoff run
+signoff/fmd_compact.toml --only ir`` on this run's revision A passed, 2 of 2 items, with VDD fed
+at 280 points and VSS at 252.
+
+Revision B's sign-off had passed lock, design, size, structure, antenna, equiv, crossings, frozen
+(5 of 5, against revision A's compact layout), lvs, placement and grid when the run was stopped.
 
 Both slew failures come from the compact layout's full rows along the filter lanes and behind
 ``u_coef2``. The hold ECO's buffers at ``u_hist1``'s inputs stand far from the pins and drive long
@@ -105,9 +112,10 @@ shared with this run.
 Not run
 -------
 
-Revision B's sign-off, and revision A's mutants and gate-level checks, which were still running
-when the run was stopped, so no release verdict exists for either revision and runs/signoff.csv
-holds no 2.0 figures. No dynamic IR drop analysis. No timed simulation of capture.
+Revision A's gate-level check and the rest of revision B's sign-off, which were running when the
+run was stopped, so no release verdict exists for either revision and runs/signoff.csv holds no
+2.0 figures. The revb-budgets ``tool:`` row was not tried again, since revision B's sdc check had
+not run. No dynamic IR drop analysis. No timed simulation of capture.
 
 .. image:: 051-final-layout.png
    :alt: Routed layout of revision A, release 2.0, run 051

@@ -38,9 +38,10 @@ clock slew at 18 register clock pins of `u_coef2`, against 150, on the moved reg
 clock nets) and ir, which named release 1.x's feed points, outside the compact die (the compact
 ones are now in signoff/fmd_compact_power.toml). Lock, design, size, placement, structure,
 grid, antenna, equiv, crossings, parasitics, corners, slack (39 of 39), bench, lvs, constrained,
-exceptions, sdc, drc, routing, coverage, macros, power and rtl passed. The session's time ran out
-before A's mutants and gate-level checks and revision B's sign-off ended, so the run was stopped
-and runs/signoff.csv holds no 2.0 figures.
+exceptions, sdc, drc, routing, coverage, macros, power, rtl and mutants passed, and ir passes
+with the compact feed points on the same layout (`--only ir`, 2 of 2). The session's time ran
+out before A's gate-level check and revision B's sign-off ended (B had passed its first eleven
+checks, frozen among them), so the run was stopped and runs/signoff.csv holds no 2.0 figures.
 
 | Target (specification) | Limit | Revision A | Revision B | Where |
 |---|---|---|---|---|

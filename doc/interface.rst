@@ -286,8 +286,9 @@ The request crosses to the core through a three-stage synchronizer and the ackno
 through a two-stage synchronizer and the ``reg_ack`` register. For a register access, ``reg_ack``
 rises at the third rising edge of ``clk_reg`` after the capture edge, and falls at the third edge
 after the edge that samples ``reg_req`` low. Each can be one edge later when a synchronizer
-resolves late. A host that samples ``reg_ack`` and answers at the next edge completes one access
-in about ten cycles of ``clk_reg`` (400 ns). A coefficient access also waits for a cycle in which
+resolves late. These figures are for ``clk_core`` at 137 MHz; a slower ``clk_core`` lengthens them.
+A host that samples ``reg_ack`` and answers at the next edge completes one access in about ten
+cycles of ``clk_reg`` (400 ns). A coefficient access also waits for a cycle in which
 the filter leaves the coefficient bank free, which adds at most one frame (2.5 us).
 
 Accesses are served in the clear sequence as at any other time. Coefficient accesses are held while
@@ -351,7 +352,8 @@ the core reset only.
      - FRAME_COUNT
      - RO
      - 0
-     - [31:0] frames completed (block_done) since the last clear sequence ended, wrapping
+     - [31:0] frames completed (block_done) since the last clear sequence ended, wrapping. 0 in
+       memory test
    * - 0x009
      - DROP_COUNT
      - RO, W clears
@@ -362,7 +364,8 @@ the core reset only.
      - RO, W clears
      - 0
      - [31:0] discriminator bursts completed. A read also copies BURST_CYCLES for the next read
-       of 0x00B. Any write clears both counters.
+       of 0x00B. Any write clears it and the cycle count, and BURST_CYCLES keeps its copy until
+       the next read of BURST_COUNT.
    * - 0x00B
      - BURST_CYCLES
      - RO
@@ -407,8 +410,9 @@ the core reset only.
 The gain reset values are the model's defaults: discriminator kp 0 and ki 8, pilot loop kp 3 and
 ki 8, pilot threshold 512, Costas gain 3 and timing gain 6.
 
-PILOT_PRESENT and RDS_SYNC are updated once per burst of the station and are cleared with
-FRAME_COUNT at the start of every clear sequence. The gain registers act at once, so a change
+PILOT_PRESENT and RDS_SYNC are updated once per burst of the station. They read 0 with
+FRAME_COUNT from edge E2 of a memory test entry and are cleared with it at the start of every
+clear sequence. The gain registers act at once, so a change
 while ``RUN`` is 1 can take effect in the middle of a burst. For a bit-exact comparison with the
 model, change them only while the datapath is stopped.
 
@@ -423,12 +427,12 @@ Station table
 Writes to STATION s go to a pending copy, and reads return the pending copy. The active copy,
 which drives the datapath and the output filter, takes station s's pending entry at the
 block_done that starts the station's group, that is at the block_done of every frame m with
-m mod 8 = floor(s/6). Outputs are the same as if the whole table were taken at every block_done,
-because a station's parameters are used only in its own group's bursts. Taking each group at its
+m mod 8 = floor(s/6). Apart from that fresh start, outputs are the same as if the whole table were
+taken at every block_done, because a station's parameters are used only in its own group's bursts. Taking each group at its
 own block_done keeps a station's entry fixed until its last audio and RDS words of the previous
 burst have left, so a change in the middle of a frame never mixes two tables in one burst.
 
-When a station's bin changes, the station is marked fresh. Its next burst starts from zero state
+When a station's active bin changes at its group's block_done, the station is marked fresh. Its next burst starts from zero state
 in the discriminator, the stereo decoder and the RDS decoder, so no state of the old channel is
 carried into the new one. A change of enable or de-emphasis alone keeps the state.
 
@@ -649,8 +653,9 @@ Entry and exit
 ~~~~~~~~~~~~~~
 
 Edge E0 is the first rising edge at which ``bist_en`` is sampled high while the block is neither in
-memory test nor in a clear sequence. If ``bist_en`` rises during a clear sequence, E0 is the edge
-at which the clear sequence ends.
+memory test nor in a clear sequence. If ``bist_en`` rises during a clear sequence and is still high
+at the edge at which the clear sequence ends, that edge is E0. A pulse that ends inside the clear
+sequence starts no entry.
 
 .. list-table::
    :header-rows: 1
@@ -694,7 +699,8 @@ last access that can be honoured is sampled at X0-1.
    * - X4+256
      - The clear sequence ends. The datapath starts from zero state if ``RUN`` has been set again.
 
-A pulse on ``bist_en`` shorter than the entry still completes the entry and then exits. A core
+A pulse on ``bist_en`` shorter than the entry still completes the entry and then exits. Exit
+begins at edge X0, the first edge from E3 on at which ``bist_en`` is sampled low. A core
 reset during memory test ends it at once: every access is dropped, BIST_EN falls at the macros at
 the second edge after the reset is asserted, with no access next to that change, and the clear
 sequence runs after release.
@@ -705,8 +711,8 @@ burst and no output word, so the register file takes no unit event after E2. An 
 running datapath made at E1 is still taken at E2, and an entry in a pause makes none.
 
 Memory test may overwrite the coefficients. The host reloads them before setting ``RUN`` again.
-The registers and the station table are kept. FRAME_COUNT, PILOT_PRESENT and RDS_SYNC restart
-from 0. After an entry in a pause, TABLE_FRAME, BURST_COUNT and BURST_CYCLES read after exit as
+The registers and the station table are kept. FRAME_COUNT, PILOT_PRESENT and RDS_SYNC read 0
+from E2 and restart from 0. After an entry in a pause, TABLE_FRAME, BURST_COUNT and BURST_CYCLES read after exit as
 they did in the pause, and both copies of the station table (pending and active) hold what they
 held in the pause. A station write that
 is still pending at the entry takes effect at the first block_done of its group after ``RUN`` is

@@ -69,9 +69,10 @@ Each sample moves τ by 6226 + δ, with δ limited to plus or minus 512, so a bi
 in a burst.
 
 The timing loop can also settle half a bit off, with the symbol boundaries in the middle of the
-windows. Then A and B have the same sign for about half the bits, while in the right place they
-almost never do. A vote counter goes up by 2 for a bit whose halves have the same sign and down
-by 1 otherwise. When it reaches 15 the timing moves by half a bit and the counter restarts at 0.
+windows. Then the sign bits of A and B are equal for about half the bits, while in the right
+place they almost never are. A vote counter goes up by 2 for a bit whose halves have equal sign
+bits (0 counts as positive) and down by 1 otherwise. When it reaches 15 the timing moves by half
+a bit and the counter restarts at 0.
 
 The data bit is the coded bit XOR the previous coded bit. It enters a 26-bit shift register, and
 the syndrome (the register's content modulo the RDS generator polynomial
@@ -314,8 +315,8 @@ first sample. G is ``costas_gain`` and T is ``timing_gain``.
    * - if w: rate correction
      - δ := clamp((n ? M : -M) >> T, -512, 511)
    * - if w: vote
-     - v := min(v + 2, 15) if A and B have the same sign, else max(v - 1, 0); at 15, τ := τ XOR
-       2^17 and v := 0
+     - v := min(v + 2, 15) if the sign bits of A and B are equal (0 counts as positive), else
+       max(v - 1, 0); at 15, τ := τ XOR 2^17 and v := 0
    * - if w: after the bit
      - A, B, M, A_Q, B_Q := 0; ``block_bits`` := (``block_bits`` << 1 | data) mod 2^26, then
        block sync

@@ -326,7 +326,8 @@ saturation is to the range of the stated width. x is the MPX sample (signed 16 b
    * - amplitude, after the last sample
      - m := saturate21(m + round(A / 2^3) - round(m / 2^8))
    * - pilot flag, after the last sample
-     - (m >> 8) > ``pilot_threshold``
+     - (m >> 8) > ``pilot_threshold``, with m signed and ``pilot_threshold`` unsigned, so a
+       negative m gives 0
    * - seed
      - 3 (θ >> 4) mod 2^16
    * - decimator sums

@@ -215,10 +215,14 @@ clocks-test: $(RESULTS)/3_place.odb
 	grep "^FAIL" $(FLOW_WORK)/clocks_test.rpt
 	@echo "clock check fails on the placed database, as it must"
 
-# routed timing of each mode at both corners; any negative slack fails
-ROUTED_TIMING = $(foreach mode,func shift revb,$(foreach corner,slow fast,$(TIMING)/routed_$(mode)_$(corner).rpt))
+# Routed timing of each mode at both corners, each revision on its own final
+# database and SPEF; any negative slack fails. Revision B is timed in its own
+# mode revb as well as func and shift.
+ROUTED_TIMING = $(foreach mode,func shift,$(foreach corner,slow fast,$(TIMING)/routed_$(mode)_$(corner).rpt))
+REVB_TIMING_DIR = $(REVB_DIR)/timing
+REVB_ROUTED_TIMING = $(foreach mode,func shift revb,$(foreach corner,slow fast,$(REVB_TIMING_DIR)/routed_$(mode)_$(corner).rpt))
 routed-timing: $(ROUTED_TIMING)
-revb-timing: $(TIMING)/routed_revb_slow.rpt $(TIMING)/routed_revb_fast.rpt
+revb-timing: $(REVB_ROUTED_TIMING)
 
 # Revision B's port budgets as the timer applies them, against its sign-off
 # configuration's entries, which the sign-off's own sdc check does not bind
@@ -226,7 +230,7 @@ revb-timing: $(TIMING)/routed_revb_slow.rpt $(TIMING)/routed_revb_fast.rpt
 # constraints, which must fail.
 BUDGET_CHECK = python3 scripts/check_port_budgets.py --config signoff/fmd_revb_ports.toml --ports 'fe_*' out_ready 'out_data*'
 .PHONY: revb-budgets revb-budgets-test
-revb-budgets: $(TIMING)/routed_revb_slow.rpt scripts/check_port_budgets.py
+revb-budgets: $(REVB_TIMING_DIR)/routed_revb_slow.rpt scripts/check_port_budgets.py
 	$(BUDGET_CHECK) --report $<
 
 revb-budgets-test: $(TIMING)/routed_func_slow.rpt scripts/check_port_budgets.py
@@ -234,13 +238,20 @@ revb-budgets-test: $(TIMING)/routed_func_slow.rpt scripts/check_port_budgets.py
 	grep "^FAIL" $(TIMING)/budgets_test.txt | head -3
 	@echo "the budget check fails on revision A's constraints, as it must"
 
-$(TIMING)/routed_%.rpt: $(RESULTS)/6_final.odb $(FINAL_SPEF) $(wildcard constraints/*.sdc) flow/report_timing.tcl flow/read_parasitics.tcl
-	mkdir -p $(TIMING)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_routed_$* \
-	  TIMING_DB=$(CURDIR)/$< TIMING_SPEF=$(CURDIR)/$(FINAL_SPEF) TIMING_SDC=constraints/fmd_$(word 1,$(subst _, ,$*)).sdc \
-	  TIMING_CORNER=$(word 2,$(subst _, ,$*)) TIMING_LIMITS=1 TIMING_REPORT=$(CURDIR)/$@ > /dev/null \
+# $(1) mode_corner, $(2) log name
+define ROUTED_TIMING_REPORT
+	mkdir -p $(@D)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=$(2) \
+	  TIMING_DB=$(CURDIR)/$(word 1,$^) TIMING_SPEF=$(CURDIR)/$(word 2,$^) TIMING_SDC=constraints/fmd_$(word 1,$(subst _, ,$(1))).sdc \
+	  TIMING_CORNER=$(word 2,$(subst _, ,$(1))) TIMING_LIMITS=1 TIMING_REPORT=$(CURDIR)/$@ > /dev/null \
 	  || { cp $@ $@.failed; head -5 $@; exit 1; }
 	head -5 $@
+endef
+
+$(TIMING)/routed_%.rpt: $(RESULTS)/6_final.odb $(FINAL_SPEF) $(wildcard constraints/*.sdc) flow/report_timing.tcl flow/read_parasitics.tcl
+	$(call ROUTED_TIMING_REPORT,$*,timing_routed_$*)
+$(REVB_TIMING_DIR)/routed_%.rpt: $(REVB_DIR)/6_final.odb $(REVB_SPEF) $(wildcard constraints/*.sdc) flow/report_timing.tcl flow/read_parasitics.tcl
+	$(call ROUTED_TIMING_REPORT,$*,timing_revb_routed_$*)
 
 # Full sign-off of release 1.2: revision A and revision B of release 1.1 as
 # make builds them, the 1.2 ECO on each, the views of both 1.2 revisions, then

@@ -283,11 +283,12 @@ the check fails there.
 Routed timing
 -------------
 
-``make routed-timing`` times the final database in the modes ``func``, ``shift`` and revision
-B's ``revb`` (``constraints/fmd_revb.sdc`` on revision A's layout), at the slow and the fast
-corner, one corner a session, with the same parasitics as the clock check and the capacitance
-scaled by 1.12 at the slow corner and 0.88 at the fast one. Any negative setup or hold slack
-fails. ``make revb-timing`` is the revision B part of it. The check was seen to fail in run 011
+``make routed-timing`` times revision A's final database in the modes ``func`` and ``shift``,
+at the slow and the fast corner, one corner a session, with the same parasitics as the clock
+check and the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one. Any
+negative setup or hold slack fails. ``make revb-timing`` times revision B's own final database
+with its own SPEF in the same way, in ``func``, ``shift`` and its own mode ``revb``
+(``constraints/fmd_revb.sdc``), and writes its reports under the revision's folder. The check was seen to fail in run 011
 on a layout whose hold ECO had run with both corners in one session (-0.003 ns at ``scan_in[0]``).
 
 Timing of ``scan_en``
@@ -338,8 +339,8 @@ while it still carried the timer's default activity through the logic.
 Revision B's port budgets
 -------------------------
 
-``make revb-budgets`` reads the routed timing report of revision B's constraints at the slow
-corner and takes the external delay of every path that starts at an input port or ends at an
+``make revb-budgets`` reads the routed timing report of revision B's layout in its mode ``revb``
+at the slow corner and takes the external delay of every path that starts at an input port or ends at an
 output port. Each delay must be at least the share of its clock's period that the matching entry
 of ``signoff/fmd_revb_ports.toml`` gives (52% for the front end and the output stream, 50% for
 ``out_ready``), and the front end, ``out_ready`` and ``out_data`` must each be judged on some

@@ -1,21 +1,38 @@
 # Release 1.2: a functional ECO on the signed 1.1 layouts
 #
 # The RTL change stands as a patch, applied here to a copy of the 1.1 RTL, so
-# that rtl/ and make's 1.1 databases stay as they were.
+# that rtl/ and make's 1.1 databases stay as they were. Release 2.0 mends
+# faults of the 1.2 RTL with a second patch, applied after the first, so that
+# build/rtl-v12 holds the RTL of release 2.0. build/rtl-1.2 holds the RTL of
+# release 1.2 as it was signed off, on which the tests of the mends must fail.
+# The 1.2 ECO below (v12, v12-a, v12-b and the checks on their layouts) builds
+# release 1.2 at commit 859182f; on the mended RTL its equivalence fails, so
+# neither make signoff nor CI runs it here.
 
 V12_RTL_DIR = build/rtl-v12
 V12_RTL_PATCH = eco/rtl-v12.patch
+V20_RTL_PATCH = eco/rtl-v20.patch
+V12_RELEASE_RTL_DIR = build/rtl-1.2
 V12_BASE_RTL = rtl/fmd_pkg.sv $(filter-out rtl/fmd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 V12_RTL = $(patsubst rtl/%,$(V12_RTL_DIR)/%,$(V12_BASE_RTL))
 
-.PHONY: rtl-v12
+.PHONY: rtl-v12 rtl-1.2
 rtl-v12: $(V12_RTL_DIR)/patched
+rtl-1.2: $(V12_RELEASE_RTL_DIR)/patched
 
-$(V12_RTL_DIR)/patched: $(V12_BASE_RTL) $(V12_RTL_PATCH)
+$(V12_RTL_DIR)/patched: $(V12_BASE_RTL) $(V12_RTL_PATCH) $(V20_RTL_PATCH)
 	rm -rf $(V12_RTL_DIR)
 	mkdir -p $(V12_RTL_DIR)
 	cp $(V12_BASE_RTL) $(V12_RTL_DIR)/
 	patch -p1 --no-backup-if-mismatch -d $(V12_RTL_DIR) < $(V12_RTL_PATCH)
+	patch -p1 --no-backup-if-mismatch -d $(V12_RTL_DIR) < $(V20_RTL_PATCH)
+	touch $@
+
+$(V12_RELEASE_RTL_DIR)/patched: $(V12_BASE_RTL) $(V12_RTL_PATCH)
+	rm -rf $(V12_RELEASE_RTL_DIR)
+	mkdir -p $(V12_RELEASE_RTL_DIR)
+	cp $(V12_BASE_RTL) $(V12_RELEASE_RTL_DIR)/
+	patch -p1 --no-backup-if-mismatch -d $(V12_RELEASE_RTL_DIR) < $(V12_RTL_PATCH)
 	touch $@
 
 $(V12_RTL): $(V12_RTL_DIR)/patched

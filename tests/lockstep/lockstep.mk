@@ -118,23 +118,26 @@ lockstep-rds: $(LOCKSTEP_BIN) $(LOCKSTEP_RDS_CASE).count.hex
 	else grep -E 'BENCH FAIL|%Error|Assertion' $$log | head -n 5; \
 	  echo "lockstep-rds: FAIL ($$seconds s, log in $$log)"; exit 1; fi
 
-# Release 1.2 against release 1.1: the patched copy of rtl/ beside rtl/ itself, renamed as the
-# reference. The copy is made by the rtl-v12 target, which eco/v12.mk defines after this file is
-# read, so its folder is used in recipes alone and the binary depends on the copy's own sources.
+# Release 1.2 against release 1.1: the patched copy of rtl/ as released in 1.2 (build/rtl-1.2,
+# without release 2.0's mends) beside rtl/ itself, renamed as the reference. The copy is made by
+# the rtl-1.2 target, which eco/v12.mk defines after this file is read, so its folder is used in
+# recipes alone and the binary depends on the copy's own sources. Release 2.0 differs from 1.1 by
+# design where this bench's traffic meets a change of RUN or a core reset, so it is not run on
+# release 2.0.
 LOCKSTEP_V12_DIR := build/lockstep-v12
 LOCKSTEP_V12_SEEDS := 1 2 3 4
 LOCKSTEP_V12_ARGS := +release=1.2 +aim_entries +extra_steps=$(LOCKSTEP_EXTRA_STEPS)
 LOCKSTEP_V12_REF_LIST := $(LOCKSTEP_V12_DIR)/ref/files.f
 LOCKSTEP_V12_BIN := $(LOCKSTEP_V12_DIR)/obj/fmd_lockstep_tb
 LOCKSTEP_V12_SOURCES := $(LOCKSTEP_RTL) eco/rtl-v12.patch
-LOCKSTEP_V12_RTL = $(patsubst rtl/%,$(V12_RTL_DIR)/%,$(LOCKSTEP_RTL))
+LOCKSTEP_V12_RTL = $(patsubst rtl/%,$(V12_RELEASE_RTL_DIR)/%,$(LOCKSTEP_RTL))
 
 $(LOCKSTEP_V12_REF_LIST): $(LOCKSTEP_RTL) tests/lockstep/reference.sh
 	tests/lockstep/reference.sh $(LOCKSTEP_V12_DIR)/ref rtl
 
 lockstep-v12-build: $(LOCKSTEP_V12_BIN)
 
-$(LOCKSTEP_V12_BIN): $(LOCKSTEP_V12_SOURCES) $(LOCKSTEP_V12_REF_LIST) $(LOCKSTEP_TB) $(LOCKSTEP_MODELS) | rtl-v12
+$(LOCKSTEP_V12_BIN): $(LOCKSTEP_V12_SOURCES) $(LOCKSTEP_V12_REF_LIST) $(LOCKSTEP_TB) $(LOCKSTEP_MODELS) | rtl-1.2
 	$(call LOCKSTEP_BUILD,$(LOCKSTEP_V12_DIR),$(LOCKSTEP_V12_RTL),$(LOCKSTEP_V12_REF_LIST))
 
 # Each seed reports the clk_core cycles in which out_data of the two releases differs while
@@ -178,9 +181,9 @@ define LOCKSTEP_V12_FAULT
 	mkdir -p $(1)/rtl
 	cp $(LOCKSTEP_V12_RTL) $(1)/rtl/
 	sed -i $(3) $(1)/rtl/$(2)
-	@if cmp -s $(V12_RTL_DIR)/$(2) $(1)/rtl/$(2); then \
-	  echo "lockstep-v12-test: the fault edit no longer matches $(V12_RTL_DIR)/$(2)"; rm -rf $(1)/rtl; exit 1; fi
-	diff $(V12_RTL_DIR)/$(2) $(1)/rtl/$(2) || true
+	@if cmp -s $(V12_RELEASE_RTL_DIR)/$(2) $(1)/rtl/$(2); then \
+	  echo "lockstep-v12-test: the fault edit no longer matches $(V12_RELEASE_RTL_DIR)/$(2)"; rm -rf $(1)/rtl; exit 1; fi
+	diff $(V12_RELEASE_RTL_DIR)/$(2) $(1)/rtl/$(2) || true
 	$(call LOCKSTEP_BUILD,$(1),$(patsubst rtl/%,$(1)/rtl/%,$(LOCKSTEP_RTL)),$(LOCKSTEP_V12_REF_LIST))
 endef
 
@@ -201,13 +204,13 @@ define LOCKSTEP_V12_FAULT_RUN
 	fi
 endef
 
-$(LOCKSTEP_V12_HOLD_DIR)/obj/fmd_lockstep_tb: $(LOCKSTEP_V12_SOURCES) $(LOCKSTEP_V12_REF_LIST) $(LOCKSTEP_TB) $(LOCKSTEP_MODELS) | rtl-v12
+$(LOCKSTEP_V12_HOLD_DIR)/obj/fmd_lockstep_tb: $(LOCKSTEP_V12_SOURCES) $(LOCKSTEP_V12_REF_LIST) $(LOCKSTEP_TB) $(LOCKSTEP_MODELS) | rtl-1.2
 	$(call LOCKSTEP_V12_FAULT,$(LOCKSTEP_V12_HOLD_DIR),fmd_out_port.sv,$(LOCKSTEP_V12_HOLD_EDIT))
 
-$(LOCKSTEP_V12_ENTRY_DIR)/obj/fmd_lockstep_tb: $(LOCKSTEP_V12_SOURCES) $(LOCKSTEP_V12_REF_LIST) $(LOCKSTEP_TB) $(LOCKSTEP_MODELS) | rtl-v12
+$(LOCKSTEP_V12_ENTRY_DIR)/obj/fmd_lockstep_tb: $(LOCKSTEP_V12_SOURCES) $(LOCKSTEP_V12_REF_LIST) $(LOCKSTEP_TB) $(LOCKSTEP_MODELS) | rtl-1.2
 	$(call LOCKSTEP_V12_FAULT,$(LOCKSTEP_V12_ENTRY_DIR),fmd_out.sv,$(LOCKSTEP_V12_ENTRY_EDIT))
 
-$(LOCKSTEP_V12_RESET_DIR)/obj/fmd_lockstep_tb: $(LOCKSTEP_V12_SOURCES) $(LOCKSTEP_V12_REF_LIST) $(LOCKSTEP_TB) $(LOCKSTEP_MODELS) | rtl-v12
+$(LOCKSTEP_V12_RESET_DIR)/obj/fmd_lockstep_tb: $(LOCKSTEP_V12_SOURCES) $(LOCKSTEP_V12_REF_LIST) $(LOCKSTEP_TB) $(LOCKSTEP_MODELS) | rtl-1.2
 	$(call LOCKSTEP_V12_FAULT,$(LOCKSTEP_V12_RESET_DIR),fmd_out_port.sv,$(LOCKSTEP_V12_RESET_EDIT))
 
 lockstep-v12-test: $(foreach fault,HOLD ENTRY RESET,$(LOCKSTEP_V12_$(fault)_DIR)/obj/fmd_lockstep_tb)

@@ -250,3 +250,8 @@ bench-extra-v12: rtl-v12
 	if [ $$status -eq 0 ]; then echo "bench-extra-v12: PASS ($$count runs of the sign-off's testbench)"; \
 	else echo "bench-extra-v12: FAIL"; fi; \
 	exit $$status
+
+# Release 2.0's mends of the 1.2 RTL: a pause with samples waiting, and the register port
+# against resets, each with a test that must fail on the 1.2 RTL as released
+include tests/extra/pause_run.mk
+include tests/extra/regs_reset.mk

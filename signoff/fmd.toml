@@ -65,14 +65,14 @@ reason = "held with the request until the acknowledge; the core takes them after
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.core_rdata"]
-reason = "held by the core until the request drops; the register side takes it after the synchronized acknowledge"
+reason = "held by the core until the request drops, but cleared at once by a core reset, which can fall while its acknowledge crosses, so that a read completed just before a core reset can be acknowledged with 0 (a fault of this release, mended in release 2.0); the register side takes it after the synchronized acknowledge"
 
 # resets: asserted asynchronously, released through synchronizers in each domain
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
-reason = "core reset port; reaches clk_fe and clk_reg only through their reset synchronizers"
+reason = "core reset port; reaches clk_fe and clk_reg through their reset synchronizers, and clk_reg also through u_regs.core_rdata, which it clears at once (see that entry)"
 
 [[crossing]]
 scheme = "reset"

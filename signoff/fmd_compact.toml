@@ -46,8 +46,13 @@ reason = "sample FIFO pointers in Gray code: one bit changes for each push or po
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.u_host.request", "u_regs.core_ack"]
-reason = "four-phase register handshake: request and acknowledge are levels held until answered"
+from = ["u_regs.u_host.pending", "u_regs.core_ack"]
+reason = "four-phase register handshake: request and acknowledge are levels held until answered; the request is withdrawn early only once an acknowledged access has met a core reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["fifo_running"]
+reason = "the core's running state, registered on clk_core, taken by the FIFO's write half through its own synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -67,14 +72,14 @@ reason = "held with the request until the acknowledge; the core takes them after
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.core_rdata"]
-reason = "held by the core until the request drops; the register side takes it after the synchronized acknowledge"
+reason = "loaded by the core only for a read, before that read's acknowledge, and held with no reset until the core takes the next access, which needs the request to drop; the register side takes it after the synchronized acknowledge, for a read only"
 
 # resets: asserted asynchronously, released through synchronizers in each domain
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
-reason = "core reset port; reaches clk_fe and clk_reg only through their reset synchronizers"
+reason = "core reset port; reaches clk_core only through the core's two-stage reset synchronizer, which asserts on the clock as well, clk_fe through the reset synchronizer of the FIFO's write half and clk_reg through the register side's synchronized clear"
 
 [[crossing]]
 scheme = "reset"

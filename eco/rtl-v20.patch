@@ -1,7 +1,7 @@
 diff -ru a/fmd.sv b/fmd.sv
 --- a/fmd.sv
 +++ b/fmd.sv
-@@ -50,13 +50,24 @@
+@@ -50,17 +50,29 @@
    // core reset
    logic rst_core_sync_n;
  
@@ -27,7 +27,12 @@ diff -ru a/fmd.sv b/fmd.sv
    // set in cycles that follow an edge of the unit clocks
    logic gated_tick;
  
-@@ -73,6 +84,7 @@
+   // memory control
++  logic [BIST_BUS_BITS-1:0] bist_bus_test;
+   logic [BIST_BUS_BITS-1:0] bist_bus;
+   logic [63:0] bist_q_chan;
+   logic [63:0] bist_q_demod;
+@@ -73,6 +85,7 @@
    fmd_bist u_bist (
      .clk(clk_core),
      .rst_n(rst_core_sync_n),
@@ -35,7 +40,37 @@ diff -ru a/fmd.sv b/fmd.sv
      .scan_en(scan_en),
      .bist_en(bist_en),
      .bist_sel(bist_sel),
-@@ -110,6 +122,7 @@
+@@ -82,7 +95,7 @@
+     .bist_re(bist_re),
+     .bist_wdata(bist_wdata),
+     .bist_rdata(bist_rdata),
+-    .bist_bus(bist_bus),
++    .bist_bus(bist_bus_test),
+     .bist_q(bist_q_chan | bist_q_demod),
+     .mem_hold(mem_hold),
+     .bist_active(bist_active),
+@@ -91,6 +104,20 @@
+     .clear_addr(clear_addr)
+   );
+ 
++  // No SRAM is accessed while the core is in reset. The synchronized reset
++  // holds every functional and memory test enable low on a path that settles
++  // within the cycle in which it falls, while the logic behind the cleared
++  // registers settles later, past the SRAMs' next edge.
++  logic sram_hold;
++
++  assign sram_hold = mem_hold | ~rst_core_sync_n;
++
++  always_comb begin
++    bist_bus = bist_bus_test;
++    bist_bus[BIST_WE_BIT] = bist_bus_test[BIST_WE_BIT] & rst_core_sync_n;
++    bist_bus[BIST_RE_BIT] = bist_bus_test[BIST_RE_BIT] & rst_core_sync_n;
++  end
++
+   // register file
+   logic run;
+   logic [48*6-1:0] station_bin;
+@@ -110,6 +137,7 @@
    logic [15:0] coef_wdata;
    logic coef_ack;
    logic [15:0] coef_rdata;
@@ -43,7 +78,7 @@ diff -ru a/fmd.sv b/fmd.sv
    logic block_done;
    logic fresh_clear;
    logic [5:0] fresh_station;
-@@ -160,6 +173,7 @@
+@@ -160,6 +188,7 @@
      .coef_wdata(coef_wdata),
      .coef_ack(coef_ack & gated_tick),
      .coef_rdata(coef_rdata),
@@ -51,7 +86,7 @@ diff -ru a/fmd.sv b/fmd.sv
      .block_done(block_done & gated_tick),
      .burst_done(burst_done & gated_tick),
      .burst_active(burst_active & gated_tick),
-@@ -217,6 +231,17 @@
+@@ -217,6 +246,17 @@
    logic fifo_valid;
    logic [27:0] fifo_data;
    logic fifo_pop;
@@ -69,7 +104,7 @@ diff -ru a/fmd.sv b/fmd.sv
  
    fmd_fe_fifo u_fifo (
      .clk_fe(clk_fe),
-@@ -229,7 +254,8 @@
+@@ -229,7 +269,8 @@
      .fe_valid(fe_valid),
      .fe_i(fe_i),
      .fe_q(fe_q),
@@ -79,7 +114,16 @@ diff -ru a/fmd.sv b/fmd.sv
      .rd_valid(fifo_valid),
      .rd_data(fifo_data),
      .rd_pop(fifo_pop)
-@@ -269,6 +295,7 @@
+@@ -256,7 +297,7 @@
+     .clk_core(clk_core),
+     .unit_clock_enable(unit_clock_enable),
+     .dp_clear(dp_clear),
+-    .mem_hold(mem_hold),
++    .mem_hold(sram_hold),
+     .running(running),
+     .clear_active(clear_active),
+     .clear_addr(clear_addr),
+@@ -269,6 +310,7 @@
      .coef_wdata(coef_wdata),
      .coef_ack(coef_ack),
      .coef_rdata(coef_rdata),
@@ -87,7 +131,52 @@ diff -ru a/fmd.sv b/fmd.sv
      .path_valid(path_valid),
      .path_index(path_index),
      .path_re(path_re),
-@@ -476,6 +503,7 @@
+@@ -285,7 +327,7 @@
+     .clk_core(clk_core),
+     .unit_clock_enable(unit_clock_enable),
+     .dp_clear(dp_clear),
+-    .mem_hold(mem_hold),
++    .mem_hold(sram_hold),
+     .path_valid(path_valid),
+     .path_index(path_index),
+     .path_re(path_re),
+@@ -315,7 +357,7 @@
+     .clk_core(clk_core),
+     .unit_clock_enable(unit_clock_enable),
+     .dp_clear(dp_clear),
+-    .mem_hold(mem_hold),
++    .mem_hold(sram_hold),
+     .clear_active(clear_active),
+     .clear_addr(clear_addr),
+     .bin_valid(bin_valid),
+@@ -352,7 +394,7 @@
+     .clk_core(clk_core),
+     .unit_clock_enable(unit_clock_enable),
+     .dp_clear(dp_clear),
+-    .mem_hold(mem_hold),
++    .mem_hold(sram_hold),
+     .clear_active(clear_active),
+     .clear_addr(clear_addr),
+     .group_start(group_start),
+@@ -400,7 +442,7 @@
+     .clk_core(clk_core),
+     .unit_clock_enable(unit_clock_enable),
+     .dp_clear(dp_clear),
+-    .mem_hold(mem_hold),
++    .mem_hold(sram_hold),
+     .clear_active(clear_active),
+     .clear_addr(clear_addr),
+     .mpx_valid(mpx_valid),
+@@ -446,7 +488,7 @@
+     .clk_core(clk_core),
+     .unit_clock_enable(unit_clock_enable),
+     .dp_clear(dp_clear),
+-    .mem_hold(mem_hold),
++    .mem_hold(sram_hold),
+     .clear_active(clear_active),
+     .clear_addr(clear_addr),
+     .in_valid(rds_in_valid),
+@@ -476,6 +518,7 @@
    fmd_out u_out (
      .clk(clk_core),
      .rst_n(rst_core_sync_n),
@@ -245,16 +334,20 @@ diff -ru a/fmd_out.sv b/fmd_out.sv
    input  logic        scan_en,
    input  logic        flush,
    input  logic [47:0] station_enable,
-@@ -126,7 +127,7 @@
+@@ -124,9 +125,11 @@
+   end
+ 
    // output stage
++  // The port registers take the core reset at once, ahead of the rest of the
++  // core, so that no word leaves after the reset falls.
    fmd_out_port u_port (
      .clk(clk),
 -    .rst_n(rst_n),
-+    .rst_port_n(rst_port_n),
++    .rst_n(rst_port_n),
      .flush(flush),
      .in_valid(~empty),
      .in_data(entry[read_pointer[3:0]]),
-@@ -136,7 +137,7 @@
+@@ -136,7 +139,7 @@
      .out_data(out_data)
    );
  
@@ -267,50 +360,16 @@ diff -ru a/fmd_out.sv b/fmd_out.sv
 diff -ru a/fmd_out_port.sv b/fmd_out_port.sv
 --- a/fmd_out_port.sv
 +++ b/fmd_out_port.sv
-@@ -6,7 +6,7 @@
- // between the port and the data flops.
- module fmd_out_port (
-   input  logic        clk,
--  input  logic        rst_n,
-+  input  logic        rst_port_n,
-   input  logic        flush,
-   input  logic        in_valid,
-   input  logic [39:0] in_data,
-@@ -27,8 +27,10 @@
-   assign next_valid = skid_valid | in_valid;
-   assign load = out_ready | ~out_valid;
- 
--  always_ff @(posedge clk or negedge rst_n) begin
--    if (!rst_n) begin
-+  // The port registers take the core reset at once, ahead of the rest of the
-+  // core, so that no word leaves after the reset falls.
-+  always_ff @(posedge clk or negedge rst_port_n) begin
-+    if (!rst_port_n) begin
-       out_valid <= 1'b0;
-       skid_valid <= 1'b0;
-     end else if (flush) begin
-@@ -42,8 +44,8 @@
- 
-   // out_data keeps its last word while nothing is offered, and a flush, which
-   // drops out_valid, loads no word either
--  always_ff @(posedge clk or negedge rst_n) begin
--    if (!rst_n) begin
-+  always_ff @(posedge clk or negedge rst_port_n) begin
-+    if (!rst_port_n) begin
-       out_data <= '0;
-     end else if (load && next_valid && !flush) begin
-       out_data <= next_data;
-@@ -57,9 +59,9 @@
+@@ -57,9 +57,9 @@
    end
  
    // a word is held until it is taken
 -  assert property (@(posedge clk) disable iff (!rst_n) out_valid && !out_ready && !flush |=> out_valid && $stable(out_data));
--  assert property (@(posedge clk) !rst_n |-> !out_valid);
-+  assert property (@(posedge clk) disable iff (rst_port_n !== 1'b1) out_valid && !out_ready && !flush |=> out_valid && $stable(out_data));
-+  assert property (@(posedge clk) !rst_port_n |-> !out_valid);
++  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) out_valid && !out_ready && !flush |=> out_valid && $stable(out_data));
+   assert property (@(posedge clk) !rst_n |-> !out_valid);
    // while out_valid is low, out_data holds the last word offered
 -  assert property (@(posedge clk) disable iff (!rst_n) !out_valid |-> $stable(out_data));
-+  assert property (@(posedge clk) disable iff (rst_port_n !== 1'b1) !out_valid |-> $stable(out_data));
++  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !out_valid |-> $stable(out_data));
  
  endmodule
 diff -ru a/fmd_polyphase.sv b/fmd_polyphase.sv

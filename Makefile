@@ -21,7 +21,7 @@ UNIT_COUNT_DIR = $(FLOW_WORK)/synth-units
 UNIT_MODULES = fmd_fe_fifo fmd_polyphase fmd_xform fmd_binbuf fmd_disc fmd_stereo fmd_rds fmd_out fmd_regs fmd_bist
 
 .PHONY: all synth unit-counts floorplan place timing def picture check-floorplan check-floorplan-test early ci
-.PHONY: cts grt route final clocks clocks-test routed-timing revb-timing final-picture signoff signoff-v12
+.PHONY: cts grt route final clocks clocks-test routed-timing revb-timing final-picture signoff
 all: place timing def check-floorplan check-floorplan-test final clocks routed-timing
 
 .DELETE_ON_ERROR:
@@ -37,6 +37,8 @@ include eco/v12.mk
 include tools/equivalence-v12.mk
 include scripts/scan_capture/capture.mk
 include flow/views.mk
+include scripts/coef_reset.mk
+include flow/reset_assert.mk
 include scripts/power.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -253,28 +255,11 @@ $(TIMING)/routed_%.rpt: $(RESULTS)/6_final.odb $(FINAL_SPEF) $(wildcard constrai
 $(REVB_TIMING_DIR)/routed_%.rpt: $(REVB_DIR)/6_final.odb $(REVB_SPEF) $(wildcard constraints/*.sdc) flow/report_timing.tcl flow/read_parasitics.tcl
 	$(call ROUTED_TIMING_REPORT,$*,timing_revb_routed_$*)
 
-# Full sign-off of release 1.2: revision A and revision B of release 1.1 as
-# make builds them, the 1.2 ECO on each, the views of both 1.2 revisions, then
-# the project's own checks and the sign-off of each 1.2 revision. Every check
-# runs, and any failure fails the target. The checks are called through
-# MAKE_COMMAND, not MAKE, so that make -n only prints this recipe. The checks
-# on 1.1 data are the self-tests that need a known layout and the placed
-# design's own checks.
-OWN_CHECKS_V12 = check-floorplan check-floorplan-test clocks-test revb-budgets-test scan-shift-test equiv equiv-revb-test \
-  revb-check-test enable-cone enable-cone-test \
-  clocks-v12 clocks-revb-v12 routed-timing-v12 revb-budgets-v12 ir-v12 v12-check revb-check-v12 \
-  scan-shift-v12 scan-shift-revb-v12 scan-capture-v12 scan-capture-revb-v12 scan-capture-test enable-cone-v12 \
-  equiv-v12 equiv-revb-v12 equiv-v12-ref xcheck-v12 views-check-v12 views-check-test-v12 views-readback-v12 \
-  bench-v12 bench-extra-v12 out-hold out-hold-test lockstep-v12 lockstep-v12-test unit-v12 unit-faults-v12
-signoff-v12: final $(FLOW_WORK)/fmd_placed.def revb v12 $(V12_RTL_DIR)/patched $(V12_REF_DIR)/fmd.v views-v12
-signoff-v12: SIGNOFF_FIRST = fmd_v12
-signoff-v12: SIGNOFF_SECOND = fmd_revb_v12
-signoff-v12: OWN_CHECKS = $(OWN_CHECKS_V12)
-
 # Full sign-off of release 2.0: both compact revisions as make builds them in
-# build/compact, their views, the 1.2 RTL copy, then the own checks of 2.0
-# and the sign-off of each revision, run as for release 1.2. The checks that
-# need no layout are those of 1.2.
+# build/compact, their views and the RTL copy, then the own checks of 2.0 and
+# the sign-off of each revision. Every check runs, and any failure fails the
+# target. The checks are called through MAKE_COMMAND, not MAKE, so that make
+# -n only prints this recipe.
 OWN_CHECKS = compact-check-floorplan compact-check-floorplan-test compact-clocks compact-clocks-test \
   compact-routed-timing compact-revb-timing compact-revb-budgets compact-revb-budgets-test compact-ir \
   compact-revb-check compact-revb-check-test scan-en-timing scan-en-timing-test \
@@ -282,25 +267,27 @@ OWN_CHECKS = compact-check-floorplan compact-check-floorplan-test compact-clocks
   compact-scan-capture compact-scan-capture-revb compact-scan-capture-test compact-enable-cone compact-enable-cone-test \
   compact-equiv-final compact-equiv-revb compact-equiv-revb-test xcheck-v12 \
   compact-views-check compact-views-check-test compact-views-readback \
-  bench-v12 bench-extra-v12 out-hold out-hold-test lockstep-v12 lockstep-v12-test unit-v12 unit-faults-v12
+  compact-coef-reset coef-reset-test compact-reset-assert-timing compact-reset-assert-timing-test \
+  bench-v12 bench-extra-v12 out-hold out-hold-test unit-v12 unit-faults-v12 \
+  bench-pause-run bench-pause-run-test bench-regs-reset bench-regs-reset-test
 SIGNOFF_FIRST = fmd_compact
 SIGNOFF_SECOND = fmd_compact_revb
 signoff: compact-signoff-inputs
 
 # Revision A's sign-off starts with the own checks beside it. Revision B's starts once revision
-# A's design rule check has reported, because two sign-offs side by side took 44 of the
-# machine's 47 GB in their design rule and layout checks, while the rest of a sign-off, chiefly
-# the gate-level runs, needs little memory. Each sign-off writes a log of its own, and
-# SIGNOFF_FLAGS reaches both (--record or --release).
+# A's design rule check has reported, also while the own checks still run, because two
+# sign-offs side by side took 44 of the machine's 47 GB in their design rule and layout checks,
+# while the rest of a sign-off, chiefly the gate-level runs, needs little memory. Each sign-off
+# writes a log of its own, and SIGNOFF_FLAGS reaches both (--record or --release).
 SIGNOFF_FLAGS ?=
-signoff signoff-v12:
+signoff:
 	@status=0; \
 	signoff run signoff/$(SIGNOFF_FIRST).toml $(SIGNOFF_FLAGS) > build/signoff-$(SIGNOFF_FIRST).log 2>&1 & first=$$!; \
+	( while kill -0 $$first 2>/dev/null && ! grep -qE '^[A-Z/]+ +drc ' build/signoff-$(SIGNOFF_FIRST).log; do sleep 30; done; \
+	  signoff run signoff/$(SIGNOFF_SECOND).toml $(SIGNOFF_FLAGS) > build/signoff-$(SIGNOFF_SECOND).log 2>&1 ) & second=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE_COMMAND) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
 	done; \
-	while kill -0 $$first 2>/dev/null && ! grep -qE '^[A-Z/]+ +drc ' build/signoff-$(SIGNOFF_FIRST).log; do sleep 30; done; \
-	signoff run signoff/$(SIGNOFF_SECOND).toml $(SIGNOFF_FLAGS) > build/signoff-$(SIGNOFF_SECOND).log 2>&1 & second=$$!; \
 	wait $$first; echo $$? > build/signoff-$(SIGNOFF_FIRST).status; \
 	wait $$second; echo $$? > build/signoff-$(SIGNOFF_SECOND).status; \
 	for name in $(SIGNOFF_FIRST) $(SIGNOFF_SECOND); do \

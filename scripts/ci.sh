@@ -28,7 +28,7 @@ mkdir -p build
 signoff_log=build/signoff-ci.log
 signoff_start=$SECONDS
 { make --no-print-directory rtl-v12 && \
-    signoff run signoff/fmd_v12.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci; } \
+    signoff run signoff/fmd_compact.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci; } \
   > "$signoff_log" 2>&1 &
 signoff_pid=$!
 
@@ -48,22 +48,24 @@ step "stereo decoder unit bench" make unit-stereo
 step "RDS decoder unit bench, block sync and blocks" make unit-rds
 step "control unit benches (fifo, regs, bist, macros, out)" make unit-control
 step "unit benches fail on planted faults" make unit-faults
-step "unit benches on the release 1.2 RTL, with their port changes" make unit-v12
-step "unit benches fail on planted faults in the release 1.2 RTL" make unit-faults-v12
-step "memory test entered in a burst, coefficient accesses in pauses, SRAM enables and output hold in every run, release 1.2 RTL" make bench-extra-v12
+step "unit benches on the release 2.0 RTL, with their port changes" make unit-v12
+step "unit benches fail on planted faults in the release 2.0 RTL" make unit-faults-v12
+step "memory test entered in a burst, coefficient accesses in pauses, SRAM enables and output hold in every run, release 2.0 RTL" make bench-extra-v12
+step "pauses with samples waiting, and failing on the release 1.2 RTL" make bench-pause-run bench-pause-run-test
+step "register port against core and port resets, and failing on the release 1.2 RTL" make bench-regs-reset bench-regs-reset-test
 step "SRAM enable monitor fails on planted faults" make bench-sram-pins-test
 step "memory test entry at a group start fails on a planted fault" make bench-clear-test
-step "release 1.2 output hold: memory test entries in port loads, short testbench runs" make out-hold
+step "output hold: memory test entries in port loads, short testbench runs, release 2.0 RTL" make out-hold
 step "output hold monitor fails on the release 1.1 RTL" make out-hold-test
 step "workload at the front-end rate bound, and failing past it" make bench-rate bench-rate-test
-step "lockstep comparison of release 1.2 with release 1.1, and on planted faults" make lockstep-v12 lockstep-v12-test
 step "flow through placement, floorplan check, early sign-off" make ci
 step "compact flow through placement, floorplan check, early sign-off" make compact-ci
+step "no asynchronous reset into the coefficient banks' interface registers, and failing on the release 1.2 RTL" make compact-coef-reset coef-reset-test
 step "equivalence of the placed netlist with the RTL" make equiv
 step "four-state reset check" make xcheck
-step "four-state reset check of the release 1.2 RTL" make xcheck-v12
+step "four-state reset check of the release 2.0 RTL" make xcheck-v12
 step "enable-only logic report on known and broken netlists" make enable-cone-test
-step "sign-off function checks of release 1.2 (testbench, coverage, mutants)" signoff_function
+step "sign-off function checks of release 2.0 (testbench, coverage, mutants)" signoff_function
 
 echo
 for name in "${failures[@]}"; do

@@ -69,9 +69,9 @@ set_input_delay {*}$core_clock 0.0 [get_ports rst_core_n]
 set_input_delay {*}$fe_clock 0.0 [get_ports rst_fe_n]
 set_input_delay {*}$reg_clock 0.0 [get_ports rst_reg_n]
 
-# The resets are asserted asynchronously and released through a
-# synchronizer in each domain, so their paths are bounded to one core
-# period instead of being timed against a clock, and hold is not checked.
+# The resets are asynchronous to every clock and reach each domain through
+# a synchronizer, so their paths are bounded to one core period instead of
+# being timed against a clock, and hold is not checked.
 set_max_delay 7.30 -ignore_clock_latency -from [get_ports {rst_core_n rst_fe_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fe_n rst_reg_n}]
 

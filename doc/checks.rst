@@ -336,6 +336,40 @@ for a rail. It stands beside the sign-off's own analysis, which takes the testbe
 activity. The check was seen to fail in run 011, at 7.2% on VDD,
 while it still carried the timer's default activity through the logic.
 
+Resets into the coefficient banks
+---------------------------------
+
+``make coef-reset`` (``make compact-coef-reset`` on release 2.0) reads the synthesized netlist
+with the cell and SRAM Liberty files (``scripts/check_coef_reset.py``) and holds ``test_mode``
+and ``scan_en`` at 0, propagated through every cell by its Liberty function. A net is
+asynchronous if it is one of the three reset ports, the output of a cell with a sensitized
+asynchronous input, or the output of a flip-flop or latch whose set or clear is asynchronous. The
+protected inputs are every input of the three coefficient macros and the data, enable and
+clock-gate enable inputs of every reset-less cell whose output reaches one of them through logic
+or as a clock. The check fails on any protected input that an asynchronous net reaches, and
+prints each with one driver chain. A cell or Liberty it cannot read, or a count of coefficient
+macros other than three, is a failure. ``make coef-reset-test`` synthesizes the 1.2 RTL as
+released (``build/rtl-1.2``), whose core reset is asserted asynchronously, and passes only if the
+check fails there with at least one finding (99 protected inputs when it was written).
+
+Core reset assertion into the SRAMs' enables
+--------------------------------------------
+
+The core reset falls at the last stage of its synchronizer (``u_core_reset``) and clears the
+core through the reset tree, and what the cleared registers drive settles only after the next
+edge of ``clk_core``: on the layout of the merged RTL before the enables were blocked, paths
+from the last stage through the clear arcs into the SRAMs' interface registers ran 2.5 ns over
+the period. No SRAM may therefore be accessed in those cycles. ``make reset-assert-timing``
+(``make compact-reset-assert-timing`` on release 2.0, ``flow/report_reset_assert.tcl``) reads the
+final database at the slow corner with the extracted parasitics and finds every reset-less
+register that drives an access enable (``A_MEN``, ``B_MEN``, ``A_BIST_MEN``, ``B_BIST_MEN``) of the
+15 SRAMs. Each must have a plain data path from the last stage, with the clear arcs untimed, and
+every such path must meet the period: that is the synchronized reset holding the enable low from
+the edge after it falls. The check fails on a register without such a path, on an enable driven by
+a register with a reset or by logic, on a path that starts elsewhere, on negative slack and on a
+report section that is missing. ``make reset-assert-timing-test`` runs it with ``clk_core`` at
+1.0 ns, where it must fail on negative slack.
+
 Revision B's port budgets
 -------------------------
 

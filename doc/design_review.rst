@@ -261,11 +261,12 @@ that shows the behaviour.
        register port's read data loaded only on reads, it would keep the value from before the
        reset.
      - medium
-     - No change to the design: the gated register is the core's copy of the read data
-       (``core_rdata``), whose gate is open in reset, so its asynchronous reset applies; the
-       register port's own copy still loads at every acknowledge. The plan's table now names the
-       core copy, and each group's clock.
-     - unit bench ``control`` (``tb_regs``, core reset then write); testbench run ``reset_core``
+     - No change to the design then. Release 2.0 changed the rule: a read completed just before a
+       core reset was acknowledged with 0, because the core reset cleared ``core_rdata`` while its
+       acknowledge crossed. ``core_rdata`` now has no reset, and ``reg_rdata`` loads only for a
+       read and keeps its value through a core reset, so the case no longer applies.
+     - ``tests/extra/fmd_regs_reset_tb.sv`` (``make bench-regs-reset``: reads met by a core reset,
+       and a monitor of ``reg_rdata`` for the whole run); testbench run ``reset_core``
    * - G7
      - With the hold multiplexers removed, a missing term in an enable (a clear that must win over
        a write, a counter that loads on a write as well as on its event) silently changes a
@@ -386,11 +387,12 @@ that shows the behaviour, and says what no run covers.
        captured value depends on the part.
      - medium
      - The interface specification (Scan, Crossings in capture) says that a capture edge pulsing
-       more than one clock port leaves the 158 registers that take a crossing unknown, lists them
+       more than one clock port leaves the 159 registers that take a crossing unknown, lists them
        by group with their counts, and has pattern generation mask them, or pulse one clock port
        alone. No design change.
-     - Not covered by a run: a rule for pattern generation. The 158 receivers are read from the
-       crossing table of the sign-off's crossing check on revision A's 1.2 layout. ``make
+     - Not covered by a run: a rule for pattern generation. The 158 receivers of release 1.2 are
+       read from the crossing table of the sign-off's crossing check on revision A's 1.2 layout,
+       and release 2.0 adds the first stage of the FIFO's running synchronizer on ``clk_fe``. ``make
        scan-capture-v12`` pulses the three ports together with zero-delay models, so it shows no
        race.
    * - E3

@@ -179,11 +179,15 @@ end to 52%. Every output is driven from a register (``scan_out`` from the last f
 Clocks and resets
 -----------------
 
-The three clocks are asynchronous to each other. Each reset is asserted asynchronously and
-released through a two-stage synchronizer on its own clock, so the domain leaves reset at the
-second rising edge after the port rises, or the third if the first stage samples the release
-inside its setup window. A reset must be held low for at least 200 ns with all three clocks
-running, so that its synchronized copies reach the other domains.
+The three clocks are asynchronous to each other. Each reset is released through a two-stage
+synchronizer on its own clock, so the domain leaves reset at the second rising edge after the
+port rises, or the third if the first stage samples the release inside its setup window.
+``rst_fe_n`` and ``rst_reg_n`` are asserted asynchronously. ``rst_core_n`` clears the output
+port and ``bist_rdata`` at once, and the rest of the core through its synchronizer, just after
+the second rising edge of ``clk_core`` after the port falls (the third if the first stage samples
+the fall inside its setup window), so every other core register clears just after a clock edge. A reset must be held low
+for at least 200 ns with all three clocks running, so that its synchronized copies reach the
+other domains.
 
 Each of the two crossings is reset as a unit. The sample FIFO's write half is cleared
 asynchronously by either ``rst_fe_n`` or ``rst_core_n``. On ``clk_core`` a foreign reset never
@@ -193,24 +197,33 @@ different edges. ``rst_fe_n`` and ``rst_reg_n`` are instead synchronized onto ``
 register port's request path. The pointer and request synchronizers have three stages, one more
 than those clears, so that a clear is in force no later than the first pointer or request value
 changed by the same reset. In the same way ``rst_core_n`` is synchronized onto ``clk_reg`` and
-clears the acknowledge path synchronously.
+clears the acknowledge path synchronously. It also withdraws from the core the request of an
+access whose ``reg_ack`` has already risen, until the host drops ``reg_req``.
 
 The SRAMs are never reset. After every core reset, a clear sequence writes zero to every state
 word (path history, bin buffer, loop state and filter histories), one address per cycle for 256
 cycles (see Clear sequence). The coefficient SRAMs are not cleared. Their interface registers have
-no reset, so an asynchronous reset never changes a macro input between clock edges and the stored
+no reset, and every register that feeds them clears just after an edge of ``clk_core``, because
+the core reset reaches them only through its synchronizer and no other reset reaches them. A reset therefore never
+changes a macro input or the input of an interface register between clock edges, and the stored
 coefficients survive a core reset. They do not survive a scan test (see Scan).
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-Asserting ``rst_core_n`` resets every core register at once. ``out_valid`` goes low at once and
-the words in the output stream are lost. Memory test, if active, ends (see Memory test port). The
-sample FIFO's write half is cleared at once, so every sample in the FIFO and every sample
-presented while the reset is low is lost. ``reg_ack`` is low after at most the fourth rising edge
-of ``clk_reg`` that follows the falling edge of ``rst_core_n`` (160 ns). An acknowledge can still
-rise within those edges for an access that the core completed before the reset. No new access is
-acknowledged until the core is out of reset.
+Asserting ``rst_core_n`` clears ``out_valid``, ``out_data`` and ``bist_rdata`` at once, and the
+words in the output stream are lost. The rest of the core takes the reset at the second rising
+edge of ``clk_core`` after it falls (the third if the synchronizer's first stage resolves late)
+and resets every register just after that edge. Up to that edge it runs on, so an access in
+progress can complete. Memory test, if active, ends (see Memory test port). The sample FIFO's write half is
+cleared as ``rst_core_n`` falls, so every sample in the FIFO and every sample presented while the
+reset is low is lost. ``reg_ack`` is low after at most the fourth rising edge of ``clk_reg`` that
+follows the falling edge of ``rst_core_n`` (160 ns). An acknowledge can still rise within those
+edges for an access that the core completed before it entered reset, with its read data for a
+read. Such an access is complete and is not carried out again after the release, even while the
+host still holds ``reg_req`` in the two cycles that step 4 of the handshake allows, so a write
+acknowledged this way is undone by the reset. No new access is acknowledged until the core is out
+of reset.
 
 After release, every register holds its reset value. That includes the station table (all
 stations disabled), the gains and ``CONTROL.RUN``. The coefficients are kept. The clear sequence
@@ -222,12 +235,10 @@ The first access after a core reset behaves as follows.
 
 * A register access that is pending when the core leaves reset, or that is issued later, is
   served normally, also during the clear sequence. An access that the core had already completed
-  before the reset, but whose acknowledge was lost, is carried out again, so a write takes effect
-  after the reset.
-* The sample FIFO ignores ``fe_valid`` at the first four rising edges of ``clk_fe`` after
-  ``rst_core_n`` rises. It takes it from the fifth edge, or from the sixth or seventh when
-  synchronizers resolve late. Samples are then discarded by the core until ``RUN`` is set and
-  the clear sequence has ended.
+  before the reset, but whose acknowledge did not reach ``reg_ack``, is carried out again, so a
+  write takes effect after the reset.
+* The sample FIFO takes no sample until ``RUN`` is set and the clear sequence has ended, and
+  then from the dividing edge given in Front-end interface.
 * ``out_valid`` stays low until the first output word, which needs ``RUN``.
 * A memory test entry waits until the clear sequence has ended.
 
@@ -240,8 +251,8 @@ clear reaches it. It then shows empty and discards the words still held (at most
 presented while the reset is low are lost. Nothing else in the core is reset. The register port,
 the output stream and the memory test port are unaffected.
 
-The FIFO ignores ``fe_valid`` at the first four rising edges of ``clk_fe`` after ``rst_fe_n``
-rises. It takes it from the fifth edge, or from the sixth when a synchronizer resolves late. The
+While the core is running, the FIFO ignores ``fe_valid`` at the first four rising edges of
+``clk_fe`` after ``rst_fe_n`` rises. It takes it from the fifth edge, or from the sixth when a synchronizer resolves late. The
 channelizer does not realign its frames, so the frames that span the gap mix samples from before
 and after it, and the stations see a disturbance lasting about TAPS frames. A core reset after a
 front-end reset gives an exact restart from frame 0.
@@ -250,16 +261,20 @@ Register port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Asserting ``rst_reg_n`` clears ``reg_ack``, ``reg_rdata`` and the captured request at once. The
-core sees the request drop and its request path is cleared within three ``clk_core`` cycles. An
-access that the core had already started when the reset was asserted is completed inside the core
-(a write takes effect) but is not acknowledged. Any other access in flight is not carried out, so
-the host repeats an access that was not acknowledged. The registers, the datapath and the other
+core sees the request drop and its request path is cleared within three ``clk_core`` cycles. The
+core then lets go of the access it holds. A register access has started once the core has taken
+it, and a coefficient access once the polyphase filter has read or written the coefficient bank.
+An access that has started is completed inside the core (a write takes effect) but is not
+acknowledged. An access that has not started is dropped and counts as not carried out, also a
+coefficient access held by memory test or the clear sequence or waiting for a free bank cycle.
+The host repeats every access that was not acknowledged. The registers, the datapath and the other
 ports are unaffected.
 
 After release, the port samples ``reg_req`` from the third rising edge of ``clk_reg`` after
 ``rst_reg_n`` rises (the fourth if the synchronizer resolves late). A request raised earlier is
 held by the host as usual and is served from then on, so the first access after the reset is not
-lost.
+lost. It is served as itself and never receives the acknowledge or the read data of an access that
+was in flight at the reset.
 
 Register port
 -------------
@@ -277,10 +292,10 @@ An access is a four-phase handshake on ``clk_reg``.
 5. ``reg_ack`` falls after the core has seen ``reg_req`` fall. The host raises ``reg_req`` for the
    next access only after it samples ``reg_ack`` low.
 
-``reg_rdata`` changes only at the rising edge at which ``reg_ack`` rises. It then keeps that value
-while ``reg_ack`` is high, after ``reg_ack`` falls and through the next request, until ``reg_ack``
-rises again. A register port reset clears it to 0. A write acknowledged after a core reset with no
-read since sets it to 0, because the core's copy of the last read data is reset.
+``reg_rdata`` changes only at a rising edge at which ``reg_ack`` rises for a read. It then keeps
+that value while ``reg_ack`` is high, after ``reg_ack`` falls and through any writes, until
+``reg_ack`` rises for the next read. A register port reset clears it to 0, and a core reset leaves
+it unchanged.
 
 The request crosses to the core through a three-stage synchronizer and the acknowledge returns
 through a two-stage synchronizer and the ``reg_ack`` register. For a register access, ``reg_ack``
@@ -291,9 +306,10 @@ A host that samples ``reg_ack`` and answers at the next edge completes one acces
 cycles of ``clk_reg`` (400 ns). A coefficient access also waits for a cycle in which
 the filter leaves the coefficient bank free, which adds at most one frame (2.5 us).
 
-Accesses are served in the clear sequence as at any other time. Coefficient accesses are held while
-memory test is active and are acknowledged after it ends, because the coefficient SRAMs are then
-in test.
+Register accesses are served in the clear sequence as at any other time. Coefficient accesses are
+held while memory test is active or a clear sequence runs, and are acknowledged after it ends,
+because the coefficient SRAMs are then in test or being cleared around. A held access that meets
+a register port reset is dropped (see Register port reset alone).
 
 Register map
 ------------
@@ -506,20 +522,35 @@ while the last one runs, and the output words are not specified. A source clocke
 reference as ``clk_fe``, with one sample in every fourth ``clk_fe`` cycle and any jitter inside
 the four cycles, stays far inside the bound.
 
-The core discards samples while it is not running. Frame 0 begins with the first sample taken
-from the FIFO while running.
+The FIFO takes samples only while the core is running, as STATUS.running shows. The running
+state is registered on ``clk_core`` and reaches the FIFO's write half through a two-stage
+synchronizer on ``clk_fe``. Let C be the ``clk_core`` edge at which STATUS.running changes (a
+write of RUN, the end of a clear sequence or E1 of a memory test entry), and F1 the first rising
+edge of ``clk_fe`` after the next ``clk_core`` edge. Samples presented at F1 and F2 are taken or
+dropped as before the change, and samples from F3 on as after it. When the synchronizer's first
+stage resolves late, F3 still goes as before the change. At the nominal clocks a sample presented
+up to 46 ns after C is therefore treated as before the change, and one presented 86 ns or more
+after C as after it. Frame 0 begins with the first sample taken after the datapath starts from
+zero state.
 
 Clearing RUN pauses the datapath. The channelizer and demodulator clocks stop at the next edge,
 so every unit keeps its state in the middle of whatever it was doing, words already in the output
-FIFO still leave, FRAME_COUNT, BURST_COUNT and BURST_CYCLES hold, and samples that arrive
-meanwhile are discarded. Setting RUN again resumes exactly where the datapath stopped, unless a
-memory test entry or a core reset came in the pause. Either loses the datapath's state and clears
-RUN, and the datapath then starts from zero state after the clear sequence. A pause during which
-the front end presents no sample therefore changes no output word. A coefficient access during a
-pause opens the unit clocks for the cycles of the access, so work in flight moves on by those
-cycles. A pause that must change no output word has no coefficient access. For a bit-exact
-comparison with the model, present the first sample only after STATUS reads running = 1. That
-sample is then sample 0 of frame 0.
+FIFO still leave, and FRAME_COUNT, BURST_COUNT and BURST_CYCLES hold. The samples already in the
+sample FIFO wait there (up to 13 while the filter is in its run), and samples presented from the
+dividing edge on are dropped. Setting RUN again resumes exactly where the datapath stopped, with
+the samples that waited, unless a memory test entry or a core reset came in the pause. Either
+loses the datapath's state and clears RUN, and the datapath then starts from zero state after the
+clear sequence. The output words of a pause are those of the same input without the samples
+dropped in it, so a pause during which the front end presents no sample changes no output word.
+A coefficient access during a pause opens the unit clocks for the cycles of the access, so work in
+flight moves on by those cycles. A pause that must change no output word has no coefficient
+access.
+
+For a bit-exact comparison with the model, present the first sample only after STATUS reads
+running = 1. That sample is then sample 0 of frame 0. The read that returns running = 1 samples
+STATUS at the edge after C or later, and ``reg_ack`` rises at least two ``clk_reg`` periods (80
+ns) after that edge, when the synchronizer has passed the change (at most 59 ns after it). In the
+same way no sample presented after STATUS reads running = 0 is taken.
 
 Memory test port
 ----------------
@@ -666,8 +697,9 @@ sequence starts no entry.
    * - E0
      - ``bist_en`` sampled high
    * - E1
-     - The datapath stops, and STATUS reads memory test active. From the next edge on, samples
-       are discarded and functional SRAM requests are blocked. The output port still loads a word
+     - The datapath stops, and STATUS reads memory test active. From the next edge on, the sample
+       FIFO is drained, so the samples it holds and every sample presented later are discarded,
+       and functional SRAM requests are blocked. The output port still loads a word
        at E1 as at any other edge.
    * - E2
      - The output FIFO, the word behind the offered one and ``out_valid`` clear, and ``out_valid``
@@ -701,9 +733,11 @@ last access that can be honoured is sampled at X0-1.
 
 A pulse on ``bist_en`` shorter than the entry still completes the entry and then exits. Exit
 begins at edge X0, the first edge from E3 on at which ``bist_en`` is sampled low. A core
-reset during memory test ends it at once: every access is dropped, BIST_EN falls at the macros at
-the second edge after the reset is asserted, with no access next to that change, and the clear
-sequence runs after release.
+reset during memory test ends it as the core enters reset, at the second rising edge of
+``clk_core`` after ``rst_core_n`` falls (the third if the synchronizer resolves late). A write
+sampled at an earlier edge is still carried out, every later access is dropped, and read data in
+flight is lost. BIST_EN falls at the macros two edges later, at the fourth edge after the fall (or
+the fifth), with no access next to that change, and the clear sequence runs after release.
 
 From E2 until the datapath starts again after the clear sequence, the channelizer and the
 demodulator are held in their cleared state. Their clocks run, but they make no block_done, no
@@ -725,7 +759,8 @@ Clear sequence
 The clear sequence writes zero to every word of the path history, bin buffer, loop state and
 filter histories in 256 cycles, all SRAMs together. It runs after every core reset and at every
 exit from memory test. While it runs, STATUS reads clear sequence active, the datapath is stopped,
-``out_valid`` stays low and samples are discarded. Register and coefficient accesses are served.
+``out_valid`` stays low, and the sample FIFO is drained and takes no sample. Register accesses are
+served, and coefficient accesses wait until it ends.
 A write of ``RUN`` during the clear sequence holds, and the datapath starts when the clear
 sequence ends.
 
@@ -746,7 +781,7 @@ Requests that meet
      - No acknowledge while the core is in reset. The access is served after release, also during
        the clear sequence, and is then acknowledged.
    * - Coefficient access during memory test
-     - Held until memory test ends, then served and acknowledged.
+     - Held until memory test ends, then served and acknowledged. A register port reset drops it.
    * - Memory test entered in mid-traffic
      - The datapath stops at E1 and its state is lost. Words in the output stream are flushed and
        lost, except one transferred at E2, and are not counted in DROP_COUNT. ``out_data`` keeps
@@ -870,7 +905,7 @@ A capture edge that all three clock ports take together is not a defined event f
 crossings. The domains' clock trees differ in delay, and the paths between them are not timed
 against each other, so a register that takes a crossing may see its source before or after the
 same edge, and the captured value depends on the part. Pattern generation therefore treats as
-unknown, after every capture edge that pulses more than one clock port, the 158 registers that
+unknown, after every capture edge that pulses more than one clock port, the 159 registers that
 take a crossing from another domain:
 
 .. list-table::
@@ -890,8 +925,8 @@ take a crossing from another domain:
      - first stages of the FIFO's write pointer synchronizer and of the request synchronizer
      - 6
    * - ``clk_fe``
-     - first stages of the FIFO's read pointer synchronizer and live flag synchronizer
-     - 6
+     - first stages of the FIFO's read pointer, live flag and running synchronizers
+     - 7
    * - ``clk_reg``
      - ``reg_rdata``, which takes the core's read data
      - 32
@@ -914,6 +949,7 @@ contents and outputs of the 15 macros are unknown.
 
 A scan test is therefore followed, with ``scan_en`` and ``test_mode`` low and the functional
 clocks running, by all three resets asserted together for at least 200 ns (Clocks and resets).
-The core reset takes BIST_EN low at every macro at the second edge after it is asserted, as in
-memory test, and the clear sequence runs after release. The host then loads the coefficients
+The core reset takes BIST_EN low at every macro at the fourth rising edge of ``clk_core`` after it
+is asserted (the fifth if its synchronizer resolves late), as in memory test, and the clear
+sequence runs after release. The host then loads the coefficients
 again before setting ``RUN``, as after memory test.

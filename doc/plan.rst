@@ -365,9 +365,12 @@ sequence writes zero to every word of the path history, bin buffer, loop state a
 histories (256 cycles, all macros together), with ``out_valid`` low and input samples discarded.
 Every per-station state word is laid out so that all zeros is a valid start (frequencies are
 stored as offsets from their nominal value). A core reset therefore restarts every station from
-zero state. The coefficients are kept: the wrapper's input registers carry no reset, so an
-asynchronous reset never changes a macro input between clock edges, and no stored word can be
-disturbed.
+zero state. The coefficients are kept: the wrapper's input registers carry no reset, and the core
+reset is asserted on ``clk_core`` through its synchronizer, so every register that feeds them
+clears just after a clock edge. No reset changes a macro input or an input of those registers
+between clock edges, and no stored word can be disturbed. In release 1.2 and earlier the core
+reset was asserted asynchronously, and a reset falling just before the edge that registers a
+coefficient write could corrupt another word.
 
 Clocks, resets and modes
 ------------------------
@@ -397,12 +400,17 @@ Clocks, resets and modes
      - request and acknowledge half of the register port
 
 The three clocks are asynchronous to each other. Each domain has its own active-low reset
-(``rst_core_n``, ``rst_fe_n``, ``rst_reg_n``), asserted asynchronously and released through a
-reset synchronizer in that domain. Each crossing is reset as a unit. On ``clk_fe`` the whole
+(``rst_core_n``, ``rst_fe_n``, ``rst_reg_n``), released through a reset synchronizer in that
+domain. ``rst_fe_n`` and ``rst_reg_n`` are asserted asynchronously, and ``rst_core_n`` through
+its synchronizer on ``clk_core`` (``SYNC_ASSERT`` of ``fmd_reset_sync``), so that the core
+enters reset just after the second clock edge. Only the output port and ``bist_rdata``, which the
+ports must show cleared at once, take an asynchronously asserted copy (``u_port_reset``), and
+nothing they drive reaches an SRAM's interface registers. Each crossing is reset as a unit. On ``clk_fe`` the whole
 domain belongs to the sample FIFO's write half, so both resets clear it asynchronously. The two
 ports are combined ahead of one reset synchronizer there (``u_reset`` of ``fmd_fifo_write``), so
-the block has three reset synchronizers (``fmd_reset_sync``): ``u_core_reset`` on ``clk_core``,
-that one on ``clk_fe`` and ``u_reset`` of ``fmd_regs_host`` on ``clk_reg``. Each has a bypass
+the block has four reset synchronizers (``fmd_reset_sync``): ``u_core_reset`` and
+``u_port_reset`` on ``clk_core``, that one on ``clk_fe`` and ``u_reset`` of ``fmd_regs_host`` on
+``clk_reg``. Each has a bypass
 multiplexer on ``test_mode``. On ``clk_reg`` only ``rst_reg_n`` clears the request half, and
 ``rst_core_n`` arrives through a synchronizer as a synchronous clear of the acknowledge path. On
 ``clk_core`` a foreign reset must never asynchronously clear registers that feed running core
@@ -1332,3 +1340,59 @@ every gate test input and scan enable in all three domains.
 The sign-off's modes still hold both ports by case analysis. ``make scan-en-timing`` times both
 compact revisions with these constraints (:doc:`checks`, Timing of scan_en), and its slacks for
 the release are those of run 051.
+
+Release 2.0: mends of the 1.2 RTL
+---------------------------------
+
+Release 2.0 also mends five faults of the 1.2 RTL, each with legal input, by a second patch
+(eco/rtl-v20.patch) that make applies after the 1.2 patch. Release 1.2 keeps them. The table gives
+each fault, its cause and the mend; :doc:`verification` (Release 2.0's mends) gives the tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Fault
+     - Cause
+     - Mend
+   * - A pause drops the samples that wait in the sample FIFO, and every later frame takes the
+       samples after them.
+     - The FIFO's read half drained the FIFO while ``running`` was low, in a pause too.
+     - The read half drains only in the clear sequence and memory test. The write half takes a
+       sample only while ``running``, registered on ``clk_core`` (``fifo_running``) and
+       synchronized by two stages on ``clk_fe``, is high, so exactly the samples presented in a
+       pause are dropped, from the dividing edge of :doc:`interface` (Front-end interface).
+   * - A read completed just before a core reset is acknowledged with ``reg_rdata`` = 0.
+     - The core reset cleared ``core_rdata`` while its acknowledge still crossed to ``clk_reg``.
+     - ``core_rdata`` has no reset, and ``reg_rdata`` loads only for a read.
+   * - A write acknowledged just after a core reset is asserted is carried out again after the
+       release.
+     - The request stayed high until the host dropped ``reg_req``, and a short reset let the core
+       out in time to take it again.
+     - The request that crosses to the core (``pending`` of ``fmd_regs_host``) is withdrawn once
+       an acknowledged access meets a core reset, until the host drops ``reg_req``.
+   * - A register port reset does not release an access that the core holds, and that access is
+       acknowledged to the next request.
+     - The access sequence never looked at the request while it held an access.
+     - A held access that has not started (not yet taken by the polyphase filter) is dropped when
+       the request falls, and one that has started is completed without an acknowledge.
+       ``coef_req`` is never withdrawn at an edge at which the filter takes the bank
+       (``coef_issue``).
+   * - A core reset inside the capture window of a coefficient write can corrupt another
+       coefficient word.
+     - Registers that the core reset cleared asynchronously fed the coefficient banks' reset-less
+       interface registers and the enables of their clock gates.
+     - The core reset is asserted through its synchronizer (``SYNC_ASSERT``), so every core
+       register clears just after an edge. The output port and ``bist_rdata``, which the ports
+       must show cleared at once, take an asynchronously asserted copy (``u_port_reset``), which
+       reaches no SRAM's interface registers.
+
+The synchronous assertion makes a new timing path: from the synchronizer's last stage through the
+reset tree and the clear-to-output arcs of the cleared registers to the inputs of the reset-less
+interface registers, which must settle within one core period. The timer does not time through
+clear arcs by default, so ``make reset-assert-timing`` times these paths on the routed layout
+(:doc:`checks`). The assertions of the RTL are disabled while their reset is low or unknown, since
+the core's registers are unknown until the second edge of a power-on reset.
+
+Revision B of release 2.0 is timed on its own routed database and SPEF in every mode at both
+corners (``make revb-timing``), and its port budget check reads that report.

@@ -868,8 +868,8 @@ tests/extra/fmd_pause_coef_tb.sv (``make bench-pause-coef``, and with the memory
 ``make bench-extra``) runs the workload_64 case from power-on and clears RUN five times. In each
 pause the front end is quiet, the host reads four coefficients from each of the three banks,
 writes two per bank back with the value they hold (and 0xA5A5 in the reserved upper half), and
-reads STATUS after every access. RUN is then set again and the feed goes on. The FIFO is empty
-when RUN is cleared, since a pause discards what it holds.
+reads STATUS after every access. RUN is then set again and the feed goes on. RUN is cleared with
+the FIFO empty, so these pauses have no sample waiting; the pause bench below has.
 
 During a pause the unit clocks open only in the cycles of a coefficient access, all together, the
 commutator takes no sample, and the host gets a bank only in a cycle that the filter leaves free.
@@ -935,6 +935,52 @@ It was run on scratch copies of the RTL with a planted fault, and failed on each
      - unit clock count (2,270 edges for 73 access cycles)
    * - a write of CONTROL never clears RUN
      - the datapath does not stop, STATUS reads 0x401
+
+Release 2.0's mends
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 mends five faults of the 1.2 RTL (doc/plan.rst, Release 2.0: mends of the 1.2 RTL),
+and each has a test that fails on the 1.2 RTL as released (``build/rtl-1.2``) and passes on the
+mended one. Each ``-test`` target runs its test on ``build/rtl-1.2`` and passes only if the test
+fails there for the reason expected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Test
+     - What it runs and checks
+     - On the 1.2 RTL
+   * - tests/extra/fmd_pause_run_tb.sv (``make bench-pause-run``, ``bench-pause-run-test``)
+     - The workload case at TAPS = 4 with 12 pauses: stops inside the filter's run with 4 to 11
+       samples waiting, between runs and at frame ends, CONTROL = 0 written 0, 10 or 20 core cycles
+       after the stop, pauses of 300 to 3,000 core cycles and 104 samples presented in pauses.
+       Every output word is compared with the model's, every sample the FIFO takes must be the
+       next sample of the case, and the FIFO's count must be the same when RUN falls and rises.
+       Twelve probes find the dividing edge of each change of RUN.
+     - The words differ from word 32 (frame 5) on, because clearing RUN drained the FIFO.
+   * - tests/extra/fmd_regs_reset_tb.sv (``make bench-regs-reset``, ``bench-regs-reset-test``)
+     - Drives the register port directly. Case 2: 120 reads of ID and STATUS with ``rst_core_n``
+       falling 20 to 119 ns after the capture edge, held 200 to 300 ns. Case 3: 441 writes of
+       PILOT_THRESHOLD with the fall 80 to 100 ns after ``reg_req`` and the host dropping
+       ``reg_req`` 0 to 2 cycles after it samples ``reg_ack``. Cases 4a and 4b: 16 trials each of
+       a register port reset while a coefficient read is held by memory test or by the clear
+       sequence, then a new access. A monitor checks for the whole run that no acknowledge comes
+       without a request and that ``reg_rdata`` changes only at a read's acknowledge. Each case
+       prints its own verdict.
+     - Every case fails: reads of 0, 45 writes done again, COEF 4 read with COEF 3's value and
+       ID acknowledged 109 edges after its capture.
+   * - ``scripts/check_coef_reset.py`` (``make compact-coef-reset``, ``coef-reset-test``)
+     - On the synthesized netlist with ``test_mode`` and ``scan_en`` held at 0, no net that
+       changes with the resets between clock edges may reach an input of the three coefficient
+       macros or the data, enable or clock-gate enable of a reset-less cell that feeds them.
+     - 99 protected inputs are reached, from ``u_regs.access_wdata``, ``u_regs.coef_req``,
+       ``u_poly.host_pipe`` and the reset synchronizer, among others.
+
+The register port bench finds the capture edge inside the design, and case 3 uses one legal host
+timing. The pause bench reads the FIFO's pointers inside the design. The late resolution of a
+synchronizer, on which the dividing edge of a pause and the third-edge cases of the core reset
+depend, cannot be shown in simulation.
 
 Lockstep against release 1.0.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

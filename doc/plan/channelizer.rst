@@ -10,7 +10,8 @@ keeps the last eight frames of bins for the discriminator. The model ``fmd_model
 defines every bit of the path values, the bins and the samples that the discriminator reads.
 
 A frame is 32 input samples, 342.5 core cycles. Frame m holds samples 32m to 32m+31, counted from
-the first sample taken while ``running``, and history before sample 0 is zero.
+the first sample taken after the datapath starts from zero state, and history before sample 0 is
+zero.
 
 Operation
 ~~~~~~~~~
@@ -381,7 +382,10 @@ latched bins are data and take no reset. They are loaded before the first ``grou
 
 While RUN is clear the channelizer clock is stopped, so the filter, the transform and the bin
 buffer keep their state and resume exactly where they stopped once RUN is set again
-(:doc:`../interface`). The commutator pops nothing while ``running`` is low. A coefficient access
+(:doc:`../interface`). The commutator pops nothing while ``running`` is low, so the samples in
+the sample FIFO wait through a pause. The FIFO's write half takes no sample from the dividing
+edge after ``running`` falls (:doc:`../interface`, Front-end interface), and only ``dp_clear``
+drains the FIFO. A coefficient access
 during a pause opens the clock for the cycles of the access, and work in flight moves on by those
 cycles.
 

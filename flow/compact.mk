@@ -30,6 +30,14 @@ export ROUTE_CHANNEL = 150
 # placement
 export MACRO_CHANNEL_DENSITY = 35
 
+# With release 2.0's mended RTL, three of four layouts at release 1.x's
+# density of 0.60 left the global route over 115% of the tracks in 7 to 11%
+# of the die, after the repair at the global route (up to 236% west of
+# u_hist1), and stopped there. At 0.52 the cells spread into the free area
+# (42% of it is filled), and the global route ended 408 tracks over, which
+# the detailed route closed with no violation (run 052).
+export PLACE_DENSITY = 0.52
+
 # The repairs behind the tree may move cells, as in release 1.x. Runs 048
 # and 049 kept every cell in place (TREE_KEEP_PLACES = 1 with a setup move
 # sequence at global route, and ECO_KEEP_FOOTPRINT = 1): the gated clocks

@@ -574,3 +574,13 @@ out). The commit is the one whose RTL was built.
      - 0 (router), 0 (decks)
      - not counted
      - not counted
+   * - `052 <052-mended-rtl-trials.rst>`_, compact layout of the mended RTL, trials a to j (trial i shown)
+     - ec4416c with eco/rtl-v12.patch and eco/rtl-v20.patch
+     - routed (trial i); four trials stopped at the global route
+     - -0.174
+     - -0.465
+     - not measured
+     - 408 tracks
+     - 0 (router)
+     - not counted
+     - not counted

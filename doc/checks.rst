@@ -322,7 +322,9 @@ and fails on any of these.
 domain and hold in ``clk_core``. The test then writes six broken copies of the slow report (a
 section removed, the last line removed, a stray line, a slack line removed, a slack set to
 -0.123 ns, and the other corner in the header) and passes only if each copy is refused for the
-reason expected. The slacks of the release layouts are those of run 051.
+reason expected. The check passed on run 051's layouts and fails on run 053's (tb/pending,
+scan-en-timing), and there the test's copy with a slack of -0.123 ns is refused only for the
+worse slacks already in the report.
 
 Static IR drop
 --------------

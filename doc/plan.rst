@@ -1040,9 +1040,11 @@ by the flow of release 1.x with the settings of flow/compact.mk, revision B by i
 A's compact layout, and they are signed off by signoff/fmd_compact.toml and
 signoff/fmd_compact_revb.toml. ``make compact-TARGET`` makes a target of the flow there, so
 ``make compact-clocks``, ``make compact-ir`` and ``make compact-decap`` are the clock, IR drop and
-decoupling checks of release 1.x on the compact layout. The release run is run 051, with the
-settings of flow/compact.mk at commit 63c863b. The outline, macro positions and region boxes below
-are taken from its logs, and seven trials came before it (runs/044 to runs/050).
+decoupling checks of release 1.x on the compact layout. The release run of the 1.2 RTL was run
+051, with the settings of flow/compact.mk at commit 63c863b, and seven trials came before it
+(runs/044 to runs/050). The outline, macro positions and region boxes below are taken from its
+logs; run 053, the sign-off of the mended RTL, places the macros at the same positions, with a
+placement density of 0.52 since the trials of run 052.
 
 The RTL is that of release 1.2, with no further change. The change of 1.2 stays a patch
 (eco/rtl-v12.patch) that ``make rtl-v12`` applies to a copy in build/rtl-v12. It is not folded
@@ -1338,8 +1340,9 @@ every gate test input and scan enable in all three domains.
    ============  ===========  =======  =======  ====================================================
 
 The sign-off's modes still hold both ports by case analysis. ``make scan-en-timing`` times both
-compact revisions with these constraints (:doc:`checks`, Timing of scan_en), and its slacks for
-the release are those of run 051.
+compact revisions with these constraints (:doc:`checks`, Timing of scan_en). On run 051's
+layouts of the 1.2 RTL it passed; on run 053's, of the mended RTL, it fails setup into
+``clk_core`` (README, What is closed and what is open).
 
 Release 2.0: mends of the 1.2 RTL
 ---------------------------------

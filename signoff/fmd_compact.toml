@@ -1,8 +1,10 @@
-# fmd release 2.0, revision A: the 1.2 RTL in the compact outline
+# fmd release 2.0, revision A: the mended 1.2 RTL in the compact outline
 include = ["signoff/fmd_compact.limits.toml", "signoff/fmd_coverage.toml", "signoff/fmd_compact_power.toml"]
 name = "fmd_compact"
 design = "design_v12.json"
-patience = 3
+# The gate-level rds runs took about an hour each beside the other revision's sign-off in run
+# 053, past the time-outs that a patience of 3 gives.
+patience = 6
 
 [vars]
 flow = "build/compact"

@@ -3,7 +3,9 @@
 include = ["signoff/fmd_revb_ports.toml", "signoff/fmd_compact.limits.toml", "signoff/fmd_coverage.toml", "signoff/fmd_compact_power.toml"]
 name = "fmd_compact_revb"
 design = "design_v12.json"
-patience = 3
+# The gate-level rds runs took about an hour each beside the other revision's sign-off in run
+# 053, past the time-outs that a patience of 3 gives.
+patience = 6
 
 # the flow's work folder; -D work=FOLDER judges a copy elsewhere
 [vars]

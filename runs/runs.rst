@@ -584,3 +584,13 @@ out). The commit is the one whose RTL was built.
      - 0 (router)
      - not counted
      - not counted
+   * - `053 <053-release-2.0.rst>`_, release 2.0 with the mended RTL: sign-off of both revisions
+     - b87b997 with eco/rtl-v12.patch and eco/rtl-v20.patch
+     - GDS of both revisions; SIGNOFF FAIL on slack and clocks (both), gatesim (A, time-out); electrical open
+     - -0.174
+     - -0.462
+     - -0.079 (fast)
+     - 408 tracks
+     - 0 (router), 0 (decks)
+     - 1.210
+     - 46,415 (synthesis)

@@ -8,59 +8,70 @@ loop, L+R and L-R decimated to 50 kS/s with de-emphasis, and an RDS decoder with
 bit and block sync. Audio and RDS leave as 40-bit words on a valid/ready stream. The block has 15
 SRAMs and is laid out flat as one level. It is delivered in two revisions from one RTL: revision A
 with the output stream on the north edge, and revision B, made from A's routed database by an ECO,
-with the output stream on the north half of the east edge. Release 2.0 lays the 1.2 RTL out in a
-compact outline of 2,121.60 by 1,413.72 um (3.0 mm2, 18% under release 1.x).
+with the output stream on the north half of the east edge. Release 2.0 lays the RTL out in a
+compact outline of 2,121.60 by 1,413.72 um (3.0 mm2, 18% under release 1.x), with five faults of
+the 1.2 RTL mended.
 
-![Routed layout of revision A, release 2.0 (run 051): filter SRAMs on the north edge, the four-group SRAM tower on the east edge, the transform pair south, the two loop regions in the middle; fill and decoupling cells hidden](runs/051-final-layout.png)
+![Routed layout of revision A, release 2.0 (run 053): filter SRAMs on the north edge, the four-group SRAM tower on the east edge, the transform pair south, the two loop regions in the middle; fill and decoupling cells hidden](runs/053-final-layout.png)
 
 ## Release 2.0
 
-Release 2.0 is the 1.2 RTL (rtl/ with eco/rtl-v12.patch, applied by make to a copy in
-build/rtl-v12) in a 3:2 outline of at most 3,000,000 um2, with the function, clocks, modes,
-corners, port budgets and power limits of release 1.x (signoff/fmd_compact.limits.toml). The
-same flow scripts build it with the settings of flow/compact.mk in build/compact (`make
-compact-TARGET`), and revision B is made by the same ECO on revision A's routed compact
-database. doc/plan.rst (Release 2.0: compact outline) derives the outline, the macro
-arrangement and the channels. The tower of release 1.x does not fit a core 1,391 um tall with
-channels the pins need, so the transform pair stands south, west of a four-group tower with
-channels of 160 um. The channels and the strips by the core's edges are held to 35% of cells in
-global placement, the route channel west of the history banks is 150 um, and setup is repaired
-once more on the routed wires. The flow constraints now time setup and hold of `scan_en` and
-`test_mode` in all three clock domains (`make scan-en-timing`).
+Release 2.0 is the 1.2 RTL with five faults mended (rtl/ with eco/rtl-v12.patch and then
+eco/rtl-v20.patch, applied by make to a copy in build/rtl-v12) in a 3:2 outline of at most
+3,000,000 um2, with the function, clocks, modes, corners, port budgets and power limits of
+release 1.x (signoff/fmd_compact.limits.toml). The mends (doc/plan.rst, Release 2.0: mends of
+the 1.2 RTL) keep the samples that wait in the sample FIFO through a pause and drop exactly those
+presented in it, acknowledge a read met by a core reset with its data, do not repeat a write
+acknowledged as a core reset falls, let a register port reset release an access the core holds,
+and assert the core reset on the clock with every SRAM enable held low in reset, so that a core
+reset can no longer corrupt a stored coefficient. Each has a test that fails on the 1.2 RTL as
+released (doc/verification.rst, Release 2.0's mends). The same flow scripts build the layout
+with the settings of flow/compact.mk in build/compact (`make compact-TARGET`), and revision B is
+made by the same ECO on revision A's routed compact database. doc/plan.rst (Release 2.0: compact
+outline) derives the outline, the macro arrangement and the channels. With the mended RTL the
+compact core no longer routed at release 1.x's placement density, so the release places at 0.52
+(runs/052-mended-rtl-trials.rst).
 
-Release 2.0 is built and checked by run 051, `make signoff SIGNOFF_FLAGS=--release` in a clean
-checkout of 63c863b with the lock beside it (runs/051-release-2.0.rst). Its layout repeats run
-047's. Every own check of `make signoff` passed except `make compact-clocks`, whose skew is over
-its limit (open, below). Release 2.0 is not signed off. Revision A's sign-off failed
-on two checks and stopped on a third: electrical (slew up to 2.048 ns at 35 SRAM inputs of
-`u_hist1`, against 0.595, where the hold ECO's buffers stand far from the pins), clocks (675 ps of
-clock slew at 18 register clock pins of `u_coef2`, against 150, on the moved registers' long gated
-clock nets) and ir, which named release 1.x's feed points, outside the compact die (the compact
-ones are now in signoff/fmd_compact_power.toml). Lock, design, size, placement, structure,
-grid, antenna, equiv, crossings, parasitics, corners, slack (39 of 39), bench, lvs, constrained,
-exceptions, sdc, drc, routing, coverage, macros, power, rtl and mutants passed, and ir passes
-with the compact feed points on the same layout (`--only ir`, 2 of 2). The session's time ran
-out before A's gate-level check and revision B's sign-off ended (B had passed its first eleven
-checks, frozen among them), so the run was stopped and runs/signoff.csv holds no 2.0 figures.
+Release 2.0 is not signed off. Its sign-off and own checks are run 053, `make signoff
+SIGNOFF_FLAGS=--record` in a clean checkout of b87b997 with the lock beside it
+(runs/053-release-2.0.rst). Revision A's sign-off fails on slack: setup at the slow corner misses
+by 0.174 ns in func (6 endpoints in `u_stereo` and `u_rds`), hold at the fast corner by 0.079 ns
+(24 endpoints into the output FIFO's words), and setup in shift by 0.172 ns (from `rst_core_n`
+through the reset bypass to the block of the SRAM enables). Slew and load over their limits at
+`u_hist1`'s enables (1.676 ns against 0.595) stand open under the pending row. The clock slew
+that run 051 failed now passes, and its pending row goes. Revision A's verdict is `SIGNOFF FAIL
+fmd_compact` (25 passed; failed gatesim, slack and clocks; open electrical). Its gate-level check
+failed only because three of the four gate-level rds runs had no verdict within the time-out
+beside revision B's sign-off, and clocks only because nothing failed any longer under its
+pending row. Revision B's is `SIGNOFF FAIL fmd_compact_revb` (27 passed; failed slack and clocks,
+open electrical), with the same hold and shift misses and setup -0.376 ns in func from
+`out_ready` under its 50% budget; its gate-level check passed, 22 of 22, and frozen passed. DRC,
+LVS, equivalence, crossings, power, IR drop, mutants, coverage and the testbench passed on both.
+Every own check passed except the seven of tb/pending: `compact-clocks`, `compact-routed-timing`,
+`compact-revb-timing`, `compact-revb-budgets`, `compact-revb-budgets-test`, `scan-en-timing` and
+`scan-en-timing-test`. runs/signoff.csv holds the figures of both revisions. GATESIM_RERUN
 
 | Target (specification) | Limit | Revision A | Revision B | Where |
 |---|---|---|---|---|
 | Die area, 3:2 | <= 3,000,000 um2 | 2,999,348 um2 (2,121.60 x 1,413.72 um) | same | sign-off goals |
 | Utilization, cells and macros over the core | | 62.95% at the floorplan (51.4% in 1.x) | same | flow/floorplan.tcl |
-| Setup, slow corner, func / shift / revb constraints, flow's extraction | slack >= 0 | +0.029 / +1.736 ns | +0.029 ns (revb) | make compact-routed-timing |
-| Hold, slow / fast corner | slack >= 0 | +0.164 / +0.010 ns | same | make compact-routed-timing |
-| `scan_en` and `test_mode` into `clk_core`, `clk_fe`, `clk_reg`: setup, slow | slack >= 0 | +0.318, +6.651, +19.170 ns | same | make scan-en-timing |
-| The same: hold, fast | slack >= 0 | +0.067, +0.437, +0.369 ns | same | make scan-en-timing |
-| Clock insertion delay, slow corner | <= 3.0 ns | 2.790 ns | same tree | make compact-clocks |
-| Clock skew, slow corner | <= 0.6 ns | 1.038 ns, over | same tree | make compact-clocks (open) |
-| Output interface registers' insertion | <= 2.0 ns | 1.779 ns | same tree | make compact-clocks |
-| Static IR drop per rail, own analysis at activity 0.2 | <= 3% | 0.30% | | make compact-ir |
+| Setup, slow corner, func / shift, flow's extraction | slack >= 0 | -0.174 / -0.147 ns, over | -0.174 / -0.147 ns, and -0.353 ns in revb, over (sign-off: -0.376 ns in func from `out_ready`) | make compact-routed-timing, compact-revb-timing (open) |
+| Hold, slow / fast corner | slack >= 0 | +0.086 / -0.079 ns, over | same | make compact-routed-timing, compact-revb-timing (open) |
+| `scan_en` and `test_mode` into `clk_core`, `clk_fe`, `clk_reg`: setup, slow | slack >= 0 | -1.035, +6.698, +20.012 ns | same | make scan-en-timing (open) |
+| The same: hold, fast | slack >= 0 | +0.105, +0.274, +0.194 ns | same | make scan-en-timing |
+| Core reset's block of the SRAM enables, slow corner | slack >= 0 | +1.883 ns (40 enable registers) | | make compact-reset-assert-timing |
+| Clock insertion delay, slow corner | <= 3.0 ns | 2.866 ns | same tree | make compact-clocks |
+| Clock skew, slow corner | <= 0.6 ns | 0.900 ns, over | same tree | make compact-clocks (open) |
+| Output interface registers' insertion | <= 2.0 ns | 2.022 ns, over | same tree | make compact-clocks (open) |
+| Static IR drop per rail, own analysis at activity 0.2 | <= 3% | 0.34% | | make compact-ir |
 | Cells disturbed by revision B's ECO, against A | <= 1,500 | | 42 added, clock tree unchanged | make compact-revb-check |
-| Port budgets of revision B | output and front end 52%, `out_ready` 50% | | applied | make compact-revb-budgets |
+| Port budgets of revision B | output and front end 52%, `out_ready` 50% | | applied on B's own report; the target stops on its setup miss | make compact-revb-budgets (open) |
 | Scan chains shift, capture cycle | all chains, no failure | 8 of 8, capture passed | same | make compact-scan-shift, compact-scan-capture |
-| Final netlist equal to the 1.2 RTL | proved | proved | proved | make compact-equiv-final, compact-equiv-revb; sign-off equiv, rtl |
-| DRC, LVS | clean | 0 markers, clean | not run | sign-off drc, lvs, routing |
-| Slew and capacitance | library and sign-off limits | 35 SRAM inputs and 1 output over, 18 clock pins over | not run | sign-off electrical, clocks (open) |
+| Final netlist equal to the RTL of release 2.0 | proved | proved | proved | make compact-equiv-final, compact-equiv-revb; sign-off equiv, rtl |
+| No asynchronous reset into the coefficient banks | none | none (615 asynchronous nets, none reaching them) | same netlist | make compact-coef-reset |
+| DRC, LVS | clean | 0 markers, clean | 0 markers, clean | sign-off drc, lvs, routing |
+| Slew and capacitance | library and sign-off limits | 11 SRAM enable pins and 4 loads over, at `u_hist1` | same | sign-off electrical (open) |
+| Clock slew at register pins | 150 ps | within | within | sign-off clocks |
 
 ## Release 1.2
 
@@ -68,11 +79,16 @@ Release 1.2 is a functional ECO on the signed layouts of release 1.1 (doc/plan.r
 1.2): the output port loads no word in a flush, and the clock gates' test input is `scan_en`.
 It is signed off by run 043, `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of
 7e81944 with the lock beside it (`SIGNOFF PASS fmd_v12` and `SIGNOFF PASS fmd_revb_v12`, 31
-checks each, every own check passed), and is built from commit 859182f. In this checkout its
-sign-off is `make signoff-v12`, which has not been run since the 2.0 changes. Its figures are
-in runs/043-release-1.2.rst.
+checks each, every own check passed), and is built from commit 859182f, where `make signoff-v12`
+runs its sign-off. Its ECO scripts (eco/v12.mk, eco/v12.tcl, eco/v12_procs.tcl,
+eco/v12_synth.tcl) and configurations stay in the tree, but build/rtl-v12 now holds release
+2.0's RTL, so they apply at 859182f only, and neither `make signoff` nor CI runs them. Release 1.2
+keeps the five faults that release 2.0 mends. Its figures are in runs/043-release-1.2.rst.
 
 ## What is closed and what is open
+
+The figures above are those of run 053 (a clean checkout of b87b997); the commits after it change
+documents and run records only.
 
 Closed: the specification (doc/), the bit-exact reference model with its cases, the RTL at full
 size with register clock gating, the top-level testbench (eleven runs in the sign-off's list, the
@@ -81,81 +97,100 @@ SRAM enable and output hold monitors, the front-end rate bound, the lockstep tes
 against 1.1 and of 1.1 against 1.0.1, constraints by mode, synthesis, the layout flow from
 synthesis to GDS for both outlines from one set of scripts, revision B by a scripted ECO on
 revision A's routed database, releases 1.1 and 1.2, the compact outline's floorplan, its review
-(doc/design_review.rst, C1 to C5) and the timing of `scan_en` in every clock domain, the
-hand-off views of both compact revisions (`make compact-views`, read back against the project's
-constraints), scan shift and a capture-cycle simulation on both compact netlists, equivalence of
-each compact final netlist with the 1.2 RTL, and the project's own checks.
+(doc/design_review.rst, C1 to C5), the five mends of the 1.2 RTL in release 2.0 with a test of
+each that fails on the 1.2 RTL, true reasons for every crossing waiver, the timing of revision B
+on its own routed database, the hand-off views of both compact revisions (`make compact-views`,
+read back against the project's constraints), scan shift and a capture-cycle simulation on both
+compact netlists, equivalence of each compact final netlist with the RTL of release 2.0, and the
+project's own checks.
 
 Open:
 
-- The slew misses of the compact layout in the sign-off's electrical and clocks checks (above),
-  listed in tb/pending. Both come from full rows beside the filter lanes and behind `u_coef2`,
-  where the repairs after the tree place cells far from their pins. No slew repair runs on the
-  routed wires yet.
-- Clock skew of the compact layout: `make compact-clocks` gives 1.038 ns against 0.6 (insertion
-  2.790 ns against 3.0). Fourteen registers of `u_coef2` are 0.5 to 0.7 ns late, because the setup
-  repair at the global route moved them from beside their gate copies at the macro's pins to
-  behind the 119 um tall macro. Three attempts kept the cells in place after the tree (runs 048,
-  049, 050) and missed routed setup by 1.644, 1.860 and 0.025 ns, the last with 1.161 ns of skew.
-  The release takes run 047's settings, which meet setup and hold (tb/pending, compact-clocks).
-- The compact layout was routed in detail from a global route 27 tracks over its adjusted
-  capacity (between `u_coef2` and the tower, within the layers' 5% reserve), against the rule of
-  routing only with none, because every layout with less overflow missed setup (doc/plan.rst,
-  Release 2.0). The detailed route ended with no violation.
+- Setup and hold of the compact layout of the mended RTL (run 053): setup -0.174 ns at the slow
+  corner in func and -0.353 ns in revision B's revb mode, hold -0.079 ns at the fast corner into
+  the output FIFO's words, and setup -0.172 ns in the sign-off's shift mode from `rst_core_n`
+  through the reset bypass to the SRAM enables' block. At release 1.x's placement density three
+  of four layouts of this RTL stopped at the global route, and at 0.52 the routed ECO's repairs
+  stopped short (runs 052 and 053, tb/pending fmd_compact:slack and the own timing rows).
+- `scan_en` and `test_mode` timing with the flow constraints (`make scan-en-timing`): setup
+  -1.035 ns to `u_gate_chan`'s test input, -0.194 ns to a scan enable, and -0.988 ns from
+  `test_mode` through the reset bypass into the SRAM enables' block, a path of the mended RTL.
+- Slew and load at `u_hist1`'s enables in the sign-off's electrical check (1.676 ns against
+  0.595, 336 fF against 300), in the full rows beside the filter lanes; no slew repair runs on
+  the routed wires.
+- Clock skew of the compact layout: `make compact-clocks` gives 0.900 ns against 0.6, and the
+  output interface registers' insertion 2.022 ns against 2.0 (run 051: 1.038 ns, from registers of
+  `u_coef2` that the setup repair at the global route had moved behind the macro; three attempts
+  without those moves, runs 048 to 050, missed routed setup).
+- The compact layout was routed in detail from a global route 408 tracks over its adjusted
+  capacity, against the rule of routing only with none, because every layout of the mended RTL
+  with a lower count stopped at the global route (run 052). The detailed route ended with no
+  violation.
 - The sign-off's sdc check cannot bind revision B's port budgets: it passes revision A's
-  constraints under revision B's configuration too, so `make revb-budgets` (`make
-  compact-revb-budgets` on release 2.0) holds the timer's port delays of revision B to them, and
-  is seen to fail on revision A's constraints (tb/pending, a `tool:` row).
+  constraints under revision B's configuration too (tried again on run 053's layout), so `make
+  revb-budgets` (`make compact-revb-budgets` on release 2.0) holds the timer's port delays of
+  revision B to them, and is seen to fail on revision A's constraints (tb/pending, a `tool:`
+  row). In run 053 the target stopped on the setup miss of the report it reads, and the check
+  passes on that report.
+- The sign-off's mutants check passes (2 of 2 items) with seven survivors in its report (run
+  053), among them mutant 24 in the register port's capture (`fmd_regs_host.sv`, `~reg_ack` stuck
+  at 1), which changes the block only where the host raises `reg_req` while `reg_ack` is still
+  high, against step 5 of the handshake. No test was added for them in this release.
 - The first size estimate of 31,000 cells is not reachable at any TAPS. The plan's corrected
   estimate by unit is 68,065 cells as placed (doc/plan.rst, Planned size).
 - The slow and fast SPEF of the views are the nominal extraction with capacitance scaled by 1.12
   and 0.88, because the kit's calibrated extraction rules have one corner, as the sign-off does
   (doc/integration.rst).
 - CI aims at 20 minutes and is not shown to meet it. A dry run of 63c863b beside run 051 ended 24
-  passed, 0 failed in 3,933 s, on a machine shared with the release run. Within the sign-off's function
-  checks, which start first and run beside the other steps, the mutants check's rds runs set the
-  time; the committed RDS case is already the shortest that still catches mutants 0, 5 and 102.
+  passed, 0 failed in 3,933 s; no dry run of this commit was made beside run 053, whose CI steps
+  were each run alone and passed (the sign-off's function checks in 1,386 s of mutants).
 - Review findings not acted on (doc/design_review.rst): no check holds a loop region clear of a
   pin face outside the tower (C1), none reports channel density after the repairs (C3), and no
   dynamic drop is analyzed (C4).
 - Not run: a formal sequential equivalence of 1.2 against 1.1 or of 1.1 against 1.0.1 (the
-  lockstep testbenches stand in for both); fault simulation or ATPG of the capture patterns (the
-  enable-cone figure is structural); a timed gate-level simulation of capture.
+  lockstep testbenches stand in for both), and a lockstep comparison of release 2.0, whose mends
+  change the ports' behaviour where those testbenches' traffic meets a change of RUN or a core
+  reset; fault simulation or ATPG of the capture patterns (the enable-cone figure is structural);
+  a timed gate-level simulation of capture; a simulation of a synchronizer resolving late, on
+  which the dividing edge of a pause and the third-edge cases of the core reset depend.
 
 The block is one level, so the flat timing check across a hierarchy has nothing to join.
 
 ## Building and testing
 
 The test command is `make check`, which CI runs. It checks the model's cases, runs the five unit
-benches against the model and each on a planted fault, on the 1.1 RTL and on the patched 1.2 RTL,
-the extra testbenches with the SRAM enable and output hold monitors on the 1.2 RTL, the monitors
-and the memory test burst testbench on planted faults, the output hold testbench on the 1.2 RTL
-and on the 1.1 RTL (where it must fail), the workload run at the front-end rate bound and past
-it, the lockstep comparison of 1.2 with 1.1 and its planted faults, the sign-off command's
-function checks of release 1.2 (lock, design description, testbench, coverage and mutants), the
-flow through placement with the floorplan check and the early sign-off run for both outlines
-(release 1.x's and the compact one of release 2.0), the equivalence proof
-of the placed netlist against the RTL, the four-state reset checks and the enable-only logic
-report's self-test, and ends with a count of passed and failed checks.
+benches against the model and each on a planted fault, on the 1.1 RTL and on the RTL of release
+2.0, the extra testbenches with the SRAM enable and output hold monitors on the 2.0 RTL, the
+monitors and the memory test burst testbench on planted faults, the pause and register port
+testbenches of the 2.0 mends and each on the 1.2 RTL as released (where it must fail), the output
+hold testbench on the 2.0 RTL and on the 1.1 RTL (where it must fail), the workload run at the
+front-end rate bound and past it, the sign-off command's function checks of release 2.0 (lock,
+design description, testbench, coverage and mutants), the flow through placement with the
+floorplan check and the early sign-off run for both outlines (release 1.x's and the compact one
+of release 2.0), the check that no asynchronous reset reaches the coefficient banks on the
+compact synthesis and on the 1.2 RTL (where it must fail), the equivalence proof of the placed
+netlist against the RTL, the four-state reset checks and the enable-only logic report's
+self-test, and ends with a count of passed and failed checks.
 
 | Target | Does |
 |---|---|
 | `make check` | everything CI runs |
-| `make rtl-v12` | the 1.2 RTL: rtl/ with eco/rtl-v12.patch, in build/rtl-v12 |
-| `make v12`, `v12-a`, `v12-b` | the release 1.2 ECO (eco/v12.tcl) on each revision's routed 1.1 database, in build/flow/v12 and build/flow/revb-v12 |
-| `make v12-ref` | the sign-off's equivalence reference: 1.1's synthesized netlist with the two changes (eco/v12_synth.tcl) |
-| `make bench`, `make bench-NAME`, `make bench-v12` | the top-level testbench, all runs of the sign-off's list or one, and all on the 1.2 RTL |
-| `make out-hold`, `out-hold-test` | memory test entries in port loads with the output hold monitor, on the 1.2 RTL, and on the 1.1 RTL where it must fail |
+| `make rtl-v12` | the RTL of release 2.0: rtl/ with eco/rtl-v12.patch and eco/rtl-v20.patch, in build/rtl-v12 |
+| `make rtl-1.2` | the RTL of release 1.2 as released: rtl/ with eco/rtl-v12.patch, in build/rtl-1.2 |
+| `make bench-pause-run`, `bench-regs-reset` and their `-test` targets | the testbenches of release 2.0's mends, and each on the 1.2 RTL, where it must fail |
+| `make coef-reset`, `coef-reset-test` | no asynchronous reset into the coefficient banks on the synthesized netlist, and the same on the 1.2 RTL, where it must fail |
+| `make reset-assert-timing`, `reset-assert-timing-test` | the core reset's block of the SRAMs' access enables timed on the routed layout, and the same with a 1.0 ns clock, where it must fail |
+| `make bench`, `make bench-NAME`, `make bench-v12` | the top-level testbench, all runs of the sign-off's list or one, and all on the RTL of release 2.0 |
+| `make out-hold`, `out-hold-test` | memory test entries in port loads with the output hold monitor, on the RTL of release 2.0, and on the 1.1 RTL where it must fail |
 | `make bench-extra`, `bench-extra-v12` | the extra testbenches and the testbench's runs with the monitors (tests/extra) |
-| `make lockstep-v12`, `lockstep-v12-test`, `lockstep`, `lockstep-test` | 1.2 beside 1.1, and 1.1 beside 1.0.1 (from git, commit 7dec15a), every port compared in every cycle, and each on planted faults |
+| `make lockstep-v12`, `lockstep-v12-test`, `lockstep`, `lockstep-test` | the 1.2 RTL as released beside 1.1, and 1.1 beside 1.0.1 (from git, commit 7dec15a), every port compared in every cycle, and each on planted faults; neither runs on release 2.0, whose mends change the ports' behaviour where these testbenches' traffic meets a change of RUN or a core reset |
 | `make unit`, `unit-faults`, `unit-v12`, `unit-faults-v12` | the unit benches, and each on a planted fault, on each RTL |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `revb` | release 1.1 by stage, and its revision B; each stage saves its database and restarts when its inputs change |
 | `make views-v12` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both 1.2 revisions, in build/views-v12 |
 | `make compact-TARGET` | any target of the flow or its checks on release 2.0's compact build (build/compact), e.g. `compact-final`, `compact-revb`, `compact-clocks`, `compact-routed-timing`, `compact-ir`, `compact-views`, `compact-equiv-final`, `compact-scan-capture` |
 | `make scan-en-timing`, `scan-en-timing-test` | setup and hold of `scan_en` and `test_mode` into all three clock domains of both compact revisions, at both corners, and the same on release 1.x's constraints, where it must fail |
 | `make signoff` | release 2.0: builds both compact revisions and their views, runs the own checks (OWN_CHECKS in the Makefile) beside revision A's sign-off and starts revision B's once A's design rule check has reported (`SIGNOFF_FLAGS=--record` or `--release` reaches both) |
-| `make signoff-v12` | release 1.2's sign-off, as run 043 ran it |
-| `make clocks-v12`, `routed-timing-v12`, `revb-budgets-v12`, `ir-v12`, `v12-check`, `revb-check-v12`, `scan-shift-v12`, `scan-capture-v12`, `enable-cone-v12`, `equiv-v12`, `equiv-revb-v12`, `equiv-v12-ref`, `xcheck-v12`, `views-check-v12`, `views-readback-v12` | the project's layout and netlist checks of release 1.2, with the `-test` targets where one applies; `make signoff-v12` runs them |
+| `make xcheck-v12` | the four-state reset check on the RTL of release 2.0 |
 | `make decap` | decoupling capacitance of the final layout, by region |
 | `make power-table` | workload power by unit, kind and register group from a sign-off's per-instance power and a trace of the workload run |
 | `python3 model/make_cases.py` | regenerates tests/cases from the model |

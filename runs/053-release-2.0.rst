@@ -115,7 +115,10 @@ corners, constrained, exceptions, sdc, bench, coverage, routing, lvs, power, mac
 drc (0 markers), mutants and goals passed. The clock slew of run 051 is gone, so both clock rows
 of tb/pending were removed after the run. Revision A's gate-level check failed only on time: the
 rds runs at gate level took about an hour each beside revision B's sign-off, past the time-out,
-and the one that ended passed. The configurations now give a patience of 6. GATESIM_RERUN_RECORD
+and the one that ended passed. The configurations now give a patience of 6, and with it revision A's gate-level check alone
+(``signoff run signoff/fmd_compact.toml --only gatesim`` in the same checkout after the run, with
+no other sign-off beside it) passed, 22 of 22 items, in 3,475 s, the gate-level rds runs ending
+in about 50 minutes each.
 
 Not run or not measured
 -----------------------

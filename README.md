@@ -49,7 +49,9 @@ open electrical), with the same hold and shift misses and setup -0.376 ns in fun
 LVS, equivalence, crossings, power, IR drop, mutants, coverage and the testbench passed on both.
 Every own check passed except the seven of tb/pending: `compact-clocks`, `compact-routed-timing`,
 `compact-revb-timing`, `compact-revb-budgets`, `compact-revb-budgets-test`, `scan-en-timing` and
-`scan-en-timing-test`. runs/signoff.csv holds the figures of both revisions. GATESIM_RERUN
+`scan-en-timing-test`. runs/signoff.csv holds the figures of both revisions. With a patience of 6, revision A's gate-level check
+alone (`signoff run signoff/fmd_compact.toml --only gatesim`, on run 053's layout after the run)
+passed, 22 of 22, so the time-out is the only cause of its failure.
 
 | Target (specification) | Limit | Revision A | Revision B | Where |
 |---|---|---|---|---|

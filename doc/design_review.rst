@@ -697,3 +697,68 @@ where the rows beside the filter lanes and behind ``u_coef2`` are full after the
 is C3's concern seen from the other side (README, What is closed and what is open). C5's figures
 are run 051's ``make scan-en-timing``: hold +0.067 ns on ``clk_core``, +0.437 ns on ``clk_fe`` and
 +0.369 ns on ``clk_reg`` at the fast corner.
+
+Review of release 2.0's mends
+-----------------------------
+
+This review read the requirements, the plan's section on the mends of the 1.2 RTL, the interface
+specification's sections on clocks and resets, the register port, the front end and memory test
+entry and exit, and eco/rtl-v20.patch with the RTL around it. It worked a core reset at each phase
+of a register access and of a coefficient write, a pause at each point of the filter's run, a
+register port reset in memory test and in the clear sequence, scan with ``test_mode`` high, the
+two reset synchronizers of ``clk_core`` against each other and the timing of the reset's block of
+the SRAM enables. Finding M1 was shown in a small simulation of ``fmd_bist`` with both reset
+synchronizers, the others by working the RTL by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - M1
+     - A memory test reads a word, then ``rst_core_n`` falls and rises, and ``u_core_reset``
+       resolves the release one edge later than ``u_port_reset``, as each may. ``bist_rdata``
+       leaves its own reset first while its clock gate is still held open by the core reset
+       (``read_delay[3] | ~rst_n``), so it loads the stale word of ``read_data``, against
+       "After release, every register holds its reset value".
+     - medium
+     - Not mended in this release: the fix is the gate's enable on the port reset
+       (``read_delay[3] | ~rst_port_n``), found after run 053, and no layout or sign-off of it was
+       made. Open (README).
+     - Not covered: RTL simulation cannot show it, since both synchronizers see the same
+       release; the review's own simulation forced one stage late.
+   * - M2
+     - A coefficient write acknowledged in the edges after a core reset's assertion: Core reset
+       alone said such a write is undone by the reset, and also that the coefficients are kept.
+     - low
+     - The specification now says that a register write acknowledged so is undone and a
+       coefficient write is kept. The RTL keeps it.
+     - Not covered: no test writes a coefficient into that window and reads it back.
+   * - M3
+     - The plan said the paths from the reset through the clear arcs into the interface registers
+       must settle within one period, the RTL's comment that they settle after the next edge, and
+       the interface specification that a reset never changes an interface register's input
+       between edges.
+     - low
+     - The documents now say the RTL's reason: those paths may settle after the next edge, and
+       only the block of the enables must settle within the period, which ``make
+       reset-assert-timing`` times.
+     - ``make compact-reset-assert-timing`` (run 053, +1.883 ns)
+   * - M4
+     - Front-end interface gave the running synchronizer's change at most 59 ns after the STATUS
+       read's edge, leaving out the late case (78.1 ns against ``reg_ack`` at 80 ns or later).
+     - low
+     - The figure now gives both cases and the 1.9 ns left in hand. The conclusion holds.
+     - Not covered: the late case cannot be shown in simulation.
+
+The review found no fault in the withdrawal of an acknowledged request (it falls within about
+160 ns, before the core can leave a 200 ns reset), the reset-less ``core_rdata``, a coefficient
+write issued one edge before, at or after the reset's edge, a register port reset at each step of
+the access sequence, memory test entry and a core reset in memory test, pauses at each point of
+the filter's run and the dividing edges, the front-end reset, the sample FIFO's halves taking the
+core reset at different times, the output port released an edge before or after the core, and
+scan with ``test_mode`` high.

@@ -204,9 +204,11 @@ The SRAMs are never reset. After every core reset, a clear sequence writes zero 
 word (path history, bin buffer, loop state and filter histories), one address per cycle for 256
 cycles (see Clear sequence). The coefficient SRAMs are not cleared. Their interface registers have
 no reset, and every register that feeds them clears just after an edge of ``clk_core``, because
-the core reset reaches them only through its synchronizer and no other reset reaches them. A reset therefore never
-changes a macro input or the input of an interface register between clock edges, and the stored
-coefficients survive a core reset. They do not survive a scan test (see Scan).
+the core reset reaches them only through its synchronizer and no other reset reaches them. What
+those registers drive may settle only after the next edge, so the synchronized reset itself holds
+every SRAM's access enables low from that edge on, on a path that settles within the cycle. A
+reset therefore never changes a macro input between clock edges, no macro is accessed while the
+core settles, and the stored coefficients survive a core reset. They do not survive a scan test (see Scan).
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -221,8 +223,9 @@ reset is low is lost. ``reg_ack`` is low after at most the fourth rising edge of
 follows the falling edge of ``rst_core_n`` (160 ns). An acknowledge can still rise within those
 edges for an access that the core completed before it entered reset, with its read data for a
 read. Such an access is complete and is not carried out again after the release, even while the
-host still holds ``reg_req`` in the two cycles that step 4 of the handshake allows, so a write
-acknowledged this way is undone by the reset. No new access is acknowledged until the core is out
+host still holds ``reg_req`` in the two cycles that step 4 of the handshake allows, so a register
+write acknowledged this way is undone by the reset, while a coefficient write so acknowledged is
+kept, as every coefficient is. No new access is acknowledged until the core is out
 of reset.
 
 After release, every register holds its reset value. That includes the station table (all
@@ -549,7 +552,8 @@ access.
 For a bit-exact comparison with the model, present the first sample only after STATUS reads
 running = 1. That sample is then sample 0 of frame 0. The read that returns running = 1 samples
 STATUS at the edge after C or later, and ``reg_ack`` rises at least two ``clk_reg`` periods (80
-ns) after that edge, when the synchronizer has passed the change (at most 59 ns after it). In the
+ns) after that edge, when the synchronizer has passed the change (at most 59 ns after it, or 78 ns
+when its first stage resolves late, which leaves 1.9 ns in hand). In the
 same way no sample presented after STATUS reads running = 0 is taken.
 
 Memory test port

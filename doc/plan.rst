@@ -1390,11 +1390,13 @@ each fault, its cause and the mend; :doc:`verification` (Release 2.0's mends) gi
        must show cleared at once, take an asynchronously asserted copy (``u_port_reset``), which
        reaches no SRAM's interface registers.
 
-The synchronous assertion makes a new timing path: from the synchronizer's last stage through the
+The synchronous assertion makes new timing paths from the synchronizer's last stage through the
 reset tree and the clear-to-output arcs of the cleared registers to the inputs of the reset-less
-interface registers, which must settle within one core period. The timer does not time through
-clear arcs by default, so ``make reset-assert-timing`` times these paths on the routed layout
-(:doc:`checks`). The assertions of the RTL are disabled while their reset is low or unknown, since
+interface registers. They can settle only after the next edge (2.5 ns over the period on a layout
+of run 052), so the interface registers may take unsettled values at that edge, but with their
+enables held low no macro acts on them. The path that must settle within one core period is the
+block itself, from the last stage to the enable registers, and ``make reset-assert-timing`` times
+it on the routed layout (:doc:`checks`). The assertions of the RTL are disabled while their reset is low or unknown, since
 the core's registers are unknown until the second edge of a power-on reset.
 
 Revision B of release 2.0 is timed on its own routed database and SPEF in every mode at both

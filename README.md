@@ -108,6 +108,10 @@ project's own checks.
 
 Open:
 
+- A fault of the mends found by their review (doc/design_review.rst, M1): when the two reset
+  synchronizers of `clk_core` release on different edges, as each may, `bist_rdata` can load a
+  stale memory test word after a core reset. The fix (the gate of `bist_rdata` opened by the port
+  reset) was found after run 053 and is not made, laid out or signed off.
 - Setup and hold of the compact layout of the mended RTL (run 053): setup -0.174 ns at the slow
   corner in func and -0.353 ns in revision B's revb mode, hold -0.079 ns at the fast corner into
   the output FIFO's words, and setup -0.172 ns in the sign-off's shift mode from `rst_core_n`

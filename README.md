@@ -89,8 +89,8 @@ keeps the five faults that release 2.0 mends. Its figures are in runs/043-releas
 
 ## What is closed and what is open
 
-The figures above are those of run 053 (a clean checkout of b87b997); the commits after it change
-documents and run records only.
+The figures above are those of run 053 (a clean checkout of b87b997). The commits after it change
+documents, run records, tb/pending and the patience of the two sign-off configurations only.
 
 Closed: the specification (doc/), the bit-exact reference model with its cases, the RTL at full
 size with register clock gating, the top-level testbench (eleven runs in the sign-off's list, the

@@ -89,7 +89,9 @@ keeps the five faults that release 2.0 mends. Its figures are in runs/043-releas
 
 ## What is closed and what is open
 
-The figures above are those of run 053 (a clean checkout of b87b997). The commits after it change
+The figures above are those of run 053 (a clean checkout of b87b997). CI's dry run of 664f47e, in
+a clean clone with an empty HOME on an otherwise idle machine, ended 26 passed, 0 failed in 1,101
+s, within the aim of 20 minutes. The commits after it change
 documents, run records, tb/pending and the patience of the two sign-off configurations only.
 
 Closed: the specification (doc/), the bit-exact reference model with its cases, the RTL at full
@@ -147,9 +149,6 @@ Open:
 - The slow and fast SPEF of the views are the nominal extraction with capacitance scaled by 1.12
   and 0.88, because the kit's calibrated extraction rules have one corner, as the sign-off does
   (doc/integration.rst).
-- CI aims at 20 minutes and is not shown to meet it. A dry run of 63c863b beside run 051 ended 24
-  passed, 0 failed in 3,933 s; no dry run of this commit was made beside run 053, whose CI steps
-  were each run alone and passed (the sign-off's function checks in 1,386 s of mutants).
 - Review findings not acted on (doc/design_review.rst): no check holds a loop region clear of a
   pin face outside the tower (C1), none reports channel density after the repairs (C3), and no
   dynamic drop is analyzed (C4).

@@ -31,6 +31,8 @@ include tools/equivalence.mk
 -include tb/bench.mk
 include tests/unit/unit.mk
 include tests/extra/extra.mk
+include tests/extra/bist_reset.mk
+include tests/extra/pause_jitter.mk
 include tests/lockstep/lockstep.mk
 include eco/eco.mk
 include eco/v12.mk
@@ -269,7 +271,8 @@ OWN_CHECKS = compact-check-floorplan compact-check-floorplan-test compact-clocks
   compact-views-check compact-views-check-test compact-views-readback \
   compact-coef-reset coef-reset-test compact-reset-assert-timing compact-reset-assert-timing-test \
   bench-v12 bench-extra-v12 out-hold out-hold-test unit-v12 unit-faults-v12 \
-  bench-pause-run bench-pause-run-test bench-regs-reset bench-regs-reset-test
+  bench-pause-run bench-pause-run-test bench-regs-reset bench-regs-reset-test \
+  bench-pause-jitter bench-pause-jitter-test bench-bist-reset bench-bist-reset-test
 SIGNOFF_FIRST = fmd_compact
 SIGNOFF_SECOND = fmd_compact_revb
 signoff: compact-signoff-inputs

@@ -726,11 +726,10 @@ synchronizers, the others by working the RTL by hand.
        (``read_delay[3] | ~rst_n``), so it loads the stale word of ``read_data``, against
        "After release, every register holds its reset value".
      - medium
-     - Not mended in this release: the fix is the gate's enable on the port reset
-       (``read_delay[3] | ~rst_port_n``), found after run 053, and no layout or sign-off of it was
-       made. Open (README).
-     - Not covered: RTL simulation cannot show it, since both synchronizers see the same
-       release; the review's own simulation forced one stage late.
+     - Mended: the gate's enable is ``read_delay[3] | ~rst_port_n``, so it opens only for
+       ``bist_rdata``'s own reset (eco/rtl-v21.patch).
+     - ``make bench-bist-reset`` forces each synchronizer's release an edge late, and
+       ``bench-bist-reset-test`` fails on the RTL of run 053 with the stale word.
    * - M2
      - A coefficient write acknowledged in the edges after a core reset's assertion: Core reset
        alone said such a write is undone by the reset, and also that the coefficients are kept.

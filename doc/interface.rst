@@ -520,8 +520,10 @@ The average rate has a bound. Measured against ``clk_core`` at 137 MHz, the samp
 stretch of frames arrive at no more than 4% above 12.8 MS/s (13.31 MS/s, one sample in 10.29
 ``clk_core`` cycles); the same holds for ``clk_core`` slower than 137 MHz with the front end at
 its nominal rate, the ratio being what counts. The FIFO's losses at a full FIFO cover short
-bursts only, not a longer excess: above the bound the discriminator's next station group starts
-while the last one runs, and the output words are not specified. A source clocked from the same
+bursts only, not a longer excess. A frame that ends while the discriminator still runs the last
+station group waits for that group to end, and the frames that follow make up the delay. Above the
+bound the delays add up until a frame ends while another one waits, and the output words are not
+specified. A source clocked from the same
 reference as ``clk_fe``, with one sample in every fourth ``clk_fe`` cycle and any jitter inside
 the four cycles, stays far inside the bound.
 
@@ -545,6 +547,10 @@ the samples that waited, unless a memory test entry or a core reset came in the 
 loses the datapath's state and clears RUN, and the datapath then starts from zero state after the
 clear sequence. The output words of a pause are those of the same input without the samples
 dropped in it, so a pause during which the front end presents no sample changes no output word.
+The samples taken between the stop and the dividing edge, and the first one after the restart,
+arrive closer together in ``clk_core`` cycles of the running datapath than the source presented
+them, so the frame that spans a pause can end while the last station group still runs. It then
+waits for that group, as above.
 A coefficient access during a pause opens the unit clocks for the cycles of the access, so work in
 flight moves on by those cycles. A pause that must change no output word has no coefficient
 access.

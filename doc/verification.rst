@@ -982,6 +982,46 @@ timing. The pause bench reads the FIFO's pointers inside the design. The late re
 synchronizer, on which the dividing edge of a pause and the third-edge cases of the core reset
 depend, cannot be shown in simulation.
 
+Mends after run 053
+~~~~~~~~~~~~~~~~~~~
+
+Two faults of release 2.0 as run 053 laid it out are mended by eco/rtl-v21.patch, and each has a
+test that fails on that RTL (``build/rtl-v20``) and passes on the mended one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Test
+     - What it runs and checks
+     - On the RTL of run 053
+   * - tests/extra/fmd_pause_jitter_tb.sv (``make bench-pause-jitter``, ``bench-pause-jitter-test``)
+     - The workload table and default gains at TAPS = 4 and 8, eight seeds each, with the clocks
+       at 137, 51.2 and 25 MHz. The front end presents one sample in every fourth ``clk_fe``
+       cycle, in a random one of the four, and never stops. After every 3 to 5 frames the host
+       writes CONTROL = 0, reads FRAME_COUNT, BURST_COUNT and STATUS, waits 0 to 3,000 core
+       cycles, writes CONTROL = 1 and reads STATUS until running = 1, ten times a run. Every
+       output word is compared with the model's for the samples that the FIFO took, and the
+       target fails unless some run ends a block 12 or more cycles before the running group
+       ends.
+     - Five of the sixteen runs fail on the discriminator's assertion that a group never starts
+       while the last one runs, with words out of order after it.
+   * - tests/extra/fmd_bist_reset_tb.sv (``make bench-bist-reset``, ``bench-bist-reset-test``)
+     - A memory test reads a word into ``bist_rdata``, then ``rst_core_n`` is held low for 203 ns
+       during memory test, with a read in flight, and after memory test. Case a forces
+       ``u_core_reset``'s release an edge late, case b ``u_port_reset``'s, case c neither. From
+       the reset until the next read's data, ``bist_rdata``, ``out_valid`` and ``out_data``
+       must read 0 at every edge, and the reads after the reset must return the coefficient
+       word and a cleared loop state word.
+     - Case a fails: ``bist_rdata`` shows the word read before the reset from the edge after
+       the port's release.
+
+The pause bench finds the samples taken from the FIFO's write strobe inside the design and
+compares the words with the model after the run. Its seeds were chosen so that five runs end a
+block early enough to fail before the mend, as seeds 1 to 16 gave five such runs out of 32. The
+reset bench forces the synchronizers by their internal names, makes only the release late, and
+checks ``out_data`` with no traffic, so only ``bist_rdata``'s case is tested with data in it.
+
 Lockstep against release 1.0.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -53,6 +53,8 @@ step "unit benches fail on planted faults in the release 2.0 RTL" make unit-faul
 step "memory test entered in a burst, coefficient accesses in pauses, SRAM enables and output hold in every run, release 2.0 RTL" make bench-extra-v12
 step "pauses with samples waiting, and failing on the release 1.2 RTL" make bench-pause-run bench-pause-run-test
 step "register port against core and port resets, and failing on the release 1.2 RTL" make bench-regs-reset bench-regs-reset-test
+step "pauses with a jittered source, and failing on the RTL of run 053" make bench-pause-jitter bench-pause-jitter-test
+step "bist_rdata after a core reset with either synchronizer late, and failing on the RTL of run 053" make bench-bist-reset bench-bist-reset-test
 step "SRAM enable monitor fails on planted faults" make bench-sram-pins-test
 step "memory test entry at a group start fails on a planted fault" make bench-clear-test
 step "output hold: memory test entries in port loads, short testbench runs, release 2.0 RTL" make out-hold

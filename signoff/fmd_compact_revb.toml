@@ -90,7 +90,7 @@ reason = "loaded by the core only for a read, before that read's acknowledge, an
 scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
-reason = "core reset port; reaches clk_core only through the core's two-stage reset synchronizer, which asserts on the clock as well, clk_fe through the reset synchronizer of the FIFO's write half and clk_reg through the register side's synchronized clear"
+reason = "core reset port; reaches clk_core only through two two-stage reset synchronizers, the core's, which asserts on the clock as well, and that of the output port and bist_rdata, which asserts at once; clk_fe through the reset synchronizer of the FIFO's write half and clk_reg through the register side's synchronized clear. The two on clk_core may release on different edges: the output port takes words only from the output FIFO, which stays empty until the datapath runs again, and bist_rdata's clock gate opens only for its own reset and a memory test read (make bench-bist-reset forces each release an edge late)"
 
 [[crossing]]
 scheme = "reset"

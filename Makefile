@@ -129,7 +129,7 @@ $(STAMPS)/%.sha: FORCE
 
 # clock tree: trunk and roots, trees on the root nets, delays at the roots,
 # then setup and hold repair against the built tree
-CTS_SCRIPTS = flow/clock_trunk.tcl flow/clock_balance.tcl flow/after_cts.tcl $(FLOW_SDC_FILE) constraints/fmd_flow.sdc
+CTS_SCRIPTS = flow/clock_trunk.tcl flow/clock_balance.tcl flow/after_cts.tcl flow/test_trees.tcl $(FLOW_SDC_FILE) constraints/fmd_flow.sdc
 cts: $(RESULTS)/4_cts.odb
 
 $(STAMPS)/cts.sha: $(RESULTS)/3_place.odb $(CTS_SCRIPTS) $(FLOW_CONFIG) flow/config.mk
@@ -160,19 +160,23 @@ EXTRACT = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl OPENROAD_EXE=$(EXTRA
 WRITE_DEF = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl
 ECO_WORK = $(FLOW_WORK)/eco_hold
 # corners of the ECO in their order; where the settings give a setup margin,
-# the slow corner's session repairs setup first, and goes ahead of the fast one
+# the slow corner's session repairs setup first, and goes ahead of the fast one.
+# A corner may come twice, as the routes after a repair move some ends again.
 ECO_CORNERS ?= fast slow
 
 $(RESULTS)/5_2_route.odb: $(STAMPS)/route.sha
 	$(ORFS) do-5_2_route
 	mkdir -p $(ECO_WORK)
-	for corner in $(ECO_CORNERS); do \
-	  $(WRITE_DEF) RUN_LOG_NAME_STEM=5_2_eco_def_$$corner DEF_DB=$(CURDIR)/$@ DEF_OUT=$(CURDIR)/$(ECO_WORK)/route.def > /dev/null || exit 1; \
-	  $(EXTRACT) RUN_LOG_NAME_STEM=5_2_eco_extract_$$corner EXTRACT_DEF=$(CURDIR)/$(ECO_WORK)/route.def \
+	passes=; for corner in $(ECO_CORNERS); do \
+	  stem=$$corner; case " $$passes " in *" $$corner "*) stem=$${corner}_again;; esac; passes="$$passes $$corner"; \
+	  $(WRITE_DEF) RUN_LOG_NAME_STEM=5_2_eco_def_$$stem DEF_DB=$(CURDIR)/$@ DEF_OUT=$(CURDIR)/$(ECO_WORK)/route.def > /dev/null || exit 1; \
+	  $(EXTRACT) RUN_LOG_NAME_STEM=5_2_eco_extract_$$stem EXTRACT_DEF=$(CURDIR)/$(ECO_WORK)/route.def \
 	    EXTRACT_SPEF=$(CURDIR)/$(ECO_WORK)/route.spef > /dev/null || exit 1; \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_2_eco_hold_$$corner \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_2_eco_hold_$$stem \
 	    ECO_CORNER=$$corner ECO_DB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(ECO_WORK)/route.spef > /dev/null || exit 1; \
-	  grep "^eco:\|worst slack" $(FLOW_WORK)/logs/ihp-sg13g2/fmd/base/5_2_eco_hold_$$corner.log; \
+	  grep "^eco:\|worst slack" $(FLOW_WORK)/logs/ihp-sg13g2/fmd/base/5_2_eco_hold_$$stem.log; \
+	  test ! -s $(FLOW_WORK)/reports/ihp-sg13g2/fmd/base/5_2_eco_hold_$${corner}_drc.rpt \
+	    || { echo "eco: $$stem pass, detailed route violations in 5_2_eco_hold_$${corner}_drc.rpt"; exit 1; }; \
 	done
 
 # fill cells, final database, DEF and netlist, GDS merge with every pin on
@@ -361,7 +365,7 @@ decap: $(RESULTS)/6_final.def scripts/decap_report.py
 # e.g. compact-place or compact-final.
 COMPACT_WORK = build/compact
 COMPACT = $(MAKE) --no-print-directory FLOW_WORK=$(COMPACT_WORK) RTL_DIR=$(V12_RTL_DIR) \
-  FLOW_CONFIG=flow/compact.mk FLOW_SDC_FILE=constraints/fmd_flow_compact.sdc SIGNOFF_CONFIG=signoff/fmd_compact.toml ECO_CORNERS="slow fast"
+  FLOW_CONFIG=flow/compact.mk FLOW_SDC_FILE=constraints/fmd_flow_compact.sdc SIGNOFF_CONFIG=signoff/fmd_compact.toml ECO_CORNERS="slow fast fast slow"
 compact-%: $(V12_RTL_DIR)/patched
 	$(COMPACT) $*
 

@@ -1401,3 +1401,47 @@ the core's registers are unknown until the second edge of a power-on reset.
 
 Revision B of release 2.0 is timed on its own routed database and SPEF in every mode at both
 corners (``make revb-timing``), and its port budget check reads that report.
+
+Mends after run 053
+~~~~~~~~~~~~~~~~~~~
+
+A third patch (eco/rtl-v21.patch), applied after the other two, mends two faults of release 2.0
+as run 053 laid it out. :doc:`verification` (Mends after run 053) gives their tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Fault
+     - Cause
+     - Mend
+   * - A pause while the front end keeps presenting samples, with the jitter that
+       :doc:`interface` allows, can make the discriminator start a station group while the last
+       one runs, and the output order breaks.
+     - The samples taken between the stop and the dividing edge, and the first one after the
+       restart, arrive closer together in the running datapath's cycles than the source spaced
+       them, by up to a sample period plus a few ``clk_fe`` edges. The frame that spans the pause
+       can then end up to 12 cycles inside the running group, and the bin buffer copied the next
+       group's bins over the running one's at once.
+     - A ``block_done`` that comes while the discriminator is busy (``group_busy``) waits in the
+       bin buffer (``block_waiting``) until the group ends, and the copy and ``group_start``
+       follow then. The frames after it make up the delay, as a group takes 324 cycles of a frame's
+       342.5 at the nominal rate.
+   * - ``bist_rdata`` can show the last memory test word after a core reset.
+     - The output port and ``bist_rdata`` take the core reset through their own synchronizer,
+       which may release an edge before the core's. ``bist_rdata``'s clock gate was held open by
+       the core's reset, so it loaded ``read_data``, which has no reset.
+     - The gate opens for ``bist_rdata``'s own reset (``read_delay[3] | ~rst_port_n``).
+
+Three changes of the layout go with them (flow/compact.mk). Run 053's misses into ``clk_core``
+from ``scan_en`` and ``test_mode`` came from the repairs' buffering of the test and reset nets as
+chains of up to 25 buffers, so after the clock tree flow/test_trees.tcl takes out every buffer
+behind ``scan_en``, ``test_mode``, ``rst_core_n`` and each reset bypass and builds a balanced tree
+for each, halving the spread of the pins at every level. The trunk's clock gates get their test
+input from a buffer of their own at the root, and the few pins of a reset tree that still miss
+get one too. The routed ECO now mends hold to 0.05 ns at the fast corner in two passes and then
+mends slew and load at the slow corner, since run 053's single pass to 0.03 ns left -0.079 ns at
+sign-off and hold buffers far from ``u_hist1`` left 1.7 ns of slew at its pins. The output
+interface registers aim at 1.88 ns of insertion instead of 1.95 ns, as run 053's routed arrival
+came 0.07 ns over its aim.
+

@@ -7,6 +7,13 @@ set tree_cells {}
 foreach port {clk_core clk_fe clk_reg} {
   set tree_cells [concat $tree_cells [tree_cells [[[ord::get_db_block] findBTerm $port] getNet]]]
 }
+
+# Where the settings ask for it, the test and reset nets get balanced trees
+# (flow/test_trees.tcl), the trunk's clock gates a buffer of their own.
+if {[info exists ::env(TEST_TREES)] && $::env(TEST_TREES)} {
+  set ::test_tree_direct [lsearch -all -inline -regexp $tree_cells {^u_gate_[a-z]+\.u_cell$}]
+  source [file join [file dirname [info script]] test_trees.tcl]
+}
 set_dont_touch [get_cells $tree_cells]
 set chain_nets {}
 foreach net [[ord::get_db_block] getNets] {

@@ -135,10 +135,10 @@ foreach name $trees {
 }
 
 # Output interface registers ahead of the register trees, by 0.2 ns but never
-# later than 1.95 ns: revision B's output budget holds them to 2.0 ns of
-# insertion at the slow corner, and the routed arrival came within 0.04 ns of
-# this aim (run 012). The port registers may stand 0.5 ns from the mean.
-set output_aim [expr {min($target - 0.2, 1.95)}]
+# later than 1.88 ns: revision B's output budget holds them to 2.0 ns of
+# insertion at the slow corner, and the routed arrival came 0.07 ns over an aim
+# of 1.95 ns in run 053. The port registers may stand 0.5 ns from the mean.
+set output_aim [expr {min($target - 0.2, 1.88)}]
 set sinks(out) [tree_sinks [$block findNet clk_core_out]]
 set before [mean_latency $sinks(out)]
 lassign [shift_to [$block findInst clk_core_out_buf] $sinks(out) $output_aim] now added

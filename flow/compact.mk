@@ -47,3 +47,17 @@ export PLACE_DENSITY = 0.52
 # routing: setup is repaired once more on the routed wires, at the slow
 # corner, in the ECO after the detailed route (flow/eco_hold.tcl)
 export ECO_SETUP_MARGIN = 0.05
+
+# The routed ECO mends hold to 0.05 ns at the fast corner, twice, as the
+# routes after the first repair moved some ends again: run 053 mended them
+# to 0.03 ns once and the sign-off read -0.079 ns. A margin of 0.12 ns took
+# 750 to 1,030 cells, whose routes kept shorts. The last, slow session
+# mends slew and load after the hold buffers (flow/eco_hold.tcl).
+export ECO_HOLD_MARGIN = 0.05
+export ECO_REPAIR_DESIGN = 1
+
+# The test and reset nets get balanced trees after the clock tree
+# (flow/test_trees.tcl). Chains of 25 buffers made scan_en and the reset
+# bypass 1.0 ns late into clk_core in run 053.
+export TEST_TREES = 1
+

@@ -12,6 +12,9 @@
 
 set corner $::env(ECO_CORNER)
 set margin 0.03
+if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
+  set margin $::env(ECO_HOLD_MARGIN)
+}
 
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
@@ -57,6 +60,14 @@ if {$corner eq "slow" && [info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SET
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves {*}$footprint -verbose
 }
 repair_timing -hold -hold_margin $margin -hold_beyond 0 -hold_missed_only -skip_cell_moves {*}$footprint -verbose
+
+# Hold buffers that found room only far from an SRAM's pins left 1.7 ns of
+# slew there against the macro's 0.6 (run 053). Where the settings ask for
+# it, the slow corner's session after the hold repair mends slew and load,
+# which are judged at that corner.
+if {$corner eq "slow" && [info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
+  repair_design
+}
 detailed_placement
 filler_placement $::env(FILL_CELLS)
 global_connect

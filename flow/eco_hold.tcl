@@ -103,8 +103,33 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 if {$changed > 0} {
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_hold_${corner}_drc.rpt -verbose 1]
+  set drc_report $::env(REPORTS_DIR)/5_2_eco_hold_${corner}_drc.rpt
+  set route_args [list -output_drc $drc_report -verbose 1]
   detailed_route {*}$route_args
+
+  # In the crowded rows the route can end with shorts between the new wires
+  # and their neighbours (65 in a trial). The nets that the report names lose
+  # their wires and are routed again, up to three times.
+  for {set round 1} {$round <= 3 && [file size $drc_report] > 0} {incr round} {
+    set report [open $drc_report]
+    set names [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $report]]]
+    close $report
+    global_route -start_incremental
+    set count 0
+    foreach name $names {
+      set net [$block findNet [string range $name 4 end]]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} [string range $name 4 end]]]
+      }
+      if {$net ne "NULL" && [$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+    global_route -end_incremental
+    puts "eco: $corner corner, round $round, $count nets of the route's violations routed again"
+    detailed_route {*}$route_args
+  }
   if {[check_antennas]} {
     repair_antennas
     detailed_route {*}$route_args

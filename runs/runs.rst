@@ -594,3 +594,13 @@ out). The commit is the one whose RTL was built.
      - 0 (router), 0 (decks)
      - 1.210
      - 46,415 (synthesis)
+   * - `054 <054-mends-layout-trials.rst>`_, layout trials for the mends after run 053 (v3b shown)
+     - bcb14b1 with eco/rtl-v21.patch, the routed ECO of 74d0289
+     - GDS of revision A; own reports only
+     - -0.267
+     - not measured
+     - +0.011 (fast)
+     - 245 tracks
+     - 0 (router)
+     - not measured
+     - not counted

@@ -10,14 +10,14 @@ SRAMs and is laid out flat as one level. It is delivered in two revisions from o
 with the output stream on the north edge, and revision B, made from A's routed database by an ECO,
 with the output stream on the north half of the east edge. Release 2.0 lays the RTL out in a
 compact outline of 2,121.60 by 1,413.72 um (3.0 mm2, 18% under release 1.x), with five faults of
-the 1.2 RTL mended.
+the 1.2 RTL and two faults found after run 053 mended.
 
 ![Routed layout of revision A, release 2.0 (run 053): filter SRAMs on the north edge, the four-group SRAM tower on the east edge, the transform pair south, the two loop regions in the middle; fill and decoupling cells hidden](runs/053-final-layout.png)
 
 ## Release 2.0
 
-Release 2.0 is the 1.2 RTL with five faults mended (rtl/ with eco/rtl-v12.patch and then
-eco/rtl-v20.patch, applied by make to a copy in build/rtl-v12) in a 3:2 outline of at most
+Release 2.0 is the 1.2 RTL with seven faults mended (rtl/ with eco/rtl-v12.patch, then
+eco/rtl-v20.patch and eco/rtl-v21.patch, applied by make to a copy in build/rtl-v12) in a 3:2 outline of at most
 3,000,000 um2, with the function, clocks, modes, corners, port budgets and power limits of
 release 1.x (signoff/fmd_compact.limits.toml). The mends (doc/plan.rst, Release 2.0: mends of
 the 1.2 RTL) keep the samples that wait in the sample FIFO through a pause and drop exactly those
@@ -25,14 +25,37 @@ presented in it, acknowledge a read met by a core reset with its data, do not re
 acknowledged as a core reset falls, let a register port reset release an access the core holds,
 and assert the core reset on the clock with every SRAM enable held low in reset, so that a core
 reset can no longer corrupt a stored coefficient. Each has a test that fails on the 1.2 RTL as
-released (doc/verification.rst, Release 2.0's mends). The same flow scripts build the layout
+released (doc/verification.rst, Release 2.0's mends). The third patch (doc/plan.rst, Mends after
+run 053) lets a block that ends while the discriminator still runs the last station group, as
+the frame that spans a pause can, wait for that group, and opens `bist_rdata`'s clock gate for
+its own reset, so that no memory test word is left on the port after a core reset. Their tests
+fail on the RTL of run 053 (build/rtl-v20; doc/verification.rst, Mends after run 053). The same flow scripts build the layout
 with the settings of flow/compact.mk in build/compact (`make compact-TARGET`), and revision B is
 made by the same ECO on revision A's routed compact database. doc/plan.rst (Release 2.0: compact
 outline) derives the outline, the macro arrangement and the channels. With the mended RTL the
 compact core no longer routed at release 1.x's placement density, so the release places at 0.52
-(runs/052-mended-rtl-trials.rst).
+(runs/052-mended-rtl-trials.rst). After the clock tree the flow builds balanced trees for
+`scan_en`, `test_mode`, `rst_core_n` and the reset bypasses (flow/test_trees.tcl), the routed ECO
+mends hold in two passes at the fast corner and then slew and load at the slow one, and the
+output interface registers aim at 1.88 ns of insertion (run 054).
 
-Release 2.0 is not signed off. Its sign-off and own checks are run 053, `make signoff
+Release 2.0 is not signed off. The layout of the current flow and RTL was built as trial v3b of
+run 054 (commit bcb14b1 with the routed ECO of 74d0289, runs/054-mends-layout-trials.rst); no
+sign-off of it is on record. Its own timing reports, with the flow's extraction, give:
+
+| Figure (specification) | Limit | Run 053 (b87b997) | Run 054, trial v3b |
+|---|---|---|---|
+| Setup, slow corner, func | slack >= 0 | -0.174 ns | -0.267 ns, over (14 endpoints in `u_rds`) |
+| Setup, slow corner, shift | slack >= 0 | -0.147 ns | +0.404 ns |
+| Hold, fast corner | slack >= 0 | -0.079 ns | +0.011 ns |
+| `scan_en` and `test_mode` into `clk_core`, setup, slow | slack >= 0 | -1.035 ns | -0.429 ns, over (`test_mode` through the reset bypass) |
+| Output interface registers' insertion | <= 2.0 ns | 2.022 ns | 1.867 ns |
+| Clock skew | <= 0.6 ns | 0.900 ns | 0.942 ns, over |
+| Slew over its limit | none | 11 pins, worst 1.676 ns | 7 pins, worst 1.74 ns at `u_coef2`'s `A_BIST_DIN[0]` |
+
+The rest of this section gives run 053's sign-off, on the RTL and flow before these changes.
+
+Run 053 is `make signoff
 SIGNOFF_FLAGS=--record` in a clean checkout of b87b997 with the lock beside it
 (runs/053-release-2.0.rst). Revision A's sign-off fails on slack: setup at the slow corner misses
 by 0.174 ns in func (6 endpoints in `u_stereo` and `u_rds`), hold at the fast corner by 0.079 ns
@@ -89,10 +112,11 @@ keeps the five faults that release 2.0 mends. Its figures are in runs/043-releas
 
 ## What is closed and what is open
 
-The figures above are those of run 053 (a clean checkout of b87b997). CI's dry run of 664f47e, in
-a clean clone with an empty HOME on an otherwise idle machine, ended 26 passed, 0 failed in 1,101
-s, within the aim of 20 minutes. The commits after it change
-documents, run records, tb/pending and the patience of the two sign-off configurations only.
+The sign-off figures above are those of run 053 (a clean checkout of b87b997), and the figures of
+the current layout those of trial v3b of run 054 (bcb14b1 with the routed ECO of 74d0289). CI's last
+dry run here was of 664f47e (26 passed, 0 failed in 1,101 s); the commits since change the RTL's
+third patch, the flow and the documents and add two testbenches to CI's list, whose own runs
+passed.
 
 Closed: the specification (doc/), the bit-exact reference model with its cases, the RTL at full
 size with register clock gating, the top-level testbench (eleven runs in the sign-off's list, the
@@ -103,37 +127,35 @@ synthesis to GDS for both outlines from one set of scripts, revision B by a scri
 revision A's routed database, releases 1.1 and 1.2, the compact outline's floorplan, its review
 (doc/design_review.rst, C1 to C5), the five mends of the 1.2 RTL in release 2.0 with a test of
 each that fails on the 1.2 RTL, true reasons for every crossing waiver, the timing of revision B
-on its own routed database, the hand-off views of both compact revisions (`make compact-views`,
+on its own routed database, the two mends after run 053 with a test of each that fails on the
+RTL of run 053 (review finding M1 among them), shift setup, fast-corner hold and the output
+registers' insertion on the layout of trial v3b, the hand-off views of both compact revisions (`make compact-views`,
 read back against the project's constraints), scan shift and a capture-cycle simulation on both
 compact netlists, equivalence of each compact final netlist with the RTL of release 2.0, and the
 project's own checks.
 
 Open:
 
-- A fault of the mends found by their review (doc/design_review.rst, M1): when the two reset
-  synchronizers of `clk_core` release on different edges, as each may, `bist_rdata` can load a
-  stale memory test word after a core reset. The fix (the gate of `bist_rdata` opened by the port
-  reset) was found after run 053 and is not made, laid out or signed off.
-- Setup and hold of the compact layout of the mended RTL (run 053): setup -0.174 ns at the slow
-  corner in func and -0.353 ns in revision B's revb mode, hold -0.079 ns at the fast corner into
-  the output FIFO's words, and setup -0.172 ns in the sign-off's shift mode from `rst_core_n`
-  through the reset bypass to the SRAM enables' block. At release 1.x's placement density three
-  of four layouts of this RTL stopped at the global route, and at 0.52 the routed ECO's repairs
-  stopped short (runs 052 and 053, tb/pending fmd_compact:slack and the own timing rows).
-- `scan_en` and `test_mode` timing with the flow constraints (`make scan-en-timing`): setup
-  -1.035 ns to `u_gate_chan`'s test input, -0.194 ns to a scan enable, and -0.988 ns from
-  `test_mode` through the reset bypass into the SRAM enables' block, a path of the mended RTL.
-- Slew and load at `u_hist1`'s enables in the sign-off's electrical check (1.676 ns against
-  0.595, 336 fF against 300), in the full rows beside the filter lanes; no slew repair runs on
-  the routed wires.
-- Clock skew of the compact layout: `make compact-clocks` gives 0.900 ns against 0.6, and the
-  output interface registers' insertion 2.022 ns against 2.0 (run 051: 1.038 ns, from registers of
-  `u_coef2` that the setup repair at the global route had moved behind the macro; three attempts
-  without those moves, runs 048 to 050, missed routed setup).
-- The compact layout was routed in detail from a global route 408 tracks over its adjusted
-  capacity, against the rule of routing only with none, because every layout of the mended RTL
-  with a lower count stopped at the global route (run 052). The detailed route ended with no
-  violation.
+- The sign-off of the current layout: no sign-off run of the current commit is on record, so
+  its DRC, LVS, gate-level, equivalence and other sign-off checks, revision B and its views are
+  not run on it.
+- Setup at the slow corner in func: -0.267 ns in trial v3b (RDS mixer and tracker accumulators),
+  -0.174 ns in run 053, and -0.376 ns from `out_ready` in run 053's revision B. The routed ECO's
+  setup repair stops where further steps gain less than they cost (runs 053 and 054, tb/pending
+  fmd_compact:slack and the own timing rows).
+- `scan_en` and `test_mode` timing with the flow constraints (`make scan-en-timing`): -0.429 ns
+  in trial v3b from `test_mode` through the reset bypass and the 1,966-pin reset tree to
+  `u_out.drop`'s reset (-1.035 ns in run 053).
+- Slew over its limit at 7 pins in trial v3b (worst 1.74 ns at `u_coef2`'s `A_BIST_DIN[0]`, and
+  hold cells that the last reroute left at up to 3.06 ns); run 053 had 11 at `u_hist1`.
+- Clock skew of the compact layout: 0.942 ns against 0.6 in trial v3b (0.900 ns in run 053;
+  run 051: 1.038 ns, from registers of `u_coef2` that the setup repair at the global route had
+  moved behind the macro; three attempts without those moves, runs 048 to 050, missed routed
+  setup).
+- The compact layout is routed in detail from a global route over its adjusted capacity (245
+  tracks in trial v3b, 408 in run 053), against the rule of routing only with none, because every
+  layout of the mended RTL with a lower count stopped at the global route (run 052). The detailed
+  route and every ECO pass ended with no violation.
 - The sign-off's sdc check cannot bind revision B's port budgets: it passes revision A's
   constraints under revision B's configuration too (tried again on run 053's layout), so `make
   revb-budgets` (`make compact-revb-budgets` on release 2.0) holds the timer's port delays of
@@ -167,7 +189,9 @@ The test command is `make check`, which CI runs. It checks the model's cases, ru
 benches against the model and each on a planted fault, on the 1.1 RTL and on the RTL of release
 2.0, the extra testbenches with the SRAM enable and output hold monitors on the 2.0 RTL, the
 monitors and the memory test burst testbench on planted faults, the pause and register port
-testbenches of the 2.0 mends and each on the 1.2 RTL as released (where it must fail), the output
+testbenches of the 2.0 mends and each on the 1.2 RTL as released (where it must fail), the
+jittered pause and `bist_rdata` reset testbenches and each on the RTL of run 053 (where it must
+fail), the output
 hold testbench on the 2.0 RTL and on the 1.1 RTL (where it must fail), the workload run at the
 front-end rate bound and past it, the sign-off command's function checks of release 2.0 (lock,
 design description, testbench, coverage and mutants), the flow through placement with the
@@ -180,9 +204,10 @@ self-test, and ends with a count of passed and failed checks.
 | Target | Does |
 |---|---|
 | `make check` | everything CI runs |
-| `make rtl-v12` | the RTL of release 2.0: rtl/ with eco/rtl-v12.patch and eco/rtl-v20.patch, in build/rtl-v12 |
+| `make rtl-v12` | the RTL of release 2.0: rtl/ with eco/rtl-v12.patch, eco/rtl-v20.patch and eco/rtl-v21.patch, in build/rtl-v12 |
 | `make rtl-1.2` | the RTL of release 1.2 as released: rtl/ with eco/rtl-v12.patch, in build/rtl-1.2 |
 | `make bench-pause-run`, `bench-regs-reset` and their `-test` targets | the testbenches of release 2.0's mends, and each on the 1.2 RTL, where it must fail |
+| `make bench-pause-jitter`, `bench-bist-reset` and their `-test` targets | the testbenches of the mends after run 053, and each on the RTL of run 053 (`make rtl-v20`, build/rtl-v20), where it must fail |
 | `make coef-reset`, `coef-reset-test` | no asynchronous reset into the coefficient banks on the synthesized netlist, and the same on the 1.2 RTL, where it must fail |
 | `make reset-assert-timing`, `reset-assert-timing-test` | the core reset's block of the SRAMs' access enables timed on the routed layout, and the same with a 1.0 ns clock, where it must fail |
 | `make bench`, `make bench-NAME`, `make bench-v12` | the top-level testbench, all runs of the sign-off's list or one, and all on the RTL of release 2.0 |

@@ -12,7 +12,7 @@ with the output stream on the north half of the east edge. Release 2.0 lays the 
 compact outline of 2,121.60 by 1,413.72 um (3.0 mm2, 18% under release 1.x), with five faults of
 the 1.2 RTL and two faults found after run 053 mended.
 
-![Routed layout of revision A, release 2.0 (run 053): filter SRAMs on the north edge, the four-group SRAM tower on the east edge, the transform pair south, the two loop regions in the middle; fill and decoupling cells hidden](runs/053-final-layout.png)
+![Routed layout of revision A, release 2.0 (run 054, trial v3b, which run 055 repeated): filter SRAMs on the north edge, the four-group SRAM tower on the east edge, the transform pair south, the two loop regions in the middle; fill and decoupling cells hidden](runs/054-trial-v3-layout.png)
 
 ## Release 2.0
 
@@ -40,8 +40,17 @@ mends hold in two passes at the fast corner and then slew and load at the slow o
 output interface registers aim at 1.88 ns of insertion (run 054).
 
 Release 2.0 is not signed off. The layout of the current flow and RTL was built as trial v3b of
-run 054 (commit bcb14b1 with the routed ECO of 74d0289, runs/054-mends-layout-trials.rst); no
-sign-off of it is on record. Its own timing reports, with the flow's extraction, give:
+run 054 (commit bcb14b1 with the routed ECO of 74d0289, runs/054-mends-layout-trials.rst). Run
+055, `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of 74d0289, rebuilt revision A
+exactly and stopped in revision B's ECO, whose global route ended 6 tracks over, so revision B,
+the views, the own checks and the sign-offs of `make signoff` did not run
+(runs/055-release-2.0-mends.rst). Revision A's sign-off, run after the stop on that layout, had
+reported when the run was stopped: every slack item passes but setup in func at the slow corner
+(-0.267 ns, 16 endpoints in `u_rds`), so hold and shift setup now pass; clocks fail on a clock
+slew of 383 ps at 57 register pins at the typical corner, new in this layout; electrical stays
+open (7 slews, 3 loads); equivalence, crossings, LVS, IR drop, power, routing, coverage and the
+testbench pass; DRC, gate-level simulation, mutants and goals had not reported. Trial v3b's own
+timing reports, with the flow's extraction, give:
 
 | Figure (specification) | Limit | Run 053 (b87b997) | Run 054, trial v3b |
 |---|---|---|---|
@@ -112,11 +121,13 @@ keeps the five faults that release 2.0 mends. Its figures are in runs/043-releas
 
 ## What is closed and what is open
 
-The sign-off figures above are those of run 053 (a clean checkout of b87b997), and the figures of
-the current layout those of trial v3b of run 054 (bcb14b1 with the routed ECO of 74d0289). CI's last
-dry run here was of 664f47e (26 passed, 0 failed in 1,101 s); the commits since change the RTL's
-third patch, the flow and the documents and add two testbenches to CI's list, whose own runs
-passed.
+The sign-off figures above are those of run 053 (a clean checkout of b87b997) and of run 055's
+revision A (a clean checkout of 74d0289), and the own timing figures of the current layout those
+of trial v3b of run 054, which run 055 repeated. CI's dry
+run of 93d6c2b, in a clean clone with an empty HOME, ended 28 passed, 0 failed in 3,134 s, over
+its aim of 20 minutes because run 055's sign-off ran beside it (the last idle dry run, of
+664f47e, took 1,101 s). The commits after 93d6c2b change documents, run records and tb/pending
+only.
 
 Closed: the specification (doc/), the bit-exact reference model with its cases, the RTL at full
 size with register clock gating, the top-level testbench (eleven runs in the sign-off's list, the
@@ -136,9 +147,14 @@ project's own checks.
 
 Open:
 
-- The sign-off of the current layout: no sign-off run of the current commit is on record, so
-  its DRC, LVS, gate-level, equivalence and other sign-off checks, revision B and its views are
-  not run on it.
+- Clock slew at the typical corner on run 055's layout: 383 ps against 150 at 57 register pins,
+  around `u_coef2` (tb/pending fmd_compact:clocks); not traced to its cause yet.
+- Revision B of the current layout: its ECO's global route ended 6 tracks over in run 055, and
+  the flow stops there ahead of the detailed route, so revision B, the views of both revisions
+  and the own checks of `make signoff` were not run on the current layout.
+- The sign-off's mutants check misses its bar on the current RTL: 25 of 30 caught in its draw of
+  all mutants (83.333% against 85%), since the third patch's lines drew another set than run 053.
+  Its five survivors have no test yet; tb/pending gives what each needs.
 - Setup at the slow corner in func: -0.267 ns in trial v3b (RDS mixer and tracker accumulators),
   -0.174 ns in run 053, and -0.376 ns from `out_ready` in run 053's revision B. The routed ECO's
   setup repair stops where further steps gain less than they cost (runs 053 and 054, tb/pending
@@ -162,10 +178,6 @@ Open:
   revision B to them, and is seen to fail on revision A's constraints (tb/pending, a `tool:`
   row). In run 053 the target stopped on the setup miss of the report it reads, and the check
   passes on that report.
-- The sign-off's mutants check passes (2 of 2 items) with seven survivors in its report (run
-  053), among them mutant 24 in the register port's capture (`fmd_regs_host.sv`, `~reg_ack` stuck
-  at 1), which changes the block only where the host raises `reg_req` while `reg_ack` is still
-  high, against step 5 of the handshake. No test was added for them in this release.
 - The first size estimate of 31,000 cells is not reachable at any TAPS. The plan's corrected
   estimate by unit is 68,065 cells as placed (doc/plan.rst, Planned size).
 - The slow and fast SPEF of the views are the nominal extraction with capacitance scaled by 1.12

@@ -30,7 +30,9 @@ on this layout.
 
    PASS  lock, design, size, placement, structure, antenna, equiv (6 of 6), crossings (12 of 12),
          parasitics, corners, grid, lvs (13 of 13), exceptions, constrained, sdc, coverage,
-         power, rtl, bench (16 of 16), macros, routing, ir
+         power, rtl, bench (16 of 16), macros, routing, ir, drc (3 of 3, 5,797 s)
+   FAIL  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
    OPEN  electrical   7 of 19 items passed
            fail slew/func/slow_1p08V_125C: 7 pins over; worst u_poly.u_coef2.g_256x16.u_macro/A_BIST_DIN[0]
                 1.745 ns (at most 0.5952), load_slew49622/A 3.052 ns (at most 2.507)
@@ -48,9 +50,10 @@ at 57 register pins at the typical corner is new: run 053 passed it. The slews a
 their limits are at the memory test data inputs of ``u_coef2`` and at hold cells that the routed
 ECO's last pass left driving long wires.
 
-When this record was written, after 4,118 s, drc, gatesim, mutants and goals had not reported
-and the verdict line was not printed; the run was stopped there, ahead of the end of the session. The mutants check's draw on this
-RTL caught 25 of 30 in CI's dry run of 93d6c2b (tb/pending, fmd_compact:mutants).
+The mutants check failed because 74d0289's tb/pending had no row for it yet; the row was added
+after CI's dry run of 93d6c2b found the same 25 of 30. After 5,806 s, gatesim and goals had not
+reported and the verdict line was not printed; the run was stopped there, ahead of the end of the
+session.
 
 Not run: revision B, the views, the own checks of ``make signoff`` on this layout, and revision
 B's sign-off.

@@ -606,11 +606,11 @@ out). The commit is the one whose RTL was built.
      - not counted
    * - `055 <055-release-2.0-mends.rst>`_, release 2.0 after the mends of run 054: build, revision A's sign-off
      - 74d0289 with eco/rtl-v21.patch
-     - GDS of revision A; stopped at revision B's global route (6 tracks over); A's sign-off: slack and electrical open, clocks fail, DRC and gate-level not reported
+     - GDS of revision A; stopped at revision B's global route (6 tracks over); A's sign-off: slack and electrical open, clocks and mutants fail, DRC passes, gate-level not reported
      - -0.267
      - -2.007
      - passes (sign-off)
      - 245 tracks
-     - 0 (router)
+     - 0 (router), 0 (decks)
      - not measured
      - not counted

@@ -49,7 +49,8 @@ reported when the run was stopped: every slack item passes but setup in func at 
 (-0.267 ns, 16 endpoints in `u_rds`), so hold and shift setup now pass; clocks fail on a clock
 slew of 383 ps at 57 register pins at the typical corner, new in this layout; electrical stays
 open (7 slews, 3 loads); equivalence, crossings, LVS, IR drop, power, routing, coverage and the
-testbench pass; DRC, gate-level simulation, mutants and goals had not reported. Trial v3b's own
+testbench pass, and so does DRC (0 markers); mutants missed its bar as in CI (25 of 30, now a
+pending row), and gate-level simulation and goals had not reported. Trial v3b's own
 timing reports, with the flow's extraction, give:
 
 | Figure (specification) | Limit | Run 053 (b87b997) | Run 054, trial v3b |

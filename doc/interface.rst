@@ -520,10 +520,12 @@ The average rate has a bound. Measured against ``clk_core`` at 137 MHz, the samp
 stretch of frames arrive at no more than 4% above 12.8 MS/s (13.31 MS/s, one sample in 10.29
 ``clk_core`` cycles); the same holds for ``clk_core`` slower than 137 MHz with the front end at
 its nominal rate, the ratio being what counts. The FIFO's losses at a full FIFO cover short
-bursts only, not a longer excess. A frame that ends while the discriminator still runs the last
-station group waits for that group to end, and the frames that follow make up the delay. Above the
-bound the delays add up until a frame ends while another one waits, and the output words are not
-specified. A source clocked from the same
+bursts only, not a longer excess. The discriminator takes a station group in 327 cycles, and the
+bin buffer copies the next group's oldest bins in the last ten of them, so that group starts in the
+first idle cycle. A frame that ends more than ten cycles before the running group ends waits for
+that point, so a group takes 328 cycles when frames come back to back, fewer than a frame at the
+bound (329.3), and the frames that follow make up the delay. Above the bound the delays add up
+until a frame ends while another one waits, and the output words are not specified. A source clocked from the same
 reference as ``clk_fe``, with one sample in every fourth ``clk_fe`` cycle and any jitter inside
 the four cycles, stays far inside the bound.
 

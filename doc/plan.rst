@@ -1406,7 +1406,9 @@ Mends after run 053
 ~~~~~~~~~~~~~~~~~~~
 
 A third patch (eco/rtl-v21.patch), applied after the other two, mends two faults of release 2.0
-as run 053 laid it out. :doc:`verification` (Mends after run 053) gives their tests.
+as run 053 laid it out, and a fourth (eco/rtl-v22.patch) sets when a late block's copy starts, so
+that blocks keep run 053's schedule at the front-end rate bound. :doc:`verification` (Mends after
+run 053) gives their tests.
 
 .. list-table::
    :header-rows: 1
@@ -1423,10 +1425,13 @@ as run 053 laid it out. :doc:`verification` (Mends after run 053) gives their te
        them, by up to a sample period plus a few ``clk_fe`` edges. The frame that spans the pause
        can then end up to 12 cycles inside the running group, and the bin buffer copied the next
        group's bins over the running one's at once.
-     - A ``block_done`` that comes while the discriminator is busy (``group_busy``) waits in the
-       bin buffer (``block_waiting``) until the group ends, and the copy and ``group_start``
-       follow then. The frames after it make up the delay, as a group takes 324 cycles of a frame's
-       342.5 at the nominal rate.
+     - The discriminator raises ``group_ready`` once the running group has asked for its last
+       sample and is ten cycles or fewer from its end (burst cycle 43 of the sixth burst on), or
+       is idle. A ``block_done`` before that waits in the bin buffer (``block_waiting``), and the
+       11-cycle copy starts at ``group_ready``, so ``group_start`` comes in the first idle cycle.
+       A block that ends later is copied at once, as in run 053, whose schedule the rate bound
+       needs: back to back, a group takes 328 cycles, fewer than a frame at the bound (329.3),
+       and the frames after a pause make up the delay by 14.5 cycles each at the nominal rate.
    * - ``bist_rdata`` can show the last memory test word after a core reset.
      - The output port and ``bist_rdata`` take the core reset through their own synchronizer,
        which may release an edge before the core's. ``bist_rdata``'s clock gate was held open by

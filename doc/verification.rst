@@ -1016,6 +1016,32 @@ test that fails on that RTL (``build/rtl-v20``) and passes on the mended one.
      - Case a fails: ``bist_rdata`` shows the word read before the reset from the edge after
        the port's release.
 
+The fourth patch (eco/rtl-v22.patch) has two tests of the front-end rate bound that fail on the
+RTL of the third patch (``build/rtl-v21``), in which a late block waits for the whole group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Test
+     - What it runs and checks
+     - On the RTL of the third patch
+   * - tests/extra/fmd_pause_jitter_tb.sv with ``+pauses=0`` (``make bench-rate-bound``,
+       ``bench-rate-bound-test``)
+     - The workload table and default gains at TAPS = 4 and 8, 220 frames a run with no pause and
+       no register traffic after the start: 13.312 MS/s spread evenly over the ``clk_fe`` cycles
+       with ``clk_core`` at 7.3 ns (4% above 12.8 MS/s); one sample in exactly every fourth
+       ``clk_fe`` cycle with ``clk_core`` at 7.592 ns (4% slow); one sample in a random cycle of
+       every four with ``clk_core`` at 7.41 ns (1.5% slow). Every output word is compared with
+       the model's for the samples that the FIFO took, and every sample presented must be taken.
+     - All six runs fail on the bin buffer's assertion that bins reach only the block after the
+       running group's (fmd_binbuf.sv:253): the first two cases 146 to 201 us into the run, with
+       167 words out, the third at 504 and 555 us, with 1,019.
+   * - The testbench's workload run at the bound on the release RTL (``make bench-rate-v12``,
+       ``bench-rate-v12-test``)
+     - As ``make bench-rate``, with ``clk_core`` at 7.592 ns, built from ``build/rtl-v12``.
+     - Fails on the same assertion.
+
 The pause bench finds the samples taken from the FIFO's write strobe inside the design and
 compares the words with the model after the run. Its seeds were chosen so that five runs end a
 block early enough to fail before the mend, as seeds 1 to 16 gave five such runs out of 32. The

@@ -9,7 +9,10 @@
 # that ends while the discriminator still runs the last group, as after a
 # pause, waits for that group, and bist_rdata's clock gate follows its own
 # reset. build/rtl-v20 holds the RTL of run 053, on which the tests of these
-# mends must fail.
+# mends must fail. A fourth patch lets that waiting block start its copy as soon
+# as the running group has read its last sample and ends within the copy, so that
+# blocks keep the schedule of run 053 at the front-end rate bound. build/rtl-v21
+# holds the RTL of the third patch, on which the rate-bound test must fail.
 # The 1.2 ECO below (v12, v12-a, v12-b and the checks on their layouts) builds
 # release 1.2 at commit 859182f; on the mended RTL its equivalence fails, so
 # neither make signoff nor CI runs it here.
@@ -18,23 +21,36 @@ V12_RTL_DIR = build/rtl-v12
 V12_RTL_PATCH = eco/rtl-v12.patch
 V20_RTL_PATCH = eco/rtl-v20.patch
 V21_RTL_PATCH = eco/rtl-v21.patch
+V22_RTL_PATCH = eco/rtl-v22.patch
 V20_RELEASE_RTL_DIR = build/rtl-v20
+V21_RELEASE_RTL_DIR = build/rtl-v21
 V12_RELEASE_RTL_DIR = build/rtl-1.2
 V12_BASE_RTL = rtl/fmd_pkg.sv $(filter-out rtl/fmd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 V12_RTL = $(patsubst rtl/%,$(V12_RTL_DIR)/%,$(V12_BASE_RTL))
 
-.PHONY: rtl-v12 rtl-1.2 rtl-v20
+.PHONY: rtl-v12 rtl-1.2 rtl-v20 rtl-v21
 rtl-v12: $(V12_RTL_DIR)/patched
 rtl-1.2: $(V12_RELEASE_RTL_DIR)/patched
 rtl-v20: $(V20_RELEASE_RTL_DIR)/patched
+rtl-v21: $(V21_RELEASE_RTL_DIR)/patched
 
-$(V12_RTL_DIR)/patched: $(V12_BASE_RTL) $(V12_RTL_PATCH) $(V20_RTL_PATCH) $(V21_RTL_PATCH)
+$(V12_RTL_DIR)/patched: $(V12_BASE_RTL) $(V12_RTL_PATCH) $(V20_RTL_PATCH) $(V21_RTL_PATCH) $(V22_RTL_PATCH)
 	rm -rf $(V12_RTL_DIR)
 	mkdir -p $(V12_RTL_DIR)
 	cp $(V12_BASE_RTL) $(V12_RTL_DIR)/
 	patch -p1 --no-backup-if-mismatch -d $(V12_RTL_DIR) < $(V12_RTL_PATCH)
 	patch -p1 --no-backup-if-mismatch -d $(V12_RTL_DIR) < $(V20_RTL_PATCH)
 	patch -p1 --no-backup-if-mismatch -d $(V12_RTL_DIR) < $(V21_RTL_PATCH)
+	patch -p1 --no-backup-if-mismatch -d $(V12_RTL_DIR) < $(V22_RTL_PATCH)
+	touch $@
+
+$(V21_RELEASE_RTL_DIR)/patched: $(V12_BASE_RTL) $(V12_RTL_PATCH) $(V20_RTL_PATCH) $(V21_RTL_PATCH)
+	rm -rf $(V21_RELEASE_RTL_DIR)
+	mkdir -p $(V21_RELEASE_RTL_DIR)
+	cp $(V12_BASE_RTL) $(V21_RELEASE_RTL_DIR)/
+	patch -p1 --no-backup-if-mismatch -d $(V21_RELEASE_RTL_DIR) < $(V12_RTL_PATCH)
+	patch -p1 --no-backup-if-mismatch -d $(V21_RELEASE_RTL_DIR) < $(V20_RTL_PATCH)
+	patch -p1 --no-backup-if-mismatch -d $(V21_RELEASE_RTL_DIR) < $(V21_RTL_PATCH)
 	touch $@
 
 $(V20_RELEASE_RTL_DIR)/patched: $(V12_BASE_RTL) $(V12_RTL_PATCH) $(V20_RTL_PATCH)

@@ -54,6 +54,8 @@ step "memory test entered in a burst, coefficient accesses in pauses, SRAM enabl
 step "pauses with samples waiting, and failing on the release 1.2 RTL" make bench-pause-run bench-pause-run-test
 step "register port against core and port resets, and failing on the release 1.2 RTL" make bench-regs-reset bench-regs-reset-test
 step "pauses with a jittered source, and failing on the RTL of run 053" make bench-pause-jitter bench-pause-jitter-test
+step "front-end rate bound with even, fixed and jittered sources, and failing on the third patch's RTL" make bench-rate-bound bench-rate-bound-test
+step "workload at the front-end rate bound on the release 2.0 RTL, and failing on the third patch's RTL" make bench-rate-v12 bench-rate-v12-test
 step "bist_rdata after a core reset with either synchronizer late, and failing on the RTL of run 053" make bench-bist-reset bench-bist-reset-test
 step "SRAM enable monitor fails on planted faults" make bench-sram-pins-test
 step "memory test entry at a group start fails on a planted fault" make bench-clear-test

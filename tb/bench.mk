@@ -105,3 +105,27 @@ BENCH_V12_DIR := build/bench-v12
 .PHONY: bench-v12
 bench-v12: rtl-v12
 	@$(MAKE) --no-print-directory bench BENCH_RTL_DIR=$(V12_RTL_DIR) BENCH_DIR=$(BENCH_V12_DIR)
+
+# The rate bound on release 2.0's RTL: bench-rate-v12 runs bench-rate on it. In that RTL a block
+# that ends before the running group is ready waits for it, so past the bound the delays add up
+# only slowly and the workload run need not fail 5% over. bench-rate-v12-test instead runs the
+# workload at the bound on the RTL of the third patch (build/rtl-v21), whose blocks wait for the
+# whole group, where it must fail on a group assertion of the discriminator or the bin buffer.
+BENCH_V21_DIR := build/bench-v21
+
+.PHONY: bench-rate-v12 bench-rate-v12-test bench-rate-fails
+bench-rate-v12: rtl-v12
+	@$(MAKE) --no-print-directory bench-rate BENCH_RTL_DIR=$(V12_RTL_DIR) BENCH_DIR=$(BENCH_V12_DIR)
+
+bench-rate-v12-test: rtl-v21
+	@$(MAKE) --no-print-directory bench-rate-fails BENCH_RTL_DIR=$(V21_RELEASE_RTL_DIR) BENCH_DIR=$(BENCH_V21_DIR)
+
+bench-rate-fails: $(BENCH_BIN)
+	@period=$(BENCH_RATE_PERIOD_NS); $(BENCH_RATE_RUN); \
+	if [ $$result = pass ]; then \
+	  echo "bench-rate-v12-test: workload passed on $(BENCH_RTL_DIR) with clk_core at $$period ns"; exit 1; \
+	fi; \
+	grep -qE 'fmd_(disc|binbuf).sv:[0-9]+: Assertion failed' $$log \
+	  || { echo "bench-rate-v12-test: the run failed, but not on a group assertion (log in $$log)"; exit 1; }; \
+	echo "bench-rate-v12-test: workload fails on $(BENCH_RTL_DIR) at the bound, clk_core at $$period ns, on $$(grep -m 1 -oE 'fmd_(disc|binbuf).sv:[0-9]+' $$log), as it must"
+

@@ -1,4 +1,11 @@
-// Pauses while the front end presents samples with jitter and never stops
+// Pauses while the front end presents samples with jitter and never stops, and runs without
+// pauses at the front-end rate bound
+//
+// +pauses=N sets the number of pauses (10, or 0 for a run at the rate bound) and +frames=N the
+// frames taken after the last pause (9). +source picks the front end's spacing: window (one sample
+// in every window of four clk_fe cycles, in a random cycle of it), fourth (one in exactly every
+// fourth cycle) or even (+rate_ksps=R samples a second spread evenly over the clk_fe cycles, one
+// where an accumulator of R per cycle passes 51,200).
 module fmd_pause_jitter_tb #(
   parameter int TAPS = 4
 );
@@ -17,12 +24,13 @@ module fmd_pause_jitter_tb #(
   localparam logic [31:0] STATUS_FLAGS = 32'h7;
 
   // pauses, each after FRAMES_MIN to FRAMES_MAX frames of samples taken and with a wait of up to
-  // WAIT_MAX clk_core cycles, then TAIL_FRAMES frames so that every group runs after the last one
-  localparam int PAUSES = 10;
+  // WAIT_MAX clk_core cycles, then tail_frames frames (at least nine, so that every group runs
+  // after the last pause)
+  int pauses = 10;
   localparam int FRAMES_MIN = 3;
   localparam int FRAMES_MAX = 5;
   localparam int WAIT_MAX = 3000;
-  localparam int TAIL_FRAMES = 9;
+  int tail_frames = 9;
 
   // clocks, with the phases of the top-level testbench
   real core_period_ns = 7.30;
@@ -208,27 +216,51 @@ module fmd_pause_jitter_tb #(
     end
   endtask
 
-  // Front-end source, driven 1 ns after each clk_fe edge: one sample in every window of four
-  // cycles, in a cycle of the window drawn at its start
+  // Front-end source, driven 1 ns after each clk_fe edge, as +source sets: in a window of four
+  // cycles, the cycle drawn at its start (window) or the first (fourth); or where the
+  // accumulator passes 51,200 (even), the stop then at such a cycle
+  localparam int FE_CLOCK_KHZ = 51200;
+  string source = "window";
+  int rate_ksps = 12800;
+  int fe_accumulator = 0;
   bit fe_on = 1'b0;
   bit fe_stop = 1'b0;
   int fe_next = 0;
   int fe_cycle = 0;
   int fe_slot = 0;
   int presented = -1;
+  bit fe_due;
 
   always @(posedge clk_fe) begin
     #1;
     fe_valid = 1'b0;
     presented = -1;
-    if (fe_on && fe_cycle == 0 && fe_stop) begin
-      fe_on = 1'b0;
+    fe_due = 1'b0;
+    if (source == "even") begin
+      if (fe_on) begin
+        fe_accumulator += rate_ksps;
+        fe_due = fe_accumulator >= FE_CLOCK_KHZ;
+        if (fe_due && fe_stop) begin
+          fe_on = 1'b0;
+          fe_due = 1'b0;
+        end else if (fe_due) begin
+          fe_accumulator -= FE_CLOCK_KHZ;
+        end
+      end
+    end else begin
+      if (fe_on && fe_cycle == 0 && fe_stop) begin
+        fe_on = 1'b0;
+      end
+      if (fe_on) begin
+        if (fe_cycle == 0) begin
+          fe_slot = source == "fourth" ? 0 : below(fe_random, 4);
+        end
+        fe_due = fe_cycle == fe_slot;
+        fe_cycle = (fe_cycle + 1) % 4;
+      end
     end
     if (fe_on) begin
-      if (fe_cycle == 0) begin
-        fe_slot = below(fe_random, 4);
-      end
-      if (fe_cycle == fe_slot) begin
+      if (fe_due) begin
         if (fe_next >= samples.size()) begin
           fail($sformatf("the run needs more than the %0d samples of %s", samples.size(), samples_file));
           finish_run();
@@ -239,7 +271,6 @@ module fmd_pause_jitter_tb #(
         presented = fe_next;
         fe_next++;
       end
-      fe_cycle = (fe_cycle + 1) % 4;
     end
   end
 
@@ -385,6 +416,16 @@ module fmd_pause_jitter_tb #(
     end
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("samples=%s", samples_file));
+    void'($value$plusargs("pauses=%d", pauses));
+    void'($value$plusargs("frames=%d", tail_frames));
+    void'($value$plusargs("source=%s", source));
+    void'($value$plusargs("rate_ksps=%d", rate_ksps));
+    if (!(source inside {"window", "fourth", "even"}) || rate_ksps <= 0 || rate_ksps > FE_CLOCK_KHZ / 3 || pauses < 0
+        || tail_frames < 1) begin
+      fail($sformatf("bad +source=%s, +rate_ksps=%0d, +pauses=%0d or +frames=%0d", source, rate_ksps, pauses,
+                     tail_frames));
+      finish_run();
+    end
     if (!$value$plusargs("regs=%s", regs_file) || !$value$plusargs("dump=%s", dump)) begin
       fail("the bench needs +regs=FILE and +dump=PREFIX");
       finish_run();
@@ -420,10 +461,10 @@ module fmd_pause_jitter_tb #(
     #2;
     fe_on = 1'b1;
 
-    for (int index = 0; index < PAUSES; index++) begin
+    for (int index = 0; index < pauses; index++) begin
       pause(index);
     end
-    wait_taken(taken.size() + 32 * TAIL_FRAMES);
+    wait_taken(taken.size() + 32 * tail_frames);
 
     // Stop at the end of a window and let the last frame's words leave
     fe_stop = 1'b1;
@@ -447,11 +488,15 @@ module fmd_pause_jitter_tb #(
     if (words != sink.received) begin
       fail($sformatf("%0d words written to the dump, %0d received", words, sink.received));
     end
-    if (dropped == 0) begin
+    if (pauses > 0 && dropped == 0) begin
       fail("no sample was dropped in the pauses");
     end
+    if (pauses == 0 && fe_next != taken.size()) begin
+      fail($sformatf("%0d samples presented and %0d taken in a run without pauses", fe_next, taken.size()));
+    end
+    $display("source %s at %0d kS/s, clk_core %0.3f ns", source, source == "even" ? rate_ksps : 12800, core_period_ns);
     $display("%0d words from %0d frames, %0d samples presented, %0d taken, %0d dropped in %0d pauses, %0d blocks ended while the last group ran, at most %0d cycles before its end",
-             words, frames, fe_next, taken.size(), dropped, PAUSES, early_blocks, most_early_cycles);
+             words, frames, fe_next, taken.size(), dropped, pauses, early_blocks, most_early_cycles);
     $fclose(taken_fd);
     $fclose(words_fd);
     finish_run();

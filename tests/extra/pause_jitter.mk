@@ -132,14 +132,16 @@ $(PAUSE_JITTER_DIR)/taps%/workload.regs.hex: tests/cases/workload_256.regs.hex m
 $(PAUSE_JITTER_DIR)-old/taps%/workload.regs.hex: tests/cases/workload_256.regs.hex model/fmd_model/channelizer.py
 	$(PAUSE_JITTER_REGS)
 
-# One run, with dir, taps, seed and args set. It passes as with EXTRA_RUN and when every word is
-# the model's, and prints one verdict line. The shell variable result is left at pass, assertion
-# (the discriminator's), words or other, and early at the most cycles that a block ended before
-# the end of the last group.
-PAUSE_JITTER_RUN = name="bench-pause-jitter TAPS $$taps seed $$seed"; run=$$dir/taps$$taps/seed$$seed; log=$$run.log; \
+# One run, with dir, taps, seed and args set, and bench, stem and period where they differ from
+# bench-pause-jitter, seed<seed> and EXTRA_PERIOD_NS. It passes as with EXTRA_RUN and when every
+# word is the model's, and prints one verdict line. The shell variable result is left at pass,
+# assertion (the discriminator's), binbuf (the bin buffer's), words or other, and early at the
+# most cycles that a block ended before the end of the last group.
+PAUSE_JITTER_RUN = name="$${bench:-bench-pause-jitter} TAPS $$taps $${stem:-seed $$seed}"; \
+  run=$$dir/taps$$taps/$${stem:-seed$$seed}; log=$$run.log; \
   rm -f $$run.taken.hex $$run.words.hex; start=$$(date +%s.%N); \
   $$dir/taps$$taps/obj/fmd_pause_jitter_tb +seed=$$seed +regs=$$dir/taps$$taps/workload.regs.hex +dump=$$run $$args \
-    +period_ns=$(EXTRA_PERIOD_NS) > $$log 2>&1; status=$$?; \
+    +period_ns=$${period:-$(EXTRA_PERIOD_NS)} > $$log 2>&1; status=$$?; \
   seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
   compare=$$(python3 -c "$$PAUSE_JITTER_CHECK_PY" $$taps $$dir/taps$$taps/workload.regs.hex $$run.taken.hex \
     $$run.words.hex 2>&1); compared=$$?; compare=$$(echo "$$compare" | tail -n 1); \
@@ -151,6 +153,7 @@ PAUSE_JITTER_RUN = name="bench-pause-jitter TAPS $$taps seed $$seed"; run=$$dir/
     echo "$$name: PASS ($$seconds s; $$compare; $$(sed -n 's/.* frames, \(.*\) dropped in .*/\1 dropped/p' $$log), a block ended up to $$early cycles before the end of a group)"; \
   else \
     if grep -qE 'fmd_disc.sv:[0-9]+: Assertion failed' $$log; then result=assertion; \
+    elif grep -qE 'fmd_binbuf.sv:[0-9]+: Assertion failed' $$log; then result=binbuf; \
     elif echo "$$compare" | grep -q '^first mismatch'; then result=words; else result=other; fi; \
     first=$$(grep -m 1 -E 'BENCH FAIL|SRAM PINS FAIL|%Error|Assertion' $$log | sed 's/ in fmd_pause_jitter_tb\..*//'); \
     echo "$$name: FAIL ($$seconds s; $${first:-no failure in the log}; $$compare; log in $$log)"; \
@@ -185,3 +188,53 @@ bench-pause-jitter-test: rtl-v20 $(call pause_jitter_inputs,$(PAUSE_JITTER_DIR)-
 	if [ $$right -eq 0 ]; then \
 	  echo "bench-pause-jitter-test: FAIL, every run passed on $(PAUSE_JITTER_OLD_RTL_DIR)"; exit 1; fi; \
 	echo "bench-pause-jitter-test: PASS, $$right of $$runs runs fail on $(PAUSE_JITTER_OLD_RTL_DIR) with the discriminator's assertion or wrong words, as they must"
+
+# Front-end rate bound on the release RTL (doc/interface.rst, Front-end interface), with the same
+# bench and no pause: at TAPS 4 and 8, 13.312 MS/s spread evenly with clk_core at 7.3 ns (4% above
+# 12.8 MS/s), one sample in exactly every fourth clk_fe cycle with clk_core at 7.592 ns (4% slow),
+# and one in a random cycle of every four with clk_core at 7.41 ns (1.5% slow). Every word must be
+# the model's. RATE_BOUND_OLD_RTL_DIR holds the RTL in which a block that ends while the last
+# group runs waits for the whole group, on which every run must fail.
+RATE_BOUND_RTL_DIR := $(PAUSE_JITTER_RTL_DIR)
+RATE_BOUND_OLD_RTL_DIR := build/rtl-v21
+RATE_BOUND_OLD_DIR := build/extra-rate-bound-old
+# frames of each run: the workload case has 256
+RATE_BOUND_FRAMES := 220
+# stem:clk_core period in ns:arguments (a comma stands for a space)
+RATE_BOUND_RUNS := even:7.3:+pauses=0,+source=even,+rate_ksps=13312,+frames=$(RATE_BOUND_FRAMES) \
+  fourth:7.592:+pauses=0,+source=fourth,+frames=$(RATE_BOUND_FRAMES) \
+  window:7.41:+pauses=0,+source=window,+frames=$(RATE_BOUND_FRAMES)
+
+$(RATE_BOUND_OLD_DIR)/taps%/obj/fmd_pause_jitter_tb: $(RATE_BOUND_OLD_RTL_DIR)/patched $(PAUSE_JITTER_TB) $(EXTRA_MODELS) $(EXTRA_PINS)
+	$(call pause_jitter_build,$(RATE_BOUND_OLD_DIR),$(RATE_BOUND_OLD_RTL_DIR),$*)
+
+$(RATE_BOUND_OLD_DIR)/taps%/workload.regs.hex: export PAUSE_JITTER_REGS_PY := $(PAUSE_JITTER_REGS_PROGRAM)
+$(RATE_BOUND_OLD_DIR)/taps%/workload.regs.hex: tests/cases/workload_256.regs.hex model/fmd_model/channelizer.py
+	$(PAUSE_JITTER_REGS)
+
+# the shell loop over the runs, which sets stem, period and args for each
+RATE_BOUND_LOOP = for taps in $(PAUSE_JITTER_TAPS); do for case in $(RATE_BOUND_RUNS); do \
+  stem=rate-$${case%%:*}; rest=$${case\#*:}; period=$${rest%%:*}; args=$$(echo "$${rest\#*:}" | tr , ' '); seed=1; \
+  bench=$$target
+
+.PHONY: bench-rate-bound bench-rate-bound-test
+
+bench-rate-bound: export PAUSE_JITTER_CHECK_PY := $(PAUSE_JITTER_CHECK_PROGRAM)
+bench-rate-bound: rtl-v12 $(call pause_jitter_inputs,$(PAUSE_JITTER_DIR))
+	@dir=$(PAUSE_JITTER_DIR); target=$@; runs=0; failed=0; \
+	$(RATE_BOUND_LOOP); $(PAUSE_JITTER_RUN); runs=$$((runs + 1)); [ $$result = pass ] || failed=$$((failed + 1)); \
+	done; done; \
+	if [ $$failed -gt 0 ]; then echo "bench-rate-bound: FAIL, $$failed of $$runs runs"; exit 1; fi; \
+	echo "bench-rate-bound: PASS, $$runs runs at the front-end rate bound"
+
+# Each run must fail on a group assertion (the discriminator's or the bin buffer's) or on its
+# words, and none for another reason.
+bench-rate-bound-test: export PAUSE_JITTER_CHECK_PY := $(PAUSE_JITTER_CHECK_PROGRAM)
+bench-rate-bound-test: rtl-v21 $(call pause_jitter_inputs,$(RATE_BOUND_OLD_DIR))
+	@dir=$(RATE_BOUND_OLD_DIR); target=$@; runs=0; right=0; \
+	$(RATE_BOUND_LOOP); $(PAUSE_JITTER_RUN); runs=$$((runs + 1)); \
+	case $$result in assertion|binbuf|words) right=$$((right + 1)) ;; esac; \
+	done; done; \
+	if [ $$right -ne $$runs ]; then \
+	  echo "bench-rate-bound-test: FAIL, $$((runs - right)) of $$runs runs did not fail on a group assertion or the words on $(RATE_BOUND_OLD_RTL_DIR)"; exit 1; fi; \
+	echo "bench-rate-bound-test: PASS, all $$runs runs fail on $(RATE_BOUND_OLD_RTL_DIR) with a group assertion or wrong words, as they must"

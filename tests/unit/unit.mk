@@ -29,18 +29,21 @@ TESTS_V12_DIR := build/tests-v12
 TESTS_V12_PATCH := eco/tests-v12.patch
 # the unit benches' changes for release 2.0's mends, applied after the first
 TESTS_V20_PATCH := eco/tests-v20.patch
+# and the channelizer bench's model of the discriminator's group_ready, for the fourth RTL patch
+TESTS_V22_PATCH := eco/tests-v22.patch
 TESTS_V12_UNIT := $(TESTS_V12_DIR)/tests/unit
 UNIT_V12_DIR := build/unit-v12
 
 .PHONY: tests-v12 unit-v12 unit-faults-v12
 tests-v12: $(TESTS_V12_DIR)/patched
 
-$(TESTS_V12_DIR)/patched: $(filter-out %/__pycache__,$(wildcard tests/unit/* tests/unit/*/*)) $(TESTS_V12_PATCH) $(TESTS_V20_PATCH)
+$(TESTS_V12_DIR)/patched: $(filter-out %/__pycache__,$(wildcard tests/unit/* tests/unit/*/*)) $(TESTS_V12_PATCH) $(TESTS_V20_PATCH) $(TESTS_V22_PATCH)
 	rm -rf $(TESTS_V12_DIR)
 	mkdir -p $(TESTS_V12_DIR)/tests
 	cp -r tests/unit $(TESTS_V12_UNIT)
 	patch -p1 --no-backup-if-mismatch -d $(TESTS_V12_UNIT) < $(TESTS_V12_PATCH)
 	patch -p1 --no-backup-if-mismatch -d $(TESTS_V12_UNIT) < $(TESTS_V20_PATCH)
+	patch -p1 --no-backup-if-mismatch -d $(TESTS_V12_UNIT) < $(TESTS_V22_PATCH)
 	ln -s $(CURDIR)/model $(CURDIR)/sim $(TESTS_V12_DIR)/
 	touch $@
 

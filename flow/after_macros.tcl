@@ -89,6 +89,36 @@ if {[info exists ::env(MACRO_CHANNEL_DENSITY)] && $::env(MACRO_CHANNEL_DENSITY) 
     }
     set below [expr {max($below, $y1)}]
   }
+  # The gap between two macros stacked one above the other, up to the strip's width, carries
+  # the pin wires of both (u_hist1's face north into it, u_hist0's south) and their interface
+  # registers. It is held too, across both macros' widths and on to the core's west edge where
+  # they end within a strip's width of it. Unheld, the placer filled the gap between u_hist0 and
+  # u_hist1 and the core edge west of it with the output FIFO (1,132 cells), and the global
+  # route after the repairs ran up to 207% there.
+  if {[info exists ::env(MACRO_GAP_CHANNELS)] && $::env(MACRO_GAP_CHANNELS)} {
+    set boxes {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        lappend boxes [$inst getBBox]
+      }
+    }
+    set gaps 0
+    foreach a $boxes {
+      foreach b $boxes {
+        set gap [expr {[$b yMin] - [$a yMax]}]
+        set overlap [expr {min([$a xMax], [$b xMax]) - max([$a xMin], [$b xMin])}]
+        if {$gap < $slot_limit || $gap > $strip || $overlap <= 0} continue
+        set x0 [expr {min([$a xMin], [$b xMin])}]
+        set x1 [expr {max([$a xMax], [$b xMax])}]
+        if {$x0 - [$core xMin] <= $strip} {
+          set x0 [$core xMin]
+        }
+        lappend channels [list $x0 [$a yMax] $x1 [$b yMin]]
+        incr gaps
+      }
+    }
+    puts "macros: $gaps gaps between stacked macros held as channels"
+  }
   foreach channel $channels {
     set blockage [odb::dbBlockage_create $block {*}$channel]
     $blockage setMaxDensity $::env(MACRO_CHANNEL_DENSITY)

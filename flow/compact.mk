@@ -30,6 +30,12 @@ export ROUTE_CHANNEL = 150
 # placement
 export MACRO_CHANNEL_DENSITY = 35
 
+# The gap between two stacked macros is held as a channel too (flow/after_macros.tcl). Unheld,
+# the output FIFO's 1,132 cells filled the gap between u_hist0 and u_hist1 and the core edge
+# west of it, 900 um from its port, and the global route after the repairs failed at up to
+# 207% there; held, the FIFO stands beside its port and the global route ended 58 tracks over.
+export MACRO_GAP_CHANNELS = 1
+
 # With release 2.0's mended RTL, three of four layouts at release 1.x's
 # density of 0.60 left the global route over 115% of the tracks in 7 to 11%
 # of the die, after the repair at the global route (up to 236% west of

@@ -67,8 +67,58 @@ repair_timing -hold -hold_margin $margin -hold_beyond 0 -hold_missed_only -skip_
 # which are judged at that corner.
 if {$corner eq "slow" && [info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
   repair_design
+
+  # Every input port drives buffers alone, as the sign-off's port check
+  # asks. The repairs after the clock tree can hand a port's load to the port
+  # itself (rst_fe_n's reset synchronizer in trial A of run 056); such loads
+  # move behind a new buffer at the port.
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set bare {}
+    foreach iterm [$net getITerms] {
+      if {![regexp {^sg13g2_(buf|dlygate|inv|antenna)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend bare $iterm
+      }
+    }
+    if {[llength $bare] == 0} {
+      continue
+    }
+    set name [$bterm getName]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "eco_port_buffer_$name"]
+    lassign [$bterm getFirstPinLocation] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set buffered [odb::dbNet_create $block "eco_port_buffer_${name}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    foreach iterm $bare {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    puts "eco: port $name, [llength $bare] loads behind a new buffer"
+  }
+}
+
+# Cells that kept their master and place are locked while the new and
+# resized ones are legalized, so that these take the gaps that the fill
+# left: seven new cells in the packed rows otherwise moved 3,600 cells in a
+# trial of run 056, and all their nets were routed again.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name]
+      && [dict get $places $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

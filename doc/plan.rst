@@ -1043,8 +1043,10 @@ signoff/fmd_compact_revb.toml. ``make compact-TARGET`` makes a target of the flo
 decoupling checks of release 1.x on the compact layout. The release run of the 1.2 RTL was run
 051, with the settings of flow/compact.mk at commit 63c863b, and seven trials came before it
 (runs/044 to runs/050). The outline, macro positions and region boxes below are taken from its
-logs; run 053, the sign-off of the mended RTL, places the macros at the same positions, with a
-placement density of 0.52 since the trials of run 052.
+logs; run 053, the sign-off of the mended RTL, places the macros at the same positions. The
+placement density is set to 0.52 since the trials of run 052, but the top level's cells need
+76 to 80% of its free area outside the regions and held channels, and the placer raises the
+target to that (run 056).
 
 The RTL is that of release 1.2, with no further change. The change of 1.2 stays a patch
 (eco/rtl-v12.patch) that ``make rtl-v12`` applies to a copy in build/rtl-v12. It is not folded
@@ -1194,7 +1196,9 @@ In run 045 the channels were 47 to 56% full of cells at placement, against 30 to
 1.x, because the placer found less free area elsewhere. From run 046 on, flow/after_macros.tcl
 puts partial placement blockages of 35% (``MACRO_CHANNEL_DENSITY``) over the three tower channels,
 the space below the tower and the strips west of ``u_hist1`` and ``u_hist2`` and south of
-``u_xform1``, seven in all. They act in global placement only. flow/repair_placed.tcl removes them
+``u_xform1``, seven in all, and since run 056 (``MACRO_GAP_CHANNELS``) over the gap between
+``u_hist0`` and ``u_hist1``, from the west edge to ``u_hist1``'s east end, where the placer had
+put the output FIFO and the global route failed. They act in global placement only. flow/repair_placed.tcl removes them
 before legalization, which would take them as full over the read registers fixed at the macros'
 pins. Run 046 then missed setup in the history banks' write paths, because a write data net went
 2,198 um round the banks for 635 um between its ends, the 100 um route channel being full. At 150
@@ -1449,4 +1453,10 @@ mends slew and load at the slow corner, since run 053's single pass to 0.03 ns l
 sign-off and hold buffers far from ``u_hist1`` left 1.7 ns of slew at its pins. The output
 interface registers aim at 1.88 ns of insertion instead of 1.95 ns, as run 053's routed arrival
 came 0.07 ns over its aim.
+
+With the fourth patch's netlist the placer filled the gap between ``u_hist0`` and ``u_hist1``
+with the output FIFO and the global route failed there, so that gap is held as a channel
+(Channel widths, above). The routed ECO's slow sessions also give an input port whose net reaches
+logic a buffer of its own, as the sign-off's port check asks, and legalize with the unchanged
+cells locked, so that new and resized cells take the gaps that the fill left (run 056).
 

@@ -39,9 +39,12 @@ export MACRO_GAP_CHANNELS = 1
 # With release 2.0's mended RTL, three of four layouts at release 1.x's
 # density of 0.60 left the global route over 115% of the tracks in 7 to 11%
 # of the die, after the repair at the global route (up to 236% west of
-# u_hist1), and stopped there. At 0.52 the cells spread into the free area
-# (42% of it is filled), and the global route ended 408 tracks over, which
-# the detailed route closed with no violation (run 052).
+# u_hist1), and stopped there. At 0.52 the global route ended 408 tracks
+# over, which the detailed route closed with no violation (run 052). Both
+# values lie under what the top level's cells need of its free area outside
+# the regions and the held channels (76% without the gaps between stacked
+# macros held, 80% with them), so the placer raises either to that figure
+# (GPL-0302) and the setting does not act on the placement (run 056).
 export PLACE_DENSITY = 0.52
 
 # The repairs behind the tree may move cells, as in release 1.x. Runs 048

@@ -84,3 +84,108 @@ Release build
 
 Settings of commit db40b1b: tA's, with the routed ECO's port buffers and locking (tF without the
 gate copies).
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean checkout of db40b1b with an empty HOME and
+the project's lock beside it, on 2026-12-24, from 02:13, with a CI dry run of the same commit
+beside it for its first 48 minutes (30 passed, 0 failed in 2,902 s). It rebuilt revision A
+exactly as trial tA up to the routed ECO (global route 58 tracks over, 55 after the repairs;
+-0.863 ns setup and +0.030 ns hold before the first ECO pass, as in tA). The ECO's first slow pass gave
+``rst_fe_n`` its buffer; the four passes changed 23, 165, 5 and 96 cells and routed clean.
+Revision B's ECO ended its global route with no overflow and its detailed route with no
+violation; it disturbed 83 cells of revision A (43 added, 40 resized, none moved), with the
+clock tree unchanged.
+
+So that both sign-offs ended within the session, revision B's was started by hand in the same
+checkout at 03:37, while revision A's design rule check ran, and the waiting loop of ``make
+signoff`` was stopped; ``make signoff`` therefore reports revision B's sign-off as failed for
+that reason alone.
+
+Own checks: every check of OWN_CHECKS passed but the seven with pending rows:
+``compact-clocks`` (skew 0.645 ns against 0.6; insertion 2.494 ns; output interface registers
+1.855 ns), ``compact-routed-timing`` (-0.813 ns), ``compact-revb-timing`` (-0.813 ns; ``out_ready``
+-0.06 ns under revision B's 50% budget), ``compact-revb-budgets`` and its test (stopped on those
+reports), ``scan-en-timing`` (-0.553 ns from ``scan_en`` to a write gate of ``u_hist2``, -0.409
+ns from ``test_mode`` through the reset bypass) and ``scan-en-timing-test``. Scan shift passed 8
+of 8 chains on both netlists, IR drop 0.26% (VDD) and 0.28% (VSS), and the new rate-bound
+targets passed with their tests.
+
+Revision A's sign-off ended ``SIGNOFF FAIL fmd_compact`` (25 passed; failed electrical; open
+mutants, slack and clocks). Electrical failed only because nothing failed under its pending
+row any longer: slew, load and port buffers pass, and the row was removed. Slack fails only
+on setup in func at the slow corner (-0.812 ns, 71 endpoints); hold and shift pass. Clocks
+fail on clock slew at the typical corner (162.94 ps at 8 of 8,896 register pins), mutants on
+25 of 30. DRC passed 3 of 3 with no marker, LVS 13 of 13, gate-level simulation 22 of 22.
+Revision B's sign-off had reported all but gate-level simulation and mutants when it was
+stopped at 05:14 to end the session between runs: the same slack, clocks and electrical
+results, DRC 3 of 3, LVS, frozen (5 of 5) and equivalence passed. runs/signoff.csv holds both
+revisions' figures as the record flag wrote them (revision B's from run 053, as its run did
+not reach the record).
+
+Sign-off report lines:
+
+.. code-block:: text
+
+   revision A (signoff/fmd_compact.toml --record)
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 17 s
+   PASS  structure    7 of 7 items passed, 73 s
+   PASS  antenna      1 of 1 items passed, 132 s
+   PASS  placement    3 of 3 items passed, 136 s
+   PASS  grid         7 of 7 items passed, 528 s
+   PASS  equiv        6 of 6 items passed, 560 s
+   PASS  parasitics   3 of 3 items passed, 806 s
+   FAIL  electrical   19 of 20 items passed, 807 s
+   PASS  corners      12 of 12 items passed, 813 s
+   OPEN  slack        38 of 39 items passed, 814 s
+   PASS  crossings    12 of 12 items passed, 817 s
+   PASS  lvs          13 of 13 items passed, 1863 s
+   PASS  bench        16 of 16 items passed, 2277 s
+   PASS  coverage     31 of 31 items passed, 2371 s
+   PASS  exceptions   3 of 3 items passed, 2544 s
+   OPEN  clocks       20 of 22 items passed, 2544 s
+   PASS  constrained  19 of 19 items passed, 2544 s
+   PASS  sdc          24 of 24 items passed, 2545 s
+   PASS  power        5 of 5 items passed, 2618 s
+   PASS  routing      6 of 6 items passed, 2667 s
+   PASS  macros       19 of 19 items passed, 2982 s
+   PASS  ir           2 of 2 items passed, 3361 s
+   PASS  rtl          7 of 7 items passed, 3809 s
+   PASS  drc          3 of 3 items passed, 5124 s
+   OPEN  mutants      1 of 2 items passed, 5402 s
+   PASS  gatesim      22 of 22 items passed, 8940 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL fmd_compact (not signed off): 25 passed; failed: electrical; open: mutants, slack, clocks
+
+   revision B (signoff/fmd_compact_revb.toml --record, stopped at 05:14 with gatesim and
+   mutants running)
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  size         2 of 2 items passed, 27 s
+   PASS  structure    7 of 7 items passed, 119 s
+   PASS  placement    3 of 3 items passed, 195 s
+   PASS  antenna      1 of 1 items passed, 205 s
+   PASS  grid         7 of 7 items passed, 336 s
+   PASS  equiv        6 of 6 items passed, 346 s
+   PASS  frozen       5 of 5 items passed, 1124 s
+   PASS  crossings    12 of 12 items passed, 1329 s
+   FAIL  electrical   19 of 20 items passed, 1468 s
+   PASS  parasitics   3 of 3 items passed, 1471 s
+   OPEN  slack        38 of 39 items passed, 1475 s
+   PASS  corners      12 of 12 items passed, 1475 s
+   PASS  bench        16 of 16 items passed, 1711 s
+   PASS  lvs          13 of 13 items passed, 1991 s
+   PASS  exceptions   3 of 3 items passed, 2152 s
+   OPEN  clocks       20 of 22 items passed, 2153 s
+   PASS  constrained  19 of 19 items passed, 2153 s
+   PASS  sdc          24 of 24 items passed, 2154 s
+   PASS  coverage     31 of 31 items passed, 2645 s
+   PASS  routing      6 of 6 items passed, 2708 s
+   PASS  power        5 of 5 items passed, 2824 s
+   PASS  macros       19 of 19 items passed, 2933 s
+   PASS  rtl          7 of 7 items passed, 4025 s
+   PASS  ir           2 of 2 items passed, 4140 s
+   PASS  drc          3 of 3 items passed, 5488 s
+
+.. image:: 056-layout.png
+   :alt: Routed layout of revision A in run 056

@@ -614,3 +614,13 @@ out). The commit is the one whose RTL was built.
      - 0 (router), 0 (decks)
      - not measured
      - not counted
+   * - `056 <056-rate-bound-mend-layout.rst>`_, release 2.0 with the fourth patch: layout trials, build and sign-off of both revisions
+     - db40b1b with eco/rtl-v22.patch
+     - GDS of both revisions; sign-offs: slack and clocks open (func setup, clock slew at the typical corner), mutants open, electrical passes (its pending row stale), DRC 0 markers and gate-level 22 of 22 on A; B stopped before gate-level and mutants
+     - -0.812
+     - -20.9
+     - passes (sign-off)
+     - 58 tracks
+     - 0 (router), 0 (decks)
+     - not measured
+     - not counted

@@ -10,103 +10,77 @@ SRAMs and is laid out flat as one level. It is delivered in two revisions from o
 with the output stream on the north edge, and revision B, made from A's routed database by an ECO,
 with the output stream on the north half of the east edge. Release 2.0 lays the RTL out in a
 compact outline of 2,121.60 by 1,413.72 um (3.0 mm2, 18% under release 1.x), with five faults of
-the 1.2 RTL and two faults found after run 053 mended.
+the 1.2 RTL and three faults found after run 053 mended.
 
-![Routed layout of revision A, release 2.0 (run 054, trial v3b, which run 055 repeated): filter SRAMs on the north edge, the four-group SRAM tower on the east edge, the transform pair south, the two loop regions in the middle; fill and decoupling cells hidden](runs/054-trial-v3-layout.png)
+![Routed layout of revision A, release 2.0 (run 056): filter SRAMs on the north edge, the four-group SRAM tower on the east edge, the transform pair south, the two loop regions in the middle; fill and decoupling cells hidden](runs/056-layout.png)
 
 ## Release 2.0
 
-Release 2.0 is the 1.2 RTL with seven faults mended (rtl/ with eco/rtl-v12.patch, then
-eco/rtl-v20.patch and eco/rtl-v21.patch, applied by make to a copy in build/rtl-v12) in a 3:2 outline of at most
-3,000,000 um2, with the function, clocks, modes, corners, port budgets and power limits of
-release 1.x (signoff/fmd_compact.limits.toml). The mends (doc/plan.rst, Release 2.0: mends of
-the 1.2 RTL) keep the samples that wait in the sample FIFO through a pause and drop exactly those
-presented in it, acknowledge a read met by a core reset with its data, do not repeat a write
-acknowledged as a core reset falls, let a register port reset release an access the core holds,
-and assert the core reset on the clock with every SRAM enable held low in reset, so that a core
-reset can no longer corrupt a stored coefficient. Each has a test that fails on the 1.2 RTL as
-released (doc/verification.rst, Release 2.0's mends). The third patch (doc/plan.rst, Mends after
-run 053) lets a block that ends while the discriminator still runs the last station group, as
-the frame that spans a pause can, wait for that group, and opens `bist_rdata`'s clock gate for
-its own reset, so that no memory test word is left on the port after a core reset. Their tests
-fail on the RTL of run 053 (build/rtl-v20; doc/verification.rst, Mends after run 053). The same flow scripts build the layout
-with the settings of flow/compact.mk in build/compact (`make compact-TARGET`), and revision B is
-made by the same ECO on revision A's routed compact database. doc/plan.rst (Release 2.0: compact
-outline) derives the outline, the macro arrangement and the channels. With the mended RTL the
-compact core no longer routed at release 1.x's placement density, so the release places at 0.52
-(runs/052-mended-rtl-trials.rst). After the clock tree the flow builds balanced trees for
-`scan_en`, `test_mode`, `rst_core_n` and the reset bypasses (flow/test_trees.tcl), the routed ECO
-mends hold in two passes at the fast corner and then slew and load at the slow one, and the
-output interface registers aim at 1.88 ns of insertion (run 054).
+Release 2.0 is the 1.2 RTL with its faults mended (rtl/ with eco/rtl-v12.patch, then
+eco/rtl-v20.patch, eco/rtl-v21.patch and eco/rtl-v22.patch, applied by make to a copy in
+build/rtl-v12) in a 3:2 outline of at most 3,000,000 um2, with the function, clocks, modes,
+corners, port budgets and power limits of release 1.x (signoff/fmd_compact.limits.toml). The
+mends (doc/plan.rst, Release 2.0: mends of the 1.2 RTL) keep the samples that wait in the sample
+FIFO through a pause and drop exactly those presented in it, acknowledge a read met by a core
+reset with its data, do not repeat a write acknowledged as a core reset falls, let a register
+port reset release an access the core holds, and assert the core reset on the clock with every
+SRAM enable held low in reset, so that a core reset can no longer corrupt a stored coefficient.
+Each has a test that fails on the 1.2 RTL as released (doc/verification.rst, Release 2.0's
+mends). The third and fourth patches (doc/plan.rst, Mends after run 053) let a block that ends
+before the discriminator is ready for the next station group, as the frame that spans a pause
+can, wait until the running group has read its last sample and is within the copy's ten cycles
+of its end, so that blocks keep run 053's schedule at the front-end rate bound; and they open
+`bist_rdata`'s clock gate for its own reset, so that no memory test word is left on the port
+after a core reset. Their tests fail on the RTL of run 053 (build/rtl-v20) or, for the rate
+bound, on the RTL of the third patch alone (build/rtl-v21; doc/verification.rst, Mends after
+run 053). The same flow scripts build the layout with the settings of flow/compact.mk in
+build/compact (`make compact-TARGET`), and revision B is made by the same ECO on revision A's
+routed compact database. doc/plan.rst (Release 2.0: compact outline) derives the outline, the
+macro arrangement and the channels; since run 056 the gap between `u_hist0` and `u_hist1` is
+held as a channel too, as the placer had filled it with the output FIFO and the global route
+failed there. After the clock tree the flow builds balanced trees for `scan_en`, `test_mode`,
+`rst_core_n` and the reset bypasses (flow/test_trees.tcl); the routed ECO mends hold in two
+passes at the fast corner and then slew and load at the slow one, gives a bare input port a
+buffer, and legalizes with unchanged cells locked; the output interface registers aim at 1.88
+ns of insertion.
 
-Release 2.0 is not signed off. The layout of the current flow and RTL was built as trial v3b of
-run 054 (commit bcb14b1 with the routed ECO of 74d0289, runs/054-mends-layout-trials.rst). Run
-055, `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of 74d0289, rebuilt revision A
-exactly and stopped in revision B's ECO, whose global route ended 6 tracks over, so revision B,
-the views, the own checks and the sign-offs of `make signoff` did not run
-(runs/055-release-2.0-mends.rst). Revision A's sign-off, run after the stop on that layout, had
-reported when the run was stopped: every slack item passes but setup in func at the slow corner
-(-0.267 ns, 16 endpoints in `u_rds`), so hold and shift setup now pass; clocks fail on a clock
-slew of 383 ps at 57 register pins at the typical corner, new in this layout; electrical stays
-open (7 slews, 3 loads); equivalence, crossings, LVS, IR drop, power, routing, coverage and the
-testbench pass, and so does DRC (0 markers); mutants missed its bar as in CI (25 of 30, now a
-pending row), and gate-level simulation and goals had not reported. Trial v3b's own
-timing reports, with the flow's extraction, give:
+Release 2.0 is not signed off. Run 056 is `make signoff SIGNOFF_FLAGS=--record` in a clean
+checkout of db40b1b with the lock beside it (runs/056-rate-bound-mend-layout.rst); revision B's
+sign-off was started by hand in the same checkout while revision A's design rule check ran, so
+that both ended within the session, and `make signoff` reports revision B's as failed for that
+reason alone.
 
-| Figure (specification) | Limit | Run 053 (b87b997) | Run 054, trial v3b |
-|---|---|---|---|
-| Setup, slow corner, func | slack >= 0 | -0.174 ns | -0.267 ns, over (14 endpoints in `u_rds`) |
-| Setup, slow corner, shift | slack >= 0 | -0.147 ns | +0.404 ns |
-| Hold, fast corner | slack >= 0 | -0.079 ns | +0.011 ns |
-| `scan_en` and `test_mode` into `clk_core`, setup, slow | slack >= 0 | -1.035 ns | -0.429 ns, over (`test_mode` through the reset bypass) |
-| Output interface registers' insertion | <= 2.0 ns | 2.022 ns | 1.867 ns |
-| Clock skew | <= 0.6 ns | 0.900 ns | 0.942 ns, over |
-| Slew over its limit | none | 11 pins, worst 1.676 ns | 7 pins, worst 1.74 ns at `u_coef2`'s `A_BIST_DIN[0]` |
-
-The rest of this section gives run 053's sign-off, on the RTL and flow before these changes.
-
-Run 053 is `make signoff
-SIGNOFF_FLAGS=--record` in a clean checkout of b87b997 with the lock beside it
-(runs/053-release-2.0.rst). Revision A's sign-off fails on slack: setup at the slow corner misses
-by 0.174 ns in func (6 endpoints in `u_stereo` and `u_rds`), hold at the fast corner by 0.079 ns
-(24 endpoints into the output FIFO's words), and setup in shift by 0.172 ns (from `rst_core_n`
-through the reset bypass to the block of the SRAM enables). Slew and load over their limits at
-`u_hist1`'s enables (1.676 ns against 0.595) stand open under the pending row. The clock slew
-that run 051 failed now passes, and its pending row goes. Revision A's verdict is `SIGNOFF FAIL
-fmd_compact` (25 passed; failed gatesim, slack and clocks; open electrical). Its gate-level check
-failed only because three of the four gate-level rds runs had no verdict within the time-out
-beside revision B's sign-off, and clocks only because nothing failed any longer under its
-pending row. Revision B's is `SIGNOFF FAIL fmd_compact_revb` (27 passed; failed slack and clocks,
-open electrical), with the same hold and shift misses and setup -0.376 ns in func from
-`out_ready` under its 50% budget; its gate-level check passed, 22 of 22, and frozen passed. DRC,
-LVS, equivalence, crossings, power, IR drop, mutants, coverage and the testbench passed on both.
-Every own check passed except the seven of tb/pending: `compact-clocks`, `compact-routed-timing`,
-`compact-revb-timing`, `compact-revb-budgets`, `compact-revb-budgets-test`, `scan-en-timing` and
-`scan-en-timing-test`. runs/signoff.csv holds the figures of both revisions. With a patience of 6, revision A's gate-level check
-alone (`signoff run signoff/fmd_compact.toml --only gatesim`, on run 053's layout after the run)
-passed, 22 of 22, so the time-out is the only cause of its failure.
+Revision A's verdict is `SIGNOFF FAIL fmd_compact` (25 passed; failed electrical; open slack,
+clocks and mutants). Electrical failed only because nothing failed under its pending row any
+longer (slew, load and port buffers pass), and that row is gone. Slack is open only on setup in
+func at the slow corner (-0.812 ns); hold at the fast corner and shift setup pass. Clocks are
+open on clock slew at the typical corner (8 pins), mutants on 25 of 30. DRC (3 of 3, no
+marker), LVS, equivalence, crossings, gate-level simulation (22 of 22), coverage, the testbench,
+power, IR drop and routing pass. Revision B's sign-off was stopped at the session's end with
+gate-level simulation and mutants still running; every other check had reported with revision
+A's results, and frozen, DRC and LVS passed. Every own check passed but the seven of tb/pending.
+runs/signoff.csv holds revision A's figures of run 056 and revision B's of run 053.
 
 | Target (specification) | Limit | Revision A | Revision B | Where |
 |---|---|---|---|---|
 | Die area, 3:2 | <= 3,000,000 um2 | 2,999,348 um2 (2,121.60 x 1,413.72 um) | same | sign-off goals |
 | Utilization, cells and macros over the core | | 62.95% at the floorplan (51.4% in 1.x) | same | flow/floorplan.tcl |
-| Setup, slow corner, func / shift, flow's extraction | slack >= 0 | -0.174 / -0.147 ns, over | -0.174 / -0.147 ns, and -0.353 ns in revb, over (sign-off: -0.376 ns in func from `out_ready`) | make compact-routed-timing, compact-revb-timing (open) |
-| Hold, slow / fast corner | slack >= 0 | +0.086 / -0.079 ns, over | same | make compact-routed-timing, compact-revb-timing (open) |
-| `scan_en` and `test_mode` into `clk_core`, `clk_fe`, `clk_reg`: setup, slow | slack >= 0 | -1.035, +6.698, +20.012 ns | same | make scan-en-timing (open) |
-| The same: hold, fast | slack >= 0 | +0.105, +0.274, +0.194 ns | same | make scan-en-timing |
-| Core reset's block of the SRAM enables, slow corner | slack >= 0 | +1.883 ns (40 enable registers) | | make compact-reset-assert-timing |
-| Clock insertion delay, slow corner | <= 3.0 ns | 2.866 ns | same tree | make compact-clocks |
-| Clock skew, slow corner | <= 0.6 ns | 0.900 ns, over | same tree | make compact-clocks (open) |
-| Output interface registers' insertion | <= 2.0 ns | 2.022 ns, over | same tree | make compact-clocks (open) |
-| Static IR drop per rail, own analysis at activity 0.2 | <= 3% | 0.34% | | make compact-ir |
-| Cells disturbed by revision B's ECO, against A | <= 1,500 | | 42 added, clock tree unchanged | make compact-revb-check |
-| Port budgets of revision B | output and front end 52%, `out_ready` 50% | | applied on B's own report; the target stops on its setup miss | make compact-revb-budgets (open) |
-| Scan chains shift, capture cycle | all chains, no failure | 8 of 8, capture passed | same | make compact-scan-shift, compact-scan-capture |
-| Final netlist equal to the RTL of release 2.0 | proved | proved | proved | make compact-equiv-final, compact-equiv-revb; sign-off equiv, rtl |
-| No asynchronous reset into the coefficient banks | none | none (615 asynchronous nets, none reaching them) | same netlist | make compact-coef-reset |
-| DRC, LVS | clean | 0 markers, clean | 0 markers, clean | sign-off drc, lvs, routing |
-| Slew and capacitance | library and sign-off limits | 11 SRAM enable pins and 4 loads over, at `u_hist1` | same | sign-off electrical (open) |
-| Clock slew at register pins | 150 ps | within | within | sign-off clocks |
+| Setup, slow corner, func, sign-off | slack >= 0 | -0.812 ns, over (71 endpoints, filter lanes' and RDS mixer's products) | -0.812 ns, over (same endpoints) | sign-off slack (open) |
+| Setup, slow corner, shift; hold, fast corner, sign-off | slack >= 0 | met; met (+0.049 ns) | met; met | sign-off slack |
+| Setup in revb, `out_ready` under its 50% budget, flow's extraction | slack >= 0 | | -0.06 ns, over | make compact-revb-timing (open) |
+| `scan_en` and `test_mode` into `clk_core`, `clk_fe`, `clk_reg`: setup, slow | slack >= 0 | -0.553, +8.462, +20.233 ns | same | make scan-en-timing (open) |
+| The same: hold, fast | slack >= 0 | +0.535, +0.454, +0.495 ns | same | make scan-en-timing |
+| Clock insertion delay, slow corner | <= 3.0 ns | 2.494 ns | same tree | make compact-clocks |
+| Clock skew, slow corner | <= 0.6 ns | 0.645 ns, over | same tree | make compact-clocks (open) |
+| Output interface registers' insertion | <= 2.0 ns | 1.855 ns | same tree | make compact-clocks |
+| Clock slew at register pins, typical corner | <= 150 ps | 162.94 ps at 8 of 8,896 pins, over | same, over | sign-off clocks (open) |
+| Slew, capacitance, fanout, port buffers | library and sign-off limits | within | within | sign-off electrical |
+| Cells disturbed by revision B's ECO, against A | <= 1,500 | | 83: 43 added, 40 resized, clock tree unchanged | make compact-revb-check |
+| Final netlist equal to the RTL of release 2.0 | proved | proved | proved | sign-off equiv, rtl; make compact-equiv-final, compact-equiv-revb |
+| DRC, LVS | clean | 0 markers, clean | 0 markers, clean | sign-off drc, lvs |
+| Static IR drop per rail, own analysis at activity 0.2 | <= 3% | 0.26% (VDD), 0.28% (VSS) | | make compact-ir |
+| Scan chains shift | all chains, no failure | 8 of 8 | 8 of 8 | make compact-scan-shift, compact-scan-shift-revb |
+| Port budgets of revision B | output and front end 52%, `out_ready` 50% | | the target stops on its setup miss | make compact-revb-budgets (open) |
 
 ## Release 1.2
 
@@ -122,63 +96,61 @@ keeps the five faults that release 2.0 mends. Its figures are in runs/043-releas
 
 ## What is closed and what is open
 
-The sign-off figures above are those of run 053 (a clean checkout of b87b997) and of run 055's
-revision A (a clean checkout of 74d0289), and the own timing figures of the current layout those
-of trial v3b of run 054, which run 055 repeated. CI's dry
-run of 93d6c2b, in a clean clone with an empty HOME, ended 28 passed, 0 failed in 3,134 s, over
-its aim of 20 minutes because run 055's sign-off ran beside it (the last idle dry run, of
-664f47e, took 1,101 s). The commits after 93d6c2b change documents, run records and tb/pending
-only.
+The figures of release 2.0 above are those of run 056, a clean checkout of db40b1b (later
+commits change documents, comments, run records and tb/pending only). CI's dry run of db40b1b, in a
+clean clone with an empty HOME, ended 30 passed, 0 failed in 2,902 s, over its aim of 20
+minutes because run 056 ran beside it.
 
 Closed: the specification (doc/), the bit-exact reference model with its cases, the RTL at full
 size with register clock gating, the top-level testbench (eleven runs in the sign-off's list, the
 rds run with its committed case among them), the unit benches, the extra testbenches with the
-SRAM enable and output hold monitors, the front-end rate bound, the lockstep testbenches of 1.2
+SRAM enable and output hold monitors, the front-end rate bound on the RTL of release 2.0 (even,
+fixed and jittered sources, and the testbench's workload run), the lockstep testbenches of 1.2
 against 1.1 and of 1.1 against 1.0.1, constraints by mode, synthesis, the layout flow from
 synthesis to GDS for both outlines from one set of scripts, revision B by a scripted ECO on
 revision A's routed database, releases 1.1 and 1.2, the compact outline's floorplan, its review
 (doc/design_review.rst, C1 to C5), the five mends of the 1.2 RTL in release 2.0 with a test of
 each that fails on the 1.2 RTL, true reasons for every crossing waiver, the timing of revision B
-on its own routed database, the two mends after run 053 with a test of each that fails on the
-RTL of run 053 (review finding M1 among them), shift setup, fast-corner hold and the output
-registers' insertion on the layout of trial v3b, the hand-off views of both compact revisions (`make compact-views`,
-read back against the project's constraints), scan shift and a capture-cycle simulation on both
-compact netlists, equivalence of each compact final netlist with the RTL of release 2.0, and the
-project's own checks.
+on its own routed database, the mends after run 053 with a test of each that fails on the RTL
+before it (review finding M1 among them), hold at the fast corner, shift setup, slew, load and
+port buffers, and the output registers' insertion on run 056's layout, the hand-off views of
+both compact revisions (`make compact-views`, read back against the project's constraints),
+scan shift and a capture-cycle simulation on both compact netlists, equivalence of each compact
+final netlist with the RTL of release 2.0, and the project's own checks.
 
 Open:
 
-- Clock slew at the typical corner on run 055's layout: 383 ps against 150 at 57 register pins,
-  around `u_coef2` (tb/pending fmd_compact:clocks); not traced to its cause yet.
-- Revision B of the current layout: its ECO's global route ended 6 tracks over in run 055, and
-  the flow stops there ahead of the detailed route, so revision B, the views of both revisions
-  and the own checks of `make signoff` were not run on the current layout.
-- The sign-off's mutants check misses its bar on the current RTL: 25 of 30 caught in its draw of
-  all mutants (83.333% against 85%), since the third patch's lines drew another set than run 053.
-  Its five survivors have no test yet; tb/pending gives what each needs.
-- Setup at the slow corner in func: -0.267 ns in trial v3b (RDS mixer and tracker accumulators),
-  -0.174 ns in run 053, and -0.376 ns from `out_ready` in run 053's revision B. The routed ECO's
-  setup repair stops where further steps gain less than they cost (runs 053 and 054, tb/pending
-  fmd_compact:slack and the own timing rows).
-- `scan_en` and `test_mode` timing with the flow constraints (`make scan-en-timing`): -0.429 ns
-  in trial v3b from `test_mode` through the reset bypass and the 1,966-pin reset tree to
-  `u_out.drop`'s reset (-1.035 ns in run 053).
-- Slew over its limit at 7 pins in trial v3b (worst 1.74 ns at `u_coef2`'s `A_BIST_DIN[0]`, and
-  hold cells that the last reroute left at up to 3.06 ns); run 053 had 11 at `u_hist1`.
-- Clock skew of the compact layout: 0.942 ns against 0.6 in trial v3b (0.900 ns in run 053;
-  run 051: 1.038 ns, from registers of `u_coef2` that the setup repair at the global route had
-  moved behind the macro; three attempts without those moves, runs 048 to 050, missed routed
-  setup).
-- The compact layout is routed in detail from a global route over its adjusted capacity (245
-  tracks in trial v3b, 408 in run 053), against the rule of routing only with none, because every
-  layout of the mended RTL with a lower count stopped at the global route (run 052). The detailed
-  route and every ECO pass ended with no violation.
+- Setup at the slow corner in func: -0.812 ns in run 056 (71 endpoints, the filter lanes'
+  products from `u_poly.coef_mul` to `u_poly.product_q`, 6.4 ns of logic, and the RDS mixer's
+  product). The global route estimated the worst path at -0.058 ns and the routed extraction
+  gives -0.863 ns; the routed ECO's setup repair takes back every step as gaining less than it
+  costs (tb/pending fmd_compact:slack). Revision B adds `out_ready` into the output port, -0.06
+  ns under its 50% budget (own report). Trial v3b of run 054, on the RTL before the fourth
+  patch, reached -0.267 ns; its flow no longer routes the fourth patch's netlist.
+- `scan_en` and `test_mode` timing with the flow constraints (`make scan-en-timing`): -0.553
+  ns in run 056 from `scan_en` through 15 levels of its balanced tree to a write gate of
+  `u_hist2`, and -0.409 ns from `test_mode` through the reset bypass.
+- Clock slew at the typical corner: 162.94 ps against 150 at 8 register pins behind leaf copies
+  of clock gates whose registers the repairs upsized or moved apart; a copy of each such gate
+  in the routed ECO cost 0.35 ns of setup in a trial and was taken out (tb/pending
+  fmd_compact:clocks).
+- Clock skew of the compact layout: 0.645 ns against 0.6 in run 056 (0.942 ns in trial v3b,
+  1.038 ns in run 051; three attempts at its cause in runs 048 to 050 missed routed setup).
+- The sign-off's mutants check misses its bar: 25 of 30 caught in its draw of all mutants
+  (83.333% against 85%). None of the five survivors can be caught by a run of the locked
+  testbench: one never acts, two change no output while `scan_en` is 0, one shows only in an
+  assertion that the check removes, and one needs a host that holds `reg_req` late, which
+  tests/extra/fmd_regs_reset_tb.sv catches outside the check (tb/pending).
+- The compact layout is routed in detail from a global route over its adjusted capacity (58
+  tracks in run 056, all on edges with free tracks), against the rule of routing only with
+  none; every layout of the mended RTL with a lower count missed setup by more or stopped at
+  the global route (runs 052 and 056). The detailed route and every ECO pass ended with no
+  violation.
 - The sign-off's sdc check cannot bind revision B's port budgets: it passes revision A's
-  constraints under revision B's configuration too (tried again on run 053's layout), so `make
-  revb-budgets` (`make compact-revb-budgets` on release 2.0) holds the timer's port delays of
-  revision B to them, and is seen to fail on revision A's constraints (tb/pending, a `tool:`
-  row). In run 053 the target stopped on the setup miss of the report it reads, and the check
-  passes on that report.
+  constraints under revision B's configuration too, so `make revb-budgets` (`make
+  compact-revb-budgets` on release 2.0) holds the timer's port delays of revision B to them,
+  and is seen to fail on revision A's constraints (tb/pending, a `tool:` row). In run 056 the
+  target stopped on the setup miss of the report it reads.
 - The first size estimate of 31,000 cells is not reachable at any TAPS. The plan's corrected
   estimate by unit is 68,065 cells as placed (doc/plan.rst, Planned size).
 - The slow and fast SPEF of the views are the nominal extraction with capacitance scaled by 1.12
@@ -217,10 +189,11 @@ self-test, and ends with a count of passed and failed checks.
 | Target | Does |
 |---|---|
 | `make check` | everything CI runs |
-| `make rtl-v12` | the RTL of release 2.0: rtl/ with eco/rtl-v12.patch, eco/rtl-v20.patch and eco/rtl-v21.patch, in build/rtl-v12 |
+| `make rtl-v12` | the RTL of release 2.0: rtl/ with eco/rtl-v12.patch, eco/rtl-v20.patch, eco/rtl-v21.patch and eco/rtl-v22.patch, in build/rtl-v12 |
 | `make rtl-1.2` | the RTL of release 1.2 as released: rtl/ with eco/rtl-v12.patch, in build/rtl-1.2 |
 | `make bench-pause-run`, `bench-regs-reset` and their `-test` targets | the testbenches of release 2.0's mends, and each on the 1.2 RTL, where it must fail |
 | `make bench-pause-jitter`, `bench-bist-reset` and their `-test` targets | the testbenches of the mends after run 053, and each on the RTL of run 053 (`make rtl-v20`, build/rtl-v20), where it must fail |
+| `make bench-rate-bound`, `bench-rate-v12` and their `-test` targets | the front-end rate bound on the RTL of release 2.0 (even, fixed and jittered sources at TAPS 4 and 8, and the testbench's workload run), and each on the RTL of the third patch (`make rtl-v21`, build/rtl-v21), where it must fail |
 | `make coef-reset`, `coef-reset-test` | no asynchronous reset into the coefficient banks on the synthesized netlist, and the same on the 1.2 RTL, where it must fail |
 | `make reset-assert-timing`, `reset-assert-timing-test` | the core reset's block of the SRAMs' access enables timed on the routed layout, and the same with a 1.0 ns clock, where it must fail |
 | `make bench`, `make bench-NAME`, `make bench-v12` | the top-level testbench, all runs of the sign-off's list or one, and all on the RTL of release 2.0 |

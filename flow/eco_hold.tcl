@@ -152,7 +152,18 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
-if {$changed > 0} {
+
+# The repairs drop the wires of every net that they try, also of steps that
+# they take back: a pass that changed no cell left 96 nets open (run 057,
+# trial C1). The route therefore runs wherever a net has lost its wires.
+set open 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr open
+  }
+}
+puts "eco: $corner corner, $open nets without wires before the route"
+if {$changed > 0 || $open > 0} {
   set drc_report $::env(REPORTS_DIR)/5_2_eco_hold_${corner}_drc.rpt
   set route_args [list -output_drc $drc_report -verbose 1]
   detailed_route {*}$route_args

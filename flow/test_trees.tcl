@@ -68,11 +68,11 @@ proc test_tree_build {block name sinks} {
   set min_y [lindex [lsort -integer -index 2 $sinks] 0 2]
   set max_y [lindex [lsort -integer -index 2 $sinks] end 2]
   set span [expr {($max_x - $min_x + $max_y - $min_y) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-  set leaf [expr {$count == 1 || ($count <= 8 && $span <= 120)}]
+  set leaf [expr {$count == 1 || ($count <= 8 && $span <= $::test_tree_leaf_span)}]
   if {$leaf} {
     set loads [lmap sink $sinks {lindex $sink 0}]
-    set master sg13g2_buf_4
-  } elseif {$span > 400} {
+    set master [expr {$span > 120 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+  } elseif {$span > $::test_tree_split_span} {
     # Over a wide spread one buffer drives two halves, split across the
     # longer side, so that each wire stays short enough for one stage.
     set index [expr {$max_x - $min_x >= $max_y - $min_y ? 1 : 2}]
@@ -98,7 +98,7 @@ proc test_tree_build {block name sinks} {
     foreach quarter $quarters {
       lappend loads [test_tree_build $block $name $quarter]
     }
-    set master [expr {$count > 64 ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
+    set master [expr {$count > 64 || $span > $::test_tree_strong_span ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
   }
 
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${name}_[incr ::test_tree_count]"]
@@ -114,6 +114,8 @@ proc test_tree_build {block name sinks} {
   # cells; they keep the leaf nets, where hold may need delay.
   if {!$leaf} {
     lappend ::test_tree_kept $net $inst
+  } else {
+    lappend ::test_tree_sized $inst
   }
   return [$inst findITerm A]
 }
@@ -187,6 +189,7 @@ proc test_tree_rebuild {root name} {
     set top [test_tree_build $block "${name}_$parity" $pins]
     if {$parity} {
       set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_8] "${name}_invert"]
+      lappend ::test_tree_kept $inverter
       set box [[$top getInst] getBBox]
       test_tree_place $inverter [$box xMin] [$box yMin]
       set net [odb::dbNet_create $block "${name}_invert_net"]
@@ -255,6 +258,18 @@ proc test_tree_shortcuts {margin most} {
 # test_mode selects with (the reset bypasses)
 set ::test_tree_count 0
 set ::test_tree_kept {}
+set ::test_tree_sized {}
+
+# Spans in um: a buffer drives up to eight pins within the first, and splits
+# its pins in two across the longer side above the second, in four below it.
+# Run 056's tree split in two down to 400 um and ended leaves at 120 um, so
+# the sparse write gates of u_hist2 sat 16 stages behind scan_en.
+set ::test_tree_leaf_span 120
+set ::test_tree_split_span 400
+set ::test_tree_strong_span 1e9
+if {[info exists ::env(TEST_TREE_SPANS)] && [llength $::env(TEST_TREE_SPANS)] == 3} {
+  lassign $::env(TEST_TREE_SPANS) ::test_tree_leaf_span ::test_tree_split_span ::test_tree_strong_span
+}
 set ::test_tree_roots {}
 if {![info exists ::test_tree_direct]} {
   set ::test_tree_direct {}
@@ -286,5 +301,12 @@ detailed_placement
 test_tree_shortcuts 0.3 4
 foreach object $::test_tree_kept {
   $object setDoNotTouch 1
+}
+
+# The leaf buffers keep their size, as the repairs took some down to drive 1
+# (0.36 ns on scan_en's latest pin in run 056); their nets stay free, so that
+# hold repair can still add delay behind them.
+foreach inst $::test_tree_sized {
+  $inst setDoNotTouch 1
 }
 global_connect

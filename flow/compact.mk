@@ -27,8 +27,13 @@ export FLOOR_UTILIZATION = 63
 # banks for 635 um between its ends, 1.4 ns late at the slow corner.
 export ROUTE_CHANNEL = 150
 
-# placement
-export MACRO_CHANNEL_DENSITY = 35
+# placement. The channels were held to 35% from run 046 to run 056. With the
+# fourth patch's netlist the filter lanes' multipliers then spread along the
+# strip west of u_hist1 and u_hist2, 200 by 600 um, and their paths ran over
+# 1.1 mm of wire between registers 160 um apart: setup missed by 0.81 ns once
+# routed. At 50% they stay compact, the global route ended 8 tracks over
+# against 58, and the worst routed path met by 0.35 ns (run 057).
+export MACRO_CHANNEL_DENSITY = 50
 
 # The gap between two stacked macros is held as a channel too (flow/after_macros.tcl). Unheld,
 # the output FIFO's 1,132 cells filled the gap between u_hist0 and u_hist1 and the core edge
@@ -69,4 +74,11 @@ export ECO_REPAIR_DESIGN = 1
 # (flow/test_trees.tcl). Chains of 25 buffers made scan_en and the reset
 # bypass 1.0 ns late into clk_core in run 053.
 export TEST_TREES = 1
+
+# Spans in um of the test trees (flow/test_trees.tcl): leaves of up to eight
+# pins within 300, halves above 800 and quarters below, and drive 16 above
+# 200. With leaves at 120 and halves down to 400, scan_en reached the sparse
+# gates of the history banks through 16 stages and missed by 0.55 ns (run
+# 056); with these it meets by 0.06 ns (run 057).
+export TEST_TREE_SPANS = 300 800 200
 

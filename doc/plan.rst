@@ -1198,7 +1198,11 @@ puts partial placement blockages of 35% (``MACRO_CHANNEL_DENSITY``) over the thr
 the space below the tower and the strips west of ``u_hist1`` and ``u_hist2`` and south of
 ``u_xform1``, seven in all, and since run 056 (``MACRO_GAP_CHANNELS``) over the gap between
 ``u_hist0`` and ``u_hist1``, from the west edge to ``u_hist1``'s east end, where the placer had
-put the output FIFO and the global route failed. They act in global placement only. flow/repair_placed.tcl removes them
+put the output FIFO and the global route failed. Since run 057 they are held to 50%. At 35% the
+filter lanes' multipliers, which read all three history banks and so sit west of the stack, were
+spread over 200 by 600 um of the west strip, and their paths ran 1.1 mm of wire between registers
+160 um apart (setup -0.81 ns once routed in run 056). At 50% they stay compact and the global
+route ended 8 tracks over. They act in global placement only. flow/repair_placed.tcl removes them
 before legalization, which would take them as full over the read registers fixed at the macros'
 pins. Run 046 then missed setup in the history banks' write paths, because a write data net went
 2,198 um round the banks for 635 um between its ends, the 100 um route channel being full. At 150
@@ -1446,7 +1450,11 @@ Three changes of the layout go with them (flow/compact.mk). Run 053's misses int
 from ``scan_en`` and ``test_mode`` came from the repairs' buffering of the test and reset nets as
 chains of up to 25 buffers, so after the clock tree flow/test_trees.tcl takes out every buffer
 behind ``scan_en``, ``test_mode``, ``rst_core_n`` and each reset bypass and builds a balanced tree
-for each, halving the spread of the pins at every level. The trunk's clock gates get their test
+for each. A buffer splits its pins in two across the longer side while they spread over more
+than 800 um and in four below that, and a leaf drives up to eight pins within 300 um. Buffers
+over more than 200 um have drive 16, and the repairs keep the leaves' and inverters' sizes. Run
+056's tree, with halves down to 400 um and leaves within 120 um, put the sparse write gates of
+``u_hist2`` 16 stages behind ``scan_en``. In trial E1 of run 057 the reported paths from ``scan_en`` pass at most 12. The trunk's clock gates get their test
 input from a buffer of their own at the root, and the few pins of a reset tree that still miss
 get one too. The routed ECO now mends hold to 0.05 ns at the fast corner in two passes and then
 mends slew and load at the slow corner, since run 053's single pass to 0.03 ns left -0.079 ns at

@@ -275,7 +275,7 @@ OWN_CHECKS = compact-check-floorplan compact-check-floorplan-test compact-clocks
   compact-views-check compact-views-check-test compact-views-readback \
   compact-coef-reset coef-reset-test compact-reset-assert-timing compact-reset-assert-timing-test \
   bench-v12 bench-extra-v12 out-hold out-hold-test unit-v12 unit-faults-v12 \
-  bench-pause-run bench-pause-run-test bench-regs-reset bench-regs-reset-test \
+  bench-pause-run bench-pause-run-test bench-regs-reset bench-regs-reset-test bench-ack-reset bench-ack-reset-test \
   bench-pause-jitter bench-pause-jitter-test bench-bist-reset bench-bist-reset-test \
   bench-rate-bound bench-rate-bound-test bench-rate-v12 bench-rate-v12-test
 SIGNOFF_FIRST = fmd_compact

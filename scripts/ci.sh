@@ -53,6 +53,7 @@ step "unit benches fail on planted faults in the release 2.0 RTL" make unit-faul
 step "memory test entered in a burst, coefficient accesses in pauses, SRAM enables and output hold in every run, release 2.0 RTL" make bench-extra-v12
 step "pauses with samples waiting, and failing on the release 1.2 RTL" make bench-pause-run bench-pause-run-test
 step "register port against core and port resets, and failing on the release 1.2 RTL" make bench-regs-reset bench-regs-reset-test
+step "writes acknowledged in a 200 ns core reset with the host at its latest drop, and failing with the request flop never set" make bench-ack-reset bench-ack-reset-test
 step "pauses with a jittered source, and failing on the RTL of run 053" make bench-pause-jitter bench-pause-jitter-test
 step "front-end rate bound with even, fixed and jittered sources, and failing on the third patch's RTL" make bench-rate-bound bench-rate-bound-test
 step "workload at the front-end rate bound on the release 2.0 RTL, and failing on the third patch's RTL" make bench-rate-v12 bench-rate-v12-test

@@ -255,3 +255,4 @@ bench-extra-v12: rtl-v12
 # against resets, each with a test that must fail on the 1.2 RTL as released
 include tests/extra/pause_run.mk
 include tests/extra/regs_reset.mk
+include tests/extra/ack_reset.mk

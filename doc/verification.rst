@@ -1048,6 +1048,109 @@ block early enough to fail before the mend, as seeds 1 to 16 gave five such runs
 reset bench forces the synchronizers by their internal names, makes only the release late, and
 checks ``out_data`` with no traffic, so only ``bist_rdata``'s case is tested with data in it.
 
+Mutants of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's mutants check draws the same 30 mutants over all modules from the RTL of the
+third and fourth patches. In run 056 the eleven runs of the testbench caught 25 of them, one
+short of the bar of 26 (85%). A mutants check of the same RTL alone (``--only mutants``, 2,389 s)
+caught the same 25, with the same five survivors, and 17 of 20 in control logic (bar 14). The
+testbench is locked, so new stimulus can reach it only as a case folder named by ``+cases=``
+with one of its runs. We read each survivor against the RTL and the runs, and no case can make
+a port differ for any of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - Survivor
+     - Why no case of the testbench catches it
+     - Caught by
+   * - 3, ``dp_clear`` stuck at 0 in the logic of ``u_disc.lead_q`` (fmd_disc.sv:70)
+     - The lead counter runs down for up to three cycles after a memory test entry in a group's
+       lead cycles, while ``mem_hold`` already holds every functional enable low. It changes only
+       ``u_loop0``'s address pins, with MEN low, and trips the bin buffer's assertion that
+       samples are read only while a group runs. The check's netlist carries no assertions.
+     - ``make bench-clear-test``, through the assertion only
+   * - 7, bit 1 of ``16'h7fff`` inverted in the output limit of ``audio_left``
+       (fmd_stereo_audio.sv:132)
+     - The limit never acts (Coverage and mutants). A case cannot load a de-emphasis state near
+       full scale either. ``NAME.memory.hex`` is only compared with the state read back after
+       the case, and every clear sequence writes zero to all state words before the datapath
+       runs.
+     - ``make unit-stereo`` from loaded states (Audio output limit)
+   * - 15, ``result_block`` inverted where it holds its value (fmd_rds.sv:342)
+     - ``result_block`` is read only beside ``result_ready``, and both are loaded at the same
+       ``track_done``. The held value is clocked in only when ``scan_en`` opens the gate, and
+       ``scan_en`` is 0 in function.
+     - none
+   * - 26, the memory test clock gate of ``u_disc.u_loop0``'s slice 2 always open
+     - Its registers take the memory test bus's write data, which changes only in memory test,
+       where the gate is open anyway. They always hold what they would have held.
+     - none
+   * - 24, ``reg_ack`` stuck at 1 inside ``~reg_ack`` in the logic of ``u_regs.u_host.request``
+       (fmd_regs_host.sv:50)
+     - The request flop never sets, so the port captures a request again whenever ``reg_ack``
+       is low while ``reg_req`` is high. A core reset takes ``reg_ack`` low while the host may
+       still hold ``reg_req``, but the testbench's host drops ``reg_req`` as soon as it sees
+       ``reg_ack``, and no case changes that.
+     - ``make bench-ack-reset`` (below) and case 3 of ``make bench-regs-reset``
+
+For survivor 3 we built the memory test burst bench (Memory test in a burst), whose third entry
+lands on ``group_start``, on a copy of the release RTL with the change of mutant 3. With the
+RTL's assertions on it stops on the bin buffer's assertion. With assertions off, as the check
+simulates, it passes and its log is identical to that of the release RTL.
+
+For survivor 24 the check's note names a stuck input of ``~reg_ack``, so ``~reg_ack`` reads 0
+and ``request`` stays 0. Read as ``~reg_ack`` stuck at 1, the change would instead give
+``request <= reg_req``. That acts only for a host that raises ``reg_req`` while ``reg_ack`` is
+still high, which step 5 of the handshake forbids, and every case of ``make bench-regs-reset``
+passes with it. The check's own mutant is the first change. With the check's mutated netlist and
+the mutant's plusarg, a copy of the register port bench that finds the capture edge from the
+ports alone fails case 3 with 45 of its 441 writes done again after the reset.
+
+tests/extra/fmd_ack_reset_tb.sv (``make bench-ack-reset``) drives the register port alone and
+reads nothing inside the design. It writes PILOT_THRESHOLD 80 times, each with ``rst_core_n``
+held low for 200 ns, the shortest that :doc:`interface` allows (Clocks and resets), and falling
+70 to 109.5 ns after ``reg_req`` rises, in steps of 0.5 ns. The host's flop takes ``reg_ack`` at
+the edge after it rises, and the host drops ``reg_req`` two cycles later, the latest that step 4
+of the handshake allows (:doc:`interface`, Register port). Once the clear sequence has ended,
+PILOT_THRESHOLD must read its reset value if the write was acknowledged inside the reset (Core
+reset alone), and the value written otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - RTL
+     - Writes acknowledged in the reset
+     - Done again after it
+   * - Release 2.0 (``build/rtl-v12``)
+     - 61 of 80
+     - 0
+   * - The same with the change of mutant 24 (``make bench-ack-reset-test``)
+     - 61 of 80
+     - 45
+   * - The check's mutated netlist, mutant 24 on
+     - 61 of 80
+     - 45
+   * - Release 1.2 as released (``build/rtl-1.2``)
+     - 61 of 80
+     - 45
+
+``make bench-ack-reset-test`` passes only if the bench fails on writes done again and on nothing
+else. The run takes 0.4 s on the check's netlist build and about 2 s with the Makefile's build.
+On the mutated netlist the other four survivors pass it. The bench sits at the edge of what the
+protocol allows. With the host dropping ``reg_req`` one, two or three cycles earlier, the last as
+soon as it sees ``reg_ack`` as the testbench's host does, no write is done again. With the reset
+held for 205, 210 and 220 ns, 34, 26 and 6 writes are.
+
+An extra bench counts for both bars of the mutants check, but not at a release. Both compact
+configurations (signoff/fmd_compact.toml and fmd_compact_revb.toml) list this bench as an
+``[[extra_bench]]``. With it in a scratch copy of signoff/fmd_compact.toml, a mutants check of the
+same RTL (2,645 s) caught 26 of 30 (86.667%) and 17 of 20, mutant 24 by this bench. At a release
+(``--release``) the testbench alone binds, and it catches 25 of 30 (83.3%), under the bar.
+
 Lockstep against release 1.0.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

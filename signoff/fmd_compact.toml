@@ -40,6 +40,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# The register port driven at the ports alone, with the host holding reg_req as long as the
+# handshake allows after each write acknowledged in a core reset (doc/verification.rst,
+# Mutants of release 2.0)
+[[extra_bench]]
+top = "fmd_ack_reset_tb"
+files = ["tests/extra/fmd_ack_reset_tb.sv"]
+timescale = "1ns/1ps"
+defines = ["FUNCTIONAL"]
+plusargs = ["+period_ns=7.3"]
+
 # crossings between clk_fe, clk_reg and clk_core
 [[crossing]]
 scheme = "synchroniser"

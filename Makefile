@@ -283,15 +283,15 @@ SIGNOFF_SECOND = fmd_compact_revb
 signoff: compact-signoff-inputs
 
 # Revision A's sign-off starts with the own checks beside it. Revision B's starts once revision
-# A's design rule check has reported, also while the own checks still run, because two
-# sign-offs side by side took 44 of the machine's 47 GB in their design rule and layout checks,
-# while the rest of a sign-off, chiefly the gate-level runs, needs little memory. Each sign-off
-# writes a log of its own, and SIGNOFF_FLAGS reaches both (--record or --release).
+# A's testbench check has reported, about 12 minutes in, so that the two design rule and layout
+# checks, which took 44 of the machine's 47 GB side by side, do not start together. Started
+# after A's design rule check, as before run 057, B's sign-off ended four hours after A's began.
+# Each sign-off writes a log of its own, and SIGNOFF_FLAGS reaches both (--record or --release).
 SIGNOFF_FLAGS ?=
 signoff:
 	@status=0; \
 	signoff run signoff/$(SIGNOFF_FIRST).toml $(SIGNOFF_FLAGS) > build/signoff-$(SIGNOFF_FIRST).log 2>&1 & first=$$!; \
-	( while kill -0 $$first 2>/dev/null && ! grep -qE '^[A-Z/]+ +drc ' build/signoff-$(SIGNOFF_FIRST).log; do sleep 30; done; \
+	( while kill -0 $$first 2>/dev/null && ! grep -qE '^[A-Z/]+ +bench ' build/signoff-$(SIGNOFF_FIRST).log; do sleep 30; done; \
 	  signoff run signoff/$(SIGNOFF_SECOND).toml $(SIGNOFF_FLAGS) > build/signoff-$(SIGNOFF_SECOND).log 2>&1 ) & second=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE_COMMAND) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \

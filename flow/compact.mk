@@ -47,9 +47,9 @@ export MACRO_GAP_CHANNELS = 1
 # u_hist1), and stopped there. At 0.52 the global route ended 408 tracks
 # over, which the detailed route closed with no violation (run 052). Both
 # values lie under what the top level's cells need of its free area outside
-# the regions and the held channels (76% without the gaps between stacked
-# macros held, 80% with them), so the placer raises either to that figure
-# (GPL-0302) and the setting does not act on the placement (run 056).
+# the regions and the held channels (74% with the channels held to 50%), so
+# the placer raises either to that figure (GPL-0302) and the setting does not
+# act on the placement (runs 056 and 057).
 export PLACE_DENSITY = 0.52
 
 # The repairs behind the tree may move cells, as in release 1.x. Runs 048

@@ -624,3 +624,13 @@ out). The commit is the one whose RTL was built.
      - 0 (router), 0 (decks)
      - not measured
      - not counted
+   * - `057 <057-channel-density-test-trees.rst>`_, release 2.0: channels at 50%, new test trees, layout trials, build and sign-off of both revisions
+     - 9984f7e with eco/rtl-v22.patch
+     - GDS of both revisions; SIGNOFF PASS fmd_compact (29 passed) and fmd_compact_revb (30 passed), every own check passed
+     - +0.350
+     - 0.000
+     - +0.051 (fast)
+     - 8 tracks
+     - 0 (router), 0 (decks)
+     - not measured
+     - not counted

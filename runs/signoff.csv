@@ -14,33 +14,33 @@ fmd,synth_cells,46189
 fmd,timed_endpoints,50113
 fmd,wire_length_um,5.10546e+06
 fmd_compact,bench_station_msps,20.308
-fmd_compact,cell_area_um2,1.23792e+06
+fmd_compact,cell_area_um2,1.27011e+06
 fmd_compact,core_area_um2,2.92319e+06
 fmd_compact,die_area_um2,2.99935e+06
-fmd_compact,excepted_endpoints,10044
+fmd_compact,excepted_endpoints,10106
 fmd_compact,exceptions,24
-fmd_compact,hold_slack_ns,0.050321
+fmd_compact,hold_slack_ns,0.05087
 fmd_compact,max_delays_ns,7.3
 fmd_compact,period_ns,7.3
-fmd_compact,power_mw,48.59
-fmd_compact,setup_slack_ns,-0.811879
+fmd_compact,power_mw,47.9888
+fmd_compact,setup_slack_ns,0.350375
 fmd_compact,synth_cells,46247
-fmd_compact,timed_endpoints,49957
-fmd_compact,wire_length_um,5.68317e+06
+fmd_compact,timed_endpoints,50048
+fmd_compact,wire_length_um,5.40689e+06
 fmd_compact_revb,bench_station_msps,20.308
-fmd_compact_revb,cell_area_um2,1.21004e+06
+fmd_compact_revb,cell_area_um2,1.27021e+06
 fmd_compact_revb,core_area_um2,2.92319e+06
 fmd_compact_revb,die_area_um2,2.99935e+06
-fmd_compact_revb,excepted_endpoints,10168
+fmd_compact_revb,excepted_endpoints,10106
 fmd_compact_revb,exceptions,24
-fmd_compact_revb,hold_slack_ns,-0.079114
+fmd_compact_revb,hold_slack_ns,0.05087
 fmd_compact_revb,max_delays_ns,7.3
 fmd_compact_revb,period_ns,7.3
-fmd_compact_revb,power_mw,48.6965
-fmd_compact_revb,setup_slack_ns,-0.376109
-fmd_compact_revb,synth_cells,46415
-fmd_compact_revb,timed_endpoints,50212
-fmd_compact_revb,wire_length_um,5.88403e+06
+fmd_compact_revb,power_mw,48.0059
+fmd_compact_revb,setup_slack_ns,0.350375
+fmd_compact_revb,synth_cells,46247
+fmd_compact_revb,timed_endpoints,50048
+fmd_compact_revb,wire_length_um,5.45115e+06
 fmd_revb,bench_station_msps,20.308
 fmd_revb,cell_area_um2,1.20119e+06
 fmd_revb,core_area_um2,3.58281e+06

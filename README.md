@@ -12,7 +12,7 @@ with the output stream on the north half of the east edge. Release 2.0 lays the 
 compact outline of 2,121.60 by 1,413.72 um (3.0 mm2, 18% under release 1.x), with five faults of
 the 1.2 RTL and three faults found after run 053 mended.
 
-![Routed layout of revision A, release 2.0 (run 056): filter SRAMs on the north edge, the four-group SRAM tower on the east edge, the transform pair south, the two loop regions in the middle; fill and decoupling cells hidden](runs/056-layout.png)
+![Routed layout of revision A, release 2.0 (run 057): filter SRAMs on the north edge, the four-group SRAM tower on the east edge, the transform pair south, the two loop regions in the middle; fill and decoupling cells hidden](runs/057-layout.png)
 
 ## Release 2.0
 
@@ -36,51 +36,50 @@ bound, on the RTL of the third patch alone (build/rtl-v21; doc/verification.rst,
 run 053). The same flow scripts build the layout with the settings of flow/compact.mk in
 build/compact (`make compact-TARGET`), and revision B is made by the same ECO on revision A's
 routed compact database. doc/plan.rst (Release 2.0: compact outline) derives the outline, the
-macro arrangement and the channels; since run 056 the gap between `u_hist0` and `u_hist1` is
-held as a channel too, as the placer had filled it with the output FIFO and the global route
-failed there. After the clock tree the flow builds balanced trees for `scan_en`, `test_mode`,
-`rst_core_n` and the reset bypasses (flow/test_trees.tcl); the routed ECO mends hold in two
-passes at the fast corner and then slew and load at the slow one, gives a bare input port a
-buffer, and legalizes with unchanged cells locked; the output interface registers aim at 1.88
-ns of insertion.
+macro arrangement and the channels. The channels, and the gap between `u_hist0` and `u_hist1`,
+take standard cells up to 50% in global placement; at 35% the filter lanes' multipliers spread
+along the west strip and missed setup by 0.81 ns (run 056). After the clock tree the flow builds
+balanced trees for `scan_en`, `test_mode`, `rst_core_n` and the reset bypasses
+(flow/test_trees.tcl), with leaves of up to eight pins within 300 um, halves above 800 um and
+drive 16 above 200 um. The routed ECO mends hold in two passes at the fast corner and then slew
+and load at the slow one, gives a bare input port a buffer, legalizes with unchanged cells
+locked, and routes again every net that its repairs left without wires; the output interface
+registers aim at 1.88 ns of insertion.
 
-Release 2.0 is not signed off. Run 056 is `make signoff SIGNOFF_FLAGS=--record` in a clean
-checkout of db40b1b with the lock beside it (runs/056-rate-bound-mend-layout.rst); revision B's
-sign-off was started by hand in the same checkout while revision A's design rule check ran, so
-that both ended within the session, and `make signoff` reports revision B's as failed for that
-reason alone.
+Run 057 is `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of 9984f7e with the lock
+beside it (runs/057-channel-density-test-trees.rst). Both sign-offs pass: `SIGNOFF PASS
+fmd_compact: 29 passed` and `SIGNOFF PASS fmd_compact_revb: 30 passed`, and every own check of
+OWN_CHECKS passed. Setup and hold are met in func and shift at every corner (+0.350 ns setup at
+the slow corner, +0.051 ns hold at the fast one), clock slew at the typical corner is 116.2 ps,
+DRC has no marker, LVS, equivalence, crossings, gate-level simulation (22 of 22), coverage and
+the mutants check pass. The mutants check passes with the extra bench `bench-ack-reset` (26 of
+30); the sign-off's release bars (`--release`) count the testbench alone, which catches 25 of 30,
+so a run with `--release` would stop on mutants (below, Open).
 
-Revision A's verdict is `SIGNOFF FAIL fmd_compact` (25 passed; failed electrical; open slack,
-clocks and mutants). Electrical failed only because nothing failed under its pending row any
-longer (slew, load and port buffers pass), and that row is gone. Slack is open only on setup in
-func at the slow corner (-0.812 ns); hold at the fast corner and shift setup pass. Clocks are
-open on clock slew at the typical corner (8 pins), mutants on 25 of 30. DRC (3 of 3, no
-marker), LVS, equivalence, crossings, gate-level simulation (22 of 22), coverage, the testbench,
-power, IR drop and routing pass. Revision B's sign-off was stopped at the session's end with
-gate-level simulation and mutants still running; every other check had reported with revision
-A's results, and frozen, DRC and LVS passed. Every own check passed but the seven of tb/pending.
-runs/signoff.csv holds revision A's figures of run 056 and revision B's of run 053.
+Revision B's layout comes from revision A's by the ECO, as before, and its sign-off checks frozen
+against revision A's layout. runs/signoff.csv holds both revisions' figures of run 057.
 
 | Target (specification) | Limit | Revision A | Revision B | Where |
 |---|---|---|---|---|
 | Die area, 3:2 | <= 3,000,000 um2 | 2,999,348 um2 (2,121.60 x 1,413.72 um) | same | sign-off goals |
 | Utilization, cells and macros over the core | | 62.95% at the floorplan (51.4% in 1.x) | same | flow/floorplan.tcl |
-| Setup, slow corner, func, sign-off | slack >= 0 | -0.812 ns, over (71 endpoints, filter lanes' and RDS mixer's products) | -0.812 ns, over (same endpoints) | sign-off slack (open) |
-| Setup, slow corner, shift; hold, fast corner, sign-off | slack >= 0 | met; met (+0.049 ns) | met; met | sign-off slack |
-| Setup in revb, `out_ready` under its 50% budget, flow's extraction | slack >= 0 | | -0.06 ns, over | make compact-revb-timing (open) |
-| `scan_en` and `test_mode` into `clk_core`, `clk_fe`, `clk_reg`: setup, slow | slack >= 0 | -0.553, +8.462, +20.233 ns | same | make scan-en-timing (open) |
-| The same: hold, fast | slack >= 0 | +0.535, +0.454, +0.495 ns | same | make scan-en-timing |
-| Clock insertion delay, slow corner | <= 3.0 ns | 2.494 ns | same tree | make compact-clocks |
-| Clock skew, slow corner | <= 0.6 ns | 0.645 ns, over | same tree | make compact-clocks (open) |
-| Output interface registers' insertion | <= 2.0 ns | 1.855 ns | same tree | make compact-clocks |
-| Clock slew at register pins, typical corner | <= 150 ps | 162.94 ps at 8 of 8,896 pins, over | same, over | sign-off clocks (open) |
+| Setup, slow corner, func and shift, sign-off | slack >= 0 | +0.350 ns (func), +1.366 ns (shift) | +0.350 ns (func), +1.366 ns (shift) | sign-off slack |
+| Hold, fast corner, sign-off | slack >= 0 | +0.051 ns | +0.051 ns | sign-off slack |
+| Setup in revb, `out_ready` under its 50% budget, flow's extraction | slack >= 0 | | +0.468 ns | make compact-revb-timing |
+| `scan_en` and `test_mode` into `clk_core`, `clk_fe`, `clk_reg`: setup, slow | slack >= 0 | +0.063, +8.479, +20.127 ns | same | make scan-en-timing |
+| The same: hold, fast | slack >= 0 | +0.543, +0.609, +0.679 ns | same | make scan-en-timing |
+| Clock insertion delay, slow corner | <= 3.0 ns | 2.419 ns | same tree | make compact-clocks |
+| Clock skew, slow corner | <= 0.6 ns | 0.599 ns (own report); 0.537 ns (sign-off) | same tree; 0.535 ns (sign-off) | make compact-clocks, sign-off clocks |
+| Output interface registers' insertion | <= 2.0 ns | 1.891 ns | same tree | make compact-clocks |
+| Clock slew at register pins, typical corner | <= 150 ps | 116.2 ps | 116.2 ps | sign-off clocks |
 | Slew, capacitance, fanout, port buffers | library and sign-off limits | within | within | sign-off electrical |
-| Cells disturbed by revision B's ECO, against A | <= 1,500 | | 83: 43 added, 40 resized, clock tree unchanged | make compact-revb-check |
+| Cells disturbed by revision B's ECO, against A | <= 1,500 | | 82: 42 added, 40 resized, clock tree unchanged | make compact-revb-check |
 | Final netlist equal to the RTL of release 2.0 | proved | proved | proved | sign-off equiv, rtl; make compact-equiv-final, compact-equiv-revb |
 | DRC, LVS | clean | 0 markers, clean | 0 markers, clean | sign-off drc, lvs |
-| Static IR drop per rail, own analysis at activity 0.2 | <= 3% | 0.26% (VDD), 0.28% (VSS) | | make compact-ir |
+| Mutants caught, all modules and control logic | >= 85%, >= 70% | 86.7% and 85% with the extra bench; 83.3% (25 of 30) by the testbench alone | same | sign-off mutants |
+| Static IR drop per rail, own analysis at activity 0.2 | <= 3% | 0.29% (VDD), 0.29% (VSS) | | make compact-ir |
 | Scan chains shift | all chains, no failure | 8 of 8 | 8 of 8 | make compact-scan-shift, compact-scan-shift-revb |
-| Port budgets of revision B | output and front end 52%, `out_ready` 50% | | the target stops on its setup miss | make compact-revb-budgets (open) |
+| Port budgets of revision B | output and front end 52%, `out_ready` 50% | | within | make compact-revb-budgets |
 
 ## Release 1.2
 
@@ -96,10 +95,11 @@ keeps the five faults that release 2.0 mends. Its figures are in runs/043-releas
 
 ## What is closed and what is open
 
-The figures of release 2.0 above are those of run 056, a clean checkout of db40b1b (later
-commits change documents, comments, run records and tb/pending only). CI's dry run of db40b1b, in a
-clean clone with an empty HOME, ended 30 passed, 0 failed in 2,902 s, over its aim of 20
-minutes because run 056 ran beside it.
+The figures of release 2.0 above are those of run 057, a clean checkout of 9984f7e (later
+commits change documents and run records only). CI's dry run of 6958c40, in a clean clone with an
+empty HOME, ended 31 passed, 0 failed in 1,449 s, over its aim of 20 minutes, beside the start of
+the sign-off; the commits after it change the sign-off target's schedule, comments and documents
+only.
 
 Closed: the specification (doc/), the bit-exact reference model with its cases, the RTL at full
 size with register clock gating, the top-level testbench (eleven runs in the sign-off's list, the
@@ -113,44 +113,33 @@ revision A's routed database, releases 1.1 and 1.2, the compact outline's floorp
 each that fails on the 1.2 RTL, true reasons for every crossing waiver, the timing of revision B
 on its own routed database, the mends after run 053 with a test of each that fails on the RTL
 before it (review finding M1 among them), hold at the fast corner, shift setup, slew, load and
-port buffers, and the output registers' insertion on run 056's layout, the hand-off views of
-both compact revisions (`make compact-views`, read back against the project's constraints),
+port buffers, setup in func and shift at every corner, clock slew and skew, `scan_en` and
+`test_mode` timing, revision B's port budgets and the output registers' insertion on run 057's
+layout, the hand-off views of both compact revisions (`make compact-views`, read back against
+the project's constraints),
 scan shift and a capture-cycle simulation on both compact netlists, equivalence of each compact
 final netlist with the RTL of release 2.0, and the project's own checks.
 
 Open:
 
-- Setup at the slow corner in func: -0.812 ns in run 056 (71 endpoints, the filter lanes'
-  products from `u_poly.coef_mul` to `u_poly.product_q`, 6.4 ns of logic, and the RDS mixer's
-  product). The global route estimated the worst path at -0.058 ns and the routed extraction
-  gives -0.863 ns; the routed ECO's setup repair takes back every step as gaining less than it
-  costs (tb/pending fmd_compact:slack). Revision B adds `out_ready` into the output port, -0.06
-  ns under its 50% budget (own report). Trial v3b of run 054, on the RTL before the fourth
-  patch, reached -0.267 ns; its flow no longer routes the fourth patch's netlist.
-- `scan_en` and `test_mode` timing with the flow constraints (`make scan-en-timing`): -0.553
-  ns in run 056 from `scan_en` through 15 levels of its balanced tree to a write gate of
-  `u_hist2`, and -0.409 ns from `test_mode` through the reset bypass.
-- Clock slew at the typical corner: 162.94 ps against 150 at 8 register pins behind leaf copies
-  of clock gates whose registers the repairs upsized or moved apart; a copy of each such gate
-  in the routed ECO cost 0.35 ns of setup in a trial and was taken out (tb/pending
-  fmd_compact:clocks).
-- Clock skew of the compact layout: 0.645 ns against 0.6 in run 056 (0.942 ns in trial v3b,
-  1.038 ns in run 051; three attempts at its cause in runs 048 to 050 missed routed setup).
-- The sign-off's mutants check misses its bar: 25 of 30 caught in its draw of all mutants
-  (83.333% against 85%). None of the five survivors can be caught by a run of the locked
-  testbench: one never acts, two change no output while `scan_en` is 0, one shows only in an
-  assertion that the check removes, and one needs a host that holds `reg_req` late, which
-  tests/extra/fmd_regs_reset_tb.sv catches outside the check (tb/pending).
-- The compact layout is routed in detail from a global route over its adjusted capacity (58
-  tracks in run 056, all on edges with free tracks), against the rule of routing only with
-  none; every layout of the mended RTL with a lower count missed setup by more or stopped at
-  the global route (runs 052 and 056). The detailed route and every ECO pass ended with no
-  violation.
+- The mutants check at a release: with `--release` only the testbench counts, and it catches 25
+  of 30 mutants over all modules (83.3% against 85%). None of the five survivors can be caught
+  by a run of the locked testbench, a case folder included (doc/verification.rst, Mutants of
+  release 2.0): one never acts, two change no output while `scan_en` is 0, one shows only in an
+  assertion that the check removes, and mutant 24 needs a host that holds `reg_req` after a
+  write acknowledged in a core reset, as the handshake allows. The extra bench
+  `bench-ack-reset` catches mutant 24 at the ports, so the mutants check of `make signoff`
+  (`--record`) passes with 26 of 30.
+- The compact layout is routed in detail from a global route over its adjusted capacity (8
+  tracks in run 057, all on edges with free tracks), against the rule of routing only with
+  none. The detailed route and every ECO pass ended with no violation.
+- Clock skew meets its limit by 1 ps in run 057 (0.599 ns against 0.6 ns, own report; the
+  sign-off reads 0.537 ns), so a change of the clock tree or of the registers' places can break it.
 - The sign-off's sdc check cannot bind revision B's port budgets: it passes revision A's
   constraints under revision B's configuration too, so `make revb-budgets` (`make
   compact-revb-budgets` on release 2.0) holds the timer's port delays of revision B to them,
-  and is seen to fail on revision A's constraints (tb/pending, a `tool:` row). In run 056 the
-  target stopped on the setup miss of the report it reads.
+  and is seen to fail on revision A's constraints (tb/pending, a `tool:` row). It passes on run
+  057's layout.
 - The first size estimate of 31,000 cells is not reachable at any TAPS. The plan's corrected
   estimate by unit is 68,065 cells as placed (doc/plan.rst, Planned size).
 - The slow and fast SPEF of the views are the nominal extraction with capacitance scaled by 1.12
@@ -175,6 +164,8 @@ benches against the model and each on a planted fault, on the 1.1 RTL and on the
 2.0, the extra testbenches with the SRAM enable and output hold monitors on the 2.0 RTL, the
 monitors and the memory test burst testbench on planted faults, the pause and register port
 testbenches of the 2.0 mends and each on the 1.2 RTL as released (where it must fail), the
+register writes acknowledged in a core reset with the host holding `reg_req` as long as the
+handshake allows, and the same on a copy whose request flop never sets (where it must fail), the
 jittered pause and `bist_rdata` reset testbenches and each on the RTL of run 053 (where it must
 fail), the output
 hold testbench on the 2.0 RTL and on the 1.1 RTL (where it must fail), the workload run at the
@@ -192,6 +183,7 @@ self-test, and ends with a count of passed and failed checks.
 | `make rtl-v12` | the RTL of release 2.0: rtl/ with eco/rtl-v12.patch, eco/rtl-v20.patch, eco/rtl-v21.patch and eco/rtl-v22.patch, in build/rtl-v12 |
 | `make rtl-1.2` | the RTL of release 1.2 as released: rtl/ with eco/rtl-v12.patch, in build/rtl-1.2 |
 | `make bench-pause-run`, `bench-regs-reset` and their `-test` targets | the testbenches of release 2.0's mends, and each on the 1.2 RTL, where it must fail |
+| `make bench-ack-reset`, `bench-ack-reset-test` | register writes acknowledged in a core reset, with the host holding `reg_req` as long as the handshake allows, driven and read at the ports (an extra bench of the compact sign-off's mutants and coverage checks), and the same on a copy whose request flop never sets, where it must fail |
 | `make bench-pause-jitter`, `bench-bist-reset` and their `-test` targets | the testbenches of the mends after run 053, and each on the RTL of run 053 (`make rtl-v20`, build/rtl-v20), where it must fail |
 | `make bench-rate-bound`, `bench-rate-v12` and their `-test` targets | the front-end rate bound on the RTL of release 2.0 (even, fixed and jittered sources at TAPS 4 and 8, and the testbench's workload run), and each on the RTL of the third patch (`make rtl-v21`, build/rtl-v21), where it must fail |
 | `make coef-reset`, `coef-reset-test` | no asynchronous reset into the coefficient banks on the synthesized netlist, and the same on the 1.2 RTL, where it must fail |
@@ -205,7 +197,7 @@ self-test, and ends with a count of passed and failed checks.
 | `make views-v12` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both 1.2 revisions, in build/views-v12 |
 | `make compact-TARGET` | any target of the flow or its checks on release 2.0's compact build (build/compact), e.g. `compact-final`, `compact-revb`, `compact-clocks`, `compact-routed-timing`, `compact-ir`, `compact-views`, `compact-equiv-final`, `compact-scan-capture` |
 | `make scan-en-timing`, `scan-en-timing-test` | setup and hold of `scan_en` and `test_mode` into all three clock domains of both compact revisions, at both corners, and the same on release 1.x's constraints, where it must fail |
-| `make signoff` | release 2.0: builds both compact revisions and their views, runs the own checks (OWN_CHECKS in the Makefile) beside revision A's sign-off and starts revision B's once A's design rule check has reported (`SIGNOFF_FLAGS=--record` or `--release` reaches both) |
+| `make signoff` | release 2.0: builds both compact revisions and their views, runs the own checks (OWN_CHECKS in the Makefile) beside revision A's sign-off and starts revision B's once A's testbench check has reported (`SIGNOFF_FLAGS=--record` or `--release` reaches both) |
 | `make xcheck-v12` | the four-state reset check on the RTL of release 2.0 |
 | `make decap` | decoupling capacitance of the final layout, by region |
 | `make power-table` | workload power by unit, kind and register group from a sign-off's per-instance power and a trace of the workload run |

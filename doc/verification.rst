@@ -825,8 +825,8 @@ The price is time. The testbench's runs now take 133 s together in the sign-off,
 that the sign-off advises, and its gate-level check runs the rds run from four starts on two
 netlists at about 26 us of simulated time a second, some 45 minutes a run, four at a time. That
 puts about 1.5 hours into each revision's sign-off, and ``make signoff`` therefore starts
-revision B's sign-off once revision A's design rule check has reported, rather than after A's
-whole sign-off.
+revision B's sign-off once revision A's testbench check has reported, rather than after A's
+whole sign-off. In run 057 the two sign-offs ended 96 and 100 minutes after they began.
 
 Memory test in a burst
 ~~~~~~~~~~~~~~~~~~~~~~

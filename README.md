@@ -96,10 +96,10 @@ keeps the five faults that release 2.0 mends. Its figures are in runs/043-releas
 ## What is closed and what is open
 
 The figures of release 2.0 above are those of run 057, a clean checkout of 9984f7e (later
-commits change documents and run records only). CI's dry run of 6958c40, in a clean clone with an
-empty HOME, ended 31 passed, 0 failed in 1,449 s, over its aim of 20 minutes, beside the start of
-the sign-off; the commits after it change the sign-off target's schedule, comments and documents
-only.
+commits change documents and run records only). CI's dry run of 63d9799, in a clean clone with an
+empty HOME on an otherwise idle machine, ended 31 passed, 0 failed in 1,102 s, within its aim of
+20 minutes (1,449 s for 6958c40 beside the start of a sign-off); the commits after it change
+documents only.
 
 Closed: the specification (doc/), the bit-exact reference model with its cases, the RTL at full
 size with register clock gating, the top-level testbench (eleven runs in the sign-off's list, the
